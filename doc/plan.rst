@@ -1,0 +1,508 @@
+=====================================
+Shavano-MIR specification
+=====================================
+
+1 Design
+========
+
+Shavano-MIR is the failover state mirror engine of one controller die of a
+dual-controller NVMe SSD controller. It copies the queue state of the local
+controller to the peer die, keeps a mirror of the peer's state, and when the
+peer fails hands the peer's outstanding work to the local controller. The
+block is ``shavano_mir``, one flat ASAP7 block clocked by ``core_clk`` at
+900 MHz (1.111 ns) and by the register ring's ``ring_clk`` at 200 MHz.
+
+Local updates arrive from the queue manager on a 256-bit capture bus. The
+sender packs each update into 128-bit flits with a sequence number and a
+CRC-32, keeps every flit in a replay buffer until the peer acknowledges it, and
+resends go-back-N after a NAK or a time-out. The receiver checks the peer's
+flits and writes the peer's state into local mirrors: 768 contexts of 480 data
+bits protected by SEC-DED, 128 queue-pointer records, 64 reservations and a
+completion log. When ``peer_fail`` rises, the receiver drains the link, the
+replay walker streams the peer's unfinished contexts to the local controller,
+and the completion filter answers the completion engine's queries so that no
+completion reaches the host twice.
+
+1.1 Units
+---------
+
+The top level instantiates the units below, one module per file.
+
+=============== ================ ====================================================== =====================
+Instance        Module           Function                                               Macros
+=============== ================ ====================================================== =====================
+``u_capture``   ``mir_capture``  4-entry by 256-bit input FIFO, update decode
+``u_sender``    ``mir_sender``   flit packer, sequence, CRC-32, replay buffer, go-back-N 2 x fakeram_256x128
+``u_receiver``  ``mir_receiver`` CRC and sequence check, ack and NAK, SYNC, drain,        
+                                 update assembly, SEC-DED encode, epoch, failover
+``u_mirror``    ``mir_mirror``   context banks, pointer and reservation mirrors, bitmaps 12 x fakeram_256x128,
+                                                                                        fakeram7_128x64,
+                                                                                        fakeram7_64x256
+``u_walker``    ``mir_walker``   pending search, SEC-DED check and correct, replay out
+``u_filter``    ``mir_filter``   completion log, four hashes, insert, remove, query      4 x fakeram7_256x34
+``u_regs``      ``mir_regs``     ring node, crossing to core, registers and counters
+=============== ================ ====================================================== =====================
+
+SRAMs stand behind the wrappers ``mir_sram_256x128``, ``mir_sram_128x64``,
+``mir_sram_64x256`` and ``mir_sram_256x34`` (macro instance ``u_ram``), clock
+gates behind ``mir_clock_gate`` (ICGx1 with its test enable on ``scan_en``),
+and synchronizers behind ``mir_sync`` and ``mir_reset_sync``. Bank instances
+are named as follows, so that the floorplan scripts find them by query.
+
+===================== ================================================
+Bank                  Wrapper instance
+===================== ================================================
+context group g, word w ``u_mirror.g_group[g].g_word[w].u_bank``
+queue pointers        ``u_mirror.u_qp_bank``
+reservations          ``u_mirror.u_rsv_bank``
+replay buffer b       ``u_sender.g_replay[b].u_bank``
+completion log way k  ``u_filter.g_way[k].u_bank``
+===================== ================================================
+
+2 Ports
+=======
+
+Every input is captured, and every output is launched, by a register placed
+next to its pins. All ports but the ring and scan ports are timed against
+``core_clk``. The external delays are given in section 9.
+
+================== ===== ===== ===========================================================
+Port               Dir   Bits  Description
+================== ===== ===== ===========================================================
+``core_clk``       in    1     core clock, 1.111 ns
+``core_rst_n``     in    1     core reset, active low, asynchronous assertion
+``ring_clk``       in    1     register ring clock, 5.0 ns, asynchronous to ``core_clk``
+``ring_rst_n``     in    1     ring reset, active low, asynchronous assertion
+``cap_valid``      in    1     capture beat valid
+``cap_ready``      out   1     capture FIFO can take a beat
+``cap_data``       in    256   capture beat (section 3.1)
+``rpl_valid``      out   1     replay beat valid
+``rpl_ready``      in    1     local controller takes the replay beat
+``rpl_data``       out   256   replay beat (section 3.3)
+``rpl_last``       out   1     last beat of the walk
+``flt_req_valid``  in    1     filter query valid
+``flt_req_ready``  out   1     filter takes a query
+``flt_req_qid``    in    7     query queue identifier
+``flt_req_cid``    in    16    query command identifier
+``flt_rsp_valid``  out   1     filter answer valid, one cycle
+``flt_rsp_dup``    out   1     the queried completion was posted by the peer
+``ltx_valid``      out   1     transmit flit valid
+``ltx_ready``      in    1     link adapter takes the flit
+``ltx_flit``       out   128   transmit flit (section 3.2)
+``ltx_ack_valid``  out   1     acknowledgement to the peer's sender, one cycle
+``ltx_ack_nak``    out   1     the acknowledgement is a NAK
+``ltx_ack_seq``    out   10    last sequence number received in order
+``ltx_ack_par``    out   1     even parity over ``ltx_ack_nak`` and ``ltx_ack_seq``
+``lrx_valid``      in    1     receive flit valid; there is no ready
+``lrx_flit``       in    128   receive flit
+``lrx_ack_valid``  in    1     acknowledgement from the peer's receiver
+``lrx_ack_nak``    in    1     the acknowledgement is a NAK
+``lrx_ack_seq``    in    10    last sequence number the peer received in order
+``lrx_ack_par``    in    1     even parity over ``lrx_ack_nak`` and ``lrx_ack_seq``
+``lrx_link_up``    in    1     the link is trained
+``peer_fail``      in    1     the peer die has failed (level; the rising edge acts)
+``ring_in_valid``  in    1     ring word valid, ``ring_clk``
+``ring_in_data``   in    16    ring word
+``ring_out_valid`` out   1     ring word valid
+``ring_out_data``  out   16    ring word
+``scan_en``        in    1     scan shift enable, and test enable of every clock gate
+``scan_in``        in    17    scan chain inputs, 16 core chains and one ring chain (16)
+``scan_out``       out   17    scan chain outputs
+================== ===== ===== ===========================================================
+
+2.1 Handshakes
+--------------
+
+A valid/ready pair transfers a word at each rising edge at which both are
+high. A source never withdraws a valid word and never changes it until it is
+taken. ``lrx_valid``, ``lrx_ack_valid`` and ``ltx_ack_valid`` have no ready
+and transfer at every edge at which they are high. A parity bit is even: the
+XOR of ``par``, ``nak`` and the ten ``seq`` bits is 0. An acknowledgement
+with odd parity is ignored.
+
+3 Formats
+=========
+
+3.1 Capture beats
+-----------------
+
+Every capture beat carries its update kind in bits 3:0. The table gives the
+fields of the first beat; bits not named are 0 and are ignored.
+
+============ ===== ========== ======================================================
+Kind         Code  Beats      Fields
+============ ===== ========== ======================================================
+CTX_WRITE    1     2          beat 0: [15:6] index, [255:16] data[239:0];
+                              beat 1: [255:16] data[479:240]
+RSV_WRITE    2     2          beat 0: [11:6] index, [255:128] data[127:0];
+                              beat 1: [255:128] data[255:128]
+QP_WRITE     3     1          [12:6] queue, [255:192] pointers[63:0]
+CPL_POSTED   4     1          [15:6] index, [22:16] qid, [47:32] cid
+CTX_RETIRE   5     1          [15:6] index, [22:16] qid, [47:32] cid
+CPL_CONFIRM  6     1          [15:6] index, [22:16] qid, [47:32] cid
+============ ===== ========== ======================================================
+
+The beat after the first beat of a two-beat update is always its second beat;
+its kind field is not read. A first beat of another code (0 or 7 to 15) is
+discarded and counted as an update error.
+
+The queue manager sends CPL_POSTED before it writes the completion to the
+host, CPL_CONFIRM once the host write is done, and CTX_RETIRE once the host
+has consumed the completion. CTX_WRITE sets a context valid and clears its
+posted and confirmed flags; CPL_POSTED sets posted and inserts
+``{qid, cid}`` into the completion log; CPL_CONFIRM sets confirmed;
+CTX_RETIRE clears valid, posted and confirmed and removes ``{qid, cid}`` from
+the log. Indexes at or above ``CTX_ENTRIES`` are discarded and counted as
+update errors.
+
+3.2 Flits
+---------
+
+A flit is ``{crc[31:0], seq[9:0], kind[3:0], body[81:0]}``: ``crc`` in bits
+127:96, ``seq`` in 95:86, ``kind`` in 85:82 and ``body`` in 81:0.
+
+The CRC-32 uses the IEEE 802.3 polynomial 0x04C11DB7 over bits 95 to 0, taken
+from bit 95 down, with the register preset to all ones and the result
+inverted. Check values: bits 95:0 all 0 give 0xF663ABDE; the value 1 gives
+0xF2A2B669; 0x123456789ABCDEF012345678 gives 0xF9049E90.
+
+============= ======= ==============================================================
+Kind          Code    Body
+============= ======= ==============================================================
+SYNC          0       [3:0] exchange id, [4] reset flag; ``seq`` is the sender's
+                      oldest unacknowledged sequence number
+CTX slice k   1 + k   k = 0 to 5: bits 82k+81 to 82k of ``{2'b0, data[479:0], index[9:0]}``
+RSV slice k   7 + k   k = 0 to 3: bits 82k+81 to 82k of ``{66'b0, data[255:0], index[5:0]}``
+QP            11      [6:0] queue, [70:7] pointers
+CPL_POSTED    12      [9:0] index, [16:10] qid, [32:17] cid
+CTX_RETIRE    13      [9:0] index, [16:10] qid, [32:17] cid
+CPL_CONFIRM   14      [9:0] index, [16:10] qid, [32:17] cid
+SYNC_ACK      15      [3:0] exchange id echoed; ``seq`` is the receiver's expected
+                      sequence number
+============= ======= ==============================================================
+
+Unused body bits are 0. A context delta is exactly six flits with
+consecutive sequence numbers, a reservation four, and every other update one.
+SYNC and SYNC_ACK flits take no sequence number and are never stored in the
+replay buffer.
+
+3.3 Replay records
+------------------
+
+The walker sends records in the capture format, so that the local controller
+reads them with its own decoder.
+
+============ ===== ========== ======================================================
+Record       Code  Beats      Fields
+============ ===== ========== ======================================================
+CONTEXT      1     2          both beats: [3:0] code, [4] unconfirmed, [5] uncorrectable,
+                              [15:6] index; beat 0 [255:16] data[239:0];
+                              beat 1 [255:16] data[479:240]
+RESERVATION  2     2          both beats: [3:0] code, [11:6] index; beat 0 [255:128]
+                              data[127:0]; beat 1 [255:128] data[255:128]
+QP           3     1          [3:0] code, [12:6] queue, [255:192] pointers
+END          0     1          all 0; ``rpl_last`` high
+============ ===== ========== ======================================================
+
+``unconfirmed`` is set on a context whose completion was posted but not
+confirmed: the local controller must check the host's completion queue before
+it posts that completion. ``uncorrectable`` is set when any of the four words
+had a double-bit error; the data is then as read.
+
+4 Link protocol
+===============
+
+4.1 Sender
+----------
+
+The sender numbers data flits modulo 1024 from 0 after reset. It keeps
+``next`` (the number of the next new flit), ``base`` (the oldest
+unacknowledged flit) and ``resend`` (the next flit to send again). It writes
+each new flit at ``seq[8:0]`` of the 512-entry replay buffer as it sends it,
+and may send new flits while ``next - base < 512`` (mod 1024).
+
+An acknowledgement with good parity and ``seq`` = ``a`` in the range ``base -
+1`` to ``next - 1`` sets ``base`` to ``a + 1``; one outside that range is
+ignored. A NAK does the same and also sets ``resend`` to ``a + 1``: the sender
+stops new flits and sends again, one flit per cycle from the buffer, every
+flit from ``resend`` to ``next - 1`` in order, then goes on with new flits.
+An acknowledgement that moves ``base`` past ``resend`` moves ``resend`` with
+it.
+
+The retransmit timer counts cycles while ``base != next``. It restarts when
+``base`` moves, and when it reaches ``RETX_TIMEOUT`` (default 1,024 cycles) it
+sets ``resend`` to ``base`` and counts a time-out.
+
+Posted and retire flits go to the peer's completion log, whose update queue
+can take one update every few cycles (section 7.3). The sender therefore
+starts two CPL_POSTED or CTX_RETIRE flits at least ``FILTER_UPDATE_GAP`` = 4
+cycles apart, first sends and resends alike. Context, reservation, pointer and
+confirm flits keep the full rate.
+
+4.2 Receiver
+------------
+
+The receiver ignores ``lrx_valid`` while ``lrx_link_up`` is low. It keeps
+``expected`` (E), the sequence number of the next flit that it will apply.
+For a flit with a bad CRC it drops the flit and counts a CRC error. For a
+data flit with a good CRC:
+
+================================== =============================================
+Sequence number                    Action
+================================== =============================================
+equal to E                         apply; E = E + 1; acknowledge E - 1
+E - 512 to E - 1 (a duplicate)     drop; acknowledge E - 1
+any other (a gap)                  drop; count a sequence drop; NAK E - 1 if it
+                                   is the first flit dropped in this gap or the
+                                   64th since the last NAK of this gap
+================================== =============================================
+
+A gap ends when the flit numbered E arrives. Acknowledgements are cumulative
+and at most one leaves per cycle.
+
+Context and reservation slices must arrive in order. A slice whose kind does
+not follow the previous slice of the update in progress, or a middle slice
+with no update in progress, is dropped with the partial update and counted as
+a protocol error; E still advances.
+
+4.3 SYNC exchange
+-----------------
+
+A sender starts a SYNC exchange after its own core reset, when
+``lrx_link_up`` rises, when its own receiver takes a SYNC whose reset flag is
+set, and when failover ends. While it exchanges, it sends no data flits. It
+sends a SYNC flit (``seq`` = ``base``, a new exchange id, and the reset flag
+if its engine was reset or left failover since its last completed exchange)
+every 32 cycles until a SYNC_ACK with the same id arrives. A SYNC_ACK whose
+``seq`` = S lies from ``base`` to ``next`` sets ``base`` to S; the sender then
+clears its reset flag, sets ``resend`` to ``base`` and resumes.
+
+A receiver that takes a SYNC first decides whether to adopt its number. It
+adopts when the SYNC's reset flag is set or its own engine was reset (or left
+failover) since its last SYNC: E is set to the SYNC's ``seq``, any partial
+update is dropped, and the receiver takes data flits from then on. Otherwise it
+keeps E and its partial update, so that a retrain never applies a flit twice
+and flits sent again after the exchange are acknowledged as duplicates. A SYNC
+with the reset flag set also marks the local mirror invalid (every valid
+bitmap cleared) and starts a SYNC exchange of the local sender. Every SYNC is
+answered by one SYNC_ACK with E and the SYNC's id. After its own reset, until
+its first SYNC, a receiver drops every data flit.
+
+A retrain (``lrx_link_up`` falls and rises) outside failover also increments
+the 10-bit epoch, which is 0 after core reset.
+
+5 Mirrors
+=========
+
+Contexts are stored as four 128-bit words. Word w holds data bits 120w+119 to
+120w in bits 119:0 and an 8-bit Hsiao SEC-DED code in bits 127:120. Bank
+``(g, w)`` holds word w of entries 256g to 256g+255, so one context occupies
+one address in the four banks of group g, a bank row. A completed delta is
+encoded and written to its four banks in one cycle. Queue pointers (128
+records of 64 bits) and reservations (64 records of 256 bits) are written
+whole. Flops hold, for each context, valid, posted and confirmed, and a written
+bit for each pointer and reservation record. SRAM contents are never cleared;
+the bits make stale words unreachable. The error-injection register (section
+8.3) flips chosen bits of the next context word written after it is armed.
+
+6 Failover
+==========
+
+6.1 Sequence
+------------
+
+The state is reported in STATUS as ``fo_state``.
+
+===== ============= ==========================================================
+Code  State         Behaviour
+===== ============= ==========================================================
+0     NORMAL        mirroring in both directions
+1     DRAIN         the receiver applies good in-order flits; the sender sends
+                    nothing; capture discards every update but CTX_RETIRE
+2     WAIT_FILTER   the receiver has stopped; waits for the filter's update
+                    queue to empty
+3     WALK          the walker streams records
+4     DONE          the walk is complete; ``rpl_last`` was sent
+===== ============= ==========================================================
+
+The first rising edge of ``peer_fail`` in NORMAL enters DRAIN. Flits that the
+peer sent before it failed are still on the link, so the receiver keeps
+applying in-order flits until ``lrx_link_up`` is low, ``DRAIN_TIME`` cycles
+(default 256) pass with no ``lrx_valid``, or a SYNC or SYNC_ACK flit arrives.
+In failover a SYNC never adopts, clears the mirror or changes the epoch, and
+the sender answers nothing, so a restarting peer can't erase the mirror that
+the walker reads. ``flt_req_ready`` is low from DRAIN until the walk starts.
+Failover ends only by a write of CTRL.FAILOVER_END or a core reset. On
+FAILOVER_END, in any failover state, the walk stops (an unfinished record is
+completed first), the local mirror is marked invalid, the sender drops its
+unacknowledged flits and starts a SYNC exchange with the reset flag, and the
+receiver adopts the next SYNC.
+
+While in failover, capture takes every beat. It discards all updates except
+CTX_RETIRE, which it applies to the local mirror and log: the context's flags
+are cleared and ``{qid, cid}`` is removed from the log. The queue manager
+sends that retire for a taken-over command before it reuses its ``cid``, so
+a stale log entry can't suppress a new command's completion.
+
+6.2 Walk
+--------
+
+The walker sends, in this order, a QP record for every written queue-pointer
+record in queue order, a RESERVATION record for every written reservation in
+index order, and a CONTEXT record for every context that is valid and not
+confirmed, in index order. A confirmed context is never re-issued, because the
+host has seen its completion and may have reused its data. The walk ends with
+one END beat (code 0, every other bit 0), the only beat on which
+``rpl_last`` is high, so an empty walk is that beat alone. A context is
+sent as two consecutive beats, one context every two cycles while
+``rpl_ready`` is high. Each word is checked and a single-bit error corrected
+and counted; a double-bit error sets ``uncorrectable`` and is counted.
+
+7 Completion filter
+===================
+
+7.1 Log
+-------
+
+The log has four ways, one per bank, of 256 entries ``{qid[6:0], cid[15:0],
+tag[9:0]}``; the valid bit of each of the 1,024 slots is held in flops. Way k
+indexes its bank with its own hash ``h_k(qid, cid)`` of 8 bits. The tag is
+the epoch at insert; the epoch compare is not part of this design. An 8-entry
+stash in flops holds keys that find no free slot.
+
+7.2 Rules
+---------
+
+- Insert: the key is written to the first free way of its four candidate
+  slots, without a read. When all four are full, it goes to the stash. When
+  the stash is full too, it is dropped and counted as an overflow.
+- Relocation: in bank cycles that no query or update uses, the filter takes
+  the oldest stash entry, reads its four candidate slots, and moves one
+  occupant to another of its free candidate slots to make room, following up
+  to 8 moves. A key that still finds no slot returns to the stash.
+- Remove: the key is removed from the queue, the stash or the table, one
+  copy. Removing an absent key does nothing.
+- Query: ``flt_rsp_dup`` is 1 when the key is in the table, the stash, the
+  relocation path or the update queue, after every update that the filter
+  received up to the edge at which the query was accepted. At the ports, an
+  update carried by a flit taken at edge n is seen by every query accepted at
+  edge n + 8 or later; for a query accepted earlier the outcome is free.
+
+7.3 Timing
+----------
+
+A query is accepted at edge n and answered at edge n + 4: ``flt_rsp_valid`` is
+high for exactly that one cycle. Queries take the banks ahead of updates,
+with two limits. ``flt_req_ready`` falls while the update queue holds three
+of its four entries, because an accepted query already owns the next bank
+cycle, and an update that has waited four cycles takes the next bank cycle,
+with ``flt_req_ready`` low for that cycle. A query held back by ready counts
+as contention. With posted and retire flits at least four cycles apart
+(section 4.1) the queue never overflows.
+
+8 Register ring
+===============
+
+8.1 Frames
+----------
+
+The ring carries 16-bit words, one register stage per node. A frame is three
+consecutive valid words: a header, data bits 31:16 and data bits 15:0. The
+ring master leaves at least one idle cycle between frames and waits for the
+response to each request before it sends the next one to this node.
+
+========= ===================================================================
+Bits      Header field
+========= ===================================================================
+15:12     node address; this engine is node 1
+11:10     operation: 0 read request, 1 write request, 2 read response,
+          3 write response
+9:8       status, in responses: 0 good, 1 core in reset, 2 busy, 3 bad address
+7:0       register address
+========= ===================================================================
+
+A frame for another node, and every response frame, passes through unchanged
+one cycle later. A request to node 1 is taken off the ring; the node sends its
+response (the same address, the read data or the written data) in the first
+idle gap. Passing frames are never dropped, reordered or interleaved with a
+response; they may be delayed behind it by up to three cycles. A request that
+arrives while an access is in flight is answered with status busy.
+
+8.2 Crossing and resets
+-----------------------
+
+An access crosses to the core by a four-phase request and acknowledge through
+two-flop synchronizers, with address, data and operation held until the
+acknowledge returns. A core reset makes the node complete the access with
+status 1 (core in reset), and the core's handshake flops clear only while the
+synchronized request is low, so a reset of either domain never returns stale
+data as good or repeats an access. A ring reset clears only the node and its
+access registers: configuration is in the core domain and is kept, and an
+access in flight is abandoned with no response (a write may have taken
+effect).
+
+8.3 Registers
+-------------
+
+All registers are 32 bits in the core domain and are cleared by core reset.
+
+======= ================ ===== ===================================================
+Address Name             Access Fields
+======= ================ ===== ===================================================
+0x00    ID               RO    0x4D495201
+0x01    CTRL             WO    [0] FAILOVER_END, [1] CLEAR_COUNTERS; reads 0
+0x02    STATUS           RO    [0] tx synced, [1] rx synced, [2] link up,
+                               [5:3] fo_state
+0x03    RETX_TIMEOUT     RW    [15:0] cycles, default 1,024
+0x04    DRAIN_TIME       RW    [15:0] cycles, default 256
+0x05    EPOCH            RO    [9:0] epoch
+0x06    ERR_INJECT       RW    [8:0] bit A, [24:16] bit B, [30] double, [31] arm
+0x07    SCRATCH          RW    any value
+0x10+i  COUNT[i]         RO    event counter i, wraps
+======= ================ ===== ===================================================
+
+A bit position of ERR_INJECT is ``128 w + b``: bit b of word w of the
+encoded bank row. When armed, the next context write flips bit A (and bit B
+when double is set) as it is stored, and ``arm`` then clears. Any other
+address, and a write to a read-only register, answers status 3.
+
+The counters, in order from 0x10: flits sent, flits accepted, CRC errors,
+sequence drops, NAKs sent, NAKs received, time-outs, acknowledgement parity
+errors, protocol errors, update errors, corrected words, uncorrectable words,
+filter overflows, duplicate answers, relocations, completed SYNC exchanges.
+
+9 Clocks, resets and modes
+==========================
+
+There are two clocks and two modes. In mode ``func``, ``core_clk`` runs at
+1.111 ns and ``ring_clk`` at 5.0 ns, asynchronous to each other. In mode
+``shift`` both run at 10 ns with ``scan_en`` held at 1. Chains never mix
+clocks, so no lockup latches are needed.
+
+Each domain has an active-low reset that asserts asynchronously and releases
+through a two-flop synchronizer; these four flops are the only ones outside
+the scan chains. All other flops have a synchronous reset or none.
+
+- A core reset alone clears every core register, ends failover and resets the
+  link state. SRAM contents are kept and made unreachable. The ring node
+  completes accesses to core registers with status 1 during the reset.
+- A ring reset alone clears only the ring node; mirroring goes on.
+- While a domain's reset is asserted, and in the first cycle after its
+  synchronizer releases, every ready and valid output of that domain is low.
+  Each is gated after its register by the raw reset and the synchronizer
+  output, so no handshake completes between reset assertion and the next
+  edge. The first transfer after release is taken normally.
+
+The external delays, against the mean clock arrival at the port registers,
+are 400 ps on the capture, replay and filter ports, 450 ps on the link ports,
+550 ps on ``peer_fail`` and 2.25 ns on the ring ports.
+
+10 Performance
+==============
+
+The link carries one flit per cycle in each direction, so a context delta
+is sent and applied every six cycles. The walker sends one context every two
+cycles and the filter answers four cycles after a query is accepted. The
+sustained workload prints these as ``FIGURE tx_delta_cycles``, ``FIGURE
+rx_delta_cycles``, ``FIGURE replay_context_cycles`` and ``FIGURE
+filter_latency_cycles``; the limits are 6, 6, 2 and 5.
