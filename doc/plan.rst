@@ -466,10 +466,12 @@ encoded bank row. When armed, the next context write flips bit A (and bit B
 when double is set) as it is stored, and ``arm`` then clears. Any other
 address, and a write to a read-only register, answers status 3.
 
-The counters, in order from 0x10: flits sent, flits accepted, CRC errors,
-sequence drops, NAKs sent, NAKs received, time-outs, acknowledgement parity
-errors, protocol errors, update errors, corrected words, uncorrectable words,
-filter overflows, duplicate answers, relocations, completed SYNC exchanges.
+The counters, in order from 0x10: flits sent (new flits and resends),
+flits accepted, CRC errors, sequence drops, NAKs sent, NAKs received,
+time-outs, acknowledgement parity errors, protocol errors, update errors,
+context records with a corrected word, context records with an uncorrectable
+word, filter overflows, duplicate answers, relocation moves, and completed SYNC
+exchanges.
 
 9 Clocks, resets and modes
 ==========================
@@ -506,3 +508,56 @@ cycles and the filter answers four cycles after a query is accepted. The
 sustained workload prints these as ``FIGURE tx_delta_cycles``, ``FIGURE
 rx_delta_cycles``, ``FIGURE replay_context_cycles`` and ``FIGURE
 filter_latency_cycles``; the limits are 6, 6, 2 and 5.
+
+11 Unit interfaces
+==================
+
+The nets between units are named in ``shavano_mir.sv``. All are in the
+``core_clk`` domain, and a pulse is high for one cycle. "Cycle c" is the clock
+period that starts at an edge.
+
+============================== ===============================================================
+Nets                           Rule
+============================== ===============================================================
+``upd_*`` capture to sender    valid/ready; ``upd_data[255:0]`` is beat 0 and ``[511:256]``
+                               beat 1 (0 for one-beat kinds); only kinds 1 to 6, and never
+                               in failover
+``loc_retire_*``               valid/ready, capture to receiver, only in failover
+``link_up``                    ``lrx_link_up`` after its port register
+``peer_sync_reset``            pulse: the receiver took a SYNC with the reset flag
+``sync_reply_*``               pulse: send one SYNC_ACK with this ``seq`` and id; a newer
+                               request replaces one not yet sent
+``sync_ack_*``                 pulse: a SYNC_ACK with a good CRC arrived
+``ctx_wr_*``                   pulse: four encoded words, word w in bits 128w+127:128w,
+                               after error injection
+``qp_wr_*``, ``rsv_wr_*``      pulse: one whole record
+``ctx_post/confirm/retire``    pulse with ``ctx_mark_index``
+``mirror_clear``               pulse: clear every valid, posted, confirmed and written bit
+``flt_upd_*``                  pulse: one insert (``remove`` 0) or remove; at least
+                               ``FILTER_UPDATE_GAP`` cycles apart
+``rd_*``                       ``rd_valid`` in cycle c gives ``rd_data_valid`` and
+                               ``rd_data`` in cycle c + 2; kind 0 context (512 bits),
+                               1 pointers (bits 63:0), 2 reservation (bits 255:0)
+``ctx_pending``                flops: valid and not confirmed, per context
+``ctx_posted``                 flops: posted, per context
+``qp_written``, ``rsv_written`` flops: the record was written since the last clear
+``walk_start``, ``walk_done``  pulses; done follows the transfer of the END beat
+``fo_active``                  level: ``fo_state`` is not NORMAL
+``fo_hold_queries``            level: ``fo_state`` is DRAIN or WAIT_FILTER
+``fo_end``                     pulse: failover ended by CTRL.FAILOVER_END
+``flt_queue_empty``            level: the filter's update queue is empty
+``cfg_*``                      levels from the registers; ``cfg_failover_end`` is a pulse,
+                               and ``cfg_err_arm`` clears after ``err_inject_done``
+``events``                     pulses, one count each
+============================== ===============================================================
+
+At most one of the receiver's mirror pulses is high in a cycle, and the
+mirror applies their effect on the bitmaps in the cycle after each, in order.
+A bank write may lag its bitmap update by up to two cycles. The walker reads
+only while the receiver has stopped, so a bank read never meets a write; the
+mirror asserts this.
+
+Every ready and valid output port is the AND of its register and the domain's
+``out_enable``. A ready input may drive the enable of the output registers of
+its own handshake directly, so that a port can move one word per cycle; every
+other input goes first into a register.
