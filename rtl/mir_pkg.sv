@@ -24,6 +24,33 @@ package mir_pkg;
   localparam int RING_BITS      = 16;
   localparam logic [3:0] RING_NODE = 4'd1;
 
+  // ---------------------------------------------------------------- SEC-DED
+  // Check bit j has the unit column, and data bit i the i-th byte of weight
+  // 3, 5 or 7 in ascending order; the 120 such bytes fill every row to 63.
+  function automatic logic [7:0][WORD_BITS-1:0] secded_matrix();
+    logic [7:0][WORD_BITS-1:0] matrix;
+    int                        position;
+    int                        weight;
+    matrix   = '0;
+    position = 0;
+    for (int value = 0; value < 256; value++) begin
+      weight = 0;
+      for (int row = 0; row < 8; row++) begin
+        weight += (value >> row) & 1;
+      end
+      if (weight >= 3 && weight % 2 == 1) begin
+        for (int row = 0; row < 8; row++) begin
+          matrix[row][position] = 1'((value >> row) & 1);
+        end
+        position++;
+      end
+    end
+    for (int row = 0; row < 8; row++) begin
+      matrix[row][WORD_DATA_BITS + row] = 1'b1;
+    end
+    return matrix;
+  endfunction
+
   // minimum spacing, in cycles, of posted and retire flits on the link
   localparam int FILTER_UPDATE_GAP = 4;
 
