@@ -10,35 +10,77 @@
     "rtl/mir_sram_64x256.sv",
     "rtl/mir_sram_256x34.sv",
     "rtl/mir_crc32.sv",
+    "rtl/mir_secded_encode.sv",
+    "rtl/mir_secded_decode.sv",
     "rtl/mir_capture.sv",
     "rtl/mir_sender.sv",
     "rtl/mir_receiver.sv",
     "rtl/mir_mirror.sv",
     "rtl/mir_walker.sv",
     "rtl/mir_filter.sv",
+    "rtl/mir_regs_core.sv",
+    "rtl/mir_regs_ring.sv",
     "rtl/mir_regs.sv",
     "rtl/shavano_mir.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tb_shavano_mir",
-    "files": ["tb/tb_shavano_mir.sv"],
+    "files": [
+      "tb/tb_shavano_mir.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/ref/mir_ref.sv",
-  "macros": ["fakeram_256x128", "fakeram7_128x64", "fakeram7_64x256", "fakeram7_256x34"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_128x64",
+    "fakeram7_64x256",
+    "fakeram7_256x34"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/shavano_mir_func.sdc"]},
-  "goal": {"figure": "bench_tx_delta_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/shavano_mir_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tx_delta_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
