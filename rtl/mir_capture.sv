@@ -4,7 +4,9 @@
 
 module mir_capture
   import mir_pkg::*;
-(
+#(
+  parameter int CTX_ENTRIES = 768
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         out_enable,
@@ -29,5 +31,171 @@ module mir_capture
 
   output logic         ev_update_error
 );
+
+  localparam int DEPTH = 4;
+
+  // ==========================================================================
+  // Port registers
+  // ==========================================================================
+
+  logic         cap_ready_q;
+  logic         beat_valid_q;
+  logic         beat_ready_q;
+  logic         beat_clk;
+  logic [255:0] beat_q;
+  logic         beat_in;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid_q <= 1'b0;
+      beat_ready_q <= 1'b0;
+    end else begin
+      beat_valid_q <= cap_valid;
+      beat_ready_q <= cap_ready_q;
+    end
+  end
+
+  mir_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (cap_ready_q),
+    .test_enable (test_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_q <= cap_data;
+  end
+
+  assign beat_in   = beat_valid_q && beat_ready_q;
+  assign cap_ready = cap_ready_q && out_enable;
+
+  // ==========================================================================
+  // Beat FIFO
+  // ==========================================================================
+
+  logic [1:0]              wr_ptr_q;
+  logic [1:0]              rd_ptr_q;
+  logic [2:0]              count_q;
+  logic [DEPTH-1:0][255:0] entry;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic         entry_clk;
+    logic [255:0] data_q;
+
+    mir_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (beat_in && wr_ptr_q == 2'(i)),
+      .test_enable (test_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_q <= beat_q;
+    end
+
+    assign entry[i] = data_q;
+  end
+
+  // ==========================================================================
+  // Head decode
+  // ==========================================================================
+
+  logic [255:0] head;
+  logic [255:0] second;
+  logic [3:0]   head_kind;
+  logic [9:0]   head_index;
+  logic         two_beat;
+  logic         kind_known;
+  logic         has_index;
+  logic         head_good;
+  logic         head_ready;
+  logic         is_retire;
+
+  assign head       = entry[rd_ptr_q];
+  assign second     = entry[rd_ptr_q + 2'd1];
+  assign head_kind  = head[3:0];
+  assign head_index = head[15:6];
+
+  assign two_beat   = (head_kind == UPD_CTX_WRITE) || (head_kind == UPD_RSV_WRITE);
+  assign kind_known = (head_kind >= UPD_CTX_WRITE) && (head_kind <= UPD_CPL_CONFIRM);
+  assign has_index  = (head_kind == UPD_CTX_WRITE) || (head_kind == UPD_CPL_POSTED) ||
+                      (head_kind == UPD_CTX_RETIRE) || (head_kind == UPD_CPL_CONFIRM);
+  assign head_good  = kind_known && !(has_index && 32'(head_index) >= CTX_ENTRIES);
+  assign is_retire  = (head_kind == UPD_CTX_RETIRE);
+
+  // a two-beat update waits until both beats are held
+  assign head_ready = two_beat ? (count_q >= 3'd2) : (count_q != 3'd0);
+
+  // ==========================================================================
+  // Update and local retire outputs
+  // ==========================================================================
+
+  assign upd_valid = head_ready && head_good && !fo_active;
+  assign upd_kind  = head_kind;
+  assign upd_data  = {two_beat ? second : 256'b0, head};
+
+  assign loc_retire_valid = head_ready && head_good && is_retire && fo_active;
+  assign loc_retire_index = head_index;
+  assign loc_retire_qid   = head[22:16];
+  assign loc_retire_cid   = head[47:32];
+
+  // ==========================================================================
+  // Pop and ready
+  // ==========================================================================
+
+  logic       discard;
+  logic       failover_drop;
+  logic       head_done;
+  logic [1:0] pop_count;
+  logic [2:0] count_next;
+
+  assign discard       = head_ready && !head_good;
+  assign failover_drop = head_ready && head_good && fo_active && !is_retire;
+  assign head_done     = discard || failover_drop ||
+                         (upd_valid && upd_ready) ||
+                         (loc_retire_valid && loc_retire_ready);
+  assign pop_count     = head_done ? (two_beat ? 2'd2 : 2'd1) : 2'd0;
+  assign count_next    = count_q + 3'(beat_in) - 3'(pop_count);
+
+  // Ready is registered, so a beat may still arrive in the cycle after it
+  // falls. Room is kept for that beat and for the one in the port register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_ptr_q    <= '0;
+      rd_ptr_q    <= '0;
+      count_q     <= '0;
+      cap_ready_q <= 1'b0;
+    end else begin
+      wr_ptr_q    <= wr_ptr_q + 2'(beat_in);
+      rd_ptr_q    <= rd_ptr_q + pop_count;
+      count_q     <= count_next;
+      cap_ready_q <= (count_next + 3'(cap_ready_q)) < 3'(DEPTH);
+    end
+  end
+
+  // ==========================================================================
+  // Error event
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_update_error <= 1'b0;
+    end else begin
+      ev_update_error <= discard;
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  a_fifo_room : assert property (@(posedge clk) disable iff (!rst_n)
+    !beat_in || count_q < 3'(DEPTH));
+
+  a_upd_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(upd_valid && !upd_ready) || upd_valid || fo_active);
+
+  a_retire_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(loc_retire_valid && !loc_retire_ready) || loc_retire_valid || !fo_active);
 
 endmodule

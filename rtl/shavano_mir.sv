@@ -180,7 +180,9 @@ module shavano_mir
   // Units
   // ==========================================================================
 
-  mir_capture u_capture (
+  mir_capture #(
+    .CTX_ENTRIES (CTX_ENTRIES)
+  ) u_capture (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
     .out_enable       (core_out_enable),
