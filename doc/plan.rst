@@ -233,11 +233,23 @@ The retransmit timer counts cycles while ``base != next``. It restarts when
 ``base`` moves, and when it reaches ``RETX_TIMEOUT`` (default 1,024 cycles) it
 sets ``resend`` to ``base`` and counts a time-out.
 
+The replay buffer is two 256-entry banks interleaved by ``seq[0]`` and
+addressed by ``seq[8:1]``, so a burst of consecutive flits alternates between
+the macros. An acknowledgement and a SYNC_ACK in one cycle are taken together,
+and the one that moves ``base`` further wins. The time-out counts whenever
+``base != next``, also while the link is down, in failover and during an
+exchange; it reloads when ``base`` moves or nothing is outstanding, and 0
+stands for 65,536 cycles. Every NAK with good parity is counted, also one
+outside the range.
+
 Posted and retire flits go to the peer's completion log, whose update queue
 can take one update every few cycles (section 7.3). The sender therefore
 starts two CPL_POSTED or CTX_RETIRE flits at least ``FILTER_UPDATE_GAP`` = 4
-cycles apart, first sends and resends alike. Context, reservation, pointer and
-confirm flits keep the full rate.
+cycles apart, first sends and resends alike, measured where the flit is
+presented on ``ltx_valid``. Context, reservation, pointer and confirm flits
+keep the full rate. When failover starts, an update that is partly sent is
+dropped, and a flit already presented on ``ltx_valid`` stays until it is
+taken.
 
 4.2 Receiver
 ------------
@@ -258,12 +270,17 @@ any other (a gap)                  drop; count a sequence drop; NAK E - 1 if it
 ================================== =============================================
 
 A gap ends when the flit numbered E arrives. Acknowledgements are cumulative
-and at most one leaves per cycle.
+and at most one leaves per cycle. A flit is taken into the port register at
+edge n, its CRC checked at edge n + 1 and its action launched at edge n + 2,
+acknowledgement and mirror write alike. CRC errors are counted in every state;
+the other receive events count only in NORMAL and DRAIN.
 
 Context and reservation slices must arrive in order. A slice whose kind does
-not follow the previous slice of the update in progress, or a middle slice
-with no update in progress, is dropped with the partial update and counted as
-a protocol error; E still advances.
+not follow the previous slice of the update in progress, a first slice while
+an update is in progress, or a middle slice with no update in progress, is
+dropped with the partial update and counted as a protocol error; E still
+advances and the flit counts as accepted. Flits of other kinds between two
+slices leave the partial update alone.
 
 4.3 SYNC exchange
 -----------------
@@ -273,9 +290,18 @@ A sender starts a SYNC exchange after its own core reset, when
 set, and when failover ends. While it exchanges, it sends no data flits. It
 sends a SYNC flit (``seq`` = ``base``, a new exchange id, and the reset flag
 if its engine was reset or left failover since its last completed exchange)
-every 32 cycles until a SYNC_ACK with the same id arrives. A SYNC_ACK whose
-``seq`` = S lies from ``base`` to ``next`` sets ``base`` to S; the sender then
-clears its reset flag, sets ``resend`` to ``base`` and resumes.
+at the start of the exchange and then every 32 cycles until a SYNC_ACK with
+the same id arrives. The id is 0 after reset and increments with each
+exchange. A SYNC_ACK whose ``seq`` = S lies from ``base`` to ``next`` sets
+``base`` to S; one outside that range leaves ``base`` alone. Either way the
+exchange completes: the sender clears its reset flag, sets ``resend`` to
+``base`` and resumes. Flits not yet presented when an exchange starts or ends
+are dropped, SYNC_ACKs aside, and sent again from ``base``. A request to send
+a SYNC_ACK while the link is down or in failover is discarded.
+
+A SYNC that was already presented when its exchange completed still leaves.
+The link keeps order, so it reaches the peer ahead of every data flit of the
+new exchange, and taking it a second time changes neither E nor the mirror.
 
 A receiver that takes a SYNC first decides whether to adopt its number. It
 adopts when the SYNC's reset flag is set or its own engine was reset (or left
@@ -285,11 +311,13 @@ keeps E and its partial update, so that a retrain never applies a flit twice
 and flits sent again after the exchange are acknowledged as duplicates. A SYNC
 with the reset flag set also marks the local mirror invalid (every valid
 bitmap cleared) and starts a SYNC exchange of the local sender. Every SYNC is
-answered by one SYNC_ACK with E and the SYNC's id. After its own reset, until
-its first SYNC, a receiver drops every data flit.
+answered by one SYNC_ACK with E and the SYNC's id. After its own reset and
+after failover ends, until it adopts a SYNC, a receiver drops every data flit
+without an acknowledgement or a count.
 
-A retrain (``lrx_link_up`` falls and rises) outside failover also increments
-the 10-bit epoch, which is 0 after core reset.
+A retrain (``lrx_link_up`` falls and rises) in NORMAL also increments the
+10-bit epoch, which is 0 after core reset; the first rise after reset is no
+retrain.
 
 5 Mirrors
 =========
@@ -302,8 +330,17 @@ encoded and written to its four banks in one cycle. Queue pointers (128
 records of 64 bits) and reservations (64 records of 256 bits) are written
 whole. Flops hold, for each context, valid, posted and confirmed, and a written
 bit for each pointer and reservation record. SRAM contents are never cleared;
-the bits make stale words unreachable. The error-injection register (section
-8.3) flips chosen bits of the next context word written after it is armed.
+the bits make stale words unreachable. The mirror keeps one pending bit (valid
+and not confirmed) and one posted bit per context. The error-injection
+register (section 8.3) flips chosen bits of the next context row written after
+it is armed; with double set and A equal to B nothing is flipped.
+
+The SEC-DED code is an odd-weight-column (Hsiao) code. Check bit j (word bit
+120 + j) has the column with only bit j set. Data bit i has the i-th 8-bit
+value of weight 3, 5 or 7 in ascending order, so data bit 0 is 0x07 and data
+bit 119 is 0xFE. These are exactly the 120 such values, so every row covers
+63 data bits. A nonzero syndrome of even weight is uncorrectable and an odd
+syndrome names one bit, so a triple error is miscorrected.
 
 6 Failover
 ==========
@@ -325,21 +362,30 @@ Code  State         Behaviour
 4     DONE          the walk is complete; ``rpl_last`` was sent
 ===== ============= ==========================================================
 
-The first rising edge of ``peer_fail`` in NORMAL enters DRAIN. Flits that the
+The first rising edge of ``peer_fail`` in NORMAL enters DRAIN; a level
+already high when reset releases is no edge. Flits that the
 peer sent before it failed are still on the link, so the receiver keeps
 applying in-order flits until ``lrx_link_up`` is low, ``DRAIN_TIME`` cycles
-(default 256) pass with no ``lrx_valid``, or a SYNC or SYNC_ACK flit arrives.
+(default 256) pass with ``lrx_valid`` low, or a SYNC or SYNC_ACK flit with a
+good CRC arrives; flits behind that SYNC are dropped, and flits taken while
+the link was still up are applied. WAIT_FILTER moves to WALK once the filter's
+update queue is empty and three cycles have passed with no mirror or filter
+update.
 In failover a SYNC never adopts, clears the mirror or changes the epoch, and
 the sender answers nothing, so a restarting peer can't erase the mirror that
 the walker reads. ``flt_req_ready`` is low from DRAIN until the walk starts.
 Failover ends only by a write of CTRL.FAILOVER_END or a core reset. On
-FAILOVER_END, in any failover state, the walk stops (an unfinished record is
-completed first), the local mirror is marked invalid, the sender drops its
+FAILOVER_END, in any failover state, failover ends one to four cycles later
+(after a local retire in progress), the walk stops (an unfinished record is
+completed first, and an END already in the output register is still sent),
+the local mirror is marked invalid, the sender drops its
 unacknowledged flits and starts a SYNC exchange with the reset flag, and the
 receiver adopts the next SYNC.
 
 While in failover, capture takes every beat. It discards all updates except
-CTX_RETIRE, which it applies to the local mirror and log: the context's flags
+CTX_RETIRE, which the receiver applies to the local mirror and log once the
+walk has started (WALK or DONE), four cycles or more from any other filter
+update; in DRAIN and WAIT_FILTER capture holds it: the context's flags
 are cleared and ``{qid, cid}`` is removed from the log. The queue manager
 sends that retire for a taken-over command before it reuses its ``cid``, so
 a stale log entry can't suppress a new command's completion.
@@ -355,8 +401,12 @@ host has seen its completion and may have reused its data. The walk ends with
 one END beat (code 0, every other bit 0), the only beat on which
 ``rpl_last`` is high, so an empty walk is that beat alone. A context is
 sent as two consecutive beats, one context every two cycles while
-``rpl_ready`` is high. Each word is checked and a single-bit error corrected
-and counted; a double-bit error sets ``uncorrectable`` and is counted.
+``rpl_ready`` is high. The ``unconfirmed`` flag is the posted bit when the
+search finds the context. A context retired before the search reaches its
+32-entry group is not sent; one retired within two cycles of its group being
+selected, or after its read, is sent (the order is free). Each word is checked and a single-bit error corrected;
+a double-bit error sets ``uncorrectable``. Each context record with a corrected
+word, and each with an uncorrectable word, is counted once.
 
 7 Completion filter
 ===================
@@ -423,10 +473,14 @@ Bits      Header field
 
 A frame for another node, and every response frame, passes through unchanged
 one cycle later. A request to node 1 is taken off the ring; the node sends its
-response (the same address, the read data or the written data) in the first
-idle gap. Passing frames are never dropped, reordered or interleaved with a
-response; they may be delayed behind it by up to three cycles. A request that
-arrives while an access is in flight is answered with status busy.
+response (the same address, and the read data or the written data) in the
+first idle gap, five ring cycles after the request's last word on a quiet
+ring. Passing frames are never dropped, reordered or interleaved with a
+response; they may be delayed behind it by up to three cycles and may follow
+it with no idle cycle. A request that arrives while an access is in flight is
+answered with status busy (data 0) after the response in progress; a further
+request while that busy answer waits is dropped with no response. A read
+answered with status 1 or 3 carries data 0.
 
 8.2 Crossing and resets
 -----------------------
@@ -435,11 +489,15 @@ An access crosses to the core by a four-phase request and acknowledge through
 two-flop synchronizers, with address, data and operation held until the
 acknowledge returns. A core reset makes the node complete the access with
 status 1 (core in reset), and the core's handshake flops clear only while the
-synchronized request is low, so a reset of either domain never returns stale
+synchronized request is low, with no core reset of their own, so a reset of either domain never returns stale
 data as good or repeats an access. A ring reset clears only the node and its
 access registers: configuration is in the core domain and is kept, and an
 access in flight is abandoned with no response (a write may have taken
-effect).
+effect). A write that meets a core reset may also take effect and still be
+answered with status 1. After completing an access with status 1 the node
+waits five ring cycles before it takes a new request, because the core's late
+acknowledge must fall first; this holds while ``ring_clk`` is no faster than
+``core_clk``.
 
 8.3 Registers
 -------------
@@ -461,7 +519,9 @@ Address Name             Access Fields
 0x10+i  COUNT[i]         RO    event counter i, wraps
 ======= ================ ===== ===================================================
 
-A bit position of ERR_INJECT is ``128 w + b``: bit b of word w of the
+Events are counted one cycle after they occur. CLEAR_COUNTERS wins over an
+event in the same cycle, and a write of ERR_INJECT wins over the clearing of
+``arm``. A bit position of ERR_INJECT is ``128 w + b``: bit b of word w of the
 encoded bank row. When armed, the next context write flips bit A (and bit B
 when double is set) as it is stored, and ``arm`` then clears. Any other
 address, and a write to a read-only register, answers status 3.
