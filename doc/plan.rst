@@ -414,11 +414,27 @@ word, and each with an uncorrectable word, is counted once.
 7.1 Log
 -------
 
-The log has four ways, one per bank, of 256 entries ``{qid[6:0], cid[15:0],
-tag[9:0]}``; the valid bit of each of the 1,024 slots is held in flops. Way k
-indexes its bank with its own hash ``h_k(qid, cid)`` of 8 bits. The tag is
+The log has four ways, one per bank, of 256 entries. A bank word holds qid in
+bits 32:26, cid in 25:10 and the tag in 9:0; bit 33 is written 0 and never
+read. The valid bit of each of the 1,024 slots is held in flops. The tag is
 the epoch at insert; the epoch compare is not part of this design. An 8-entry
-stash in flops holds keys that find no free slot.
+stash in flops holds keys that find no free slot, and the key held by the
+relocation register counts as one of its entries.
+
+Way k indexes its bank with its own hash ``h_k`` of the 23-bit key
+``{qid[6:0], cid[15:0]}``. Bit b of ``h_k`` is the XOR of the key bits that
+mask b of the table below selects. Each hash maps ``cid[7:0]`` and
+``cid[15:8]`` one to one, every pair of hashes is one to one over the 16 cid
+bits of one queue, and no two keys share three candidate slots.
+
+==== ======== ======== ======== ======== ======== ======== ======== ========
+Hash bit 0    bit 1    bit 2    bit 3    bit 4    bit 5    bit 6    bit 7
+==== ======== ======== ======== ======== ======== ======== ======== ========
+h0   0x681028 0x11A422 0x0950B0 0x006A58 0x07C082 0x068B01 0x340C03 0x0214C5
+h1   0x002D19 0x0AE110 0x0C1204 0x106846 0x61C003 0x4E0501 0x368880 0x40062E
+h2   0x1082B2 0x096044 0x484040 0x232520 0x540242 0x007AA0 0x07048A 0x2C0C09
+h3   0x19C005 0x301216 0x5C0841 0x02A88A 0x002B91 0x611048 0x222650 0x0A50A8
+==== ======== ======== ======== ======== ======== ======== ======== ========
 
 7.2 Rules
 ---------
@@ -426,12 +442,20 @@ stash in flops holds keys that find no free slot.
 - Insert: the key is written to the first free way of its four candidate
   slots, without a read. When all four are full, it goes to the stash. When
   the stash is full too, it is dropped and counted as an overflow.
-- Relocation: in bank cycles that no query or update uses, the filter takes
-  the oldest stash entry, reads its four candidate slots, and moves one
-  occupant to another of its free candidate slots to make room, following up
-  to 8 moves. A key that still finds no slot returns to the stash.
-- Remove: the key is removed from the queue, the stash or the table, one
-  copy. Removing an absent key does nothing.
+- Relocation: in bank cycles that no query or update uses, and only while the
+  update queue is empty, the filter takes the oldest stash entry into the
+  relocation register and reads its four candidate slots. If one is free, the
+  key goes there. Otherwise it reads the other candidate slots of the four
+  occupants, moves the occupant of the lowest way that has a free slot to its
+  lowest free way, and puts the key in the vacated slot. If none has one, it
+  displaces the occupant of a way chosen by a rotating pointer and goes on
+  with that key, up to 8 moves. A key that still finds no slot returns to the
+  end of the stash. Each move is counted. A remove that reaches the table, or
+  a remove of the held key, abandons the attempt.
+- Remove: one copy is removed. A remove cancels the newest queued insert of
+  its key; otherwise it takes the key from the relocation register, then the
+  oldest stash match, then the first matching way. Removing an absent key does
+  nothing.
 - Query: ``flt_rsp_dup`` is 1 when the key is in the table, the stash, the
   relocation path or the update queue, after every update that the filter
   received up to the edge at which the query was accepted. At the ports, an
@@ -448,7 +472,24 @@ of its four entries, because an accepted query already owns the next bank
 cycle, and an update that has waited four cycles takes the next bank cycle,
 with ``flt_req_ready`` low for that cycle. A query held back by ready counts
 as contention. With posted and retire flits at least four cycles apart
-(section 4.1) the queue never overflows.
+(section 4.1) the queue never overflows. Every update takes one bank cycle,
+also one that ends in the stash, and reaches the banks three edges after the
+filter samples it at the earliest. ``flt_req_ready`` is a register, so it
+falls one cycle after ``fo_hold_queries`` rises. A key stored twice answers
+not duplicate while a remove of it is pending; a key is stored twice only if
+it is posted twice without a retire.
+
+7.4 Drop rate
+-------------
+
+The drop-rate simulation (``make filter-rate``, seed 1) applies these rules
+with these hashes to random fill and churn, with up to 8 relocation moves
+between two updates. At 768 live entries it drops none of 200,000 inserts
+(below 1.5e-5), for random keys and for consecutive cids per queue alike; at
+1,016 live entries it drops about 2%. The rate rests on idle bank time: with no
+relocation, 768 live entries drop about 15% of inserts, and with queries on 90%
+of cycles and updates at the full paced rate a unit test saw drops from about
+600 live entries. The sustained workload must show no overflow.
 
 8 Register ring
 ===============

@@ -1,0 +1,57 @@
+# ============================================================================
+# Makefile : Shavano-MIR build, checks and sign-off
+# ============================================================================
+
+DESIGN   := shavano_mir
+BUILD    := build
+CONFIG   := signoff/$(DESIGN).toml
+THREADS  ?= 8
+RTL      := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+
+.PHONY: all lint bench bench-mutants early ci signoff clean filter-rate
+
+all: lint sim
+
+# ----------------------------------------------------------------------------
+# Tool recipes
+# ----------------------------------------------------------------------------
+
+include tools/sim.mk
+include tools/flow.mk
+include model/model.mk
+
+# ----------------------------------------------------------------------------
+# RTL lint
+# ----------------------------------------------------------------------------
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+	  --top-module $(DESIGN) -Irtl $(RTL) tb/sram/*.sv tb/cells/*.sv \
+	  2>&1 | tee $(BUILD)/lint.log
+	! grep -q '%Error' $(BUILD)/lint.log
+
+# ----------------------------------------------------------------------------
+# Completion log drop rate
+# ----------------------------------------------------------------------------
+
+filter-rate:
+	python3 model/filter/filter_rate.py
+
+# ----------------------------------------------------------------------------
+# Sign-off command
+# ----------------------------------------------------------------------------
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+bench-mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
+
+early: $(BUILD)/$(DESIGN)/place/$(DESIGN).def
+	signoff run $(CONFIG) --early $< --out $(BUILD)/signoff/early
+
+signoff:
+	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)
+
+clean:
+	rm -rf $(BUILD)/*
