@@ -29,3 +29,17 @@ model = ["tb/sram/fakeram7_64x256.sv"]
 [[macro]]
 name  = "fakeram7_256x34"
 model = ["tb/sram/fakeram7_256x34.sv"]
+
+# Scan ports in functional mode, where the chains hold still
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+# Scan shift: every port is driven and strobed by the tester at 10 ns
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

@@ -1,0 +1,60 @@
+# ============================================================================
+# config.mk : layout settings of shavano_mir by stage
+# ============================================================================
+
+export DESIGN_NAME           = shavano_mir
+export PLATFORM_DIR         ?= $(FLOW_HOME)/platforms/asap7
+export SDC_FILE              = constraints/shavano_mir_func.sdc
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+export CORE_UTILIZATION      = 52
+export CORE_MARGIN           = 1.08
+export PLACE_SITE            = asap7sc7p5t
+
+# A frozen outline height in um. Empty derives it from CORE_UTILIZATION.
+export DIE_HEIGHT           ?=
+
+export MACRO_HALO            = 2
+export MACRO_CHANNEL         = 12
+export MACRO_EDGE_GAP        = 20
+export FILTER_PAIR_GAP       = 20
+export TAP_CELL_NAME         = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE          = 25
+
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+export IO_PIN_LENGTH         = 0.384
+export IO_PIN_NOTCH_GAP      = 0.1
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+export SCAN_CORE_CHAINS      = 16
+export SCAN_EXCLUDE          = u_core_rst.* u_ring_rst.*
+export SCAN_EN_FANOUT        = 24
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY         = 0.62
+export DONT_USE_CELLS        = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
+
+# ============================================================================
+# Clock tree and routing
+# ============================================================================
+
+export CTS_BUF_CELL          = BUFx12_ASAP7_75t_R
+export CTS_CLUSTER_SIZE      = 24
+
+# Margins in ps, the time unit of the ASAP7 libraries
+export SETUP_SLACK_MARGIN    = 0
+export HOLD_SLACK_MARGIN     = 10
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4

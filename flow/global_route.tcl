@@ -1,0 +1,43 @@
+# ============================================================================
+# global_route.tcl : global routes, repair on routed wires
+# ============================================================================
+
+# The tree stands, so the constraints count port budgets from its mean
+# arrival as soon as they are read.
+set ::clock_tree_built 1
+
+source $::env(FLOW_DIR)/setup.tcl
+load_stage $::env(PREVIOUS_STAGE)
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_wire_rc -clock -layer M5
+
+# ============================================================================
+# Global routes
+# ============================================================================
+
+set report_dir $::env(STAGE_DIR)/reports
+file mkdir $report_dir
+
+global_route -verbose -congestion_report_file $report_dir/congestion.rpt
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement
+
+# Cells moved by the repair are routed again.
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $report_dir/congestion_final.rpt
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/report_timing.tcl
+
+save_stage $::env(STAGE_DIR)
