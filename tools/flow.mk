@@ -1,0 +1,196 @@
+# ============================================================================
+# flow.mk : synthesis, layout and equivalence with the team tools
+# ============================================================================
+
+include flow/config.mk
+
+FLOW_DESIGN  := shavano_mir
+FLOW_BUILD   := build/$(FLOW_DESIGN)
+FLOW_THREADS ?= 4
+FLOW_RTL     := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+FLOW_LIBS     = $(foreach vt,LVT RVT SLVT,\
+                  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                  $(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
+                  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz)
+FLOW_MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram7_64x256 fakeram7_256x34,\
+                    $(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+SYNTH_DIR     := $(FLOW_BUILD)/synth
+FLOORPLAN_DIR := $(FLOW_BUILD)/floorplan
+PLACE_DIR     := $(FLOW_BUILD)/place
+CTS_DIR       := $(FLOW_BUILD)/cts
+GRT_DIR       := $(FLOW_BUILD)/global_route
+EQUIV_DIR     := $(FLOW_BUILD)/equiv
+
+LAYOUT_ENV = FLOW_DIR=flow THREADS=$(FLOW_THREADS)
+
+# A constraint that names nothing is only a warning to the timer, so the
+# stage fails on it here.
+define check_log
+	@if grep -E 'STA-[0-9]+\] .*(not found|does nothing)' $(1); then \
+	  echo "$(1): a constraint matches nothing"; exit 1; fi
+endef
+
+.PHONY: synth floorplan place cts global-route equiv picture check-floorplan check-floorplan-bad
+
+synth: $(SYNTH_DIR)/$(FLOW_DESIGN).v
+floorplan: $(FLOORPLAN_DIR)/$(FLOW_DESIGN).def
+place: $(PLACE_DIR)/$(FLOW_DESIGN).def $(PLACE_DIR)/$(FLOW_DESIGN).png
+cts: $(CTS_DIR)/$(FLOW_DESIGN).def
+global-route: $(GRT_DIR)/$(FLOW_DESIGN).def
+equiv: $(EQUIV_DIR)/equiv.pass
+picture: $(PLACE_DIR)/$(FLOW_DESIGN).png
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when one
+# of them changes, because a fresh checkout gives every file a new date.
+define stamp_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(SYNTH_DIR)/inputs.sha: design.json $(FLOW_RTL) $(SDC_FILE) tools/synth.tcl FORCE
+	$(stamp_inputs)
+
+$(FLOORPLAN_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(SDC_FILE) FORCE
+	$(stamp_inputs)
+
+$(PLACE_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl flow/picture.tcl $(SDC_FILE) FORCE
+	$(stamp_inputs)
+
+$(CTS_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/cts.tcl flow/report_timing.tcl $(SDC_FILE) FORCE
+	$(stamp_inputs)
+
+$(GRT_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/global_route.tcl flow/report_timing.tcl $(SDC_FILE) FORCE
+	$(stamp_inputs)
+
+$(EQUIV_DIR)/inputs.sha: design.json $(FLOW_RTL) tools/flow.mk tools/remove_ports.py FORCE
+	$(stamp_inputs)
+
+FORCE:
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+$(SYNTH_DIR)/$(FLOW_DESIGN).v: $(SYNTH_DIR)/inputs.sha
+	rm -rf $(SYNTH_DIR)/stages
+	printf '%s\n' $(FLOW_RTL) > $(SYNTH_DIR)/rtl.f
+	gatesyn tools/synth.tcl $(SYNTH_DIR)/rtl.f $(SDC_FILE) $(SYNTH_DIR) $(FLOW_THREADS) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	cat $(SYNTH_DIR)/synth_report.txt
+
+# ============================================================================
+# Floorplan, scan swap and power grid
+# ============================================================================
+
+$(FLOORPLAN_DIR)/$(FLOW_DESIGN).def: $(SYNTH_DIR)/$(FLOW_DESIGN).v $(FLOORPLAN_DIR)/inputs.sha
+	$(LAYOUT_ENV) NETLIST=$< STAGE_DIR=$(FLOORPLAN_DIR) \
+	  laypnr -exit flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
+	  || { tail -20 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
+	$(call check_log,$(FLOORPLAN_DIR)/floorplan.log)
+	grep -A4 '^outline' $(FLOORPLAN_DIR)/floorplan.log
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+$(PLACE_DIR)/$(FLOW_DESIGN).def: $(FLOORPLAN_DIR)/$(FLOW_DESIGN).def $(PLACE_DIR)/inputs.sha
+	$(LAYOUT_ENV) PREVIOUS_STAGE=$(FLOORPLAN_DIR)/$(FLOW_DESIGN).odb STAGE_DIR=$(PLACE_DIR) \
+	  laypnr -exit flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
+	  || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
+	$(call check_log,$(PLACE_DIR)/place.log)
+	cat $(PLACE_DIR)/reports/wns.txt $(PLACE_DIR)/reports/slack_by_unit.txt
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+$(CTS_DIR)/$(FLOW_DESIGN).def: $(PLACE_DIR)/$(FLOW_DESIGN).def $(CTS_DIR)/inputs.sha
+	$(LAYOUT_ENV) PREVIOUS_STAGE=$(PLACE_DIR)/$(FLOW_DESIGN).odb STAGE_DIR=$(CTS_DIR) \
+	  laypnr -exit flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 \
+	  || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
+	$(call check_log,$(CTS_DIR)/cts.log)
+	cat $(CTS_DIR)/reports/wns.txt $(CTS_DIR)/reports/slack_by_unit.txt
+
+# ============================================================================
+# Global routing
+# ============================================================================
+
+$(GRT_DIR)/$(FLOW_DESIGN).def: $(CTS_DIR)/$(FLOW_DESIGN).def $(GRT_DIR)/inputs.sha
+	$(LAYOUT_ENV) PREVIOUS_STAGE=$(CTS_DIR)/$(FLOW_DESIGN).odb STAGE_DIR=$(GRT_DIR) \
+	  laypnr -exit flow/global_route.tcl > $(GRT_DIR)/global_route.log 2>&1 \
+	  || { tail -20 $(GRT_DIR)/global_route.log; exit 1; }
+	$(call check_log,$(GRT_DIR)/global_route.log)
+	cat $(GRT_DIR)/reports/wns.txt $(GRT_DIR)/reports/slack_by_unit.txt
+
+$(PLACE_DIR)/$(FLOW_DESIGN).png: $(PLACE_DIR)/$(FLOW_DESIGN).def
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
+
+# ============================================================================
+# Equivalence of the placed netlist and the RTL
+# ============================================================================
+
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one level down. Scan is held
+# off and the scan outputs, which the RTL ties low, are left out of both.
+EQUIV_REAL = $(realpath $(FLOW_BUILD))/equiv
+
+# Registers are compared in settled mode, because synthesis drops unread
+# register bits (spare fields of the capture beat, for one), which then have
+# no partner. Where the reference holds x (the findings list each one),
+# dont_care may be given instead.
+EQUIV_GOLDEN_X ?= free
+
+$(EQUIV_DIR)/equiv.pass: $(PLACE_DIR)/$(FLOW_DESIGN).def $(EQUIV_DIR)/inputs.sha
+	rm -rf $(EQUIV_REAL)/in $(EQUIV_DIR)/equiv.pass
+	mkdir -p $(EQUIV_REAL)/in
+	gatesyn ref --top $(FLOW_DESIGN) $(foreach lib,$(FLOW_LIBS) $(FLOW_MACRO_LIBS),--lib $(lib)) \
+	  --remove-port scan_out --findings $(EQUIV_REAL)/in/findings.txt \
+	  -o $(EQUIV_REAL)/in/ref.v $(FLOW_RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	python3 tools/remove_ports.py $(PLACE_DIR)/$(FLOW_DESIGN).v $(EQUIV_REAL)/in/net.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_REAL)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(FLOW_DESIGN)'"; \
+	  echo "verilog_design2_top: '$(FLOW_DESIGN)'"; \
+	  echo "liberty_files: [$$(printf "'%s', " $(FLOW_LIBS) $(FLOW_MACRO_LIBS) | sed 's/, $$//')]"; \
+	  echo "mode: settled"; \
+	  echo "golden_x: $(EQUIV_GOLDEN_X)"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [core_clk, ring_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(FLOW_THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equiv.log"; } > $(EQUIV_REAL)/job.yaml
+	cd $(EQUIV_REAL) && eqcheck --config job.yaml > eqcheck.out 2>&1 \
+	  || { tail -30 eqcheck.out; exit 1; }
+	tail -5 $(EQUIV_DIR)/eqcheck.out
+	touch $@
+
+# ============================================================================
+# Floorplan check
+# ============================================================================
+
+check-floorplan: $(PLACE_DIR)/$(FLOW_DESIGN).def
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan \
+	  $(FLOORPLAN_DIR)/$(FLOW_DESIGN).def $(PLACE_DIR)/$(FLOW_DESIGN).def
+
+# The check must fail, not crash, on a copy of the layout with known faults.
+check-floorplan-bad: $(PLACE_DIR)/$(FLOW_DESIGN).def
+	python3 tests/cases/bad_floorplan.py $< $(PLACE_DIR)/bad.def
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan \
+	  $(FLOORPLAN_DIR)/$(FLOW_DESIGN).def $(PLACE_DIR)/bad.def; \
+	  status=$$?; rm -f $(PLACE_DIR)/bad.def; \
+	  if [ $$status -ne 1 ]; then echo "check_floorplan ended with $$status on a bad layout"; exit 1; fi

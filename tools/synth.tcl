@@ -1,0 +1,103 @@
+# ============================================================================
+# synth.tcl : flat synthesis of shavano_mir
+# ============================================================================
+#
+# gatesyn tools/synth.tcl FILE_LIST SDC OUT_DIR THREADS
+
+lassign $argv file_list sdc_file out_dir threads
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+set_thread_count $threads
+
+foreach vt {LVT RVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  foreach group {AO OA SIMPLE} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+}
+
+# The SRAMs come last, because the first file sets the time unit.
+foreach macro {fakeram_256x128 fakeram7_128x64 fakeram7_64x256 fakeram7_256x34} {
+  read_liberty $lib_dir/$macro.lib
+}
+
+read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
+
+# Only plain rising-edge flops with QN are left, because those are the ones
+# that the layout swaps for SDFH scan flops. Clock gates stay as instantiated.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# ============================================================================
+# Design
+# ============================================================================
+
+set rtl_files {}
+set list_handle [open $file_list]
+foreach line [split [read $list_handle] \n] {
+  if {[string trim $line] ne ""} {
+    lappend rtl_files [string trim $line]
+  }
+}
+close $list_handle
+
+# Registers keep their names and polarity, so that the RTL and equivalence
+# checks can pair them one to one.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+set_reset_inputs {core_rst_n ring_rst_n}
+
+read_rtl -top shavano_mir {*}$rtl_files
+link_design shavano_mir
+
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synthesize -stages $out_dir/stages
+
+write_netlist $out_dir/shavano_mir.v
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+set report [open $out_dir/synth_report.txt w]
+
+set flop_count 0
+set cell_count 0
+set slvt_count 0
+set area 0.0
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  if {[string match fakeram* $master]} {
+    continue
+  }
+  incr cell_count
+  set area [expr {$area + [get_property [get_lib_cells */$master] area]}]
+  if {[string match *_SL $master]} {
+    incr slvt_count
+  }
+  if {[string match DFF* $master] || [string match SDF* $master]} {
+    incr flop_count
+  }
+}
+
+puts $report [format "%-24s %10d" cells $cell_count]
+puts $report [format "%-24s %10d" flops $flop_count]
+puts $report [format "%-24s %10.1f" area_um2 $area]
+puts $report [format "%-24s %10.1f" slvt_pct [expr {$cell_count ? 100.0 * $slvt_count / $cell_count : 0.0}]]
+close $report
+
+report_results
+report_cell_usage -flat
