@@ -379,30 +379,48 @@ module mir_sender
   // Flit build
   // ==========================================================================
 
-  logic [95:0]  header;
-  logic [31:0]  header_crc;
+  logic [95:0]  reply_header;
+  logic [95:0]  sync_header;
+  logic [95:0]  data_header;
+  logic [31:0]  reply_crc;
+  logic [31:0]  sync_crc;
+  logic [31:0]  data_crc;
   logic [127:0] built_flit;
   logic         new_filter;
 
   assign new_filter = is_filter_kind(stage_kind_q);
 
+  assign reply_header = {reply_seq_q, FLIT_SYNC_ACK, 78'b0, reply_id_q};
+  assign sync_header  = {base_q, FLIT_SYNC, 77'b0, reset_flag_q, exchange_id_q};
+  assign data_header  = {next_q, stage_kind_q, stage_q[BODY_BITS-1:0]};
+
+  // One CRC per header source, so that the source select follows the parity
+  // trees instead of feeding all 96 of their inputs
+  mir_crc32 u_reply_crc (
+    .data (reply_header),
+    .crc  (reply_crc)
+  );
+
+  mir_crc32 u_sync_crc (
+    .data (sync_header),
+    .crc  (sync_crc)
+  );
+
+  mir_crc32 u_data_crc (
+    .data (data_header),
+    .crc  (data_crc)
+  );
+
   // SYNC_ACK first, then SYNC while exchanging, else the next update slice
   always_comb begin
     if (reply_pending_q) begin
-      header = {reply_seq_q, FLIT_SYNC_ACK, 78'b0, reply_id_q};
+      built_flit = {reply_crc, reply_header};
     end else if (exchanging_q) begin
-      header = {base_q, FLIT_SYNC, 77'b0, reset_flag_q, exchange_id_q};
+      built_flit = {sync_crc, sync_header};
     end else begin
-      header = {next_q, stage_kind_q, stage_q[BODY_BITS-1:0]};
+      built_flit = {data_crc, data_header};
     end
   end
-
-  mir_crc32 u_crc (
-    .data (header),
-    .crc  (header_crc)
-  );
-
-  assign built_flit = {header_crc, header};
 
   // ==========================================================================
   // Issue
