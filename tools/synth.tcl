@@ -32,7 +32,9 @@ read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 
 # Only plain rising-edge flops with QN are left, because those are the ones
 # that the layout swaps for SDFH scan flops. Clock gates stay as instantiated.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+# FAx1 is left out because its sum output served as a slow XOR3 in the CRC
+# trees (120 to 200 ps a stage at SS in the first placed run).
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* FAx1*}
 
 # ============================================================================
 # Design
