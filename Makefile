@@ -18,7 +18,7 @@ all: lint sim
 
 include tools/sim.mk
 include tools/flow.mk
-include model/model.mk
+-include model/model.mk
 
 # ----------------------------------------------------------------------------
 # RTL lint
