@@ -662,3 +662,153 @@ Every ready and valid output port is the AND of its register and the domain's
 ``out_enable``. A ready input may drive the enable of the output registers of
 its own handshake directly, so that a port can move one word per cycle; every
 other input goes first into a register.
+
+12 Floorplan
+============
+
+12.1 Outline
+------------
+
+The outline is a ``W x H`` box with ``W = 2H`` and its north-east quarter
+removed for the inter-controller link adapter. The die is the whole box, with
+placement blockages and routing obstructions on every routing and cut layer
+over the notch, so that the notch holds no cells, wires, grid or pins; the
+core stands 1.08 um inside the die. The L has three quarters of the box's
+area, and at the starting utilization of 52% (the synthesized netlist with
+each flop counted at its scan twin's area, plus the macros) it gives
+
+    0.75 W H = (A_cells + A_macros) / 0.52,   H = sqrt(L / 1.5)
+
+with H rounded up to four rows (1.08 um). The macros take 23,080.2 um2
+(section 12.2). The first full synthesis gave the figures below.
+
+============================= ===============
+Quantity                      Value
+============================= ===============
+A_cells (scan twins)          8,445.5 um2
+A_macros                      23,080.2 um2
+L area                        61,181.8 um2
+Outline W x H                 403.92 x 201.96 um
+Quadrant                      201.96 x 100.98 um
+============================= ===============
+
+12.2 Macros
+-----------
+
+The macros are the kit's fakeram views. Every pin lies on the west edge on
+M4, so the only orientations are R0 and MY, and banks stand in facing pairs:
+the first bank of a pair is mirrored, the two share one 12 um pin channel, and
+neighbouring pairs abut on their pinless edges. A pair is 2 x 16.72 + 12 =
+45.44 um wide.
+
+================ ================ ===== ================ ============
+Use              Macro            Count Size (um)        Area (um2)
+================ ================ ===== ================ ============
+Context banks    fakeram_256x128  12    16.72 x 84.0     16,853.8
+Replay buffer    fakeram_256x128  2     16.72 x 84.0     2,809.0
+Queue pointers   fakeram7_128x64  1     16.72 x 21.6     361.2
+Reservations     fakeram7_64x256  1     33.25 x 46.8     1,556.1
+Completion log   fakeram7_256x34  4     8.93 x 42.0      1,500.2
+================ ================ ===== ================ ============
+
+The first plan put context groups 0 and 1 in one row along the north edge of
+the north-west quadrant (181.76 um) and kept about 20 um east of it for the
+link receive strip. At the outline of section 12.1 the quadrant is 199.8 um
+wide inside the core margin, so that row and its strip need 201.8 um and do
+not fit. The floorplan was therefore changed, as the plan requires, rather
+than the utilization.
+
+================================ ==============================================================
+Region                           Contents
+================================ ==============================================================
+North edge, north-west quadrant  context group 0 (two pairs), then the reservation bank with the
+                                 queue-pointer bank below it, flush with the north and west edges
+South edge, from the west corner context groups 2 and 1 (four pairs, 181.76 um), flush with the
+                                 south and west edges
+South edge, centre               the four completion-log banks as two facing pairs, 20 um above
+                                 the south edge, centred between group 1 and the replay pair
+South-east corner                the two replay banks as one facing pair, flush with the south
+                                 and east edges
+Between the bank rows            the artery (about y = 84 to 118 um): the receiver's shared write
+                                 bus out to the banks and the bank rows' read data back
+Around the inner corner          receiver core, link pins, capture and sender
+================================ ==============================================================
+
+Macros keep a 2 um halo and stand flush with a core edge or at least 20 um
+from it, because ASAP7 rows shorter than 14 um get no taps. The replay pair
+stands 15.4 um below the notch edge, but the rows beside it end at the core
+edge and are not shortened. Pin channels carry wires only: they are under
+hard placement blockages and their rows are removed before the taps go in.
+
+12.3 Pins
+---------
+
+Pins are spread on free tracks of M4 (east and west edges) and M5 (north and
+south edges), clear of the supply straps.
+
+=============================== ===============================================
+Edge                            Ports
+=============================== ===============================================
+South                           ``rpl_*``, then ``flt_*``, ``core_clk`` and
+                                ``core_rst_n``, then ``cap_*``, west to east
+North-facing notch edge         ``ltx_*``
+East-facing notch edge          ``lrx_*``
+West                            ``ring_*``, ``ring_clk``, ``ring_rst_n``,
+                                ``peer_fail``, ``scan_*``
+=============================== ===============================================
+
+13 Power grid
+=============
+
+M1 and M2 carry the follow-pin rails. M5 and M6 straps at a 5.4 um pitch form
+the kit's grid, M7 straps follow at 21.6 um, and M8 and M9 straps at 43.2 um
+carry the block's VDD and VSS pins on M9. Each macro's M4 supply pins are
+joined to M5 straps at a 2.16 um pitch over the macro. The M6 to M7 vias use
+a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, because the default
+arrays break the V6 and V8 spacing rules. Static drop is judged with the
+workload's activity, each fakeram_256x128 at 2.5 mW and every other macro at
+1.2 mW, fed at the bump array that the sign-off configuration states, and must
+stay within 3% of the supply on each rail. The block is one level, so the
+limit is not shared with another level's drop.
+
+14 Clock trees
+==============
+
+There is one tree for ``core_clk`` from its south-edge pin and one for
+``ring_clk`` from the west edge, built with BUFx12 cells and clusters of at
+most 24 sinks, with the clock wires priced at M5's resistance. The SRAM clock
+pins are balanced with the flops rather than on a macro tree of their own.
+Port registers must lie within 5% of the period or 30 ps of the mean clock
+arrival. The block is one level, so there is no flat timing across a
+hierarchy to check.
+
+15 Scan and clock gating
+========================
+
+Every flop but the four reset-synchronizer flops is swapped to an SDFH scan
+flop after the floorplan. SDFH has only an inverted output, so each chain
+inverts at every flop. After the first global placement the flops are
+stitched by location into 16 core chains of equal length within one flop and
+one ``ring_clk`` chain; chains never mix clocks. At the first full synthesis
+the core chains held 815 or 816 flops (8.2 us a load at 100 MHz) and the ring
+chain 158. ``scan_en`` has its own buffer tree with at most 24 loads a net.
+Register groups of 32 bits or more with a common enable use the clock-gate
+wrapper, whose test enable is ``scan_en``.
+
+16 Size and margins
+===================
+
+``CTX_ENTRIES`` sets the mirror size (512 to 1,024 in steps of 256, with
+``4 x CTX_ENTRIES / 256`` context banks). At 768 the first full synthesis gave
+48,690 cells and 13,212 flops with all 20 macros; at 1,024 the mirror and the
+walker grow by about 3,100 cells and four banks. The setting stays at 768,
+which holds the plan's 20 macros and comes nearest its 50,000 cells.
+
+A register-to-register path has 1,111 - 33 = 1,078 ps, less 5% OCV, for clock
+to output, logic and setup. Inputs keep 1,111 - 400 - 33 = 678 ps (link 628
+ps, ``peer_fail`` 528 ps), so each goes straight into a register beside its
+pin. An SRAM read costs 218 ps plus 10%, so each read lands in a register
+beside its bank or feeds one compare and merge. The filter's SRAM-to-register
+cycle keeps at least 150 ps of setup slack for a later epoch compare. Placed
+slack at SS with scan flops, clock gates, OCV and uncertainty must be within
+5% of the period (56 ps) before routing.
