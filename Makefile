@@ -18,6 +18,8 @@ all: lint sim
 
 include tools/sim.mk
 include tools/flow.mk
+include tools/checks.mk
+include scripts/measure_targets.mk
 -include model/model.mk
 
 # ----------------------------------------------------------------------------
