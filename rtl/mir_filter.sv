@@ -217,11 +217,9 @@ module mir_filter
   logic                                      slot_query_q;
   logic                                      slot_remove_q;
   logic                                      slot_read_q;
-  logic [2:0]                                slot_probe_q;
   logic                                      data_query_q;
   logic                                      data_remove_q;
   logic                                      data_read_q;
-  logic [2:0]                                data_probe_q;
 
   // ==========================================================================
   // Slot lookups
@@ -240,6 +238,7 @@ module mir_filter
   logic                     head_insert;
   logic [LOG_WAYS-1:0][7:0] head_hash;
   logic [LOG_WAYS-1:0]      probe_free_q;
+  logic [LOG_WAYS-1:0]      probe_free_now;
   logic                     probe_valid_q;
   logic [LOG_WAYS-1:0]      probe_first;
   logic                     probe_any;
@@ -250,8 +249,8 @@ module mir_filter
   assign head_hash   = key_hashes(queue_key_q[0]);
 
   // The candidate slots of the head are looked up in a cycle of their own,
-  // so a new head waits one cycle. Nothing writes the banks while it waits,
-  // and a slot freed at the end of the lookup cycle still counts as full.
+  // so a new head waits one cycle. A slot freed at the end of the lookup
+  // cycle still counts as full.
   always_ff @(posedge clk) begin
     for (int k = 0; k < LOG_WAYS; k++) begin
       probe_free_q[k] <= !occupied_q[k][head_hash[k]] &&
@@ -260,8 +259,16 @@ module mir_filter
     end
   end
 
-  assign probe_first = first_of_4(probe_free_q);
-  assign probe_any   = |probe_free_q;
+  // Relocation may write while an insert waits at the head, so the slots
+  // written in the bank cycle before the act are taken out again.
+  always_comb begin
+    for (int k = 0; k < LOG_WAYS; k++) begin
+      probe_free_now[k] = probe_free_q[k] && !pending_write(k, head_hash[k], bank_we_q, bank_addr_q);
+    end
+  end
+
+  assign probe_first = first_of_4(probe_free_now);
+  assign probe_any   = |probe_free_now;
 
   // Occupancy of the slots addressed in this bank cycle. A slot that a
   // remove clears at the next edge is already free here.
@@ -325,7 +332,7 @@ module mir_filter
 
   // A remove is looked up in the stash and relocation register in the same
   // cycle as the candidate slots. Neither changes while the head waits,
-  // because relocation only runs with an empty queue.
+  // because relocation neither loads nor writes while a remove is the head.
   always_comb begin
     for (int i = 0; i < STASH_ENTRIES; i++) begin
       stash_head_match[i] = stash_valid_q[i] && stash_key_q[i] == queue_key_q[0];
@@ -362,9 +369,10 @@ module mir_filter
   // Relocation
   // ==========================================================================
 
-  logic                     relocation_ok;
-  logic                     relocation_bank;
-  logic                     probes_pending;
+  logic                     remove_waiting;
+  logic                     relocation_read_ok;
+  logic                     relocation_write_ok;
+  logic                     relocation_write;
   logic                     held_load;
   logic                     held_read;
   logic                     held_probe;
@@ -372,6 +380,7 @@ module mir_filter
   logic                     held_shift;
   logic                     held_displace;
   logic                     held_return;
+  logic [LOG_WAYS-1:0]      slot_overlap;
   logic                     session_end;
   logic                     occupant_capture;
   logic [LOG_WAYS-1:0]      capture_free;
@@ -380,24 +389,40 @@ module mir_filter
   logic [11:0]              other_free_flat;
   logic [11:0]              shift_pick;
   logic [LOG_WAYS-1:0]      held_first;
+  logic [LOG_WAYS-1:0][2:0][7:0] capture_hash;
+  logic [LOG_WAYS-1:0][7:0] lookup_addr_next;
+  logic [LOG_WAYS-1:0][7:0] lookup_addr_q;
+  logic [LOG_WAYS-1:0]      lookup_free;
 
-  // Relocation runs only with an empty queue and no remove in flight, so
-  // that the occupants it has read stay where they are until it writes.
-  assign relocation_ok   = !head_valid && !slot_remove_q && !data_remove_q;
-  assign relocation_bank = relocation_ok && !query_valid && held_valid_q;
-  assign probes_pending  = |slot_probe_q || |data_probe_q;
+  // Only the read and the write of a move take a bank cycle. A read waits
+  // one cycle after a table remove, whose slot is cleared too late for the
+  // read to see it. A write, a load and a return wait while a remove is the
+  // head, because that remove has already matched the stash and the
+  // relocation register.
+  assign remove_waiting      = head_valid && queue_remove_q[0];
+  assign relocation_read_ok  = held_valid_q && !query_valid && !head_act && !slot_remove_q;
+  assign relocation_write_ok = relocation_read_ok && !remove_waiting;
 
-  assign held_load     = relocation_ok && !held_valid_q && stash_valid_q[0];
-  assign held_read     = relocation_bank && step_q == STEP_READ;
-  assign held_probe    = relocation_bank && step_q >= STEP_PROBE0 && step_q <= STEP_PROBE2;
-  assign held_place    = relocation_bank && step_q == STEP_PLACE && |held_free_now;
-  assign held_shift    = relocation_bank && step_q == STEP_DECIDE && !probes_pending && |other_free_flat;
-  assign held_displace = relocation_bank && step_q == STEP_DECIDE && !probes_pending && !(|other_free_flat);
+  assign held_load     = !held_valid_q && stash_valid_q[0] && !remove_waiting && !head_act;
+  assign held_read     = relocation_read_ok && step_q == STEP_READ;
+  assign held_probe    = held_valid_q && step_q >= STEP_PROBE0 && step_q <= STEP_PROBE2;
+  assign held_place    = relocation_write_ok && step_q == STEP_PLACE && |held_free_now;
+  assign held_shift    = relocation_write_ok && step_q == STEP_DECIDE && |other_free_flat;
+  assign held_displace = relocation_write_ok && step_q == STEP_DECIDE && !(|other_free_flat);
   assign held_return   = held_displace && held_moves_q == 4'(MAX_MOVES - 1);
 
-  // A table remove may clear an occupant that was read, so it ends the
-  // session and relocation reads the candidates again later.
-  assign session_end      = head_act && (head_table_remove || head_clear_held);
+  // write cycle, without the probe results
+  assign relocation_write = relocation_write_ok && (step_q == STEP_DECIDE || step_q == STEP_PLACE);
+
+  // A table remove whose candidate slots meet those that were read may clear
+  // an occupant, so it ends the session and the candidates are read again.
+  always_comb begin
+    for (int k = 0; k < LOG_WAYS; k++) begin
+      slot_overlap[k] = head_hash[k] == held_hash_q[k];
+    end
+  end
+
+  assign session_end      = head_act && ((head_table_remove && |slot_overlap) || head_clear_held);
   assign occupant_capture = data_read_q && step_q == STEP_WAIT && !session_end;
 
   // Free slots found by a read or probe stay free until a write lands there.
@@ -425,6 +450,38 @@ module mir_filter
     end
   end
 
+  // Each way looks up, in its own occupancy flops, one alternative slot of
+  // another way's occupant per probe step. The address of each step is
+  // registered in the step before, to keep the step decode off the lookup.
+  always_comb begin
+    for (int k = 0; k < LOG_WAYS; k++) begin
+      for (int i = 0; i < 3; i++) begin
+        capture_hash[k][i] = way_hash(other_way(k, i), bank_rdata[k][32:EPOCH_BITS]);
+      end
+    end
+    for (int j = 0; j < LOG_WAYS; j++) begin
+      if (occupant_capture) begin
+        lookup_addr_next[j] = capture_hash[probed(j, 0)][other_index(probed(j, 0), j)];
+      end else if (step_q == STEP_PROBE0) begin
+        lookup_addr_next[j] = occupant_hash_q[probed(j, 1)][other_index(probed(j, 1), j)];
+      end else begin
+        lookup_addr_next[j] = occupant_hash_q[probed(j, 2)][other_index(probed(j, 2), j)];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_addr_q <= lookup_addr_next;
+  end
+
+  always_comb begin
+    for (int j = 0; j < LOG_WAYS; j++) begin
+      lookup_free[j] = !occupied_q[j][lookup_addr_q[j]] &&
+                       !pending_write(j, lookup_addr_q[j], bank_we_q, bank_addr_q) &&
+                       !pending_write(j, lookup_addr_q[j], hold_we_q, hold_addr_q);
+    end
+  end
+
   // step sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -443,7 +500,7 @@ module mir_filter
     end
   end
 
-  // read and probe results, loaded in the cycle after the slot
+  // read and probe results
   always_ff @(posedge clk) begin
     held_free_q  <= held_free_now;
     other_free_q <= other_free_now;
@@ -451,11 +508,9 @@ module mir_filter
       held_free_q <= capture_free;
     end
     for (int p = 0; p < 3; p++) begin
-      if (data_probe_q[p]) begin
+      if (held_probe && step_q == STEP_PROBE0 + 3'(p)) begin
         for (int j = 0; j < LOG_WAYS; j++) begin
-          other_free_q[probed(j, p)][other_index(probed(j, p), j)] <=
-            !seen_q[j] && !pending_write(j, occupant_hash_q[probed(j, p)][other_index(probed(j, p), j)],
-                                         bank_we_q, bank_addr_q);
+          other_free_q[probed(j, p)][other_index(probed(j, p), j)] <= lookup_free[j];
         end
       end
     end
@@ -470,7 +525,6 @@ module mir_filter
   logic [LOG_WAYS-1:0]                 shift_in;
   logic [LOG_WAYS-1:0][7:0]            shift_addr;
   logic [LOG_WAYS-1:0][ENTRY_BITS-1:0] shift_entry;
-  logic [LOG_WAYS-1:0][7:0]            probe_addr;
   logic [LOG_WAYS-1:0]                 victim_way;
   logic [LOG_WAYS-1:0]                 bank_ce_next;
   logic [LOG_WAYS-1:0]                 bank_we_next;
@@ -493,18 +547,6 @@ module mir_filter
           shift_in[other_way(k, i)]    = 1'b1;
           shift_addr[other_way(k, i)]  = occupant_hash_q[k][i];
           shift_entry[other_way(k, i)] = {occupant_key_q[k], occupant_tag_q[k]};
-        end
-      end
-    end
-  end
-
-  // each way probes one alternative slot of another way's occupant
-  always_comb begin
-    probe_addr = held_hash_q;
-    for (int p = 0; p < 3; p++) begin
-      if (step_q == STEP_PROBE0 + 3'(p)) begin
-        for (int j = 0; j < LOG_WAYS; j++) begin
-          probe_addr[j] = occupant_hash_q[probed(j, p)][other_index(probed(j, p), j)];
         end
       end
     end
@@ -534,8 +576,6 @@ module mir_filter
       bank_addr_next = head_hash;
     end else if (held_read) begin
       bank_ce_next = '1;
-    end else if (held_probe) begin
-      bank_addr_next = probe_addr;
     end else if (held_place) begin
       bank_ce_next = held_first;
       bank_we_next = held_first;
@@ -563,11 +603,9 @@ module mir_filter
       slot_query_q  <= 1'b0;
       slot_remove_q <= 1'b0;
       slot_read_q   <= 1'b0;
-      slot_probe_q  <= '0;
       data_query_q  <= 1'b0;
       data_remove_q <= 1'b0;
       data_read_q   <= 1'b0;
-      data_probe_q  <= '0;
     end else begin
       bank_ce_q     <= bank_ce_next;
       bank_we_q     <= bank_we_next;
@@ -575,11 +613,9 @@ module mir_filter
       slot_query_q  <= query_valid;
       slot_remove_q <= head_act && head_table_remove;
       slot_read_q   <= held_read;
-      slot_probe_q  <= held_probe ? 3'b001 << (step_q - STEP_PROBE0) : 3'b000;
       data_query_q  <= slot_query_q;
       data_remove_q <= slot_remove_q;
       data_read_q   <= slot_read_q;
-      data_probe_q  <= slot_probe_q;
     end
   end
 
@@ -590,7 +626,7 @@ module mir_filter
 
   mir_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (head_act || relocation_bank),
+    .enable      (head_act || relocation_write),
     .test_enable (test_en),
     .gated_clk   (bank_write_clk)
   );
@@ -880,7 +916,7 @@ module mir_filter
   // The first empty entry is written in every cycle that may push, and is
   // set valid only when the insert or returned key really goes there. This
   // keeps the candidate and probe results off the data path.
-  assign return_slot = relocation_bank && step_q == STEP_DECIDE && held_moves_q == 4'(MAX_MOVES - 1);
+  assign return_slot = relocation_write_ok && step_q == STEP_DECIDE && held_moves_q == 4'(MAX_MOVES - 1);
   assign stash_fill  = (head_act && head_insert) || return_slot;
   assign stash_push  = (head_act && head_to_stash) || held_return;
   assign stash_entry = head_act ? {queue_key_q[0], queue_tag_q[0]} :
@@ -1019,9 +1055,7 @@ module mir_filter
     for (int k = 0; k < LOG_WAYS; k++) begin
       occupant_key_q[k] <= bank_rdata[k][32:EPOCH_BITS];
       occupant_tag_q[k] <= bank_rdata[k][EPOCH_BITS-1:0];
-      for (int i = 0; i < 3; i++) begin
-        occupant_hash_q[k][i] <= way_hash(other_way(k, i), bank_rdata[k][32:EPOCH_BITS]);
-      end
+      occupant_hash_q[k] <= capture_hash[k];
     end
   end
 
@@ -1043,8 +1077,10 @@ module mir_filter
   // Assertions
   // ==========================================================================
 
-  a_update_gap : assert property (@(posedge clk) disable iff (!rst_n)
-    !flt_upd_valid || !($past(flt_upd_valid) || $past(flt_upd_valid, 2) || $past(flt_upd_valid, 3)));
+  for (genvar k = 1; k < FILTER_UPDATE_GAP; k++) begin : g_gap_check
+    a_update_gap : assert property (@(posedge clk) disable iff (!rst_n)
+      !flt_upd_valid || !$past(flt_upd_valid, k));
+  end
 
   a_queue_room : assert property (@(posedge clk) disable iff (!rst_n)
     !queue_push || !queue_valid_q[QUEUE_DEPTH-1] || head_act);

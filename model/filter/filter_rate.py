@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# filter_rate.py : completion log drop rate under fill and churn
+# filter_rate.py : completion log overflow under paced fill and churn
 # ============================================================================
 
 import argparse
@@ -11,6 +11,9 @@ WAYS = 4
 SETS = 256
 STASH_ENTRIES = 8
 MAX_MOVES = 8
+QUEUE_DEPTH = 4
+URGENT_AGE = 2
+LIVE_ENTRIES = 768
 
 # Each mask selects the key bits XORed into one bit of h_k, bit 0 first.
 # The key is {qid[6:0], cid[15:0]}, so bits 22:16 are qid[6:0].
@@ -20,6 +23,9 @@ HASH_MASKS = (
     (0x1082B2, 0x096044, 0x484040, 0x232520, 0x540242, 0x007AA0, 0x07048A, 0x2C0C09),
     (0x19C005, 0x301216, 0x5C0841, 0x02A88A, 0x002B91, 0x611048, 0x222650, 0x0A50A8),
 )
+
+# relocation steps
+READ, WAIT, PROBE0, PROBE1, PROBE2, DECIDE, PLACE = range(7)
 
 
 # ============================================================================
@@ -47,127 +53,283 @@ def build_tables(masks):
 HASH_TABLES = build_tables(HASH_MASKS)
 
 
-@functools.lru_cache(maxsize=1 << 14)
+@functools.lru_cache(maxsize=1 << 16)
 def slots(key):
     low, mid, high = key & 0xFF, (key >> 8) & 0xFF, key >> 16
     return tuple(tables[0][low] ^ tables[1][mid] ^ tables[2][high] for tables in HASH_TABLES)
 
 
+def other_ways(way):
+    return [other for other in range(WAYS) if other != way]
+
+
+def probed(way, step):
+    # occupant whose alternative slot in this way is looked up at a probe step
+    return (way + step + 1) % WAYS
+
+
 # ============================================================================
-# Log
+# Designs
 # ============================================================================
 
-class Log:
+# Bank use of one relocation move. In the earlier design each probe was a
+# bank cycle, every bank step waited for an empty update queue, and every
+# remove that reached the table ended the attempt.
+DESIGNS = {
+    "probe-read": dict(probe_bank=True, abort_any_remove=True),
+    "flop-probe": dict(probe_bank=False, abort_any_remove=False),
+}
 
-    def __init__(self):
+
+# ============================================================================
+# Filter
+# ============================================================================
+
+class Filter:
+
+    def __init__(self, design, query_share, rng):
+        self.design = design
+        self.query_share = query_share
+        self.rng = rng
         self.table = [[None] * SETS for _ in range(WAYS)]
         self.stash = []
+        self.queue = []
+        self.head_probed = False
+        self.ready = False
+        self.query_request = False
+        self.query_valid = False
+        self.remove_slot = False
+        self.remove_data = False
         self.held = None
+        self.held_hash = None
         self.moves = 0
         self.victim = 0
-        self.drops = 0
+        self.step = READ
+        self.read_cycle = 0
+        self.probe_done = 0
+        self.occupants = [None] * WAYS
+        self.held_free = [False] * WAYS
+        self.other_free = {}
+        self.cycle = 0
+        self.overflows = 0
+        self.peak = 0
+        self.relocations = 0
+        self.bank_cycles = 0
 
     def room(self):
         return len(self.stash) + (self.held is not None) < STASH_ENTRIES
 
-    def free_way(self, key):
-        for way, index in enumerate(slots(key)):
-            if self.table[way][index] is None:
-                return way
-        return None
+    def empty(self, way, index):
+        return self.table[way][index] is None
 
-    def insert(self, key):
-        way = self.free_way(key)
-        if way is not None:
-            self.table[way][slots(key)[way]] = key
-        elif self.room():
+    # ------------------------------------------------------------ head
+    def head_insert(self, key):
+        candidates = slots(key)
+        for way in range(WAYS):
+            if self.empty(way, candidates[way]):
+                self.table[way][candidates[way]] = key
+                return
+        if self.room():
             self.stash.append(key)
         else:
-            self.drops += 1
+            self.overflows += 1
 
-    def remove(self, key):
+    def head_remove(self, key):
+        # returns True when a relocation attempt must end
         if self.held == key:
             self.held = None
-            return
+            return True
         if key in self.stash:
             self.stash.remove(key)
-            return
-        for way, index in enumerate(slots(key)):
-            if self.table[way][index] == key:
-                self.table[way][index] = None
-                return
-
-    def relocate_step(self):
-        key = self.held
+            return False
         candidates = slots(key)
-        self.moves += 1
+        for way in range(WAYS):
+            if self.table[way][candidates[way]] == key:
+                self.table[way][candidates[way]] = None
+                break
+        self.remove_next = True
+        if self.held is None:
+            return False
+        if self.design["abort_any_remove"]:
+            return True
+        return any(candidates[way] == self.held_hash[way] for way in range(WAYS))
 
-        way = self.free_way(key)
-        if way is not None:
-            self.table[way][candidates[way]] = key
-            self.held = None
-            return
+    # ------------------------------------------------------------ relocation
+    def load(self):
+        self.held = self.stash.pop(0)
+        self.held_hash = slots(self.held)
+        self.moves = 0
+        self.step = READ
 
-        occupants = [self.table[way][candidates[way]] for way in range(WAYS)]
-        for way, occupant in enumerate(occupants):
+    def capture(self):
+        self.occupants = [self.table[way][self.held_hash[way]] for way in range(WAYS)]
+        self.held_free = [occupant is None for occupant in self.occupants]
+        self.other_free = {}
+
+    def probe(self, step):
+        for way in range(WAYS):
+            owner = probed(way, step)
+            occupant = self.occupants[owner]
+            index = slots(occupant)[way]
+            self.other_free[(owner, way)] = self.empty(way, index)
+
+    def place(self):
+        for way in range(WAYS):
+            if self.held_free[way] and self.empty(way, self.held_hash[way]):
+                self.table[way][self.held_hash[way]] = self.held
+                self.held = None
+                return True
+        return False
+
+    def shift_or_displace(self):
+        for owner in range(WAYS):
+            occupant = self.occupants[owner]
             targets = slots(occupant)
-            for other in range(WAYS):
-                if other != way and self.table[other][targets[other]] is None:
-                    self.table[other][targets[other]] = occupant
-                    self.table[way][candidates[way]] = key
+            for way in other_ways(owner):
+                if self.other_free[(owner, way)] and self.empty(way, targets[way]):
+                    self.table[way][targets[way]] = occupant
+                    self.table[owner][self.held_hash[owner]] = self.held
                     self.held = None
                     return
 
         victim = self.victim
-        self.victim = (self.victim + 1) % WAYS
-        self.table[victim][candidates[victim]] = key
-        self.held = occupants[victim]
+        self.victim = (victim + 1) % WAYS
+        displaced = self.occupants[victim]
+        self.table[victim][self.held_hash[victim]] = self.held
+        self.moves += 1
         if self.moves == MAX_MOVES:
-            self.stash.append(self.held)
+            self.stash.append(displaced)
             self.held = None
+        else:
+            self.held = displaced
+            self.held_hash = slots(displaced)
 
-    def relocate(self, budget):
-        # A load from the stash takes no bank cycle, so only moves count
-        # against the budget.
-        while budget:
-            if self.held is None:
-                if not self.stash:
-                    return
-                self.held = self.stash.pop(0)
-                self.moves = 0
-            self.relocate_step()
-            budget -= 1
+    # ------------------------------------------------------------ one cycle
+    def tick(self, update):
+        design = self.design
+        query_valid = self.query_valid
+        head_valid = bool(self.queue)
+        head_act = head_valid and self.head_probed and not query_valid
+        urgent = head_valid and self.queue[0][2] == URGENT_AGE and not head_act and self.ready
+        if design["probe_bank"]:
+            quiet = not head_valid and not self.remove_slot and not self.remove_data
+            bank_free = quiet and not query_valid
+            write_ok = bank_free
+        else:
+            quiet = not (head_valid and self.queue[0][0])
+            bank_free = not query_valid and not head_act and not self.remove_slot
+            write_ok = bank_free and quiet
+        probe_ok = bank_free if design["probe_bank"] else True
+
+        # relocation step, from the state at the start of the cycle
+        moved = False
+        held = self.held is not None
+        step = self.step
+        next_step = step
+        if not held:
+            if quiet and self.stash:
+                self.load()
+                next_step = READ
+        elif step == READ:
+            if bank_free:
+                self.bank_cycles += 1
+                self.read_cycle = self.cycle
+                next_step = WAIT
+        elif step == WAIT:
+            if self.cycle == self.read_cycle + 2:
+                self.capture()
+                next_step = PLACE if any(self.held_free) else PROBE0
+        elif step in (PROBE0, PROBE1, PROBE2):
+            if probe_ok:
+                if design["probe_bank"]:
+                    self.bank_cycles += 1
+                self.probe(step - PROBE0)
+                self.probe_done = self.cycle
+                next_step = step + 1
+        elif step == DECIDE:
+            # a probe read lands two cycles after its bank cycle
+            ready = not design["probe_bank"] or self.cycle >= self.probe_done + 3
+            if write_ok and ready:
+                self.bank_cycles += 1
+                self.shift_or_displace()
+                moved = True
+                next_step = READ
+        elif step == PLACE:
+            if not any(self.held_free[way] and self.empty(way, self.held_hash[way])
+                       for way in range(WAYS)):
+                next_step = READ
+            elif write_ok:
+                self.bank_cycles += 1
+                self.place()
+                moved = True
+                next_step = READ
+
+        # head of the update queue
+        self.remove_next = False
+        if head_act:
+            self.bank_cycles += 1
+            remove, key, _ = self.queue.pop(0)
+            if remove:
+                if self.head_remove(key):
+                    next_step = READ
+            else:
+                self.head_insert(key)
+        if moved:
+            self.relocations += 1
+        self.peak = max(self.peak, len(self.stash) + (self.held is not None))
+        self.step = next_step
+        self.head_probed = bool(self.queue) and not head_act
+
+        for entry in self.queue:
+            entry[2] = min(entry[2] + 1, URGENT_AGE)
+        if update is not None:
+            assert len(self.queue) < QUEUE_DEPTH
+            self.queue.append([update[0], update[1], 0])
+
+        self.remove_data = self.remove_slot
+        self.remove_slot = self.remove_next
+
+        # query port
+        accepted = self.query_request and self.ready
+        self.query_valid = accepted
+        if accepted or not self.query_request:
+            self.query_request = self.rng.random() < self.query_share
+        self.ready = len(self.queue) < 3 and not urgent
+        self.cycle += 1
 
 
 # ============================================================================
 # Workloads
 # ============================================================================
 
-def random_key(rng, queue_next):
+def random_key(rng, state):
     return rng.getrandbits(23)
 
 
-def sequential_key(rng, queue_next):
-    qid = rng.randrange(128)
-    cid = queue_next[qid]
-    queue_next[qid] = (cid + 1) & 0xFFFF
-    return qid << 16 | cid
+def counted_key(rng, state):
+    # random queue, one cid counter for every queue, as the testbench posts
+    state["cid"] = (state["cid"] + 1) & 0xFFFF
+    return rng.randrange(128) << 16 | state["cid"]
 
 
-def run(rng, live_target, churn, budget, new_key):
-    log = Log()
+def run(rng, design, gap, query_share, churn, new_key):
+    log = Filter(DESIGNS[design], query_share, rng)
     live = []
     present = set()
-    queue_next = [rng.getrandbits(16) for _ in range(128)]
+    state = {"cid": rng.getrandbits(16)}
+
+    def paced(update):
+        log.tick(update)
+        for _ in range(gap - 1):
+            log.tick(None)
 
     def post():
-        key = new_key(rng, queue_next)
+        key = new_key(rng, state)
         while key in present:
-            key = new_key(rng, queue_next)
+            key = new_key(rng, state)
         live.append(key)
         present.add(key)
-        log.insert(key)
-        log.relocate(budget)
+        paced((False, key))
 
     def retire():
         index = rng.randrange(len(live))
@@ -175,18 +337,20 @@ def run(rng, live_target, churn, budget, new_key):
         live[index] = live[-1]
         live.pop()
         present.discard(key)
-        log.remove(key)
-        log.relocate(budget)
+        paced((True, key))
 
-    for _ in range(live_target):
+    for _ in range(LIVE_ENTRIES):
         post()
-    fill_drops = log.drops
+    fill = log.overflows
 
     for _ in range(churn):
         retire()
         post()
 
-    return fill_drops, log.drops - fill_drops
+    # drain, so that a late drop is counted
+    for _ in range(64):
+        log.tick(None)
+    return fill, log.overflows - fill, log.relocations, log.peak
 
 
 # ============================================================================
@@ -194,34 +358,39 @@ def run(rng, live_target, churn, budget, new_key):
 # ============================================================================
 
 def main():
-    parser = argparse.ArgumentParser(description="Completion log drop rate.")
+    parser = argparse.ArgumentParser(description="Completion log overflow at the paced update rate.")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--runs", type=int, default=10)
-    parser.add_argument("--churn", type=int, default=20000)
-    parser.add_argument("--moves", type=int, default=8,
-                        help="relocation moves between two updates")
+    parser.add_argument("--churn", type=int, default=2000,
+                        help="retire and post pairs per run")
+    parser.add_argument("--design", choices=sorted(DESIGNS), default="flop-probe")
+    parser.add_argument("--gaps", type=int, nargs="+", default=[4, 8, 16])
+    parser.add_argument("--queries", type=float, nargs="+", default=[0.3, 0.6])
     args = parser.parse_args()
 
-    rng = random.Random(args.seed)
-    workloads = (("random keys", random_key), ("sequential cids", sequential_key))
-    loads = (768, WAYS * SETS - STASH_ENTRIES)
-
-    print(f"seed {args.seed}, {args.runs} runs, {args.churn} churn updates per run, "
-          f"{args.moves} relocation moves between updates")
+    workloads = (("random keys", random_key), ("counted cids", counted_key))
+    print(f"design {args.design}, seed {args.seed}, {args.runs} runs of {LIVE_ENTRIES} posts "
+          f"and {args.churn} retire and post pairs")
     print()
-    print(f"{'live':>6}  {'workload':<16} {'fill drops':>10} {'churn drops':>11} "
-          f"{'inserts':>9} {'drop rate':>10}")
-    for live_target in loads:
-        for name, new_key in workloads:
-            fill_drops = 0
-            churn_drops = 0
-            for _ in range(args.runs):
-                fill, churn = run(rng, live_target, args.churn, args.moves, new_key)
-                fill_drops += fill
-                churn_drops += churn
-            inserts = args.runs * args.churn
-            print(f"{live_target:>6}  {name:<16} {fill_drops:>10} {churn_drops:>11} "
-                  f"{inserts:>9} {churn_drops / inserts:>10.2e}")
+    print(f"{'gap':>4} {'queries':>8}  {'workload':<13} {'fill drops':>10} {'fill runs':>9} "
+          f"{'churn drops':>11} {'churn runs':>10} {'churn rate':>10} {'moves':>7} {'peak':>5}")
+    for gap in args.gaps:
+        for query_share in args.queries:
+            for name, new_key in workloads:
+                rng = random.Random(args.seed)
+                fill_drops = churn_drops = fill_runs = churn_runs = moves = peak = 0
+                for _ in range(args.runs):
+                    fill, churn, relocations, run_peak = run(rng, args.design, gap, query_share,
+                                                      args.churn, new_key)
+                    fill_drops += fill
+                    churn_drops += churn
+                    fill_runs += fill > 0
+                    churn_runs += churn > 0
+                    moves += relocations
+                    peak = max(peak, run_peak)
+                inserts = args.runs * args.churn
+                print(f"{gap:>4} {query_share:>8.0%}  {name:<13} {fill_drops:>10} {fill_runs:>9} "
+                      f"{churn_drops:>11} {churn_runs:>10} {churn_drops / inserts:>10.2e} {moves:>7} {peak:>5}")
 
 
 if __name__ == "__main__":
