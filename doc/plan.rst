@@ -495,7 +495,10 @@ the stash holds at most 7 entries. It stays at zero up to 40% queries and
 drops about 2% of churn inserts at 60%; at a gap of 8 it drops none at 60%.
 Relocation has no bank cycle of its own, so a completion engine that queries
 on more than 40% of cycles while the log is near 768 entries can overflow the
-stash. The sustained workload must show no overflow.
+stash. Queries come for taken-over queues, which exist only after a
+failover, when the receiver has stopped and the log takes no inserts; heavy
+queries and heavy inserts therefore meet only if queues are taken over
+while the peer runs again. The sustained workload must show no overflow.
 
 11 Unit interfaces
 ==================
