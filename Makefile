@@ -8,7 +8,7 @@ CONFIG   := signoff/$(DESIGN).toml
 THREADS  ?= 8
 RTL      := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all lint bench bench-mutants early ci signoff clean filter-rate
+.PHONY: all lint bench bench-ci early ci signoff clean filter-rate
 
 all: lint sim
 
@@ -27,8 +27,9 @@ include scripts/measure_targets.mk
 # ----------------------------------------------------------------------------
 
 lint:
+	mkdir -p $(BUILD)
 	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
-	  --top-module $(DESIGN) -Irtl $(RTL) tb/sram/*.sv tb/cells/*.sv \
+	  --top-module $(DESIGN) -Irtl $(RTL) tb/sram/*.sv tb/ICGx1_ASAP7_75t_R.sv \
 	  2>&1 | tee $(BUILD)/lint.log
 	! grep -q '%Error' $(BUILD)/lint.log
 
@@ -46,14 +47,17 @@ filter-rate:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-bench-mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
+bench-ci:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
 early: $(BUILD)/$(DESIGN)/place/$(DESIGN).def
 	signoff run $(CONFIG) --early $< --out $(BUILD)/signoff/early
 
 signoff:
 	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)
+
+ci:
+	scripts/run_ci.sh
 
 clean:
 	rm -rf $(BUILD)/*

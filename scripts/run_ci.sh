@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_ci.sh : run the CI steps and count the results
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "ci: step $name: $*"
+  if "$@" >"$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: step $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: step $name FAILED in $((SECONDS - start)) s; last lines of its log:"
+    tail -n 40 "$log_dir/$name.log"
+  fi
+}
+
+# Steps in order; later steps read what earlier ones built
+step bench      make bench-ci
+step synthesis  make synth
+step placement  make place
+step equivalence make equiv
+step early      make early
+step floorplan  make check-floorplan
+step scan       make scan-sim
+step xcheck     make xcheck
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
