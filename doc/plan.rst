@@ -500,6 +500,132 @@ failover, when the receiver has stopped and the log takes no inserts; heavy
 queries and heavy inserts therefore meet only if queues are taken over
 while the peer runs again. The sustained workload must show no overflow.
 
+8 Register ring
+===============
+
+8.1 Frames
+----------
+
+The ring carries 16-bit words, one register stage per node. A frame is three
+consecutive valid words: a header, data bits 31:16 and data bits 15:0. The
+ring master leaves at least one idle cycle between frames and waits for the
+response to each request before it sends the next one to this node.
+
+========= ===================================================================
+Bits      Header field
+========= ===================================================================
+15:12     node address; this engine is node 1
+11:10     operation: 0 read request, 1 write request, 2 read response,
+          3 write response
+9:8       status, in responses: 0 good, 1 core in reset, 2 busy, 3 bad address
+7:0       register address
+========= ===================================================================
+
+A frame for another node, and every response frame, passes through unchanged
+one cycle later. A request to node 1 is taken off the ring; the node sends its
+response (the same address, and the read data or the written data) in the
+first idle gap, five ring cycles after the request's last word on a quiet
+ring. Passing frames are never dropped, reordered or interleaved with a
+response; they may be delayed behind it by up to three cycles and may follow
+it with no idle cycle. A request that arrives while an access is in flight is
+answered with status busy (data 0) after the response in progress; a further
+request while that busy answer waits is dropped with no response. A read
+answered with status 1 or 3 carries data 0.
+
+8.2 Crossing and resets
+-----------------------
+
+An access crosses to the core by a four-phase request and acknowledge through
+two-flop synchronizers, with address, data and operation held until the
+acknowledge returns. A core reset makes the node complete the access with
+status 1 (core in reset), and the core's handshake flops clear only while the
+synchronized request is low, with no core reset of their own, so a reset of either domain never returns stale
+data as good or repeats an access. A ring reset clears only the node and its
+access registers: configuration is in the core domain and is kept, and an
+access in flight is abandoned with no response (a write may have taken
+effect). A write that meets a core reset may also take effect and still be
+answered with status 1. After completing an access with status 1 the node
+waits five ring cycles before it takes a new request, because the core's late
+acknowledge must fall first; this holds while ``ring_clk`` is no faster than
+``core_clk``.
+
+8.3 Registers
+-------------
+
+All registers are 32 bits in the core domain and are cleared by core reset.
+
+======= ================ ===== ===================================================
+Address Name             Access Fields
+======= ================ ===== ===================================================
+0x00    ID               RO    0x4D495201
+0x01    CTRL             WO    [0] FAILOVER_END, [1] CLEAR_COUNTERS; reads 0
+0x02    STATUS           RO    [0] tx synced, [1] rx synced, [2] link up,
+                               [5:3] fo_state
+0x03    RETX_TIMEOUT     RW    [15:0] cycles, default 1,024
+0x04    DRAIN_TIME       RW    [15:0] cycles, default 256
+0x05    EPOCH            RO    [9:0] epoch
+0x06    ERR_INJECT       RW    [8:0] bit A, [24:16] bit B, [30] double, [31] arm
+0x07    SCRATCH          RW    any value
+0x10+i  COUNT[i]         RO    event counter i, wraps
+======= ================ ===== ===================================================
+
+Events are counted one cycle after they occur. CLEAR_COUNTERS wins over an
+event in the same cycle, and a write of ERR_INJECT wins over the clearing of
+``arm``. A bit position of ERR_INJECT is ``128 w + b``: bit b of word w of the
+encoded bank row. When armed, the next context write flips bit A (and bit B
+when double is set) as it is stored, and ``arm`` then clears. Any other
+address, and a write to a read-only register, answers status 3.
+
+The counters, in order from 0x10: flits sent (new flits and resends),
+flits accepted, CRC errors, sequence drops, NAKs sent, NAKs received,
+time-outs, acknowledgement parity errors, protocol errors, update errors,
+context records with a corrected word, context records with an uncorrectable
+word, filter overflows, duplicate answers, relocation moves, and completed SYNC
+exchanges.
+
+9 Clocks, resets and modes
+==========================
+
+There are two clocks and two modes. In mode ``func``, ``core_clk`` runs at
+1.111 ns and ``ring_clk`` at 5.0 ns, asynchronous to each other. In mode
+``shift`` both run at 10 ns with ``scan_en`` held at 1. Chains never mix
+clocks, so no lockup latches are needed.
+
+Each domain has an active-low reset that asserts asynchronously and releases
+through a two-flop synchronizer; these four flops are the only ones outside
+the scan chains. All other flops have a synchronous reset or none.
+
+- A core reset alone clears every core register, ends failover and resets the
+  link state. SRAM contents are kept and made unreachable. The ring node
+  completes accesses to core registers with status 1 during the reset.
+- A ring reset alone clears only the ring node; mirroring goes on.
+- While a domain's reset is asserted, and in the first cycle after its
+  synchronizer releases, every ready and valid output of that domain is low.
+  Each is gated after its register by the raw reset and the synchronizer
+  output, so no handshake completes between reset assertion and the next
+  edge. The first transfer after release is taken normally.
+- A synchronizer releases at the second rising edge of its clock after the
+  reset input rises, and the domain's logic leaves reset at the third. Inputs
+  without a ready (``lrx_*``, ``lrx_ack_*``, ``peer_fail``, ``ring_in_*``)
+  are taken from the third edge on, and words present at earlier edges are
+  ignored; a ring frame whose header was ignored is dropped whole, because
+  the node realigns its frame count at the next idle cycle. Ready outputs rise
+  after the third edge at the earliest.
+
+The external delays, against the mean clock arrival at the port registers,
+are 400 ps on the capture, replay and filter ports, 450 ps on the link ports,
+550 ps on ``peer_fail`` and 2.25 ns on the ring ports.
+
+10 Performance
+==============
+
+The link carries one flit per cycle in each direction, so a context delta
+is sent and applied every six cycles. The walker sends one context every two
+cycles and the filter answers four cycles after a query is accepted. The
+sustained workload prints these as ``FIGURE tx_delta_cycles``, ``FIGURE
+rx_delta_cycles``, ``FIGURE replay_context_cycles`` and ``FIGURE
+filter_latency_cycles``; the limits are 6, 6, 2 and 5.
+
 11 Unit interfaces
 ==================
 
