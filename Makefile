@@ -29,7 +29,7 @@ include scripts/measure_targets.mk
 lint:
 	mkdir -p $(BUILD)
 	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
-	  --top-module $(DESIGN) -Irtl $(RTL) tb/sram/*.sv tb/ICGx1_ASAP7_75t_R.sv \
+	  --top-module $(DESIGN) -Irtl $(RTL) tb/sram/*.sv tb/cells/*.sv \
 	  2>&1 | tee $(BUILD)/lint.log
 	! grep -q '%Error' $(BUILD)/lint.log
 

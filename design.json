@@ -51,13 +51,32 @@
   "bench": {
     "top": "tb_shavano_mir",
     "files": [
+      "model/ref/mir_ref_pkg.sv",
+      "tb/tb_pkg.sv",
+      "model/ref/mir_ref.sv",
+      "tb/tb_peer.sv",
+      "tb/tb_queue_manager.sv",
+      "tb/tb_ring_master.sv",
       "tb/tb_shavano_mir.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=link_errors",
+      "+test=core_reset",
+      "+test=ring",
+      "+test=retrain",
+      "+test=failover",
+      "+test=failover_restart",
+      "+test=contention",
+      "+test=fill",
+      "+test=secded",
+      "+test=reset_edge"
     ]
   },
   "spec": "doc/plan.rst",

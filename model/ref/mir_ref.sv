@@ -1,0 +1,1083 @@
+// ============================================================================
+// mir_ref.sv : reference model and scoreboard of the mirror engine
+// ============================================================================
+
+module mir_ref
+  import mir_ref_pkg::*;
+(
+  input logic         core_clk,
+  input logic         core_rst_n,
+  input logic         ring_clk,
+  input logic         ring_rst_n,
+  input logic         cap_valid,
+  input logic         cap_ready,
+  input logic [255:0] cap_data,
+  input logic         rpl_valid,
+  input logic         rpl_ready,
+  input logic [255:0] rpl_data,
+  input logic         rpl_last,
+  input logic         flt_req_valid,
+  input logic         flt_req_ready,
+  input logic [6:0]   flt_req_qid,
+  input logic [15:0]  flt_req_cid,
+  input logic         flt_rsp_valid,
+  input logic         flt_rsp_dup,
+  input logic         ltx_valid,
+  input logic         ltx_ready,
+  input logic [127:0] ltx_flit,
+  input logic         ltx_ack_valid,
+  input logic         ltx_ack_nak,
+  input logic [9:0]   ltx_ack_seq,
+  input logic         ltx_ack_par,
+  input logic         lrx_valid,
+  input logic [127:0] lrx_flit,
+  input logic         lrx_ack_valid,
+  input logic         lrx_ack_nak,
+  input logic [9:0]   lrx_ack_seq,
+  input logic         lrx_ack_par,
+  input logic         lrx_link_up,
+  input logic         peer_fail,
+  input logic         ring_out_valid
+);
+
+  // ==========================================================================
+  // Errors and time
+  // ==========================================================================
+
+  int      errors = 0;
+  longint  cycle = 0;
+  int      release_edges = 0;
+  int      ring_release_edges = 0;
+  bit      core_active = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40) $display("BENCH ERROR model cycle %0d: %s", cycle, text);
+  endfunction
+
+  // ==========================================================================
+  // Failover state as seen at the ports
+  // ==========================================================================
+
+  typedef enum int { FO_NORMAL = 0, FO_DRAIN = 1, FO_STOPPED = 2, FO_DONE = 4 } fo_t;
+
+  fo_t     fo = FO_NORMAL;
+  longint  fo_entry_cycle = -1000;
+  longint  fo_stop_cycle = -1000;
+  longint  fo_end_cycle = -1000;
+  bit      fo_end_pending = 0;
+  int      drain_idle = 0;
+  bit      peer_fail_seen = 0;
+
+  // ==========================================================================
+  // Registers and counters
+  // ==========================================================================
+
+  logic [15:0] cfg_retx_timeout = 16'd1024;
+  logic [15:0] cfg_drain_time   = 16'd256;
+  logic [31:0] cfg_err_inject   = '0;
+  logic [31:0] cfg_scratch      = '0;
+  bit          scratch_either   = 0;
+  logic [31:0] scratch_other    = '0;
+  logic [9:0]  epoch            = '0;
+  int          count [16];
+  bit          count_exact [16];
+
+  initial begin
+    foreach (count[i]) count[i] = 0;
+    foreach (count_exact[i]) count_exact[i] = 1;
+    count_exact[6]  = 0;
+    count_exact[14] = 0;
+  end
+
+  // ==========================================================================
+  // Mirror
+  // ==========================================================================
+
+  logic [479:0] ctx_data [CTX_ENTRIES];
+  bit           ctx_valid [CTX_ENTRIES];
+  bit           ctx_posted [CTX_ENTRIES];
+  bit           ctx_confirmed [CTX_ENTRIES];
+  logic [511:0] ctx_flip [CTX_ENTRIES];
+  logic [6:0]   ctx_qid [CTX_ENTRIES];
+  logic [15:0]  ctx_cid [CTX_ENTRIES];
+  logic [63:0]  qp_data [128];
+  bit           qp_written [128];
+  logic [255:0] rsv_data [64];
+  bit           rsv_written [64];
+
+  initial begin
+    for (int i = 0; i < CTX_ENTRIES; i++) begin
+      ctx_data[i]      = '0;
+      ctx_valid[i]     = 0;
+      ctx_posted[i]    = 0;
+      ctx_confirmed[i] = 0;
+      ctx_flip[i]      = '0;
+      ctx_qid[i]       = '0;
+      ctx_cid[i]       = '0;
+    end
+    for (int i = 0; i < 128; i++) begin
+      qp_data[i]    = '0;
+      qp_written[i] = 0;
+    end
+    for (int i = 0; i < 64; i++) begin
+      rsv_data[i]    = '0;
+      rsv_written[i] = 0;
+    end
+  end
+
+  function automatic void mirror_clear();
+    for (int i = 0; i < CTX_ENTRIES; i++) begin
+      ctx_valid[i]     = 0;
+      ctx_posted[i]    = 0;
+      ctx_confirmed[i] = 0;
+    end
+    for (int i = 0; i < 128; i++) qp_written[i] = 0;
+    for (int i = 0; i < 64; i++) rsv_written[i] = 0;
+  endfunction
+
+  function automatic int pending_contexts();
+    int total = 0;
+    for (int i = 0; i < CTX_ENTRIES; i++) total += int'(ctx_valid[i] && !ctx_confirmed[i]);
+    return total;
+  endfunction
+
+  // ==========================================================================
+  // Completion log
+  // ==========================================================================
+
+  // Answers are exact for updates carried by flits taken eight or more edges
+  // before the query. A local retire enters the log from capture, so it is
+  // stamped eight edges later than its beat to give it a window of sixteen.
+  localparam int LOG_WINDOW   = 8;
+  localparam int LOCAL_WINDOW = 16;
+
+  typedef struct {
+    longint      stamp;
+    logic [22:0] key;
+    int          delta;
+  } log_event_t;
+
+  int          log_count [logic [22:0]];
+  log_event_t  log_events [$];
+  int          live_keys = 0;
+
+  // ---------------------------------------------------------------- coverage of the checks
+  int acks_checked      = 0;
+  int beats_checked     = 0;
+  int sync_acks_checked = 0;
+  int reads_checked     = 0;
+  int posted_in_drain   = 0;
+  int query_stalls      = 0;
+  int confirmed_skipped = 0;
+  int ack_latency_min   = 1000;
+  int ack_latency_max   = 0;
+
+  bit trace_log = 0;
+
+  initial trace_log = $test$plusargs("trace_log");
+
+  function automatic void log_update(logic [22:0] key, int delta, longint stamp);
+    log_event_t entry;
+    int         now;
+    if (trace_log) $display("trace %0d log %s qid %0d cid %04h, %0d live", stamp, delta > 0 ? "insert" : "remove", key[22:16], key[15:0], live_keys);
+    now = log_count.exists(key) ? log_count[key] : 0;
+    if (delta < 0 && now == 0) return;
+    log_count[key] = now + delta;
+    if (now == 0 && delta > 0) live_keys++;
+    if (now + delta == 0) begin
+      live_keys--;
+      log_count.delete(key);
+    end
+    entry.stamp  = stamp;
+    entry.key   = key;
+    entry.delta = delta;
+    log_events.push_back(entry);
+  endfunction
+
+  // Bit 0: the answer may be 0, bit 1: the answer may be 1
+  function automatic logic [1:0] log_allowed(logic [22:0] key, longint query_edge);
+    int         present;
+    int         history [$];
+    logic [1:0] allowed;
+    present = log_count.exists(key) ? log_count[key] : 0;
+    for (int i = log_events.size() - 1; i >= 0; i--) begin
+      if (log_events[i].stamp <= query_edge - LOG_WINDOW) break;
+      if (log_events[i].key != key) continue;
+      present -= log_events[i].delta;
+      if (log_events[i].stamp <= query_edge) history.push_front(log_events[i].delta);
+    end
+    allowed = present > 0 ? 2'b10 : 2'b01;
+    foreach (history[i]) begin
+      present += history[i];
+      allowed |= present > 0 ? 2'b10 : 2'b01;
+    end
+    return allowed;
+  endfunction
+
+  function automatic bit log_has(logic [6:0] qid, logic [15:0] cid);
+    return log_count.exists({qid, cid});
+  endfunction
+
+  // ==========================================================================
+  // Local update stream
+  // ==========================================================================
+
+  typedef struct {
+    update_t update;
+    int      generation;
+    longint  stamp;
+  } expected_t;
+
+  expected_t expected_updates [$];
+  int        generation = 0;
+  int        delivered_updates = 0;
+  int        capture_first_beat = 1;
+  logic [255:0] capture_beat0;
+
+  function automatic void local_delivered(update_t update);
+    expected_t head;
+    update = update_clean(update);
+    if (expected_updates.size() == 0) begin
+      fail($sformatf("peer received %s that the queue manager never captured", update_text(update)));
+      return;
+    end
+    head = expected_updates.pop_front();
+    if (update_clean(head.update) != update) begin
+      fail($sformatf("peer received %s, expected %s (captured at cycle %0d)", update_text(update),
+                     update_text(head.update), head.stamp));
+    end
+    delivered_updates++;
+  endfunction
+
+  // The peer adopted a SYNC with the reset flag: updates captured before the
+  // last core reset or failover were legitimately lost.
+  function automatic void local_restart();
+    while (expected_updates.size() > 0 && expected_updates[0].generation < generation) begin
+      void'(expected_updates.pop_front());
+    end
+  endfunction
+
+  function automatic int local_outstanding();
+    int total = 0;
+    foreach (expected_updates[i]) total += int'(expected_updates[i].generation == generation);
+    return total;
+  endfunction
+
+  // ==========================================================================
+  // Receiver model
+  // ==========================================================================
+
+  logic [9:0]   rx_expected = '0;
+  bit           rx_synced = 0;
+  bit           rx_must_adopt = 1;
+  bit           rx_in_gap = 0;
+  int           rx_gap_drops = 0;
+  bit           rx_partial = 0;
+  logic [3:0]   rx_partial_kind = '0;
+  logic [491:0] rx_partial_bits = '0;
+  bit           prev_link_up = 0;
+  bit           link_fell = 0;
+
+  typedef struct {
+    bit         nak;
+    logic [9:0] seq;
+    longint     stamp;
+  } ack_t;
+
+  // A flit sampled at edge n is acknowledged on ltx_ack sampled at edge n + 3
+  localparam int ACK_LATENCY = 3;
+
+  ack_t ack_expected [$];
+
+  typedef struct {
+    logic [3:0] id;
+    logic [9:0] seq;
+  } sync_reply_t;
+
+  sync_reply_t sync_expected [$];
+  logic [3:0]  tx_sync_id = '0;
+  bit          tx_sync_open = 0;
+  bit          tx_sync_closed = 0;
+
+  // Error injection as the ring saw it take effect
+  bit          err_armed = 0;
+  logic [8:0]  err_pos_a, err_pos_b;
+  bit          err_double = 0;
+
+  function automatic void push_ack(bit nak, logic [9:0] seq);
+    ack_t entry;
+    entry.nak  = nak;
+    entry.seq  = seq;
+    entry.stamp = cycle;
+    ack_expected.push_back(entry);
+  endfunction
+
+  function automatic void apply_update(update_t update);
+    logic [22:0] key;
+    key = {update.qid, update.cid};
+    case (update.kind)
+      KIND_CTX_WRITE: begin
+        ctx_data[update.index]      = update.data;
+        ctx_valid[update.index]     = 1;
+        ctx_posted[update.index]    = 0;
+        ctx_confirmed[update.index] = 0;
+        ctx_flip[update.index]      = '0;
+        if (err_armed) begin
+          ctx_flip[update.index][err_pos_a] = 1'b1;
+          if (err_double) ctx_flip[update.index][err_pos_b] ^= 1'b1;
+          err_armed           = 0;
+          cfg_err_inject[31]  = 1'b0;
+        end
+      end
+      KIND_RSV_WRITE: begin
+        rsv_data[update.index[5:0]]    = update.data[255:0];
+        rsv_written[update.index[5:0]] = 1;
+      end
+      KIND_QP_WRITE: begin
+        qp_data[update.index[6:0]]    = update.data[63:0];
+        qp_written[update.index[6:0]] = 1;
+      end
+      KIND_CPL_POSTED: begin
+        if (fo == FO_DRAIN) posted_in_drain++;
+        ctx_posted[update.index] = 1;
+        ctx_qid[update.index]    = update.qid;
+        ctx_cid[update.index]    = update.cid;
+        log_update(key, 1, cycle);
+      end
+      KIND_CPL_CONFIRM: begin
+        ctx_confirmed[update.index] = 1;
+      end
+      KIND_CTX_RETIRE: begin
+        ctx_valid[update.index]     = 0;
+        ctx_posted[update.index]    = 0;
+        ctx_confirmed[update.index] = 0;
+        log_update(key, -1, cycle);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void drop_partial();
+    rx_partial      = 0;
+    rx_partial_kind = '0;
+    rx_partial_bits = '0;
+  endfunction
+
+  function automatic void apply_flit(logic [3:0] kind, logic [81:0] body);
+    update_t update;
+    bit      is_ctx, is_rsv, first, follows;
+    int      slice;
+    update = '0;
+    is_ctx = kind >= 4'd1 && kind <= 4'd6;
+    is_rsv = kind >= 4'd7 && kind <= 4'd10;
+    if (is_ctx || is_rsv) begin
+      slice   = is_ctx ? int'(kind) - 1 : int'(kind) - 7;
+      first   = slice == 0;
+      follows = rx_partial && rx_partial_kind + 4'd1 == kind;
+      if ((first && rx_partial) || (!first && !follows)) begin
+        count[8]++;
+        drop_partial();
+        return;
+      end
+      rx_partial                     = 1;
+      rx_partial_kind                = kind;
+      rx_partial_bits[82*slice +: 82] = body;
+      if (is_ctx && slice == 5) begin
+        update.kind  = KIND_CTX_WRITE;
+        update.index = rx_partial_bits[9:0];
+        update.data  = rx_partial_bits[489:10];
+        drop_partial();
+        if (update.index < CTX_ENTRIES) apply_update(update);
+      end else if (is_rsv && slice == 3) begin
+        update.kind        = KIND_RSV_WRITE;
+        update.index       = {4'd0, rx_partial_bits[5:0]};
+        update.data[255:0] = rx_partial_bits[261:6];
+        drop_partial();
+        apply_update(update);
+      end
+      return;
+    end
+    case (kind)
+      FLIT_QP: begin
+        update.kind       = KIND_QP_WRITE;
+        update.index      = {3'd0, body[6:0]};
+        update.data[63:0] = body[70:7];
+      end
+      FLIT_CPL_POSTED:  update.kind = KIND_CPL_POSTED;
+      FLIT_CTX_RETIRE:  update.kind = KIND_CTX_RETIRE;
+      FLIT_CPL_CONFIRM: update.kind = KIND_CPL_CONFIRM;
+      default: ;
+    endcase
+    if (kind >= FLIT_CPL_POSTED) begin
+      update.index = body[9:0];
+      update.qid   = body[16:10];
+      update.cid   = body[32:17];
+      if (update.index >= CTX_ENTRIES) return;
+    end
+    apply_update(update);
+  endfunction
+
+  function automatic void receive_flit(logic [127:0] flit);
+    logic [9:0]  seq;
+    logic [3:0]  kind;
+    logic [9:0]  offset;
+    seq  = flit[95:86];
+    kind = flit[85:82];
+    if (!flit_crc_good(flit)) begin
+      count[2]++;
+      return;
+    end
+
+    // SYNC and SYNC_ACK
+    if (kind == FLIT_SYNC || kind == FLIT_SYNC_ACK) begin
+      if (fo == FO_DRAIN) begin
+        if (cycle - fo_entry_cycle < 8) fail("bench placed a SYNC within 8 edges of peer_fail");
+        fo            = FO_STOPPED;
+        fo_stop_cycle = cycle;
+        return;
+      end
+      if (fo != FO_NORMAL) return;
+      if (kind == FLIT_SYNC_ACK) begin
+        if (tx_sync_open && flit[3:0] == tx_sync_id) begin
+          tx_sync_open   = 0;
+          tx_sync_closed = 1;
+          count[15]++;
+        end
+        return;
+      end
+      if (flit[4] || rx_must_adopt) begin
+        rx_expected   = seq;
+        rx_must_adopt = 0;
+        rx_in_gap     = 0;
+        drop_partial();
+      end
+      rx_synced = 1;
+      if (flit[4]) mirror_clear();
+      begin
+        sync_reply_t reply;
+        reply.id  = flit[3:0];
+        reply.seq = rx_expected;
+        sync_expected.push_back(reply);
+      end
+      return;
+    end
+
+    // data flits
+    if (fo == FO_STOPPED || fo == FO_DONE) return;
+    if (!rx_synced) return;
+    offset = seq - rx_expected;
+    if (offset == 0) begin
+      count[1]++;
+      rx_expected = rx_expected + 10'd1;
+      rx_in_gap   = 0;
+      apply_flit(kind, flit[81:0]);
+      push_ack(0, seq);
+    end else if (offset >= 10'd512) begin
+      push_ack(0, rx_expected - 10'd1);
+    end else begin
+      count[3]++;
+      if (!rx_in_gap) begin
+        rx_in_gap    = 1;
+        rx_gap_drops = 0;
+        count[4]++;
+        push_ack(1, rx_expected - 10'd1);
+      end else begin
+        rx_gap_drops++;
+        if (rx_gap_drops == 64) begin
+          rx_gap_drops = 0;
+          count[4]++;
+          push_ack(1, rx_expected - 10'd1);
+        end
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Replay records
+  // ==========================================================================
+
+  logic [255:0] walk_beats [$];
+  bit           walk_last [$];
+  bit           walk_is_context [$];
+  bit           walk_built = 0;
+  int           walk_position = 0;
+  bit           walk_finished = 0;
+  longint       context_starts [$];
+
+  function automatic void build_walk();
+    logic [255:0] beat;
+    logic [479:0] data;
+    logic [127:0] flips;
+    bit           uncorrectable, corrected;
+    int           ones;
+    walk_beats.delete();
+    walk_last.delete();
+    walk_is_context.delete();
+    for (int q = 0; q < 128; q++) begin
+      if (!qp_written[q]) continue;
+      beat            = '0;
+      beat[3:0]       = REC_QP;
+      beat[12:6]      = 7'(q);
+      beat[255:192]   = qp_data[q];
+      walk_beats.push_back(beat);
+      walk_last.push_back(0);
+      walk_is_context.push_back(0);
+    end
+    for (int r = 0; r < 64; r++) begin
+      if (!rsv_written[r]) continue;
+      for (int b = 0; b < 2; b++) begin
+        beat            = '0;
+        beat[3:0]       = REC_RESERVATION;
+        beat[11:6]      = 6'(r);
+        beat[255:128]   = b == 0 ? rsv_data[r][127:0] : rsv_data[r][255:128];
+        walk_beats.push_back(beat);
+        walk_last.push_back(0);
+        walk_is_context.push_back(0);
+      end
+    end
+    for (int c = 0; c < CTX_ENTRIES; c++) begin
+      if (ctx_valid[c] && ctx_confirmed[c]) confirmed_skipped++;
+      if (!ctx_valid[c] || ctx_confirmed[c]) continue;
+      data          = ctx_data[c];
+      uncorrectable = 0;
+      corrected     = 0;
+      for (int w = 0; w < 4; w++) begin
+        flips = ctx_flip[c][128*w +: 128];
+        ones  = $countones(flips);
+        if (ones == 1) corrected = 1;
+        if (ones == 2) begin
+          uncorrectable = 1;
+          for (int b = 0; b < 120; b++) if (flips[b]) data[120*w + b] = ~data[120*w + b];
+        end
+      end
+      if (corrected) count[10]++;
+      if (uncorrectable) count[11]++;
+      for (int b = 0; b < 2; b++) begin
+        beat          = '0;
+        beat[3:0]     = REC_CONTEXT;
+        beat[4]       = ctx_posted[c];
+        beat[5]       = uncorrectable;
+        beat[15:6]    = 10'(c);
+        beat[255:16]  = b == 0 ? data[239:0] : data[479:240];
+        walk_beats.push_back(beat);
+        walk_last.push_back(0);
+        walk_is_context.push_back(b == 0);
+      end
+    end
+    walk_beats.push_back('0);
+    walk_last.push_back(1);
+    walk_is_context.push_back(0);
+    walk_built    = 1;
+    walk_position = 0;
+  endfunction
+
+  function automatic string record_text(logic [255:0] beat);
+    return $sformatf("code %0d flags %b index %0d data %h", beat[3:0], beat[5:4], beat[15:6], beat[255:16]);
+  endfunction
+
+  // ==========================================================================
+  // Ring accesses, reported by the ring master
+  // ==========================================================================
+
+  function automatic bit register_known(logic [7:0] address);
+    return address <= 8'h07 || (address >= 8'h10 && address <= 8'h1F);
+  endfunction
+
+  function automatic bit register_writable(logic [7:0] address);
+    return address == 8'h01 || address == 8'h03 || address == 8'h04 || address == 8'h06 || address == 8'h07;
+  endfunction
+
+  // reset_overlap: the core reset was asserted during the access.
+  // reset_cover: the core reset was asserted for the whole access.
+  function automatic void ring_access_done(bit write, logic [7:0] address, logic [31:0] wdata,
+                                           logic [1:0] status, logic [31:0] rdata,
+                                           bit reset_overlap, bit reset_cover, bit check_read);
+    logic [1:0]  want_status;
+    logic [31:0] want_data;
+    bit          known_data;
+    want_status = (!register_known(address) || (write && !register_writable(address))) ? 2'd3 : 2'd0;
+    if (!write && (status == 2'd1 || status == 2'd3) && rdata != '0) begin
+      fail($sformatf("read of %02h answered status %0d with data %08h, expected 0", address, status, rdata));
+    end
+
+    // a write that meets a core reset may or may not take effect
+    if (write && reset_overlap && address == 8'h07) begin
+      scratch_either = 1;
+      scratch_other  = wdata;
+    end
+    if (reset_cover) begin
+      if (status != 2'd1) fail($sformatf("ring access to %02h during core reset answered status %0d, expected 1", address, status));
+      return;
+    end
+    if (reset_overlap && status == 2'd1) return;
+    if (status != want_status) begin
+      fail($sformatf("ring %s of %02h answered status %0d, expected %0d", write ? "write" : "read", address, status, want_status));
+      return;
+    end
+    if (status != 2'd0) return;
+    if (write) begin
+      if (rdata != wdata) fail($sformatf("ring write response to %02h carries %08h, expected the written %08h", address, rdata, wdata));
+      if (reset_overlap) return;
+      case (address)
+        8'h01: begin
+          if (wdata[1]) foreach (count[i]) count[i] = 0;
+          if (wdata[0]) failover_end_done();
+          fo_end_pending = 0;
+        end
+        8'h03: cfg_retx_timeout = wdata[15:0];
+        8'h04: cfg_drain_time   = wdata[15:0];
+        8'h06: begin
+          cfg_err_inject = wdata & 32'hC1FF_01FF;
+          err_armed      = wdata[31];
+          err_pos_a      = wdata[8:0];
+          err_pos_b      = wdata[24:16];
+          err_double     = wdata[30];
+        end
+        8'h07: begin
+          cfg_scratch    = wdata;
+          scratch_either = 0;
+        end
+        default: ;
+      endcase
+      return;
+    end
+    if (!check_read) return;
+    known_data = 1;
+    want_data  = '0;
+    case (address)
+      8'h00: want_data = 32'h4D49_5201;
+      8'h01: want_data = '0;
+      8'h02: known_data = 0;
+      8'h03: want_data = {16'd0, cfg_retx_timeout};
+      8'h04: want_data = {16'd0, cfg_drain_time};
+      8'h05: want_data = {22'd0, epoch};
+      8'h06: want_data = cfg_err_inject;
+      8'h07: begin
+        want_data = cfg_scratch;
+        if (scratch_either && rdata == scratch_other) want_data = scratch_other;
+        cfg_scratch    = want_data;
+        scratch_either = 0;
+      end
+      default: begin
+        known_data = count_exact[address - 8'h10];
+        want_data  = count[address - 8'h10];
+      end
+    endcase
+    if (known_data) reads_checked++;
+    if (known_data && rdata != want_data) begin
+      fail($sformatf("register %02h reads %08h, expected %08h", address, rdata, want_data));
+    end
+  endfunction
+
+  // FAILOVER_END has acted in the core
+  function automatic void failover_end_done();
+    if (fo == FO_NORMAL) return;
+    fo             = FO_NORMAL;
+    fo_end_cycle   = cycle;
+    fo_end_pending = 0;
+    rx_must_adopt  = 1;
+    rx_synced      = 0;
+    drop_partial();
+    mirror_clear();
+    walk_finished  = 0;
+    generation++;
+  endfunction
+
+  // ==========================================================================
+  // Reset
+  // ==========================================================================
+
+  function automatic void core_reset();
+    release_edges   = 0;
+    core_active     = 0;
+    fo              = FO_NORMAL;
+    fo_end_pending  = 0;
+    peer_fail_seen  = 1;
+    cfg_retx_timeout = 16'd1024;
+    cfg_drain_time  = 16'd256;
+    cfg_err_inject  = '0;
+    cfg_scratch     = '0;
+    err_armed       = 0;
+    epoch           = '0;
+    foreach (count[i]) count[i] = 0;
+    mirror_clear();
+    log_count.delete();
+    log_events.delete();
+    live_keys       = 0;
+    rx_expected     = '0;
+    rx_synced       = 0;
+    rx_must_adopt   = 1;
+    rx_in_gap       = 0;
+    drop_partial();
+    ack_expected.delete();
+    sync_expected.delete();
+    tx_sync_open    = 0;
+    tx_sync_closed  = 0;
+    link_fell       = 0;
+    scratch_either  = 0;
+    query_pending.delete();
+    capture_first_beat = 1;
+    walk_built      = 0;
+    walk_finished   = 0;
+    generation++;
+    held_rpl        = 0;
+    held_ltx        = 0;
+  endfunction
+
+  always @(negedge core_rst_n) core_reset();
+
+  always @(negedge ring_rst_n) ring_release_edges = 0;
+
+  // ==========================================================================
+  // Port checks, once per core edge
+  // ==========================================================================
+
+  typedef struct {
+    longint      stamp;
+    logic [22:0] key;
+  } query_t;
+
+  query_t       query_pending [$];
+  int           filter_latency_max = 0;
+  int           filter_answers = 0;
+
+  bit           held_rpl = 0;
+  logic [256:0] held_rpl_word;
+  bit           held_ltx = 0;
+  logic [127:0] held_ltx_flit;
+  longint       last_paced_start = -100;
+
+  always @(posedge core_clk) begin
+    cycle++;
+    if (core_rst_n !== 1'b1) begin
+      release_edges = 0;
+      core_active   = 0;
+    end else if (release_edges < 100) begin
+      release_edges++;
+    end
+
+    // outputs gated in reset and for three edges after release
+    if (release_edges <= 3) begin
+      if (cap_ready !== 1'b0 || rpl_valid !== 1'b0 || flt_req_ready !== 1'b0 || flt_rsp_valid !== 1'b0 ||
+          ltx_valid !== 1'b0 || ltx_ack_valid !== 1'b0) begin
+        fail($sformatf("core handshake output high in reset or just after release (cap_ready %b rpl_valid %b flt_req_ready %b flt_rsp_valid %b ltx_valid %b ltx_ack_valid %b)",
+                       cap_ready, rpl_valid, flt_req_ready, flt_rsp_valid, ltx_valid, ltx_ack_valid));
+      end
+    end
+    core_active = release_edges >= 3;
+
+    if (release_edges > 3) begin
+      if ($isunknown({cap_ready, rpl_valid, flt_req_ready, flt_rsp_valid, ltx_valid, ltx_ack_valid})) begin
+        fail("a core handshake output is unknown after reset");
+      end
+      check_capture();
+      check_filter();
+      check_replay();
+      check_transmit();
+      check_acks();
+    end
+
+    if (core_active) begin
+      track_failover();
+      if (lrx_link_up === 1'b1 && lrx_valid === 1'b1) begin
+        receive_flit(lrx_flit);
+        drain_idle = 0;
+      end else if (fo == FO_DRAIN) begin
+        drain_idle++;
+        if (drain_idle > int'(cfg_drain_time) + 8) begin
+          fo            = FO_STOPPED;
+          fo_stop_cycle = cycle;
+        end
+      end
+      track_acks_in();
+    end
+    prev_link_up = lrx_link_up === 1'b1;
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n !== 1'b1) begin
+      ring_release_edges = 0;
+    end else if (ring_release_edges < 100) begin
+      ring_release_edges++;
+    end
+    if (ring_release_edges <= 3 && ring_out_valid !== 1'b0) begin
+      fail("ring_out_valid high in ring reset or just after release");
+    end
+  end
+
+  // ---------------------------------------------------------------- failover and link
+  function automatic void track_failover();
+    bit link_up;
+    link_up = lrx_link_up === 1'b1;
+    if (peer_fail === 1'b1 && !peer_fail_seen && fo == FO_NORMAL) begin
+      fo             = FO_DRAIN;
+      fo_entry_cycle = cycle;
+      drain_idle     = 0;
+      walk_built     = 0;
+      walk_finished  = 0;
+      generation++;
+    end
+    peer_fail_seen = peer_fail === 1'b1;
+    if (fo == FO_DRAIN && !link_up) begin
+      fo            = FO_STOPPED;
+      fo_stop_cycle = cycle;
+    end
+    if (prev_link_up && !link_up && fo == FO_NORMAL) link_fell = 1;
+    if (!prev_link_up && link_up && link_fell) begin
+      link_fell = 0;
+      if (fo == FO_NORMAL) epoch++;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- capture
+  function automatic void check_capture();
+    update_t update;
+    expected_t entry;
+    logic [3:0] kind;
+    if (!(cap_valid === 1'b1 && cap_ready === 1'b1)) return;
+    if (capture_first_beat) begin
+      kind = cap_data[3:0];
+      if (kind < KIND_CTX_WRITE || kind > KIND_CPL_CONFIRM) begin
+        count[9]++;
+        return;
+      end
+      if (beat_count(kind) == 2) begin
+        capture_beat0      = cap_data;
+        capture_first_beat = 0;
+        return;
+      end
+      update = decode_beats(cap_data, '0);
+    end else begin
+      capture_first_beat = 1;
+      update = decode_beats(capture_beat0, cap_data);
+    end
+    if ((update.kind == KIND_CTX_WRITE || is_completion_kind(update.kind)) && update.index >= CTX_ENTRIES) begin
+      count[9]++;
+      return;
+    end
+    if (fo_end_pending) fail("bench captured a beat while FAILOVER_END was in flight");
+    if (fo != FO_NORMAL) begin
+      if (update.kind == KIND_CTX_RETIRE) begin
+        if (cycle - fo_entry_cycle < 12) fail("bench captured a retire within 12 edges of peer_fail");
+        ctx_valid[update.index]     = 0;
+        ctx_posted[update.index]    = 0;
+        ctx_confirmed[update.index] = 0;
+        log_update({update.qid, update.cid}, -1, cycle + LOCAL_WINDOW - LOG_WINDOW);
+      end
+      return;
+    end
+    entry.update     = update;
+    entry.generation = generation;
+    entry.stamp       = cycle;
+    expected_updates.push_back(entry);
+  endfunction
+
+  function automatic update_t decode_beats(logic [255:0] beat0, logic [255:0] beat1);
+    update_t update;
+    update      = '0;
+    update.kind = beat0[3:0];
+    case (update.kind)
+      KIND_CTX_WRITE: begin
+        update.index = beat0[15:6];
+        update.data  = {beat1[255:16], beat0[255:16]};
+      end
+      KIND_RSV_WRITE: begin
+        update.index       = {4'd0, beat0[11:6]};
+        update.data[255:0] = {beat1[255:128], beat0[255:128]};
+      end
+      KIND_QP_WRITE: begin
+        update.index      = {3'd0, beat0[12:6]};
+        update.data[63:0] = beat0[255:192];
+      end
+      default: begin
+        update.index = beat0[15:6];
+        update.qid   = beat0[22:16];
+        update.cid   = beat0[47:32];
+      end
+    endcase
+    return update;
+  endfunction
+
+  // ---------------------------------------------------------------- filter
+  function automatic void check_filter();
+    query_t     query;
+    logic [1:0] allowed;
+    int         latency;
+    if (fo == FO_DRAIN) begin
+      if (cycle - fo_entry_cycle > 8 && drain_idle + 8 < int'(cfg_drain_time) && !fo_end_pending && flt_req_ready === 1'b1) begin
+        fail("flt_req_ready high during the drain");
+      end
+    end
+    if (query_pending.size() > 0 && query_pending[0].stamp + 4 < cycle) begin
+      fail($sformatf("query accepted at cycle %0d got no answer after 4 edges", query_pending[0].stamp));
+      void'(query_pending.pop_front());
+    end
+    if (flt_rsp_valid === 1'b1) begin
+      if (query_pending.size() == 0 || query_pending[0].stamp + 4 != cycle) begin
+        fail("flt_rsp_valid without a query accepted 4 edges before");
+      end else begin
+        query   = query_pending.pop_front();
+        latency = int'(cycle - query.stamp);
+        if (latency > filter_latency_max) filter_latency_max = latency;
+        filter_answers++;
+        allowed = log_allowed(query.key, query.stamp);
+        if (flt_rsp_dup === 1'b1) count[13]++;
+        if (!allowed[flt_rsp_dup === 1'b1]) begin
+          fail($sformatf("filter answered dup=%b for qid %0d cid %04h accepted at cycle %0d",
+                         flt_rsp_dup, query.key[22:16], query.key[15:0], query.stamp));
+        end
+      end
+    end
+    if (flt_req_valid === 1'b1 && flt_req_ready !== 1'b1 && fo == FO_NORMAL) query_stalls++;
+    if (flt_req_valid === 1'b1 && flt_req_ready === 1'b1) begin
+      query.stamp = cycle;
+      query.key  = {flt_req_qid, flt_req_cid};
+      query_pending.push_back(query);
+    end
+    while (log_events.size() > 0 && log_events[0].stamp < cycle - 64) void'(log_events.pop_front());
+  endfunction
+
+  // ---------------------------------------------------------------- replay
+  function automatic void check_replay();
+    if (held_rpl && !(rpl_valid === 1'b1 && {rpl_last, rpl_data} === held_rpl_word)) begin
+      fail("replay beat withdrawn or changed before it was taken");
+    end
+    held_rpl = 0;
+    if (rpl_valid !== 1'b1) return;
+    if (fo == FO_NORMAL && cycle - fo_end_cycle > 8) begin
+      fail("rpl_valid high outside failover");
+      return;
+    end
+    if (fo == FO_DRAIN) begin
+      fail("rpl_valid high during the drain");
+      return;
+    end
+    if (rpl_ready !== 1'b1) begin
+      held_rpl      = 1;
+      held_rpl_word = {rpl_last, rpl_data};
+      return;
+    end
+    if (walk_finished) begin
+      fail("replay beat after the END beat");
+      return;
+    end
+    if (!walk_built) build_walk();
+    if (walk_position >= walk_beats.size()) begin
+      fail("more replay beats than records");
+      return;
+    end
+    beats_checked++;
+    if (rpl_data !== walk_beats[walk_position] || rpl_last !== walk_last[walk_position]) begin
+      fail($sformatf("replay beat %0d is {last %b, %s}, expected {last %b, %s}", walk_position, rpl_last,
+                     record_text(rpl_data), walk_last[walk_position], record_text(walk_beats[walk_position])));
+    end
+    if (walk_is_context[walk_position]) begin
+      context_starts.push_back(cycle);
+    end
+    if (walk_last[walk_position]) begin
+      walk_finished = 1;
+      if (fo == FO_STOPPED) fo = FO_DONE;
+    end
+    walk_position++;
+  endfunction
+
+  // ---------------------------------------------------------------- transmit
+  function automatic void check_transmit();
+    logic [3:0] kind;
+    bit         fresh;
+    if (held_ltx && !(ltx_valid === 1'b1 && ltx_flit === held_ltx_flit)) begin
+      fail("transmit flit withdrawn or changed before it was taken");
+    end
+    fresh    = !held_ltx;
+    held_ltx = 0;
+    if (ltx_valid !== 1'b1) return;
+    if (fresh && fo != FO_NORMAL && !fo_end_pending && cycle - fo_entry_cycle > 6) begin
+      fail($sformatf("new flit presented on ltx in failover (kind %0d)", ltx_flit[85:82]));
+    end
+    kind = ltx_flit[85:82];
+    if (fresh && is_paced_flit(kind) && flit_crc_good(ltx_flit)) begin
+      if (cycle - last_paced_start < 4) begin
+        fail($sformatf("posted or retire flits started %0d edges apart", cycle - last_paced_start));
+      end
+      last_paced_start = cycle;
+    end
+    if (ltx_ready !== 1'b1) begin
+      held_ltx      = 1;
+      held_ltx_flit = ltx_flit;
+      return;
+    end
+    if (!flit_crc_good(ltx_flit)) fail($sformatf("flit with a bad CRC on ltx: %h", ltx_flit));
+    if (is_data_flit(kind)) count[0]++;
+    if (kind == FLIT_SYNC && !(tx_sync_closed && ltx_flit[3:0] == tx_sync_id)) begin
+      tx_sync_id     = ltx_flit[3:0];
+      tx_sync_open   = 1;
+      tx_sync_closed = 0;
+    end
+    if (kind == FLIT_SYNC_ACK) check_sync_ack(ltx_flit[3:0], ltx_flit[95:86]);
+  endfunction
+
+  function automatic void check_sync_ack(logic [3:0] id, logic [9:0] seq);
+    int found = -1;
+    foreach (sync_expected[i]) if (sync_expected[i].id == id) found = i;
+    if (found < 0) begin
+      fail($sformatf("SYNC_ACK with id %0d answers no SYNC", id));
+      return;
+    end
+    sync_acks_checked++;
+    if (sync_expected[found].seq != seq) begin
+      fail($sformatf("SYNC_ACK id %0d carries seq %0d, expected %0d", id, seq, sync_expected[found].seq));
+    end
+    for (int i = 0; i <= found; i++) void'(sync_expected.pop_front());
+  endfunction
+
+  // ---------------------------------------------------------------- acknowledgements
+  function automatic void check_acks();
+    ack_t want;
+    if (ack_expected.size() > 0 && ack_expected[0].stamp + ACK_LATENCY < cycle) begin
+      fail($sformatf("no acknowledgement for the flit at cycle %0d (%s %0d)", ack_expected[0].stamp,
+                     ack_expected[0].nak ? "NAK" : "ack", ack_expected[0].seq));
+      void'(ack_expected.pop_front());
+    end
+    if (ltx_ack_valid !== 1'b1) return;
+    if ((ltx_ack_par ^ ltx_ack_nak ^ (^ltx_ack_seq)) !== 1'b0) fail("ltx_ack with odd parity");
+    if (ack_expected.size() == 0) begin
+      fail($sformatf("unexpected %s %0d on ltx_ack", ltx_ack_nak ? "NAK" : "ack", ltx_ack_seq));
+      return;
+    end
+    want = ack_expected.pop_front();
+    acks_checked++;
+    if (int'(cycle - want.stamp) < ack_latency_min) ack_latency_min = int'(cycle - want.stamp);
+    if (int'(cycle - want.stamp) > ack_latency_max) ack_latency_max = int'(cycle - want.stamp);
+    if (cycle - want.stamp != ACK_LATENCY) begin
+      fail($sformatf("acknowledgement of the flit at cycle %0d came %0d edges later, expected %0d", want.stamp,
+                     cycle - want.stamp, ACK_LATENCY));
+    end
+    if (ltx_ack_nak !== want.nak || ltx_ack_seq !== want.seq) begin
+      fail($sformatf("ltx_ack is %s %0d, expected %s %0d", ltx_ack_nak ? "NAK" : "ack", ltx_ack_seq,
+                     want.nak ? "NAK" : "ack", want.seq));
+    end
+  endfunction
+
+  function automatic void track_acks_in();
+    if (lrx_ack_valid !== 1'b1) return;
+    if ((lrx_ack_par ^ lrx_ack_nak ^ (^lrx_ack_seq)) !== 1'b0) begin
+      count[7]++;
+    end else if (lrx_ack_nak === 1'b1) begin
+      count[5]++;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Figures and final checks
+  // ==========================================================================
+
+  function automatic int replay_context_cycles();
+    int worst = 0;
+    for (int i = 1; i < context_starts.size(); i++) begin
+      if (int'(context_starts[i] - context_starts[i-1]) > worst) worst = int'(context_starts[i] - context_starts[i-1]);
+    end
+    return worst;
+  endfunction
+
+endmodule
