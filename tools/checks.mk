@@ -59,7 +59,7 @@ $(XCHECK_FILES): design.json tests/xcheck/tb_xcheck.sv
 	mkdir -p $(XCHECK_DIR)
 	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $@
 	ls tb/sram/*.sv >> $@
-	echo tb/ICGx1_ASAP7_75t_R.sv >> $@
+	ls tb/cells/*.sv >> $@
 	echo tests/xcheck/tb_xcheck.sv >> $@
 
 # Four-state runs with a few seeds, then one in which the engine's registers
