@@ -287,7 +287,8 @@ slices leave the partial update alone.
 
 A sender starts a SYNC exchange after its own core reset, when
 ``lrx_link_up`` rises, when its own receiver takes a SYNC whose reset flag is
-set, and when failover ends. While it exchanges, it sends no data flits. It
+set, and when failover ends; a start during an exchange begins a new one with
+a new id. While it exchanges, it sends no data flits. It
 sends a SYNC flit (``seq`` = ``base``, a new exchange id, and the reset flag
 if its engine was reset or left failover since its last completed exchange)
 at the start of the exchange and then every 32 cycles until a SYNC_ACK with
@@ -385,7 +386,8 @@ receiver adopts the next SYNC.
 While in failover, capture takes every beat. It discards all updates except
 CTX_RETIRE, which the receiver applies to the local mirror and log once the
 walk has started (WALK or DONE), four cycles or more from any other filter
-update; in DRAIN and WAIT_FILTER capture holds it: the context's flags
+update; in DRAIN and WAIT_FILTER capture holds it. Queries taken 16 or more edges
+after the beat is taken at ``cap_*`` see the removal: the context's flags
 are cleared and ``{qid, cid}`` is removed from the log. The queue manager
 sends that retire for a taken-over command before it reuses its ``cid``, so
 a stale log entry can't suppress a new command's completion.
@@ -456,6 +458,12 @@ h3   0x19C005 0x301216 0x5C0841 0x02A88A 0x002B91 0x611048 0x222650 0x0A50A8
   a return to the stash wait while a remove heads the update queue. A table
   remove whose candidate slots meet the slots that were read, or a remove of
   the held key, abandons the attempt.
+- Clear: marking the mirror invalid (a SYNC with the reset flag outside
+  failover, and the end of failover) also empties the log, the stash, the
+  relocation register and the update queue, because the keys belong to the
+  peer's state that was lost. Queries taken 8 or more edges after the SYNC
+  flit is taken, or taken after the ring response to the write of
+  FAILOVER_END, answer not duplicate.
 - Remove: one copy is removed. A remove cancels the newest queued insert of
   its key; otherwise it takes the key from the relocation register, then the
   oldest stash match, then the first matching way. Removing an absent key does
@@ -475,7 +483,8 @@ with two limits. ``flt_req_ready`` falls while the update queue holds three
 of its four entries, because an accepted query already owns the next bank
 cycle, and an update that has waited four cycles takes the next bank cycle,
 with ``flt_req_ready`` low for that cycle. A query held back by ready counts
-as contention. With posted and retire flits at least four cycles apart
+as contention, which the 5-cycle bound of the requirements excludes; no
+counter keeps it. With posted and retire flits at least four cycles apart
 (section 4.1) the queue never overflows. Every update takes one bank cycle,
 also one that ends in the stash, and reaches the banks three edges after the
 filter samples it at the earliest. An insert checks its free slots again
@@ -522,7 +531,7 @@ Bits      Header field
 ========= ===================================================================
 
 A frame for another node, and every response frame, passes through unchanged
-one cycle later. A request to node 1 is taken off the ring; the node sends its
+two cycles later, through the input and output port registers. A request to node 1 is taken off the ring; the node sends its
 response (the same address, and the read data or the written data) in the
 first idle gap, five ring cycles after the request's last word on a quiet
 ring. Passing frames are never dropped, reordered or interleaved with a
@@ -530,7 +539,9 @@ response; they may be delayed behind it by up to three cycles and may follow
 it with no idle cycle. A request that arrives while an access is in flight is
 answered with status busy (data 0) after the response in progress; a further
 request while that busy answer waits is dropped with no response. A read
-answered with status 1 or 3 carries data 0.
+answered with status 1 or 3 carries data 0. After a response with status 1
+the ring master must wait six ring cycles before its next request to this
+node; a request within five cycles may be dropped.
 
 8.2 Crossing and resets
 -----------------------
@@ -569,15 +580,18 @@ Address Name             Access Fields
 0x10+i  COUNT[i]         RO    event counter i, wraps
 ======= ================ ===== ===================================================
 
-Events are counted one cycle after they occur. CLEAR_COUNTERS wins over an
+In STATUS, tx synced is high while the link is up and the sender has no
+exchange in progress, in failover too; rx synced is high from the first SYNC
+that the receiver adopts until core reset. Events are counted one cycle after
+they occur. CLEAR_COUNTERS wins over an
 event in the same cycle, and a write of ERR_INJECT wins over the clearing of
 ``arm``. A bit position of ERR_INJECT is ``128 w + b``: bit b of word w of the
 encoded bank row. When armed, the next context write flips bit A (and bit B
 when double is set) as it is stored, and ``arm`` then clears. Any other
 address, and a write to a read-only register, answers status 3.
 
-The counters, in order from 0x10: flits sent (new flits and resends),
-flits accepted, CRC errors, sequence drops, NAKs sent, NAKs received,
+The counters, in order from 0x10: data flits sent (new flits and resends,
+not SYNC or SYNC_ACK), data flits accepted (sequence number equal to E), CRC errors, sequence drops, NAKs sent, NAKs received,
 time-outs, acknowledgement parity errors, protocol errors, update errors,
 context records with a corrected word, context records with an uncorrectable
 word, filter overflows, duplicate answers, relocation moves, and completed SYNC
