@@ -116,7 +116,9 @@ Port               Dir   Bits  Description
 A valid/ready pair transfers a word at each rising edge at which both are
 high. A source never withdraws a valid word and never changes it until it is
 taken. ``lrx_valid``, ``lrx_ack_valid`` and ``ltx_ack_valid`` have no ready
-and transfer at every edge at which they are high. A parity bit is even: the
+and transfer at every edge at which they are high. The link adapter keeps
+order in each direction, between flits and acknowledgements as well: an
+acknowledgement never arrives after a flit that the same engine sent later. A parity bit is even: the
 XOR of ``par``, ``nak`` and the ten ``seq`` bits is 0. An acknowledgement
 with odd parity is ignored.
 
@@ -287,8 +289,14 @@ slices leave the partial update alone.
 
 A sender starts a SYNC exchange after its own core reset, when
 ``lrx_link_up`` rises, when its own receiver takes a SYNC whose reset flag is
-set, and when failover ends; a start during an exchange begins a new one with
-a new id. While it exchanges, it sends no data flits. It
+set, and when failover ends. A sender that is already exchanging keeps its
+exchange and its id when another start comes, except at the end of failover,
+which always begins a new exchange with a new id; otherwise two engines reset
+together would restart each other's exchange forever. While a sender
+exchanges it ignores acknowledgements, because one sent before the peer's
+reset can arrive after the peer's SYNC and move ``base`` past the number that
+the peer adopts. While it exchanges, no data flit enters its output register; a flit already
+held there is sent, because a valid word is never withdrawn. It
 sends a SYNC flit (``seq`` = ``base``, a new exchange id, and the reset flag
 if its engine was reset or left failover since its last completed exchange)
 at the start of the exchange and then every 32 cycles until a SYNC_ACK with
@@ -613,6 +621,10 @@ the scan chains. All other flops have a synchronous reset or none.
   link state. SRAM contents are kept and made unreachable. The ring node
   completes accesses to core registers with status 1 during the reset.
 - A ring reset alone clears only the ring node; mirroring goes on.
+- A core reset must last until every flit, acknowledgement and SYNC_ACK that
+  was on the link when it asserted has arrived, and inputs that arrive during
+  the reset are discarded. Exchange ids restart at 0 after reset, so a shorter
+  reset could let an old SYNC_ACK complete the new exchange.
 - While a domain's reset is asserted, and in the first cycle after its
   synchronizer releases, every ready and valid output of that domain is low.
   Each is gated after its register by the raw reset and the synchronizer

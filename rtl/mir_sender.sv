@@ -145,12 +145,14 @@ module mir_sender
   // Distances are taken from base and to next in parallel, so that no
   // update waits on a chain of subtractions.
 
-  // acknowledgement of base - 1 to next - 1
+  // Acknowledgement of base - 1 to next - 1. Acknowledgements are ignored
+  // during an exchange, because one sent before the peer's reset can arrive
+  // after its SYNC and move base past the number that the peer adopts.
   assign ack_good   = ~^{ack_par_q, ack_nak_q, ack_seq_q};
   assign ack_target = ack_seq_q + 10'd1;
   assign ack_dist   = ack_target - base_q;
   assign ack_left   = next_q - ack_target;
-  assign ack_ok     = ack_valid_q && ack_good && (ack_dist <= outstanding_q);
+  assign ack_ok     = ack_valid_q && ack_good && !exchanging_q && (ack_dist <= outstanding_q);
   assign nak_ok     = ack_ok && ack_nak_q;
 
   // exchange completion, seq from base to next
@@ -216,7 +218,10 @@ module mir_sender
   // SYNC exchange
   // ==========================================================================
 
-  assign exchange_start = (link_up && !link_up_q) || peer_sync_reset || fo_end;
+  // A running exchange is kept, id and all, because restarting it on the
+  // peer's reset SYNC let two engines reset together restart each other
+  // forever. Only the end of failover forces a new exchange.
+  assign exchange_start = fo_end || (((link_up && !link_up_q) || peer_sync_reset) && !exchanging_q);
   assign tx_synced      = link_up && !exchanging_q;
 
   always_ff @(posedge clk) begin
