@@ -20,7 +20,7 @@ include tools/sim.mk
 include tools/flow.mk
 include tools/checks.mk
 include scripts/measure_targets.mk
--include model/model.mk
+include model/model.mk
 
 # ----------------------------------------------------------------------------
 # RTL lint
