@@ -675,7 +675,8 @@ Nets                           Rule
                                after error injection
 ``qp_wr_*``, ``rsv_wr_*``      pulse: one whole record
 ``ctx_post/confirm/retire``    pulse with ``ctx_mark_index``
-``mirror_clear``               pulse: clear every valid, posted, confirmed and written bit
+``mirror_clear``               pulse: clear every valid, posted, confirmed and written bit,
+                               and empty the completion log
 ``flt_upd_*``                  pulse: one insert (``remove`` 0) or remove; at least
                                ``FILTER_UPDATE_GAP`` cycles apart
 ``rd_*``                       ``rd_valid`` in cycle c gives ``rd_data_valid`` and

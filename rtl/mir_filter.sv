@@ -24,6 +24,7 @@ module mir_filter
   input  logic [9:0]   flt_upd_tag,
   input  logic [9:0]   epoch,
   input  logic         fo_hold_queries,
+  input  logic         log_clear,
   output logic         flt_queue_empty,
 
   output logic         ev_filter_overflow,
@@ -167,6 +168,23 @@ module mir_filter
   end
 
   // ==========================================================================
+  // Log clear
+  // ==========================================================================
+
+  // The pulse is registered before it fans out to some 1,100 flops, so the
+  // log empties at the second edge after it. An update that arrives with the
+  // pulse is then in the input register and lands in the emptied queue.
+  logic log_clear_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      log_clear_q <= 1'b0;
+    end else begin
+      log_clear_q <= log_clear;
+    end
+  end
+
+  // ==========================================================================
   // State registers
   // ==========================================================================
 
@@ -301,7 +319,8 @@ module mir_filter
 
   // An incoming remove cancels the newest queued insert of its key. The
   // key is compared as it arrives, against the queue as it will stand after
-  // the edge, which only a pop can change because updates are spaced.
+  // the edge, which only a pop or a clear can change because updates are
+  // spaced. A clear leaves no insert to cancel, so it drops the pick.
   always_comb begin
     logic [QUEUE_DEPTH:0] match;
     match = '0;
@@ -315,7 +334,7 @@ module mir_filter
     logic found;
     found = 1'b0;
     for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
-      cancel_pick_q[i] <= arrival_match[i] && !found;
+      cancel_pick_q[i] <= arrival_match[i] && !found && !log_clear_q;
       found = found || arrival_match[i];
     end
   end
@@ -356,9 +375,10 @@ module mir_filter
 
   // The lookup is good for a head that stays at the head. The cycle that a
   // new head waits also keeps a newer copy of a key from landing while a
-  // table remove of that key is still in flight.
+  // table remove of that key is still in flight. The head after a clear is
+  // new as well.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || log_clear_q) begin
       probe_valid_q <= 1'b0;
     end else begin
       probe_valid_q <= head_valid && !head_act && !head_hold;
@@ -594,26 +614,35 @@ module mir_filter
     end
   end
 
-  // bank port and cycle kind registers
+  // bank port and query cycle registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bank_ce_q     <= '0;
+      bank_ce_q    <= '0;
+      slot_query_q <= 1'b0;
+      data_query_q <= 1'b0;
+    end else begin
+      bank_ce_q    <= bank_ce_next;
+      slot_query_q <= query_valid;
+      data_query_q <= slot_query_q;
+    end
+  end
+
+  // A clear drops every write, remove and relocation read in flight, also a
+  // write already on the bank port, so that no occupancy flop is set or
+  // cleared after it. The bank may keep the word, which no flop then covers.
+  always_ff @(posedge clk) begin
+    if (!rst_n || log_clear_q) begin
       bank_we_q     <= '0;
       hold_we_q     <= '0;
-      slot_query_q  <= 1'b0;
       slot_remove_q <= 1'b0;
       slot_read_q   <= 1'b0;
-      data_query_q  <= 1'b0;
       data_remove_q <= 1'b0;
       data_read_q   <= 1'b0;
     end else begin
-      bank_ce_q     <= bank_ce_next;
       bank_we_q     <= bank_we_next;
       hold_we_q     <= bank_we_q;
-      slot_query_q  <= query_valid;
       slot_remove_q <= head_act && head_table_remove;
       slot_read_q   <= held_read;
-      data_query_q  <= slot_query_q;
       data_remove_q <= slot_remove_q;
       data_read_q   <= slot_read_q;
     end
@@ -741,10 +770,8 @@ module mir_filter
   // the slot, which keeps the compare cycle short. A set and a clear never
   // meet at one edge, because nothing writes in the bank cycle after a
   // remove.
-  logic [LOG_WAYS-1:0][7:0] update_addr;
-
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || log_clear_q) begin
       clear_way_q <= '0;
     end else begin
       clear_way_q <= data_remove_q ? first_of_4(way_match) : '0;
@@ -755,22 +782,15 @@ module mir_filter
     clear_addr_q <= hold_addr_q;
   end
 
-  always_comb begin
-    for (int k = 0; k < LOG_WAYS; k++) begin
-      update_addr[k] = clear_way_q[k] ? clear_addr_q[k] : hold_addr_q[k];
-    end
-  end
-
   // occupancy update
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || log_clear_q) begin
       occupied_q <= '0;
     end else begin
       for (int k = 0; k < LOG_WAYS; k++) begin
         for (int a = 0; a < LOG_SETS; a++) begin
-          if ((hold_we_q[k] || clear_way_q[k]) && update_addr[k] == 8'(a)) begin
-            occupied_q[k][a] <= hold_we_q[k];
-          end
+          occupied_q[k][a] <= (hold_we_q[k] && hold_addr_q[k] == 8'(a)) ||
+                              (occupied_q[k][a] && !(clear_way_q[k] && clear_addr_q[k] == 8'(a)));
         end
       end
     end
@@ -830,6 +850,10 @@ module mir_filter
       end
       if (queue_age_next[i] != 2'(URGENT_AGE)) begin
         queue_age_next[i] = queue_age_next[i] + 2'd1;
+      end
+
+      if (log_clear_q) begin
+        queue_valid_next[i] = 1'b0;
       end
 
       // the new update lands in the first empty entry
@@ -959,7 +983,7 @@ module mir_filter
 
   // stash registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || log_clear_q) begin
       stash_valid_q <= '0;
     end else begin
       stash_valid_q <= stash_valid_next;
@@ -1009,7 +1033,9 @@ module mir_filter
       held_moves_q <= '0;
       victim_q     <= '0;
     end else begin
-      if (held_load) begin
+      if (log_clear_q) begin
+        held_valid_q <= 1'b0;
+      end else if (held_load) begin
         held_valid_q <= 1'b1;
         held_moves_q <= '0;
       end else if (held_place || held_shift || held_return || (head_act && head_clear_held)) begin
@@ -1083,7 +1109,11 @@ module mir_filter
   end
 
   a_queue_room : assert property (@(posedge clk) disable iff (!rst_n)
-    !queue_push || !queue_valid_q[QUEUE_DEPTH-1] || head_act);
+    !queue_push || !queue_valid_q[QUEUE_DEPTH-1] || head_act || log_clear_q);
+
+  a_clear_empty : assert property (@(posedge clk) disable iff (!rst_n)
+    log_clear_q |=> occupied_q == '0 && stash_valid_q == '0 && !held_valid_q &&
+                    queue_valid_q[QUEUE_DEPTH-1:1] == '0 && hold_we_q == '0 && clear_way_q == '0);
 
   a_stash_single : assert property (@(posedge clk) disable iff (!rst_n)
     !(|stash_take && stash_fill));

@@ -382,6 +382,7 @@ module shavano_mir
     .flt_upd_tag        (flt_upd_tag),
     .epoch              (epoch),
     .fo_hold_queries    (fo_hold_queries),
+    .log_clear          (mirror_clear),
     .flt_queue_empty    (flt_queue_empty),
     .ev_filter_overflow (events[EV_FILTER_OVERFLOW]),
     .ev_filter_dup      (events[EV_FILTER_DUP]),
