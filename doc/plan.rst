@@ -28,20 +28,20 @@ completion reaches the host twice.
 
 The top level instantiates the units below, one module per file.
 
-=============== ================ ====================================================== =====================
-Instance        Module           Function                                               Macros
-=============== ================ ====================================================== =====================
+=============== ================ ======================================================== ====================
+Instance        Module           Function                                                 Macros
+=============== ================ ======================================================== ====================
 ``u_capture``   ``mir_capture``  4-entry by 256-bit input FIFO, update decode
-``u_sender``    ``mir_sender``   flit packer, sequence, CRC-32, replay buffer, go-back-N 2 x fakeram_256x128
-``u_receiver``  ``mir_receiver`` CRC and sequence check, ack and NAK, SYNC, drain,        
-                                 update assembly, SEC-DED encode, epoch, failover
-``u_mirror``    ``mir_mirror``   context banks, pointer and reservation mirrors, bitmaps 12 x fakeram_256x128,
-                                                                                        fakeram7_128x64,
-                                                                                        fakeram7_64x256
+``u_sender``    ``mir_sender``   flit packer, sequence, CRC-32, replay buffer, go-back-N  2 fakeram_256x128
+``u_receiver``  ``mir_receiver`` CRC and sequence check, ack and NAK, SYNC, drain, update
+                                 assembly, SEC-DED encode, epoch, failover
+``u_mirror``    ``mir_mirror``   context banks, pointer and reservation mirrors, bitmaps  12 fakeram_256x128,
+                                                                                          fakeram7_128x64,
+                                                                                          fakeram7_64x256
 ``u_walker``    ``mir_walker``   pending search, SEC-DED check and correct, replay out
-``u_filter``    ``mir_filter``   completion log, four hashes, insert, remove, query      4 x fakeram7_256x34
+``u_filter``    ``mir_filter``   completion log, four hashes, insert, remove, query       4 fakeram7_256x34
 ``u_regs``      ``mir_regs``     ring node, crossing to core, registers and counters
-=============== ================ ====================================================== =====================
+=============== ================ ======================================================== ====================
 
 SRAMs stand behind the wrappers ``mir_sram_256x128``, ``mir_sram_128x64``,
 ``mir_sram_64x256`` and ``mir_sram_256x34`` (macro instance ``u_ram``), clock
@@ -573,20 +573,20 @@ acknowledge must fall first; this holds while ``ring_clk`` is no faster than
 
 All registers are 32 bits in the core domain and are cleared by core reset.
 
-======= ================ ===== ===================================================
+======= ================ ====== ===================================================
 Address Name             Access Fields
-======= ================ ===== ===================================================
-0x00    ID               RO    0x4D495201
-0x01    CTRL             WO    [0] FAILOVER_END, [1] CLEAR_COUNTERS; reads 0
-0x02    STATUS           RO    [0] tx synced, [1] rx synced, [2] link up,
-                               [5:3] fo_state
-0x03    RETX_TIMEOUT     RW    [15:0] cycles, default 1,024
-0x04    DRAIN_TIME       RW    [15:0] cycles, default 256
-0x05    EPOCH            RO    [9:0] epoch
-0x06    ERR_INJECT       RW    [8:0] bit A, [24:16] bit B, [30] double, [31] arm
-0x07    SCRATCH          RW    any value
-0x10+i  COUNT[i]         RO    event counter i, wraps
-======= ================ ===== ===================================================
+======= ================ ====== ===================================================
+0x00    ID               RO     0x4D495201
+0x01    CTRL             WO     [0] FAILOVER_END, [1] CLEAR_COUNTERS; reads 0
+0x02    STATUS           RO     [0] tx synced, [1] rx synced, [2] link up,
+                                [5:3] fo_state
+0x03    RETX_TIMEOUT     RW     [15:0] cycles, default 1,024
+0x04    DRAIN_TIME       RW     [15:0] cycles, default 256
+0x05    EPOCH            RO     [9:0] epoch
+0x06    ERR_INJECT       RW     [8:0] bit A, [24:16] bit B, [30] double, [31] arm
+0x07    SCRATCH          RW     any value
+0x10+i  COUNT[i]         RO     event counter i, wraps
+======= ================ ====== ===================================================
 
 In STATUS, tx synced is high while the link is up and the sender has no
 exchange in progress, in failover too; rx synced is high from the first SYNC
@@ -684,7 +684,8 @@ Nets                           Rule
                                1 pointers (bits 63:0), 2 reservation (bits 255:0)
 ``ctx_pending``                flops: valid and not confirmed, per context
 ``ctx_posted``                 flops: posted, per context
-``qp_written``, ``rsv_written`` flops: the record was written since the last clear
+``qp_written``,                 flops: the record was written since the last clear
+``rsv_written``
 ``walk_start``, ``walk_done``  pulses; done follows the transfer of the END beat
 ``fo_active``                  level: ``fo_state`` is not NORMAL
 ``fo_hold_queries``            level: ``fo_state`` is DRAIN or WAIT_FILTER

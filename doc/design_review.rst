@@ -1,0 +1,88 @@
+===========================
+Shavano-MIR design review
+===========================
+
+1 Scope
+=======
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. A second reading of the plan added the
+cases R2-1 to R2-6; the Murphi models of the link added M-1 to M-3, and the
+testbench's questions R3-1. Every finding below was fixed in the specification before
+the RTL was written. The last column names the testbench run (``+test=NAME``),
+model or flow run that covers it.
+
+2 Findings
+==========
+
+The table lists each finding with its failing case, its severity and its fix.
+
+======= ========= ================================================ ================================================ ==========================================
+Finding Severity  Failing case                                     Fix                                              Covered by
+======= ========= ================================================ ================================================ ==========================================
+DR-1    serious   A core reset of one die restarts its sequence    SYNC exchange after any core reset and retrain,  Murphi message model (one-sided reset);
+                  numbers while the peer keeps its own: one        carrying the oldest unacknowledged number and a  ``core_reset``
+                  direction NAKs outside the window, the other     reset flag; the receiver adopts only after a
+                  acknowledges about 50 deltas it never applied.   reset, and a one-sided reset marks both mirrors
+                                                                   invalid (specification 4.3).
+DR-2    serious   An update on the link when ``peer_fail`` rises   The receiver drains in-order flits until the     ``failover``
+                  is dropped, and the log never overlaps the       link drops, a drain time passes or a SYNC
+                  replay set, so nothing is suppressed.            arrives; posted leaves the context valid
+                                                                   (specification 3.1, 6.1).
+DR-3    serious   Queries every cycle starve the filter's insert   Ready falls at three queued updates, an update   ``contention``; assertion on the queue in
+                  queue, the fourth insert is lost, and queued     that waited four cycles takes the next bank      ``mir_filter``
+                  keys answer "not a duplicate".                   cycle, queries compare against queue and stash
+                                                                   (specification 7.3).
+DR-4    serious   First-free placement in four ways evicts live    Relocation in idle bank cycles, an 8-entry       ``fill``; drop-rate simulation
+                  entries on 2 to 15% of inserts at 768 live.      stash, drop only on a full stash, counted        (``make filter-rate``)
+                                                                   (specification 7.2).
+DR-5    serious   A reset that asserts between edges leaves a      Every ready and valid output is ANDed with the   ``reset_edge``; ``core_reset``
+                  registered ready high until the next edge, so a  raw reset and the synchronizer output
+                  beat is counted that is never stored.            (specification 9).
+DR-6    moderate  A core reset between the core's acknowledge and  Core handshake flops clear only while the        ``ring``
+                  the ring's sample returns cleared data as good   synchronized request is low; a synchronized
+                  or repeats the access.                           core-in-reset flag answers status 1
+                                                                   (specification 8.2).
+DR-7    moderate  The only NAK of a gap is lost to a parity        The receiver repeats the NAK after every 64      ``link_errors``
+                  error; the sender waits for the 1,024-cycle      flits dropped in one gap (specification 4.2).
+                  timer with capture stalled.
+DR-8    moderate  The north-west bank row does not fit a 202 um    Banks face each other in pairs across shared     Floorplan check in CI; first placed run
+                  quadrant when banks are placed back to back.     12 um channels, the westmost flush with the
+                                                                   west edge: 181.8 um (specification 12).
+DR-9    moderate  Repair buffers legalized in 8 um rows between    Pin channels carry wires only, under hard        ``signoff run --early`` taps; floorplan
+                  macros get no taps.                              placement blockages; SRAM hold delay sits on     check in CI
+                                                                   the shared write bus.
+DR-10   moderate  Near-equal chains are impossible without mixing  16 balanced core chains and one ring chain of    Floorplan and scan check in CI; shift
+                  the two clocks.                                  its own length.                                  simulation (planned with the scan flow)
+DR-11   moderate  The filter query group was counted as 28 bits.   27 bits (specification 2).                       Pin-side check in CI
+R2-1    serious   After takeover, a stale log entry suppresses     In failover, capture applies CTX_RETIRE to the   ``failover``
+                  every new command that reuses its cid.           local mirror and log (specification 6.1).
+R2-2    serious   A completion posted to the mirror but not yet    CPL_CONFIRM after the host write; an unconfirmed ``failover``
+                  to the host is suppressed after failover.        context is re-issued with the ``unconfirmed``
+                                                                   flag (specification 3.1, 3.3).
+R2-3    serious   A restarting peer's SYNC during drain clears     In failover a SYNC ends the drain and never      ``failover_restart``; Murphi message model
+                  the mirror that the walker reads, and repeated   adopts, clears or changes the epoch; the sender
+                  flits restart the drain indefinitely.            answers nothing until failover ends (6.1).
+R2-4    serious   The walker re-issues a completed command, which  Confirmed contexts are never re-issued           ``failover``
+                  can overwrite newer data.                        (specification 6.2).
+R2-5    serious   SYNC after a retrain moves the receiver back, so The receiver adopts only after a reset of        ``retrain``; Murphi message model
+                  flits are applied twice or a delta starts        either engine; otherwise it keeps its number and
+                  mid-way.                                         partial update (specification 4.3).
+R2-6    serious   Back-to-back completion flits overflow the       Posted and retire flits at least four cycles     ``contention``; assertions in the sender
+                  four-entry queue while an insert relocates.      apart at every sender; inserts that find no      and filter
+                                                                   slot go to the stash at once, so relocation
+                                                                   never holds the queue (specification 4.1, 7.2).
+M-1     serious   A core reset shorter than the link's flight time A core reset lasts until nothing of the          Murphi ``short_reset`` (expected failure)
+                  lets a SYNC_ACK of the old life complete the new engine's previous life is on the link
+                  exchange; the peer keeps a stale mirror.         (specification 9).
+M-2     serious   Two engines reset within one link latency        A running exchange is kept, id and all, except   Murphi message model; not yet a bench run
+                  restart each other's SYNC exchange forever.      at the end of failover (specification 4.3).
+M-3     serious   An acknowledgement sent before the peer's reset  The adapter keeps acknowledgements in order, and Murphi ``link_reset``; not yet a bench run
+                  moves ``base`` past the number the peer adopts.  a sender ignores acknowledgements while it
+                                                                   exchanges (specification 2.1, 4.3).
+R3-1    serious   A peer reset or the end of failover leaves the   Marking the mirror invalid empties the log       Filter unit test; bench check being added
+                  peer's keys in the log, which can suppress       (specification 7.2).
+                  later completions.
+======= ========= ================================================ ================================================ ==========================================

@@ -1,0 +1,72 @@
+# ============================================================================
+# eco.tcl : incremental timing repair of the routed database
+# ============================================================================
+
+set ::clock_tree_built 1
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/routed_repair.tcl
+load_stage $::env(PREVIOUS_STAGE)
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_wire_rc -clock -layer M5
+
+set report_dir $::env(STAGE_DIR)/reports
+file mkdir $report_dir
+
+proc slack_summary {label} {
+  return [format "%-8s setup %8s  tns %10s  hold %8s" $label \
+    [reported_value report_worst_slack -max] [reported_value report_tns -max] [reported_value report_worst_slack -min]]
+}
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# Sign-off's own parasitics are read where they are given, one file for each
+# corner. Otherwise the routed wires are extracted here.
+set spef_files [dict create slow $::env(SPEF_SLOW) fast $::env(SPEF_FAST)]
+if {[dict get $spef_files slow] ne "" && [dict get $spef_files fast] ne ""} {
+  dict for {corner path} $spef_files {
+    read_spef -corner $corner $path
+  }
+} else {
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+}
+set summary [list [slack_summary start]]
+
+# ============================================================================
+# Repair and reroute
+# ============================================================================
+
+remove_fillers
+lassign [repair_routed $report_dir] added resized
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+set fillers {}
+foreach vt {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+# Extraction drops the router's patches, so the stage is saved before it.
+save_stage $::env(STAGE_DIR)
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+lappend summary [slack_summary end]
+lappend summary [format "%-8s added %d  resized %d" cells $added $resized]
+set handle [open $report_dir/eco_summary.txt w]
+puts $handle [join $summary \n]
+close $handle
+source $::env(FLOW_DIR)/report_timing.tcl
