@@ -21,6 +21,16 @@ PLACE_DIR     := $(FLOW_BUILD)/place
 CTS_DIR       := $(FLOW_BUILD)/cts
 GRT_DIR       := $(FLOW_BUILD)/global_route
 EQUIV_DIR     := $(FLOW_BUILD)/equiv
+ROUTE_DIR     := $(FLOW_BUILD)/route
+FINAL_DIR     := $(FLOW_BUILD)/final
+ECO_DIR       := $(FLOW_BUILD)/eco
+SIGNOFF_DIR   := build/signoff/full
+
+# Parasitics from a sign-off run may be given to the ECO for each corner, such
+# as ECO_SPEF_SLOW=build/signoff/full/parasitics/SS.spef. Without them the
+# stage extracts its own.
+ECO_SPEF_SLOW ?=
+ECO_SPEF_FAST ?=
 
 LAYOUT_ENV = FLOW_DIR=flow THREADS=$(FLOW_THREADS)
 
@@ -31,13 +41,19 @@ define check_log
 	  echo "$(1): a constraint matches nothing"; exit 1; fi
 endef
 
-.PHONY: synth floorplan place cts global-route equiv picture check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place cts global-route route finish gds eco layout-picture signoff-full \
+        equiv picture check-floorplan check-floorplan-bad
 
 synth: $(SYNTH_DIR)/$(FLOW_DESIGN).v
 floorplan: $(FLOORPLAN_DIR)/$(FLOW_DESIGN).def
 place: $(PLACE_DIR)/$(FLOW_DESIGN).def $(PLACE_DIR)/$(FLOW_DESIGN).png
 cts: $(CTS_DIR)/$(FLOW_DESIGN).def
 global-route: $(GRT_DIR)/$(FLOW_DESIGN).def
+route: $(ROUTE_DIR)/$(FLOW_DESIGN).def
+finish: $(FINAL_DIR)/$(FLOW_DESIGN).def
+gds: $(FINAL_DIR)/$(FLOW_DESIGN).gds
+eco: $(ECO_DIR)/$(FLOW_DESIGN).gds
+layout-picture: $(FINAL_DIR)/$(FLOW_DESIGN).png
 equiv: $(EQUIV_DIR)/equiv.pass
 picture: $(PLACE_DIR)/$(FLOW_DESIGN).png
 
@@ -62,10 +78,22 @@ $(FLOORPLAN_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/floorplan.tcl fl
 $(PLACE_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl flow/picture.tcl $(SDC_FILE) FORCE
 	$(stamp_inputs)
 
-$(CTS_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/cts.tcl flow/report_timing.tcl $(SDC_FILE) FORCE
+$(CTS_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/cts.tcl flow/report_timing.tcl flow/report_clocks.tcl $(SDC_FILE) FORCE
 	$(stamp_inputs)
 
 $(GRT_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/global_route.tcl flow/report_timing.tcl $(SDC_FILE) FORCE
+	$(stamp_inputs)
+
+$(ROUTE_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/route.tcl flow/routed_repair.tcl flow/report_timing.tcl \
+                        flow/report_clocks.tcl $(SDC_FILE) FORCE
+	$(stamp_inputs)
+
+$(FINAL_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/finish.tcl flow/bumps.tcl flow/report_timing.tcl \
+                        flow/report_clocks.tcl $(SDC_FILE) FORCE
+	$(stamp_inputs)
+
+$(ECO_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/eco.tcl flow/routed_repair.tcl flow/report_timing.tcl \
+                      $(SDC_FILE) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) FORCE
 	$(stamp_inputs)
 
 $(EQUIV_DIR)/inputs.sha: design.json $(FLOW_RTL) tools/flow.mk tools/remove_ports.py FORCE
@@ -127,6 +155,65 @@ $(GRT_DIR)/$(FLOW_DESIGN).def: $(CTS_DIR)/$(FLOW_DESIGN).def $(GRT_DIR)/inputs.s
 	  || { tail -20 $(GRT_DIR)/global_route.log; exit 1; }
 	$(call check_log,$(GRT_DIR)/global_route.log)
 	cat $(GRT_DIR)/reports/wns.txt $(GRT_DIR)/reports/slack_by_unit.txt
+
+# ============================================================================
+# Detailed routing, repair on routed wires and antenna check
+# ============================================================================
+
+$(ROUTE_DIR)/$(FLOW_DESIGN).def: $(GRT_DIR)/$(FLOW_DESIGN).def $(ROUTE_DIR)/inputs.sha
+	$(LAYOUT_ENV) PREVIOUS_STAGE=$(GRT_DIR)/$(FLOW_DESIGN).odb STAGE_DIR=$(ROUTE_DIR) \
+	  laypnr -exit flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 \
+	  || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
+	$(call check_log,$(ROUTE_DIR)/route.log)
+	cat $(ROUTE_DIR)/reports/wns.txt $(ROUTE_DIR)/reports/slack_by_unit.txt $(ROUTE_DIR)/reports/clocks.txt
+	@echo "router violations $$(grep -c 'violation type' $(ROUTE_DIR)/reports/route_drc.rpt)"
+
+# ============================================================================
+# Fill, final database and sign-off reports
+# ============================================================================
+
+$(FINAL_DIR)/$(FLOW_DESIGN).def: $(ROUTE_DIR)/$(FLOW_DESIGN).def $(FINAL_DIR)/inputs.sha
+	$(LAYOUT_ENV) PREVIOUS_STAGE=$(ROUTE_DIR)/$(FLOW_DESIGN).odb STAGE_DIR=$(FINAL_DIR) \
+	  laypnr -exit flow/finish.tcl > $(FINAL_DIR)/finish.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/finish.log; exit 1; }
+	$(call check_log,$(FINAL_DIR)/finish.log)
+	cat $(FINAL_DIR)/reports/wns.txt $(FINAL_DIR)/reports/clocks.txt
+	grep -E 'PSM-|bumps on' $(FINAL_DIR)/finish.log
+
+# ============================================================================
+# Timing ECO on the final database
+# ============================================================================
+
+$(ECO_DIR)/$(FLOW_DESIGN).def: $(FINAL_DIR)/$(FLOW_DESIGN).def $(ECO_DIR)/inputs.sha
+	$(LAYOUT_ENV) PREVIOUS_STAGE=$(FINAL_DIR)/$(FLOW_DESIGN).odb STAGE_DIR=$(ECO_DIR) \
+	  SPEF_SLOW=$(ECO_SPEF_SLOW) SPEF_FAST=$(ECO_SPEF_FAST) \
+	  laypnr -exit flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	$(call check_log,$(ECO_DIR)/eco.log)
+	cat $(ECO_DIR)/reports/eco_summary.txt $(ECO_DIR)/reports/wns.txt
+
+# ============================================================================
+# GDS merge and layout picture
+# ============================================================================
+
+$(FLOW_BUILD)/%/$(FLOW_DESIGN).gds: $(FLOW_BUILD)/%/$(FLOW_DESIGN).def flow/stream_gds.py
+	DEF=$< GDS=$@ klayout -zz -r flow/stream_gds.py > $(@D)/gds.log 2>&1 \
+	  || { tail -20 $(@D)/gds.log; exit 1; }
+	tail -3 $(@D)/gds.log
+
+$(FINAL_DIR)/$(FLOW_DESIGN).png: $(FINAL_DIR)/$(FLOW_DESIGN).def flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ \
+	  openroad -no_init -no_splash -exit flow/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+
+# ============================================================================
+# Full sign-off
+# ============================================================================
+
+# One run takes up to 36 GB, so nothing else heavy may run beside it.
+signoff-full: $(FINAL_DIR)/$(FLOW_DESIGN).gds
+	signoff run signoff/$(FLOW_DESIGN).toml -j 8 --out $(SIGNOFF_DIR) > $(FLOW_BUILD)/signoff_full.log 2>&1; \
+	  status=$$?; tail -5 $(FLOW_BUILD)/signoff_full.log; exit $$status
 
 $(PLACE_DIR)/$(FLOW_DESIGN).png: $(PLACE_DIR)/$(FLOW_DESIGN).def
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ \
