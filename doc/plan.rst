@@ -62,154 +62,33 @@ completion log way k  ``u_filter.g_way[k].u_bank``
 2 Ports
 =======
 
-Every input is captured, and every output is launched, by a register placed
-next to its pins. All ports but the ring and scan ports are timed against
-``core_clk``. The external delays are given in section 9.
-
-================== ===== ===== ===========================================================
-Port               Dir   Bits  Description
-================== ===== ===== ===========================================================
-``core_clk``       in    1     core clock, 1.111 ns
-``core_rst_n``     in    1     core reset, active low, asynchronous assertion
-``ring_clk``       in    1     register ring clock, 5.0 ns, asynchronous to ``core_clk``
-``ring_rst_n``     in    1     ring reset, active low, asynchronous assertion
-``cap_valid``      in    1     capture beat valid
-``cap_ready``      out   1     capture FIFO can take a beat
-``cap_data``       in    256   capture beat (section 3.1)
-``rpl_valid``      out   1     replay beat valid
-``rpl_ready``      in    1     local controller takes the replay beat
-``rpl_data``       out   256   replay beat (section 3.3)
-``rpl_last``       out   1     last beat of the walk
-``flt_req_valid``  in    1     filter query valid
-``flt_req_ready``  out   1     filter takes a query
-``flt_req_qid``    in    7     query queue identifier
-``flt_req_cid``    in    16    query command identifier
-``flt_rsp_valid``  out   1     filter answer valid, one cycle
-``flt_rsp_dup``    out   1     the queried completion was posted by the peer
-``ltx_valid``      out   1     transmit flit valid
-``ltx_ready``      in    1     link adapter takes the flit
-``ltx_flit``       out   128   transmit flit (section 3.2)
-``ltx_ack_valid``  out   1     acknowledgement to the peer's sender, one cycle
-``ltx_ack_nak``    out   1     the acknowledgement is a NAK
-``ltx_ack_seq``    out   10    last sequence number received in order
-``ltx_ack_par``    out   1     even parity over ``ltx_ack_nak`` and ``ltx_ack_seq``
-``lrx_valid``      in    1     receive flit valid; there is no ready
-``lrx_flit``       in    128   receive flit
-``lrx_ack_valid``  in    1     acknowledgement from the peer's receiver
-``lrx_ack_nak``    in    1     the acknowledgement is a NAK
-``lrx_ack_seq``    in    10    last sequence number the peer received in order
-``lrx_ack_par``    in    1     even parity over ``lrx_ack_nak`` and ``lrx_ack_seq``
-``lrx_link_up``    in    1     the link is trained
-``peer_fail``      in    1     the peer die has failed (level; the rising edge acts)
-``ring_in_valid``  in    1     ring word valid, ``ring_clk``
-``ring_in_data``   in    16    ring word
-``ring_out_valid`` out   1     ring word valid
-``ring_out_data``  out   16    ring word
-``scan_en``        in    1     scan shift enable, and test enable of every clock gate
-``scan_in``        in    17    scan chain inputs, 16 core chains and one ring chain (16)
-``scan_out``       out   17    scan chain outputs
-================== ===== ===== ===========================================================
+The ports and their timing are specified in ``doc/interface.rst``, section 2.
 
 2.1 Handshakes
 --------------
 
-A valid/ready pair transfers a word at each rising edge at which both are
-high. A source never withdraws a valid word and never changes it until it is
-taken. ``lrx_valid``, ``lrx_ack_valid`` and ``ltx_ack_valid`` have no ready
-and transfer at every edge at which they are high. The link adapter keeps
-order in each direction, between flits and acknowledgements as well: an
-acknowledgement never arrives after a flit that the same engine sent later. A parity bit is even: the
-XOR of ``par``, ``nak`` and the ten ``seq`` bits is 0. An acknowledgement
-with odd parity is ignored.
+The handshake rules are given in ``doc/interface.rst``, section 2.2.
 
 3 Formats
 =========
 
+The formats of beats, flits, records and acknowledgements are given in
+``doc/interface.rst``, section 3.
+
 3.1 Capture beats
 -----------------
 
-Every capture beat carries its update kind in bits 3:0. The table gives the
-fields of the first beat; bits not named are 0 and are ignored.
-
-============ ===== ========== ======================================================
-Kind         Code  Beats      Fields
-============ ===== ========== ======================================================
-CTX_WRITE    1     2          beat 0: [15:6] index, [255:16] data[239:0];
-                              beat 1: [255:16] data[479:240]
-RSV_WRITE    2     2          beat 0: [11:6] index, [255:128] data[127:0];
-                              beat 1: [255:128] data[255:128]
-QP_WRITE     3     1          [12:6] queue, [255:192] pointers[63:0]
-CPL_POSTED   4     1          [15:6] index, [22:16] qid, [47:32] cid
-CTX_RETIRE   5     1          [15:6] index, [22:16] qid, [47:32] cid
-CPL_CONFIRM  6     1          [15:6] index, [22:16] qid, [47:32] cid
-============ ===== ========== ======================================================
-
-The beat after the first beat of a two-beat update is always its second beat;
-its kind field is not read. A first beat of another code (0 or 7 to 15) is
-discarded and counted as an update error.
-
-The queue manager sends CPL_POSTED before it writes the completion to the
-host, CPL_CONFIRM once the host write is done, and CTX_RETIRE once the host
-has consumed the completion. CTX_WRITE sets a context valid and clears its
-posted and confirmed flags; CPL_POSTED sets posted and inserts
-``{qid, cid}`` into the completion log; CPL_CONFIRM sets confirmed;
-CTX_RETIRE clears valid, posted and confirmed and removes ``{qid, cid}`` from
-the log. Indexes at or above ``CTX_ENTRIES`` are discarded and counted as
-update errors.
+Capture beats are given in ``doc/interface.rst``, section 3.1.
 
 3.2 Flits
 ---------
 
-A flit is ``{crc[31:0], seq[9:0], kind[3:0], body[81:0]}``: ``crc`` in bits
-127:96, ``seq`` in 95:86, ``kind`` in 85:82 and ``body`` in 81:0.
-
-The CRC-32 uses the IEEE 802.3 polynomial 0x04C11DB7 over bits 95 to 0, taken
-from bit 95 down, with the register preset to all ones and the result
-inverted. Check values: bits 95:0 all 0 give 0xF663ABDE; the value 1 gives
-0xF2A2B669; 0x123456789ABCDEF012345678 gives 0xF9049E90.
-
-============= ======= ==============================================================
-Kind          Code    Body
-============= ======= ==============================================================
-SYNC          0       [3:0] exchange id, [4] reset flag; ``seq`` is the sender's
-                      oldest unacknowledged sequence number
-CTX slice k   1 + k   k = 0 to 5: bits 82k+81 to 82k of ``{2'b0, data[479:0], index[9:0]}``
-RSV slice k   7 + k   k = 0 to 3: bits 82k+81 to 82k of ``{66'b0, data[255:0], index[5:0]}``
-QP            11      [6:0] queue, [70:7] pointers
-CPL_POSTED    12      [9:0] index, [16:10] qid, [32:17] cid
-CTX_RETIRE    13      [9:0] index, [16:10] qid, [32:17] cid
-CPL_CONFIRM   14      [9:0] index, [16:10] qid, [32:17] cid
-SYNC_ACK      15      [3:0] exchange id echoed; ``seq`` is the receiver's expected
-                      sequence number
-============= ======= ==============================================================
-
-Unused body bits are 0. A context delta is exactly six flits with
-consecutive sequence numbers, a reservation four, and every other update one.
-SYNC and SYNC_ACK flits take no sequence number and are never stored in the
-replay buffer.
+Flits and their CRC are given in ``doc/interface.rst``, section 3.2.
 
 3.3 Replay records
 ------------------
 
-The walker sends records in the capture format, so that the local controller
-reads them with its own decoder.
-
-============ ===== ========== ======================================================
-Record       Code  Beats      Fields
-============ ===== ========== ======================================================
-CONTEXT      1     2          both beats: [3:0] code, [4] unconfirmed, [5] uncorrectable,
-                              [15:6] index; beat 0 [255:16] data[239:0];
-                              beat 1 [255:16] data[479:240]
-RESERVATION  2     2          both beats: [3:0] code, [11:6] index; beat 0 [255:128]
-                              data[127:0]; beat 1 [255:128] data[255:128]
-QP           3     1          [3:0] code, [12:6] queue, [255:192] pointers
-END          0     1          all 0; ``rpl_last`` high
-============ ===== ========== ======================================================
-
-``unconfirmed`` is set on a context whose completion was posted but not
-confirmed: the local controller must check the host's completion queue before
-it posts that completion. ``uncorrectable`` is set when any of the four words
-had a double-bit error; the data is then as read.
+Replay records are given in ``doc/interface.rst``, section 3.3.
 
 4 Link protocol
 ===============
@@ -237,8 +116,8 @@ sets ``resend`` to ``base`` and counts a time-out.
 
 The replay buffer is two 256-entry banks interleaved by ``seq[0]`` and
 addressed by ``seq[8:1]``, so a burst of consecutive flits alternates between
-the macros. An acknowledgement and a SYNC_ACK in one cycle are taken together,
-and the one that moves ``base`` further wins. The time-out counts whenever
+the macros. An acknowledgement is taken only outside a SYNC exchange and a
+SYNC_ACK only during one, so the two never act in the same cycle. The time-out counts whenever
 ``base != next``, also while the link is down, in failover and during an
 exchange; it reloads when ``base`` moves or nothing is outstanding, and 0
 stands for 65,536 cycles. Every NAK with good parity is counted, also one
@@ -320,7 +199,8 @@ keeps E and its partial update, so that a retrain never applies a flit twice
 and flits sent again after the exchange are acknowledged as duplicates. A SYNC
 with the reset flag set also marks the local mirror invalid (every valid
 bitmap cleared) and starts a SYNC exchange of the local sender. Every SYNC is
-answered by one SYNC_ACK with E and the SYNC's id. After its own reset and
+answered by a SYNC_ACK with E and the SYNC's id, and a SYNC that arrives before
+the answer to an earlier one has been sent replaces that answer. After its own reset and
 after failover ends, until it adopts a SYNC, a receiver drops every data flit
 without an acknowledgement or a count.
 
@@ -391,7 +271,8 @@ the local mirror is marked invalid, the sender drops its
 unacknowledged flits and starts a SYNC exchange with the reset flag, and the
 receiver adopts the next SYNC.
 
-While in failover, capture takes every beat. It discards all updates except
+While in failover, capture takes every beat unless a held CTX_RETIRE has
+filled its four-beat queue, which drops ``cap_ready``. It discards all updates except
 CTX_RETIRE, which the receiver applies to the local mirror and log once the
 walk has started (WALK or DONE), four cycles or more from any other filter
 update; in DRAIN and WAIT_FILTER capture holds it. Queries taken 16 or more edges
@@ -399,6 +280,16 @@ after the beat is taken at ``cap_*`` see the removal: the context's flags
 are cleared and ``{qid, cid}`` is removed from the log. The queue manager
 sends that retire for a taken-over command before it reuses its ``cid``, so
 a stale log entry can't suppress a new command's completion.
+
+Two windows are left to the queue manager, and no bench run covers them. A
+CTX_RETIRE of one of the local controller's own contexts that capture has
+taken but not yet sent when ``peer_fail`` rises is held and then applied to
+the mirror by its index, so the peer's context with that index can be left
+out of the walk. A CTX_RETIRE still held when FAILOVER_END acts is sent to the
+peer as a normal update. The queue manager must therefore send no retire of
+its own contexts once it has seen ``peer_fail`` rise, and none of taken-over
+contexts after it has requested FAILOVER_END, until ``cap_ready`` has been
+high for four cycles.
 
 6.2 Walk
 --------
@@ -523,33 +414,8 @@ while the peer runs again. The sustained workload must show no overflow.
 8.1 Frames
 ----------
 
-The ring carries 16-bit words, one register stage per node. A frame is three
-consecutive valid words: a header, data bits 31:16 and data bits 15:0. The
-ring master leaves at least one idle cycle between frames and waits for the
-response to each request before it sends the next one to this node.
-
-========= ===================================================================
-Bits      Header field
-========= ===================================================================
-15:12     node address; this engine is node 1
-11:10     operation: 0 read request, 1 write request, 2 read response,
-          3 write response
-9:8       status, in responses: 0 good, 1 core in reset, 2 busy, 3 bad address
-7:0       register address
-========= ===================================================================
-
-A frame for another node, and every response frame, passes through unchanged
-two cycles later, through the input and output port registers. A request to node 1 is taken off the ring; the node sends its
-response (the same address, and the read data or the written data) in the
-first idle gap, five ring cycles after the request's last word on a quiet
-ring. Passing frames are never dropped, reordered or interleaved with a
-response; they may be delayed behind it by up to three cycles and may follow
-it with no idle cycle. A request that arrives while an access is in flight is
-answered with status busy (data 0) after the response in progress; a further
-request while that busy answer waits is dropped with no response. A read
-answered with status 1 or 3 carries data 0. After a response with status 1
-the ring master must wait six ring cycles before its next request to this
-node; a request within five cycles may be dropped.
+Ring frames and the node's responses are given in ``doc/interface.rst``,
+section 4.1.
 
 8.2 Crossing and resets
 -----------------------
@@ -571,39 +437,8 @@ acknowledge must fall first; this holds while ``ring_clk`` is no faster than
 8.3 Registers
 -------------
 
-All registers are 32 bits in the core domain and are cleared by core reset.
-
-======= ================ ====== ===================================================
-Address Name             Access Fields
-======= ================ ====== ===================================================
-0x00    ID               RO     0x4D495201
-0x01    CTRL             WO     [0] FAILOVER_END, [1] CLEAR_COUNTERS; reads 0
-0x02    STATUS           RO     [0] tx synced, [1] rx synced, [2] link up,
-                                [5:3] fo_state
-0x03    RETX_TIMEOUT     RW     [15:0] cycles, default 1,024
-0x04    DRAIN_TIME       RW     [15:0] cycles, default 256
-0x05    EPOCH            RO     [9:0] epoch
-0x06    ERR_INJECT       RW     [8:0] bit A, [24:16] bit B, [30] double, [31] arm
-0x07    SCRATCH          RW     any value
-0x10+i  COUNT[i]         RO     event counter i, wraps
-======= ================ ====== ===================================================
-
-In STATUS, tx synced is high while the link is up and the sender has no
-exchange in progress, in failover too; rx synced is high from the first SYNC
-that the receiver adopts until core reset. Events are counted one cycle after
-they occur. CLEAR_COUNTERS wins over an
-event in the same cycle, and a write of ERR_INJECT wins over the clearing of
-``arm``. A bit position of ERR_INJECT is ``128 w + b``: bit b of word w of the
-encoded bank row. When armed, the next context write flips bit A (and bit B
-when double is set) as it is stored, and ``arm`` then clears. Any other
-address, and a write to a read-only register, answers status 3.
-
-The counters, in order from 0x10: data flits sent (new flits and resends,
-not SYNC or SYNC_ACK), data flits accepted (sequence number equal to E), CRC errors, sequence drops, NAKs sent, NAKs received,
-time-outs, acknowledgement parity errors, protocol errors, update errors,
-context records with a corrected word, context records with an uncorrectable
-word, filter overflows, duplicate answers, relocation moves, and completed SYNC
-exchanges.
+The register map and the event counters are given in ``doc/interface.rst``,
+sections 4.2 and 4.3.
 
 9 Clocks, resets and modes
 ==========================

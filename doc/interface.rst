@@ -1,0 +1,698 @@
+=====================================
+Shavano-MIR interface specification
+=====================================
+
+1 Design
+========
+
+Shavano-MIR (``shavano_mir``) is the failover state mirror engine of one
+controller die of a dual-controller NVMe SSD controller. It sends every change
+of the local queue state to the peer die, keeps a mirror of the peer's state,
+and when the peer fails it streams the peer's unfinished work to the local
+controller and tells the completion engine which completions the peer has
+already posted.
+
+The block has two clocks, asynchronous to each other. ``core_clk`` runs at
+900 MHz (1.111 ns) and times every port but the ring and scan ports.
+``ring_clk`` runs at 200 MHz (5.0 ns) and times the register ring. Each clock
+has an active-low reset, ``core_rst_n`` and ``ring_rst_n``, that asserts
+asynchronously and is released through a two-flop synchronizer. In the scan
+shift mode both clocks run at 10 ns with ``scan_en`` high.
+
+The ports form the groups below, each facing one neighbour.
+
+==============  ==============  =====  ======================================================================
+Group           Ports           Clock  Neighbour
+==============  ==============  =====  ======================================================================
+Capture         ``cap_*``       core   local queue manager, which sends every update of the local queue state
+Replay          ``rpl_*``       core   local controller, which takes over the peer's work after a failover
+Filter          ``flt_*``       core   local completion engine, which asks whether the peer already posted a
+                                       completion
+Link transmit   ``ltx_*``       core   inter-controller link adapter, toward the peer's receiver (flits) and
+                                       the peer's sender (acknowledgements)
+Link receive    ``lrx_*``       core   inter-controller link adapter, from the peer's sender (flits) and the
+                                       peer's receiver (acknowledgements)
+Failure         ``peer_fail``   core   failure indication of the peer die
+Register ring   ``ring_*``      ring   previous and next node of the register ring, which the ring master
+                                       drives
+Scan            ``scan_*``      both   tester, in the shift mode only
+==============  ==============  =====  ======================================================================
+
+Sections cited as "specification N" are those of the Shavano-MIR
+specification (``doc/plan.rst``), which describes the design behind these
+ports.
+
+2 Ports
+=======
+
+2.1 Port list
+-------------
+
+Every input is captured, and every output launched, by a register placed
+next to its pins. Each ready and valid output is that register ANDed with the
+reset gate of its domain (section 2.3). The external delays are given in
+specification 9. The table lists every port of ``shavano_mir``.
+
+===================  ====  ====  ======  ==================================================================
+Port                 Dir   Bits  Clock   Description
+===================  ====  ====  ======  ==================================================================
+``core_clk``         in    1             core clock, 1.111 ns
+``core_rst_n``       in    1     async   core reset, active low, asynchronous assertion
+``ring_clk``         in    1             register ring clock, 5.0 ns, asynchronous to ``core_clk``
+``ring_rst_n``       in    1     async   ring reset, active low, asynchronous assertion
+``cap_valid``        in    1     core    capture beat valid
+``cap_ready``        out   1     core    the capture FIFO takes a beat
+``cap_data``         in    256   core    capture beat (section 3.1)
+``rpl_valid``        out   1     core    replay beat valid
+``rpl_ready``        in    1     core    the local controller takes the replay beat
+``rpl_data``         out   256   core    replay beat (section 3.3)
+``rpl_last``         out   1     core    the beat is the END beat of the walk, valid with ``rpl_valid``
+``flt_req_valid``    in    1     core    filter query valid
+``flt_req_ready``    out   1     core    the filter takes a query
+``flt_req_qid``      in    7     core    queue identifier of the queried completion
+``flt_req_cid``      in    16    core    command identifier of the queried completion
+``flt_rsp_valid``    out   1     core    filter answer valid, one cycle
+``flt_rsp_dup``      out   1     core    the queried completion was posted by the peer, valid with
+                                         ``flt_rsp_valid``
+``ltx_valid``        out   1     core    transmit flit valid
+``ltx_ready``        in    1     core    the link adapter takes the flit
+``ltx_flit``         out   128   core    transmit flit (section 3.2)
+``ltx_ack_valid``    out   1     core    acknowledgement to the peer's sender, one cycle
+``ltx_ack_nak``      out   1     core    the acknowledgement is a NAK (section 3.4)
+``ltx_ack_seq``      out   10    core    last sequence number received in order
+``ltx_ack_par``      out   1     core    even parity over ``ltx_ack_nak`` and ``ltx_ack_seq``
+``lrx_valid``        in    1     core    receive flit valid, with no ready
+``lrx_flit``         in    128   core    receive flit (section 3.2)
+``lrx_ack_valid``    in    1     core    acknowledgement from the peer's receiver
+``lrx_ack_nak``      in    1     core    the acknowledgement is a NAK
+``lrx_ack_seq``      in    10    core    last sequence number the peer received in order
+``lrx_ack_par``      in    1     core    even parity over ``lrx_ack_nak`` and ``lrx_ack_seq``
+``lrx_link_up``      in    1     core    the link is trained (level)
+``peer_fail``        in    1     core    the peer die has failed (level, the rising edge in NORMAL acts)
+``ring_in_valid``    in    1     ring    ring word valid
+``ring_in_data``     in    16    ring    ring word (section 4.1)
+``ring_out_valid``   out   1     ring    ring word valid
+``ring_out_data``    out   16    ring    ring word
+``scan_en``          in    1     static  scan shift enable and test enable of every clock gate, held at 0
+                                         in the functional mode
+``scan_in``          in    17    both    scan chain inputs, chains 0 to 15 on ``core_clk`` and chain 16 on
+                                         ``ring_clk``
+``scan_out``         out   17    both    scan chain outputs, tied low in the RTL because the chains are
+                                         stitched after placement
+===================  ====  ====  ======  ==================================================================
+
+2.2 Handshakes
+--------------
+
+A valid/ready pair transfers a word at each rising edge at which both are
+high. A source never withdraws a valid word and never changes it until it is
+taken. The engine keeps this rule on ``rpl_*`` and ``ltx_*`` in every state
+and breaks it only when its core reset asserts, which drops ``rpl_valid`` and
+``ltx_valid`` at once. ``cap_ready`` and ``flt_req_ready`` come from
+registers, so they never answer a valid in the same cycle and can fall while
+a word waits. ``lrx_valid``, ``lrx_ack_valid`` and ``ltx_ack_valid`` have no
+ready and transfer at every edge at which they are high.
+
+The link adapter keeps order in each direction, between flits and
+acknowledgements as well, so an acknowledgement never arrives after a flit
+that the same engine sent later. The table gives the rules of each
+interface.
+
+==========  ============================================================================================
+Interface   Rule
+==========  ============================================================================================
+Capture     A beat is taken at each edge with ``cap_valid`` and ``cap_ready`` high. The two beats of a
+            CTX_WRITE or RSV_WRITE are taken as consecutive transfers, and no other beat goes between
+            them. After a core reset the next beat taken is a first beat, so a first beat taken before
+            the reset is lost. ``cap_ready`` falls when the 4-beat FIFO fills, which happens while the
+            sender holds updates back (link down, SYNC exchange, full window) and in failover behind a
+            held CTX_RETIRE (section 2.4).
+Replay      ``rpl_data`` and ``rpl_last`` are held while ``rpl_valid`` is high and ``rpl_ready`` low. A
+            beat can leave at every edge while ``rpl_ready`` is high. ``rpl_last`` is high only on the
+            END beat.
+Filter      One query can be accepted at each edge at which ``flt_req_ready`` is high. Each is answered
+            once, by ``flt_rsp_valid`` high for exactly one cycle with ``flt_rsp_dup``, at the time
+            section 2.5 gives. Answers come in the order of acceptance.
+Transmit    ``ltx_flit`` is held while ``ltx_valid`` is high and ``ltx_ready`` low. A flit can leave at
+            every edge while ``ltx_ready`` is high. Data flits follow specification 4.1, and SYNC and
+            SYNC_ACK flits specification 4.3.
+Acks out    ``ltx_ack_valid`` is high for one cycle per acknowledgement, at most one per cycle, and
+            ``ltx_ack_nak``, ``ltx_ack_seq`` and ``ltx_ack_par`` are valid with it. Each leaves at the
+            time section 2.5 gives.
+Receive     A flit is taken at every edge at which ``lrx_valid`` and ``lrx_link_up`` are both high, and
+            ignored when ``lrx_link_up`` is low. The engine takes a flit per cycle in every state,
+            because the link has no back-pressure.
+Acks in     An acknowledgement is taken at every edge at which ``lrx_ack_valid`` is high, also while the
+            link is down and in failover. One with odd parity is ignored and counted (COUNT[7]).
+Ring        Frames of three consecutive valid words with no back-pressure (section 4.1).
+==========  ============================================================================================
+
+2.3 Resets
+----------
+
+A reset synchronizer releases at the second rising edge of its clock after
+the reset input rises, and the domain's logic leaves reset at the third
+(specification 9). The table counts edges from the rise of the reset input
+and gives what the ports of that domain do. The ports of the other domain are
+not affected (section 5.5).
+
+============================  ======================================  ==================  ==================================
+Ports                         Reset asserted                          Edges 1 to 3        From edge 4
+============================  ======================================  ==================  ==================================
+Core ready and valid outputs  low from the moment the reset input     low                 working. ``cap_ready`` and
+                              falls, so no handshake completes                            ``flt_req_ready`` can be high at
+                              between assertion and the next edge                         edge 4.
+Other core outputs            carry no meaning. ``ltx_ack_nak``,      as in reset         valid with their valid output
+                              ``ltx_ack_seq`` and ``ltx_ack_par``
+                              are 0 from the first edge in reset.
+``lrx_*``, ``peer_fail``      ignored                                 ignored at edges 1  taken. A ``peer_fail`` level
+                                                                      and 2, taken from   already high at edge 3 is no
+                                                                      edge 3              rising edge.
+``cap_*``, ``flt_req_*``      ignored, ready is low                   ignored             taken by the handshake
+``ring_out_valid``            low from the moment the reset input     low                 working
+                              falls
+``ring_in_*``                 ignored                                 ignored at edges 1  taken. A frame whose header was
+                                                                      and 2, taken from   ignored is dropped whole.
+                                                                      edge 3
+============================  ======================================  ==================  ==================================
+
+After a core reset every register holds its reset value (section 4.2), the
+epoch and the exchange id are 0, the mirror and the completion log are empty,
+and failover has ended. The first flit on ``ltx_flit`` is a SYNC with the
+reset flag, ``seq`` 0 and exchange id 0, unless a SYNC from the peer arrived
+first, whose SYNC_ACK then leaves ahead of it. Until the receiver adopts a
+SYNC it drops every data flit without an acknowledgement or a count.
+
+2.4 Failover
+------------
+
+The table gives what each port group does in the failover states
+(specification 6.1). In NORMAL every group works as section 2.2 gives.
+
+=========  ============================  ====================  ==========================  ==============================
+Group      DRAIN                         WAIT_FILTER           WALK and DONE               After FAILOVER_END
+=========  ============================  ====================  ==========================  ==============================
+Capture    Every beat is taken. Updates  as DRAIN              A CTX_RETIRE is applied to  Updates go to the peer again
+           other than CTX_RETIRE are                           the local mirror and log,   once the SYNC exchange
+           discarded. A CTX_RETIRE at                          at most one every 4         completes.
+           the head of the FIFO is                             cycles. Other updates are
+           held, and ``cap_ready``                             discarded.
+           falls once the FIFO is full
+           behind it.
+Replay     ``rpl_valid`` low             ``rpl_valid`` low     Records stream in WALK,     A record in progress is
+                                                               ending with the END beat.   completed and an END beat
+                                                               Nothing more in DONE.       already presented is still
+                                                                                           sent. Then ``rpl_valid`` stays
+                                                                                           low.
+Filter     ``flt_req_ready`` falls one   ``flt_req_ready``     Queries are accepted and    Queries are answered from the
+           cycle after DRAIN starts      low                   answered.                   emptied log.
+           (section 2.5). Accepted
+           queries are answered.
+Transmit   No new flit. A flit already   as DRAIN              as DRAIN                    SYNC exchange with the reset
+           presented stays until taken.                                                    flag. Unacknowledged flits are
+                                                                                           dropped.
+Acks out   Acknowledgements and NAKs     none                  none                        none until a SYNC is adopted
+           for the flits taken in DRAIN
+Receive    In-order data flits are       Flits are ignored.    as WAIT_FILTER              Data flits are dropped until a
+           applied. A SYNC or SYNC_ACK   CRC errors are still                              SYNC is adopted.
+           ends the drain and is not     counted.
+           answered.
+Acks in    taken as in NORMAL, the       as DRAIN              as DRAIN                    as NORMAL
+           retransmit timer runs
+Failure    further rising edges are      ignored               ignored                     A new failover needs
+           ignored                                                                         ``peer_fail`` to fall and rise
+                                                                                           again.
+Ring       working                       working               working                     working
+=========  ============================  ====================  ==========================  ==============================
+
+2.5 Timing
+----------
+
+The latencies below are counted in rising edges of ``core_clk`` (of
+``ring_clk`` for the ring), from the edge at which the request is sampled at
+the port. The times at which updates become visible to queries are given with
+the collisions in section 5.2.
+
+====================================  ==========================================================  ==============
+Request                               Response                                                    Edges
+====================================  ==========================================================  ==============
+flit on ``lrx_*`` at edge n           its acknowledgement or NAK on ``ltx_ack_*``                 n + 3
+query accepted at edge n              ``flt_rsp_valid`` and ``flt_rsp_dup``                       n + 4
+``peer_fail`` first high at edge n    last query accepted before ``flt_req_ready`` falls          n + 2
+last word of a request at edge m      response header on ``ring_out_*``, quiet ring, core         m + 6
+                                      running
+passing ring word at edge m           the same word on ``ring_out_*``                             m + 2 to m + 5
+====================================  ==========================================================  ==============
+
+3 Formats
+=========
+
+3.1 Capture beats
+-----------------
+
+Every capture beat carries its update kind in bits 3:0. The table gives the
+fields of each beat. Bits not named are sent as 0 and are ignored.
+
+============  =====  =====  ==================================================
+Kind          Code   Beat   Fields
+============  =====  =====  ==================================================
+CTX_WRITE     1      0      [15:6] index, [255:16] data[239:0]
+CTX_WRITE     1      1      [255:16] data[479:240]
+RSV_WRITE     2      0      [11:6] index, [255:128] data[127:0]
+RSV_WRITE     2      1      [255:128] data[255:128]
+QP_WRITE      3      0      [12:6] queue, [255:192] pointers[63:0]
+CPL_POSTED    4      0      [15:6] index, [22:16] qid, [47:32] cid
+CTX_RETIRE    5      0      [15:6] index, [22:16] qid, [47:32] cid
+CPL_CONFIRM   6      0      [15:6] index, [22:16] qid, [47:32] cid
+============  =====  =====  ==================================================
+
+The beat after the first beat of a two-beat update is always its second
+beat, and its kind field is not read. A first beat of another code (0 or 7 to
+15) is discarded and counted as an update error. Indexes at or above
+``CTX_ENTRIES`` (768) are discarded with their update and counted as update
+errors.
+
+The queue manager sends CPL_POSTED before it writes the completion to the
+host, CPL_CONFIRM once the host write is done, and CTX_RETIRE once the host
+has consumed the completion. At the peer's mirror, CTX_WRITE sets the context
+valid and clears its posted and confirmed flags. CPL_POSTED sets posted and
+inserts ``{qid, cid}`` into the completion log, CPL_CONFIRM sets confirmed,
+and CTX_RETIRE clears valid, posted and confirmed and removes ``{qid, cid}``
+from the log.
+
+3.2 Flits
+---------
+
+A flit is ``{crc[31:0], seq[9:0], kind[3:0], body[81:0]}``, with ``crc`` in
+bits 127:96, ``seq`` in 95:86, ``kind`` in 85:82 and ``body`` in 81:0.
+
+The CRC-32 uses the IEEE 802.3 polynomial 0x04C11DB7 over bits 95 to 0, taken
+from bit 95 down, with the register preset to all ones and the result
+inverted. The check values below fix the bit order.
+
+============================  ============
+Bits 95:0                     CRC
+============================  ============
+0                             0xF663ABDE
+1                             0xF2A2B669
+0x123456789ABCDEF012345678    0xF9049E90
+============================  ============
+
+The table gives the body of each flit kind. Unused body bits are 0.
+
+============  ======  ==============================================================================
+Kind          Code    Body
+============  ======  ==============================================================================
+SYNC          0       [3:0] exchange id, [4] reset flag. ``seq`` is the sender's oldest
+                      unacknowledged sequence number.
+CTX slice k   1 + k   k = 0 to 5, bits 82k+81 to 82k of ``{2'b0, data[479:0], index[9:0]}``
+RSV slice k   7 + k   k = 0 to 3, bits 82k+81 to 82k of ``{66'b0, data[255:0], index[5:0]}``
+QP            11      [6:0] queue, [70:7] pointers
+CPL_POSTED    12      [9:0] index, [16:10] qid, [32:17] cid
+CTX_RETIRE    13      [9:0] index, [16:10] qid, [32:17] cid
+CPL_CONFIRM   14      [9:0] index, [16:10] qid, [32:17] cid
+SYNC_ACK      15      [3:0] exchange id echoed. ``seq`` is the receiver's expected sequence number.
+============  ======  ==============================================================================
+
+A context delta is exactly six flits with consecutive sequence numbers, a
+reservation four, and every other update one. SYNC and SYNC_ACK flits take no
+sequence number and are never stored in the replay buffer.
+
+3.3 Replay records
+------------------
+
+The walker sends records in the capture format, so that the local
+controller reads them with its own decoder. The table gives the fields of
+each beat.
+
+============  =====  =====  ================================================================================
+Record        Code   Beat   Fields
+============  =====  =====  ================================================================================
+CONTEXT       1      0      [3:0] code, [4] unconfirmed, [5] uncorrectable, [15:6] index, [255:16]
+                            data[239:0]
+CONTEXT       1      1      [3:0] code, [4] unconfirmed, [5] uncorrectable, [15:6] index, [255:16]
+                            data[479:240]
+RESERVATION   2      0      [3:0] code, [11:6] index, [255:128] data[127:0]
+RESERVATION   2      1      [3:0] code, [11:6] index, [255:128] data[255:128]
+QP            3      0      [3:0] code, [12:6] queue, [255:192] pointers
+END           0      0      all 0, with ``rpl_last`` high
+============  =====  =====  ================================================================================
+
+``unconfirmed`` is set on a context whose completion was posted but not
+confirmed. The local controller must then check the host's completion queue
+before it posts that completion. ``uncorrectable`` is set when any of the
+four words had a double-bit error, and the data is then as read. The walk
+order is given in specification 6.2.
+
+3.4 Acknowledgements
+--------------------
+
+An acknowledgement is the word ``{nak, seq[9:0], par}`` on ``ltx_ack_*`` or
+``lrx_ack_*``. ``seq`` is the last sequence number received in order and
+``nak`` marks a NAK. The parity is even, so the XOR of ``par``, ``nak`` and
+the ten ``seq`` bits is 0. An acknowledgement with odd parity is ignored.
+
+4 Register ring
+===============
+
+4.1 Frames
+----------
+
+The ring carries 16-bit words, one register stage per node. A frame is
+three consecutive valid words, a header followed by data bits 31:16 and data
+bits 15:0. The ring master leaves at least one idle cycle between frames and
+waits for the response to each request before it sends the next one to this
+node. The table gives the header.
+
+=========  ================================================================================
+Bits       Header field
+=========  ================================================================================
+15:12      node address, 1 for this engine
+11:10      operation, 0 read request, 1 write request, 2 read response, 3 write response
+9:8        status in responses, 0 good, 1 core in reset, 2 busy, 3 bad address
+7:0        register address
+=========  ================================================================================
+
+A frame for another node, and every response frame, passes through
+unchanged two cycles later, through the input and output port registers. A
+request to node 1 is taken off the ring. The node sends its response, with
+node address 1, the same register address, and the read data or the written
+data, in the first idle gap. On a quiet ring it is launched five ring
+cycles after the request's last word and seen at the time section 2.5
+gives. Passing frames are never dropped, reordered or interleaved with a
+response. They may be delayed behind it by up to three cycles and may follow
+it with no idle cycle.
+
+A request that arrives while an access is in flight is answered with status
+busy and data 0 after the response in progress. A further request while that
+busy answer waits is dropped with no response. A read answered with status 1
+or 3 carries data 0. After a response with status 1 the ring master must wait
+six ring cycles before its next request to this node, because a request
+within five cycles may be dropped. The crossing into the core domain is
+described in specification 8.2.
+
+4.2 Registers
+-------------
+
+All registers are 32 bits wide, lie in the core domain and are cleared by
+core reset. A ring reset keeps them. Reads have no side effects. The table
+gives the register map, and bits not listed read 0 and ignore writes.
+
+========  ============  =====  ==============  ======  ==========  ====================================================
+Address   Name          Bits   Field           Access  Reset       Description
+========  ============  =====  ==============  ======  ==========  ====================================================
+0x00      ID            31:0   id              RO      0x4D495201  engine identifier
+0x01      CTRL          0      FAILOVER_END    WO      0           Writing 1 ends failover (section 5.4). No effect in
+                                                                   NORMAL.
+0x01      CTRL          1      CLEAR_COUNTERS  WO      0           Writing 1 clears every event counter.
+0x02      STATUS        0      tx synced       RO      0           The link is up and the sender has no SYNC exchange
+                                                                   in progress, in failover too.
+0x02      STATUS        1      rx synced       RO      0           The receiver has adopted a SYNC since core reset.
+0x02      STATUS        2      link up         RO      0           ``lrx_link_up`` after its port register
+0x02      STATUS        5:3    fo_state        RO      0           0 NORMAL, 1 DRAIN, 2 WAIT_FILTER, 3 WALK, 4 DONE
+0x03      RETX_TIMEOUT  15:0   cycles          RW      1,024       Retransmit time-out in ``core_clk`` cycles, 0 stands
+                                                                   for 65,536.
+0x04      DRAIN_TIME    15:0   cycles          RW      256         Idle cycles on ``lrx_valid`` that end the drain.
+0x05      EPOCH         9:0    epoch           RO      0           Retrain count in NORMAL, wraps.
+0x06      ERR_INJECT    8:0    bit A           RW      0           First bit to flip, ``128 w + b`` for bit b of word w
+                                                                   of the encoded bank row.
+0x06      ERR_INJECT    24:16  bit B           RW      0           Second bit to flip, in the same form.
+0x06      ERR_INJECT    30     double          RW      0           Flip bit B as well. With A equal to B nothing is
+                                                                   flipped.
+0x06      ERR_INJECT    31     arm             RW      0           The next context row written is flipped as it is
+                                                                   stored, and arm then clears.
+0x07      SCRATCH       31:0   value           RW      0           any value
+0x10+i    COUNT[i]      31:0   count           RO      0           event counter i (section 4.3), wraps
+========  ============  =====  ==============  ======  ==========  ====================================================
+
+CTRL reads 0 with status good. Every other address, and a write to a
+read-only register, answers status 3 and has no effect.
+
+4.3 Event counters
+------------------
+
+Events are counted one cycle after they occur. The table gives the event of
+each counter.
+
+========  ========  ================================================================================
+Address   Counter   Event
+========  ========  ================================================================================
+0x10      0         data flit sent on ``ltx_*``, new or resent, not SYNC or SYNC_ACK
+0x11      1         data flit accepted, its sequence number equal to E
+0x12      2         CRC error, in every state
+0x13      3         sequence drop (a gap)
+0x14      4         NAK sent
+0x15      5         NAK received with good parity, also outside the range and during an exchange
+0x16      6         retransmit time-out
+0x17      7         acknowledgement parity error
+0x18      8         protocol error (a slice out of order)
+0x19      9         update error (a capture update discarded for its kind or index)
+0x1A      10        context record with a corrected word
+0x1B      11        context record with an uncorrectable word
+0x1C      12        filter overflow (an insert dropped)
+0x1D      13        duplicate answer (``flt_rsp_dup`` high)
+0x1E      14        relocation move
+0x1F      15        completed SYNC exchange
+========  ========  ================================================================================
+
+5 Collisions
+============
+
+This section lists every case in which two requests can meet on one
+address or resource, in one cycle or in overlapping cycles, with the outcome
+or the statement that the order is free. The Source column gives the section
+of the specification that states the rule, "moved" for a rule that stood in a
+section of the specification now held in this document, or RTL where the
+specification is silent and the rule was read from the design. The last column names the
+testbench run (``+test=NAME``) that checks the outcome. Every run named
+passes at seed 1. Edges are rising edges of ``core_clk`` at the ports, as in
+section 2.5.
+
+5.1 Mirror and walk
+-------------------
+
+The table covers the context, pointer and reservation mirrors and the
+replay walk.
+
+====  ==============================  ========================================================  =========  ====================
+No.   Requests                        Outcome                                                   Source     Bench run
+====  ==============================  ========================================================  =========  ====================
+M1    Capture update and receiver     They never meet. Capture updates go only to the sender    1, 11      workload,
+      write on the same context       and reach the peer's mirror. The local mirror holds the              link_errors
+      index or the same mirror bank   peer's state and is written only by the receiver, one
+                                      update per cycle in sequence order.
+M2    Local CTX_RETIRE in failover    They never meet. Local retires are applied only in WALK   6.1        failover
+      and a receiver update of the    and DONE, after the receiver has stopped, and change
+      same context                    only the context's flags and the log, never a bank.
+M3    Walker read and the bank write  The write comes first. The walk starts only after the     6.1, 11    failover,
+      of a late flit drained in       receiver has stopped, the filter's update queue is empty             failover_restart
+      DRAIN                           and three cycles have passed with no mirror or filter
+                                      update, so every flit applied in DRAIN is in its bank
+                                      before the first read. Flits taken after the drain ends
+                                      are dropped.
+M4    Two updates of one context in   They are applied in sequence order and the later one      moved      failover
+      a row, such as CTX_WRITE after  wins for each flag. CTX_WRITE after CPL_POSTED clears
+      CPL_POSTED                      posted, and the key stays in the log until CTX_RETIRE,
+                                      so the context is replayed with ``unconfirmed`` 0.
+M5    CTX_RETIRE and CPL_CONFIRM for  Either order leaves the context neither pending nor       moved, 5   failover and
+      the same context                posted, so it is not replayed. Only CTX_RETIRE removes               workload (confirm,
+                                      ``{qid, cid}`` from the log. From the link they apply in             then retire).
+                                      sequence order, and from capture in NORMAL they reach                Retire, then
+                                      the peer in the order taken.                                         confirm: not checked
+                                                                                                           by a bench run
+M6    Local CTX_RETIRE and the        A context retired before the search reaches its 32-entry  6.2        not checked by a
+      walker's search of the same     group is not sent. One retired within two cycles of its              bench run
+      context                         group being selected, or after its read, is sent.
+                                      Between these the order is free.
+====  ==============================  ========================================================  =========  ====================
+
+5.2 Completion filter
+---------------------
+
+The table covers the completion log, its update queue, the stash and the
+relocation register. An update carried by a flit is received when that flit
+is taken on ``lrx_*``.
+
+====  ==============================  ========================================================  =========  ====================
+No.   Requests                        Outcome                                                   Source     Bench run
+====  ==============================  ========================================================  =========  ====================
+F1    Query and insert or remove of   An update carried by a flit taken at edge n is seen by    7.2        contention, fill,
+      the same key                    every query accepted at edge n + 8 or later. For a query             workload
+                                      accepted earlier the answer is free.
+F2    Query and local CTX_RETIRE of   Queries accepted 16 or more edges after the beat is       6.1        failover
+      the same key in failover        taken at ``cap_*`` see the removal. For earlier queries
+                                      the answer is free.
+F3    Query and relocation move of    The key is always found. Queries take the bank cycle      7.2, 7.3   fill
+      the same key                    first, and a key on the move is in the relocation
+                                      register, the stash or a bank slot in every cycle.
+F4    Query and update wanting the    The query wins. ``flt_req_ready`` falls while three       7.3        contention
+      same bank cycle                 updates are queued, and an update that has waited four
+                                      cycles takes the next bank cycle with ``flt_req_ready``
+                                      low for one cycle.
+F5    Insert while the stash is full  An insert whose four candidate slots are taken, while     7.2, RTL   not checked by a
+                                      the stash and the relocation register hold 8 keys                    bench run. fill
+                                      together, is dropped and counted in COUNT[12]. A                     checks that no
+                                      relocation never returns a key to the stash in the cycle             insert is dropped at
+                                      in which an insert acts.                                             768 keys.
+F6    Remove of a key whose insert    The remove cancels the newest queued insert of its key,   7.2        not checked by a
+      is still queued                 and neither reaches the banks.                                       bench run.
+                                                                                                           contention does not
+                                                                                                           reach it at seed 1.
+F7    Two inserts of the same key,    The key is stored twice and each remove takes one copy.   7.2, 7.3   not checked by a
+      posted twice without a retire   While a remove of the key is pending a query answers not             bench run
+                                      duplicate.
+F8    Remove and a later insert of    They act in order and the key ends present. Queries see   7.2        not checked by a
+      the same key, both queued       each update as F1 gives.                                             bench run
+F9    Query and the log clear (SYNC   Queries accepted 8 or more edges after the SYNC flit is   7.2        not checked by a
+      with the reset flag, or         taken, or after the ring response to the FAILOVER_END                bench run
+      FAILOVER_END)                   write, answer not duplicate. For earlier queries the
+                                      answer is free. Updates of flits after the SYNC are
+                                      kept.
+====  ==============================  ========================================================  =========  ====================
+
+5.3 Link
+--------
+
+The table covers the sender's sequence state, its output register and the
+receiver's acknowledgements.
+
+====  ==============================  ========================================================  =========  ====================
+No.   Requests                        Outcome                                                   Source     Bench run
+====  ==============================  ========================================================  =========  ====================
+L1    Acknowledgement and NAK in one  They can't meet. Each direction has one acknowledgement   4.2        every run, by the
+      cycle                           port, and the receiver sends at most one acknowledgement             acknowledgement
+                                      per cycle, an ack or a NAK for the flit it has just                  check
+                                      decided on.
+L2    Acknowledgement and SYNC_ACK    Only one acts. While the sender exchanges,                4.3        not checked by a
+      acting in one sender cycle      acknowledgements are ignored and the SYNC_ACK completes              bench run
+      (ack at edge m, SYNC_ACK flit   the exchange as specification 4.3 gives. Outside an
+      at edge m - 2)                  exchange the SYNC_ACK is ignored and the acknowledgement
+                                      acts. A NAK is counted either way.
+L3    Retransmit time-out while a     The time-out sets ``resend`` to ``base``, so the resend   4.1, RTL   not checked by a
+      NAK resend is running           starts again from ``base``. Data flits not yet presented             bench run.
+                                      are dropped, and a flit already on ``ltx_*`` stays until             link_errors does not
+                                      taken. A NAK that moves ``base`` in the same cycle                   reach it at seed 1.
+                                      reloads the timer, so no time-out happens then. A NAK of
+                                      ``base - 1`` and a time-out in one cycle both rewind to
+                                      ``base`` and both are counted.
+L4    Acknowledgement that moves      ``resend`` moves with ``base`` and the resend goes on     4.1        link_errors
+      ``base`` past ``resend``        from there.
+      during a resend
+L5    SYNC_ACK, SYNC and data flit    A pending SYNC_ACK goes ahead of a SYNC or a data flit.   RTL        not checked by a
+      due in one cycle                                                                                     bench run
+L6    Two SYNCs taken before the      The newer request replaces the older one, so only the     4.3, 11    not checked by a
+      first SYNC_ACK leaves           newer SYNC is answered. A request while the link is down             bench run. The
+                                      or in failover is discarded.                                         SYNC_ACK check
+                                                                                                           accepts a skipped
+                                                                                                           answer.
+L7    Exchange start (link rise,      The running exchange keeps its id. Only the end of        4.3        failover_restart
+      SYNC with reset flag) while an  failover starts a new exchange with a new id.
+      exchange runs
+====  ==============================  ========================================================  =========  ====================
+
+5.4 Failover
+------------
+
+The table covers ``peer_fail``, the drain, local retires and
+CTRL.FAILOVER_END. In it ``peer_fail`` is first sampled high at edge n.
+
+====  ==============================  ========================================================  =========  ====================
+No.   Requests                        Outcome                                                   Source     Bench run
+====  ==============================  ========================================================  =========  ====================
+O1    SYNC or SYNC_ACK arriving       It ends the drain, and flits behind it are dropped. It    6.1        failover_restart
+      during the drain                is not answered and never adopts, clears the mirror or
+                                      changes the epoch.
+O2    SYNC taken around the           A SYNC taken at edge n - 1 or earlier acts as in NORMAL.  RTL        not checked by a
+      ``peer_fail`` edge              It may adopt, clear the mirror and log, and request a                bench run. The bench
+                                      SYNC_ACK, which failover then discards. A SYNC taken at              keeps SYNCs 8 edges
+                                      edge n or later ends the drain as O1 gives.                          away.
+O3    ``peer_fail`` rising during a   Failover starts as usual. The exchange stays open         RTL        not checked by a
+      SYNC exchange                   through failover, because SYNC_ACKs are not taken in                 bench run
+                                      failover, so tx synced stays low. FAILOVER_END starts a
+                                      new exchange with a new id and the reset flag.
+O4    CTX_RETIRE at ``cap_*`` around  A CTX_RETIRE still in capture after edge n + 1 is         RTL        not checked by a
+      the ``peer_fail`` edge          applied to the local mirror and log as a local retire                bench run. The bench
+                                      once the walk starts, its index taken as a mirror index,             keeps retires 12
+                                      even if it was taken before ``peer_fail`` rose. Beats                edges away.
+                                      taken at edge n or later are always handled so. One that
+                                      has already left capture for the sender is dropped. For
+                                      beats taken before edge n the outcome is free.
+O5    Capture beats while             A beat still in capture when failover ends goes to the    RTL        not checked by a
+      FAILOVER_END crosses            sender and reaches the peer after the SYNC exchange, a               bench run. The bench
+                                      held CTX_RETIRE included. A beat that reaches the head               takes no beat while
+                                      of the FIFO before the end is discarded, or applied if               the write crosses.
+                                      it is a CTX_RETIRE in WALK or DONE. The order is free.
+O6    FAILOVER_END and a local        Failover ends after the retire, one to four cycles after  6.1        not checked by a
+      retire in progress              the write reaches the core.                                          bench run
+O7    FAILOVER_END in DRAIN or        No walk starts and ``rpl_valid`` stays low.               6.1        failover_restart
+      WAIT_FILTER, as the walk would
+      start
+O8    FAILOVER_END during the walk    The walk stops. A record in progress is completed and an  6.1        failover_restart
+                                      END beat already presented is still sent. The mirror and
+                                      the log are cleared.
+O9    FAILOVER_END reaching the core  It has no effect and is answered with status good. A      RTL        not checked by a
+      in NORMAL, also just before     failover that starts after it runs normally.                         bench run
+      the ``peer_fail`` edge acts
+O10   Other ring writes in failover   They act as in NORMAL. DRAIN_TIME written during the      RTL        not checked by a
+                                      drain applies from the next edge at which ``lrx_valid``              bench run
+                                      is high. ERR_INJECT armed after the drain stays armed
+                                      until a context row is written after failover.
+O11   ``peer_fail`` rising again, or  Only the first rising edge in NORMAL acts. A level still  6.1        failover_restart
+      still high, in failover and     high after FAILOVER_END starts nothing.
+      after it
+====  ==============================  ========================================================  =========  ====================
+
+5.5 Registers and resets
+------------------------
+
+The table covers ring accesses that meet hardware updates, and resets of
+one domain while the other runs.
+
+====  ==============================  ========================================================  =========  ====================
+No.   Requests                        Outcome                                                   Source     Bench run
+====  ==============================  ========================================================  =========  ====================
+R1    CLEAR_COUNTERS and a counted    The clear wins and the event is not counted.              moved      not checked by a
+      event in one cycle                                                                                   bench run
+R2    ERR_INJECT write and the        The write wins and arm keeps the written value. The       moved,     not checked by a
+      hardware clearing of arm in     receiver holds off a new injection until arm has been     RTL        bench run
+      one cycle                       low, so an arm written in that cycle flips nothing and
+                                      stays set until it is written again.
+R3    ERR_INJECT write and a context  A context row completed in the cycle after ERR_INJECT     RTL        not checked by a
+      row completing                  takes the written value, or later, uses the new setting.             bench run
+                                      When arm was already set, a row completed up to that
+                                      cycle is flipped with the old setting and then clears
+                                      arm, so the written arm is lost.
+R4    Ring write to ID, STATUS,       Status 3, and the hardware value is kept.                 moved      ring
+      EPOCH or a counter
+R5    Ring read of a counter, STATUS  The read returns the value at one core edge during the    RTL        not checked by a
+      or EPOCH while hardware         access, with both halves of a counter from the same                  bench run. Counters
+      updates it                      edge. The order against the update is free.                          are checked only
+                                                                                                           while traffic is
+                                                                                                           quiet.
+R6    RETX_TIMEOUT written while the  The new value is loaded at the next reload (``base``      RTL        not checked by a
+      timer runs                      moves, nothing is outstanding, or a time-out), so a                  bench run
+                                      running count ends on the old value.
+R7    Second and third ring requests  The second is answered busy with data 0 after the         moved      ring (busy). The
+      while an access is in flight    response in progress. The third, while the busy answer               dropped request: not
+                                      waits, is dropped with no response.                                  checked by a bench
+                                                                                                           run
+R8    Response and passing frames on  Passing frames are never dropped, reordered or split.     moved      ring, reset_edge
+      ``ring_out_*``                  They are delayed by up to three cycles behind a
+                                      response.
+R9    Core reset while the ring runs  Accesses to core registers complete with status 1 and     8.2, 9     core_reset,
+                                      read data 0. A write that meets the reset may take                   reset_edge
+                                      effect and still answer status 1. Passing frames are not
+                                      affected.
+R10   Ring reset while the core runs  The node is cleared and an access in flight is abandoned  8.2, 9,    ring, reset_edge
+                                      with no response, although a write may have taken         RTL
+                                      effect. Words inside the node are lost. Registers keep
+                                      their values and mirroring goes on.
+R11   Core reset while the peer runs  The link state is cleared and the sender starts an        4.3, 9     core_reset,
+                                      exchange with the reset flag, which marks the peer's                 reset_edge
+                                      mirror invalid. The reset must last until every flit,
+                                      acknowledgement and SYNC_ACK on the link at assertion
+                                      has arrived.
+R12   Core reset during a walk        ``rpl_valid`` falls at once and the beat is withdrawn.    9          reset_edge
+                                      The engine leaves reset in NORMAL.
+R13   Core and ring reset together    Each domain behaves as in R9 to R11.                      9          reset_edge
+====  ==============================  ========================================================  =========  ====================
