@@ -39,8 +39,8 @@ DR-4    serious   First-free placement in four ways evicts live    Relocation in
                   entries on 2 to 15% of inserts at 768 live.      stash, drop only on a full stash, counted        (``make filter-rate``)
                                                                    (specification 7.2).
 DR-5    serious   A reset that asserts between edges leaves a      Every ready and valid output is ANDed with the   ``reset_edge``; ``core_reset``
-                  registered ready high until the next edge, so a  raw reset and the synchronizer output
-                  beat is counted that is never stored.            (specification 9).
+                  registered ready high until the next edge, so a  synchronizer output, which the reset clears
+                  beat is counted that is never stored.            asynchronously (specification 9).
 DR-6    moderate  A core reset between the core's acknowledge and  Core handshake flops clear only while the        ``ring``
                   the ring's sample returns cleared data as good   synchronized request is low; a synchronized
                   or repeats the access.                           core-in-reset flag answers status 1

@@ -462,9 +462,10 @@ the scan chains. All other flops have a synchronous reset or none.
   reset could let an old SYNC_ACK complete the new exchange.
 - While a domain's reset is asserted, and in the first cycle after its
   synchronizer releases, every ready and valid output of that domain is low.
-  Each is gated after its register by the raw reset and the synchronizer
-  output, so no handshake completes between reset assertion and the next
-  edge. The first transfer after release is taken normally.
+  Each is gated after its register by the synchronizer output, which the
+  reset clears asynchronously, so no handshake completes between reset
+  assertion and the next edge. The raw reset reaches only the synchronizer's
+  two flops. The first transfer after release is taken normally.
 - A synchronizer releases at the second rising edge of its clock after the
   reset input rises, and the domain's logic leaves reset at the third. Inputs
   without a ready (``lrx_*``, ``lrx_ack_*``, ``peer_fail``, ``ring_in_*``)

@@ -233,30 +233,21 @@ module mir_mirror
 
   // Read pipeline, two cycles
   logic [GROUPS-1:0] group_read_q;
-  logic [GROUPS-1:0] group_select;
   logic              qp_read_q;
-  logic              qp_select;
   logic              rsv_read_q;
-  logic              rsv_select;
   logic              rd_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_read_q  <= '0;
-      group_select  <= '0;
       qp_read_q     <= 1'b0;
-      qp_select     <= 1'b0;
       rsv_read_q    <= 1'b0;
-      rsv_select    <= 1'b0;
       rd_valid_q    <= 1'b0;
       rd_data_valid <= 1'b0;
     end else begin
       group_read_q  <= group_read;
-      group_select  <= group_read_q;
       qp_read_q     <= qp_read;
-      qp_select     <= qp_read_q;
       rsv_read_q    <= rsv_read;
-      rsv_select    <= rsv_read_q;
       rd_valid_q    <= rd_valid;
       rd_data_valid <= rd_valid_q;
     end
@@ -266,6 +257,10 @@ module mir_mirror
   // Context banks
   // ==========================================================================
 
+  // Every read register loads on each read and holds zero unless its own
+  // bank was read, so the merge toward the walker is a plain OR. A select
+  // after these registers would fan out along each bank row in the same
+  // cycle as the long wires to the walker.
   logic [GROUPS-1:0][511:0] group_data;
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
@@ -285,13 +280,13 @@ module mir_mirror
 
       mir_clock_gate u_gate (
         .clk         (clk),
-        .enable      (group_read_q[group]),
+        .enable      (rd_valid_q),
         .test_enable (test_en),
         .gated_clk   (word_clk)
       );
 
       always_ff @(posedge word_clk) begin
-        word_data <= bank_rdata;
+        word_data <= group_read_q[group] ? bank_rdata : '0;
       end
 
       assign group_data[group][128 * word +: 128] = word_data;
@@ -320,13 +315,13 @@ module mir_mirror
 
   mir_clock_gate u_qp_gate (
     .clk         (clk),
-    .enable      (qp_read_q),
+    .enable      (rd_valid_q),
     .test_enable (test_en),
     .gated_clk   (qp_clk)
   );
 
   always_ff @(posedge qp_clk) begin
-    qp_data <= qp_rdata;
+    qp_data <= qp_read_q ? qp_rdata : '0;
   end
 
   mir_sram_64x256 u_rsv_bank (
@@ -340,13 +335,13 @@ module mir_mirror
 
   mir_clock_gate u_rsv_gate (
     .clk         (clk),
-    .enable      (rsv_read_q),
+    .enable      (rd_valid_q),
     .test_enable (test_en),
     .gated_clk   (rsv_clk)
   );
 
   always_ff @(posedge rsv_clk) begin
-    rsv_data <= rsv_rdata;
+    rsv_data <= rsv_read_q ? rsv_rdata : '0;
   end
 
   // ==========================================================================
@@ -354,9 +349,9 @@ module mir_mirror
   // ==========================================================================
 
   always_comb begin
-    rd_data = {448'd0, {64{qp_select}} & qp_data} | {256'd0, {256{rsv_select}} & rsv_data};
+    rd_data = {448'd0, qp_data} | {256'd0, rsv_data};
     for (int group = 0; group < GROUPS; group++) begin
-      rd_data = rd_data | ({512{group_select[group]}} & group_data[group]);
+      rd_data = rd_data | group_data[group];
     end
   end
 

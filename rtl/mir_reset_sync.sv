@@ -24,8 +24,10 @@ module mir_reset_sync (
 
   assign rst_out_n = stage2_n;
 
-  // Ready and valid outputs are gated by the raw reset as well, so that no
-  // handshake completes between reset assertion and the next clock edge.
-  assign out_enable = rst_in_n & stage2_n;
+  // Ready and valid outputs are gated by the second stage, which the reset
+  // clears at once, so that no handshake completes between reset assertion
+  // and the next clock edge. The raw reset itself reaches only this pair of
+  // flops.
+  assign out_enable = stage2_n;
 
 endmodule
