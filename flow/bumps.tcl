@@ -2,13 +2,13 @@
 # bumps.tcl : supply bump array over the M9 straps
 # ============================================================================
 
-# Each rail has 16 um pads on a 50 um square grid. VDD pads sit at 25 um plus
-# multiples of the pitch and VSS pads 25 um further in x and y, so that the
-# two rails form a checkerboard. A pad is kept where an M9 strap of its own
-# net runs under it, so none stands over the notch.
-set bump_pitch  50.0
-set bump_starts {VDD {25.0 25.0} VSS {50.0 50.0}}
-set pad_size    16.0
+# VDD and VSS pads form a checkerboard, VSS half a pitch further in x and y.
+# A pad is kept where it lies wholly on the die and M9 straps of its own net
+# run under it, so none stands over the notch.
+set bump_pitch  $::env(BUMP_PITCH)
+set bump_starts [list VDD [list $::env(BUMP_START_VDD) $::env(BUMP_START_VDD)] \
+                      VSS [list $::env(BUMP_START_VSS) $::env(BUMP_START_VSS)]]
+set pad_size    $::env(BUMP_PAD)
 set pad_points  5
 
 # M9 straps of one net as {x low high} in um
@@ -38,8 +38,8 @@ proc bump_pads {net_name} {
   set straps [net_straps $net_name]
   lassign [dict get $::bump_starts $net_name] start_x start_y
   set pads {}
-  for {set x $start_x} {$x < [$die xMax] / double($dbu)} {set x [expr {$x + $::bump_pitch}]} {
-    for {set y $start_y} {$y < [$die yMax] / double($dbu)} {set y [expr {$y + $::bump_pitch}]} {
+  for {set x $start_x} {$x + $half <= [$die xMax] / double($dbu)} {set x [expr {$x + $::bump_pitch}]} {
+    for {set y $start_y} {$y + $half <= [$die yMax] / double($dbu)} {set y [expr {$y + $::bump_pitch}]} {
       set points {}
       foreach strap $straps {
         lassign $strap strap_x low high

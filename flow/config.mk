@@ -24,6 +24,13 @@ export FILTER_PAIR_GAP       = 20
 export TAP_CELL_NAME         = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE          = 25
 
+# Supply bumps: 16 um pads on a 50 um grid per rail, VDD and VSS offset by
+# half a pitch in x and y
+export BUMP_PITCH            = 50.0
+export BUMP_START_VDD        = 25.0
+export BUMP_START_VSS        = 50.0
+export BUMP_PAD              = 16.0
+
 export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
 export IO_PIN_LENGTH         = 0.384

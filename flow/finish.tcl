@@ -46,6 +46,19 @@ source $::env(FLOW_DIR)/report_clocks.tcl
 report_checks -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 1 > $report_dir/hold_paths.txt
 report_design_area > $report_dir/area.txt
 
+# The filter's read cycle, from the log banks to the compare registers, keeps
+# 150 ps of setup slack in reserve for a late change.
+set filter_banks [get_cells -quiet -filter "ref_name == fakeram7_256x34" u_filter.*]
+if {[llength $filter_banks] != 4} {
+  error "filter compare report: [llength $filter_banks] log banks found, 4 expected"
+}
+report_checks -path_delay max -from $filter_banks -group_path_count 5 -digits 1 > $report_dir/filter_compare.txt
+set compare_slack [get_property [lindex [find_timing_paths -path_delay max -from $filter_banks] 0] slack]
+set handle [open $report_dir/filter_compare.txt a]
+puts $handle [format "filter compare slack %.1f ps (reserve 150 ps): %s" $compare_slack \
+  [expr {$compare_slack >= 150 ? "kept" : "MISSED"}]]
+close $handle
+
 # ============================================================================
 # IR drop
 # ============================================================================

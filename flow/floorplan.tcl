@@ -115,6 +115,61 @@ set replay_west  [expr {$core_right - $pair_width}]
 set filter_mid   [expr {($south_end + $replay_west) / 2}]
 set filter_start [expr {$filter_mid - $filter_width / 2}]
 
+# The SRAM pins are M4 stubs on the west edge, and the router reaches them
+# only where their centre lines lie on M4 tracks. Each origin is therefore
+# moved to the nearest such place, up for the south rows and down for the
+# north, so that the bank stays inside the core.
+set m4_tracks [lmap track [[$block findTrackGrid [$tech findLayer M4]] getGridY] {expr {$track / double($::dbu)}}]
+proc on_m4_track {inst y up} {
+  set pin_y {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+    break
+  }
+  set best {}
+  foreach track $::m4_tracks {
+    set candidate [expr {$track - $pin_y}]
+    if {($up && $candidate >= $y - 1e-6) || (!$up && $candidate <= $y + 1e-6)} {
+      if {$best eq "" || abs($candidate - $y) < abs($best - $y)} {
+        set best $candidate
+      }
+    }
+  }
+  return [expr {round($best * $::dbu) / double($::dbu)}]
+}
+
+# Their ends must also lie under M5 tracks for the vias up. A bank that
+# faces west moves west and one that faces east moves east, so that abutting
+# banks never overlap and a pin channel only narrows. An east-facing bank
+# also keeps 0.1 um from its west neighbour, because a smaller gap between
+# the two banks' M4 blockages breaks the spacing rule where abutment did not.
+set m5_grid [$block findTrackGrid [$tech findLayer M5]]
+set m5_pitch [expr {([lindex [$m5_grid getGridX] 1] - [lindex [$m5_grid getGridX] 0]) / double($::dbu)}]
+set m5_first [expr {[lindex [$m5_grid getGridX] 0] / double($::dbu)}]
+proc on_m5_track {inst x orient} {
+  set width [expr {[[$inst getMaster] getWidth] / double($::dbu)}]
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+      break
+    }
+  }
+  if {$orient eq "MY"} {
+    set pin_x [expr {$width - $pin_x}]
+  }
+  if {$orient eq "MY"} {
+    set steps [expr {ceil(($x + 0.1 + $pin_x - $::m5_first) / $::m5_pitch - 1e-6)}]
+  } else {
+    set steps [expr {floor(($x + $pin_x - $::m5_first) / $::m5_pitch + 1e-6)}]
+  }
+  return [expr {round(($::m5_first + $steps * $::m5_pitch - $pin_x) * $::dbu) / double($::dbu)}]
+}
+
 set macro_places {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -149,6 +204,8 @@ foreach inst [$block getInsts] {
   } else {
     error "no place for macro $name"
   }
+  set y [on_m4_track $inst $y [expr {$y < $notch_y}]]
+  set x [on_m5_track $inst $x $orient]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
   lappend macro_places $name
@@ -180,7 +237,8 @@ foreach inst $macros {
 # Keep-outs
 # ============================================================================
 
-# Pin channels lie between the two banks of each facing pair.
+# Pin channels lie between the two banks of each facing pair, whose width
+# the track alignment above narrows by a fraction of a micron.
 set channels {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [$inst getOrient] ne "MY"} {
@@ -192,7 +250,7 @@ foreach inst [$block getInsts] {
     set other_box [$other getBBox]
     if {[[$other getMaster] isBlock] && [$other getOrient] eq "R0"
         && [$other_box yMin] == [$box yMin]
-        && [$other_box xMin] - [$box xMax] == [um $channel]} {
+        && abs([$other_box xMin] - [$box xMax] - [um $channel]) < [um 0.5]} {
       lappend channels [list [$box xMax] [$box yMin] [$other_box xMin] [$box yMax]]
     }
   }
@@ -352,7 +410,11 @@ proc spread_pins {names layer_name edge fixed start end} {
     set grid [$track_grid getGridX]
   }
   set spacing [expr {[$layer getSpacing] / double($::dbu)}]
-  set supply [supply_spans $layer $edge $fixed [expr {$length + $spacing}]]
+  # A strap that ends just short of a pin's inner end still meets it under
+  # the corner and end-of-line rules, so the search reaches two pitches
+  # further.
+  set pitch [expr {[$layer getPitch] / double($::dbu)}]
+  set supply [supply_spans $layer $edge $fixed [expr {$gap + $length + $spacing + 2 * $pitch}]]
   set tracks {}
   foreach track $grid {
     set position [expr {$track / double($::dbu)}]

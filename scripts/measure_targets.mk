@@ -4,6 +4,7 @@
 
 MEASURE_DEF     ?= $(firstword $(wildcard $(foreach stage,final route global_route cts,\
                      build/shavano_mir/$(stage)/shavano_mir.def)))
+MEASURE_START   ?= build/shavano_mir/floorplan/shavano_mir.def
 MEASURE_DIR     := build/checks/measure
 MEASURE_BAD_DIR := build/checks/measure_bad
 MEASURE_THREADS ?= 4
@@ -17,7 +18,7 @@ MEASURE = THREADS=$(MEASURE_THREADS) timeout $(MEASURE_TIMEOUT) \
 # time, still ends in a FAIL line.
 define measure_run
 	mkdir -p $(2)
-	$(MEASURE) $(1) > $(2)/measure.log 2>&1; \
+	$(MEASURE) $(1) --start $(3) > $(2)/measure.log 2>&1; \
 	  status=$$?; sed -n '/^layout /,$$p' $(2)/measure.log > $(2)/result.txt; \
 	  if ! grep -q '^\(PASS\|FAIL\) measure_targets' $(2)/result.txt; then \
 	    grep '^FAIL measure_targets' $(2)/measure.log >> $(2)/result.txt \
@@ -30,7 +31,7 @@ endef
 
 measure-targets:
 	@test -n "$(MEASURE_DEF)" || { echo "FAIL measure_targets: no layout after the clock tree under build/shavano_mir"; exit 1; }
-	$(call measure_run,$(MEASURE_DEF),$(MEASURE_DIR))
+	$(call measure_run,$(MEASURE_DEF),$(MEASURE_DIR),$(MEASURE_START))
 	grep -q '^exit 0$$' $(MEASURE_DIR)/result.txt
 
 # The check must fail, not crash, on a copy of the layout that misses every
@@ -39,9 +40,9 @@ measure-targets-bad:
 	@test -n "$(MEASURE_DEF)" || { echo "FAIL measure_targets: no layout after the clock tree under build/shavano_mir"; exit 1; }
 	mkdir -p $(MEASURE_BAD_DIR)
 	python3 tests/cases/bad_measure_def.py $(MEASURE_DEF) $(MEASURE_BAD_DIR)/bad.def
-	$(call measure_run,$(MEASURE_BAD_DIR)/bad.def,$(MEASURE_BAD_DIR))
+	$(call measure_run,$(MEASURE_BAD_DIR)/bad.def,$(MEASURE_BAD_DIR),$(MEASURE_BAD_DIR)/bad.def)
 	rm -f $(MEASURE_BAD_DIR)/bad.def
-	@for item in utilization slvt_share port_skew/core_clk/slow; do \
+	@for item in start_utilization slvt_share port_skew/core_clk/slow; do \
 	  grep -q "^$$item .*FAIL$$" $(MEASURE_BAD_DIR)/result.txt \
 	    || { echo "measure_targets missed the planted fault in $$item"; exit 1; }; \
 	done

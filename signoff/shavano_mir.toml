@@ -30,278 +30,610 @@ model = ["tb/sram/fakeram7_64x256.sv"]
 name  = "fakeram7_256x34"
 model = ["tb/sram/fakeram7_256x34.sv"]
 
-# Supply bumps are 16 um pads on the M9 straps, 50 um apart along each strap.
-# VDD starts 25 um and VSS 50 um up the core, and no strap runs over the
-# notch. Each pad feeds its strap at five points along its 16 um.
+# Supply bumps are 16 um pads on a 50 um grid for each rail, VDD centred at
+# (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um, none over the
+# notch. Each pad feeds the three M9 straps of its rail under it at five
+# points along its 16 um. The list below is written by the finish stage
+# (flow/finish.tcl, build/shavano_mir/final/reports/power_sources.toml).
 [power]
 sources.VDD = [
-  ["M9", 5.680, 17.000],
-  ["M9", 5.680, 21.000],
-  ["M9", 5.680, 25.000],
-  ["M9", 5.680, 29.000],
-  ["M9", 5.680, 33.000],
-  ["M9", 5.680, 67.000],
-  ["M9", 5.680, 71.000],
-  ["M9", 5.680, 75.000],
-  ["M9", 5.680, 79.000],
-  ["M9", 5.680, 83.000],
-  ["M9", 5.680, 117.000],
-  ["M9", 5.680, 121.000],
-  ["M9", 5.680, 125.000],
-  ["M9", 5.680, 129.000],
-  ["M9", 5.680, 133.000],
-  ["M9", 5.680, 167.000],
-  ["M9", 5.680, 171.000],
-  ["M9", 5.680, 175.000],
-  ["M9", 5.680, 179.000],
-  ["M9", 5.680, 183.000],
-  ["M9", 48.880, 17.000],
-  ["M9", 48.880, 21.000],
-  ["M9", 48.880, 25.000],
-  ["M9", 48.880, 29.000],
-  ["M9", 48.880, 33.000],
-  ["M9", 48.880, 67.000],
-  ["M9", 48.880, 71.000],
-  ["M9", 48.880, 75.000],
-  ["M9", 48.880, 79.000],
-  ["M9", 48.880, 83.000],
-  ["M9", 48.880, 117.000],
-  ["M9", 48.880, 121.000],
-  ["M9", 48.880, 125.000],
-  ["M9", 48.880, 129.000],
-  ["M9", 48.880, 133.000],
-  ["M9", 48.880, 167.000],
-  ["M9", 48.880, 171.000],
-  ["M9", 48.880, 175.000],
-  ["M9", 48.880, 179.000],
-  ["M9", 48.880, 183.000],
-  ["M9", 92.080, 17.000],
-  ["M9", 92.080, 21.000],
-  ["M9", 92.080, 25.000],
-  ["M9", 92.080, 29.000],
-  ["M9", 92.080, 33.000],
-  ["M9", 92.080, 67.000],
-  ["M9", 92.080, 71.000],
-  ["M9", 92.080, 75.000],
-  ["M9", 92.080, 79.000],
-  ["M9", 92.080, 83.000],
-  ["M9", 92.080, 117.000],
-  ["M9", 92.080, 121.000],
-  ["M9", 92.080, 125.000],
-  ["M9", 92.080, 129.000],
-  ["M9", 92.080, 133.000],
-  ["M9", 92.080, 167.000],
-  ["M9", 92.080, 171.000],
-  ["M9", 92.080, 175.000],
-  ["M9", 92.080, 179.000],
-  ["M9", 92.080, 183.000],
-  ["M9", 135.280, 17.000],
-  ["M9", 135.280, 21.000],
-  ["M9", 135.280, 25.000],
-  ["M9", 135.280, 29.000],
-  ["M9", 135.280, 33.000],
-  ["M9", 135.280, 67.000],
-  ["M9", 135.280, 71.000],
-  ["M9", 135.280, 75.000],
-  ["M9", 135.280, 79.000],
-  ["M9", 135.280, 83.000],
-  ["M9", 135.280, 117.000],
-  ["M9", 135.280, 121.000],
-  ["M9", 135.280, 125.000],
-  ["M9", 135.280, 129.000],
-  ["M9", 135.280, 133.000],
-  ["M9", 135.280, 167.000],
-  ["M9", 135.280, 171.000],
-  ["M9", 135.280, 175.000],
-  ["M9", 135.280, 179.000],
-  ["M9", 135.280, 183.000],
-  ["M9", 178.480, 17.000],
-  ["M9", 178.480, 21.000],
-  ["M9", 178.480, 25.000],
-  ["M9", 178.480, 29.000],
-  ["M9", 178.480, 33.000],
-  ["M9", 178.480, 67.000],
-  ["M9", 178.480, 71.000],
-  ["M9", 178.480, 75.000],
-  ["M9", 178.480, 79.000],
-  ["M9", 178.480, 83.000],
-  ["M9", 178.480, 117.000],
-  ["M9", 178.480, 121.000],
-  ["M9", 178.480, 125.000],
-  ["M9", 178.480, 129.000],
-  ["M9", 178.480, 133.000],
-  ["M9", 178.480, 167.000],
-  ["M9", 178.480, 171.000],
-  ["M9", 178.480, 175.000],
-  ["M9", 178.480, 179.000],
-  ["M9", 178.480, 183.000],
-  ["M9", 221.680, 17.000],
-  ["M9", 221.680, 21.000],
-  ["M9", 221.680, 25.000],
-  ["M9", 221.680, 29.000],
-  ["M9", 221.680, 33.000],
-  ["M9", 221.680, 67.000],
-  ["M9", 221.680, 71.000],
-  ["M9", 221.680, 75.000],
-  ["M9", 221.680, 79.000],
-  ["M9", 221.680, 83.000],
-  ["M9", 264.880, 17.000],
-  ["M9", 264.880, 21.000],
-  ["M9", 264.880, 25.000],
-  ["M9", 264.880, 29.000],
-  ["M9", 264.880, 33.000],
-  ["M9", 264.880, 67.000],
-  ["M9", 264.880, 71.000],
-  ["M9", 264.880, 75.000],
-  ["M9", 264.880, 79.000],
-  ["M9", 264.880, 83.000],
-  ["M9", 308.080, 17.000],
-  ["M9", 308.080, 21.000],
-  ["M9", 308.080, 25.000],
-  ["M9", 308.080, 29.000],
-  ["M9", 308.080, 33.000],
-  ["M9", 308.080, 67.000],
-  ["M9", 308.080, 71.000],
-  ["M9", 308.080, 75.000],
-  ["M9", 308.080, 79.000],
-  ["M9", 308.080, 83.000],
-  ["M9", 351.280, 17.000],
-  ["M9", 351.280, 21.000],
-  ["M9", 351.280, 25.000],
-  ["M9", 351.280, 29.000],
-  ["M9", 351.280, 33.000],
-  ["M9", 351.280, 67.000],
-  ["M9", 351.280, 71.000],
-  ["M9", 351.280, 75.000],
-  ["M9", 351.280, 79.000],
-  ["M9", 351.280, 83.000],
-  ["M9", 394.480, 17.000],
-  ["M9", 394.480, 21.000],
-  ["M9", 394.480, 25.000],
-  ["M9", 394.480, 29.000],
-  ["M9", 394.480, 33.000],
-  ["M9", 394.480, 67.000],
-  ["M9", 394.480, 71.000],
-  ["M9", 394.480, 75.000],
-  ["M9", 394.480, 79.000],
-  ["M9", 394.480, 83.000],
+  ["M9", 29.000, 17.000],
+  ["M9", 29.000, 21.000],
+  ["M9", 29.000, 25.000],
+  ["M9", 29.000, 29.000],
+  ["M9", 29.000, 33.000],
+  ["M9", 24.000, 17.000],
+  ["M9", 24.000, 21.000],
+  ["M9", 24.000, 25.000],
+  ["M9", 24.000, 29.000],
+  ["M9", 24.000, 33.000],
+  ["M9", 19.000, 17.000],
+  ["M9", 19.000, 21.000],
+  ["M9", 19.000, 25.000],
+  ["M9", 19.000, 29.000],
+  ["M9", 19.000, 33.000],
+  ["M9", 29.000, 67.000],
+  ["M9", 29.000, 71.000],
+  ["M9", 29.000, 75.000],
+  ["M9", 29.000, 79.000],
+  ["M9", 29.000, 83.000],
+  ["M9", 24.000, 67.000],
+  ["M9", 24.000, 71.000],
+  ["M9", 24.000, 75.000],
+  ["M9", 24.000, 79.000],
+  ["M9", 24.000, 83.000],
+  ["M9", 19.000, 67.000],
+  ["M9", 19.000, 71.000],
+  ["M9", 19.000, 75.000],
+  ["M9", 19.000, 79.000],
+  ["M9", 19.000, 83.000],
+  ["M9", 29.000, 117.000],
+  ["M9", 29.000, 121.000],
+  ["M9", 29.000, 125.000],
+  ["M9", 29.000, 129.000],
+  ["M9", 29.000, 133.000],
+  ["M9", 24.000, 117.000],
+  ["M9", 24.000, 121.000],
+  ["M9", 24.000, 125.000],
+  ["M9", 24.000, 129.000],
+  ["M9", 24.000, 133.000],
+  ["M9", 19.000, 117.000],
+  ["M9", 19.000, 121.000],
+  ["M9", 19.000, 125.000],
+  ["M9", 19.000, 129.000],
+  ["M9", 19.000, 133.000],
+  ["M9", 29.000, 167.000],
+  ["M9", 29.000, 171.000],
+  ["M9", 29.000, 175.000],
+  ["M9", 29.000, 179.000],
+  ["M9", 29.000, 183.000],
+  ["M9", 24.000, 167.000],
+  ["M9", 24.000, 171.000],
+  ["M9", 24.000, 175.000],
+  ["M9", 24.000, 179.000],
+  ["M9", 24.000, 183.000],
+  ["M9", 19.000, 167.000],
+  ["M9", 19.000, 171.000],
+  ["M9", 19.000, 175.000],
+  ["M9", 19.000, 179.000],
+  ["M9", 19.000, 183.000],
+  ["M9", 79.000, 17.000],
+  ["M9", 79.000, 21.000],
+  ["M9", 79.000, 25.000],
+  ["M9", 79.000, 29.000],
+  ["M9", 79.000, 33.000],
+  ["M9", 74.000, 17.000],
+  ["M9", 74.000, 21.000],
+  ["M9", 74.000, 25.000],
+  ["M9", 74.000, 29.000],
+  ["M9", 74.000, 33.000],
+  ["M9", 69.000, 17.000],
+  ["M9", 69.000, 21.000],
+  ["M9", 69.000, 25.000],
+  ["M9", 69.000, 29.000],
+  ["M9", 69.000, 33.000],
+  ["M9", 79.000, 67.000],
+  ["M9", 79.000, 71.000],
+  ["M9", 79.000, 75.000],
+  ["M9", 79.000, 79.000],
+  ["M9", 79.000, 83.000],
+  ["M9", 74.000, 67.000],
+  ["M9", 74.000, 71.000],
+  ["M9", 74.000, 75.000],
+  ["M9", 74.000, 79.000],
+  ["M9", 74.000, 83.000],
+  ["M9", 69.000, 67.000],
+  ["M9", 69.000, 71.000],
+  ["M9", 69.000, 75.000],
+  ["M9", 69.000, 79.000],
+  ["M9", 69.000, 83.000],
+  ["M9", 79.000, 117.000],
+  ["M9", 79.000, 121.000],
+  ["M9", 79.000, 125.000],
+  ["M9", 79.000, 129.000],
+  ["M9", 79.000, 133.000],
+  ["M9", 74.000, 117.000],
+  ["M9", 74.000, 121.000],
+  ["M9", 74.000, 125.000],
+  ["M9", 74.000, 129.000],
+  ["M9", 74.000, 133.000],
+  ["M9", 69.000, 117.000],
+  ["M9", 69.000, 121.000],
+  ["M9", 69.000, 125.000],
+  ["M9", 69.000, 129.000],
+  ["M9", 69.000, 133.000],
+  ["M9", 79.000, 167.000],
+  ["M9", 79.000, 171.000],
+  ["M9", 79.000, 175.000],
+  ["M9", 79.000, 179.000],
+  ["M9", 79.000, 183.000],
+  ["M9", 74.000, 167.000],
+  ["M9", 74.000, 171.000],
+  ["M9", 74.000, 175.000],
+  ["M9", 74.000, 179.000],
+  ["M9", 74.000, 183.000],
+  ["M9", 69.000, 167.000],
+  ["M9", 69.000, 171.000],
+  ["M9", 69.000, 175.000],
+  ["M9", 69.000, 179.000],
+  ["M9", 69.000, 183.000],
+  ["M9", 129.000, 17.000],
+  ["M9", 129.000, 21.000],
+  ["M9", 129.000, 25.000],
+  ["M9", 129.000, 29.000],
+  ["M9", 129.000, 33.000],
+  ["M9", 124.000, 17.000],
+  ["M9", 124.000, 21.000],
+  ["M9", 124.000, 25.000],
+  ["M9", 124.000, 29.000],
+  ["M9", 124.000, 33.000],
+  ["M9", 119.000, 17.000],
+  ["M9", 119.000, 21.000],
+  ["M9", 119.000, 25.000],
+  ["M9", 119.000, 29.000],
+  ["M9", 119.000, 33.000],
+  ["M9", 129.000, 67.000],
+  ["M9", 129.000, 71.000],
+  ["M9", 129.000, 75.000],
+  ["M9", 129.000, 79.000],
+  ["M9", 129.000, 83.000],
+  ["M9", 124.000, 67.000],
+  ["M9", 124.000, 71.000],
+  ["M9", 124.000, 75.000],
+  ["M9", 124.000, 79.000],
+  ["M9", 124.000, 83.000],
+  ["M9", 119.000, 67.000],
+  ["M9", 119.000, 71.000],
+  ["M9", 119.000, 75.000],
+  ["M9", 119.000, 79.000],
+  ["M9", 119.000, 83.000],
+  ["M9", 129.000, 117.000],
+  ["M9", 129.000, 121.000],
+  ["M9", 129.000, 125.000],
+  ["M9", 129.000, 129.000],
+  ["M9", 129.000, 133.000],
+  ["M9", 124.000, 117.000],
+  ["M9", 124.000, 121.000],
+  ["M9", 124.000, 125.000],
+  ["M9", 124.000, 129.000],
+  ["M9", 124.000, 133.000],
+  ["M9", 119.000, 117.000],
+  ["M9", 119.000, 121.000],
+  ["M9", 119.000, 125.000],
+  ["M9", 119.000, 129.000],
+  ["M9", 119.000, 133.000],
+  ["M9", 129.000, 167.000],
+  ["M9", 129.000, 171.000],
+  ["M9", 129.000, 175.000],
+  ["M9", 129.000, 179.000],
+  ["M9", 129.000, 183.000],
+  ["M9", 124.000, 167.000],
+  ["M9", 124.000, 171.000],
+  ["M9", 124.000, 175.000],
+  ["M9", 124.000, 179.000],
+  ["M9", 124.000, 183.000],
+  ["M9", 119.000, 167.000],
+  ["M9", 119.000, 171.000],
+  ["M9", 119.000, 175.000],
+  ["M9", 119.000, 179.000],
+  ["M9", 119.000, 183.000],
+  ["M9", 179.000, 17.000],
+  ["M9", 179.000, 21.000],
+  ["M9", 179.000, 25.000],
+  ["M9", 179.000, 29.000],
+  ["M9", 179.000, 33.000],
+  ["M9", 174.000, 17.000],
+  ["M9", 174.000, 21.000],
+  ["M9", 174.000, 25.000],
+  ["M9", 174.000, 29.000],
+  ["M9", 174.000, 33.000],
+  ["M9", 169.000, 17.000],
+  ["M9", 169.000, 21.000],
+  ["M9", 169.000, 25.000],
+  ["M9", 169.000, 29.000],
+  ["M9", 169.000, 33.000],
+  ["M9", 179.000, 67.000],
+  ["M9", 179.000, 71.000],
+  ["M9", 179.000, 75.000],
+  ["M9", 179.000, 79.000],
+  ["M9", 179.000, 83.000],
+  ["M9", 174.000, 67.000],
+  ["M9", 174.000, 71.000],
+  ["M9", 174.000, 75.000],
+  ["M9", 174.000, 79.000],
+  ["M9", 174.000, 83.000],
+  ["M9", 169.000, 67.000],
+  ["M9", 169.000, 71.000],
+  ["M9", 169.000, 75.000],
+  ["M9", 169.000, 79.000],
+  ["M9", 169.000, 83.000],
+  ["M9", 179.000, 117.000],
+  ["M9", 179.000, 121.000],
+  ["M9", 179.000, 125.000],
+  ["M9", 179.000, 129.000],
+  ["M9", 179.000, 133.000],
+  ["M9", 174.000, 117.000],
+  ["M9", 174.000, 121.000],
+  ["M9", 174.000, 125.000],
+  ["M9", 174.000, 129.000],
+  ["M9", 174.000, 133.000],
+  ["M9", 169.000, 117.000],
+  ["M9", 169.000, 121.000],
+  ["M9", 169.000, 125.000],
+  ["M9", 169.000, 129.000],
+  ["M9", 169.000, 133.000],
+  ["M9", 179.000, 167.000],
+  ["M9", 179.000, 171.000],
+  ["M9", 179.000, 175.000],
+  ["M9", 179.000, 179.000],
+  ["M9", 179.000, 183.000],
+  ["M9", 174.000, 167.000],
+  ["M9", 174.000, 171.000],
+  ["M9", 174.000, 175.000],
+  ["M9", 174.000, 179.000],
+  ["M9", 174.000, 183.000],
+  ["M9", 169.000, 167.000],
+  ["M9", 169.000, 171.000],
+  ["M9", 169.000, 175.000],
+  ["M9", 169.000, 179.000],
+  ["M9", 169.000, 183.000],
+  ["M9", 229.000, 17.000],
+  ["M9", 229.000, 21.000],
+  ["M9", 229.000, 25.000],
+  ["M9", 229.000, 29.000],
+  ["M9", 229.000, 33.000],
+  ["M9", 224.000, 17.000],
+  ["M9", 224.000, 21.000],
+  ["M9", 224.000, 25.000],
+  ["M9", 224.000, 29.000],
+  ["M9", 224.000, 33.000],
+  ["M9", 219.000, 17.000],
+  ["M9", 219.000, 21.000],
+  ["M9", 219.000, 25.000],
+  ["M9", 219.000, 29.000],
+  ["M9", 219.000, 33.000],
+  ["M9", 229.000, 67.000],
+  ["M9", 229.000, 71.000],
+  ["M9", 229.000, 75.000],
+  ["M9", 229.000, 79.000],
+  ["M9", 229.000, 83.000],
+  ["M9", 224.000, 67.000],
+  ["M9", 224.000, 71.000],
+  ["M9", 224.000, 75.000],
+  ["M9", 224.000, 79.000],
+  ["M9", 224.000, 83.000],
+  ["M9", 219.000, 67.000],
+  ["M9", 219.000, 71.000],
+  ["M9", 219.000, 75.000],
+  ["M9", 219.000, 79.000],
+  ["M9", 219.000, 83.000],
+  ["M9", 279.000, 17.000],
+  ["M9", 279.000, 21.000],
+  ["M9", 279.000, 25.000],
+  ["M9", 279.000, 29.000],
+  ["M9", 279.000, 33.000],
+  ["M9", 274.000, 17.000],
+  ["M9", 274.000, 21.000],
+  ["M9", 274.000, 25.000],
+  ["M9", 274.000, 29.000],
+  ["M9", 274.000, 33.000],
+  ["M9", 269.000, 17.000],
+  ["M9", 269.000, 21.000],
+  ["M9", 269.000, 25.000],
+  ["M9", 269.000, 29.000],
+  ["M9", 269.000, 33.000],
+  ["M9", 279.000, 67.000],
+  ["M9", 279.000, 71.000],
+  ["M9", 279.000, 75.000],
+  ["M9", 279.000, 79.000],
+  ["M9", 279.000, 83.000],
+  ["M9", 274.000, 67.000],
+  ["M9", 274.000, 71.000],
+  ["M9", 274.000, 75.000],
+  ["M9", 274.000, 79.000],
+  ["M9", 274.000, 83.000],
+  ["M9", 269.000, 67.000],
+  ["M9", 269.000, 71.000],
+  ["M9", 269.000, 75.000],
+  ["M9", 269.000, 79.000],
+  ["M9", 269.000, 83.000],
+  ["M9", 329.000, 17.000],
+  ["M9", 329.000, 21.000],
+  ["M9", 329.000, 25.000],
+  ["M9", 329.000, 29.000],
+  ["M9", 329.000, 33.000],
+  ["M9", 324.000, 17.000],
+  ["M9", 324.000, 21.000],
+  ["M9", 324.000, 25.000],
+  ["M9", 324.000, 29.000],
+  ["M9", 324.000, 33.000],
+  ["M9", 319.000, 17.000],
+  ["M9", 319.000, 21.000],
+  ["M9", 319.000, 25.000],
+  ["M9", 319.000, 29.000],
+  ["M9", 319.000, 33.000],
+  ["M9", 329.000, 67.000],
+  ["M9", 329.000, 71.000],
+  ["M9", 329.000, 75.000],
+  ["M9", 329.000, 79.000],
+  ["M9", 329.000, 83.000],
+  ["M9", 324.000, 67.000],
+  ["M9", 324.000, 71.000],
+  ["M9", 324.000, 75.000],
+  ["M9", 324.000, 79.000],
+  ["M9", 324.000, 83.000],
+  ["M9", 319.000, 67.000],
+  ["M9", 319.000, 71.000],
+  ["M9", 319.000, 75.000],
+  ["M9", 319.000, 79.000],
+  ["M9", 319.000, 83.000],
+  ["M9", 379.000, 17.000],
+  ["M9", 379.000, 21.000],
+  ["M9", 379.000, 25.000],
+  ["M9", 379.000, 29.000],
+  ["M9", 379.000, 33.000],
+  ["M9", 374.000, 17.000],
+  ["M9", 374.000, 21.000],
+  ["M9", 374.000, 25.000],
+  ["M9", 374.000, 29.000],
+  ["M9", 374.000, 33.000],
+  ["M9", 369.000, 17.000],
+  ["M9", 369.000, 21.000],
+  ["M9", 369.000, 25.000],
+  ["M9", 369.000, 29.000],
+  ["M9", 369.000, 33.000],
+  ["M9", 379.000, 67.000],
+  ["M9", 379.000, 71.000],
+  ["M9", 379.000, 75.000],
+  ["M9", 379.000, 79.000],
+  ["M9", 379.000, 83.000],
+  ["M9", 374.000, 67.000],
+  ["M9", 374.000, 71.000],
+  ["M9", 374.000, 75.000],
+  ["M9", 374.000, 79.000],
+  ["M9", 374.000, 83.000],
+  ["M9", 369.000, 67.000],
+  ["M9", 369.000, 71.000],
+  ["M9", 369.000, 75.000],
+  ["M9", 369.000, 79.000],
+  ["M9", 369.000, 83.000],
 ]
 sources.VSS = [
-  ["M9", 3.080, 42.000],
-  ["M9", 3.080, 46.000],
-  ["M9", 3.080, 50.000],
-  ["M9", 3.080, 54.000],
-  ["M9", 3.080, 58.000],
-  ["M9", 3.080, 92.000],
-  ["M9", 3.080, 96.000],
-  ["M9", 3.080, 100.000],
-  ["M9", 3.080, 104.000],
-  ["M9", 3.080, 108.000],
-  ["M9", 3.080, 142.000],
-  ["M9", 3.080, 146.000],
-  ["M9", 3.080, 150.000],
-  ["M9", 3.080, 154.000],
-  ["M9", 3.080, 158.000],
-  ["M9", 3.080, 192.000],
-  ["M9", 3.080, 196.000],
-  ["M9", 3.080, 200.000],
-  ["M9", 46.280, 42.000],
-  ["M9", 46.280, 46.000],
-  ["M9", 46.280, 50.000],
-  ["M9", 46.280, 54.000],
-  ["M9", 46.280, 58.000],
-  ["M9", 46.280, 92.000],
-  ["M9", 46.280, 96.000],
-  ["M9", 46.280, 100.000],
-  ["M9", 46.280, 104.000],
-  ["M9", 46.280, 108.000],
-  ["M9", 46.280, 142.000],
-  ["M9", 46.280, 146.000],
-  ["M9", 46.280, 150.000],
-  ["M9", 46.280, 154.000],
-  ["M9", 46.280, 158.000],
-  ["M9", 46.280, 192.000],
-  ["M9", 46.280, 196.000],
-  ["M9", 46.280, 200.000],
-  ["M9", 89.480, 42.000],
-  ["M9", 89.480, 46.000],
-  ["M9", 89.480, 50.000],
-  ["M9", 89.480, 54.000],
-  ["M9", 89.480, 58.000],
-  ["M9", 89.480, 92.000],
-  ["M9", 89.480, 96.000],
-  ["M9", 89.480, 100.000],
-  ["M9", 89.480, 104.000],
-  ["M9", 89.480, 108.000],
-  ["M9", 89.480, 142.000],
-  ["M9", 89.480, 146.000],
-  ["M9", 89.480, 150.000],
-  ["M9", 89.480, 154.000],
-  ["M9", 89.480, 158.000],
-  ["M9", 89.480, 192.000],
-  ["M9", 89.480, 196.000],
-  ["M9", 89.480, 200.000],
-  ["M9", 132.680, 42.000],
-  ["M9", 132.680, 46.000],
-  ["M9", 132.680, 50.000],
-  ["M9", 132.680, 54.000],
-  ["M9", 132.680, 58.000],
-  ["M9", 132.680, 92.000],
-  ["M9", 132.680, 96.000],
-  ["M9", 132.680, 100.000],
-  ["M9", 132.680, 104.000],
-  ["M9", 132.680, 108.000],
-  ["M9", 132.680, 142.000],
-  ["M9", 132.680, 146.000],
-  ["M9", 132.680, 150.000],
-  ["M9", 132.680, 154.000],
-  ["M9", 132.680, 158.000],
-  ["M9", 132.680, 192.000],
-  ["M9", 132.680, 196.000],
-  ["M9", 132.680, 200.000],
-  ["M9", 175.880, 42.000],
-  ["M9", 175.880, 46.000],
-  ["M9", 175.880, 50.000],
-  ["M9", 175.880, 54.000],
-  ["M9", 175.880, 58.000],
-  ["M9", 175.880, 92.000],
-  ["M9", 175.880, 96.000],
-  ["M9", 175.880, 100.000],
-  ["M9", 175.880, 104.000],
-  ["M9", 175.880, 108.000],
-  ["M9", 175.880, 142.000],
-  ["M9", 175.880, 146.000],
-  ["M9", 175.880, 150.000],
-  ["M9", 175.880, 154.000],
-  ["M9", 175.880, 158.000],
-  ["M9", 175.880, 192.000],
-  ["M9", 175.880, 196.000],
-  ["M9", 175.880, 200.000],
-  ["M9", 219.080, 42.000],
-  ["M9", 219.080, 46.000],
-  ["M9", 219.080, 50.000],
-  ["M9", 219.080, 54.000],
-  ["M9", 219.080, 58.000],
-  ["M9", 262.280, 42.000],
-  ["M9", 262.280, 46.000],
-  ["M9", 262.280, 50.000],
-  ["M9", 262.280, 54.000],
-  ["M9", 262.280, 58.000],
-  ["M9", 305.480, 42.000],
-  ["M9", 305.480, 46.000],
-  ["M9", 305.480, 50.000],
-  ["M9", 305.480, 54.000],
-  ["M9", 305.480, 58.000],
-  ["M9", 348.680, 42.000],
-  ["M9", 348.680, 46.000],
-  ["M9", 348.680, 50.000],
-  ["M9", 348.680, 54.000],
-  ["M9", 348.680, 58.000],
-  ["M9", 391.880, 42.000],
-  ["M9", 391.880, 46.000],
-  ["M9", 391.880, 50.000],
-  ["M9", 391.880, 54.000],
-  ["M9", 391.880, 58.000],
+  ["M9", 54.000, 42.000],
+  ["M9", 54.000, 46.000],
+  ["M9", 54.000, 50.000],
+  ["M9", 54.000, 54.000],
+  ["M9", 54.000, 58.000],
+  ["M9", 49.000, 42.000],
+  ["M9", 49.000, 46.000],
+  ["M9", 49.000, 50.000],
+  ["M9", 49.000, 54.000],
+  ["M9", 49.000, 58.000],
+  ["M9", 44.000, 42.000],
+  ["M9", 44.000, 46.000],
+  ["M9", 44.000, 50.000],
+  ["M9", 44.000, 54.000],
+  ["M9", 44.000, 58.000],
+  ["M9", 54.000, 92.000],
+  ["M9", 54.000, 96.000],
+  ["M9", 54.000, 100.000],
+  ["M9", 54.000, 104.000],
+  ["M9", 54.000, 108.000],
+  ["M9", 49.000, 92.000],
+  ["M9", 49.000, 96.000],
+  ["M9", 49.000, 100.000],
+  ["M9", 49.000, 104.000],
+  ["M9", 49.000, 108.000],
+  ["M9", 44.000, 92.000],
+  ["M9", 44.000, 96.000],
+  ["M9", 44.000, 100.000],
+  ["M9", 44.000, 104.000],
+  ["M9", 44.000, 108.000],
+  ["M9", 54.000, 142.000],
+  ["M9", 54.000, 146.000],
+  ["M9", 54.000, 150.000],
+  ["M9", 54.000, 154.000],
+  ["M9", 54.000, 158.000],
+  ["M9", 49.000, 142.000],
+  ["M9", 49.000, 146.000],
+  ["M9", 49.000, 150.000],
+  ["M9", 49.000, 154.000],
+  ["M9", 49.000, 158.000],
+  ["M9", 44.000, 142.000],
+  ["M9", 44.000, 146.000],
+  ["M9", 44.000, 150.000],
+  ["M9", 44.000, 154.000],
+  ["M9", 44.000, 158.000],
+  ["M9", 104.000, 42.000],
+  ["M9", 104.000, 46.000],
+  ["M9", 104.000, 50.000],
+  ["M9", 104.000, 54.000],
+  ["M9", 104.000, 58.000],
+  ["M9", 99.000, 42.000],
+  ["M9", 99.000, 46.000],
+  ["M9", 99.000, 50.000],
+  ["M9", 99.000, 54.000],
+  ["M9", 99.000, 58.000],
+  ["M9", 94.000, 42.000],
+  ["M9", 94.000, 46.000],
+  ["M9", 94.000, 50.000],
+  ["M9", 94.000, 54.000],
+  ["M9", 94.000, 58.000],
+  ["M9", 104.000, 92.000],
+  ["M9", 104.000, 96.000],
+  ["M9", 104.000, 100.000],
+  ["M9", 104.000, 104.000],
+  ["M9", 104.000, 108.000],
+  ["M9", 99.000, 92.000],
+  ["M9", 99.000, 96.000],
+  ["M9", 99.000, 100.000],
+  ["M9", 99.000, 104.000],
+  ["M9", 99.000, 108.000],
+  ["M9", 94.000, 92.000],
+  ["M9", 94.000, 96.000],
+  ["M9", 94.000, 100.000],
+  ["M9", 94.000, 104.000],
+  ["M9", 94.000, 108.000],
+  ["M9", 104.000, 142.000],
+  ["M9", 104.000, 146.000],
+  ["M9", 104.000, 150.000],
+  ["M9", 104.000, 154.000],
+  ["M9", 104.000, 158.000],
+  ["M9", 99.000, 142.000],
+  ["M9", 99.000, 146.000],
+  ["M9", 99.000, 150.000],
+  ["M9", 99.000, 154.000],
+  ["M9", 99.000, 158.000],
+  ["M9", 94.000, 142.000],
+  ["M9", 94.000, 146.000],
+  ["M9", 94.000, 150.000],
+  ["M9", 94.000, 154.000],
+  ["M9", 94.000, 158.000],
+  ["M9", 154.000, 42.000],
+  ["M9", 154.000, 46.000],
+  ["M9", 154.000, 50.000],
+  ["M9", 154.000, 54.000],
+  ["M9", 154.000, 58.000],
+  ["M9", 149.000, 42.000],
+  ["M9", 149.000, 46.000],
+  ["M9", 149.000, 50.000],
+  ["M9", 149.000, 54.000],
+  ["M9", 149.000, 58.000],
+  ["M9", 144.000, 42.000],
+  ["M9", 144.000, 46.000],
+  ["M9", 144.000, 50.000],
+  ["M9", 144.000, 54.000],
+  ["M9", 144.000, 58.000],
+  ["M9", 154.000, 92.000],
+  ["M9", 154.000, 96.000],
+  ["M9", 154.000, 100.000],
+  ["M9", 154.000, 104.000],
+  ["M9", 154.000, 108.000],
+  ["M9", 149.000, 92.000],
+  ["M9", 149.000, 96.000],
+  ["M9", 149.000, 100.000],
+  ["M9", 149.000, 104.000],
+  ["M9", 149.000, 108.000],
+  ["M9", 144.000, 92.000],
+  ["M9", 144.000, 96.000],
+  ["M9", 144.000, 100.000],
+  ["M9", 144.000, 104.000],
+  ["M9", 144.000, 108.000],
+  ["M9", 154.000, 142.000],
+  ["M9", 154.000, 146.000],
+  ["M9", 154.000, 150.000],
+  ["M9", 154.000, 154.000],
+  ["M9", 154.000, 158.000],
+  ["M9", 149.000, 142.000],
+  ["M9", 149.000, 146.000],
+  ["M9", 149.000, 150.000],
+  ["M9", 149.000, 154.000],
+  ["M9", 149.000, 158.000],
+  ["M9", 144.000, 142.000],
+  ["M9", 144.000, 146.000],
+  ["M9", 144.000, 150.000],
+  ["M9", 144.000, 154.000],
+  ["M9", 144.000, 158.000],
+  ["M9", 204.000, 42.000],
+  ["M9", 204.000, 46.000],
+  ["M9", 204.000, 50.000],
+  ["M9", 204.000, 54.000],
+  ["M9", 204.000, 58.000],
+  ["M9", 199.000, 42.000],
+  ["M9", 199.000, 46.000],
+  ["M9", 199.000, 50.000],
+  ["M9", 199.000, 54.000],
+  ["M9", 199.000, 58.000],
+  ["M9", 194.000, 42.000],
+  ["M9", 194.000, 46.000],
+  ["M9", 194.000, 50.000],
+  ["M9", 194.000, 54.000],
+  ["M9", 194.000, 58.000],
+  ["M9", 204.000, 92.000],
+  ["M9", 204.000, 96.000],
+  ["M9", 199.000, 92.000],
+  ["M9", 199.000, 96.000],
+  ["M9", 199.000, 100.000],
+  ["M9", 199.000, 104.000],
+  ["M9", 199.000, 108.000],
+  ["M9", 194.000, 92.000],
+  ["M9", 194.000, 96.000],
+  ["M9", 194.000, 100.000],
+  ["M9", 194.000, 104.000],
+  ["M9", 194.000, 108.000],
+  ["M9", 199.000, 142.000],
+  ["M9", 199.000, 146.000],
+  ["M9", 199.000, 150.000],
+  ["M9", 199.000, 154.000],
+  ["M9", 199.000, 158.000],
+  ["M9", 194.000, 142.000],
+  ["M9", 194.000, 146.000],
+  ["M9", 194.000, 150.000],
+  ["M9", 194.000, 154.000],
+  ["M9", 194.000, 158.000],
+  ["M9", 254.000, 42.000],
+  ["M9", 254.000, 46.000],
+  ["M9", 254.000, 50.000],
+  ["M9", 254.000, 54.000],
+  ["M9", 254.000, 58.000],
+  ["M9", 249.000, 42.000],
+  ["M9", 249.000, 46.000],
+  ["M9", 249.000, 50.000],
+  ["M9", 249.000, 54.000],
+  ["M9", 249.000, 58.000],
+  ["M9", 244.000, 42.000],
+  ["M9", 244.000, 46.000],
+  ["M9", 244.000, 50.000],
+  ["M9", 244.000, 54.000],
+  ["M9", 244.000, 58.000],
+  ["M9", 254.000, 92.000],
+  ["M9", 254.000, 96.000],
+  ["M9", 249.000, 92.000],
+  ["M9", 249.000, 96.000],
+  ["M9", 244.000, 92.000],
+  ["M9", 244.000, 96.000],
+  ["M9", 304.000, 42.000],
+  ["M9", 304.000, 46.000],
+  ["M9", 304.000, 50.000],
+  ["M9", 304.000, 54.000],
+  ["M9", 304.000, 58.000],
+  ["M9", 299.000, 42.000],
+  ["M9", 299.000, 46.000],
+  ["M9", 299.000, 50.000],
+  ["M9", 299.000, 54.000],
+  ["M9", 299.000, 58.000],
+  ["M9", 294.000, 42.000],
+  ["M9", 294.000, 46.000],
+  ["M9", 294.000, 50.000],
+  ["M9", 294.000, 54.000],
+  ["M9", 294.000, 58.000],
+  ["M9", 304.000, 92.000],
+  ["M9", 304.000, 96.000],
+  ["M9", 299.000, 92.000],
+  ["M9", 299.000, 96.000],
+  ["M9", 294.000, 92.000],
+  ["M9", 294.000, 96.000],
+  ["M9", 354.000, 42.000],
+  ["M9", 354.000, 46.000],
+  ["M9", 354.000, 50.000],
+  ["M9", 354.000, 54.000],
+  ["M9", 354.000, 58.000],
+  ["M9", 349.000, 42.000],
+  ["M9", 349.000, 46.000],
+  ["M9", 349.000, 50.000],
+  ["M9", 349.000, 54.000],
+  ["M9", 349.000, 58.000],
+  ["M9", 344.000, 42.000],
+  ["M9", 344.000, 46.000],
+  ["M9", 344.000, 50.000],
+  ["M9", 344.000, 54.000],
+  ["M9", 344.000, 58.000],
+  ["M9", 354.000, 92.000],
+  ["M9", 354.000, 96.000],
+  ["M9", 349.000, 92.000],
+  ["M9", 349.000, 96.000],
+  ["M9", 344.000, 92.000],
+  ["M9", 344.000, 96.000],
 ]
 
 # Scan ports in functional mode, where the chains hold still

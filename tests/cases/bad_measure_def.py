@@ -8,7 +8,7 @@
 # The copy turns every second RVT cell into its SLVT twin, which has the same
 # footprint, stacks six spare context banks on the first one, and hangs the
 # clock pin of the port register u_capture.beat_q[0] on the clock root net,
-# so that measure_targets must fail on slvt_share, utilization and
+# so that measure_targets must fail on slvt_share, start_utilization and
 # port_skew/core_clk.
 
 import re
