@@ -6,7 +6,7 @@ include flow/config.mk
 
 FLOW_DESIGN  := shavano_mir
 FLOW_BUILD   := build/$(FLOW_DESIGN)
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 FLOW_RTL     := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 FLOW_LIBS     = $(foreach vt,LVT RVT SLVT,\
                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
