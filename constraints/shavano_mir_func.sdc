@@ -116,13 +116,6 @@ set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_c
 set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
-# The raw reset also gates every ready and valid output after its register,
-# so that no handshake completes once reset is asserted. That path is bounded
-# in the same way, and the output delay still counts against it.
-set core_handshake_outputs [get_ports {cap_ready rpl_valid flt_req_ready flt_rsp_valid ltx_valid ltx_ack_valid}]
-set_max_delay 1111 -from [get_ports core_rst_n] -to $core_handshake_outputs
-set_max_delay 5000 -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
-
 # ============================================================================
 # ring_clk and core_clk crossings
 # ============================================================================
