@@ -47,14 +47,20 @@ filter-rate:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
+# From RTL freeze on, CI also holds the benches to their coverage bars.
 bench-ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
 early: $(BUILD)/$(DESIGN)/place/$(DESIGN).def
 	signoff run $(CONFIG) --early $< --out $(BUILD)/signoff/early
 
-signoff:
-	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)
+# The level is rebuilt to GDS first. The project's own checks run even when
+# the sign-off command fails, and either failing fails the target.
+signoff: gds
+	status=0; \
+	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan measure-targets scan-sim xcheck || status=1; \
+	exit $$status
 
 ci:
 	scripts/run_ci.sh

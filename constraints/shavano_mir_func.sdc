@@ -112,8 +112,12 @@ set_output_delay {*}$ring_edge -min 0   [get_ports {scan_out[16]}]
 
 # Each raw reset asserts asynchronously into its synchronizer, so its wire is
 # bounded to one period of its own clock and has no hold check.
+
+# Core reset wire, bounded to one core period
 set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks core_clk]
+# Ring reset wire, bounded to one ring period
 set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks ring_clk]
+# Reset assertion is asynchronous, so no hold check
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # ============================================================================
@@ -123,7 +127,12 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 # Ring accesses reach the core through two-flop synchronizers, with address,
 # data and operation held until the acknowledge returns. Each crossing path is
 # bounded to one core period from launch, without clock insertion.
+
+# Ring request, address and data into the core synchronizer and capture gate
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Core acknowledge, status and reply data into the ring synchronizer and data gate
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Ring to core crossings have no common edge, so no hold check
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Core to ring crossings have no common edge, so no hold check
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
