@@ -171,9 +171,10 @@ Other core outputs            carry no meaning. ``ltx_ack_nak``,      as in rese
 ``cap_*``, ``flt_req_*``      ignored, ready is low                   ignored             taken by the handshake
 ``ring_out_valid``            low from the moment the reset input     low                 working
                               falls
-``ring_in_*``                 ignored                                 ignored at edges 1  taken. A frame whose header was
-                                                                      and 2, taken from   ignored is dropped whole.
-                                                                      edge 3
+``ring_in_*``                 ignored                                 ignored at edges 1  taken once an idle cycle was seen
+                                                                      and 2, taken from   at edge 2 or later, so a frame
+                                                                      edge 3              whose header was ignored is
+                                                                                          dropped whole
 ============================  ======================================  ==================  ==================================
 
 After a core reset every register holds its reset value (section 4.2), the

@@ -470,9 +470,11 @@ the scan chains. All other flops have a synchronous reset or none.
   reset input rises, and the domain's logic leaves reset at the third. Inputs
   without a ready (``lrx_*``, ``lrx_ack_*``, ``peer_fail``, ``ring_in_*``)
   are taken from the third edge on, and words present at earlier edges are
-  ignored; a ring frame whose header was ignored is dropped whole, because
-  the node realigns its frame count at the next idle cycle. Ready outputs rise
-  after the third edge at the earliest.
+  ignored. The ring node takes a word from the third edge on only once it has
+  seen an idle cycle at the second edge or later, so a ring frame whose
+  header was ignored is dropped whole, and so is a frame that follows it
+  with no idle cycle. Ready outputs rise after the third edge at the
+  earliest.
 
 The external delays, against the mean clock arrival at the port registers,
 are 400 ps on the capture, replay and filter ports, 450 ps on the link ports,
@@ -640,16 +642,27 @@ West                            ``ring_*``, ``ring_clk``, ``ring_rst_n``,
 13 Power grid
 =============
 
-M1 and M2 carry the follow-pin rails. M5 and M6 straps at a 5.4 um pitch form
-the kit's grid, M7 straps follow at 21.6 um, and M8 and M9 straps at 43.2 um
-carry the block's VDD and VSS pins on M9. Each macro's M4 supply pins are
-joined to M5 straps at a 2.16 um pitch over the macro. The M6 to M7 vias use
-a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, because the default
-arrays break the V6 and V8 spacing rules. Static drop is judged with the
-workload's activity, each fakeram_256x128 at 2.5 mW and every other macro at
-1.2 mW, fed at the bump array that the sign-off configuration states, and must
-stay within 3% of the supply on each rail. The block is one level, so the
-limit is not shared with another level's drop.
+The supply bumps are 16 um pads on a 50 um grid for each rail, VDD centred
+at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um in die
+coordinates, so that the two rails form a checkerboard. A pad that does not
+lie wholly on the die, or that would stand over the notch, is left out, which
+leaves 24 VDD and 18 VSS pads.
+
+The grid is built from the bumps down. Each bump column has three 2 um M9
+straps of its rail, 5 um apart, so that every pad feeds three straps. The
+block's VDD and VSS pins are these M9 straps. M8 straps of 2 um at a 10.8 um
+pitch and M7 straps of 0.544 um at 10.8 um spread the current, and M6 at
+5.4 um and M5 at 2.7 um carry it to the follow-pin rails on M1 and M2. M5 is
+twice as dense as M6 because the densest logic drops most through the M2 to
+M5 via stacks. Each macro's M4 supply pins are joined to M5 straps at a
+2.16 um pitch over the macro. The M6 to M7 vias use a cut pitch of 0.078 um
+and the M8 to M9 vias 0.114 um, because the default arrays break the V6 and
+V8 spacing rules.
+
+Static drop is judged with the workload's activity, each fakeram_256x128 at
+2.5 mW and every other macro at 1.2 mW, fed at five points on each strap
+under each pad, and must stay within 3% of the supply on each rail. The
+block is one level, so the limit is not shared with another level's drop.
 
 14 Clock trees
 ==============

@@ -63,13 +63,25 @@ module mir_regs_ring
   logic        in_valid;
   logic [15:0] in_data;
   logic [1:0]  in_word;
+  logic        aligned;
+
+  // After reset the node takes words only once it has seen an idle cycle,
+  // counted from the last edge in reset, so that a frame whose header fell
+  // in reset is dropped whole and never read from its middle.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      aligned <= !ring_in_valid;
+    end else begin
+      aligned <= aligned || !ring_in_valid;
+    end
+  end
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       in_valid <= 1'b0;
       in_word  <= 2'd0;
     end else begin
-      in_valid <= ring_in_valid;
+      in_valid <= ring_in_valid && aligned;
       in_word  <= (in_valid && in_word != 2'd2) ? in_word + 2'd1 : 2'd0;
     end
   end
