@@ -76,7 +76,8 @@
       "+test=contention",
       "+test=fill",
       "+test=secded",
-      "+test=reset_edge"
+      "+test=reset_edge",
+      "+test=directed"
     ]
   },
   "spec": "doc/plan.rst",

@@ -107,6 +107,11 @@ module tb_peer
   longint       dut_exchange_closed = -1000;
   logic [3:0]   dut_exchange_id = '0;
 
+  // last SYNC that the engine sent
+  int           dut_syncs = 0;
+  logic [9:0]   dut_sync_seq = '0;
+  bit           dut_sync_reset = 0;
+
   // ==========================================================================
   // Wires with latency
   // ==========================================================================
@@ -436,6 +441,11 @@ module tb_peer
       kind = ltx_flit[85:82];
       seq  = ltx_flit[95:86];
       if (trace) $display("trace %0d ltx kind %0d seq %0d acked %0d", cycle, kind, seq, peer_acked);
+      if (kind == FLIT_SYNC) begin
+        dut_syncs++;
+        dut_sync_seq   = seq;
+        dut_sync_reset = ltx_flit[4];
+      end
       if (kind == FLIT_SYNC && !(ltx_flit[3:0] == dut_exchange_id && cycle - dut_exchange_closed < 64)) begin
         dut_exchange_open = 1;
         dut_exchange_id   = ltx_flit[3:0];

@@ -29,6 +29,20 @@ module tb_ring_master
   int       latency_max = 0;
   int       holdoff = 0;
 
+  // A frame whose header reaches the node at the second edge after a ring
+  // reset release, one edge before the node takes inputs, must be dropped
+  // whole, and the next frame must pass. Its data words are random, and
+  // +release_data=header shapes the first as a read request header instead.
+  bit       release_frame = 0;
+  int       release_edges = 0;
+  int       release_frames_sent = 0;
+  bit       release_random = 1;
+
+  initial begin
+    string text;
+    if ($value$plusargs("release_data=%s", text)) release_random = text != "header";
+  end
+
   // The node launches its response five ring cycles after it samples the
   // last request word, so the master samples it six edges later.
   localparam int RESPONSE_LATENCY = 6;
@@ -124,13 +138,13 @@ module tb_ring_master
   endfunction
 
   // A frame for another node, or a response, that must pass unchanged
-  function automatic void start_passing();
+  function automatic void start_passing(logic [15:0] header = '0);
     frame_t frame;
     logic [3:0] node;
     logic [1:0] op;
     node = 4'($urandom_range(2, 15));
     op   = 2'($urandom_range(3));
-    frame.words[0] = {node, op, 2'($urandom_range(3)), 8'($urandom)};
+    frame.words[0] = header != '0 ? header : {node, op, 2'($urandom_range(3)), 8'($urandom)};
     frame.words[1] = 16'($urandom);
     frame.words[2] = 16'($urandom);
     frame.entered  = -1;
@@ -146,7 +160,7 @@ module tb_ring_master
   function automatic void take_frame(logic [15:0] header, logic [15:0] high, logic [15:0] low);
     ring_result_t result;
     int      found;
-    if (header[15:12] != 4'd1) begin
+    if (header[15:12] != 4'd1 || (pass_index < passing.size() && passing[pass_index].words[0] == header)) begin
       if (pass_index >= passing.size()) begin
         fail($sformatf("unexpected frame %04h %04h %04h on the ring", header, high, low));
         return;
@@ -239,6 +253,14 @@ module tb_ring_master
       out_words.delete();
     end
 
+    // passing frames are never dropped
+    if (pass_index < passing.size() && passing[pass_index].entered >= 0 && out_words.size() == 0 &&
+        ring_cycle - passing[pass_index].entered > PASS_LATENCY + PASS_DELAY_MAX + 3) begin
+      fail($sformatf("passing frame %04h %04h %04h never left the node", passing[pass_index].words[0],
+                     passing[pass_index].words[1], passing[pass_index].words[2]));
+      pass_index++;
+    end
+
     foreach (flights[i]) begin
       if (ring_cycle - flights[i].start > timeout_cycles) begin
         fail($sformatf("no response to the access of register %02h", flights[i].request.address));
@@ -253,9 +275,24 @@ module tb_ring_master
       end
     end
 
+    if (ring_rst_n !== 1'b1) release_edges = 0;
+    else if (release_edges < 8) release_edges++;
+
     if (ring_rst_n !== 1'b1) begin
       ring_in_valid <= 1'b0;
       idle_run = 0;
+    end else if (release_frame && release_edges >= 1 && release_edges <= 3) begin
+      ring_in_valid <= 1'b1;
+      case (release_edges)
+        1:       ring_in_data <= {4'd9, 2'd0, 2'd0, 8'h5A};
+        2:       ring_in_data <= release_random ? 16'($urandom) : {4'd1, 2'd0, 2'd0, 8'h07};
+        default: ring_in_data <= 16'($urandom);
+      endcase
+      idle_run = 0;
+      if (release_edges == 3) begin
+        release_frame = 0;
+        release_frames_sent++;
+      end
     end else if (send_frames.size() > 0 && (send_word > 0 || idle_run >= 1)) begin
       if (send_word == 0 && send_frames[0].pass) begin
         foreach (passing[i]) if (passing[i].entered < 0) begin

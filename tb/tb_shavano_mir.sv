@@ -16,8 +16,18 @@ module tb_shavano_mir;
   real  ring_period = 5.0;
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+
+  // Both resets are asserted by an edge just after time zero, as at power-on.
+  // A variable's initial value raises no event in a four-state simulator, so
+  // the synchronizers' asynchronous clear would otherwise wait for the first
+  // clock edge and leave the gated outputs unknown until then.
+  initial begin
+    #0.001;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+  end
 
   initial begin
     real high;
@@ -284,6 +294,37 @@ module tb_shavano_mir;
     for (int i = 0; i < 16; i++) ring_read(8'h10 + 8'(i), value);
   endtask
 
+  // ---------------------------------------------------------------- filter answers by key
+  logic [22:0] asked [$];
+  bit          answer [logic [22:0]];
+
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1) begin
+      asked.delete();
+    end else begin
+      if (flt_rsp_valid === 1'b1 && asked.size() > 0) answer[asked.pop_front()] = flt_rsp_dup === 1'b1;
+      if (flt_req_valid === 1'b1 && flt_req_ready === 1'b1) asked.push_back({flt_req_qid, flt_req_cid});
+    end
+  end
+
+  // Every key is queried once and must answer as wanted
+  task automatic expect_answers(logic [22:0] keys [$], bit want, string what);
+    int wrong = 0;
+    foreach (keys[i]) answer.delete(keys[i]);
+    foreach (keys[i]) u_qm.query_queue.push_back(keys[i]);
+    wait_queries(4 * keys.size() + 2000);
+    foreach (keys[i]) begin
+      if (!answer.exists(keys[i])) begin
+        fail($sformatf("%s: qid %0d cid %04h got no answer", what, keys[i][22:16], keys[i][15:0]));
+        wrong++;
+      end else if (answer[keys[i]] != want) begin
+        if (wrong < 8) fail($sformatf("%s: qid %0d cid %04h answered dup=%b", what, keys[i][22:16], keys[i][15:0], answer[keys[i]]));
+        wrong++;
+      end
+    end
+    if (wrong > 0) fail($sformatf("%s: %0d of %0d keys answered wrongly", what, wrong, keys.size()));
+  endtask
+
   task automatic expect_status(logic [5:0] want, logic [5:0] mask = 6'b111_111);
     logic [31:0] value;
     ring_read(8'h02, value);
@@ -497,7 +538,7 @@ module tb_shavano_mir;
     bit peer_was_enabled;
     peer_was_enabled     = u_peer.enabled;
     u_peer.enabled       = 0;
-    u_ref.fo_end_pending = 1;
+    u_ref.failover_end_request();
     cycles(u_peer.latency + 4);
     ring_write(8'h01, 32'h1);
     cycles(4);
@@ -548,7 +589,8 @@ module tb_shavano_mir;
   end
 
   initial begin
-    #(core_period * 60000.0);
+    #1;
+    #(core_period * (test == "directed" ? 120000.0 : 60000.0));
     $display("BENCH FAIL watchdog expired in run %s at cycle %0d", test, cycle);
     $finish;
   end
@@ -568,6 +610,7 @@ module tb_shavano_mir;
       "fill":             run_fill();
       "secded":           run_secded();
       "reset_edge":       run_reset_edge();
+      "directed":         run_directed();
       default:            fail($sformatf("unknown run %s", test));
     endcase
     cycles(20);

@@ -746,3 +746,304 @@
     wait_quiet();
     read_counters();
   endtask
+
+  // ==========================================================================
+  // Directed corners of the log, the exchange, the walk flags and the ring
+  // ==========================================================================
+
+  task automatic send_completion(logic [3:0] kind, logic [22:0] key, int index);
+    update_t update;
+    update = make_update(kind, index);
+    {update.qid, update.cid} = key;
+    u_peer.send_queue.push_back(update);
+  endtask
+
+  task automatic send_local_completion(logic [3:0] kind, logic [22:0] key, int index);
+    update_t update;
+    update = make_update(kind, index);
+    {update.qid, update.cid} = key;
+    u_qm.capture_queue.push_back(update);
+  endtask
+
+  task automatic wait_sent(int limit = 20000);
+    int waited = 0;
+    while ((u_peer.send_queue.size() > 0 || u_peer.current_flits.size() > 0) && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit) fail("peer flits were not sent");
+  endtask
+
+  // ---------------------------------------------------------------- log filled to every slot
+  // Keys with one qid and one cid[15:8] take 256 distinct slots in every way,
+  // so the k-th such group of 256 fills way k when inserted in turn. Eight
+  // more keys then fill the stash, and relocation keeps displacing them.
+  function automatic logic [22:0] slot_key(int group, int low);
+    return {7'(group + 1), 8'(8'h40 + group), 8'(low)};
+  endfunction
+
+  task automatic directed_log_full();
+    logic [22:0] table_keys [$];
+    logic [22:0] extra_keys [$];
+    logic [22:0] removed [$];
+    logic [22:0] every [$];
+    logic [31:0] value;
+    int          index;
+
+    // every slot taken, stash empty
+    for (int group = 0; group < 4; group++) begin
+      for (int low = 0; low < 256; low++) begin
+        table_keys.push_back(slot_key(group, low));
+        send_completion(KIND_CPL_POSTED, slot_key(group, low), (256 * group + low) % CTX_ENTRIES);
+      end
+    end
+    wait_sent();
+    wait_quiet();
+    expect_answers(table_keys, 1, "full log");
+    ring_read(8'h1C, value);
+
+    // the stash and the relocation register full as well
+    for (int i = 0; i < 8; i++) begin
+      extra_keys.push_back({7'd100, 16'(16'h9000 + i)});
+      send_completion(KIND_CPL_POSTED, extra_keys[i], 700 + i);
+    end
+    wait_sent();
+    wait_quiet();
+    cycles(200);
+    u_qm.query_permille = 500;
+    every = {table_keys, extra_keys};
+    expect_answers(every, 1, "full log and stash");
+    expect_answers(extra_keys, 1, "stash keys");
+    ring_read(8'h1C, value);
+    ring_read(8'h1E, value);
+    if (value == 0) fail("no relocation move was counted with the stash full");
+
+    // With seven keys left over, a table key is removed, stored again in
+    // its freed slot and removed again.
+    send_completion(KIND_CTX_RETIRE, extra_keys[7], 707);
+    void'(extra_keys.pop_back());
+    wait_sent();
+    cycles(40);
+    for (int i = 0; i < 24; i++) begin
+      index = 256 * (i % 4) + 10 * i + 3;
+      send_completion(KIND_CTX_RETIRE, table_keys[index], index % CTX_ENTRIES);
+      wait_sent();
+      cycles(10);
+      send_completion(KIND_CPL_POSTED, table_keys[index], index % CTX_ENTRIES);
+      wait_sent();
+      cycles(10);
+      send_completion(KIND_CTX_RETIRE, table_keys[index], index % CTX_ENTRIES);
+      wait_sent();
+      cycles(30);
+      removed.push_back(table_keys[index]);
+    end
+    wait_quiet();
+    expect_answers(removed, 0, "removed after a second insert");
+    expect_answers(extra_keys, 1, "stash keys after the removals");
+
+    // everything removed
+    every = {table_keys, extra_keys};
+    foreach (every[i]) send_completion(KIND_CTX_RETIRE, every[i], i % CTX_ENTRIES);
+    wait_sent(40000);
+    wait_quiet();
+    expect_answers(every, 0, "emptied log");
+    read_counters();
+    u_qm.query_permille = 1000;
+  endtask
+
+  // ---------------------------------------------------------------- remove behind a queued insert
+  // Queries on every cycle keep updates waiting in the queue, so a retire
+  // flit four cycles behind its posted flit can find the insert still queued.
+  task automatic directed_cancel();
+    logic [22:0] kept [$];
+    logic [22:0] cancelled [$];
+    u_qm.query_permille = 1000;
+    for (int i = 0; i < 40; i++) begin
+      kept.push_back({7'd102, 16'(16'hB000 + i)});
+      cancelled.push_back({7'd103, 16'(16'hC000 + i)});
+      send_completion(KIND_CPL_POSTED, kept[i], 10 + i);
+      send_completion(KIND_CPL_POSTED, cancelled[i], 60 + i);
+      send_completion(KIND_CTX_RETIRE, cancelled[i], 60 + i);
+    end
+    while (u_peer.send_queue.size() > 0 || u_peer.current_flits.size() > 0) begin
+      if (u_qm.query_queue.size() < 4) u_qm.query_queue.push_back({7'd104, 16'($urandom)});
+      cycles(1);
+    end
+    wait_quiet();
+    expect_answers(cancelled, 0, "insert cancelled by its remove");
+    expect_answers(kept, 1, "insert ahead of a cancelled one");
+    foreach (kept[i]) send_completion(KIND_CTX_RETIRE, kept[i], 10 + i);
+    wait_sent();
+    wait_quiet();
+  endtask
+
+  // ---------------------------------------------------------------- log emptied by a peer reset
+  task automatic directed_peer_restart();
+    logic [22:0] keys [$];
+    int          clears;
+    for (int i = 0; i < 24; i++) begin
+      keys.push_back({7'd105, 16'(16'hD000 + i)});
+      send_completion(KIND_CPL_POSTED, keys[i], 300 + i);
+    end
+    wait_sent();
+    wait_quiet();
+    expect_answers(keys, 1, "posted before the peer reset");
+    clears = u_ref.log_clears;
+    u_peer.restart();
+    wait_until_synced();
+    if (u_ref.log_clears != clears + 1) fail("the peer's reset SYNC did not mark the mirror invalid");
+    expect_answers(keys, 0, "posted before the peer reset, queried after it");
+    wait_quiet();
+  endtask
+
+  // ---------------------------------------------------------------- retrain while the engine streams
+  task automatic directed_retrain_stream();
+    int holds;
+    holds = u_ref.tx_holds;
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 20; i++) u_qm.capture_queue.push_back(make_update(KIND_CTX_WRITE, $urandom_range(CTX_ENTRIES - 1)));
+      cycles(30 + 7 * round);
+      u_peer.link = 0;
+      cycles(12 + round);
+      u_peer.link = 1;
+      wait_until_synced();
+      wait_quiet();
+    end
+    if (u_ref.tx_holds < holds + 4) fail("a retrain started no exchange in the model");
+  endtask
+
+  // ---------------------------------------------------------------- peer reset while the engine streams
+  // One-flit updates only, so that the flits sent again from base never
+  // start in the middle of a delta at the restarted peer.
+  task automatic directed_peer_restart_stream();
+    int holds;
+    holds = u_ref.tx_holds;
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 60; i++) u_qm.capture_queue.push_back(make_update(KIND_QP_WRITE, $urandom_range(127)));
+      cycles(25 + 5 * round);
+      u_ref.peer_restarted();
+      u_peer.restart();
+      wait_until_synced();
+      wait_quiet();
+      u_ref.peer_restart_settled();
+    end
+    if (u_ref.redelivered == 0) fail("no update was sent again to the restarted peer");
+    if (u_ref.tx_holds < holds + 4) fail("a peer reset SYNC started no exchange in the model");
+  endtask
+
+  // ---------------------------------------------------------------- walk flags of every context
+  // Every context is written and every other one posted, in index order,
+  // once for each parity, so that both flag values are walked at every
+  // index. The sender's next number is made odd before FAILOVER_END, which
+  // must restart the exchange at next.
+  task automatic directed_context_flags(int posted_parity);
+    logic [22:0] keys [$];
+    logic [9:0]  next;
+    int          syncs, waited;
+    foreach (peer_stage[i]) peer_stage[i] = 0;
+    for (int i = 0; i < CTX_ENTRIES; i++) u_peer.send_queue.push_back(make_update(KIND_CTX_WRITE, i));
+    for (int i = posted_parity; i < CTX_ENTRIES; i += 2) begin
+      keys.push_back({7'd106, 16'(16'h1000 * posted_parity + i)});
+      send_completion(KIND_CPL_POSTED, keys[keys.size() - 1], i);
+    end
+    wait_sent(40000);
+    wait_quiet();
+    if (u_ref.pending_contexts() != CTX_ENTRIES) fail($sformatf("%0d contexts pending before the walk", u_ref.pending_contexts()));
+
+    // odd number of data flits sent, all acknowledged
+    if (!u_peer.tx_any || u_peer.tx_highest[0] != 1'b0) begin
+      u_qm.capture_queue.push_back(make_update(KIND_QP_WRITE, 5));
+      wait_quiet();
+    end
+    next = u_peer.tx_highest + 10'd1;
+    if (next[0] != 1'b1) fail("the sender's next number is not odd before the failover");
+
+    failover_walk();
+
+    // in failover, capture discards every update but CTX_RETIRE
+    send_local_completion(KIND_CPL_POSTED, keys[40], posted_parity + 80);
+    send_local_completion(KIND_CPL_CONFIRM, keys[41], posted_parity + 82);
+    u_qm.capture_queue.push_back(make_update(KIND_CTX_WRITE, posted_parity + 84));
+    cycles(40);
+    expect_answers(keys[40:41], 1, "posted key after a local update that is not a retire");
+    syncs = u_peer.dut_syncs;
+    failover_end();
+    expect_answers(keys[0:31], 0, "posted before FAILOVER_END, queried after it");
+    waited = 0;
+    while (u_peer.dut_syncs == syncs && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    if (u_peer.dut_syncs == syncs) begin
+      fail("no SYNC after FAILOVER_END");
+    end else begin
+      if (!u_peer.dut_sync_reset) fail("SYNC after FAILOVER_END without the reset flag");
+      if (u_peer.dut_sync_seq != next) fail($sformatf("SYNC after FAILOVER_END carries seq %0d, expected next %0d", u_peer.dut_sync_seq, next));
+    end
+    peer_comes_back();
+    wait_quiet();
+  endtask
+
+  // ---------------------------------------------------------------- ring reset release and registers
+  logic [31:0] register_patterns [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h5A5A_A5A5};
+
+  task automatic directed_ring_release();
+    logic [31:0] value;
+    @(posedge ring_clk);
+    #(ring_period * 0.3) ring_rst_n = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    u_ring.release_frame = 1;
+    #(ring_period * 0.4) ring_rst_n = 1'b1;
+    u_ring.start_passing();
+    repeat (30) @(posedge ring_clk);
+    if (u_ring.release_frames_sent != 1) fail("the frame at the ring reset release was not sent");
+    ring_read(8'h00, value);
+
+    // responses addressed to this node pass as well
+    u_ring.start_passing({4'd1, 2'd2, 2'd0, 8'hEE});
+    u_ring.start_passing({4'd1, 2'd3, 2'd3, 8'hED});
+    repeat (30) @(posedge ring_clk);
+
+    // every bit of the read-write registers
+    foreach (register_patterns[i]) begin
+      ring_write(8'h03, register_patterns[i]);
+      ring_read(8'h03, value);
+      ring_write(8'h04, register_patterns[i]);
+      ring_read(8'h04, value);
+      ring_write(8'h07, register_patterns[i]);
+      ring_read(8'h07, value);
+      ring_write(8'h06, register_patterns[i] & 32'h7FFF_FFFF);
+      ring_read(8'h06, value);
+    end
+    ring_write(8'h03, 32'd1024);
+    ring_write(8'h04, 32'd256);
+    ring_write(8'h06, 32'd0);
+  endtask
+
+  // ---------------------------------------------------------------- core reset empties the walk
+  task automatic directed_core_reset_walk();
+    for (int i = 0; i < CTX_ENTRIES; i++) u_peer.send_queue.push_back(make_update(KIND_CTX_WRITE, i));
+    wait_sent(40000);
+    wait_quiet();
+    between_edges(0.45);
+    core_rst_n = 1'b0;
+    cycles(40);
+    between_edges(0.7);
+    core_rst_n = 1'b1;
+    wait_until_synced();
+    if (u_ref.pending_contexts() != 0) fail("the model kept contexts over a core reset");
+    failover_walk();
+  endtask
+
+  task automatic run_directed();
+    start_run();
+    directed_ring_release();
+    directed_log_full();
+    directed_cancel();
+    directed_peer_restart();
+    directed_retrain_stream();
+    directed_peer_restart_stream();
+    directed_context_flags(1);
+    directed_context_flags(0);
+    directed_core_reset_walk();
+  endtask

@@ -152,8 +152,11 @@ module mir_ref
   localparam int LOG_WINDOW   = 8;
   localparam int LOCAL_WINDOW = 16;
 
+  // An event may be seen by queries accepted from edge stamp on and must be
+  // seen by those accepted from edge sure on.
   typedef struct {
     longint      stamp;
+    longint      sure;
     logic [22:0] key;
     int          delta;
   } log_event_t;
@@ -177,22 +180,36 @@ module mir_ref
 
   initial trace_log = $test$plusargs("trace_log");
 
-  function automatic void log_update(logic [22:0] key, int delta, longint stamp);
+  function automatic void log_update(logic [22:0] key, int delta, longint stamp, longint sure = -1);
     log_event_t entry;
     int         now;
     if (trace_log) $display("trace %0d log %s qid %0d cid %04h, %0d live", stamp, delta > 0 ? "insert" : "remove", key[22:16], key[15:0], live_keys);
     now = log_count.exists(key) ? log_count[key] : 0;
     if (delta < 0 && now == 0) return;
+    if (delta < -now) delta = -now;
     log_count[key] = now + delta;
     if (now == 0 && delta > 0) live_keys++;
     if (now + delta == 0) begin
       live_keys--;
       log_count.delete(key);
     end
-    entry.stamp  = stamp;
+    entry.stamp = stamp;
+    entry.sure  = sure < 0 ? stamp + LOG_WINDOW : sure;
     entry.key   = key;
     entry.delta = delta;
     log_events.push_back(entry);
+  endfunction
+
+  // Marking the mirror invalid empties the log: every copy of every key is
+  // removed at once.
+  int log_clears = 0;
+
+  function automatic void log_clear(longint stamp, longint sure);
+    logic [22:0] keys [$];
+    foreach (log_count[key]) keys.push_back(key);
+    if (trace_log) $display("trace %0d log clear, %0d live", stamp, live_keys);
+    foreach (keys[i]) log_update(keys[i], -log_count[keys[i]], stamp, sure);
+    log_clears++;
   endfunction
 
   // Bit 0: the answer may be 0, bit 1: the answer may be 1
@@ -202,8 +219,7 @@ module mir_ref
     logic [1:0] allowed;
     present = log_count.exists(key) ? log_count[key] : 0;
     for (int i = log_events.size() - 1; i >= 0; i--) begin
-      if (log_events[i].stamp <= query_edge - LOG_WINDOW) break;
-      if (log_events[i].key != key) continue;
+      if (log_events[i].key != key || log_events[i].sure <= query_edge) continue;
       present -= log_events[i].delta;
       if (log_events[i].stamp <= query_edge) history.push_front(log_events[i].delta);
     end
@@ -235,9 +251,34 @@ module mir_ref
   int        capture_first_beat = 1;
   logic [255:0] capture_beat0;
 
+  // A peer that restarts loses what it took but had not yet acknowledged,
+  // and the engine sends it again from base. Updates delivered shortly
+  // before the restart may therefore arrive a second time, in order, ahead
+  // of the updates not yet delivered.
+  update_t recent_delivered [$];
+  int      redeliver_from = -1;
+  int      redelivered = 0;
+
+  function automatic void peer_restarted();
+    redeliver_from = 0;
+  endfunction
+
+  function automatic void peer_restart_settled();
+    redeliver_from = -1;
+  endfunction
+
   function automatic void local_delivered(update_t update);
     expected_t head;
     update = update_clean(update);
+    if (redeliver_from >= 0 && (expected_updates.size() == 0 || update_clean(expected_updates[0].update) != update)) begin
+      for (int i = redeliver_from; i < recent_delivered.size(); i++) begin
+        if (recent_delivered[i] == update) begin
+          redeliver_from = i + 1;
+          redelivered++;
+          return;
+        end
+      end
+    end
     if (expected_updates.size() == 0) begin
       fail($sformatf("peer received %s that the queue manager never captured", update_text(update)));
       return;
@@ -247,6 +288,8 @@ module mir_ref
       fail($sformatf("peer received %s, expected %s (captured at cycle %0d)", update_text(update),
                      update_text(head.update), head.stamp));
     end
+    recent_delivered.push_back(update);
+    if (recent_delivered.size() > 600) void'(recent_delivered.pop_front());
     delivered_updates++;
   endfunction
 
@@ -299,6 +342,21 @@ module mir_ref
   logic [3:0]  tx_sync_id = '0;
   bit          tx_sync_open = 0;
   bit          tx_sync_closed = 0;
+
+  // A new exchange of the engine's sender holds back data flits. A flit
+  // already in the output register when the exchange starts still leaves,
+  // so the hold applies to flits first presented from edge tx_hold_from on,
+  // until the SYNC_ACK that completes the exchange arrives.
+  bit          tx_hold = 0;
+  longint      tx_hold_from = 0;
+  int          tx_holds = 0;
+
+  function automatic void tx_hold_start(longint from);
+    if (tx_hold && tx_hold_from <= from) return;
+    tx_hold      = 1;
+    tx_hold_from = from;
+    tx_holds++;
+  endfunction
 
   // Error injection as the ring saw it take effect
   bit          err_armed = 0;
@@ -442,6 +500,7 @@ module mir_ref
         if (tx_sync_open && flit[3:0] == tx_sync_id) begin
           tx_sync_open   = 0;
           tx_sync_closed = 1;
+          tx_hold        = 0;
           count[15]++;
         end
         return;
@@ -453,7 +512,14 @@ module mir_ref
         drop_partial();
       end
       rx_synced = 1;
-      if (flit[4]) mirror_clear();
+      if (flit[4]) begin
+        mirror_clear();
+        log_clear(cycle, cycle + LOG_WINDOW);
+
+        // The SYNC acts two edges after it is taken, so a data flit seen
+        // two edges after that was loaded inside the exchange.
+        tx_hold_start(cycle + 4);
+      end
       begin
         sync_reply_t reply;
         reply.id  = flit[3:0];
@@ -671,6 +737,15 @@ module mir_ref
   endfunction
 
   // FAILOVER_END has acted in the core
+  // The bench starts the write of FAILOVER_END. The core acts on it some
+  // time before the response returns, so the log may empty from here on.
+  longint fo_end_request_cycle = -1000;
+
+  function automatic void failover_end_request();
+    fo_end_pending       = 1;
+    fo_end_request_cycle = cycle;
+  endfunction
+
   function automatic void failover_end_done();
     if (fo == FO_NORMAL) return;
     fo             = FO_NORMAL;
@@ -680,6 +755,7 @@ module mir_ref
     rx_synced      = 0;
     drop_partial();
     mirror_clear();
+    log_clear(fo_end_request_cycle, cycle + 1);
     walk_finished  = 0;
     generation++;
   endfunction
@@ -714,6 +790,7 @@ module mir_ref
     sync_expected.delete();
     tx_sync_open    = 0;
     tx_sync_closed  = 0;
+    tx_hold         = 0;
     link_fell       = 0;
     scratch_either  = 0;
     query_pending.delete();
@@ -823,6 +900,8 @@ module mir_ref
       fo            = FO_STOPPED;
       fo_stop_cycle = cycle;
     end
+    // the rise starts the exchange at the next edge
+    if (!prev_link_up && link_up && fo == FO_NORMAL) tx_hold_start(cycle + 2);
     if (prev_link_up && !link_up && fo == FO_NORMAL) link_fell = 1;
     if (!prev_link_up && link_up && link_fell) begin
       link_fell = 0;
@@ -935,7 +1014,7 @@ module mir_ref
       query.key  = {flt_req_qid, flt_req_cid};
       query_pending.push_back(query);
     end
-    while (log_events.size() > 0 && log_events[0].stamp < cycle - 64) void'(log_events.pop_front());
+    while (log_events.size() > 0 && log_events[0].sure < cycle - 64) void'(log_events.pop_front());
   endfunction
 
   // ---------------------------------------------------------------- replay
@@ -996,6 +1075,10 @@ module mir_ref
       fail($sformatf("new flit presented on ltx in failover (kind %0d)", ltx_flit[85:82]));
     end
     kind = ltx_flit[85:82];
+    if (fresh && tx_hold && cycle >= tx_hold_from && fo == FO_NORMAL && is_data_flit(kind)) begin
+      fail($sformatf("data flit %0d entered the output register during a SYNC exchange (held from cycle %0d)",
+                     ltx_flit[95:86], tx_hold_from));
+    end
     if (fresh && is_paced_flit(kind) && flit_crc_good(ltx_flit)) begin
       if (cycle - last_paced_start < 4) begin
         fail($sformatf("posted or retire flits started %0d edges apart", cycle - last_paced_start));
