@@ -14,8 +14,9 @@ export CORE_UTILIZATION      = 52
 export CORE_MARGIN           = 1.08
 export PLACE_SITE            = asap7sc7p5t
 
-# A frozen outline height in um. Empty derives it from CORE_UTILIZATION.
-export DIE_HEIGHT           ?=
+# The outline height in um, frozen with the RTL at the height that 52%
+# starting utilization gave. Empty derives it from CORE_UTILIZATION.
+export DIE_HEIGHT           ?= 201.96
 
 export MACRO_HALO            = 2
 export MACRO_CHANNEL         = 12
