@@ -54,9 +54,10 @@ bench-ci:
 early: $(BUILD)/$(DESIGN)/place/$(DESIGN).def
 	signoff run $(CONFIG) --early $< --out $(BUILD)/signoff/early
 
-# The level is rebuilt to GDS first. The project's own checks run even when
-# the sign-off command fails, and either failing fails the target.
-signoff: gds
+# The level is rebuilt to GDS and through the routed repair stage first.
+# The project's own checks run even when the sign-off command fails, and
+# either failing fails the target.
+signoff: eco
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan measure-targets scan-sim xcheck || status=1; \

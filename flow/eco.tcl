@@ -41,8 +41,11 @@ set summary [list [slack_summary start]]
 # Repair and reroute
 # ============================================================================
 
+# Slew and load keep 5% of their limits in hand, because sign-off's own
+# extraction put one hold buffer's input 0.8 ps over its slew limit where
+# the flow's extraction read it under.
 remove_fillers
-lassign [repair_routed $report_dir] added resized
+lassign [repair_routed $report_dir 5] added resized
 
 # ============================================================================
 # Fill

@@ -7,13 +7,14 @@ proc reported_value {args} {
   return [lindex $text end]
 }
 
-# Repairs setup and hold on the parasitics that the caller has loaded, then
+# Repairs slew and load, keeping the given percentage of each limit in hand,
+# and then setup and hold on the parasitics that the caller has loaded, then
 # legalizes and routes again only what changed. Each side is repaired only
 # where it misses its margin, because the repair otherwise pads thousands of
 # ends that already meet hold. Cells that kept their master are locked while
 # the new and resized ones are legalized, so that the routed neighbourhood
 # stays where it is. Returns the counts of added and resized cells.
-proc repair_routed {report_dir} {
+proc repair_routed {report_dir {design_margin 0}} {
   set block [ord::get_db_block]
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -21,7 +22,7 @@ proc repair_routed {report_dir} {
   }
 
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $design_margin -cap_margin $design_margin
   if {[reported_value report_worst_slack -max] < $::env(SETUP_SLACK_MARGIN)} {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
   }

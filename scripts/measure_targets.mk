@@ -2,7 +2,7 @@
 # measure_targets.mk : utilization, SLVT share and port clock skew
 # ============================================================================
 
-MEASURE_DEF     ?= $(firstword $(wildcard $(foreach stage,final route global_route cts,\
+MEASURE_DEF     ?= $(firstword $(wildcard $(foreach stage,eco final route global_route cts,\
                      build/shavano_mir/$(stage)/shavano_mir.def)))
 MEASURE_START   ?= build/shavano_mir/floorplan/shavano_mir.def
 MEASURE_DIR     := build/checks/measure

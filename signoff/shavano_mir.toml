@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/shavano_mir/synth/shavano_mir.v"
-def   = "build/shavano_mir/final/shavano_mir.def"
-gds   = "build/shavano_mir/final/shavano_mir.gds"
+def   = "build/shavano_mir/eco/shavano_mir.def"
+gds   = "build/shavano_mir/eco/shavano_mir.gds"
 
 [[mode]]
 name = "func"
