@@ -11,7 +11,7 @@ CHECK_THREADS ?= 4
 # Scan shift on the newest layout netlist
 # ============================================================================
 
-SCAN_NETLIST ?= $(firstword $(wildcard $(foreach stage,final route global_route cts place,\
+SCAN_NETLIST ?= $(firstword $(wildcard $(foreach stage,eco final route global_route cts place,\
                   build/shavano_mir/$(stage)/shavano_mir.v)))
 SCAN_DIR     := $(CHECK_DIR)/scan
 SCAN_BAD_DIR := $(CHECK_DIR)/scan_bad
