@@ -53,7 +53,7 @@ route: $(ROUTE_DIR)/$(FLOW_DESIGN).def
 finish: $(FINAL_DIR)/$(FLOW_DESIGN).def
 gds: $(FINAL_DIR)/$(FLOW_DESIGN).gds
 eco: $(ECO_DIR)/$(FLOW_DESIGN).gds
-layout-picture: $(FINAL_DIR)/$(FLOW_DESIGN).png
+layout-picture: $(ECO_DIR)/$(FLOW_DESIGN).png
 equiv: $(EQUIV_DIR)/equiv.pass
 picture: $(PLACE_DIR)/$(FLOW_DESIGN).png
 
@@ -201,10 +201,10 @@ $(FLOW_BUILD)/%/$(FLOW_DESIGN).gds: $(FLOW_BUILD)/%/$(FLOW_DESIGN).def flow/stre
 	  || { tail -20 $(@D)/gds.log; exit 1; }
 	tail -3 $(@D)/gds.log
 
-$(FINAL_DIR)/$(FLOW_DESIGN).png: $(FINAL_DIR)/$(FLOW_DESIGN).def flow/layout_picture.tcl
+$(ECO_DIR)/$(FLOW_DESIGN).png: $(ECO_DIR)/$(FLOW_DESIGN).def flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ \
-	  openroad -no_init -no_splash -exit flow/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
-	  || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+	  openroad -no_init -no_splash -exit flow/layout_picture.tcl > $(ECO_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/picture.log; exit 1; }
 
 # ============================================================================
 # Full sign-off
