@@ -82,7 +82,7 @@ M-2     serious   Two engines reset within one link latency        A running exc
 M-3     serious   An acknowledgement sent before the peer's reset  The adapter keeps acknowledgements in order, and Murphi ``link_reset``; not yet a bench run
                   moves ``base`` past the number the peer adopts.  a sender ignores acknowledgements while it
                                                                    exchanges (specification 2.1, 4.3).
-R3-1    serious   A peer reset or the end of failover leaves the   Marking the mirror invalid empties the log       Filter unit test; bench check being added
+R3-1    serious   A peer reset or the end of failover leaves the   Marking the mirror invalid empties the log       ``directed``; reference model
                   peer's keys in the log, which can suppress       (specification 7.2).
                   later completions.
 ======= ========= ================================================ ================================================ ==========================================

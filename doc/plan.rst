@@ -562,17 +562,35 @@ each flop counted at its scan twin's area, plus the macros) it gives
     0.75 W H = (A_cells + A_macros) / 0.52,   H = sqrt(L / 1.5)
 
 with H rounded up to four rows (1.08 um). The macros take 23,080.2 um2
-(section 12.2). The first full synthesis gave the figures below.
+(section 12.2).
 
-============================= ===============
-Quantity                      Value
-============================= ===============
-A_cells (scan twins)          8,445.5 um2
-A_macros                      23,080.2 um2
-L area                        61,181.8 um2
-Outline W x H                 403.92 x 201.96 um
-Quadrant                      201.96 x 100.98 um
-============================= ===============
+The RTL is frozen at commit 158c05b, and the outline below is fixed with it.
+The synthesis of the frozen RTL gives A_cells, so the formula asks for
+H = 201.40 um, which rounds up to 201.96 um. The starting utilization is
+therefore 51.71%, and ``make measure-targets`` checks it on the floorplan.
+The table gives the frozen outline next to the first full synthesis.
+
+============================= ==================== ====================
+Quantity                      First synthesis      Frozen RTL
+============================= ==================== ====================
+A_cells (scan twins)          8,445.5 um2          8,557.7 um2
+A_macros                      23,080.2 um2         23,080.2 um2
+L area (0.75 W H)             61,181.8 um2         61,181.8 um2
+Outline W x H                 403.92 x 201.96 um   403.92 x 201.96 um
+Bounding box W H              81,575.7 um2         81,575.7 um2
+Starting utilization          51.53%               51.71%
+Quadrant                      201.96 x 100.98 um   201.96 x 100.98 um
+============================= ==================== ====================
+
+The bank rows of section 12.2 fit this outline with room to spare, which is
+the check that the review's finding DR-8 asks for. The core is 401.76 um
+wide and its north-west quadrant 200.88 um, measured from the core's west
+edge to the notch. The north row holds two pairs and the reservation bank
+(2 x 45.44 + 33.25 = 124.13 um) plus the 20 um edge gap, 144.13 um in all.
+The south row holds four pairs (181.76 um), a 20 um gap, the filter's two
+pairs with 20 um between them (2 x 29.86 + 20 = 79.72 um), another 20 um
+gap and the replay pair (45.44 um), 346.92 um in all. Track alignment moves
+each bank by less than 0.2 um (section 12.2).
 
 12.2 Macros
 -----------
@@ -615,6 +633,11 @@ Between the bank rows            the artery (about y = 84 to 118 um): the receiv
                                  bus out to the banks and the bank rows' read data back
 Around the inner corner          receiver core, link pins, capture and sender
 ================================ ==============================================================
+
+Each SRAM origin is moved onto the M4 track of its pins in y and the M5 track
+in x, by less than 0.2 um, so that the router can reach every pin. A bank
+whose pins face east also keeps 0.1 um from a west neighbour, because a
+smaller gap between two banks' M4 blockages breaks the spacing rule.
 
 Macros keep a 2 um halo and stand flush with a core edge or at least 20 um
 from it, because ASAP7 rows shorter than 14 um get no taps. The replay pair

@@ -4,4 +4,16 @@ r2,SRAM clock pins hung on the nearest register leaf after the tree,cts,-10.6,-3
 r3,one buffer ahead of each SRAM clock pin before the tree,cts (tree only),,,,,,,SRAM clock arrival 515 ps against a register mean of 518 ps (slow corner)
 r4,SRAM origins on the M4 pitch,detailed route,66.9,0.0,13.5,0,6,41.8,six M5 spacing faults between ltx_flit pins and VSS straps at the notch edge
 r5,notch pins clear of strap ends and SRAM grid halo of 1 um,final,91.0,0.0,13.5,0,0,42.0,clean route; drop estimate 5.7% at the slow corner
-r6,full sign-off of r5,sign-off,,,,,,,
+r6,full sign-off of r5,sign-off (stopped),,,,,,,not completed: the session ended during the run
+r7,M9 straps under the bump array; M5 at 2.7 um; M7 and M8 at 10.8 um,detailed route (stopped),48.5,0.0,12.0,0,,,DRT-0073 on 2982 SRAM pins: the SRAM track alignment of r4 was missing from the script
+r8,SRAM origins on the M4 and M5 tracks of their pins,clock tree (global route stopped),46.3,0.0,10.0,3,,,GRT-0232: pin channels no longer found after the alignment so cells filled them
+r9,SRAM grid halo back to 2 um,final,-12.1,-22.4,10.6,0,18,,18 router violations at notch pins and abutting banks; 310 ps of hold buffers on a walker path; drop estimate 1.96% VDD 3.22% VSS
+r10,mirror read registers zero unless read; scan inputs buffered before hold repair,global route (stopped),-233.1,-1020.9,10.0,0,,,walker entry multiplexer routed through cells in the pin channels
+r11,pin channels found with a tolerance; notch pins clear of strap corners; banks 0.1 um apart,final,105.0,0.0,14.9,0,0,55.5,clean route; drop estimate 1.80% VDD 1.78% VSS; filter compare slack 324 ps
+r12,full sign-off of r11,sign-off,,,,,,,SIGNOFF FAIL: crossings (raw reset at 148 gates) slack (shift output -1.32 ns) exceptions (reasons) record; mutants 22 of 30 open
+r13,outputs gated by the reset synchronizer alone; no reset-to-output bound,final,36.5,0.0,14.9,0,0,,clean route; drop estimate 1.68% VDD 1.67% VSS; filter compare slack 356 ps
+r14,full sign-off of r13,sign-off,47.3,0.0,14.7,0,0,,SIGNOFF OPEN: every check passed but the pending mutants (21 of 30 with the old bench); drop 1.29%; lock not judged (run outside the project folder)
+r15,frozen RTL 158c05b: ring node aligned after reset; outline height frozen,final,120.3,0.0,10.9,0,0,55.0,clean route; drop estimate 1.88% VDD 2.02% VSS; filter compare slack 367 ps
+r16,full sign-off of r15,sign-off,134.2,0.0,10.4,0,0,,SIGNOFF FAIL on one item: slew 0.3208 ns at hold16991/A against 0.32 ns; mutants 29 of 30 and 20 of 20
+r17,routed repair stage keeps 5% of slew and load limits in hand,eco,120.3,0.0,10.9,0,0,55.0,one cell resized; no router violation
+r18,full sign-off of r17,sign-off,134.2,0.0,10.4,0,0,,SIGNOFF PASS: 28 checks passed; drop 1.29%; coverage 99.3% lines 98.6% branches
