@@ -728,3 +728,11 @@ beside its bank or feeds one compare and merge. The filter's SRAM-to-register
 cycle keeps at least 150 ps of setup slack for a later epoch compare. Placed
 slack at SS with scan flops, clock gates, OCV and uncertainty must be within
 5% of the period (56 ps) before routing.
+
+The last slew, load and timing misses are repaired on the routed database
+by a scripted stage (``flow/eco.tcl``, ``make eco``), which keeps 5% of
+each slew and load limit in hand, legalizes only new and resized cells and
+routes again only what changed. Sign-off reads that stage's database. A
+functional change after freeze is made as a patch on that database with
+its own sign-off configuration, so that the frozen RTL and scripts still
+rebuild this one.
