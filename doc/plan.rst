@@ -694,18 +694,35 @@ hard placement blockages and their rows are removed before the taps go in.
 ---------
 
 Pins are spread on free tracks of M4 (east and west edges) and M5 (north and
-south edges), clear of the supply straps.
+south edges), clear of the supply straps. They are frozen with the outline
+(section 12.1). The table gives the order of the ports along each edge, as
+the routed DEF and the committed pin table
+(``views/shavano_mir/shavano_mir_pins.csv``) place them, and a bus runs from
+bit 0 upwards.
 
-=============================== ===============================================
-Edge                            Ports
-=============================== ===============================================
-South                           ``rpl_*``, then ``flt_*``, ``core_clk`` and
-                                ``core_rst_n``, then ``cap_*``, west to east
-North-facing notch edge         ``ltx_*``
-East-facing notch edge          ``lrx_*``
-West                            ``ring_*``, ``ring_clk``, ``ring_rst_n``,
-                                ``peer_fail``, ``scan_*``
-=============================== ===============================================
+======================= ============ =================================================== ===================
+Edge                    Order        Ports                                               Span (um)
+======================= ============ =================================================== ===================
+South                   west to east ``rpl_data``, ``rpl_last``, ``rpl_ready``,          x 186.972 to 353.292
+                                     ``rpl_valid``, ``core_clk``, ``core_rst_n``,
+                                     ``flt_req_cid``, ``flt_req_qid``,
+                                     ``flt_req_ready``, ``flt_req_valid``,
+                                     ``flt_rsp_dup``, ``flt_rsp_valid``,
+                                     ``cap_data``, ``cap_ready``, ``cap_valid``
+North-facing notch edge west to east ``ltx_ack_nak``, ``ltx_ack_par``, ``ltx_ack_seq``,  x 206.172 to 281.724
+                                     ``ltx_ack_valid``, ``ltx_flit``, ``ltx_ready``,
+                                     ``ltx_valid``
+East-facing notch edge  south to     ``lrx_ack_nak``, ``lrx_ack_par``, ``lrx_ack_seq``,  y 105.324 to 196.524
+                        north        ``lrx_ack_valid``, ``lrx_flit``, ``lrx_link_up``,
+                                     ``lrx_valid``
+West                    south to     ``peer_fail``, ``ring_clk``, ``ring_in_data``,      y 89.244 to 112.716
+                        north        ``ring_in_valid``, ``ring_out_data``,
+                                     ``ring_out_valid``, ``ring_rst_n``, ``scan_en``,
+                                     ``scan_in``, ``scan_out``
+======================= ============ =================================================== ===================
+
+The clock and reset pins of the core therefore stand between the replay and
+filter ports, ``core_clk`` at x = 256.620 um and ``core_rst_n`` at 257.580 um.
 
 12.4 Spare cells
 ----------------
@@ -833,8 +850,8 @@ M5 to M7 from the tree stage on (``CLOCK_TRUNK_LAYERS``), where the
 resistance is 12 to 19 ohm/um against 20 on M4. The leaves keep the signal
 layers. Placement keeps the older M4 setting, because a higher one changed
 its result. On one placement of release 1.1, trunks on M4 to M7 (run r32)
-and on M5 to M7 (run r31) gave the insertion and skew in the table, read
-on the routed database with global-route parasitics
+and on M5 to M7 (run r31) gave the insertion, skew and clock power in the
+table, read on the routed database with global-route parasitics
 (``make clock-tree-report``).
 
 ============================== =================== ===================
@@ -845,13 +862,53 @@ Figure                         M4 to M7 (r32)      M5 to M7 (r31)
 ``core_clk`` mean insertion FF 187.5 ps            170.7 ps
 ``ring_clk`` mean insertion SS 180.1 ps            148.6 ps
 ``ring_clk`` skew SS           1.9 ps              4.9 ps
-Clock network power TT         6.77 mW             6.69 mW
+Clock power TT, gates open     6.77 mW             6.69 mW
 Routed setup slack SS (flow)   57.0 ps             67.1 ps
 ============================== =================== ===================
 
 Port registers must lie within 5% of the period or 30 ps of the mean clock
 arrival. The block is one level, so there is no flat timing across a
 hierarchy to check.
+
+The clock power in this table is the flow's figure, which serves to compare
+one tree with another. The clock tree report takes the ``Clock`` group of
+the timer's power report at TT, on global-route parasitics and with the
+timer's default activity. That activity switches every clock net at the
+clock's rate, the nets behind the clock gates included. Sign-off puts the
+clock network of release 1.1 at 3.18 mW (run r37), on the extracted
+parasitics at TT and with the activity of the sign-off workload, in which
+the gates are mostly closed. Both figures count the same 971 cells, those
+whose outputs all carry a clock: the tree buffers, the 20 SRAM clock
+buffers and the 89 clock gates. Each adds its internal power, its leakage
+and the switching of the net that it drives, wire and sink clock pins
+included. Neither holds the internal clock power of the registers, which
+sign-off counts in its sequential power (4.11 mW), or that of the SRAMs,
+nor the net from the clock port to the first buffer.
+
+The table splits the clock power of the release 1.1 database (run r36) by
+cells, read with each source of parasitics and activity in turn. The flow's
+figure for this database is 6.59 mW, and the last column reproduces
+sign-off's.
+
+=============================== ===== ========== ========== ========== ==========
+Cells                           Count Global     Extracted, Global     Extracted,
+                                      route,     gates open route,     workload
+                                      gates open            workload   (sign-off)
+=============================== ===== ========== ========== ========== ==========
+Tree buffers ahead of the gates 147   2.16 mW    2.05 mW    2.16 mW    2.05 mW
+Tree buffers behind a gate      715   3.91 mW    3.76 mW    0.72 mW    0.69 mW
+SRAM clock buffers              20    0.36 mW    0.36 mW    0.36 mW    0.36 mW
+Clock gates                     89    0.16 mW    0.15 mW    0.08 mW    0.07 mW
+Clock network                   971   6.59 mW    6.32 mW    3.32 mW    3.18 mW
+=============================== ===== ========== ========== ========== ==========
+
+A power budget must take sign-off's 3.18 mW, because it is part of the
+signed-off 103.53 mW on the same workload, wires and corner, from which the
+static drop and the decap target (section 13.1) are derived. The flow's
+figure is the bound with every gate open and about twice the workload's.
+Of the 3.41 mW between them, the activity behind the gates accounts for
+3.27 mW and the parasitics for the rest. A budget for traffic that opens
+every gate at once would take the extracted bound of 6.32 mW.
 
 15 Scan and clock gating
 ========================
