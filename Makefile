@@ -9,7 +9,7 @@ THREADS  ?= 8
 RTL      := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: all lint bench bench-ci early ci signoff clean filter-rate release-1.0 decap-cells decap-cells-bad drc-seeds drc-windows drc-windows-bad \
-        timing-excerpt timing-excerpt-bad picture-units picture-clock-tree handoff
+        timing-excerpt timing-excerpt-bad picture-units picture-clock-tree handoff metal-checks picture-metal-eco
 
 all: lint sim
 
@@ -21,7 +21,9 @@ include tools/sim.mk
 include tools/flow.mk
 include tools/handoff.mk
 include tools/checks.mk
+include tools/metal_eco.mk
 include scripts/measure_targets.mk
+include scripts/pictures.mk
 include model/model.mk
 
 # ----------------------------------------------------------------------------
@@ -46,8 +48,14 @@ filter-rate:
 # Hand-off views of the signed-off and the ECO database
 # ----------------------------------------------------------------------------
 
-handoff: eco
+# Release 1.1 is the routed database of run r36, release 1.2 its metal-only
+# change of run r41.
+METAL_CONFIG := signoff/$(DESIGN)_metal_eco.toml
+METAL_RUN    ?= r41
+
+handoff: eco metal-eco
 	$(MAKE) --no-print-directory -j3 handoff-views HANDOFF_STAGE=$(ECO_DIR)
+	$(MAKE) --no-print-directory -j3 handoff-views HANDOFF_STAGE=$(METAL_FINAL_DIR) HANDOFF_RUN=$(METAL_RUN)
 
 # ----------------------------------------------------------------------------
 # Decap cells: capacitance and leakage from the kit's netlists
@@ -159,11 +167,38 @@ early: $(BUILD)/$(DESIGN)/place/$(DESIGN).def
 signoff: handoff
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	signoff run $(METAL_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)_metal_eco || status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan macro-vias measure-targets scan-sim xcheck || status=1; \
+	$(MAKE) --no-print-directory -k metal-checks || status=1; \
 	exit $$status
+
+# The project's own checks on release 1.2: port skew and the other targets
+# on its routed database, scan shift on its netlist and the reset check on
+# the patched RTL. Its floorplan and placement are those of release 1.1.
+metal-checks: metal-eco
+	$(MAKE) --no-print-directory -k measure-targets scan-sim xcheck CHECK_DIR=$(BUILD)/checks_metal \
+	  MEASURE_DIR=$(BUILD)/checks_metal/measure MEASURE_DEF=$(METAL_FINAL_DIR)/$(DESIGN).def \
+	  SCAN_NETLIST=$(METAL_FINAL_DIR)/$(DESIGN).v XCHECK_DESIGN=$(METAL_SRC)/design.json
 
 ci:
 	scripts/run_ci.sh
 
 clean:
 	rm -rf $(BUILD)/*
+
+# ----------------------------------------------------------------------------
+# Picture of the metal-only change
+# ----------------------------------------------------------------------------
+
+METAL_PICTURE_LIST := $(BUILD)/shavano_mir_metal/picture.csv
+
+$(METAL_PICTURE_LIST): eco/owner_field_picture.csv $(METAL_FINAL_DIR)/$(DESIGN).def
+	cp eco/owner_field_picture.csv $@
+	grep -v '^eco_' $(METAL_EDIT_DIR)/reports/changed_nets.txt | grep -vxF -f $(METAL_EDIT_DIR)/reports/dangling_nets.txt \
+	  | sed 's/^/net,/; s/$$/,net of release 1.1 routed again/' >> $@
+
+picture-metal-eco: $(METAL_PICTURE_LIST)
+	$(MAKE) --no-print-directory picture-eco ECO_PICTURE_DEF=$(METAL_FINAL_DIR)/$(DESIGN).def \
+	  ECO_PICTURE_LIST=$(METAL_PICTURE_LIST) ECO_PICTURE=runs/metal_eco_zoom.png ECO_PICTURE_FLAGS=--zoom
+	$(MAKE) --no-print-directory picture-eco ECO_PICTURE_DEF=$(METAL_FINAL_DIR)/$(DESIGN).def \
+	  ECO_PICTURE_LIST=$(METAL_PICTURE_LIST) ECO_PICTURE=runs/metal_eco.png ECO_PICTURE_FLAGS=

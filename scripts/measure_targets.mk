@@ -5,7 +5,7 @@
 MEASURE_DEF     ?= $(firstword $(wildcard $(foreach stage,eco final route global_route cts,\
                      build/shavano_mir/$(stage)/shavano_mir.def)))
 MEASURE_START   ?= build/shavano_mir/floorplan/shavano_mir.def
-MEASURE_DIR     := build/checks/measure
+MEASURE_DIR     ?= build/checks/measure
 MEASURE_BAD_DIR := build/checks/measure_bad
 MEASURE_THREADS ?= 4
 MEASURE_TIMEOUT ?= 1800

@@ -1,6 +1,13 @@
 include = ["signoff/shavano_mir.limits.toml", "signoff/shavano_mir_common.toml"]
 design = "design.json"
 
+# Bits 5:4 of a capture beat belong to no field of any update kind in
+# release 1.1 and are ignored, so synthesis leaves their ports unread.
+[[allow]]
+what   = "unread_input"
+names  = ["cap_data[4]", "cap_data[5]"]
+reason = "capture beat bits 5:4 are in no field of any update kind and are ignored"
+
 [files]
 synth = "build/shavano_mir/synth/shavano_mir.v"
 def   = "build/shavano_mir/eco/shavano_mir.def"

@@ -649,13 +649,6 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# Bits 5:4 of a capture beat belong to no field of any update kind and are
-# ignored, so synthesis leaves their ports unread.
-[[allow]]
-what   = "unread_input"
-names  = ["cap_data[4]", "cap_data[5]"]
-reason = "capture beat bits 5:4 are in no field of any update kind and are ignored"
-
 # Scan chains, stitched after the first placement, hold still while scan_en
 # is low
 [[inserted]]
