@@ -9,7 +9,7 @@ THREADS  ?= 8
 RTL      := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: all lint bench bench-ci early ci signoff clean filter-rate release-1.0 decap-cells decap-cells-bad drc-seeds drc-windows drc-windows-bad \
-        timing-excerpt timing-excerpt-bad picture-units picture-clock-tree handoff metal-checks picture-metal-eco
+        timing-excerpt timing-excerpt-bad picture-units picture-clock-tree handoff metal-checks picture-metal-eco bench-metal-ci
 
 all: lint sim
 
@@ -154,9 +154,13 @@ drc-windows-bad:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-# From RTL freeze on, CI also holds the benches to their coverage bars.
+# From RTL freeze on, CI also holds the benches to their coverage bars, on
+# release 1.1's sources and on release 1.2's patched copy.
 bench-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
+
+bench-metal-ci: metal-source
+	signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_metal
 
 early: $(BUILD)/$(DESIGN)/place/$(DESIGN).def
 	signoff run $(CONFIG) --early $< --out $(BUILD)/signoff/early

@@ -11,13 +11,19 @@
 # ----------------------------------------------------------------------------
 
 # Both flops take their bit through a chain of spare gates, which is their
-# hold delay (specification 18.4). A gate with its inputs joined serves as an
-# inverter, and the XOR2, whose B input stays on the tie net, as a buffer.
+# hold delay (specification 18.4). Each port meets an inverter first, since
+# sign-off asks for a buffer at every port and the spares hold no BUF cell.
+# A gate with its inputs joined serves as an inverter, and the XOR2, whose B
+# input stays on the tie net, as a buffer.
 
-# owner_q[0] in its flop, whose only output is inverted. Two inversions of
+# owner_q[0] in its flop, whose only output is inverted. Four inversions of
 # island spare_03 and the XOR2 of spare_04.
-connect spare_03_nand2x1_0 A   cap_data[4]
-connect spare_03_nand2x1_0 B   cap_data[4]
+connect spare_03_invx2_0   A   cap_data[4]
+connect spare_03_invx2_0   Y   eco_cap_owner0_b1
+connect spare_03_invx2_1   A   eco_cap_owner0_b1
+connect spare_03_invx2_1   Y   eco_cap_owner0_b2
+connect spare_03_nand2x1_0 A   eco_cap_owner0_b2
+connect spare_03_nand2x1_0 B   eco_cap_owner0_b2
 connect spare_03_nand2x1_0 Y   eco_cap_owner0_d1
 connect spare_03_nand2x1_1 A   eco_cap_owner0_d1
 connect spare_03_nand2x1_1 B   eco_cap_owner0_d1
@@ -27,9 +33,14 @@ connect spare_04_xor2x1_0  Y   eco_cap_owner0
 connect spare_04_sdfhx1_0  D   eco_cap_owner0
 connect spare_04_sdfhx1_0  QN  eco_owner_own_n
 
-# owner_q[1] in its flop. The XOR2 and two inversions of island spare_05,
-# then four inversions of spare_04, and one more inverter on the output.
-connect spare_05_xor2x1_0  A   cap_data[5]
+# owner_q[1] in its flop. Two inversions, the XOR2 and two more inversions
+# of island spare_05, then four inversions of spare_04, and one more
+# inverter on the output.
+connect spare_05_invx2_0   A   cap_data[5]
+connect spare_05_invx2_0   Y   eco_cap_owner1_b1
+connect spare_05_invx2_1   A   eco_cap_owner1_b1
+connect spare_05_invx2_1   Y   eco_cap_owner1_b2
+connect spare_05_xor2x1_0  A   eco_cap_owner1_b2
 connect spare_05_xor2x1_0  Y   eco_cap_owner1_d0
 connect spare_05_nand2x1_0 A   eco_cap_owner1_d0
 connect spare_05_nand2x1_0 B   eco_cap_owner1_d0

@@ -2,13 +2,12 @@ diff --git a/design.json b/design.json
 index e4b465b..aba10ee 100644
 --- a/design.json
 +++ b/design.json
-@@ -77,7 +77,8 @@
+@@ -77,7 +77,7 @@
        "+test=fill+secded",
        "+test=inject_rearm",
        "+test=reset_edge+reset_access",
 -      "+test=directed"
-+      "+test=directed",
-+      "+test=owner_field+owner_edge+owner_after_end+owner_refail+revision"
++      "+test=directed+owner_field+owner_edge+owner_after_end+owner_refail+revision"
      ]
    },
    "spec": "doc/plan.rst",
