@@ -9,7 +9,7 @@ THREADS  ?= 8
 RTL      := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: all lint bench bench-ci early ci signoff clean filter-rate release-1.0 decap-cells decap-cells-bad drc-seeds drc-windows drc-windows-bad \
-        timing-excerpt timing-excerpt-bad picture-units picture-clock-tree handoff metal-checks picture-metal-eco bench-metal-ci
+        timing-excerpt timing-excerpt-bad picture-units picture-clock-tree handoff metal-checks picture-metal-eco bench-metal-ci release-1.1-check metal-records
 
 all: lint sim
 
@@ -49,11 +49,11 @@ filter-rate:
 # ----------------------------------------------------------------------------
 
 # Release 1.1 is the routed database of run r36, release 1.2 its metal-only
-# change of run r41.
+# change of run r43.
 METAL_CONFIG := signoff/$(DESIGN)_metal_eco.toml
-METAL_RUN    ?= r41
+METAL_RUN    ?= r43
 
-handoff: eco metal-eco
+handoff: eco metal-eco metal-synth
 	$(MAKE) --no-print-directory -j3 handoff-views HANDOFF_STAGE=$(ECO_DIR)
 	$(MAKE) --no-print-directory -j3 handoff-views HANDOFF_STAGE=$(METAL_FINAL_DIR) HANDOFF_RUN=$(METAL_RUN)
 
@@ -89,6 +89,16 @@ release-1.0:
 	python3 scripts/frame_def $(RELEASE_1_0_DIR)/build/shavano_mir_eco/eco/$(DESIGN).def $(RELEASE_1_0_DIR)/frame.def
 	cmp $(RELEASE_1_0_DIR)/frame.def views/release_1.0/$(DESIGN)_eco_frame.def
 	@echo "release-1.0: both databases match the release"
+
+# ----------------------------------------------------------------------------
+# Release 1.1: its routed database against the release
+# ----------------------------------------------------------------------------
+
+# Release 1.2 is made on release 1.1's routed database, which must come out
+# of the committed files bit-identical to run r36.
+release-1.1-check: eco
+	cd $(BUILD) && sha256sum -c $(CURDIR)/views/shavano_mir/def.sha256
+	@echo "release-1.1-check: the routed DEF matches release 1.1"
 
 # ----------------------------------------------------------------------------
 # Run records: timing excerpts of a sign-off run and layout pictures
@@ -173,7 +183,7 @@ signoff: handoff
 	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	signoff run $(METAL_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)_metal_eco || status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan macro-vias measure-targets scan-sim xcheck || status=1; \
-	$(MAKE) --no-print-directory -k metal-checks || status=1; \
+	$(MAKE) --no-print-directory -k metal-checks release-1.1-check || status=1; \
 	exit $$status
 
 # The project's own checks on release 1.2: port skew and the other targets
@@ -206,3 +216,19 @@ picture-metal-eco: $(METAL_PICTURE_LIST)
 	  ECO_PICTURE_LIST=$(METAL_PICTURE_LIST) ECO_PICTURE=runs/metal_eco_zoom.png ECO_PICTURE_FLAGS=--zoom
 	$(MAKE) --no-print-directory picture-eco ECO_PICTURE_DEF=$(METAL_FINAL_DIR)/$(DESIGN).def \
 	  ECO_PICTURE_LIST=$(METAL_PICTURE_LIST) ECO_PICTURE=runs/metal_eco.png ECO_PICTURE_FLAGS=
+
+# Records of the metal-only change: spare cells, mask layers, and hold and
+# clock arrival at every port register against a sign-off run of release
+# 1.1 (PORT_BASE_RUN, a sign-off run folder)
+METAL_RECORD_RUN ?= $(METAL_RUN)
+PORT_RECORD_RUN  ?= r44
+PORT_BASE_RUN    ?= $(BUILD)/signoff/$(DESIGN)
+PORT_NEW_RUN     ?= $(BUILD)/signoff/$(DESIGN)_metal_eco
+
+metal-records: metal-eco
+	python3 scripts/eco_record $(METAL_CHANGES) $(ECO_DIR)/$(DESIGN).def $(METAL_FINAL_DIR)/$(DESIGN).def \
+	  $(METAL_EDIT_DIR)/reports/changed_nets.txt runs/$(METAL_RECORD_RUN)_spare_cells.rst
+	$(or $(PYTHON_EXE),python3) scripts/compare_masks $(ECO_DIR)/$(DESIGN).gds $(METAL_FINAL_DIR)/$(DESIGN).gds \
+	  runs/$(METAL_RECORD_RUN)_masks.rst
+	python3 scripts/port_registers $(PORT_BASE_RUN) $(PORT_NEW_RUN) runs/$(PORT_RECORD_RUN)_port_registers.csv \
+	  runs/$(PORT_RECORD_RUN)_port_registers.rst

@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index e4b465b..aba10ee 100644
+index e4b465b..47f8a5a 100644
 --- a/design.json
 +++ b/design.json
 @@ -77,7 +77,7 @@
@@ -12,10 +12,27 @@ index e4b465b..aba10ee 100644
    },
    "spec": "doc/plan.rst",
 diff --git a/model/ref/mir_ref.sv b/model/ref/mir_ref.sv
-index 8fc8462..e19550e 100644
+index 8fc8462..7f6af9a 100644
 --- a/model/ref/mir_ref.sv
 +++ b/model/ref/mir_ref.sv
-@@ -81,6 +81,8 @@ module mir_ref
+@@ -45,6 +45,7 @@ module mir_ref
+   // ==========================================================================
+ 
+   int      errors = 0;
++  int      printed = 0;
+   longint  cycle = 0;
+   int      release_edges = 0;
+   int      ring_release_edges = 0;
+@@ -52,7 +53,7 @@ module mir_ref
+ 
+   function automatic void fail(string text);
+     errors++;
+-    if (errors <= 40) $display("BENCH ERROR model cycle %0d: %s", cycle, text);
++    if (printed++ < 40) $display("BENCH ERROR model cycle %0d: %s", cycle, text);
+   endfunction
+ 
+   // ==========================================================================
+@@ -81,6 +82,8 @@ module mir_ref
    // Registers and counters
    // ==========================================================================
  
@@ -24,7 +41,7 @@ index 8fc8462..e19550e 100644
    logic [15:0] cfg_retx_timeout = 16'd1024;
    logic [15:0] cfg_drain_time   = 16'd256;
  
-@@ -319,6 +321,15 @@ module mir_ref
+@@ -319,6 +322,15 @@ module mir_ref
    bit      optional_taken = 0;
    int      optional_delivered = 0;
  
@@ -40,7 +57,7 @@ index 8fc8462..e19550e 100644
    function automatic void peer_restarted();
      redeliver_from = 0;
    endfunction
-@@ -341,12 +352,16 @@ module mir_ref
+@@ -341,12 +353,16 @@ module mir_ref
      end
      while (expected_updates.size() > 0 && expected_updates[0].optional &&
             update_clean(expected_updates[0].update) != update) begin
@@ -58,7 +75,7 @@ index 8fc8462..e19550e 100644
      if (expected_updates.size() == 0) begin
        fail($sformatf("peer received %s that the queue manager never captured", update_text(update)));
        return;
-@@ -380,10 +395,12 @@ module mir_ref
+@@ -380,10 +396,12 @@ module mir_ref
    // A beat still in capture when failover ends reaches the peer after the
    // SYNC exchange, so it belongs to the generation that the end starts. A
    // CTX_RETIRE known to be taken in failover is dropped instead, and one
@@ -73,7 +90,7 @@ index 8fc8462..e19550e 100644
      entry.update     = update;
      entry.generation = generation + 1;
      entry.stamp      = cycle;
-@@ -781,7 +798,7 @@ module mir_ref
+@@ -781,7 +799,7 @@ module mir_ref
    // ==========================================================================
  
    function automatic bit register_known(logic [7:0] address);
@@ -82,7 +99,7 @@ index 8fc8462..e19550e 100644
    endfunction
  
    function automatic bit register_writable(logic [7:0] address);
-@@ -859,6 +876,7 @@ module mir_ref
+@@ -859,6 +877,7 @@ module mir_ref
          cfg_scratch    = want_data;
          scratch_either = 0;
        end
@@ -90,7 +107,7 @@ index 8fc8462..e19550e 100644
        default: begin
          known_data = count_exact[address - 8'h10];
          want_data  = count[address - 8'h10];
-@@ -1081,17 +1099,27 @@ module mir_ref
+@@ -1081,17 +1100,27 @@ module mir_ref
        return;
      end
      if (fo_end_pending && !end_capture_ok) fail("bench captured a beat while FAILOVER_END was in flight");
@@ -121,7 +138,7 @@ index 8fc8462..e19550e 100644
          ctx_valid[update.index]     = 0;
          ctx_posted[update.index]    = 0;
          ctx_confirmed[update.index] = 0;
-@@ -1124,6 +1152,7 @@ module mir_ref
+@@ -1124,6 +1153,7 @@ module mir_ref
          update.data[63:0] = beat0[255:192];
        end
        default: begin
@@ -201,10 +218,10 @@ index 48f2864..3590604 100644
          word[47:32] = update.cid;
 diff --git a/tb/tb_owner_tests.svh b/tb/tb_owner_tests.svh
 new file mode 100644
-index 0000000..1cd504a
+index 0000000..4e9d3a8
 --- /dev/null
 +++ b/tb/tb_owner_tests.svh
-@@ -0,0 +1,502 @@
+@@ -0,0 +1,508 @@
 +// ============================================================================
 +// tb_owner_tests.svh : owner field of completion beats and REVISION
 +// ============================================================================
@@ -293,11 +310,16 @@ index 0000000..1cd504a
 +    u_peer.enabled = 0;
 +    start = cycle;
 +
-+    // pushed between edges, the first beat is driven after the next edge
++    // Beats pushed between edges are taken from two edges later, and
++    // peer_fail set between edges is sampled at the next edge, so the first
++    // beat is taken at edge n - 1. A write made as the task wakes on an edge
++    // is sampled at that same edge by one simulator and at the next by
++    // another, so none is made there.
 +    between_edges(0.5);
 +    foreach (retires[i]) u_qm.capture_queue.push_back(retires[i]);
-+    cycles(2);
-+    peer_fail <= 1'b1;
++    cycles(1);
++    between_edges(0.6);
++    peer_fail = 1'b1;
 +    cycles(8);
 +    edge_offsets(start, retires, what, offsets);
 +    foreach (offsets[i]) begin
@@ -349,8 +371,9 @@ index 0000000..1cd504a
 +    start = cycle;
 +    between_edges(0.5);
 +    foreach (retires[i]) u_qm.capture_queue.push_back(retires[i]);
-+    cycles(2);
-+    peer_fail <= 1'b1;
++    cycles(1);
++    between_edges(0.6);
++    peer_fail = 1'b1;
 +    cycles(12);
 +    edge_offsets(start, retires, what, offsets);
 +
@@ -707,6 +730,27 @@ index 0000000..1cd504a
 +    repeat (8) @(posedge ring_clk);
 +    expect_register(8'h08, 32'h0000_0102, "REVISION after core reset");
 +  endtask
+diff --git a/tb/tb_peer.sv b/tb/tb_peer.sv
+index 6a81d5b..9f1bd03 100644
+--- a/tb/tb_peer.sv
++++ b/tb/tb_peer.sv
+@@ -50,6 +50,7 @@ module tb_peer
+   bit  measure                  = 0;
+ 
+   int     errors   = 0;
++  int     printed  = 0;
+   int     timeouts = 0;
+   longint cycle    = 0;
+   bit     trace    = 0;
+@@ -58,7 +59,7 @@ module tb_peer
+ 
+   function automatic void fail(string text);
+     errors++;
+-    if (errors <= 40) $display("BENCH ERROR peer cycle %0d: %s", cycle, text);
++    if (printed++ < 40) $display("BENCH ERROR peer cycle %0d: %s", cycle, text);
+   endfunction
+ 
+   function automatic bit chance(int permille);
 diff --git a/tb/tb_queue_manager.sv b/tb/tb_queue_manager.sv
 index 5d281c6..4b155c3 100644
 --- a/tb/tb_queue_manager.sv
@@ -793,11 +837,47 @@ index 5d281c6..4b155c3 100644
      if (capture_queue.size() > 0 && (cap_valid === 1'b1 && cap_ready !== 1'b1 ? 1'b1 : chance(capture_permille))) begin
        if (!(cap_valid === 1'b1 && cap_ready !== 1'b1) || reset_seen) cap_data <= beat_word(capture_queue[0], beat);
        reset_seen = 0;
+diff --git a/tb/tb_ring_master.sv b/tb/tb_ring_master.sv
+index 3f33256..52c9994 100644
+--- a/tb/tb_ring_master.sv
++++ b/tb/tb_ring_master.sv
+@@ -22,6 +22,7 @@ module tb_ring_master
+   ring_result_t  results [$];
+   int       completed = 0;
+   int       errors = 0;
++  int       printed = 0;
+   longint   ring_cycle = 0;
+   int       pass_permille = 0;
+   int       timeout_cycles = 400;
+@@ -55,7 +56,7 @@ module tb_ring_master
+ 
+   function automatic void fail(string text);
+     errors++;
+-    if (errors <= 40) $display("BENCH ERROR ring cycle %0d: %s", ring_cycle, text);
++    if (printed++ < 40) $display("BENCH ERROR ring cycle %0d: %s", ring_cycle, text);
+   endfunction
+ 
+   // ==========================================================================
 diff --git a/tb/tb_shavano_mir.sv b/tb/tb_shavano_mir.sv
-index d70b590..46f83dd 100644
+index d70b590..baa982b 100644
 --- a/tb/tb_shavano_mir.sv
 +++ b/tb/tb_shavano_mir.sv
-@@ -475,6 +475,7 @@ module tb_shavano_mir;
+@@ -206,12 +206,13 @@ module tb_shavano_mir;
+   // ==========================================================================
+ 
+   int     errors = 0;
++  int     printed = 0;
+   longint cycle = 0;
+   string  test = "workload";
+ 
+   function automatic void fail(string text);
+     errors++;
+-    if (errors <= 40) $display("BENCH ERROR bench cycle %0d: %s", cycle, text);
++    if (printed++ < 40) $display("BENCH ERROR bench cycle %0d: %s", cycle, text);
+   endfunction
+ 
+   function automatic int total_errors();
+@@ -475,6 +476,7 @@ module tb_shavano_mir;
      u_qm.capture_permille = 1000;
      u_qm.replay_permille  = 1000;
      u_qm.query_permille   = 1000;
@@ -805,7 +885,7 @@ index d70b590..46f83dd 100644
      u_ring.pass_permille  = 0;
      u_ring.requests.delete();
      u_peer.latency                  = 2;
-@@ -588,6 +589,7 @@ module tb_shavano_mir;
+@@ -588,6 +590,7 @@ module tb_shavano_mir;
      u_ref.failover_end_request();
      cycles(u_peer.latency + 4);
      ring_write(8'h01, 32'h1);
@@ -813,7 +893,7 @@ index d70b590..46f83dd 100644
      cycles(4);
      u_peer.enabled = peer_was_enabled;
      cycles(20);
-@@ -629,6 +631,7 @@ module tb_shavano_mir;
+@@ -629,6 +632,7 @@ module tb_shavano_mir;
    `include "tb_retire_windows.svh"
    `include "tb_confirm_reset.svh"
    `include "tb_epoch_wrap.svh"
@@ -821,7 +901,22 @@ index d70b590..46f83dd 100644
  
    // ==========================================================================
    // Run selection, watchdog and verdict
-@@ -685,6 +688,13 @@ module tb_shavano_mir;
+@@ -659,8 +663,14 @@ module tb_shavano_mir;
+     $finish;
+   end
+ 
++  // Every run of a group prints up to 40 error lines of each checker, so
++  // that a run late in the group still shows its own failures.
+   task automatic run_test(string name);
+     $display("run %s", name);
++    printed        = 0;
++    u_ref.printed  = 0;
++    u_peer.printed = 0;
++    u_ring.printed = 0;
+     case (name)
+       "workload":         run_workload();
+       "link_errors":      run_link_errors();
+@@ -685,6 +695,13 @@ module tb_shavano_mir;
        "retire_windows":   run_retire_windows();
        "confirm_reset":    run_confirm_reset();
        "epoch_wrap":       run_epoch_wrap();

@@ -1,10 +1,14 @@
 # Spare cells of the owner-field change by use, and its new nets. The nets of
 # release 1.1 that were routed again are added from the routing stage.
 kind,name,class
+instance,spare_03_invx2_0,port registers and hold delay
+instance,spare_03_invx2_1,port registers and hold delay
 instance,spare_03_nand2x1_0,port registers and hold delay
 instance,spare_03_nand2x1_1,port registers and hold delay
 instance,spare_04_xor2x1_0,port registers and hold delay
 instance,spare_04_sdfhx1_0,port registers and hold delay
+instance,spare_05_invx2_0,port registers and hold delay
+instance,spare_05_invx2_1,port registers and hold delay
 instance,spare_05_xor2x1_0,port registers and hold delay
 instance,spare_05_nand2x1_0,port registers and hold delay
 instance,spare_05_nand2x1_1,port registers and hold delay
