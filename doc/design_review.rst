@@ -17,7 +17,11 @@ specification and the change alone, by working retrains through each stage
 of an insert, a relocation, a query and failover; its findings are E-1 to
 E-5, and the specification was fixed before the ECO. Release 1.0 added
 R4-1 to R4-3: two failover windows that the specification had left to the
-queue manager, and a mutant that survived a full sign-off run. The last
+queue manager, and a mutant that survived a full sign-off run. The
+metal-only change of release 1.2 (specification 18) was reviewed against
+release 1.1's spare cells and routed database; its findings are DR-12 to
+DR-16 and R5-4 to R5-5, and R5-1 to R5-3 come from the review of release
+1.1's records. The last
 column names the testbench run (``+test=NAME``), model or flow run that
 covers it.
 
@@ -123,4 +127,39 @@ R4-3    minor     The lost reset of ``u_mirror.bus_confirm`` (the  No design cha
                   write command register) survived a full sign-off context bitmap for two edges or more, so the     ``bus_ctx_write``, ``bus_qp_write`` and
                   run of release 1.0, 28 of 30 killed.             stale confirm acts only on a bit already clear;  ``bus_rsv_write``; ``bus_confirm`` stays
                                                                    the other write commands now have a run.         equivalent at the ports)
+DR-12   serious   Taken-over completions after FAILOVER_END went   The owner field is read on CPL_POSTED and        ``owner_after_end`` (fails on release
+                  to the restarted peer and marked the local       CPL_CONFIRM too; a taken-over update of any kind 1.1), ``owner_field``
+                  controller's own context of that index posted    is never sent (specification 18.1).
+                  and confirmed.
+DR-13   moderate  Taken-over retires still queued one to four      They are dropped without a count, as in release  ``owner_after_end`` reads COUNT[9];
+                  cycles after the FAILOVER_END write would move   1.1 (18.1).                                      ``owner_field``
+                  COUNT[9].
+DR-14   serious   A retire taken over in one failover and          The two bits leave no room for a tag: the queue  ``owner_refail``; ``owner_refail_broken``
+                  presented after a second ``peer_fail`` clears    manager presents no update of a context taken    shows the loss when the duty is broken
+                  the peer's new context of that index.            over before its FAILOVER_END write, a duty it    (not in the run list)
+                                                                   keeps from its own actions (18.1, interface
+                                                                   2.4).
+DR-15   moderate  Carrying bits 5:4 to the head of the queue needs The field is resolved into the entry mark as a   Spare cells by island in
+                  more spare flops than lie near capture.          beat enters the queue; the change is a list of   ``runs/r41_spare_cells.rst``; equivalence
+                                                                   pin moves proved by the equivalence check        in run r42
+                                                                   (18.3).
+DR-16   moderate  The two new port registers are spare flops 17 um Spare flops chosen by FF clock arrival; hold     Run r42 sign-off;
+                  from their pins beside the worst hold endpoints, delay from spare gates to the 15 ps margin; only ``runs/r42_port_registers.rst`` against
+                  and their clock can't move.                      changed nets routed (18.4).                      run r38
+R5-1    minor     Section 14 gave the clock network at 6.69 and    Section 14 names both sources; a power budget    Clock report of run r36 repeated with each
+                  6.77 mW and the release record 3.18 mW, without  takes sign-off's 3.18 mW (run r37).              mix of parasitics and activity
+                  the source of either.
+R5-2    minor     The core port-register skew grew from 11.9 to    Caused by the flipped group-0 banks, whose read  Arrivals of 1.0 (run r23) and 1.1 (run
+                  24.2 ps at SS in release 1.1 with no stated      registers followed their pins north              r36)
+                  cause.                                           (``runs/port_skew_1_0_to_1_1.rst``).
+R5-3    minor     Section 12.3 placed ``core_clk`` and             Section 12.3 now gives the layout's order:       Pin table of the r36 DEF
+                  ``core_rst_n`` between ``flt`` and ``cap`` pins. between ``rpl_valid`` and ``flt_req_cid[0]``.
+R5-4    serious   A queue manager that sees ``peer_fail`` on the   The owner field names the retire as own, and an  ``owner_edge`` (fails on release 1.1)
+                  same wire can't keep release 1.1's first duty:   own update is never applied (specification
+                  an own retire presented in the cycle in which    18.1).
+                  ``peer_fail`` rises is taken at edge n and
+                  applied to the mirror, and the peer's context of
+                  that index is left out of the walk.
+R5-5    moderate  Releases 1.0 and 1.1 both read ID 0x4D495201, so REVISION at 0x08 reads 0x0102 in release 1.2;    ``revision`` (fails on release 1.1)
+                  firmware can't tell which retire rule applies.   older releases answer status 3 (18.2).
 ======= ========= ================================================ ================================================ ==========================================

@@ -18,7 +18,11 @@ Release 1.1 delivers one routed database, the repair stage of run r36
 r37. It replaces release 1.0 at the top without a change to the outline,
 the pins or the pin order. The epoch check, which release 1.0 carried as an
 ECO database of its own, is now part of the RTL. Section 13 lists what the
-top must redo for release 1.1 and what it can keep.
+top must redo for release 1.1 and what it can keep. Release 1.2 is a
+metal-only change of release 1.1 that adds the owner field of the capture
+beats and a REVISION register; section 14 gives what it changes for the top
+and for the queue manager's firmware. Sections 2 to 13 hold for both
+releases unless section 14 says otherwise.
 
 Every figure below names the run it comes from: r36 for the database and
 its views, r37 for its sign-off. Figures of release 1.0 name its runs r23
@@ -630,3 +634,52 @@ The decap takes 14.5% of the area of the L, and its leakage is a
 negligible share of the block's 2.65 mW (run r37). The top sees it only as
 capacitance between the block's ``VDD`` and ``VSS`` pins. Release 1.0 had
 no decap.
+
+14 Changes in release 1.2
+=========================
+
+Release 1.2 is a metal-only change of release 1.1 (specification 18): the
+same cells in the same places, decap and fill included, with only metal and
+via masks changed. Its database is ``build/shavano_mir_metal/final`` (run
+r43), its views are written by ``make handoff`` to
+``build/handoff/shavano_mir_metal/`` and the abstract, pin order and timing
+models are committed in ``views/shavano_mir_metal/``.
+
+14.1 What the top must redo
+---------------------------
+
+The top takes a new GDS. Its mask layers that differ from release 1.1 are
+M1 to M7 and V1 to V6; M8, M9, V7 and V8 and every cell layer are unchanged
+(``runs/r43_masks.rst``), so the change costs the metal and via masks up
+to M7.
+
+The timing models must be replaced. ``cap_data[5:4]``, which release 1.1
+leaves unread, now have setup and hold arcs to ``core_clk``, and their pin
+capacitance rises from the stub of release 1.1 to that of the wire to the
+spare inverters 17 um and 30 um away. Every other arc moves only where a
+changed net passes (``runs/r44_port_registers.rst`` gives the hold and
+clock arrival of every port register against release 1.1).
+
+Firmware tells the releases apart by a read of REVISION at ring address
+0x08: release 1.2 answers 0x00000102 with status good, releases 1.0 and 1.1
+answer status 3 and data 0. ID reads 0x4D495201 in every release.
+
+The queue manager may name the owner in bits 5:4 of CPL_POSTED, CTX_RETIRE
+and CPL_CONFIRM (``doc/interface.rst`` 2.4 and 3.1): 1 for an own context,
+2 for a taken-over one. With the field at 0 the block follows the rule of
+release 1.1 and its duties stay. With the owner named they reduce to one:
+once it has written FAILOVER_END, the queue manager presents no update of a
+context that it took over before that write. Bits 5:4 of every other beat
+must be 0, because a first beat of another kind with bit 5 set is dropped
+outside failover.
+
+14.2 What the top can keep
+--------------------------
+
+The outline, pins, pin order, bumps, supply pins and the routing over the
+block are those of release 1.1: the abstract and the pin order file of run
+r43 are byte-identical to release 1.1's, and sign-off's frozen check
+compared ports, pins, pin order, outline, the base layers and the clock tree
+of the database with release 1.1's routed DEF, and every shape on M8, M9,
+V7 and V8. The clock tree, and so the block's clock insertion, is
+unchanged. 625 spare cells stay for a later change (``runs/r43_spare_cells.rst``).

@@ -49,7 +49,8 @@ ports.
 -------------
 
 Every input is captured, and every output launched, by a register placed
-next to its pins. Each ready and valid output is that register ANDed with the
+next to its pins. In release 1.2 the two registers of ``cap_data[5:4]``
+(section 3.1) are spare flops 17 um from their pins (specification 18.4). Each ready and valid output is that register ANDed with the
 reset gate of its domain (section 2.3). The external delays are given in
 specification 9. The table lists every port of ``shavano_mir``.
 
@@ -228,15 +229,39 @@ Failure    further rising edges are      ignored               ignored          
 Ring       working                       working               working                     working
 =========  ============================  ====================  ==========================  ==============================
 
-Capture tells a retire of a taken-over context from a retire of one of the
-local controller's own contexts only by the edge at which it is taken
-(specification 6.1), because the beat names no owner. The queue manager must
-therefore present no CTX_RETIRE of its own contexts that can be taken at the
-first edge that samples ``peer_fail`` high or later, and no CTX_RETIRE of a
-taken-over context after it has written FAILOVER_END. A retire of its own
-context taken after that edge is applied to the local mirror by its index,
-and a retire of a taken-over context taken after failover has ended is sent
-to the peer.
+In releases 1.0 and 1.1 capture tells a retire of a taken-over context from
+a retire of one of the local controller's own contexts only by the edge at
+which it is taken (specification 6.1), because the beat names no owner. The
+queue manager must therefore present no CTX_RETIRE of its own contexts that
+can be taken at the first edge that samples ``peer_fail`` high or later, and
+no CTX_RETIRE of a taken-over context after it has written FAILOVER_END. A
+retire of its own context taken after that edge is applied to the local
+mirror by its index, and a retire of a taken-over context taken after
+failover has ended is sent to the peer.
+
+Release 1.2 reads the owner field of CPL_POSTED, CTX_RETIRE and CPL_CONFIRM
+(section 3.1, specification 18). With the field at 0 the rule above holds
+unchanged. With the owner named, at every edge and in every state:
+
+- An update of an own context is never applied to the local mirror or log.
+  It goes to the peer outside failover and is dropped in failover, as an
+  update of another kind.
+- A CTX_RETIRE of a taken-over context is never sent. Taken in failover or
+  at the edge that starts it, it is applied in WALK and DONE as the table
+  gives, and held at the head in DRAIN and WAIT_FILTER. At the head outside
+  failover, as after FAILOVER_END, it is dropped without a count.
+- A CPL_POSTED or CPL_CONFIRM of a taken-over context is never sent or
+  applied. It is dropped without a count in every state.
+
+The queue manager keeps one duty in release 1.2: once it has written
+FAILOVER_END, it presents no update of a context that it took over before
+that write. A taken-over CTX_RETIRE held back by the queue manager until
+``peer_fail`` rises again would otherwise be taken as one of the new
+failover and clear the peer's new context with that index. The queue manager
+keeps this duty from its own actions alone: it knows which commands it took
+over and when it wrote FAILOVER_END. The drops above guard against a late
+update. They do not lift the duty. A REVISION read (section 4.2) tells
+firmware which rule holds.
 
 2.5 Timing
 ----------
@@ -264,7 +289,12 @@ passing ring word at edge m           the same word on ``ring_out_*``           
 -----------------
 
 Every capture beat carries its update kind in bits 3:0. The table gives the
-fields of each beat. Bits not named are sent as 0 and are ignored.
+fields of each beat. Bits not named are sent as 0 and are ignored. Bits 5:4
+of CPL_POSTED, CTX_RETIRE and CPL_CONFIRM are the owner field in release 1.2
+(section 2.4): 0 names no owner, 1 an own context of the local controller
+and 2 a context taken over from the peer; 3 is handled as 2. Releases 1.0 and
+1.1 ignore the field. Bits 5:4 of every other beat must be 0: in release 1.2
+a first beat of another kind with bit 5 set is dropped outside failover.
 
 ============  =====  =====  ==================================================
 Kind          Code   Beat   Fields
@@ -274,9 +304,9 @@ CTX_WRITE     1      1      [255:16] data[479:240]
 RSV_WRITE     2      0      [11:6] index, [255:128] data[127:0]
 RSV_WRITE     2      1      [255:128] data[255:128]
 QP_WRITE      3      0      [12:6] queue, [255:192] pointers[63:0]
-CPL_POSTED    4      0      [15:6] index, [22:16] qid, [47:32] cid
-CTX_RETIRE    5      0      [15:6] index, [22:16] qid, [47:32] cid
-CPL_CONFIRM   6      0      [15:6] index, [22:16] qid, [47:32] cid
+CPL_POSTED    4      0      [5:4] owner, [15:6] index, [22:16] qid, [47:32] cid
+CTX_RETIRE    5      0      [5:4] owner, [15:6] index, [22:16] qid, [47:32] cid
+CPL_CONFIRM   6      0      [5:4] owner, [15:6] index, [22:16] qid, [47:32] cid
 ============  =====  =====  ==================================================
 
 The beat after the first beat of a two-beat update is always its second
@@ -435,6 +465,8 @@ Address   Name          Bits   Field           Access  Reset       Description
 0x06      ERR_INJECT    31     arm             RW      0           The next context row written is flipped as it is
                                                                    stored, and arm then clears.
 0x07      SCRATCH       31:0   value           RW      0           any value
+0x08      REVISION      15:0   revision        RO      0x0102      Release 1.2: major number in 15:8, minor in 7:0.
+                                                                   Releases 1.0 and 1.1 answer status 3 and data 0.
 0x10+i    COUNT[i]      31:0   count           RO      0           event counter i (section 4.3), wraps
 ========  ============  =====  ==============  ======  ==========  ====================================================
 

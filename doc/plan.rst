@@ -314,8 +314,8 @@ Updates of other kinds keep their handling. In failover they are
 discarded, and one held behind a retire when failover ends goes to the
 sender.
 
-The beat does not say whose context it names, so two cases stay with the
-queue manager. It must present no retire of its own contexts that can be
+In releases 1.0 and 1.1 the beat does not say whose context it names, so
+two cases stay with the queue manager. It must present no retire of its own contexts that can be
 taken at edge n or later, because capture takes such a retire as one of a
 taken-over context and applies it to the mirror by its index, which leaves
 the peer's context with that index out of the walk. It must also present no
@@ -323,6 +323,10 @@ retire of a taken-over context after it has written FAILOVER_END. One taken
 before failover ends is dropped, which is harmless, but one taken later is
 sent to the peer as a retire of the local controller's own context, and the
 queue manager can't see the edge at which failover ends.
+
+Release 1.2 reads an owner field in CPL_POSTED, CTX_RETIRE and CPL_CONFIRM
+and no longer needs either case (section 18). With the field at 0 this
+section holds unchanged.
 
 6.2 Walk
 --------
@@ -760,7 +764,8 @@ A metal-only change maps its new logic onto the nearest island. Each input
 that it uses is cut from the tie net and wired to its new driver, and each
 used output is wired to its loads. Cells and their places stay, so only the
 metal and via masks change, and a register comes with its clock already
-routed. The sign-off configuration needs no entry for the spares.
+routed. The sign-off configuration needs no entry for the spares. Release
+1.2 uses 33 of them in six islands, and 625 stay free (section 18.3).
 
 13 Power grid
 =============
@@ -1044,3 +1049,151 @@ were removed. Its filter cycle kept 142.9 ps, so the reserve of section 16
 was spent. In release 1.1 the change is part of the RTL, reference model and
 testbench, and synthesis maps the tag compare with the rest of the filter.
 The outline, pins and the query's 4-cycle answer are those of release 1.0.
+
+18 Metal-only change: owner field (release 1.2)
+================================================
+
+18.1 Rule
+---------
+
+Section 6.1 leaves two cases to the queue manager, because a capture beat
+does not say whose context it names. The first can't be kept by a queue
+manager that learns of the failure from the same ``peer_fail`` wire: a
+CTX_RETIRE of its own context that it presents in the cycle in which
+``peer_fail`` rises is taken at edge n, taken as a retire of a taken-over
+context and applied to the mirror by its index, which leaves the peer's
+context with that index out of the walk. The second breaks for completions
+too: CPL_POSTED and CPL_CONFIRM of a taken-over command that completes after
+FAILOVER_END go to the restarted peer and mark the local controller's own
+context of that index posted and confirmed.
+
+Release 1.2 reads bits 5:4 of CPL_POSTED, CTX_RETIRE and CPL_CONFIRM as an
+owner field (interface 3.1): 0 names no owner, 1 an own context and 2 a
+taken-over one, and 3 is handled as 2. Capture resolves the field as a beat
+enters its queue, into the entry's failover mark of section 6.1:
+
+=========================== =================== =============================================
+Beat                        Mark                Handling at the head of the queue
+=========================== =================== =============================================
+CTX_RETIRE, owner 0         failover state      section 6.1, unchanged
+                            (section 6.1)
+any of the three, owner 1   clear               sent outside failover, discarded in failover
+CTX_RETIRE, owner 2 or 3    set                 applied in WALK and DONE, held in DRAIN and
+                                                WAIT_FILTER, dropped outside failover
+CPL_POSTED or CPL_CONFIRM,  set                 dropped in every state
+owner 2 or 3
+other kinds                 clear               unchanged
+=========================== =================== =============================================
+
+The head takes a marked entry as taken over when it is a CTX_RETIRE or when
+failover is not active, so a marked completion is dropped outside failover
+and discarded as any other update in failover. None of these drops is an
+update error, so COUNT[9] keeps its meaning. The marks of held entries still
+clear when failover starts, so a beat marked before failover is discarded in
+it. A first beat of another kind must carry 0 in bits 5:4: one with bit 5
+set is marked and then dropped outside failover. The runs of release 1.1,
+which send the field at 0, cover the first and last rows on the patched
+RTL, and the runs of section 18.6 the others.
+
+A taken-over retire of one failover would be applied in the next if the
+queue manager presented it after a second ``peer_fail`` (design review
+DR-14). The two bits leave no room for a failover tag, so the queue manager
+keeps one duty, which it can keep from its own actions alone: once it has
+written FAILOVER_END, it presents no update of a context that it took over
+before that write. A retire that is presented in spite of it before the
+next failover is dropped by the rule above.
+
+18.2 Release identifier
+-----------------------
+
+Releases 1.0 and 1.1 read ID 0x4D495201, although their retire rules differ
+(section 17.4, 6.1). ID keeps that value, so that firmware that compares the
+whole word still accepts the block. REVISION, at ring address 0x08, reads
+0x00000102 with status good in release 1.2 (major 1, minor 2), and a write
+to it answers status 3. Releases 1.0 and 1.1 answer a read of 0x08 with
+status 3 and data 0, so firmware tells the rule by the status of that read.
+
+18.3 Implementation
+-------------------
+
+The change is made in the metal layers of release 1.1's routed database
+(run r36). The RTL and bench changes are patches in ``eco/``, which make
+applies to a copy of the sources, so ``rtl/`` and ``tb/`` stay those of
+release 1.1 and its database still rebuilds. ``eco/owner_field.changes``
+lists the change as pin moves on named spare cells and nets of release 1.1,
+and ``flow/metal_eco.tcl`` applies it: each listed pin leaves its net and
+joins the named one, and every net that gains or loses a pin loses its
+wires. No cell is added, removed, resized or moved. The routing stage
+(``flow/metal_route.tcl``) turns every other net into special wiring with
+the same shapes, so that the router holds them, routes the changed nets, and
+``scripts/splice_nets`` takes only their wiring into the rewired DEF. The
+sign-off equivalence check proves the result equal to the synthesis of the
+patched RTL, register by register.
+
+The change uses 33 spare cells in six islands (``runs/r43_spare_cells.rst``
+gives them by island and kind, with the logic that each island serves and
+what stays free), routes 33 new nets and routes 31 nets of release 1.1
+again:
+
+=============== ====================================================== ===========
+Function        Cells                                                  Islands
+=============== ====================================================== ===========
+owner_q[1:0]    2 SDFHx1 and a hold chain of 15 gates (section 18.4)   03, 04, 05
+entry mark      NAND2, NOR2, AO22 and INV; INV and NOR2 for entry 3    04, 09
+queue head      NOR2 (``is_retire`` or not ``fo_active``)              09
+REVISION        3 NAND2, 3 NOR2, INV, AO22 (status), 2 OAI21 (data)    35, 19
+=============== ====================================================== ===========
+
+Entry 3's mark took ``fo_active_next`` through an AND with the reset that
+also feeds ``fo_active``, so its AO32 takes its own AND of the new mark
+input, built from a spare inverter and NOR2. Three gates of release 1.1 are
+left driving nothing: the inverter of ``is_retire`` that fed the head mux
+and the inverters that drove reply data bits 1 and 8. Their outputs keep
+their pins and lose their wires. The mask layers that differ from release
+1.1's stream are M1 to M7 and V1 to V6; M8, M9, V7, V8 and every cell
+layer are unchanged (``runs/r43_masks.rst``, ``scripts/compare_masks``).
+
+18.4 Port registers
+-------------------
+
+The registers of ``cap_data[5:4]`` are the two spare flops of island
+spare_04, 16.7 um from their pins; the interface's other port registers lie
+next to their pins. They were chosen by their clock arrival in release 1.1's
+tree: both come 171.0 ps late at FF in the flow's extraction, against 177.1
+ps at the ``beat_q`` registers of the neighbouring bits, which keeps them
+within the port skew bar, and their clock is not touched. Every port meets
+a buffer or an inverter first, and the spares hold no buffer cell, so each
+bit meets a spare inverter pair. The rest of each hold chain brings the
+margin past the 15 ps of the routed repair (section 16): bit 4 passes the
+inverter pair and two NAND2 of island spare_03, with joined inputs, and the
+XOR2 of spare_04 with its other input on the tie net; bit 5 passes the
+inverter pair, XOR2 and two NAND2 of spare_05 and a NOR2, NAND2, AOI21 and
+OAI21 of spare_04. The flow read hold slacks of +38.1 ps (bit 4) and +55.8
+ps (bit 5) at FF in run r43; sign-off's figures are in section 18.6.
+
+18.5 Scan
+---------
+
+The two flops stay outside the scan chains with SE and SI on their tie
+net, as every spare flop does (section 12.4). Scan therefore neither loads
+nor observes ``owner_q[1:0]``: a fault on their D paths (the hold chains)
+or on their outputs is not seen by a scan test, and the entry marks can be
+reached only through the capture port. The other 13,237 scan flops and
+their chains are those of release 1.1.
+
+18.6 Verification
+-----------------
+
+The bench patch adds the run group ``owner_field``, ``owner_edge``,
+``owner_after_end``, ``owner_refail`` and ``revision``, and teaches the
+reference model and the queue manager the owner field and REVISION. The
+queue manager keeps the duty of section 18.1. ``owner_edge`` (an own retire
+in the cycle in which ``peer_fail`` rises), ``owner_after_end`` (a
+taken-over command completing after FAILOVER_END, with retires still queued
+as the write lands), ``owner_field`` and ``revision`` fail on release 1.1's
+RTL and pass on the patched RTL. ``owner_refail`` raises ``peer_fail`` again
+while a retire of the first failover is held back by the queue manager; it
+passes on both releases, since the duty holds it back, and a variant that
+breaks the duty (``owner_refail_broken``, not in the run list) shows the
+loss that the duty prevents. Every earlier run passes on the patched RTL
+with the field at 0.

@@ -39,3 +39,7 @@ r37,full sign-off of r36 with --record (in a copy of the project),sign-off,120.3
 r38,make signoff from a clean checkout of 394a6d6 with an empty build folder,sign-off,120.3,0.0,11.0,0,0,,SIGNOFF PASS: 31 passed with lock and record compared; routed DEF bit-identical to r36; own checks pass (measure 8/8: start utilization 51.79% SLVT 2.76% core port skew 24.2/22.5 ps; scan 17 chains 13237 shifted 94 spare flops apart; xcheck; macro vias 0 faults; check_views)
 r39,signoff run --release on the build of r38 (commit f2186c6),sign-off,120.3,0.0,11.0,0,0,,SIGNOFF PASS at the release bars: 31 passed; nothing pending
 r40,make drc-seeds: sign-off DRC with seeds 1 to 6 on the r36 database,sign-off,,,,,,,every seed passed with 0 markers; with the default draw at least 371 of 861 windows checked (43.1%); 42 clips too empty to place
+r41,release 1.2 metal-only change on the r36 database: 29 spare cells; port bits through NAND2 and XOR2 hold chains,eco,95.4,0.0,15.0,0,0,,60 changed nets routed with every other net held; 0 cells added removed resized or moved; sign-off logic checks frozen 10/10 equivalence 6/6 RTL 7/7
+r42,full sign-off of r41 with --record (figures not kept),sign-off,113.3,0.0,10.8,0,0,,SIGNOFF FAIL: 24 passed; electrical (no buffer at cap_data[5:4]); design (13 bench groups); bench coverage mutants gatesim (owner_edge one edge late in the sign-off simulator)
+r43,inverter pair first at cap_data[5:4]; owner runs in the last bench group,eco,95.4,0.0,15.0,0,0,,33 spare cells in 6 islands; 64 changed nets; flow hold at the new port registers +38.1 and +55.8 ps; sign-off electrical alone 13/13; masks M1-M7 and V1-V6 differ
+r44,full sign-off of r43 with --record after the bench fix (build folder),sign-off,113.4,0.0,10.8,0,0,,SIGNOFF PASS: 30 passed; frozen 10/10 (cells added/removed/resized/moved 0; nets rerouted 64); equivalence 13243/13243 registers; mutants 29/30 and 20/20; coverage 99.28% and 98.59%; drop 1.29% at 103.5 mW; port skew 24.4/29.8 ps FF/SS; CI 11/11 in a clone (e830d3a)

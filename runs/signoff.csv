@@ -33,3 +33,20 @@ shavano_mir_eco,setup_slack_ns,0.141493
 shavano_mir_eco,synth_cells,49801
 shavano_mir_eco,timed_endpoints,58872
 shavano_mir_eco,wire_length_um,883808
+shavano_mir_metal_eco,bench_filter_latency_cycles,4
+shavano_mir_metal_eco,bench_replay_context_cycles,2
+shavano_mir_metal_eco,bench_rx_delta_cycles,6
+shavano_mir_metal_eco,bench_tx_delta_cycles,6
+shavano_mir_metal_eco,cell_area_um2,9923.05
+shavano_mir_metal_eco,core_area_um2,80271.6
+shavano_mir_metal_eco,die_area_um2,81575.7
+shavano_mir_metal_eco,excepted_endpoints,328
+shavano_mir_metal_eco,exceptions,16
+shavano_mir_metal_eco,hold_slack_ns,0.010797
+shavano_mir_metal_eco,max_delays_ns,6.111
+shavano_mir_metal_eco,period_ns,1.111
+shavano_mir_metal_eco,power_mw,103.532
+shavano_mir_metal_eco,setup_slack_ns,0.113389
+shavano_mir_metal_eco,synth_cells,50241
+shavano_mir_metal_eco,timed_endpoints,58892
+shavano_mir_metal_eco,wire_length_um,854555

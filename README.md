@@ -20,6 +20,26 @@ equally (run r36). The routed clock nets are drawn in
 
 ## Releases
 
+**Release 1.2** is a metal-only change of release 1.1: the same cells in
+the same places, decap and fill included, with only the metal and via
+masks up to M7 changed (specification 18). It adds an owner field in bits
+5:4 of the CPL_POSTED, CTX_RETIRE and CPL_CONFIRM capture beats, with which
+capture tells an own context's update from a taken-over one at every edge
+(review findings DR-12 to DR-14, R5-4), and a REVISION register at ring
+address 0x08 that reads 0x0102 (R5-5). With the field at 0 the block
+behaves as release 1.1. The RTL and bench changes are the patches in
+`eco/`, which make applies to a copy of the sources, so `rtl/` and `tb/`
+stay those of release 1.1. The layout change is `eco/owner_field.changes`,
+a list of pin moves on 33 spare cells of six islands, applied to release
+1.1's routed database; only the 64 changed nets are routed
+(`runs/r43_metal_eco.rst`, `runs/r43_spare_cells.rst`). Its sign-off
+configuration, `signoff/shavano_mir_metal_eco.toml`, holds a `[frozen]`
+table against release 1.1's routed DEF (ports, pins, pin order, outline,
+base layers, clock tree, and every shape on M8, M9, V7 and V8). The
+abstract and pin order equal release 1.1's.
+
+![Release 1.2: the spare cells used by function and the nets routed for the change, over the placement (run r43)](runs/metal_eco.png)
+
 **Release 1.1** is the current base of the block and replaces release 1.0
 at the chip top as a drop-in. Its outline, pins and pin order are those of
 release 1.0: the sign-off configuration `signoff/shavano_mir.toml` holds a
