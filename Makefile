@@ -9,7 +9,7 @@ THREADS  ?= 8
 RTL      := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: all lint bench bench-ci early ci signoff clean filter-rate release-1.0 decap-cells decap-cells-bad drc-seeds drc-windows drc-windows-bad \
-        timing-excerpt timing-excerpt-bad picture-units picture-clock-tree handoff metal-checks picture-metal-eco bench-metal-ci release-1.1-check metal-records
+        timing-excerpt timing-excerpt-bad picture-units picture-clock-tree handoff metal-checks picture-metal-eco bench-metal-ci release-1.1-check metal-records metal-drc-seeds metal-drc-windows
 
 all: lint sim
 
@@ -146,6 +146,20 @@ drc-seeds:
 
 drc-windows:
 	python3 scripts/drc_windows $(DRC_RUNS)
+
+# Release 1.2: the same, with the windows that the changed nets' wires cross
+METAL_DRC_RUNS := $(BUILD)/signoff/$(DESIGN)_metal_eco $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/metal_drc_seed$(seed))
+
+metal-drc-seeds:
+	status=0; for seed in $(DRC_SEEDS); do \
+	  signoff run $(METAL_CONFIG) --only drc --seed $$seed -j $(THREADS) --out $(BUILD)/signoff/metal_drc_seed$$seed \
+	    > $(BUILD)/signoff/metal_drc_seed$$seed.log 2>&1 || status=1; \
+	  tail -1 $(BUILD)/signoff/metal_drc_seed$$seed.log; \
+	done; exit $$status
+
+metal-drc-windows:
+	python3 scripts/drc_windows --wires $(METAL_FINAL_DIR)/$(DESIGN).def $(METAL_EDIT_DIR)/reports/changed_nets.txt \
+	  $(METAL_DRC_RUNS)
 
 # The count must fail on a copy of a run with one window clip taken away.
 drc-windows-bad:

@@ -81,6 +81,12 @@ and +11.0 ps for hold (functional mode, FF). Run r37 was not a release run.
 The runs that sign off the released checkout, ``make signoff`` from a clean
 checkout and ``signoff run --release``, are named in ``README.md``.
 
+Release 1.2's database (run r43) was signed off by run r44 with the same
+checks passed (30; record written), with +113.4 ps of setup at SS and
++10.8 ps of hold at FF, and frozen against release 1.1's routed DEF with no
+cell added, removed, resized or moved and 64 nets routed again. Run r45,
+``make signoff`` from a clean checkout, passed both releases' 31 checks.
+
 2 Outline and keep-outs
 =======================
 

@@ -1197,3 +1197,11 @@ passes on both releases, since the duty holds it back, and a variant that
 breaks the duty (``owner_refail_broken``, not in the run list) shows the
 loss that the duty prevents. Every earlier run passes on the patched RTL
 with the field at 0.
+
+Run r44 signs the change off: the frozen check against release 1.1's
+routed DEF finds no cell added, removed, resized or moved and no shape
+changed on M8, M9, V7 or V8; equivalence proves all 13,243 registers equal
+to the synthesis of the patched RTL; the new port registers hold +33.5 ps
+(bit 4) and +78.3 ps (bit 5) at FF, and the worst setup of the block, +113.4
+ps at SS, runs through the rerouted inverse of ``fo_active``
+(``runs/r44_release_1_2.rst``).

@@ -38,6 +38,21 @@ table against release 1.1's routed DEF (ports, pins, pin order, outline,
 base layers, clock tree, and every shape on M8, M9, V7 and V8). The
 abstract and pin order equal release 1.1's.
 
+Release 1.2 is **signed off**. Run r45 is `make signoff` in a fresh clone
+of commit 7ead4a7 with an empty build folder, beside the locked limits: it
+rebuilt release 1.1's routed database bit-identically to run r36 (`make
+release-1.1-check`) and release 1.2's bit-identically to run r43, and gave
+`SIGNOFF PASS` for both configurations (31 checks each, with lock, record,
+frozen and rebuilt views compared), with every project check passing on
+both databases. Run r46, `signoff run --release` of release 1.2's
+configuration on that build, @R46@. Release 1.1's own configuration
+changed only in that the unread-input allowance of `cap_data[5:4]` moved
+into it from the shared file; its release-bar run is r39. The figures
+below come from run r44, the full sign-off of the database of run r43,
+whose figures run r45 compared with `runs/signoff.csv`.
+`runs/r43_metal_eco.rst` and `runs/r44_release_1_2.rst` record the runs of
+release 1.2.
+
 ![Release 1.2: the spare cells used by function and the nets routed for the change, over the placement (run r43)](runs/metal_eco.png)
 
 **Release 1.1** is the current base of the block and replaces release 1.0
@@ -87,34 +102,35 @@ Each figure names the run that gave it. Runs are recorded in `runs/`
 (`runs/runs.csv` and one record for each run that decided something).
 Figures of paths through the SRAMs are estimates, because the SRAMs have
 typical-only timing views. Release 1.0's figures are those of its ECO
-database.
+database. Release 1.2's sign-off figures come from run r44, the full
+sign-off of the database of run r43.
 
-| Target (specification) | Limit | Release 1.1 | Release 1.0 | Runs (1.1; 1.0) |
-|---|---|---|---|---|
-| Core clock setup at SS, 5% OCV, 33 ps uncertainty | met at 1.111 ns | +120.3 ps (+288.9 at TT) | +141.5 ps (+281.9 at TT) | r37; r24 |
-| Hold at FF, 8 ps uncertainty | met | +11.0 ps, both modes | +15.8 ps | r37; r24 |
-| Scan shift, both modes timed | met | setup +882.7 ps, hold +11.0 ps | setup +912.1 ps | r37; r24 |
-| Static IR drop, each rail | at most 3% | 1.29% (9.0 mV) at 103.5 mW | 1.29% (9.0 mV) at 103.3 mW | r37; r24 |
-| Context delta sent / applied | at most 6 cycles | 6 / 6 | 6 / 6 | bench `workload`, r37; r24 |
-| Replay context | at most 2 cycles | 2 | 2 | bench `workload`, r37; r24 |
-| Filter query latency | at most 5 cycles | 4 | 4 | bench `workload`, r37; r24 |
-| Outline | at most 81,575.7 um2, kept from 1.0 | 81,575.7 um2; outline, pins and pin order frozen | 81,575.7 um2 | r37; r24 |
-| Filter SRAM-to-register cycle | 150 ps kept for the next change | 288.3 ps | 142.9 ps, reserve spent | r37 (`runs/r37_timing.rst`); r24 |
-| Log overflow at 768 live entries | none | 0 | 0 | bench `fill`; `make filter-rate` |
-| Starting utilization over the L | 52% | 51.79% | 51.71% | `make measure-targets`, r38; r25 |
-| SLVT share | at most 35% of cells | 2.76% | 2.92% | `make measure-targets`, r38; r25 |
-| Port register skew, core clock | within 55.6 ps of the mean | 24.2 ps at SS, 22.5 ps at FF; sign-off arrival 254.5 ps at SS | 11.9 ps at SS, 12.1 ps at FF | `make measure-targets`, r38; r25 |
-| Port register skew, ring clock | within 250 ps of the mean | 5.6 ps at SS, 3.0 ps at FF | 2.0 ps at SS, 2.3 ps at FF | `make measure-targets`, r38; r25 |
-| Clock slew at registers, TT | at most 60 ps | 25.7 ps | 25.4 ps | r37; r24 |
-| Clock slew at SRAM clock pins, TT | the registers' 60 ps | 21.8 ps (28.1 ps at SS) | up to 176.5 ps (180.8 ps at SS) | clock tree reports of r36 and r23 |
-| Routing layers | M1 to M7, M8 and M9 power only | met | met | r37; r24 |
-| DRC markers, router violations | none | 0, 0; seeds 1 to 6 also 0 markers | 0, 0 | r37, r40; r24 |
-| Scan chains | 16 core chains within one flop, one ring chain | 817 to 818 flops, ring chain 159, all 13,237 shifted, 94 spare flops apart | 817 to 818 flops, ring chain 159, all 13,233 shifted | `make scan-sim`, r38; r25 |
-| Cells | about 50,000 | 50,418 synthesized, 13,241 flops | 49,801 synthesized, 13,237 flops | synthesis r36; r23 |
-| Spare cells | 1 to 2% of the cells | 658 in 47 islands (1.3%) | none | r36 |
-| Decap | the clock nets' charge per edge at 35 mV | 140.0 pF at TT in 44,893 cells, 8,863.3 um2, 0.43 uW | none | r36, `make decap-cells` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | r37; r24 |
-| Coverage | 90% of lines and of branches | 99.3% and 98.6% | 99.3% and 98.6% | r37; r24 |
+| Target (specification) | Limit | Release 1.2 | Release 1.1 | Release 1.0 | Runs (1.2; 1.1; 1.0) |
+|---|---|---|---|---|---|
+| Core clock setup at SS, 5% OCV, 33 ps uncertainty | met at 1.111 ns | +113.4 ps (+288.9 at TT) | +120.3 ps (+288.9 at TT) | +141.5 ps (+281.9 at TT) | r44; r37; r24 |
+| Hold at FF, 8 ps uncertainty | met | +10.8 ps, both modes | +11.0 ps, both modes | +15.8 ps | r44; r37; r24 |
+| Scan shift, both modes timed | met | setup +883.2 ps, hold +10.8 ps | setup +882.7 ps, hold +11.0 ps | setup +912.1 ps | r44; r37; r24 |
+| Static IR drop, each rail | at most 3% | 1.29% (9.0 mV) at 103.5 mW | 1.29% (9.0 mV) at 103.5 mW | 1.29% (9.0 mV) at 103.3 mW | r44; r37; r24 |
+| Context delta sent / applied | at most 6 cycles | 6 / 6 | 6 / 6 | 6 / 6 | bench `workload`, r44; bench `workload`, r37; r24 |
+| Replay context | at most 2 cycles | 2 | 2 | 2 | bench `workload`, r44; bench `workload`, r37; r24 |
+| Filter query latency | at most 5 cycles | 4 | 4 | 4 | bench `workload`, r44; bench `workload`, r37; r24 |
+| Outline | at most 81,575.7 um2, kept from 1.0 | 81,575.7 um2; outline, pins, pin order, base layers, clock tree, M8, M9, V7, V8 frozen | 81,575.7 um2; outline, pins and pin order frozen | 81,575.7 um2 | r44; r37; r24 |
+| Filter SRAM-to-register cycle | 150 ps kept for the next change | 287.8 ps | 288.3 ps | 142.9 ps, reserve spent | r44 (`runs/r44_timing.rst`); r37 (`runs/r37_timing.rst`); r24 |
+| Log overflow at 768 live entries | none | 0 | 0 | 0 | bench `fill`, r44; bench `fill`; `make filter-rate` |
+| Starting utilization over the L | 52% | 51.79% (placement of 1.1) | 51.79% | 51.71% | r43 `make metal-checks`; `make measure-targets`, r38; r25 |
+| SLVT share | at most 35% of cells | 2.76% | 2.76% | 2.92% | r43 `make metal-checks`; `make measure-targets`, r38; r25 |
+| Port register skew, core clock | within 55.6 ps of the mean | 24.2 ps at SS, 22.5 ps at FF; sign-off 29.8 ps and 24.4 ps | 24.2 ps at SS, 22.5 ps at FF; sign-off arrival 254.5 ps at SS | 11.9 ps at SS, 12.1 ps at FF | r43 `make metal-checks`, r44; `make measure-targets`, r38; r25 |
+| Port register skew, ring clock | within 250 ps of the mean | 5.6 ps at SS, 3.0 ps at FF | 5.6 ps at SS, 3.0 ps at FF | 2.0 ps at SS, 2.3 ps at FF | r43 `make metal-checks`; `make measure-targets`, r38; r25 |
+| Clock slew at registers, TT | at most 60 ps | 25.7 ps | 25.7 ps | 25.4 ps | r44; r37; r24 |
+| Clock slew at SRAM clock pins, TT | the registers' 60 ps | as 1.1 (clock tree frozen) | 21.8 ps (28.1 ps at SS) | up to 176.5 ps (180.8 ps at SS) | r44 frozen; clock tree reports of r36 and r23 |
+| Routing layers | M1 to M7, M8 and M9 power only | met; masks M1 to M7 and V1 to V6 changed | met | met | r44, `runs/r43_masks.rst`; r37; r24 |
+| DRC markers, router violations | none | 0, 0 | 0, 0; seeds 1 to 6 also 0 markers | 0, 0 | r44; r37, r40; r24 |
+| Scan chains | 16 core chains within one flop, one ring chain | as 1.1, 13,237 shifted, 94 spare flops apart (2 of them used) | 817 to 818 flops, ring chain 159, all 13,237 shifted, 94 spare flops apart | 817 to 818 flops, ring chain 159, all 13,233 shifted | r43 `make metal-checks`; `make scan-sim`, r38; r25 |
+| Cells | about 50,000 | 50,241 synthesized from the patched RTL for the equivalence check; 13,243 registers | 50,418 synthesized, 13,241 flops | 49,801 synthesized, 13,237 flops | r44; synthesis r36; r23 |
+| Spare cells | 1 to 2% of the cells | 33 used in 6 islands, 625 free | 658 in 47 islands (1.3%) | none | r43; r36 |
+| Decap | the clock nets' charge per edge at 35 mV | as 1.1 (frozen) | 140.0 pF at TT in 44,893 cells, 8,863.3 um2, 0.43 uW | none | r44; r36, `make decap-cells` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | r44; r37; r24 |
+| Coverage | 90% of lines and of branches | 99.3% and 98.6% | 99.3% and 98.6% | 99.3% and 98.6% | r44; r37; r24 |
 
 The block is one level, so no flat timing across a hierarchy is needed, and
 the IR-drop limit is not shared with another level.
@@ -130,6 +146,40 @@ because the core reset clears every context bitmap for two edges or more
 
 ## Status
 
+Closed in release 1.2: the owner field of CPL_POSTED, CTX_RETIRE and
+CPL_CONFIRM (specification 18.1, interface 2.4 and 3.1), which removes the
+queue manager's first duty of release 1.1 (an own retire taken at the edge
+where `peer_fail` is first high, finding R5-4, run `owner_edge`) and the
+second for completions (DR-12 and DR-13, `owner_after_end`); REVISION at
+0x08 (R5-5, `revision`); the metal-only change on 33 spare cells with only
+the changed nets routed, the frozen table against release 1.1 and the
+equivalence with the patched RTL's synthesis (run r44); the port
+registers chosen by clock arrival with their hold delay from spare gates
+(DR-16, `runs/r44_port_registers.rst`); the mask list
+(`runs/r43_masks.rst`); the hand-off views in `views/shavano_mir_metal/`
+(abstract and pin order equal to release 1.1's); the review of release
+1.1's records (R5-1 clock power sources in specification 14, R5-2 port
+skew growth in `runs/port_skew_1_0_to_1_1.rst`, R5-3 pin order in
+specification 12.3).
+
+Open in release 1.2, each written in the documents named:
+
+- DR-14 rests on a duty of the queue manager: once it has written
+  FAILOVER_END, it presents no update of a context that it took over
+  before that write (specification 18.1). The two bits of the field leave
+  no room for a failover tag. `owner_refail` keeps the duty;
+  `owner_refail_broken`, which breaks it and loses a peer context, is a
+  demonstration outside the run list.
+- A first beat of a kind other than the three with bit 5 set is dropped
+  outside failover; the interface asks for 0 there (interface 3.1).
+- Scan does not reach the two new port registers, which are spare flops
+  outside the chains (specification 18.5).
+- Sign-off's mutant draw landed no mutant in the owner logic; the faults
+  planted by hand there were caught but were not run through sign-off's
+  mutant check (`runs/r44_release_1_2.rst`).
+- The open items of release 1.1 below, but the queue manager's duties,
+  hold for release 1.2 too.
+
 Closed in release 1.1: the specification (`doc/plan.rst`) with the
 CTX_RETIRE rule of section 6.1, spare cells (12.4), decap (13.1), clock
 trunks (14) and the epoch check in the RTL (17.4); the review table
@@ -143,7 +193,7 @@ in `views/shavano_mir/`) and the integration notes (`doc/integration.rst`,
 with the changes for the top); the project's own checks, each seen to
 fail on a bad input; the release record `runs/release_1_0_to_1_1.rst`.
 
-Open, each written in the documents named:
+Open in release 1.1, each written in the documents named:
 
 - E-1 is accepted by the requirement: a posted, unconfirmed context whose
   entry predates a retrain can see its completion reach the host twice
@@ -152,14 +202,15 @@ Open, each written in the documents named:
   of its own contexts that capture can take at or after the edge where
   `peer_fail` is first high, and no retire of a taken-over context after
   it writes FAILOVER_END (specification 6.1; a beat does not say whose
-  context it names).
+  context it names). Release 1.2 closes both for a queue manager that
+  names the owner.
 - Hand-made faults in the update queue's tag compare survive the bench,
   because that compare only decides queries in the window that section 7.2
   leaves free.
-- One mutant survives: the queue-pointer bank's write enable stuck at 1. A
-  pointer record is read only during a walk, which ends only with
-  FAILOVER_END or a core reset, and both clear the record's written bit, so
-  no port or register can differ.
+- One mutant survives, in both releases: the queue-pointer bank's write
+  enable stuck at 1. A pointer record is read only during a walk, which
+  ends only with FAILOVER_END or a core reset, and both clear the record's
+  written bit, so no port or register can differ.
 - Sign-off's DRC checks a sample of the die's 10 um windows in a run; with
   the seeds of `make drc-seeds` at least 371 of the 861 windows were
   checked in all (43.1%, run r40, `runs/r40_drc_seeds.rst`), not every
@@ -182,13 +233,17 @@ listed in `tools/README.rst`, which also says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` (runs `make ci`) | bench, coverage and mutants, synthesis, placement, equivalence, early sign-off, floorplan, SRAM supply vias, scan and reset checks |
+| `.ci/run` (runs `make ci`) | bench, coverage and mutants of both releases, synthesis, placement, equivalence, early sign-off, floorplan, SRAM supply vias, scan and reset checks |
 | `make bench` | sign-off lock, design and bench checks |
 | `make sim` | every bench run in the simulator |
 | `make place`, `make route`, `make gds`, `make eco` | layout stages, each restarting from the last stage whose inputs changed |
-| `make handoff` | GDS, netlists, SPEF, SDC, abstract, Liberty and pin order in `build/handoff/shavano_mir/` |
-| `make signoff` | rebuilds the database and its views, runs the full sign-off and the project's own checks |
+| `make handoff` | GDS, netlists, SPEF, SDC, abstract, Liberty and pin order of both releases in `build/handoff/shavano_mir/` (1.1) and `build/handoff/shavano_mir_metal/` (1.2) |
+| `make signoff` | rebuilds both databases and their views, runs the full sign-off of both releases and the project's own checks |
 | `make release-1.0` | rebuilds release 1.0's two databases from its commit and compares them with the release |
+| `make metal-eco`, `make metal-synth` | release 1.2: the metal-only change on release 1.1's routed database, and the synthesis of the patched RTL for the equivalence check |
+| `make release-1.1-check` | release 1.1's routed DEF against its committed checksum (run r36) |
+| `make metal-checks`, `make bench-metal-ci` | the project's own checks and the sign-off bench, coverage and mutants on release 1.2 |
+| `make metal-records`, `make picture-metal-eco`, `make picture-layout` | records of release 1.2 (spare cells, masks, port registers) and its pictures, and the routed layout picture |
 | `make drc-seeds`, `make drc-windows` | sign-off's DRC with further seeds, and the windows checked in all |
 | `make decap-cells` | capacitance and leakage of the kit's decap cells |
 | `make measure-targets`, `make scan-sim`, `make xcheck`, `make check-floorplan`, `make macro-vias`, `make check-views`, `make decap-cells`, `make drc-windows` | the project's own checks; each has a `-bad` twin on a planted fault, but for `macro-vias`, which was seen to fail on an earlier floorplan |
@@ -196,6 +251,7 @@ listed in `tools/README.rst`, which also says which tool runs each step.
 | `make model` | Murphi models of the link (about 8 minutes) |
 
 The RTL is in `rtl/`, the testbench in `tb/`, the reference and protocol
-models in `model/`, constraints in `constraints/`, layout scripts in
+models in `model/`, release 1.2's patches and change list in `eco/`,
+constraints in `constraints/`, layout scripts in
 `flow/`, the project's own checks in `scripts/` and `tests/`, committed
 hand-off views in `views/` and run records in `runs/`.
