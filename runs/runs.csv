@@ -45,3 +45,4 @@ r43,inverter pair first at cap_data[5:4]; owner runs in the last bench group,eco
 r44,full sign-off of r43 with --record after the bench fix (build folder),sign-off,113.4,0.0,10.8,0,0,,SIGNOFF PASS: 30 passed; frozen 10/10 (cells added/removed/resized/moved 0; nets rerouted 64); equivalence 13243/13243 registers; mutants 29/30 and 20/20; coverage 99.28% and 98.59%; drop 1.29% at 103.5 mW; port skew 24.4/29.8 ps FF/SS; CI 11/11 in a clone (e830d3a)
 r45,make signoff from a clean checkout of 7ead4a7 with an empty build folder,sign-off,113.4,0.0,10.8,0,0,,SIGNOFF PASS for shavano_mir (31) and shavano_mir_metal_eco (31) with lock record frozen and rebuilt compared; release 1.1 DEF bit-identical to r36 (make release-1.1-check) and release 1.2 DEF to r43; own checks pass on both (measure 8/8 each; scan 17 chains 13237 shifted; xcheck; floorplan; macro vias; check_views)
 r47,make metal-drc-seeds: sign-off DRC with seeds 1 to 3 on the r43 database,sign-off,,,,,,,every seed passed with 0 markers; with r44 at least 305 of 861 windows checked; the changed nets' wires cross 66 windows and at least 44 of them were checked (make metal-drc-windows)
+r46,signoff run --release of shavano_mir_metal_eco on the build of r45 (commit 7ead4a7),sign-off,113.4,0.0,10.8,0,0,,SIGNOFF PASS at the release bars: 31 passed; nothing pending (a first attempt stopped when the disk filled and was run again)

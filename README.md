@@ -45,7 +45,9 @@ release-1.1-check`) and release 1.2's bit-identically to run r43, and gave
 `SIGNOFF PASS` for both configurations (31 checks each, with lock, record,
 frozen and rebuilt views compared), with every project check passing on
 both databases. Run r46, `signoff run --release` of release 1.2's
-configuration on that build, @R46@. Release 1.1's own configuration
+configuration on that build, passes at the release bars (31 passed, nothing
+pending). The commits after 7ead4a7 add the DRC-window record targets,
+records and documents only. Release 1.1's own configuration
 changed only in that the unread-input allowance of `cap_data[5:4]` moved
 into it from the shared file; its release-bar run is r39. The figures
 below come from run r44, the full sign-off of the database of run r43,
