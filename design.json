@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.111,
-      "target_ns": 1.111
+      "period_ns": 0.909,
+      "target_ns": 0.909
     },
     {
       "port": "ring_clk",
@@ -77,7 +77,7 @@
       "+test=fill+secded",
       "+test=inject_rearm",
       "+test=reset_edge+reset_access",
-      "+test=directed"
+      "+test=directed+owner_field+owner_edge+owner_after_end+owner_refail+revision"
     ]
   },
   "spec": "doc/plan.rst",

@@ -67,6 +67,15 @@ module mir_capture
     beat_q <= cap_data;
   end
 
+  // The owner field of the beat, bits 5:4 (interface 3.1), in registers of
+  // their own on the ungated clock. They hold the beat taken at the last
+  // edge, so they hold the beat in beat_q whenever beat_in is high.
+  logic [1:0] owner_q;
+
+  always_ff @(posedge clk) begin
+    owner_q <= cap_data[5:4];
+  end
+
   assign beat_in   = beat_valid_q && beat_ready_q;
   assign cap_ready = cap_ready_q && out_enable;
 
@@ -97,10 +106,18 @@ module mir_capture
     assign entry[i] = data_q;
   end
 
-  // Each entry is marked with the failover state that starts as it is
-  // written. Held marks clear when failover starts, so a retire left from the
-  // last failover is dropped in the next one instead of being applied.
+  // Each entry is marked as it is written: a CTX_RETIRE, CPL_POSTED or
+  // CPL_CONFIRM that names a taken-over context in its owner field is
+  // marked, one that names an own context is not, and a CTX_RETIRE with no
+  // owner named is marked with the failover state that starts as it is
+  // written (the rule of release 1.1). Beats of other kinds carry 0 in bits
+  // 5:4, and among the known kinds only CTX_RETIRE has bits 0 and 2 set.
+  // Held marks clear when failover starts, so a retire left from the last
+  // failover is dropped in the next one instead of being applied.
   logic [DEPTH-1:0] in_failover_q;
+  logic             mark_in;
+
+  assign mark_in = owner_q[1] || (!owner_q[0] && beat_q[0] && beat_q[2] && fo_active_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -108,7 +125,7 @@ module mir_capture
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
         if (beat_in && wr_ptr_q == 2'(i)) begin
-          in_failover_q[i] <= fo_active_next;
+          in_failover_q[i] <= mark_in;
         end else if (fo_active_next && !fo_active) begin
           in_failover_q[i] <= 1'b0;
         end
@@ -143,7 +160,11 @@ module mir_capture
                       (head_kind == UPD_CTX_RETIRE) || (head_kind == UPD_CPL_CONFIRM);
   assign head_good  = kind_known && !(has_index && 32'(head_index) >= CTX_ENTRIES);
   assign is_retire  = (head_kind == UPD_CTX_RETIRE);
-  assign taken_over = is_retire && in_failover_q[rd_ptr_q];
+  // A marked CTX_RETIRE is taken over: applied in failover and dropped
+  // outside it. Any other marked update names a taken-over context and is
+  // dropped in every state: outside failover it is taken as taken over, and
+  // in failover as an update of another kind.
+  assign taken_over = (is_retire || !fo_active) && in_failover_q[rd_ptr_q];
 
   // a two-beat update waits until both beats are held
   assign head_ready = two_beat ? (count_q >= 3'd2) : (count_q != 3'd0);

@@ -89,9 +89,19 @@ package mir_pkg;
   localparam logic [7:0] REG_EPOCH        = 8'h05;
   localparam logic [7:0] REG_ERR_INJECT   = 8'h06;
   localparam logic [7:0] REG_SCRATCH      = 8'h07;
+  localparam logic [7:0] REG_REVISION     = 8'h08;
   localparam logic [7:0] REG_COUNT_BASE   = 8'h10;
 
   localparam logic [31:0] ID_VALUE = 32'h4D49_5201;
+
+  // Release 1.2 answers REVISION with its major and minor number. Releases
+  // 1.0 and 1.1 have no register at that address and answer status 3.
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0102;
+
+  // Owner field of CPL_POSTED, CTX_RETIRE and CPL_CONFIRM beats, bits 5:4
+  localparam logic [1:0] OWNER_UNNAMED    = 2'd0;
+  localparam logic [1:0] OWNER_OWN        = 2'd1;
+  localparam logic [1:0] OWNER_TAKEN_OVER = 2'd2;
 
   // event counters, in register order from REG_COUNT_BASE
   localparam int EV_FLIT_SENT       = 0;

@@ -95,7 +95,7 @@ module mir_regs_core
   logic writable;
 
   assign count_address = address[7:4] == REG_COUNT_BASE[7:4];
-  assign mapped        = address[7:3] == 5'd0 || count_address;
+  assign mapped        = address[7:3] == 5'd0 || count_address || address == REG_REVISION;
   assign writable      = address == REG_CTRL || address == REG_RETX_TIMEOUT ||
                          address == REG_DRAIN_TIME || address == REG_ERR_INJECT ||
                          address == REG_SCRATCH;
@@ -242,6 +242,7 @@ module mir_regs_core
         REG_ERR_INJECT:   read_value = {cfg_err_arm, cfg_err_double, 5'd0, cfg_err_pos_b,
                                         7'd0, cfg_err_pos_a};
         REG_SCRATCH:      read_value = scratch;
+        REG_REVISION:     read_value = REVISION_VALUE;
         default:          read_value = 32'd0;
       endcase
     end

@@ -2,32 +2,34 @@
 # shavano_mir_common.toml : modes, macros, supplies, ports and crossings
 # ============================================================================
 #
-# Shared by the signed-off design and its late change, which differ only in
-# their sources, layout files and frozen start.
+# Shared by release 1.1, its metal-only change (release 1.2) and the
+# 1,100 MHz grade. Each configuration names the folder of its sources in
+# [vars] src: the project's root for the grade, and the release's own
+# sources, taken from its commit into the build folder, for 1.1 and 1.2.
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/shavano_mir_func.sdc"]
+sdc  = ["$src/constraints/shavano_mir_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shavano_mir_shift.sdc"]
+sdc  = ["$src/constraints/shavano_mir_shift.sdc"]
 
 [[macro]]
 name  = "fakeram_256x128"
-model = ["tb/sram/fakeram_256x128.sv"]
+model = ["$src/tb/sram/fakeram_256x128.sv"]
 
 [[macro]]
 name  = "fakeram7_128x64"
-model = ["tb/sram/fakeram7_128x64.sv"]
+model = ["$src/tb/sram/fakeram7_128x64.sv"]
 
 [[macro]]
 name  = "fakeram7_64x256"
-model = ["tb/sram/fakeram7_64x256.sv"]
+model = ["$src/tb/sram/fakeram7_64x256.sv"]
 
 [[macro]]
 name  = "fakeram7_256x34"
-model = ["tb/sram/fakeram7_256x34.sv"]
+model = ["$src/tb/sram/fakeram7_256x34.sv"]
 
 # Supply bumps are 16 um pads on a 50 um grid for each rail, VDD centred at
 # (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um, none over the

@@ -50,6 +50,7 @@ module tb_peer
   bit  measure                  = 0;
 
   int     errors   = 0;
+  int     printed  = 0;
   int     timeouts = 0;
   longint cycle    = 0;
   bit     trace    = 0;
@@ -58,7 +59,7 @@ module tb_peer
 
   function automatic void fail(string text);
     errors++;
-    if (errors <= 40) $display("BENCH ERROR peer cycle %0d: %s", cycle, text);
+    if (printed++ < 40) $display("BENCH ERROR peer cycle %0d: %s", cycle, text);
   endfunction
 
   function automatic bit chance(int permille);

@@ -40,15 +40,16 @@ module tb_queue_manager
     return permille >= 1000 || int'($urandom_range(999)) < permille;
   endfunction
 
-  // Bits that no field names may carry anything
+  // Bits that no field names may carry anything, except bits 5:4, which
+  // hold the owner of a completion update and stay 0 in every other beat.
   function automatic logic [255:0] noise(update_t update, int index);
     logic [255:0] mask;
     mask = '0;
     if (!garbage) return '0;
     if (index == 1) begin
-      mask[15:0] = '1;
+      mask[15:6] = '1;
+      mask[3:0]  = '1;
     end else begin
-      mask[5:4] = '1;
       case (update.kind)
         KIND_CTX_WRITE: ;
         KIND_RSV_WRITE: mask[127:12] = '1;
@@ -64,13 +65,47 @@ module tb_queue_manager
   endfunction
 
   function automatic logic [255:0] beat_word(update_t update, int index);
-    if (update.kind == 4'd0 || update.kind > KIND_CPL_CONFIRM) return {update.data[251:0], update.kind};
+    if (update.kind == 4'd0 || update.kind > KIND_CPL_CONFIRM) return {update.data[251:2], 2'b00, update.kind};
     return capture_beat(update, index) | noise(update, index);
   endfunction
 
   function automatic int beats_of(update_t update);
     if (update.kind == 4'd0 || update.kind > KIND_CPL_CONFIRM) return 1;
     return beat_count(update.kind);
+  endfunction
+
+  // ==========================================================================
+  // Takeover duty
+  // ==========================================================================
+
+  // Keys of the commands taken over since the last FAILOVER_END write, and
+  // of those taken over before it. An update of a stale key is withheld, so
+  // that a new failover can never take it as one of its own. Runs that show
+  // what the engine does with such an update clear keep_duty.
+  bit          keep_duty = 1;
+  bit          taken_keys [logic [22:0]];
+  bit          stale_keys [logic [22:0]];
+  update_t     withheld [$];
+
+  function automatic void take_over(logic [22:0] key);
+    taken_keys[key] = 1;
+    stale_keys.delete(key);
+  endfunction
+
+  function automatic void end_written();
+    foreach (taken_keys[key]) stale_keys[key] = 1;
+    taken_keys.delete();
+  endfunction
+
+  function automatic void duty_clear();
+    keep_duty = 1;
+    taken_keys.delete();
+    stale_keys.delete();
+    withheld.delete();
+  endfunction
+
+  function automatic bit stale(update_t update);
+    return keep_duty && is_completion_kind(update.kind) && stale_keys.exists({update.qid, update.cid});
   endfunction
 
   initial begin
@@ -99,6 +134,11 @@ module tb_queue_manager
         beat = 0;
         void'(capture_queue.pop_front());
       end
+    end
+    // A word already presented stays until taken, so only a fresh head of a
+    // stale key is withheld.
+    while (capture_queue.size() > 0 && beat == 0 && !(cap_valid === 1'b1 && cap_ready !== 1'b1) && stale(capture_queue[0])) begin
+      withheld.push_back(capture_queue.pop_front());
     end
     if (capture_queue.size() > 0 && (cap_valid === 1'b1 && cap_ready !== 1'b1 ? 1'b1 : chance(capture_permille))) begin
       if (!(cap_valid === 1'b1 && cap_ready !== 1'b1) || reset_seen) cap_data <= beat_word(capture_queue[0], beat);

@@ -22,6 +22,7 @@ module tb_ring_master
   ring_result_t  results [$];
   int       completed = 0;
   int       errors = 0;
+  int       printed = 0;
   longint   ring_cycle = 0;
   int       pass_permille = 0;
   int       timeout_cycles = 400;
@@ -55,7 +56,7 @@ module tb_ring_master
 
   function automatic void fail(string text);
     errors++;
-    if (errors <= 40) $display("BENCH ERROR ring cycle %0d: %s", ring_cycle, text);
+    if (printed++ < 40) $display("BENCH ERROR ring cycle %0d: %s", ring_cycle, text);
   endfunction
 
   // ==========================================================================

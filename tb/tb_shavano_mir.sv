@@ -206,12 +206,13 @@ module tb_shavano_mir;
   // ==========================================================================
 
   int     errors = 0;
+  int     printed = 0;
   longint cycle = 0;
   string  test = "workload";
 
   function automatic void fail(string text);
     errors++;
-    if (errors <= 40) $display("BENCH ERROR bench cycle %0d: %s", cycle, text);
+    if (printed++ < 40) $display("BENCH ERROR bench cycle %0d: %s", cycle, text);
   endfunction
 
   function automatic int total_errors();
@@ -475,6 +476,7 @@ module tb_shavano_mir;
     u_qm.capture_permille = 1000;
     u_qm.replay_permille  = 1000;
     u_qm.query_permille   = 1000;
+    u_qm.duty_clear();
     u_ring.pass_permille  = 0;
     u_ring.requests.delete();
     u_peer.latency                  = 2;
@@ -588,6 +590,7 @@ module tb_shavano_mir;
     u_ref.failover_end_request();
     cycles(u_peer.latency + 4);
     ring_write(8'h01, 32'h1);
+    u_qm.end_written();
     cycles(4);
     u_peer.enabled = peer_was_enabled;
     cycles(20);
@@ -629,6 +632,7 @@ module tb_shavano_mir;
   `include "tb_retire_windows.svh"
   `include "tb_confirm_reset.svh"
   `include "tb_epoch_wrap.svh"
+  `include "tb_owner_tests.svh"
 
   // ==========================================================================
   // Run selection, watchdog and verdict
@@ -659,8 +663,14 @@ module tb_shavano_mir;
     $finish;
   end
 
+  // Every run of a group prints up to 40 error lines of each checker, so
+  // that a run late in the group still shows its own failures.
   task automatic run_test(string name);
     $display("run %s", name);
+    printed        = 0;
+    u_ref.printed  = 0;
+    u_peer.printed = 0;
+    u_ring.printed = 0;
     case (name)
       "workload":         run_workload();
       "link_errors":      run_link_errors();
@@ -685,6 +695,13 @@ module tb_shavano_mir;
       "retire_windows":   run_retire_windows();
       "confirm_reset":    run_confirm_reset();
       "epoch_wrap":       run_epoch_wrap();
+      "owner_field":      run_owner_field();
+      "owner_edge":       run_owner_edge();
+      "owner_after_end":  run_owner_after_end();
+      "owner_refail":     run_owner_refail(0);
+      "owner_refail_broken":
+                          run_owner_refail(1);
+      "revision":         run_revision();
       "epoch", "epoch_log", "epoch_edge", "epoch_queue", "epoch_stash",
       "epoch_failover", "epoch_retire", "epoch_stream":
                           run_epoch(name);

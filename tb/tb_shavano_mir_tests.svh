@@ -219,7 +219,7 @@
     ring_write(8'h02, 32'h1);
     ring_write(8'h05, 32'h1);
     ring_write(8'h13, 32'h1);
-    ring_read(8'h08, value);
+    ring_read(8'h09, value);
     ring_read(8'h0F, value);
     ring_read(8'h20, value);
     ring_read(8'hFF, value);

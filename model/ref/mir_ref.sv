@@ -45,6 +45,7 @@ module mir_ref
   // ==========================================================================
 
   int      errors = 0;
+  int      printed = 0;
   longint  cycle = 0;
   int      release_edges = 0;
   int      ring_release_edges = 0;
@@ -52,7 +53,7 @@ module mir_ref
 
   function automatic void fail(string text);
     errors++;
-    if (errors <= 40) $display("BENCH ERROR model cycle %0d: %s", cycle, text);
+    if (printed++ < 40) $display("BENCH ERROR model cycle %0d: %s", cycle, text);
   endfunction
 
   // ==========================================================================
@@ -80,6 +81,8 @@ module mir_ref
   // ==========================================================================
   // Registers and counters
   // ==========================================================================
+
+  localparam logic [31:0] REVISION = 32'h0000_0102;
 
   logic [15:0] cfg_retx_timeout = 16'd1024;
   logic [15:0] cfg_drain_time   = 16'd256;
@@ -319,6 +322,15 @@ module mir_ref
   bit      optional_taken = 0;
   int      optional_delivered = 0;
 
+  // Captured updates that name a taken-over context, which never reach the
+  // peer. They are kept only to name such an update if the peer gets one.
+  update_t taken_captured [$];
+
+  function automatic bit taken_was_captured(update_t update);
+    foreach (taken_captured[i]) if (update_clean(taken_captured[i]) == update) return 1;
+    return 0;
+  endfunction
+
   function automatic void peer_restarted();
     redeliver_from = 0;
   endfunction
@@ -341,11 +353,15 @@ module mir_ref
     end
     while (expected_updates.size() > 0 && expected_updates[0].optional &&
            update_clean(expected_updates[0].update) != update) begin
-      if (optional_taken && expected_updates[0].update.kind != KIND_CTX_RETIRE) begin
+      if (optional_taken && (expected_updates[0].update.kind != KIND_CTX_RETIRE || owner_own(expected_updates[0].update))) begin
         fail($sformatf("%s, captured as failover ended, was lost behind a later beat that reached the peer",
                        update_text(expected_updates[0].update)));
       end
       void'(expected_updates.pop_front());
+    end
+    if ((expected_updates.size() == 0 || update_clean(expected_updates[0].update) != update) && taken_was_captured(update)) begin
+      fail($sformatf("peer received %s, which the queue manager captured for a taken-over context", update_text(update)));
+      return;
     end
     if (expected_updates.size() == 0) begin
       fail($sformatf("peer received %s that the queue manager never captured", update_text(update)));
@@ -380,10 +396,12 @@ module mir_ref
   // A beat still in capture when failover ends reaches the peer after the
   // SYNC exchange, so it belongs to the generation that the end starts. A
   // CTX_RETIRE known to be taken in failover is dropped instead, and one
-  // taken as failover ends may go either way.
+  // taken as failover ends may go either way. An update that names its owner
+  // goes as its owner gives, whatever the edge.
   function automatic void expect_after_end(update_t update, bit optional);
     expected_t entry;
-    if (update.kind == KIND_CTX_RETIRE && !optional) return;
+    if (owner_taken(update)) return;
+    if (update.kind == KIND_CTX_RETIRE && !owner_own(update) && !optional) return;
     entry.update     = update;
     entry.generation = generation + 1;
     entry.stamp      = cycle;
@@ -781,7 +799,7 @@ module mir_ref
   // ==========================================================================
 
   function automatic bit register_known(logic [7:0] address);
-    return address <= 8'h07 || (address >= 8'h10 && address <= 8'h1F);
+    return address <= 8'h08 || (address >= 8'h10 && address <= 8'h1F);
   endfunction
 
   function automatic bit register_writable(logic [7:0] address);
@@ -859,6 +877,7 @@ module mir_ref
         cfg_scratch    = want_data;
         scratch_either = 0;
       end
+      8'h08: want_data = REVISION;
       default: begin
         known_data = count_exact[address - 8'h10];
         want_data  = count[address - 8'h10];
@@ -1081,17 +1100,27 @@ module mir_ref
       return;
     end
     if (fo_end_pending && !end_capture_ok) fail("bench captured a beat while FAILOVER_END was in flight");
+
+    // An update of a taken-over context never reaches the peer, and only its
+    // retire, taken in failover, changes the mirror. One of an own context
+    // goes as an update of another kind.
+    if (owner_taken(update)) begin
+      taken_captured.push_back(update);
+      if (taken_captured.size() > 200) void'(taken_captured.pop_front());
+      if (fo == FO_NORMAL || update.kind != KIND_CTX_RETIRE) return;
+    end
+
     // A retire taken as failover ends is applied, dropped or, once failover
     // has ended, sent. The end's clear takes its key, and queries from the
     // request on may answer not duplicate, so the log is left to the clear.
     if (fo_end_pending && end_capture_ok && fo != FO_NORMAL) begin
       expect_after_end(update, 1);
-      if (update.kind == KIND_CTX_RETIRE && walk_built) walk_optional_context(update.index);
+      if (update.kind == KIND_CTX_RETIRE && !owner_own(update) && walk_built) walk_optional_context(update.index);
       return;
     end
     if (fo != FO_NORMAL) begin
-      if (update.kind == KIND_CTX_RETIRE) begin
-        if (cycle - fo_entry_cycle < 12 && !near_fail_ok) fail("bench captured a retire within 12 edges of peer_fail");
+      if (update.kind == KIND_CTX_RETIRE && !owner_own(update)) begin
+        if (cycle - fo_entry_cycle < 12 && !near_fail_ok && !owner_taken(update)) fail("bench captured a retire within 12 edges of peer_fail");
         ctx_valid[update.index]     = 0;
         ctx_posted[update.index]    = 0;
         ctx_confirmed[update.index] = 0;
@@ -1124,6 +1153,7 @@ module mir_ref
         update.data[63:0] = beat0[255:192];
       end
       default: begin
+        update.owner = beat0[5:4];
         update.index = beat0[15:6];
         update.qid   = beat0[22:16];
         update.cid   = beat0[47:32];

@@ -17,6 +17,10 @@ package mir_ref_pkg;
   localparam logic [3:0] KIND_CTX_RETIRE  = 4'd5;
   localparam logic [3:0] KIND_CPL_CONFIRM = 4'd6;
 
+  localparam logic [1:0] OWNER_NONE  = 2'd0;
+  localparam logic [1:0] OWNER_OWN   = 2'd1;
+  localparam logic [1:0] OWNER_TAKEN = 2'd2;
+
   localparam logic [3:0] FLIT_SYNC        = 4'd0;
   localparam logic [3:0] FLIT_CTX0        = 4'd1;
   localparam logic [3:0] FLIT_RSV0        = 4'd7;
@@ -33,8 +37,11 @@ package mir_ref_pkg;
 
   // One update of either side. The index field holds the context index, the
   // reservation index or the queue, and data holds 480, 256 or 64 bits.
+  // Owner is the field of a capture beat of a completion kind. Flits carry
+  // no owner, so it is 0 in every update that the peer delivers.
   typedef struct packed {
     logic [3:0]   kind;
+    logic [1:0]   owner;
     logic [9:0]   index;
     logic [6:0]   qid;
     logic [15:0]  cid;
@@ -57,6 +64,15 @@ package mir_ref_pkg;
     return kind == KIND_CPL_POSTED || kind == KIND_CTX_RETIRE || kind == KIND_CPL_CONFIRM;
   endfunction
 
+  function automatic bit owner_own(update_t update);
+    return is_completion_kind(update.kind) && update.owner == OWNER_OWN;
+  endfunction
+
+  // Owner 3 is handled as 2
+  function automatic bit owner_taken(update_t update);
+    return is_completion_kind(update.kind) && update.owner[1];
+  endfunction
+
   function automatic bit is_paced_flit(logic [3:0] flit_kind);
     return flit_kind == FLIT_CPL_POSTED || flit_kind == FLIT_CTX_RETIRE;
   endfunction
@@ -66,13 +82,15 @@ package mir_ref_pkg;
   endfunction
 
   function automatic string update_text(update_t update);
+    string owner;
+    owner = update.owner != OWNER_NONE && is_completion_kind(update.kind) ? $sformatf(" owner=%0d", update.owner) : "";
     case (update.kind)
       KIND_CTX_WRITE:   return $sformatf("CTX_WRITE idx=%0d data[31:0]=%08h", update.index, update.data[31:0]);
       KIND_RSV_WRITE:   return $sformatf("RSV_WRITE idx=%0d data[31:0]=%08h", update.index, update.data[31:0]);
       KIND_QP_WRITE:    return $sformatf("QP_WRITE q=%0d ptr=%016h", update.index, update.data[63:0]);
-      KIND_CPL_POSTED:  return $sformatf("CPL_POSTED idx=%0d qid=%0d cid=%04h", update.index, update.qid, update.cid);
-      KIND_CTX_RETIRE:  return $sformatf("CTX_RETIRE idx=%0d qid=%0d cid=%04h", update.index, update.qid, update.cid);
-      KIND_CPL_CONFIRM: return $sformatf("CPL_CONFIRM idx=%0d qid=%0d cid=%04h", update.index, update.qid, update.cid);
+      KIND_CPL_POSTED:  return $sformatf("CPL_POSTED idx=%0d qid=%0d cid=%04h%s", update.index, update.qid, update.cid, owner);
+      KIND_CTX_RETIRE:  return $sformatf("CTX_RETIRE idx=%0d qid=%0d cid=%04h%s", update.index, update.qid, update.cid, owner);
+      KIND_CPL_CONFIRM: return $sformatf("CPL_CONFIRM idx=%0d qid=%0d cid=%04h%s", update.index, update.qid, update.cid, owner);
       default:          return $sformatf("kind %0d", update.kind);
     endcase
   endfunction
@@ -201,6 +219,7 @@ package mir_ref_pkg;
         word[255:192] = update.data[63:0];
       end
       default: begin
+        word[5:4]   = update.owner;
         word[15:6]  = update.index;
         word[22:16] = update.qid;
         word[47:32] = update.cid;
