@@ -4,12 +4,13 @@
 
 DESIGN   := shavano_mir
 BUILD    := build
-CONFIG   := signoff/$(DESIGN).toml
+CONFIG   := signoff/$(DESIGN)_1100.toml
 THREADS  ?= 8
 RTL      := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all lint bench bench-ci early ci signoff clean filter-rate release-1.0 decap-cells decap-cells-bad drc-seeds drc-windows drc-windows-bad \
-        timing-excerpt timing-excerpt-bad picture-units picture-clock-tree handoff metal-checks picture-metal-eco bench-metal-ci release-1.1-check metal-records metal-drc-seeds metal-drc-windows
+.PHONY: all lint bench bench-ci early ci signoff clean filter-rate release-1.0 release-1.1 release-1.2 decap-cells decap-cells-bad \
+        drc-seeds drc-windows drc-windows-bad timing-excerpt timing-excerpt-bad picture-units picture-clock-tree handoff \
+        picture-metal-eco metal-records metal-drc-seeds metal-drc-windows
 
 all: lint sim
 
@@ -21,7 +22,6 @@ include tools/sim.mk
 include tools/flow.mk
 include tools/handoff.mk
 include tools/checks.mk
-include tools/metal_eco.mk
 include scripts/measure_targets.mk
 include scripts/pictures.mk
 include model/model.mk
@@ -45,17 +45,15 @@ filter-rate:
 	python3 model/filter/filter_rate.py
 
 # ----------------------------------------------------------------------------
-# Hand-off views of the signed-off and the ECO database
+# Hand-off views of this checkout's database
 # ----------------------------------------------------------------------------
 
-# Release 1.1 is the routed database of run r36, release 1.2 its metal-only
-# change of run r43.
-METAL_CONFIG := signoff/$(DESIGN)_metal_eco.toml
-METAL_RUN    ?= r43
+# The views of releases 1.1 and 1.2 are built in their own trees. The grade
+# has no recorded run yet, so its manifest names GRADE_RUN.
+GRADE_RUN ?= unrecorded
 
-handoff: eco metal-eco metal-synth
-	$(MAKE) --no-print-directory -j3 handoff-views HANDOFF_STAGE=$(ECO_DIR)
-	$(MAKE) --no-print-directory -j3 handoff-views HANDOFF_STAGE=$(METAL_FINAL_DIR) HANDOFF_RUN=$(METAL_RUN)
+handoff: eco
+	$(MAKE) --no-print-directory -j3 handoff-views HANDOFF_STAGE=$(ECO_DIR) HANDOFF_RUN=$(GRADE_RUN)
 
 # ----------------------------------------------------------------------------
 # Decap cells: capacitance and leakage from the kit's netlists
@@ -91,14 +89,54 @@ release-1.0:
 	@echo "release-1.0: both databases match the release"
 
 # ----------------------------------------------------------------------------
-# Release 1.1: its routed database against the release
+# Releases 1.1 and 1.2: databases and views rebuilt from the release commits
 # ----------------------------------------------------------------------------
 
-# Release 1.2 is made on release 1.1's routed database, which must come out
-# of the committed files bit-identical to run r36.
-release-1.1-check: eco
-	cd $(BUILD) && sha256sum -c $(CURDIR)/views/shavano_mir/def.sha256
-	@echo "release-1.1-check: the routed DEF matches release 1.1"
+# Each release is taken from its commit into build/release_<N>/src and built
+# there by its own make files, with its hand-off views, and its routed DEF
+# must match the committed checksum. The sources are taken again only when
+# they differ from the commit, so a second call finds the stages up to date.
+RELEASE_1_1        := 2c5d0f0
+RELEASE_1_1_DIR    := $(BUILD)/release_1.1
+RELEASE_1_1_CONFIG := signoff/$(DESIGN).toml
+RELEASE_1_2        := bba3681
+RELEASE_1_2_DIR    := $(BUILD)/release_1.2
+METAL_CONFIG       := signoff/$(DESIGN)_metal_eco.toml
+
+# The router repeats its result at eight threads only. DIE_HEIGHT is
+# cleared because this checkout exports its own, which a release's config.mk
+# would take. The sub-makes are called through variables, so that make -n
+# prints the sign-off runs of the signoff target rather than starting them.
+RELEASE_1_1_MAKE = env -u DIE_HEIGHT $(MAKE) --no-print-directory -C $(RELEASE_1_1_DIR)/src FLOW_THREADS=8
+RELEASE_1_2_MAKE = env -u DIE_HEIGHT $(MAKE) --no-print-directory -C $(RELEASE_1_2_DIR)/src FLOW_THREADS=8
+
+release-1.1:
+	python3 scripts/release_source $(RELEASE_1_1) $(RELEASE_1_1_DIR)/src design.json
+	$(RELEASE_1_1_MAKE) eco handoff
+	cd $(RELEASE_1_1_DIR)/build && sha256sum -c $(CURDIR)/views/$(DESIGN)/def.sha256
+	@echo "release-1.1: the routed DEF matches the release"
+
+# Release 1.2 builds release 1.1's database again in its own tree and makes
+# the metal-only change on it, so both DEFs there are checked. Its design
+# description is the patched copy of the sources, which the build writes.
+#
+# The final stage of release 1.2 copies the routed DEF with that file's
+# date, which is older than the stage's stamp, so its own make files redo
+# the stage and the views on every call. The build is therefore skipped
+# while the sources and the built files still hash as in built.sha.
+RELEASE_1_2_BUILT = $(RELEASE_1_2_DIR)/src.sha $(RELEASE_1_2_DIR)/design.json \
+                    $(addprefix $(RELEASE_1_2_DIR)/build/,$(DESIGN)/eco/$(DESIGN).def $(DESIGN)_metal/synth/$(DESIGN).v \
+                      $(DESIGN)_metal/final/$(DESIGN).def $(DESIGN)_metal/final/$(DESIGN).gds) \
+                    $(RELEASE_1_2_DIR)/build/handoff/$(DESIGN)_metal/*.*
+
+release-1.2:
+	python3 scripts/release_source $(RELEASE_1_2) $(RELEASE_1_2_DIR)/src
+	sha256sum --quiet -c $(RELEASE_1_2_DIR)/built.sha 2> /dev/null \
+	  || $(RELEASE_1_2_MAKE) eco metal-source metal-synth metal-eco handoff
+	python3 scripts/release_source $(RELEASE_1_2) $(RELEASE_1_2_DIR)/src build/$(DESIGN)_metal/src/design.json
+	cd $(RELEASE_1_2_DIR)/build && sha256sum -c $(CURDIR)/views/$(DESIGN)/def.sha256 $(CURDIR)/views/$(DESIGN)_metal/def.sha256
+	sha256sum $(RELEASE_1_2_BUILT) > $(RELEASE_1_2_DIR)/built.sha
+	@echo "release-1.2: both routed DEFs match the releases"
 
 # ----------------------------------------------------------------------------
 # Run records: timing excerpts of a sign-off run and layout pictures
@@ -132,14 +170,14 @@ picture-clock-tree: $(PICTURE_DEF)
 # ----------------------------------------------------------------------------
 
 # Sign-off's DRC runs the deck on a fifth of the die's 10 um windows. Each
-# seed draws another fifth, in a run folder of its own, and drc-windows
-# counts the windows that the runs checked together.
+# seed draws another fifth of release 1.1's, in a run folder of its own, and
+# drc-windows counts the windows that the runs checked together.
 DRC_SEEDS ?= 1 2 3 4 5 6
 DRC_RUNS  := $(BUILD)/signoff/$(DESIGN) $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/drc_seed$(seed))
 
-drc-seeds:
+drc-seeds: release-1.1
 	status=0; for seed in $(DRC_SEEDS); do \
-	  signoff run $(CONFIG) --only drc --seed $$seed -j $(THREADS) --out $(BUILD)/signoff/drc_seed$$seed \
+	  signoff run $(RELEASE_1_1_CONFIG) --only drc --seed $$seed -j $(THREADS) --out $(BUILD)/signoff/drc_seed$$seed \
 	    > $(BUILD)/signoff/drc_seed$$seed.log 2>&1 || status=1; \
 	  tail -1 $(BUILD)/signoff/drc_seed$$seed.log; \
 	done; exit $$status
@@ -148,9 +186,12 @@ drc-windows:
 	python3 scripts/drc_windows $(DRC_RUNS)
 
 # Release 1.2: the same, with the windows that the changed nets' wires cross
-METAL_DRC_RUNS := $(BUILD)/signoff/$(DESIGN)_metal_eco $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/metal_drc_seed$(seed))
+METAL_BASE_DIR  := $(RELEASE_1_2_DIR)/build/$(DESIGN)/eco
+METAL_EDIT_DIR  := $(RELEASE_1_2_DIR)/build/$(DESIGN)_metal/edit
+METAL_FINAL_DIR := $(RELEASE_1_2_DIR)/build/$(DESIGN)_metal/final
+METAL_DRC_RUNS  := $(BUILD)/signoff/$(DESIGN)_metal_eco $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/metal_drc_seed$(seed))
 
-metal-drc-seeds:
+metal-drc-seeds: release-1.2
 	status=0; for seed in $(DRC_SEEDS); do \
 	  signoff run $(METAL_CONFIG) --only drc --seed $$seed -j $(THREADS) --out $(BUILD)/signoff/metal_drc_seed$$seed \
 	    > $(BUILD)/signoff/metal_drc_seed$$seed.log 2>&1 || status=1; \
@@ -178,35 +219,26 @@ drc-windows-bad:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-# From RTL freeze on, CI also holds the benches to their coverage bars, on
-# release 1.1's sources and on release 1.2's patched copy.
+# From RTL freeze on, CI also holds the benches to their coverage bars.
 bench-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
-
-bench-metal-ci: metal-source
-	signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_metal
 
 early: $(BUILD)/$(DESIGN)/place/$(DESIGN).def
 	signoff run $(CONFIG) --early $< --out $(BUILD)/signoff/early
 
-# The database is rebuilt to GDS through the routed repair stage, with its
-# hand-off views. The full sign-off then runs, and the project's own checks
-# run even when it fails; either failing fails the target.
-signoff: handoff
-	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
-	signoff run $(METAL_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)_metal_eco || status=1; \
-	$(MAKE) --no-print-directory -k check-floorplan macro-vias measure-targets scan-sim xcheck || status=1; \
-	$(MAKE) --no-print-directory -k metal-checks release-1.1-check || status=1; \
-	exit $$status
+# Releases 1.1 and 1.2 are rebuilt with their views, one after the other,
+# and signed off in full. Each release's own checks then run in its tree
+# even when a sign-off fails, and any failure fails the target. The grade is
+# not signed off here, because it is not routed yet.
+.NOTPARALLEL: signoff
 
-# The project's own checks on release 1.2: port skew and the other targets
-# on its routed database, scan shift on its netlist and the reset check on
-# the patched RTL. Its floorplan and placement are those of release 1.1.
-metal-checks: metal-eco
-	$(MAKE) --no-print-directory -k measure-targets scan-sim xcheck CHECK_DIR=$(BUILD)/checks_metal \
-	  MEASURE_DIR=$(BUILD)/checks_metal/measure MEASURE_DEF=$(METAL_FINAL_DIR)/$(DESIGN).def \
-	  SCAN_NETLIST=$(METAL_FINAL_DIR)/$(DESIGN).v XCHECK_DESIGN=$(METAL_SRC)/design.json
+signoff: release-1.1 release-1.2
+	status=0; \
+	signoff run $(RELEASE_1_1_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	signoff run $(METAL_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)_metal_eco || status=1; \
+	$(RELEASE_1_1_MAKE) -k check-floorplan macro-vias measure-targets scan-sim xcheck || status=1; \
+	$(RELEASE_1_2_MAKE) -k metal-checks release-1.1-check || status=1; \
+	exit $$status
 
 ci:
 	scripts/run_ci.sh
@@ -218,14 +250,12 @@ clean:
 # Picture of the metal-only change
 # ----------------------------------------------------------------------------
 
-METAL_PICTURE_LIST := $(BUILD)/shavano_mir_metal/picture.csv
+METAL_PICTURE_LIST := $(RELEASE_1_2_DIR)/picture.csv
 
-$(METAL_PICTURE_LIST): eco/owner_field_picture.csv $(METAL_FINAL_DIR)/$(DESIGN).def
-	cp eco/owner_field_picture.csv $@
+picture-metal-eco: release-1.2
+	cp $(RELEASE_1_2_DIR)/src/eco/owner_field_picture.csv $(METAL_PICTURE_LIST)
 	grep -v '^eco_' $(METAL_EDIT_DIR)/reports/changed_nets.txt | grep -vxF -f $(METAL_EDIT_DIR)/reports/dangling_nets.txt \
-	  | sed 's/^/net,/; s/$$/,net of release 1.1 routed again/' >> $@
-
-picture-metal-eco: $(METAL_PICTURE_LIST)
+	  | sed 's/^/net,/; s/$$/,net of release 1.1 routed again/' >> $(METAL_PICTURE_LIST)
 	$(MAKE) --no-print-directory picture-eco ECO_PICTURE_DEF=$(METAL_FINAL_DIR)/$(DESIGN).def \
 	  ECO_PICTURE_LIST=$(METAL_PICTURE_LIST) ECO_PICTURE=runs/metal_eco_zoom.png ECO_PICTURE_FLAGS=--zoom
 	$(MAKE) --no-print-directory picture-eco ECO_PICTURE_DEF=$(METAL_FINAL_DIR)/$(DESIGN).def \
@@ -234,15 +264,15 @@ picture-metal-eco: $(METAL_PICTURE_LIST)
 # Records of the metal-only change: spare cells, mask layers, and hold and
 # clock arrival at every port register against a sign-off run of release
 # 1.1 (PORT_BASE_RUN, a sign-off run folder)
-METAL_RECORD_RUN ?= $(METAL_RUN)
+METAL_RECORD_RUN ?= r43
 PORT_RECORD_RUN  ?= r44
 PORT_BASE_RUN    ?= $(BUILD)/signoff/$(DESIGN)
 PORT_NEW_RUN     ?= $(BUILD)/signoff/$(DESIGN)_metal_eco
 
-metal-records: metal-eco
-	python3 scripts/eco_record $(METAL_CHANGES) $(ECO_DIR)/$(DESIGN).def $(METAL_FINAL_DIR)/$(DESIGN).def \
-	  $(METAL_EDIT_DIR)/reports/changed_nets.txt runs/$(METAL_RECORD_RUN)_spare_cells.rst
-	$(or $(PYTHON_EXE),python3) scripts/compare_masks $(ECO_DIR)/$(DESIGN).gds $(METAL_FINAL_DIR)/$(DESIGN).gds \
+metal-records: release-1.2
+	python3 scripts/eco_record $(RELEASE_1_2_DIR)/src/eco/owner_field.changes $(METAL_BASE_DIR)/$(DESIGN).def \
+	  $(METAL_FINAL_DIR)/$(DESIGN).def $(METAL_EDIT_DIR)/reports/changed_nets.txt runs/$(METAL_RECORD_RUN)_spare_cells.rst
+	$(or $(PYTHON_EXE),python3) scripts/compare_masks $(METAL_BASE_DIR)/$(DESIGN).gds $(METAL_FINAL_DIR)/$(DESIGN).gds \
 	  runs/$(METAL_RECORD_RUN)_masks.rst
 	python3 scripts/port_registers $(PORT_BASE_RUN) $(PORT_NEW_RUN) runs/$(PORT_RECORD_RUN)_port_registers.csv \
 	  runs/$(PORT_RECORD_RUN)_port_registers.rst

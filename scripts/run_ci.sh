@@ -29,7 +29,6 @@ step() {
 
 # Steps in order; later steps read what earlier ones built
 step bench      make bench-ci
-step bench_1_2  make bench-metal-ci
 step synthesis  make synth
 step placement  make place
 step equivalence make equiv
