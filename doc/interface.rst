@@ -13,7 +13,8 @@ controller and tells the completion engine which completions the peer has
 already posted.
 
 The block has two clocks, asynchronous to each other. ``core_clk`` runs at
-900 MHz (1.111 ns) and times every port but the ring and scan ports.
+1,100 MHz (909 ps) and times every port but the ring and scan ports.
+Releases 1.0 to 1.2 run it at 900 MHz (1.111 ns).
 ``ring_clk`` runs at 200 MHz (5.0 ns) and times the register ring. Each clock
 has an active-low reset, ``core_rst_n`` and ``ring_rst_n``, that asserts
 asynchronously and is released through a two-flop synchronizer. In the scan
@@ -49,15 +50,24 @@ ports.
 -------------
 
 Every input is captured, and every output launched, by a register placed
-next to its pins. In release 1.2 the two registers of ``cap_data[5:4]``
-(section 3.1) are spare flops 17 um from their pins (specification 18.4). Each ready and valid output is that register ANDed with the
-reset gate of its domain (section 2.3). The external delays are given in
-specification 9. The table lists every port of ``shavano_mir``.
+next to its pins. ``ltx_ready`` and ``rpl_ready`` also reach the enables of
+the clock gates of their own output and skid registers, so that a word can
+leave in every cycle (specification 19.3). Each ready and valid output is
+that register ANDed with the reset gate of its domain (section 2.3). In
+release 1.2 the registers of ``cap_data[5:4]`` were spare flops 17 um from
+their pins (specification 18.4).
+
+The external delays are given in specification 9. They are the neighbours'
+own delays, and release 2.0 keeps them in picoseconds at its faster clock,
+as it keeps every latency in edges. Release 2.0 also keeps the pins, their
+order and the outline of releases 1.0 to 1.2 (specification 12.3), so it
+replaces them at the chip top without a change. The table lists every port
+of ``shavano_mir``.
 
 ===================  ====  ====  ======  ==================================================================
 Port                 Dir   Bits  Clock   Description
 ===================  ====  ====  ======  ==================================================================
-``core_clk``         in    1             core clock, 1.111 ns
+``core_clk``         in    1             core clock, 909 ps (1.111 ns in releases 1.0 to 1.2)
 ``core_rst_n``       in    1     async   core reset, active low, asynchronous assertion
 ``ring_clk``         in    1             register ring clock, 5.0 ns, asynchronous to ``core_clk``
 ``ring_rst_n``       in    1     async   ring reset, active low, asynchronous assertion
@@ -189,17 +199,19 @@ SYNC it drops every data flit without an acknowledgement or a count.
 ------------
 
 The table gives what each port group does in the failover states
-(specification 6.1). In NORMAL every group works as section 2.2 gives.
+(specification 6.1). In NORMAL every group works as section 2.2 gives. In the
+table a taken-over CTX_RETIRE is one taken in failover, from the first edge
+that samples ``peer_fail`` high (edge n) on, with its owner field at 0, 2 or
+3 (section 3.1).
 
 =========  ============================  ====================  ==========================  ==============================
 Group      DRAIN                         WAIT_FILTER           WALK and DONE               After FAILOVER_END
 =========  ============================  ====================  ==========================  ==============================
-Capture    Every beat is taken. Updates  as DRAIN              A CTX_RETIRE taken in       A CTX_RETIRE taken in failover
-           other than CTX_RETIRE are                           failover is applied to the  is dropped. Other updates go
-           discarded, and so is a                              local mirror and log, at    to the peer again once the
-           CTX_RETIRE taken before edge                        most one every 4 cycles.    SYNC exchange completes.
-           n (section 5.4). A later                            Other updates are
-           CTX_RETIRE at the head of                           discarded.
+Capture    Every beat is taken. Updates  as DRAIN              A taken-over CTX_RETIRE is  A taken-over CTX_RETIRE is
+           other than a taken-over                             applied to the local        dropped. Other updates go to
+           CTX_RETIRE are discarded                            mirror and log, at most     the peer again once the SYNC
+           (section 5.4). A taken-over                         one every 4 cycles. Other   exchange completes.
+           CTX_RETIRE at the head of                           updates are discarded.
            the FIFO is held, and
            ``cap_ready`` falls once the
            FIFO is full behind it.
@@ -229,39 +241,43 @@ Failure    further rising edges are      ignored               ignored          
 Ring       working                       working               working                     working
 =========  ============================  ====================  ==========================  ==============================
 
-In releases 1.0 and 1.1 capture tells a retire of a taken-over context from
-a retire of one of the local controller's own contexts only by the edge at
-which it is taken (specification 6.1), because the beat names no owner. The
-queue manager must therefore present no CTX_RETIRE of its own contexts that
-can be taken at the first edge that samples ``peer_fail`` high or later, and
-no CTX_RETIRE of a taken-over context after it has written FAILOVER_END. A
-retire of its own context taken after that edge is applied to the local
-mirror by its index, and a retire of a taken-over context taken after
-failover has ended is sent to the peer.
-
-Release 1.2 reads the owner field of CPL_POSTED, CTX_RETIRE and CPL_CONFIRM
-(section 3.1, specification 18). With the field at 0 the rule above holds
-unchanged. With the owner named, at every edge and in every state:
+Capture tells whose context a CPL_POSTED, CTX_RETIRE or CPL_CONFIRM names
+by its owner field (section 3.1, specification 6.1). With the owner named,
+at every edge and in every state:
 
 - An update of an own context is never applied to the local mirror or log.
   It goes to the peer outside failover and is dropped in failover, as an
   update of another kind.
-- A CTX_RETIRE of a taken-over context is never sent. Taken in failover or
-  at the edge that starts it, it is applied in WALK and DONE as the table
-  gives, and held at the head in DRAIN and WAIT_FILTER. At the head outside
-  failover, as after FAILOVER_END, it is dropped without a count.
+- A CTX_RETIRE of a taken-over context is never sent. Taken in failover, it
+  is applied in WALK and DONE as the table gives, and held at the head in
+  DRAIN and WAIT_FILTER. One taken before edge n and still held then is
+  discarded in failover. At the head outside failover, as after
+  FAILOVER_END, it is dropped without a count.
 - A CPL_POSTED or CPL_CONFIRM of a taken-over context is never sent or
   applied. It is dropped without a count in every state.
 
-The queue manager keeps one duty in release 1.2: once it has written
-FAILOVER_END, it presents no update of a context that it took over before
-that write. A taken-over CTX_RETIRE held back by the queue manager until
-``peer_fail`` rises again would otherwise be taken as one of the new
-failover and clear the peer's new context with that index. The queue manager
-keeps this duty from its own actions alone: it knows which commands it took
+With the field at 0, capture tells a retire of a taken-over context from
+one of the local controller's own contexts only by the edge at which it is
+taken. The queue manager must then present no CTX_RETIRE of its own
+contexts that can be taken at edge n or later, because such a retire is
+applied to the local mirror by its index. A queue manager that sees
+``peer_fail`` on the same wire can't keep this rule and must name the
+owner.
+
+Every queue manager keeps one duty: once it has written FAILOVER_END, it
+presents no update of a context that it took over before that write. With
+the field at 0 such an update, taken after failover has ended, is sent to
+the peer as an update of the local controller's own context. With the owner
+named it is dropped, but a taken-over CTX_RETIRE held back until
+``peer_fail`` rises again would be taken as one of the new failover and
+clear the peer's new context with that index. The queue manager keeps this
+duty from its own actions alone, because it knows which commands it took
 over and when it wrote FAILOVER_END. The drops above guard against a late
-update. They do not lift the duty. A REVISION read (section 4.2) tells
-firmware which rule holds.
+update and do not lift the duty.
+
+Releases 1.0 and 1.1 ignore the owner field and tell retires apart only by the
+edge at which they are taken. A REVISION read (section 4.2) tells firmware
+which rule holds.
 
 2.5 Timing
 ----------
@@ -290,11 +306,11 @@ passing ring word at edge m           the same word on ``ring_out_*``           
 
 Every capture beat carries its update kind in bits 3:0. The table gives the
 fields of each beat. Bits not named are sent as 0 and are ignored. Bits 5:4
-of CPL_POSTED, CTX_RETIRE and CPL_CONFIRM are the owner field in release 1.2
-(section 2.4): 0 names no owner, 1 an own context of the local controller
-and 2 a context taken over from the peer; 3 is handled as 2. Releases 1.0 and
-1.1 ignore the field. Bits 5:4 of every other beat must be 0: in release 1.2
-a first beat of another kind with bit 5 set is dropped outside failover.
+of CPL_POSTED, CTX_RETIRE and CPL_CONFIRM are the owner field (section 2.4).
+The value 0 names no owner, 1 an own context of the local controller and 2
+a context taken over from the peer, and 3 is handled as 2. Bits 5:4 of every
+other beat must be 0, because a first beat of another kind with bit 5 set is
+dropped outside failover. Releases 1.0 and 1.1 ignore the field.
 
 ============  =====  =====  ==================================================
 Kind          Code   Beat   Fields
@@ -465,13 +481,20 @@ Address   Name          Bits   Field           Access  Reset       Description
 0x06      ERR_INJECT    31     arm             RW      0           The next context row written is flipped as it is
                                                                    stored, and arm then clears.
 0x07      SCRATCH       31:0   value           RW      0           any value
-0x08      REVISION      15:0   revision        RO      0x0102      Release 1.2: major number in 15:8, minor in 7:0.
-                                                                   Releases 1.0 and 1.1 answer status 3 and data 0.
+0x08      REVISION      15:0   revision        RO      0x0102      Release of the function, major number in 15:8 and
+                                                                   minor in 7:0.
 0x10+i    COUNT[i]      31:0   count           RO      0           event counter i (section 4.3), wraps
 ========  ============  =====  ==============  ======  ==========  ====================================================
 
 CTRL reads 0 with status good. Every other address, and a write to a
 read-only register, answers status 3 and has no effect.
+
+REVISION names the rule set of the block, so that firmware can tell whether
+the owner field is read. It reads 0x0102 in release 1.2 and in release 2.0,
+which has release 1.2's function at a faster clock. Releases 1.0 and 1.1
+have no REVISION and answer a read of 0x08 with status 3 and data 0. ID
+reads 0x4D495201 in every release, so that firmware that compares the whole
+word accepts each of them.
 
 4.3 Event counters
 ------------------
@@ -503,15 +526,16 @@ Address   Counter   Event
 5 Collisions
 ============
 
-This section lists every case in which two requests can meet on one
-address or resource, in one cycle or in overlapping cycles, with the outcome
-or the statement that the order is free. The Source column gives the section
-of the specification that states the rule, "moved" for a rule that stood in a
-section of the specification now held in this document, or RTL where the
-specification is silent and the rule was read from the design. The last column names the
-testbench run (``+test=NAME``) that checks the outcome. Every run named
-passes at seed 1. Edges are rising edges of ``core_clk`` at the ports, as in
-section 2.5.
+This section lists every case in which two requests can meet on one address or
+resource, in one cycle or in overlapping cycles, with the outcome or the
+statement that the order is free. The Source column gives the section of the
+specification that states the rule, "moved" for a rule that stood in a section
+of the specification now held in this document, or RTL where the specification
+is silent and the rule was read from the design. The last column names the
+testbench run (``+test=NAME``) that checks the outcome. Every run named passed
+at seed 1 in the sign-off of release 1.2 (run r44), and all of them belong to
+the locked testbench of release 2.0 (specification 19.7). Edges are rising
+edges of ``core_clk`` at the ports, as in section 2.5.
 
 5.1 Mirror and walk
 -------------------
@@ -656,23 +680,26 @@ O3    ``peer_fail`` rising during a   Failover starts as usual. The exchange sta
       SYNC exchange                   through failover, because SYNC_ACKs are not taken in
                                       failover, so tx synced stays low. FAILOVER_END starts a
                                       new exchange with a new id and the reset flag.
-O4    CTX_RETIRE at ``cap_*`` around  A CTX_RETIRE taken at edge n or later is applied to the   6.1        failover_edges,
-      the ``peer_fail`` edge          local mirror and log as a local retire once the walk                 retire_windows
-                                      starts. One taken at edge n - 1 or earlier is never
-                                      applied. It reaches the sender if the sender takes it at
-                                      edge n + 1 or earlier and is dropped otherwise, so
-                                      whether the peer sees it is free.
-O5    Capture beats while             A CTX_RETIRE taken in failover (specification 6.1) never  6.1        failover_edges,
-      FAILOVER_END crosses            reaches the sender. It is applied if the receiver takes              retire_windows
-                                      it before failover ends and is dropped otherwise, and
-                                      the clear at the end removes its key either way. A
-                                      CTX_RETIRE taken later is sent as a retire of the local
-                                      controller's own context (section 2.4). Any other beat
-                                      still in capture when failover ends goes to the sender
-                                      and reaches the peer after the SYNC exchange. A beat
-                                      that reaches the head of the FIFO before the end is
-                                      discarded, or applied if it is a CTX_RETIRE in WALK or
-                                      DONE. The order is free.
+O4    CTX_RETIRE at ``cap_*`` around  With the owner field at 0, a CTX_RETIRE taken at edge n   6.1        failover_edges,
+      the ``peer_fail`` edge          or later is applied to the local mirror and log as a                 retire_windows,
+                                      local retire once the walk starts. One taken at edge                 owner_edge
+                                      n - 1 or earlier is never applied. It reaches the sender
+                                      if the sender takes it at edge n + 1 or earlier and is
+                                      dropped otherwise, so whether the peer sees it is free.
+                                      With the owner named, section 2.4 gives the outcome at
+                                      every edge.
+O5    Capture beats while             A taken-over CTX_RETIRE (section 2.4) never reaches the   6.1        failover_edges,
+      FAILOVER_END crosses            sender. It is applied if the receiver takes it before                retire_windows,
+                                      failover ends and is dropped otherwise, and the clear at             owner_after_end
+                                      the end removes its key either way. A CTX_RETIRE taken
+                                      later is sent as a retire of the local controller's own
+                                      context with the field at 0, and dropped with
+                                      owner 2 or 3. Any other beat still in capture when
+                                      failover ends goes to the sender and reaches the peer
+                                      after the SYNC exchange, unless it names a taken-over
+                                      context. A beat that reaches the head of the FIFO before
+                                      the end is discarded, or applied if it is a taken-over
+                                      CTX_RETIRE in WALK or DONE. The order is free.
 O6    FAILOVER_END and a local        Failover ends after the retire, one to four cycles after  6.1        failover_edges
       retire in progress              the write reaches the core.
 O7    FAILOVER_END in DRAIN or        No walk starts and ``rpl_valid`` stays low.               6.1        failover_restart
@@ -715,8 +742,8 @@ R3    ERR_INJECT write and a context  A context row completed in the cycle after
                                       When arm was already set, a row completed up to that
                                       cycle is flipped with the old setting and then clears
                                       arm, so the written arm is lost.
-R4    Ring write to ID, STATUS,       Status 3, and the hardware value is kept.                 moved      ring
-      EPOCH or a counter
+R4    Ring write to ID, STATUS,       Status 3, and the hardware value is kept.                 moved      ring, revision
+      EPOCH, REVISION or a counter
 R5    Ring read of a counter, STATUS  The read returns the value at one core edge during the    RTL        regs_collide, within
       or EPOCH while hardware         access, with both halves of a counter from the same                  the access. Both
       updates it                      edge. The order against the update is free.                          halves of one edge:

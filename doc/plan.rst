@@ -10,7 +10,10 @@ dual-controller NVMe SSD controller. It copies the queue state of the local
 controller to the peer die, keeps a mirror of the peer's state, and when the
 peer fails hands the peer's outstanding work to the local controller. The
 block is ``shavano_mir``, one flat ASAP7 block clocked by ``core_clk`` at
-900 MHz (1.111 ns) and by the register ring's ``ring_clk`` at 200 MHz.
+1,100 MHz (909 ps) and by the register ring's ``ring_clk`` at 200 MHz.
+Releases 1.0 to 1.2 run ``core_clk`` at 900 MHz (1.111 ns). Release 2.0 is
+the 1,100 MHz grade of release 1.2's function, in the same outline and pins
+(section 19).
 
 Local updates arrive from the queue manager on a 256-bit capture bus. The
 sender packs each update into 128-bit flits with a sequence number and a
@@ -22,7 +25,7 @@ completion log. When ``peer_fail`` rises, the receiver drains the link, the
 replay walker streams the peer's unfinished contexts to the local controller,
 and the completion filter answers the completion engine's queries so that no
 completion reaches the host twice (section 17.3 gives the one case that the
-late change leaves to the queue manager).
+epoch check leaves to the queue manager).
 
 1.1 Units
 ---------
@@ -245,8 +248,8 @@ Code  State         Behaviour
 ===== ============= ==========================================================
 0     NORMAL        mirroring in both directions
 1     DRAIN         the receiver applies good in-order flits; the sender sends
-                    nothing; capture discards every update but a CTX_RETIRE
-                    taken in failover
+                    nothing; capture discards every update but a taken-over
+                    CTX_RETIRE
 2     WAIT_FILTER   the receiver has stopped; waits for the filter's update
                     queue to empty
 3     WALK          the walker streams records
@@ -274,24 +277,50 @@ unacknowledged flits and starts a SYNC exchange with the reset flag, and the
 receiver adopts the next SYNC.
 
 While in failover, capture takes every beat unless a held CTX_RETIRE has
-filled its four-beat queue, which drops ``cap_ready``. It discards all
-updates except a CTX_RETIRE taken in failover, which the receiver applies to
-the local mirror and log once the walk has started (WALK or DONE), four
-cycles or more from any other filter update; in DRAIN and WAIT_FILTER
+filled its four-beat queue, which drops ``cap_ready``. It discards all updates
+except a taken-over CTX_RETIRE (a marked one, below), which the receiver
+applies to the local mirror and log once the walk has started (WALK or DONE),
+four cycles or more from any other filter update. In DRAIN and WAIT_FILTER
 capture holds it. Queries taken 16 or more edges after the beat is taken at
 ``cap_*`` see the removal: the context's flags are cleared and ``{qid, cid}``
-is removed from the log. The queue manager sends that retire for a
-taken-over command before it reuses its ``cid``, so a stale log entry can't
-suppress a new command's completion.
+is removed from the log. The queue manager sends that retire for a taken-over
+command before it reuses its ``cid``, so a stale log entry can't suppress a
+new command's completion.
 
-Capture marks each beat with the failover state that holds when the beat
-enters its queue. A beat taken at edge m is taken in failover when
-``fo_state`` is not NORMAL after edge m + 1. With ``peer_fail`` first sampled
-high at edge n, the beats taken at edge n and later are taken in failover, up
-to the one taken two edges before the edge at which ``fo_state`` returns to
-NORMAL. The mark is one flop per queue entry, and the marks of the beats
-already held are cleared when failover starts. A CTX_RETIRE is handled by its
-mark:
+Capture tells an update of a taken-over context from one of the local
+controller's own contexts by a mark, one flop per queue entry, which it sets
+as the beat enters its queue. The owner field in bits 5:4 of CPL_POSTED,
+CTX_RETIRE and CPL_CONFIRM (interface 3.1) decides the mark: 0 names no
+owner, 1 an own context and 2 a taken-over one, and 3 is handled as 2. The
+table gives the mark of each beat and its handling at the head of the queue.
+
+=========================== =================== =============================================
+Beat                        Mark                Handling at the head of the queue
+=========================== =================== =============================================
+CTX_RETIRE, owner 0         set when taken in   as the list below gives
+                            failover
+any of the three, owner 1   clear               sent outside failover, discarded in failover
+CTX_RETIRE, owner 2 or 3    set                 applied in WALK and DONE, held in DRAIN and
+                                                WAIT_FILTER, dropped outside failover
+CPL_POSTED or CPL_CONFIRM,  set                 dropped in every state
+owner 2 or 3
+other beats                 clear               sent outside failover, discarded in failover
+=========================== =================== =============================================
+
+A marked CTX_RETIRE is a taken-over retire. The head takes a marked entry as
+taken over when it is a CTX_RETIRE or when failover is not active, so a
+marked completion is dropped outside failover and discarded as any other
+update in failover. None of these drops is an update error, so COUNT[9]
+keeps its meaning. A first beat of another kind must carry 0 in bits 5:4,
+because one with bit 5 set is marked and then dropped outside failover.
+
+A beat taken at edge m is taken in failover when ``fo_state`` is not NORMAL
+after edge m + 1. With ``peer_fail`` first sampled high at edge n, the beats
+taken at edge n and later are taken in failover, up to the one taken two
+edges before the edge at which ``fo_state`` returns to NORMAL. The marks of
+the beats already held are cleared when failover starts, so a beat marked
+before failover is discarded in it. A CTX_RETIRE with the owner field at 0
+is handled by its mark:
 
 - A retire taken before edge n names one of the local controller's own
   contexts and is never applied to the local mirror or log. It reaches the
@@ -310,23 +339,28 @@ mark:
 - A retire held over from one failover is never applied in the next, also
   when ``peer_fail`` rises again in the cycle after failover ends.
 
-Updates of other kinds keep their handling. In failover they are
-discarded, and one held behind a retire when failover ends goes to the
-sender.
+Other unmarked updates are discarded in failover, and one held behind a
+retire when failover ends goes to the sender.
 
-In releases 1.0 and 1.1 the beat does not say whose context it names, so
-two cases stay with the queue manager. It must present no retire of its own contexts that can be
-taken at edge n or later, because capture takes such a retire as one of a
-taken-over context and applies it to the mirror by its index, which leaves
-the peer's context with that index out of the walk. It must also present no
-retire of a taken-over context after it has written FAILOVER_END. One taken
-before failover ends is dropped, which is harmless, but one taken later is
-sent to the peer as a retire of the local controller's own context, and the
-queue manager can't see the edge at which failover ends.
+With the field at 0, capture tells an own retire from a taken-over one only
+by the edge at which it is taken. The queue manager must then present no
+retire of its own contexts that can be taken at edge n or later, because
+capture takes such a retire as one of a taken-over context and applies it to
+the mirror by its index, which leaves the peer's context with that index out
+of the walk. A queue manager that learns of the failure from the same
+``peer_fail`` wire can't keep this rule (design review, R5-4) and must name
+the owner.
 
-Release 1.2 reads an owner field in CPL_POSTED, CTX_RETIRE and CPL_CONFIRM
-and no longer needs either case (section 18). With the field at 0 this
-section holds unchanged.
+Every queue manager keeps one duty: once it has written FAILOVER_END, it
+presents no update of a context that it took over before that write. It
+knows which commands it took over and when it wrote, so it can keep the
+duty from its own actions alone. With the field at 0, such an update taken
+after failover has ended is sent to the peer as an update of the local
+controller's own context with that index. With the owner named it is
+dropped, but a taken-over retire held back until ``peer_fail`` rises again
+would be taken as one of the new failover and clear the peer's new context
+with that index (design review, DR-14). The two bits leave no room for a
+failover tag.
 
 6.2 Walk
 --------
@@ -355,8 +389,7 @@ word, and each with an uncorrectable word, is counted once.
 The log has four ways, one per bank, of 256 entries. A bank word holds qid in
 bits 32:26, cid in 25:10 and the tag in 9:0; bit 33 is written 0 and never
 read. The valid bit of each of the 1,024 slots is held in flops. The tag is
-the epoch at insert. The signed-off design does not compare it; the late
-change of section 17 adds the compare. An 8-entry
+the epoch at insert, and the epoch check of section 17 compares it. An 8-entry
 stash in flops holds keys that find no free slot, and the key held by the
 relocation register counts as one of its entries.
 
@@ -410,8 +443,7 @@ h3   0x19C005 0x301216 0x5C0841 0x02A88A 0x002B91 0x611048 0x222650 0x0A50A8
   received up to the edge at which the query was accepted. At the ports, an
   update carried by a flit taken at edge n is seen by every query accepted at
   edge n + 8 or later; for a query accepted earlier the outcome is free.
-  With the late change, a key answers only with the current epoch's tag
-  (section 17).
+  A key answers only with the current epoch's tag (section 17).
 
 7.3 Timing
 ----------
@@ -484,13 +516,15 @@ sections 4.2 and 4.3.
 ==========================
 
 There are two clocks and two modes. In mode ``func``, ``core_clk`` runs at
-1.111 ns and ``ring_clk`` at 5.0 ns, asynchronous to each other. In mode
-``shift`` both run at 10 ns with ``scan_en`` held at 1. Chains never mix
-clocks, so no lockup latches are needed.
+909 ps and ``ring_clk`` at 5.0 ns, asynchronous to each other. Releases 1.0
+to 1.2 run ``core_clk`` at 1.111 ns. In mode ``shift`` both run at 10 ns
+with ``scan_en`` held at 1. Chains never mix clocks, so no lockup latches
+are needed.
 
 Each domain has an active-low reset that asserts asynchronously and releases
-through a two-flop synchronizer; these four flops are the only ones outside
-the scan chains. All other flops have a synchronous reset or none.
+through a two-flop synchronizer. These four flops and the spare flops of
+section 12.4 are the only ones outside the scan chains. All other flops have a
+synchronous reset or none.
 
 - A core reset alone clears every core register, ends failover and resets the
   link state. SRAM contents are kept and made unreachable. The ring node
@@ -518,17 +552,21 @@ the scan chains. All other flops have a synchronous reset or none.
 
 The external delays, against the mean clock arrival at the port registers,
 are 400 ps on the capture, replay and filter ports, 450 ps on the link ports,
-550 ps on ``peer_fail`` and 2.25 ns on the ring ports.
+550 ps on ``peer_fail`` and 2.25 ns on the ring ports. They are the
+neighbours' own delays, so every release keeps them in picoseconds whatever
+its period. Section 16 derives what they leave inside the block.
 
 10 Performance
 ==============
 
-The link carries one flit per cycle in each direction, so a context delta
-is sent and applied every six cycles. The walker sends one context every two
+The link carries one flit per cycle in each direction, so a context delta is
+sent and applied every six cycles. The walker sends one context every two
 cycles and the filter answers four cycles after a query is accepted. The
 sustained workload prints these as ``FIGURE tx_delta_cycles``, ``FIGURE
 rx_delta_cycles``, ``FIGURE replay_context_cycles`` and ``FIGURE
-filter_latency_cycles``; the limits are 6, 6, 2 and 5.
+filter_latency_cycles``; the limits are 6, 6, 2 and 5 cycles in every release.
+At 909 ps a context delta takes 5.45 ns each way and a query is answered in
+3.64 ns, against 6.67 ns and 4.44 ns at 1.111 ns.
 
 11 Unit interfaces
 ==================
@@ -541,10 +579,10 @@ period that starts at an edge.
 Nets                           Rule
 ============================== ===============================================================
 ``upd_*`` capture to sender    valid/ready; ``upd_data[255:0]`` is beat 0 and ``[511:256]``
-                               beat 1 (0 for one-beat kinds); only kinds 1 to 6, and never
-                               in failover, nor a CTX_RETIRE taken in failover
+                               beat 1 (0 for one-beat kinds); only kinds 1 to 6, never in
+                               failover and never a marked entry (section 6.1)
 ``loc_retire_*``               valid/ready, capture to receiver, only in failover and only for
-                               a CTX_RETIRE taken in that failover
+                               a taken-over CTX_RETIRE marked in that failover
 ``link_up``                    ``lrx_link_up`` after its port register
 ``peer_sync_reset``            pulse: the receiver took a SYNC with the reset flag
 ``sync_reply_*``               pulse: send one SYNC_ACK with this ``seq`` and id; a newer
@@ -609,7 +647,7 @@ with H rounded up to four rows (1.08 um). The macros take 23,080.2 um2
 The RTL was frozen at commit 158c05b for release 1.0, and the outline below
 is fixed with it. Release 1.1 changes the RTL (the epoch check of section 17
 and the retire rule of section 6.1) and keeps this outline, its pins and
-their order.
+their order, and releases 1.2 and 2.0 keep them too (sections 18 and 19).
 The synthesis of the frozen RTL gives A_cells, so the formula asks for
 H = 201.40 um, which rounds up to 201.96 um. The starting utilization is
 therefore 51.71%, and ``make measure-targets`` checks it on the floorplan.
@@ -765,13 +803,16 @@ that it uses is cut from the tie net and wired to its new driver, and each
 used output is wired to its loads. Cells and their places stay, so only the
 metal and via masks change, and a register comes with its clock already
 routed. The sign-off configuration needs no entry for the spares. Release
-1.2 uses 33 of them in six islands, and 625 stay free (section 18.3).
+1.2 used 33 of release 1.1's spares in six islands, and 625 stayed free
+(section 18.3). Release 2.0 keeps the grid, the island contents and these
+rules, and places its islands on its own placement (run r48).
 
 13 Power grid
 =============
 
-The supply bumps are 16 um pads on a 50 um grid for each rail, VDD centred
-at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um in die
+The bumps and the grid below are those of release 1.1, and release 2.0 keeps
+them. The supply bumps are 16 um pads on a 50 um grid for each rail, VDD
+centred at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um in die
 coordinates, so that the two rails form a checkerboard. A pad that does not
 lie wholly on the die, or that would stand over the notch, is left out, which
 leaves 24 VDD and 18 VSS pads.
@@ -787,10 +828,12 @@ M5 via stacks. Each macro's M4 supply pins are joined to M5 straps at a
 and the M8 to M9 vias 0.114 um, because the default arrays break the V6 and
 V8 spacing rules.
 
-Static drop is judged with the workload's activity, each fakeram_256x128 at
-2.5 mW and every other macro at 1.2 mW, fed at five points on each strap
-under each pad, and must stay within 3% of the supply on each rail. The
-block is one level, so the limit is not shared with another level's drop.
+Static drop is judged with the workload's activity, fed at five points on
+each strap under each pad, and must stay within 3% of the supply on each
+rail. The SRAMs are counted at fixed powers, which scale with the clock:
+each fakeram_256x128 at 3.06 mW and every other macro at 1.47 mW at 909 ps,
+against 2.5 mW and 1.2 mW at 1.111 ns in releases 1.0 to 1.2. The block is
+one level, so the limit is not shared with another level's drop.
 
 13.1 Decap
 ----------
@@ -836,6 +879,11 @@ the capacitance that it placed: 44,893 cells, 8,863.3 um2 and 140.0 pF in
 run r36. Sign-off counts decap apart from the placed cells and needs no
 entry for it.
 
+The power and charge figures of this section are release 1.1's at
+1.111 ns. The charge that the clock nets draw at each edge does not depend
+on the period, so release 2.0 keeps the 140 pF target and the placement
+rule.
+
 14 Clock trees
 ==============
 
@@ -848,7 +896,10 @@ r19). Each SRAM clock pin is driven by one buffer of its own, whose input the
 tree builder balances with the flops, so the SRAMs are clocked one stage
 after the registers rather than on a macro tree of their own. The tree
 builder's wire estimate does not follow a clock layer setting, so the tree
-is judged on global-routed and extracted wires.
+is judged on global-routed and extracted wires. Release 2.0 keeps these
+trees, their cells and clusters, the SRAM clock buffers and the trunk layers
+below. The figures of this section are release 1.1's at 1.111 ns, and run
+r48 gives the grade's insertion and skew at 909 ps.
 
 Clock nets that reach no register or macro pin (the trunks) are routed on
 M5 to M7 from the tree stage on (``CLOCK_TRUNK_LAYERS``), where the
@@ -872,8 +923,8 @@ Routed setup slack SS (flow)   57.0 ps             67.1 ps
 ============================== =================== ===================
 
 Port registers must lie within 5% of the period or 30 ps of the mean clock
-arrival. The block is one level, so there is no flat timing across a
-hierarchy to check.
+arrival, which is 45.5 ps at 909 ps and 55.6 ps at 1.111 ns. The block is
+one level, so there is no flat timing across a hierarchy to check.
 
 The clock power in this table is the flow's figure, which serves to compare
 one tree with another. The clock tree report takes the ``Clock`` group of
@@ -907,13 +958,13 @@ Clock gates                     89    0.16 mW    0.15 mW    0.08 mW    0.07 mW
 Clock network                   971   6.59 mW    6.32 mW    3.32 mW    3.18 mW
 =============================== ===== ========== ========== ========== ==========
 
-A power budget must take sign-off's 3.18 mW, because it is part of the
-signed-off 103.53 mW on the same workload, wires and corner, from which the
-static drop and the decap target (section 13.1) are derived. The flow's
-figure is the bound with every gate open and about twice the workload's.
-Of the 3.41 mW between them, the activity behind the gates accounts for
-3.27 mW and the parasitics for the rest. A budget for traffic that opens
-every gate at once would take the extracted bound of 6.32 mW.
+For releases 1.1 and 1.2 a power budget must take sign-off's 3.18 mW, because
+it is part of the signed-off 103.53 mW on the same workload, wires and corner,
+from which the static drop and the decap target (section 13.1) are derived.
+The flow's figure is the bound with every gate open and about twice the
+workload's. Of the 3.41 mW between them, the activity behind the gates
+accounts for 3.27 mW and the parasitics for the rest. A budget for traffic
+that opens every gate at once would take the extracted bound of 6.32 mW.
 
 15 Scan and clock gating
 ========================
@@ -937,23 +988,44 @@ wrapper, whose test enable is ``scan_en``.
 walker grow by about 3,100 cells and four banks. The setting stays at 768,
 which holds the plan's 20 macros and comes nearest its 50,000 cells.
 
-A register-to-register path has 1,111 - 33 = 1,078 ps, less 5% OCV, for clock
-to output, logic and setup. Inputs keep 1,111 - 400 - 33 = 678 ps (link 628
-ps, ``peer_fail`` 528 ps), so each goes straight into a register beside its
-pin. An SRAM read costs 218 ps plus 10%, so each read lands in a register
-beside its bank or feeds one compare and merge. The filter's SRAM-to-register
-cycle keeps at least 150 ps of setup slack for the next late change, with
-the epoch compare of section 17 in it (release 1.1). Placed
-slack at SS with scan flops, clock gates, OCV and uncertainty must be within
-5% of the period (56 ps) before routing.
+Each timing class has the period less the 33 ps setup uncertainty, and an
+input also loses its external delay (section 9). The table gives the budgets
+of releases 1.0 to 1.2 and of release 2.0. Uncertainty and external delays
+are fixed in picoseconds, so at 909 ps every ``core_clk`` class loses the
+202 ps between the two periods.
+
+================================== =================== ===================
+Class                              Releases 1.0 to 1.2 Release 2.0
+================================== =================== ===================
+``core_clk`` period                1,111 ps            909 ps
+Register to register               1,078 ps            876 ps
+Capture, replay and filter inputs  678 ps              476 ps
+Link inputs                        628 ps              426 ps
+``peer_fail``                      528 ps              326 ps
+Ring inputs (``ring_clk`` 5.0 ns)  2,717 ps            2,717 ps
+Placed slack bar (5% of period)    56 ps               45 ps
+================================== =================== ===================
+
+After the 5% OCV, a register-to-register path at 909 ps keeps about 800 ps
+for clock to output, logic and setup. Each input goes straight into a
+register beside its pin, except the two ready inputs of section 19.3. An
+SRAM read costs 218 ps plus 10%, so each read lands in a register beside its
+bank or feeds one compare and merge. Placed slack at SS with scan flops,
+clock gates, OCV and uncertainty must be within the bar of the table before
+routing. In releases 1.0 to 1.2 the filter's SRAM-to-register cycle kept at
+least 150 ps of setup slack for the next late change, with the epoch compare
+of section 17 in it from release 1.1. Release 2.0 records that cycle's slack
+and keeps no reserve in it.
 
 The last slew, load and timing misses are repaired on the routed database
 by a scripted stage (``flow/eco.tcl``, ``make eco``), which keeps 5% of
 each slew and load limit in hand, legalizes only new and resized cells and
 routes again only what changed. Sign-off reads that stage's database. A
-functional change after a release is made on that database with the spare
-cells of section 12.4 and its own sign-off configuration, so that the
-released sources still rebuild the released database.
+functional change after a release is made on that release's database with
+the spare cells of section 12.4 and its own sign-off configuration. Each
+release is rebuilt in the build folder from its own commit (release 1.0 from
+982ce61, 1.1 from 2c5d0f0 and 1.2 from bba3681), so the working sources
+carry only the newest function.
 
 17 Late change: epoch check
 ===========================
@@ -1044,96 +1116,58 @@ before.
 Release 1.0 made the change as an ECO on its signed-off routed database:
 the two registers whose next state changed, ``u_filter.rsp_dup_q`` (bank
 compare) and ``u_filter.side_force_q`` (side compare), took their fan-in
-cones from a synthesis of the patched RTL, and the old compare's dead gates
+cones from a synthesis of the changed RTL, and the old compare's dead gates
 were removed. Its filter cycle kept 142.9 ps, so the reserve of section 16
 was spent. In release 1.1 the change is part of the RTL, reference model and
 testbench, and synthesis maps the tag compare with the rest of the filter.
 The outline, pins and the query's 4-cycle answer are those of release 1.0.
 
-18 Metal-only change: owner field (release 1.2)
-================================================
+18 Release 1.2: metal-only change
+=================================
 
-18.1 Rule
----------
+Release 1.2 added the owner field of section 6.1 and the REVISION register
+(interface 4.2) to release 1.1 as a change in the metal layers of release
+1.1's routed database (run r36), and was signed off in run r44. Its database
+is rebuilt in the build folder from its own commit (bba3681), which first
+builds release 1.1's database and then applies the change. The working
+sources hold the same function as ordinary RTL, and the figures below remain
+those of release 1.2.
 
-Section 6.1 leaves two cases to the queue manager, because a capture beat
-does not say whose context it names. The first can't be kept by a queue
-manager that learns of the failure from the same ``peer_fail`` wire: a
-CTX_RETIRE of its own context that it presents in the cycle in which
-``peer_fail`` rises is taken at edge n, taken as a retire of a taken-over
-context and applied to the mirror by its index, which leaves the peer's
-context with that index out of the walk. The second breaks for completions
-too: CPL_POSTED and CPL_CONFIRM of a taken-over command that completes after
-FAILOVER_END go to the restarted peer and mark the local controller's own
-context of that index posted and confirmed.
+18.1 Owner field
+----------------
 
-Release 1.2 reads bits 5:4 of CPL_POSTED, CTX_RETIRE and CPL_CONFIRM as an
-owner field (interface 3.1): 0 names no owner, 1 an own context and 2 a
-taken-over one, and 3 is handled as 2. Capture resolves the field as a beat
-enters its queue, into the entry's failover mark of section 6.1:
-
-=========================== =================== =============================================
-Beat                        Mark                Handling at the head of the queue
-=========================== =================== =============================================
-CTX_RETIRE, owner 0         failover state      section 6.1, unchanged
-                            (section 6.1)
-any of the three, owner 1   clear               sent outside failover, discarded in failover
-CTX_RETIRE, owner 2 or 3    set                 applied in WALK and DONE, held in DRAIN and
-                                                WAIT_FILTER, dropped outside failover
-CPL_POSTED or CPL_CONFIRM,  set                 dropped in every state
-owner 2 or 3
-other kinds                 clear               unchanged
-=========================== =================== =============================================
-
-The head takes a marked entry as taken over when it is a CTX_RETIRE or when
-failover is not active, so a marked completion is dropped outside failover
-and discarded as any other update in failover. None of these drops is an
-update error, so COUNT[9] keeps its meaning. The marks of held entries still
-clear when failover starts, so a beat marked before failover is discarded in
-it. A first beat of another kind must carry 0 in bits 5:4: one with bit 5
-set is marked and then dropped outside failover. The runs of release 1.1,
-which send the field at 0, cover the first and last rows on the patched
-RTL, and the runs of section 18.6 the others.
-
-A taken-over retire of one failover would be applied in the next if the
-queue manager presented it after a second ``peer_fail`` (design review
-DR-14). The two bits leave no room for a failover tag, so the queue manager
-keeps one duty, which it can keep from its own actions alone: once it has
-written FAILOVER_END, it presents no update of a context that it took over
-before that write. A retire that is presented in spite of it before the
-next failover is dropped by the rule above.
+The beats of release 1.1 name no owner, so it left to the queue manager
+the two duties that section 6.1 gives for the field at 0. It presented no
+own retire that could be taken at the ``peer_fail`` edge or later, and no
+taken-over retire after its FAILOVER_END write. The first can't be kept by a
+queue manager that learns of the failure from the same ``peer_fail`` wire
+(design review, R5-4). The second also broke for completions: a CPL_POSTED
+or CPL_CONFIRM of a taken-over command that completed after FAILOVER_END
+went to the restarted peer and marked the local controller's own context of
+that index posted and confirmed (design review, DR-12). Release 1.2 read
+bits 5:4 as the owner field and resolved it into the entry mark, which
+closed both cases. The duty of DR-14 stayed with the queue manager, and
+section 6.1 gives it as the duty of every queue manager.
 
 18.2 Release identifier
 -----------------------
 
 Releases 1.0 and 1.1 read ID 0x4D495201, although their retire rules differ
-(section 17.4, 6.1). ID keeps that value, so that firmware that compares the
-whole word still accepts the block. REVISION, at ring address 0x08, reads
-0x00000102 with status good in release 1.2 (major 1, minor 2), and a write
-to it answers status 3. Releases 1.0 and 1.1 answer a read of 0x08 with
-status 3 and data 0, so firmware tells the rule by the status of that read.
+(sections 17.4 and 6.1). Release 1.2 kept that ID, so that firmware that
+compares the whole word still accepts the block, and added REVISION at ring
+address 0x08, reading 0x0102 (design review, R5-5).
 
 18.3 Implementation
 -------------------
 
-The change is made in the metal layers of release 1.1's routed database
-(run r36). The RTL and bench changes are patches in ``eco/``, which make
-applies to a copy of the sources, so ``rtl/`` and ``tb/`` stay those of
-release 1.1 and its database still rebuilds. ``eco/owner_field.changes``
-lists the change as pin moves on named spare cells and nets of release 1.1,
-and ``flow/metal_eco.tcl`` applies it: each listed pin leaves its net and
-joins the named one, and every net that gains or loses a pin loses its
-wires. No cell is added, removed, resized or moved. The routing stage
-(``flow/metal_route.tcl``) turns every other net into special wiring with
-the same shapes, so that the router holds them, routes the changed nets, and
-``scripts/splice_nets`` takes only their wiring into the rewired DEF. The
-sign-off equivalence check proves the result equal to the synthesis of the
-patched RTL, register by register.
-
-The change uses 33 spare cells in six islands (``runs/r43_spare_cells.rst``
-gives them by island and kind, with the logic that each island serves and
-what stays free), routes 33 new nets and routes 31 nets of release 1.1
-again:
+The change was listed as pin moves on named spare cells and nets of release
+1.1. Each listed pin left its net and joined the named one, and every net that
+gained or lost a pin lost its wires. No cell was added, removed, resized or
+moved. Every other net was held as special wiring with the same shapes while
+the router routed the changed nets, and only their wiring was taken into the
+rewired database. The change used 33 spare cells in six islands
+(``runs/r43_spare_cells.rst``), routed 33 new nets and routed 31 nets of
+release 1.1 again, as the table gives.
 
 =============== ====================================================== ===========
 Function        Cells                                                  Islands
@@ -1144,64 +1178,191 @@ queue head      NOR2 (``is_retire`` or not ``fo_active``)              09
 REVISION        3 NAND2, 3 NOR2, INV, AO22 (status), 2 OAI21 (data)    35, 19
 =============== ====================================================== ===========
 
-Entry 3's mark took ``fo_active_next`` through an AND with the reset that
-also feeds ``fo_active``, so its AO32 takes its own AND of the new mark
-input, built from a spare inverter and NOR2. Three gates of release 1.1 are
-left driving nothing: the inverter of ``is_retire`` that fed the head mux
-and the inverters that drove reply data bits 1 and 8. Their outputs keep
-their pins and lose their wires. The mask layers that differ from release
-1.1's stream are M1 to M7 and V1 to V6; M8, M9, V7, V8 and every cell
-layer are unchanged (``runs/r43_masks.rst``, ``scripts/compare_masks``).
+Three gates of release 1.1 were left driving nothing, with their pins kept
+and their wires removed. The masks that differ from release 1.1's stream
+are M1 to M7 and V1 to V6, and M8, M9, V7, V8 and every cell layer are
+unchanged (``runs/r43_masks.rst``).
 
 18.4 Port registers
 -------------------
 
-The registers of ``cap_data[5:4]`` are the two spare flops of island
-spare_04, 16.7 um from their pins; the interface's other port registers lie
-next to their pins. They were chosen by their clock arrival in release 1.1's
-tree: both come 171.0 ps late at FF in the flow's extraction, against 177.1
-ps at the ``beat_q`` registers of the neighbouring bits, which keeps them
-within the port skew bar, and their clock is not touched. Every port meets
-a buffer or an inverter first, and the spares hold no buffer cell, so each
-bit meets a spare inverter pair. The rest of each hold chain brings the
-margin past the 15 ps of the routed repair (section 16): bit 4 passes the
-inverter pair and two NAND2 of island spare_03, with joined inputs, and the
-XOR2 of spare_04 with its other input on the tie net; bit 5 passes the
-inverter pair, XOR2 and two NAND2 of spare_05 and a NOR2, NAND2, AOI21 and
-OAI21 of spare_04. The flow read hold slacks of +38.1 ps (bit 4) and +55.8
-ps (bit 5) at FF in run r43; sign-off's figures are in section 18.6.
+The registers of ``cap_data[5:4]`` were the two spare flops of island
+spare_04, 16.7 um from their pins, chosen by their clock arrival in release
+1.1's tree: 171.0 ps at FF, against 177.1 ps at the ``beat_q`` registers of
+the neighbouring bits. Each bit meets a spare inverter pair first, and
+further spare gates bring its hold past the 15 ps of the routed repair.
+Sign-off read +33.5 ps (bit 4) and +78.3 ps (bit 5) of hold at FF in run
+r44. In release 2.0 these are ordinary port registers beside their pins.
 
 18.5 Scan
 ---------
 
-The two flops stay outside the scan chains with SE and SI on their tie
-net, as every spare flop does (section 12.4). Scan therefore neither loads
-nor observes ``owner_q[1:0]``: a fault on their D paths (the hold chains)
-or on their outputs is not seen by a scan test, and the entry marks can be
-reached only through the capture port. The other 13,237 scan flops and
-their chains are those of release 1.1.
+The two spare flops stayed outside the scan chains with SE and SI on their
+tie net, as every spare flop does (section 12.4), so a scan test of release
+1.2 neither loads nor observes ``owner_q[1:0]``. The other 13,237 scan flops
+and their chains are those of release 1.1. In release 2.0 the two registers
+are scan flops like any other (section 15).
 
 18.6 Verification
 -----------------
 
-The bench patch adds the run group ``owner_field``, ``owner_edge``,
-``owner_after_end``, ``owner_refail`` and ``revision``, and teaches the
-reference model and the queue manager the owner field and REVISION. The
-queue manager keeps the duty of section 18.1. ``owner_edge`` (an own retire
-in the cycle in which ``peer_fail`` rises), ``owner_after_end`` (a
-taken-over command completing after FAILOVER_END, with retires still queued
-as the write lands), ``owner_field`` and ``revision`` fail on release 1.1's
-RTL and pass on the patched RTL. ``owner_refail`` raises ``peer_fail`` again
-while a retire of the first failover is held back by the queue manager; it
-passes on both releases, since the duty holds it back, and a variant that
-breaks the duty (``owner_refail_broken``, not in the run list) shows the
-loss that the duty prevents. Every earlier run passes on the patched RTL
-with the field at 0.
+The runs ``owner_field``, ``owner_edge``, ``owner_after_end``,
+``owner_refail`` and ``revision`` cover the owner field and REVISION, in the
+last run group of the testbench. All but ``owner_refail`` fail on release
+1.1's RTL. ``owner_refail`` raises ``peer_fail`` again while the queue
+manager holds back a retire of the first failover, and passes on both
+releases because the duty holds it back. Its variant
+``owner_refail_broken``, not in the run list, shows the loss that the duty
+prevents. Every earlier run passed in run r44 with the field at 0.
 
-Run r44 signs the change off: the frozen check against release 1.1's
-routed DEF finds no cell added, removed, resized or moved and no shape
-changed on M8, M9, V7 or V8; equivalence proves all 13,243 registers equal
-to the synthesis of the patched RTL; the new port registers hold +33.5 ps
-(bit 4) and +78.3 ps (bit 5) at FF, and the worst setup of the block, +113.4
-ps at SS, runs through the rerouted inverse of ``fo_active``
-(``runs/r44_release_1_2.rst``).
+Run r44 signed the change off (``runs/r44_release_1_2.rst``). The frozen
+check against release 1.1's routed database found no cell added, removed,
+resized or moved and no shape changed on M8, M9, V7 or V8. Equivalence
+proved all 13,243 registers equal to the synthesis of release 1.2's RTL.
+The worst setup of the block, +113.4 ps at SS, runs through the rerouted
+inverse of ``fo_active``.
+
+19 Speed grade 1,100 MHz (release 2.0)
+======================================
+
+Release 2.0 runs ``core_clk`` at 909 ps (1,100 MHz) with the function of
+release 1.2, the owner field and REVISION 0x0102 included. It replaces
+releases 1.0 to 1.2 at the chip top without a change to the floorplan. Its
+outline, pins and pin order are those of section 12, and sign-off compares
+them with release 1.0's frame. The floorplan, macros, spare cells, power
+grid, decap and clock trees of release 1.1 are kept as sections 12 to 14
+give them.
+
+19.1 Targets
+------------
+
+Against release 1.2 only the period changes. The table gives the other
+targets, which are those of release 1.2.
+
+=============================== ===========================================================
+Target                          Value
+=============================== ===========================================================
+Setup                           SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty
+Hold                            FF, 8 ps uncertainty
+``ring_clk`` and scan shift     as section 9 gives
+External delays                 as section 9 gives, in picoseconds
+Starting utilization            52% over the L (section 12.1)
+SLVT cells                      at most 35% of the cells
+Routing layers                  M1 to M7 for signals, M8 and M9 for the grid only
+Static drop                     3% of the supply on each rail (section 13)
+Cycle counts                    those of section 10 and of every latency in the interface
+=============================== ===========================================================
+
+19.2 Budget
+-----------
+
+Section 16 gives the budget of each timing class at 909 ps beside that of
+releases 1.0 to 1.2. Against release 1.2's sign-off every ``core_clk``
+class loses 202 ps. Timed at 909 ps, release 1.2's netlist would miss setup
+at SS by 88.6 ps (its +113.4 ps less 202 ps), and its filter
+SRAM-to-register cycle (287.8 ps in run r44) would keep 85.8 ps. Hold at FF
+does not depend on the period.
+
+19.3 Endpoint groups
+--------------------
+
+The ready inputs end at clock-gate enables rather than at port registers,
+and most SRAM inputs are driven through logic rather than by registers.
+Each forms an endpoint group of its own (design review, DR-18 and DR-19), as
+the table gives.
+
+==================== ============================================ ========================================
+Group                Endpoints                                    Driven by
+==================== ============================================ ========================================
+Ready inputs         enables of the clock gates of the sender's   the pin through one gate, with
+                     output register and skid entries             pre-enables from registers
+                     (``ltx_ready``), and of the walker's output
+                     and skid registers (``rpl_ready``)
+Replay bank inputs   data and enables of                          data from the CRC and header select,
+                     ``u_sender.g_replay[b].u_bank``              enables from the issue logic
+Context bank inputs  address and enable of                        a multiplexer of the receiver's write
+                     ``u_mirror.g_group[g].g_word[w].u_bank``     and the walker's read request
+==================== ============================================ ========================================
+
+A transfer at an edge must load the next word at that same edge, so each ready
+reaches the enables of its own output registers in the cycle in which it is
+high (section 11). ``ltx_ready`` and ``rpl_ready`` therefore can't be
+registered without changing the cycles of their ports. Their budget is taken
+at the clock pin of each gate, with that pin's insertion delay and 5% OCV,
+instead of at a port register. The gates stand beside the pins, and the cone
+from each pin to its gates is built of SLVT cells.
+
+No register stage is put in front of an SRAM, because it would add a cycle to
+every bank access. The logic that drives each bank group stands beside its
+banks, with SLVT cells where needed. The SRAM inputs need hold delay at FF,
+and the delay of each group's hold cells is counted against that group's setup
+at SS. Run r48 gives the clock arrival at the ready gates and the setup slack
+of each group.
+
+19.4 Fan-out
+------------
+
+Where a register feeds a decision across a whole unit, its fan-out is cut in
+the RTL. ``fo_active`` is copied into each unit that reads it, and the
+walker's pointer group is decoded into registered selects. Each copy and
+each select is loaded from the same next state as the register that it
+serves, so it changes at the same edge and no port changes its cycle
+behaviour.
+
+19.5 Area
+---------
+
+At 52% starting utilization the L of section 12.1 holds 8,734.3 um2 of cells
+(0.52 x 61,181.8 um2 less 23,080.2 um2 of macros). Release 1.1's placement,
+which release 1.2 keeps, starts at 51.79% (8,605.9 um2), so the grade has
+about 128 um2 of cells more than release 1.2 (design review, DR-20). The first
+synthesis at 909 ps is measured against that margin in run r48, before any
+method of sections 19.3 and 19.4 is chosen in the RTL. Threshold swaps come
+first, within the SLVT limit of section 19.1, because an SLVT cell has the
+area of its RVT or LVT version. Registers are not copied for each channel. If
+the grade still misses 52% or the period, the best figure and its cause are
+listed, and the outline is not grown.
+
+19.6 Static drop
+----------------
+
+The drop analysis counts the SRAMs at the powers of section 13, which are
+those of releases 1.0 to 1.2 scaled by 1,100 / 900. The 3% limit on each
+rail and the grid are unchanged.
+
+19.7 Testbench
+--------------
+
+At 909 ps the testbench failed on a correct design, because a ring access took
+the result of an earlier read (design review, DR-17). The bench is fixed, not
+the design, and it is locked before the first change made for timing, so that
+every later change of RTL, constraints or layout is checked by the same bench.
+Its 12 runs, given in the table, are the grade's run list. Each run is one
+simulation of the tests named.
+
+=== ================================================================================
+Run Tests (``+test=``)
+=== ================================================================================
+1   ``workload``
+2   ``link_errors``, ``link_collide``
+3   ``core_reset``, ``confirm_reset``
+4   ``ring``, ``regs_collide``
+5   ``retrain``, ``epoch``, ``epoch_wrap``
+6   ``failover``, ``failover_collide``, ``failover_edges``
+7   ``failover_restart``, ``retire_windows``
+8   ``contention``, ``filter_collide``, ``retire_races``
+9   ``fill``, ``secded``
+10  ``inject_rearm``
+11  ``reset_edge``, ``reset_access``
+12  ``directed``, ``owner_field``, ``owner_edge``, ``owner_after_end``, ``owner_refail``,
+    ``revision``
+=== ================================================================================
+
+19.8 Status
+-----------
+
+Release 2.0 is in progress and has not been signed off. Its first layout at
+909 ps is run r48, which runs through clock tree synthesis and global
+routing. Run r48 gives the cell area and starting utilization of the first
+synthesis, the worst setup slack at SS and the clock insertion and skew of
+the grade.
