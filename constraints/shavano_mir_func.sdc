@@ -6,7 +6,11 @@
 # Clocks
 # ============================================================================
 
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+# core_period is design.json's core_clk period in ps. The reset and crossing
+# bounds below follow it too.
+source constraints/core_period.tcl
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 33 [all_clocks]
@@ -114,7 +118,7 @@ set_output_delay {*}$ring_edge -min 0   [get_ports {scan_out[16]}]
 # bounded to one period of its own clock and has no hold check.
 
 # Core reset wire, bounded to one core period
-set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks core_clk]
 # Ring reset wire, bounded to one ring period
 set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks ring_clk]
 # Reset assertion is asynchronous, so no hold check
@@ -129,9 +133,9 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 # bounded to one core period from launch, without clock insertion.
 
 # Ring request, address and data into the core synchronizer and capture gate
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Core acknowledge, status and reply data into the ring synchronizer and data gate
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Ring to core crossings have no common edge, so no hold check
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Core to ring crossings have no common edge, so no hold check

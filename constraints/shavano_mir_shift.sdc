@@ -94,8 +94,11 @@ set_output_delay {*}$ring_edge -min 0    $ring_outputs
 # Each raw reset asserts asynchronously into its synchronizer, so its wire is
 # bounded to one functional period of its own clock and has no hold check.
 
+# core_period is the functional core_clk period of design.json in ps.
+source constraints/core_period.tcl
+
 # Core reset wire, bounded to one core period
-set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks core_clk]
 # Ring reset wire, bounded to one ring period
 set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks ring_clk]
 # Reset assertion is asynchronous, so no hold check
@@ -109,9 +112,9 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 # bound as in functional mode, without clock insertion and without hold.
 
 # Ring request, address and data into the core synchronizer and capture gate
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Core acknowledge, status and reply data into the ring synchronizer and data gate
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Ring to core crossings have no common edge, so no hold check
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Core to ring crossings have no common edge, so no hold check

@@ -1,0 +1,142 @@
+# ============================================================================
+# report_endpoints.tcl : worst path of every endpoint after global routing
+# ============================================================================
+
+# The tree stands, so the constraints count port budgets from its mean
+# arrival as soon as they are read.
+set ::clock_tree_built 1
+
+source $::env(FLOW_DIR)/setup.tcl
+load_stage $::env(STAGE_DIR)/$::env(DESIGN_NAME).odb
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_TRUNK_LAYERS)
+set_wire_rc -clock -layer M5
+
+# The routes come back from the guides saved with the stage, which can put
+# a few ps on a net against the stage's own report.
+estimate_parasitics -global_routing
+
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+set table [open $report_dir/endpoints.tsv w]
+
+proc row {args} {
+  puts $::table [join $args \t]
+}
+
+proc clock_name {clock} {
+  if {$clock eq ""} {
+    return -
+  }
+  return [get_name $clock]
+}
+
+proc ps {value} {
+  return [format %.2f $value]
+}
+
+# ============================================================================
+# Stage figures
+# ============================================================================
+
+row stage $::env(STAGE_DIR)
+row worst max [ps [worst_slack -max]]
+row worst min [ps [worst_slack -min]]
+row period core_clk [get_property [get_clocks core_clk] period]
+
+# ============================================================================
+# Endpoints
+# ============================================================================
+
+# Setup at the slow corner and hold at the fast one, the worst path of each
+# endpoint with its clocks and kind
+set setup_rows {}
+foreach {check corner delay} {setup slow max hold fast min} {
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1000000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set fields [list [ps [get_property $path slack]] \
+                  [get_full_name [get_property $path endpoint]] \
+                  [get_full_name [get_property $path startpoint]] \
+                  [clock_name [get_property $path startpoint_clock]] \
+                  [clock_name [get_property $path endpoint_clock]] \
+                  [$path is_path_delay] [$path is_output_delay]]
+    row endpoint $check {*}$fields
+    if {$check eq "setup"} {
+      lappend setup_rows [list [lindex $fields 0] [get_property $path endpoint]]
+    }
+  }
+}
+
+# Ready inputs into clock-gate enables
+set enables {}
+foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] eq "ENA"} {
+      lappend enables $pin
+    }
+  }
+}
+row gates [llength $enables]
+foreach path [find_timing_paths -path_delay max -corner slow -from [get_ports {ltx_ready rpl_ready}] \
+                -to $enables -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  row ready [ps [get_property $path slack]] [get_full_name [get_property $path endpoint]] \
+    [get_full_name [get_property $path startpoint]]
+}
+
+# ============================================================================
+# Worst setup paths
+# ============================================================================
+
+set path_count $::env(PATH_COUNT)
+set worst_ends {}
+foreach entry [lrange [lsort -real -index 0 $setup_rows] 0 [expr {$path_count - 1}]] {
+  lappend worst_ends [lindex $entry 1]
+}
+report_checks -path_delay max -corner slow -to $worst_ends -group_path_count $path_count \
+  -endpoint_path_count 1 -unique_paths_to_endpoint -format json > $report_dir/worst_paths.json
+
+# Fan-out of every net that these paths cross
+set seen {}
+foreach path [find_timing_paths -path_delay max -corner slow -to $worst_ends -group_path_count $path_count \
+                -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set name [get_full_name $net]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    row net $name [llength [get_pins -of_objects $net -filter "direction == input"]]
+  }
+}
+
+# ============================================================================
+# Cells and macros
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    row macro [string map {\\ ""} [$inst getName]] [$master getName]
+    continue
+  }
+  dict incr masters [$master getName]
+}
+dict for {name count} $masters {
+  set master [[ord::get_db] findMaster $name]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  row cell $name [$master getType] $count [format %.6f $area]
+}
+
+row end
+close $table
+puts "report_endpoints: done"

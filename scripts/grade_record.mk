@@ -1,0 +1,36 @@
+# ============================================================================
+# grade_record.mk : timing record of a grade's first layout
+# ============================================================================
+
+GRADE_RUN         ?= r48
+GRADE_RELEASE_1_1 ?= build/release_1.1/build/shavano_mir
+GRADE_RELEASE_1_2 ?= build/release_1.2/build/shavano_mir_metal
+GRADE_SIGNOFF_1_2 ?= build/signoff/shavano_mir_metal_eco
+GRADE_BAD_DIR     := build/checks/grade_record_bad
+
+GRADE_RECORD = python3 scripts/grade_record --run $(GRADE_RUN) \
+  --stage $(GRT_DIR) --base-stage $(GRADE_RELEASE_1_1)/global_route \
+  --synth $(SYNTH_DIR)/synth_report.txt --base-synth $(GRADE_RELEASE_1_2)/synth/synth_report.txt \
+  --old-synth $(GRADE_RELEASE_1_1)/synth/synth_report.txt \
+  --floorplan $(FLOORPLAN_DIR)/floorplan.log --base-floorplan $(GRADE_RELEASE_1_1)/floorplan/floorplan.log \
+  --signoff $(GRADE_SIGNOFF_1_2)
+
+.PHONY: grade-record grade-record-bad grade-picture
+
+grade-record: $(ENDPOINT_DIR)/endpoints.tsv
+	$(GRADE_RECORD) --endpoints $(ENDPOINT_DIR) --output runs/$(GRADE_RUN)_timing.rst
+
+# The record must fail on an endpoint table that was cut short in the
+# middle of a line.
+grade-record-bad: $(ENDPOINT_DIR)/endpoints.tsv
+	rm -rf $(GRADE_BAD_DIR) && mkdir -p $(GRADE_BAD_DIR)
+	head -c 200000 $< > $(GRADE_BAD_DIR)/endpoints.tsv
+	cp $(ENDPOINT_DIR)/worst_paths.json $(GRADE_BAD_DIR)/
+	! $(GRADE_RECORD) --endpoints $(GRADE_BAD_DIR) --output $(GRADE_BAD_DIR)/bad.rst 2> $(GRADE_BAD_DIR)/result.txt
+	cat $(GRADE_BAD_DIR)/result.txt
+	grep -q 'grade_record: FAIL: .*endpoints.tsv' $(GRADE_BAD_DIR)/result.txt
+	@echo "grade-record-bad: the cut table failed"
+
+# Placement by unit of the global-route database
+grade-picture: $(GRT_DIR)/$(FLOW_DESIGN).def
+	$(PICTURE_PYTHON) scripts/picture_units $< runs/$(GRADE_RUN)_placement.png
