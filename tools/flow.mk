@@ -42,7 +42,7 @@ define check_log
 endef
 
 .PHONY: synth floorplan place cts global-route route finish gds eco layout-picture signoff-full \
-        macro-vias clock-tree-report \
+        macro-vias clock-tree-report endpoint-report \
         equiv picture check-floorplan check-floorplan-bad
 
 synth: $(SYNTH_DIR)/$(FLOW_DESIGN).v
@@ -70,34 +70,44 @@ define stamp_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# The RTL list comes from design.json, whose bench keys do not touch
-# synthesis, so the stamp holds the RTL files themselves.
-$(SYNTH_DIR)/inputs.sha: $(FLOW_RTL) $(SDC_FILE) tools/synth.tcl FORCE
+# The constraints read the core period from design.json, whose bench keys do
+# not touch the layout, so the stamps hold a copy of its clocks alone.
+FLOW_CLOCKS := $(FLOW_BUILD)/clocks.json
+SDC_INPUTS  := $(SDC_FILE) constraints/core_period.tcl $(FLOW_CLOCKS)
+
+$(FLOW_CLOCKS): design.json
+	@mkdir -p $(@D)
+	@python3 -c "import json;print(json.dumps(json.load(open('design.json'))['clocks'], indent=1))" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The RTL list comes from design.json too, so the stamp holds the RTL files
+# themselves.
+$(SYNTH_DIR)/inputs.sha: $(FLOW_RTL) $(SDC_INPUTS) tools/synth.tcl FORCE
 	$(stamp_inputs)
 
-$(FLOORPLAN_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(SDC_FILE) FORCE
+$(FLOORPLAN_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(SDC_INPUTS) FORCE
 	$(stamp_inputs)
 
 $(PLACE_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report_timing.tcl \
-                        flow/picture.tcl $(SDC_FILE) FORCE
+                        flow/picture.tcl $(SDC_INPUTS) FORCE
 	$(stamp_inputs)
 
-$(CTS_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/cts.tcl flow/report_timing.tcl flow/report_clocks.tcl $(SDC_FILE) FORCE
+$(CTS_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/cts.tcl flow/report_timing.tcl flow/report_clocks.tcl $(SDC_INPUTS) FORCE
 	$(stamp_inputs)
 
-$(GRT_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/global_route.tcl flow/report_timing.tcl $(SDC_FILE) FORCE
+$(GRT_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/global_route.tcl flow/report_timing.tcl $(SDC_INPUTS) FORCE
 	$(stamp_inputs)
 
 $(ROUTE_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/route.tcl flow/bumps.tcl flow/routed_repair.tcl flow/report_timing.tcl \
-                        flow/report_clocks.tcl $(SDC_FILE) FORCE
+                        flow/report_clocks.tcl $(SDC_INPUTS) FORCE
 	$(stamp_inputs)
 
 $(FINAL_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/finish.tcl flow/bumps.tcl flow/report_timing.tcl \
-                        flow/report_clocks.tcl $(SDC_FILE) FORCE
+                        flow/report_clocks.tcl $(SDC_INPUTS) FORCE
 	$(stamp_inputs)
 
 $(ECO_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/eco.tcl flow/routed_repair.tcl flow/report_timing.tcl \
-                      $(SDC_FILE) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) FORCE
+                      $(SDC_INPUTS) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) FORCE
 	$(stamp_inputs)
 
 $(EQUIV_DIR)/inputs.sha: $(FLOW_RTL) tools/flow.mk tools/remove_ports.py FORCE
@@ -114,6 +124,8 @@ $(SYNTH_DIR)/$(FLOW_DESIGN).v: $(SYNTH_DIR)/inputs.sha
 	printf '%s\n' $(FLOW_RTL) > $(SYNTH_DIR)/rtl.f
 	gatesyn tools/synth.tcl $(SYNTH_DIR)/rtl.f $(SDC_FILE) $(SYNTH_DIR) $(FLOW_THREADS) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@if grep 'SDC-002' $(SYNTH_DIR)/synth.log; then \
+	  rm -f $@; echo "$(SYNTH_DIR)/synth.log: a constraint did not run"; exit 1; fi
 	cat $(SYNTH_DIR)/synth_report.txt
 
 # ============================================================================
@@ -174,6 +186,20 @@ $(GRT_DIR)/$(FLOW_DESIGN).def: $(CTS_DIR)/$(FLOW_DESIGN).def $(GRT_DIR)/inputs.s
 	  || { tail -20 $(GRT_DIR)/global_route.log; exit 1; }
 	$(call check_log,$(GRT_DIR)/global_route.log)
 	cat $(GRT_DIR)/reports/wns.txt $(GRT_DIR)/reports/slack_by_unit.txt
+
+# Every endpoint's worst path at global route and the worst setup paths in
+# full, for the run records
+ENDPOINT_DIR   := $(GRT_DIR)/reports/endpoints
+ENDPOINT_PATHS ?= 50
+
+$(ENDPOINT_DIR)/endpoints.tsv: $(GRT_DIR)/$(FLOW_DESIGN).def flow/report_endpoints.tcl flow/setup.tcl $(SDC_INPUTS)
+	$(LAYOUT_ENV) STAGE_DIR=$(GRT_DIR) REPORT_DIR=$(ENDPOINT_DIR) PATH_COUNT=$(ENDPOINT_PATHS) \
+	  laypnr -exit flow/report_endpoints.tcl > $(GRT_DIR)/endpoints.log 2>&1 \
+	  || { rm -f $@; tail -20 $(GRT_DIR)/endpoints.log; exit 1; }
+	$(call check_log,$(GRT_DIR)/endpoints.log)
+	grep -q '^report_endpoints: done' $(GRT_DIR)/endpoints.log || { rm -f $@; exit 1; }
+
+endpoint-report: $(ENDPOINT_DIR)/endpoints.tsv
 
 # ============================================================================
 # Detailed routing, repair on routed wires and antenna check

@@ -60,7 +60,9 @@ set_reset_inputs {core_rst_n ring_rst_n}
 read_rtl -top shavano_mir {*}$rtl_files
 link_design shavano_mir
 
-read_sdc -read_dir /opt/signoff $sdc_file
+# The constraints take the core period from design.json in the project's
+# root, which gatesyn reads only from a folder named here.
+read_sdc -read_dir /opt/signoff -read_dir [pwd] $sdc_file
 
 # ============================================================================
 # Synthesis
