@@ -24,6 +24,7 @@ include tools/handoff.mk
 include tools/checks.mk
 include scripts/measure_targets.mk
 include scripts/pictures.mk
+include scripts/grade_record.mk
 include model/model.mk
 
 # ----------------------------------------------------------------------------

@@ -46,3 +46,5 @@ r44,full sign-off of r43 with --record after the bench fix (build folder),sign-o
 r45,make signoff from a clean checkout of 7ead4a7 with an empty build folder,sign-off,113.4,0.0,10.8,0,0,,SIGNOFF PASS for shavano_mir (31) and shavano_mir_metal_eco (31) with lock record frozen and rebuilt compared; release 1.1 DEF bit-identical to r36 (make release-1.1-check) and release 1.2 DEF to r43; own checks pass on both (measure 8/8 each; scan 17 chains 13237 shifted; xcheck; floorplan; macro vias; check_views)
 r47,make metal-drc-seeds: sign-off DRC with seeds 1 to 3 on the r43 database,sign-off,,,,,,,every seed passed with 0 markers; with r44 at least 305 of 861 windows checked; the changed nets' wires cross 66 windows and at least 44 of them were checked (make metal-drc-windows)
 r46,signoff run --release of shavano_mir_metal_eco on the build of r45 (commit 7ead4a7),sign-off,113.4,0.0,10.8,0,0,,SIGNOFF PASS at the release bars: 31 passed; nothing pending (a first attempt stopped when the disk filled and was run again)
+r48,release 2.0 base at core_clk 909 ps in release 1.1's floorplan and flow settings; period read from design.json,global route,38.6,0.0,15.0,0,,51.8,no endpoint fails in the flow at global route (re-read 36.5 / 14.7 ps); 353 endpoints of release 1.2's sign-off had under 202 ps; synthesized area +10.9 um2 over release 1.2 and 123.0 um2 of room left below 52%; SLVT 3.4% and LVT 7.1% of cells; not signed off
+r49,make signoff from a clean checkout of c9a5dad with an empty build folder: releases 1.1 and 1.2 rebuilt from their commits,sign-off,113.4,0.0,10.8,0,0,,SIGNOFF PASS for shavano_mir (31) and shavano_mir_metal_eco (31) with lock record frozen and rebuilt compared; release 1.1 DEF bit-identical to r36 (in both release trees) and release 1.2 DEF to r43; each release's own checks pass in its tree (floorplan; macro vias; measure 8/8; scan 17 chains; xcheck); 69 min at 8 threads
