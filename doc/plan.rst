@@ -898,8 +898,10 @@ after the registers rather than on a macro tree of their own. The tree
 builder's wire estimate does not follow a clock layer setting, so the tree
 is judged on global-routed and extracted wires. Release 2.0 keeps these
 trees, their cells and clusters, the SRAM clock buffers and the trunk layers
-below. The figures of this section are release 1.1's at 1.111 ns, and run
-r48 gives the grade's insertion and skew at 909 ps.
+below. The figures of this section are release 1.1's at 1.111 ns. In the
+clock tree stage of run r48 at 909 ps, ``core_clk`` reaches its registers
+at 237.6 ps on average and at 273.7 ps at the latest at SS, and every port
+register lies within 21.3 ps of the mean at FF and 20.8 ps at SS.
 
 Clock nets that reach no register or macro pin (the trunks) are routed on
 M5 to M7 from the tree stage on (``CLOCK_TRUNK_LAYERS``), where the
@@ -1296,8 +1298,12 @@ No register stage is put in front of an SRAM, because it would add a cycle to
 every bank access. The logic that drives each bank group stands beside its
 banks, with SLVT cells where needed. The SRAM inputs need hold delay at FF,
 and the delay of each group's hold cells is counted against that group's setup
-at SS. Run r48 gives the clock arrival at the ready gates and the setup slack
-of each group.
+at SS. In run r48 at global route, the five enables that the ready inputs
+reach keep 43.2 ps at worst (``u_sender.u_skid0_gate`` from ``ltx_ready``),
+with the gate's clock 132 ps ahead of the mean register arrival that the
+input budget counts from. The replay pair's write pins keep 60.1 ps and
+every other bank group 161.4 ps or more. These are flow figures with
+global-route parasitics.
 
 19.4 Fan-out
 ------------
@@ -1316,8 +1322,10 @@ At 52% starting utilization the L of section 12.1 holds 8,734.3 um2 of cells
 (0.52 x 61,181.8 um2 less 23,080.2 um2 of macros). Release 1.1's placement,
 which release 1.2 keeps, starts at 51.79% (8,605.9 um2), so the grade has
 about 128 um2 of cells more than release 1.2 (design review, DR-20). The first
-synthesis at 909 ps is measured against that margin in run r48, before any
-method of sections 19.3 and 19.4 is chosen in the RTL. Threshold swaps come
+synthesis at 909 ps is measured against that margin before any method of
+sections 19.3 and 19.4 is chosen in the RTL. In run r48 it gives 7,646.2 um2
+of cells, 10.9 um2 more than release 1.2's synthesis at 1.111 ns, and the
+placement starts at 51.80%, so 123.0 um2 remain below 52%. Threshold swaps come
 first, within the SLVT limit of section 19.1, because an SLVT cell has the
 area of its RVT or LVT version. Registers are not copied for each channel. If
 the grade still misses 52% or the period, the best figure and its cause are
@@ -1363,6 +1371,8 @@ Run Tests (``+test=``)
 
 Release 2.0 is in progress and has not been signed off. Its first layout at
 909 ps is run r48, which runs through clock tree synthesis and global
-routing. Run r48 gives the cell area and starting utilization of the first
-synthesis, the worst setup slack at SS and the clock insertion and skew of
-the grade.
+routing. With release 1.1's flow settings, repair closes the 202 ps by
+sizing and threshold swaps alone: the flow reads +38.6 ps of setup at SS and
++15.0 ps of hold at FF at global route, with no failing endpoint, and 3.4% of
+the cells are SLVT (``runs/r48_grade_layout.rst``). Detailed routing and
+sign-off at 909 ps have not been run.
