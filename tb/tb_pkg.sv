@@ -11,6 +11,7 @@ package tb_pkg;
     bit          check_read;
     bit          follow;
     bit          drop_ok;
+    int          tag;
   } ring_request_t;
 
   typedef struct {
@@ -25,6 +26,7 @@ package tb_pkg;
     bit          abandoned;
     bit          timed_out;
     bit          behind;
+    int          tag;
   } ring_result_t;
 
 endpackage

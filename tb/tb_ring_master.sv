@@ -30,6 +30,12 @@ module tb_ring_master
   int       latency_max = 0;
   int       holdoff = 0;
 
+  // Every request carries a tag, numbered in push order, and its result
+  // carries the same tag. sent_tag is the tag of the last request frame
+  // driven in full.
+  int       issued = 0;
+  int       sent_tag = -1;
+
   // A frame whose header reaches the node at the second edge after a ring
   // reset release, one edge before the node takes inputs, must be dropped
   // whole, and the next frame must pass. Its data words are random, and
@@ -104,6 +110,7 @@ module tb_ring_master
       result.write      = flights[i].request.write;
       result.address    = flights[i].request.address;
       result.wdata      = flights[i].request.wdata;
+      result.tag        = flights[i].request.tag;
       result.abandoned  = 1;
       results.push_back(result);
       completed++;
@@ -198,6 +205,7 @@ module tb_ring_master
     result.check_read    = flights[found].request.check_read;
     result.abandoned     = 0;
     result.behind        = flights[found].behind;
+    result.tag           = flights[found].request.tag;
     if (flights[found].quiet && flights[found].sent > 0 && !flights[found].reset_overlap) begin
       if (int'(out_start - flights[found].sent) < latency_min) latency_min = int'(out_start - flights[found].sent);
       if (int'(out_start - flights[found].sent) > latency_max) latency_max = int'(out_start - flights[found].sent);
@@ -230,6 +238,7 @@ module tb_ring_master
     request.check_read = check_read;
     request.follow     = follow;
     request.drop_ok    = drop_ok;
+    request.tag        = issued++;
     requests.push_back(request);
   endfunction
 
@@ -270,6 +279,7 @@ module tb_ring_master
         lost            = '{default: '0};
         lost.address    = flights[i].request.address;
         lost.write      = flights[i].request.write;
+        lost.tag        = flights[i].request.tag;
         lost.timed_out  = 1;
         results.push_back(lost);
         completed++;
@@ -312,6 +322,7 @@ module tb_ring_master
         if (!send_frames[0].pass) begin
           foreach (flights[i]) if (flights[i].sent < 0) begin
             flights[i].sent = ring_cycle + 1;
+            sent_tag        = flights[i].request.tag;
             break;
           end
         end

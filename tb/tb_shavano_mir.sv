@@ -261,20 +261,56 @@ module tb_shavano_mir;
     repeat (count) @(posedge core_clk);
   endtask
 
+  // Core edges in a span of ring cycles, rounded up
+  function automatic int core_edges_in(real ring_cycles);
+    return int'($ceil(ring_cycles * ring_period / core_period));
+  endfunction
+
   // Asynchronous edges land a fraction of a period after a clock edge
   task automatic between_edges(real fraction);
     @(posedge core_clk);
     #(core_period * fraction);
   endtask
 
+  // ---------------------------------------------------------------- ring accesses by tag
+  // A request pushed earlier may still be in flight, for instance one pushed
+  // during a core reset, and its result can land after a later push. Each
+  // access therefore waits for the result that carries its own tag.
+  function automatic int ring_push(bit write, logic [7:0] address, logic [31:0] wdata, bit check_read,
+                                   bit follow = 0, bit drop_ok = 0);
+    ring_push = u_ring.issued;
+    u_ring.push(write, address, wdata, check_read, follow, drop_ok);
+  endfunction
+
+  task automatic ring_result(int tag, output ring_result_t result);
+    int seen = 0;
+    forever begin
+      for (; seen < ring_notes.size(); seen++) begin
+        if (ring_notes[seen].tag == tag) begin
+          result = ring_notes[seen];
+          return;
+        end
+      end
+      wait (ring_notes.size() > seen);
+    end
+  endtask
+
+  // Core cycle by which the last word of the request has been driven,
+  // polled at core edges. The limit is in ring cycles.
+  task automatic wait_request_sent(int tag, output longint sent);
+    longint began;
+    began = u_ring.ring_cycle;
+    while (u_ring.sent_tag < tag && u_ring.ring_cycle - began <= 80) cycles(1);
+    if (u_ring.sent_tag < tag) fail($sformatf("ring request %0d was not sent within 80 ring cycles", tag));
+    sent = cycle;
+  endtask
+
   task automatic ring_access(bit write, logic [7:0] address, logic [31:0] wdata, bit check,
                              output logic [1:0] status, output logic [31:0] rdata);
-    int     start;
     ring_result_t result;
-    start = ring_notes.size();
-    u_ring.push(write, address, wdata, check, 0);
-    wait (ring_notes.size() > start);
-    result = ring_notes[start];
+    int           tag;
+    tag = ring_push(write, address, wdata, check);
+    ring_result(tag, result);
     status = result.status;
     rdata  = result.rdata;
   endtask

@@ -59,8 +59,10 @@
   task automatic inject_race(bit armed, int delay, int first, int second);
     update_t       update;
     inject_trial_t trial;
+    ring_result_t  result;
     logic [1:0]    status;
-    int            start, waited;
+    longint        sent;
+    int            tag, waited;
     ring_write(8'h06, 32'h0);
     if (armed) ring_write(8'h06, INJECT_OLD);
     u_ref.ctx_free[first]  = 1;
@@ -81,16 +83,11 @@
     end
     cycles(8);
 
-    start = ring_notes.size();
-    u_ring.push(1, 8'h06, INJECT_NEW, 0, 0);
-    waited = 0;
-    while (!(u_ring.flights.size() > 0 && u_ring.flights[0].sent > 0) && waited < 400) begin
-      cycles(1);
-      waited++;
-    end
+    tag = ring_push(1, 8'h06, INJECT_NEW, 0);
+    wait_request_sent(tag, sent);
     cycles(delay);
     u_peer.hold_kind = -1;
-    wait (ring_notes.size() > start);
+    ring_result(tag, result);
 
     update = make_update(KIND_CTX_WRITE, second);
     trial.second_data = update.data;
@@ -140,19 +137,28 @@
   // ---------------------------------------------------------------- R2
   // A write that arms ERR_INJECT in the cycle in which the receiver's
   // err_inject_done clears arm must arm a new injection.
+  //
+  // The outcome turns about two ring cycles after the write's last word, a
+  // number of core edges that grows as core_clk gets faster. The delays
+  // therefore span 2.2 ring cycles in core edges (2 to 11 at 1.111 ns, 2 to
+  // 14 at 0.909 ns), and the sweep must show the write both behind and
+  // ahead of the first row.
   task automatic run_inject_rearm();
-    int first_beat;
+    int first_beat, span, index;
     int tally [5][5];
     start_run();
+    span = core_edges_in(2.2);
     for (int pass = 0; pass < 3; pass++) begin
-      for (int delay = 2; delay < 12; delay++) begin
+      for (int delay = 2; delay < span + 2; delay++) begin
         repeat (pass) #(core_period * 0.37);
-        inject_race(1, delay, 2 * (10 * pass + delay), 2 * (10 * pass + delay) + 1);
+        index = 2 * (span * pass + delay);
+        inject_race(1, delay, index, index + 1);
       end
     end
     first_beat = u_qm.replay_beats.size();
     failover_walk();
     judge_inject_trials(first_beat, tally);
+    if (tally[FLIPS_OLD][FLIPS_NEW] == 0 || tally[FLIPS_NEW][FLIPS_NONE] == 0) fail("the ERR_INJECT sweep did not cross the row");
   endtask
 
   // ==========================================================================
@@ -217,17 +223,6 @@
     return total;
   endfunction
 
-  // Cycle at which the last word of the oldest ring request in flight has
-  // been driven, polled at core edges
-  task automatic wait_request_sent(output longint sent);
-    int waited = 0;
-    while (!(u_ring.flights.size() > 0 && u_ring.flights[0].sent > 0) && waited < 400) begin
-      cycles(1);
-      waited++;
-    end
-    sent = cycle;
-  endtask
-
   function automatic int bad_parity_between(longint from, longint to);
     int total = 0;
     foreach (lrx_bad_parity[i]) total += int'(lrx_bad_parity[i] > from && lrx_bad_parity[i] <= to);
@@ -240,38 +235,21 @@
 
   // ---------------------------------------------------------------- R7
   task automatic regs_dropped_request();
-    int          start;
-    logic [31:0] value;
-    bit          seen [3];
-    start = ring_notes.size();
+    logic [31:0]  value;
+    int           tags [3];
+    ring_result_t results [3];
     u_ring.timeout_cycles = 80;
-    u_ring.push(0, 8'h07, '0, 1, 1);
-    u_ring.push(0, 8'h00, '0, 0, 1);
-    u_ring.push(0, 8'h03, '0, 0, 0, 1);
-    wait (ring_notes.size() >= start + 3);
+    tags[0] = ring_push(0, 8'h07, '0, 1, 1);
+    tags[1] = ring_push(0, 8'h00, '0, 0, 1);
+    tags[2] = ring_push(0, 8'h03, '0, 0, 0, 1);
+    foreach (tags[i]) ring_result(tags[i], results[i]);
     u_ring.timeout_cycles = 400;
-    foreach (seen[i]) seen[i] = 0;
-    for (int i = start; i < ring_notes.size(); i++) begin
-      case (ring_notes[i].address)
-        8'h07: begin
-          seen[0] = 1;
-          if (ring_notes[i].timed_out || ring_notes[i].status != 2'd0) fail("first of three requests was not answered good");
-        end
-        8'h00: begin
-          seen[1] = 1;
-          if (ring_notes[i].timed_out || ring_notes[i].status != 2'd2 || ring_notes[i].rdata != '0) begin
-            fail($sformatf("second of three requests answered status %0d data %08h, expected busy with data 0",
-                           ring_notes[i].status, ring_notes[i].rdata));
-          end
-        end
-        8'h03: begin
-          seen[2] = 1;
-          if (!ring_notes[i].timed_out) fail($sformatf("third request, sent while the busy answer waited, was answered status %0d", ring_notes[i].status));
-        end
-        default: ;
-      endcase
+    if (results[0].timed_out || results[0].status != 2'd0) fail("first of three requests was not answered good");
+    if (results[1].timed_out || results[1].status != 2'd2 || results[1].rdata != '0) begin
+      fail($sformatf("second of three requests answered status %0d data %08h, expected busy with data 0",
+                     results[1].status, results[1].rdata));
     end
-    if (!(seen[0] && seen[1] && seen[2])) fail("not every one of three requests was accounted for");
+    if (!results[2].timed_out) fail($sformatf("third request, sent while the busy answer waited, was answered status %0d", results[2].status));
     repeat (20) @(posedge ring_clk);
     ring_read(8'h03, value);
   endtask
@@ -332,10 +310,11 @@
   endtask
 
   task automatic regs_counting();
-    longint      sent, answered, stream_end;
-    logic [1:0]  status;
-    logic [31:0] value;
-    int          start, low, high;
+    longint       sent, answered, stream_end;
+    logic [1:0]   status;
+    logic [31:0]  value;
+    ring_result_t result;
+    int           tag, low, high;
     wait_quiet();
     lrx_bad_parity.delete();
 
@@ -344,12 +323,11 @@
       bad_parity_stream(700);
       begin
         for (int i = 0; i < 6; i++) begin
-          start = ring_notes.size();
-          u_ring.push(0, 8'h17, '0, 0, 0);
-          wait_request_sent(sent);
-          wait (ring_notes.size() > start);
+          tag = ring_push(0, 8'h17, '0, 0);
+          wait_request_sent(tag, sent);
+          ring_result(tag, result);
           answered = cycle;
-          value    = ring_notes[start].rdata;
+          value    = result.rdata;
           low      = u_ref.count[7] - bad_parity_between(sent - 4, cycle);
           high     = u_ref.count[7] - bad_parity_between(answered, cycle);
           if (int'(value) < low || int'(value) > high) fail($sformatf("COUNT[7] read %0d while counting, expected %0d to %0d", value, low, high));
@@ -362,10 +340,9 @@
       bad_parity_stream(300);
       begin
         cycles(60);
-        start = ring_notes.size();
-        u_ring.push(1, 8'h01, 32'h2, 0, 0);
-        wait_request_sent(sent);
-        wait (ring_notes.size() > start);
+        tag = ring_push(1, 8'h01, 32'h2, 0);
+        wait_request_sent(tag, sent);
+        ring_result(tag, result);
         answered = cycle;
       end
     join
@@ -386,7 +363,10 @@
     regs_dropped_request();
     regs_retx_timeout();
     regs_counting();
-    for (int delay = 0; delay < 16; delay++) inject_race(0, delay, 2 * delay, 2 * delay + 1);
+    // The row changes sides about two ring cycles after the write's last
+    // word. The sweep spans 3.5 ring cycles in core edges (0 to 15 at
+    // 1.111 ns, 0 to 19 at 0.909 ns).
+    for (int delay = 0; delay < core_edges_in(3.5); delay++) inject_race(0, delay, 2 * delay, 2 * delay + 1);
     first_beat = u_qm.replay_beats.size();
     failover_walk();
     judge_inject_trials(first_beat, tally);
@@ -1251,11 +1231,12 @@
   // or dropped, never sent. Each key is retired twice in the stream, so a
   // key may be sent only as often as it was taken after the write.
   task automatic end_stream();
-    logic [22:0] keys [$];
-    logic [31:0] value;
-    logic [1:0]  status;
-    longint      issued;
-    int          start, from, earlier, sync, later;
+    logic [22:0]  keys [$];
+    logic [31:0]  value;
+    logic [1:0]   status;
+    ring_result_t result;
+    longint       issued;
+    int           tag, from, earlier, sync, later;
     posted_contexts(320, 12, keys);
     failover_walk();
     u_ref.end_capture_ok = 1;
@@ -1267,11 +1248,10 @@
     end
     cycles(12);
     from   = ltx_notes.size();
-    start  = ring_notes.size();
     issued = cycle;
-    u_ring.push(1, 8'h01, 32'h1, 1, 0);
-    wait (ring_notes.size() > start);
-    if (ring_notes[start].status != 2'd0) fail($sformatf("FAILOVER_END answered status %0d", ring_notes[start].status));
+    tag    = ring_push(1, 8'h01, 32'h1, 1);
+    ring_result(tag, result);
+    if (result.status != 2'd0) fail($sformatf("FAILOVER_END answered status %0d", result.status));
     if (u_qm.capture_queue.size() == 0) fail("capture stream ended before the FAILOVER_END response");
     ring_access(0, 8'h02, '0, 0, status, value);
     if (value[5:3] != 3'd0) fail($sformatf("fo_state %0d after the FAILOVER_END response, with local retires streaming", value[5:3]));

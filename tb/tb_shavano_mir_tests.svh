@@ -182,12 +182,11 @@
   // Register ring, ring reset and accesses in flight
   // ==========================================================================
 
-  bit busy_seen = 0;
-
   task automatic run_ring();
-    logic [1:0]  status;
-    logic [31:0] value, epoch_value;
-    int          start;
+    logic [1:0]   status;
+    logic [31:0]  value, epoch_value;
+    int           first, second;
+    ring_result_t result;
     start_run();
     u_ring.pass_permille = 300;
     local_updates(150);
@@ -226,19 +225,16 @@
     ring_write(8'h09, 32'h1);
 
     // a second request while one is in flight is busy
-    start = ring_notes.size();
-    busy_seen = 0;
-    u_ring.push(0, 8'h07, '0, 1, 1);
-    u_ring.push(0, 8'h00, '0, 0, 0);
-    wait (ring_notes.size() >= start + 2);
-    foreach (ring_notes[i]) begin
-      if (i >= start && ring_notes[i].address == 8'h00) begin
-        busy_seen = 1;
-        if (ring_notes[i].status != 2'd2) fail($sformatf("request behind an access in flight answered status %0d, expected busy", ring_notes[i].status));
-        if (ring_notes[i].rdata != '0) fail($sformatf("busy answer carries data %08h, expected 0", ring_notes[i].rdata));
-      end
+    first  = ring_push(0, 8'h07, '0, 1, 1);
+    second = ring_push(0, 8'h00, '0, 0, 0);
+    ring_result(first, result);
+    ring_result(second, result);
+    if (result.timed_out) begin
+      fail("no answer to the request behind an access in flight");
+    end else begin
+      if (result.status != 2'd2) fail($sformatf("request behind an access in flight answered status %0d, expected busy", result.status));
+      if (result.rdata != '0) fail($sformatf("busy answer carries data %08h, expected 0", result.rdata));
     end
-    if (!busy_seen) fail("no answer to the request behind an access in flight");
 
     // ring reset alone keeps the configuration and the mirroring
     @(posedge ring_clk);
@@ -250,14 +246,13 @@
     ring_read(8'h04, value);
 
     // an access in flight at a ring reset is abandoned
-    start = ring_notes.size();
-    u_ring.push(1, 8'h07, 32'h600D_F00D, 1, 0);
+    first = ring_push(1, 8'h07, 32'h600D_F00D, 1);
     repeat (5) @(posedge ring_clk);
     #(ring_period * 0.45) ring_rst_n = 1'b0;
     repeat (3) @(posedge ring_clk);
     #(ring_period * 0.2) ring_rst_n = 1'b1;
-    wait (ring_notes.size() > start);
-    if (!ring_notes[start].abandoned) fail("access in flight at the ring reset was answered");
+    ring_result(first, result);
+    if (!result.abandoned) fail("access in flight at the ring reset was answered");
     repeat (20) @(posedge ring_clk);
     ring_access(0, 8'h07, '0, 0, status, value);
     if (value != 32'hA5A5_5A5A && value != 32'h600D_F00D) fail($sformatf("SCRATCH reads %08h after the abandoned write", value));

@@ -238,6 +238,8 @@ listed in `tools/README.rst`, which also says which tool runs each step.
 | `.ci/run` (runs `make ci`) | bench, coverage and mutants of both releases, synthesis, placement, equivalence, early sign-off, floorplan, SRAM supply vias, scan and reset checks |
 | `make bench` | sign-off lock, design and bench checks |
 | `make sim` | every bench run in the simulator |
+| `scripts/bench_seeds` | every bench run at core_clk's period and at 1.111 ns with Verilator seeds 1 to 10, built with sign-off's options; the table is in `build/bench_seeds/summary.txt` |
+| `make sim-seeds` | the same sweep in the simulator (`SEEDS`, `PERIODS`), judged by `scripts/bench_seeds` |
 | `make place`, `make route`, `make gds`, `make eco` | layout stages, each restarting from the last stage whose inputs changed |
 | `make handoff` | GDS, netlists, SPEF, SDC, abstract, Liberty and pin order of both releases in `build/handoff/shavano_mir/` (1.1) and `build/handoff/shavano_mir_metal/` (1.2) |
 | `make signoff` | rebuilds both databases and their views, runs the full sign-off of both releases and the project's own checks |
