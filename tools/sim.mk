@@ -2,11 +2,13 @@
 # sim.mk : testbench runs in the Poppy simulator
 # ============================================================================
 
+CORE_PERIOD_NS := $(shell python3 -c "import json; print(next(c['period_ns'] for c in json.load(open('design.json'))['clocks'] if c['port'] == 'core_clk'))")
+
 SIM_DIR     ?= build/tb/sim
 SIM_THREADS ?= 4
 SEED        ?= 1
 TEST        ?= workload
-PERIOD_NS   ?= 1.111
+PERIOD_NS   ?= $(CORE_PERIOD_NS)
 SIM_FILES   := $(SIM_DIR)/files.f
 
 # ---------------------------------------------------------------- file list
@@ -42,3 +44,40 @@ sim: $(SIM_FILES)
 	  if [ "$$last" = "BENCH PASS" ]; then echo "PASS $$run"; else echo "FAIL $$run: $$last"; failed=1; fi; \
 	done; \
 	test $$failed -eq 0
+
+# ---------------------------------------------------------------- seed sweep
+# Every run at each period and seed. A run on one thread still keeps about
+# two CPUs busy, so three run at a time to stay within six. The runs keep no
+# cache, because parallel builds into one cache folder can collide, and a
+# build takes under a second. The logs are laid out and judged as
+# scripts/bench_seeds does for Verilator, so a missing log or a last line
+# other than BENCH PASS or BENCH FAIL fails the sweep.
+SEEDS     ?= 1 2 3 4 5 6 7 8 9 10
+PERIODS   ?= $(CORE_PERIOD_NS) 1.111
+SIM_JOBS  ?= 3
+SEEDS_DIR ?= $(SIM_DIR)/seeds
+
+sim_comma := ,
+sim_empty :=
+sim_space := $(sim_empty) $(sim_empty)
+sim_list   = $(subst $(sim_space),$(sim_comma),$(strip $(1)))
+sim_field  = $(word $(1),$(subst /, ,$(2)))
+
+SEED_LOGS = $(foreach period,$(PERIODS),$(foreach folder,$(shell printf '%.3f' $(period)),$(foreach seed,$(SEEDS),\
+              $(foreach run,$(SIM_RUNS),$(SEEDS_DIR)/logs/$(folder)/seed$(seed)/test=$(run).log))))
+
+.PHONY: sim-seeds sim-seed-runs
+sim-seeds: $(SIM_FILES)
+	rm -rf $(SEEDS_DIR)/logs
+	$(MAKE) --no-print-directory -k -j $(SIM_JOBS) sim-seed-runs
+	python3 scripts/bench_seeds --rejudge --out $(SEEDS_DIR) \
+	  --periods $(call sim_list,$(PERIODS)) --seeds $(call sim_list,$(SEEDS))
+
+sim-seed-runs: $(SEED_LOGS)
+
+$(SEEDS_DIR)/logs/%.log: $(SIM_FILES)
+	@mkdir -p $(@D)
+	@poppy sim -f $(SIM_FILES) -incdir tb --top tb_shavano_mir --timescale 1ns/1ps --threads 1 --build-threads 1 \
+	  --seed $(patsubst seed%,%,$(call sim_field,2,$*)) +$(notdir $*) \
+	  +seed=$(patsubst seed%,%,$(call sim_field,2,$*)) +period_ns=$(call sim_field,1,$*) \
+	  > $@ 2> $@.err; echo "# exit $$?" >> $@
