@@ -21,7 +21,9 @@ queue manager, and a mutant that survived a full sign-off run. The
 metal-only change of release 1.2 (specification 18) was reviewed against
 release 1.1's spare cells and routed database; its findings are DR-12 to
 DR-16 and R5-4 to R5-5, and R5-1 to R5-3 come from the review of release
-1.1's records. The last
+1.1's records. The 1,100 MHz grade (specification 19) was reviewed against
+the budgets and the timing records of release 1.2, and the testbench was run
+at the grade's period before it is locked; its findings are DR-17 to DR-20. The last
 column names the testbench run (``+test=NAME``), model or flow run that
 covers it.
 
@@ -162,4 +164,19 @@ R5-4    serious   A queue manager that sees ``peer_fail`` on the   The owner fie
                   that index is left out of the walk.
 R5-5    moderate  Releases 1.0 and 1.1 both read ID 0x4D495201, so REVISION at 0x08 reads 0x0102 in release 1.2;    ``revision`` (fails on release 1.1)
                   firmware can't tell which retire rule applies.   older releases answer status 3 (18.2).
+DR-17   moderate  The testbench failed ``reset_edge+reset_access`` Every ring request carries a tag and each access Run r50: fails on the old bench at 0.909
+                  at 0.909 ns on a correct design: a ring access   waits for its own result; the other ring         ns (seed 1); all 12 runs pass at 0.909 and
+                  took the result of an earlier read that          bookkeeping and the two collision sweeps are     1.111 ns with seeds 1 to 10
+                  completed after it pushed its own.               matched by tag or span ring cycles               (``scripts/bench_seeds``)
+                                                                   (specification 19.7).
+DR-18   moderate  ``ltx_ready`` and ``rpl_ready`` end at           Their own endpoint group, budgeted at the gate's Run r48 (43.2 ps at global route, the
+                  clock-gate enables and can't be registered       clock pin; one gate from registered pre-enables, gate's clock 132 ps ahead of the
+                  without changing the ports' cycles.              the gates beside the pins, SLVT on the cone      registers); no sign-off of the grade yet
+                                                                   (19.3).
+DR-19   moderate  Most SRAM inputs come through logic, not from    No register stage in front of an SRAM; the logic Run r48 by bank group and driver (replay
+                  registers, and lose 202 ps at 909 ps.            beside its banks, SLVT where needed, hold delay  pair 60.1 ps, other groups 161.4 ps or
+                                                                   counted against setup at SS (19.3).              more); no sign-off of the grade yet
+DR-20   moderate  The outline holds about 128 um2 of cells more    The first synthesis at 909 ps is measured before Run r48: 7,646.2 um2 synthesized (+10.9
+                  than release 1.2 at 52% starting utilization.    any RTL method; threshold swaps first; no        um2), 51.80% starting utilization, 123.0
+                                                                   per-channel register copies (19.5).              um2 left
 ======= ========= ================================================ ================================================ ==========================================
