@@ -6,23 +6,27 @@ Shavano-MIR integration notes
 ========
 
 Shavano-MIR (``shavano_mir``) is delivered to the chip top as one hardened
-ASAP7 block with an L-shaped outline. It is clocked by ``core_clk`` at
-900 MHz (1.111 ns) and by the register ring's ``ring_clk`` at 200 MHz
-(5.0 ns), which are asynchronous to each other, and it has two modes,
-``func`` and ``shift``. Its ports and their behaviour are specified in
-``doc/interface.rst``, and the design behind them in ``doc/plan.rst``
-(the specification).
+ASAP7 block with an L-shaped outline. Releases 1.1 and 1.2 are clocked by
+``core_clk`` at 900 MHz (1.111 ns) and by the register ring's ``ring_clk``
+at 200 MHz (5.0 ns), which are asynchronous to each other, and the block
+has two modes, ``func`` and ``shift``. The 1,100 MHz grade (release 2.0)
+runs ``core_clk`` at 909 ps in the same outline, pins and pin order. It is
+in progress and has no views yet (section 1.3). The block's ports and their
+behaviour are specified in ``doc/interface.rst``, and the design behind
+them in ``doc/plan.rst`` (the specification).
 
-Release 1.1 delivers one routed database, the repair stage of run r36
-(``build/shavano_mir/eco/shavano_mir.odb``), and its full sign-off is run
-r37. It replaces release 1.0 at the top without a change to the outline,
-the pins or the pin order. The epoch check, which release 1.0 carried as an
-ECO database of its own, is now part of the RTL. Section 13 lists what the
-top must redo for release 1.1 and what it can keep. Release 1.2 is a
-metal-only change of release 1.1 that adds the owner field of the capture
-beats and a REVISION register; section 14 gives what it changes for the top
-and for the queue manager's firmware. Sections 2 to 13 hold for both
-releases unless section 14 says otherwise.
+Release 1.1 delivers one routed database, the repair stage of run r36, and
+its full sign-off is run r37. The database is built from commit 2c5d0f0 in
+the build folder (``build/release_1.1/build/shavano_mir/eco/shavano_mir.odb``,
+section 12). It replaces release 1.0 at the top without a change to the
+outline, the pins or the pin order. The epoch check, which release 1.0
+carried as an ECO database of its own, is now part of the RTL. Section 13
+lists what the top must redo for release 1.1 and what it can keep. Release
+1.2 is a metal-only change of release 1.1 that adds the owner field of the
+capture beats and a REVISION register, and it is built from commit bba3681.
+Section 14 gives what it changes for the top and for the queue manager's
+firmware. Sections 2 to 13 hold for both releases unless section 14 says
+otherwise.
 
 Every figure below names the run it comes from: r36 for the database and
 its views, r37 for its sign-off. Figures of release 1.0 name its runs r23
@@ -31,12 +35,13 @@ its views, r37 for its sign-off. Figures of release 1.0 name its runs r23
 1.1 Views
 ---------
 
-``make handoff`` writes the views below to ``build/handoff/shavano_mir/``
-and checks them with ``scripts/check_views``. The abstract, the pin order
-and the three timing models are also committed in ``views/shavano_mir/``
-(``views/README.rst``), and the sign-off checks that they match the views
-built from the layout. The other views are built from the database and are
-not committed.
+The ``make handoff`` of commit 2c5d0f0, which ``make release-1.1`` runs in
+the release's tree, writes the views below to
+``build/release_1.1/build/handoff/shavano_mir/`` and checks them with
+``scripts/check_views``. The abstract, the pin order and the three timing
+models are also committed in ``views/shavano_mir/`` (``views/README.rst``),
+and the sign-off checks that they match the views built from the layout.
+The other views are built from the database and are not committed.
 
 ====================================== ========================================================== =========
 File                                   Contents                                                   Committed
@@ -84,8 +89,29 @@ checkout and ``signoff run --release``, are named in ``README.md``.
 Release 1.2's database (run r43) was signed off by run r44 with the same
 checks passed (30; record written), with +113.4 ps of setup at SS and
 +10.8 ps of hold at FF, and frozen against release 1.1's routed DEF with no
-cell added, removed, resized or moved and 64 nets routed again. Run r45,
-``make signoff`` from a clean checkout, passed both releases' 31 checks.
+cell added, removed, resized or moved and 64 nets routed again.
+
+The latest clean rebuild is run r49, which supersedes run r45. It ran
+``make signoff`` in a fresh clone of commit c9a5dad with an empty build
+folder beside the locked limits, so both releases were built from their
+commits (section 12). Both configurations ended with SIGNOFF PASS, each
+with 31 checks passed and with the lock, the record, the frozen check and
+the rebuilt views compared. Release 1.1's routed DEF was bit-identical to
+that of run r36 in both release trees, and release 1.2's to that of run
+r43. The checks of each release's make files passed in its tree. The run
+took 69 minutes at 8 threads, and the committed views are unchanged.
+
+1.3 Release 2.0
+---------------
+
+The working sources are the base of release 2.0, the 1,100 MHz grade
+(specification 19). It has the function of release 1.2, the owner field and
+REVISION 0x0102 included, so a read of REVISION does not tell it from
+release 1.2. Its outline, pins and pin order are those of sections 2 and 3.
+The grade is in progress and has not been signed off. Its first layout, run
+r48, ran through global routing only, and no hand-off views of it exist.
+The timing, clock and power figures of these notes are those of releases
+1.1 and 1.2 at 1.111 ns, and none of them has been measured on the grade.
 
 2 Outline and keep-outs
 =======================
@@ -211,15 +237,15 @@ ring_clk   r23   FF     161    110.2      36        109.2     116.9     7.7     
 ========== ===== ====== ====== ========== ========= ========= ========= ========= ==========
 
 The specification allows port registers 5% of the period or 30 ps from the
-mean, whichever is more (55.6 ps for ``core_clk``). The timing models
-count their clock tree delay from an ideal edge at the clock pin. In run
-r36 that makes the ``core_clk`` mean 7.9 ps shorter at SS (243.5 ps) and
-3.7 ps shorter at FF (160.6 ps), and the ``ring_clk`` mean 20.6 ps shorter
-at SS (137.0 ps) and 8.6 ps shorter at FF (96.1 ps). The ``ring_clk`` pin
-now presents 3.88 fF to its driver, against 1.30 fF in release 1.0.
-Sign-off of run r37 put the ``core_clk`` arrival at 254.5 ps (SS) and
-167.3 ps (FF), and the ``ring_clk`` arrival at 160.3 ps and 107.5 ps
-(release 1.0, run r24: 266.7 ps and 174.2 ps, 166.4 ps and 113.3 ps).
+mean, whichever is more (55.6 ps for ``core_clk`` at 1.111 ns). The timing
+models count their clock tree delay from an ideal edge at the clock pin. In
+run r36 that makes the ``core_clk`` mean 7.9 ps shorter at SS (243.5 ps)
+and 3.7 ps shorter at FF (160.6 ps), and the ``ring_clk`` mean 20.6 ps
+shorter at SS (137.0 ps) and 8.6 ps shorter at FF (96.1 ps). The
+``ring_clk`` pin now presents 3.88 fF to its driver, against 1.30 fF in
+release 1.0. Sign-off of run r37 put the ``core_clk`` arrival at 254.5 ps
+(SS) and 167.3 ps (FF), and the ``ring_clk`` arrival at 160.3 ps and 107.5
+ps (release 1.0, run r24: 266.7 ps and 174.2 ps, 166.4 ps and 113.3 ps).
 
 6 Port budgets
 ==============
@@ -228,7 +254,8 @@ Every input is captured, and every output launched, by a register beside
 its pins. The external delays below are the top's share of each path,
 counted from the mean clock arrival at the block's registers. They come
 from ``signoff/shavano_mir.limits.toml``, and the scan budgets from the
-sign-off configuration. They are those of release 1.0.
+sign-off configuration. They are those of release 1.0, and the grade keeps
+them in picoseconds at 909 ps (specification 9).
 
 ====================== ====== ================ ================
 Ports                  Mode   Input (ns)       Output (ns)
@@ -291,9 +318,11 @@ release them in either order.
 - A ring reset clears the ring node only, so mirroring goes on, and a core
   reset makes the node answer accesses to core registers with status 1.
 
-Each reset wire is bounded to one period of its own clock (1.111 ns and
-5.0 ns) without clock insertion and has no hold check. The timing models
-give each reset a setup arc to its clock and no hold arc.
+Each reset wire is bounded to one period of its own clock without clock
+insertion and has no hold check. The bound is 1.111 ns for ``core_rst_n``
+in releases 1.1 and 1.2 (909 ps in the grade) and 5.0 ns for
+``ring_rst_n``. The timing models give each reset a setup arc to its clock
+and no hold arc.
 
 8 Scan and the shift mode
 =========================
@@ -483,20 +512,58 @@ and stays the block's own sign-off.
   physical netlist and the GDS.
 - Scan shifting. The models are those of the functional mode (section 8).
 
-12 Refreshing the views and figures
+12 Rebuilding the views and figures
 ===================================
 
-``make handoff`` brings the routed database up to date through the repair
-stage (``make eco``) and then writes and checks its views in
-``build/handoff/shavano_mir/``. ``HANDOFF_RUN`` gives the run name that
-the manifest records (r36 by default). ``make handoff-views
+Releases 1.1 and 1.2 are no longer built from the working sources. Each
+make target below takes its release's commit into ``src`` under its
+folder in ``build/``, builds it there with that commit's own make files
+into the folder's ``build/``, and checks the routed DEF against the
+committed checksum. Release 1.2's make files build release 1.1's database
+again before they make the metal-only change, and their ``make handoff``
+writes the views of both databases. A second call rebuilds nothing while
+the sources and the built files are unchanged. The table gives what each
+target builds, with the folders in ``build/``.
+
+=========== =============== ======= ============================================= ================================================
+Database    Target          Commit  Stage folder                                  Views folder
+=========== =============== ======= ============================================= ================================================
+release 1.1 ``release-1.1`` 2c5d0f0 ``release_1.1/build/shavano_mir/eco``         ``release_1.1/build/handoff/shavano_mir/``
+release 1.1 ``release-1.2`` bba3681 ``release_1.2/build/shavano_mir/eco``         ``release_1.2/build/handoff/shavano_mir/``
+release 1.2 ``release-1.2`` bba3681 ``release_1.2/build/shavano_mir_metal/final`` ``release_1.2/build/handoff/shavano_mir_metal/``
+=========== =============== ======= ============================================= ================================================
+
+``make release-1.1`` checks its DEF against ``views/shavano_mir/def.sha256``,
+and ``make release-1.2`` checks both of its DEFs, against that file and
+``views/shavano_mir_metal/def.sha256``. Each release's ``make handoff``
+checks its views with ``scripts/check_views`` as it writes them.
+
+``make signoff`` runs both targets, then the full sign-off of both
+configurations, ``signoff/shavano_mir.toml`` and
+``signoff/shavano_mir_metal_eco.toml``, which read their sources and
+databases from ``build/release_1.1`` and ``build/release_1.2``. Last, it
+runs the checks of each release with that release's make files in its tree
+(``check-floorplan``, ``macro-vias``, ``measure-targets``, ``scan-sim`` and
+``xcheck`` for release 1.1, and ``metal-checks`` and ``release-1.1-check``
+for release 1.2). The last two, ``metal-eco``, the patches in ``eco/`` and
+the change's scripts are no longer in the working sources and are taken
+from commit bba3681 with the rest of release 1.2. The rebuilt check of each
+configuration compares the committed views with those built in the
+release's tree, so the committed views of releases 1.1 and 1.2 are never
+copied from the working checkout.
+
+In the working checkout, ``make handoff`` brings this checkout's database
+up to date through the repair stage (``make eco``) and writes the grade's
+views to ``build/handoff/shavano_mir/``. Their manifest names the run given
+by ``GRADE_RUN``, ``unrecorded`` by default, because no set of the grade's
+views has been recorded yet. None is committed. Note that
+``build/handoff/shavano_mir/`` of the working checkout therefore holds the
+grade's views and not release 1.1's. ``make handoff-views
 HANDOFF_STAGE=<stage folder> HANDOFF_RUN=<run>`` builds the views of any
 routed stage, under the name of the stage's design folder. ``make
 check-views`` checks a built set, and ``make check-views-bad`` shows the
-check failing on a copy with planted faults. To refresh the committed
-views, the abstract, the pin order and the three timing models are copied
-from ``build/handoff/shavano_mir/`` to ``views/shavano_mir/``. The tools
-that run each step are listed in ``tools/README.rst``.
+check failing on a copy with planted faults. The tools that run each step
+are listed in ``tools/README.rst``.
 
 ``scripts/integration_figures`` prints every measured figure of this
 document with the run that it came from, and ends with status 1 when an
@@ -504,12 +571,18 @@ input is missing. It takes the views' folder, the sign-off folder
 (``--signoff``), the views of release 1.0 (``--previous``,
 ``views/release_1.0`` by default) and the run names (``--run``,
 ``--signoff-run`` and ``--previous-run``, by default the manifest's run,
-r37 and r23). The decap figures need ``make decap-cells`` first. The
-figures of this document were printed with ``python3
-scripts/integration_figures <views> --signoff <sign-off folder> --run r36
---signoff-run r37``. The manifest of the views that they were read from
-names run r36 and the SHA-256 of its database, which is
+r37 and r23). The views' folder must be given, because the default
+(``build/handoff/shavano_mir/``) holds the grade's views in the working
+checkout. The decap figures need ``make decap-cells`` first. The figures of
+this document were printed with ``python3 scripts/integration_figures
+<views> --signoff <sign-off folder> --run r36 --signoff-run r37``. The
+manifest of the views that they were read from names run r36 and the
+SHA-256 of its database, which is
 ``4888c4d19ec0936df4714d3d780603ba222bcbc7b6943cb5685377ad4fb546a5``.
+The views that run r49 rebuilt in both release trees name the same run and
+SHA-256. Run on release 1.1's views and sign-off folder of run r49
+(``--signoff-run r49``), the script prints the same figures as those given
+here.
 
 The script gives the outline, the notch and the pin groups of sections 2
 and 3, the supply straps of section 4, the clock arrival and skew of
@@ -646,10 +719,11 @@ no decap.
 
 Release 1.2 is a metal-only change of release 1.1 (specification 18): the
 same cells in the same places, decap and fill included, with only metal and
-via masks changed. Its database is ``build/shavano_mir_metal/final`` (run
-r43), its views are written by ``make handoff`` to
-``build/handoff/shavano_mir_metal/`` and the abstract, pin order and timing
-models are committed in ``views/shavano_mir_metal/``.
+via masks changed. ``make release-1.2`` builds its database from commit
+bba3681 in ``build/release_1.2/build/shavano_mir_metal/final`` (run r43)
+and its views in ``build/release_1.2/build/handoff/shavano_mir_metal/``
+(section 12). The abstract, pin order and timing models are committed in
+``views/shavano_mir_metal/``.
 
 14.1 What the top must redo
 ---------------------------
