@@ -586,14 +586,14 @@ is taken on ``lrx_*``.
 No.   Requests                        Outcome                                                   Source     Bench run
 ====  ==============================  ========================================================  =========  ====================
 F1    Query and insert or remove of   An update carried by a flit taken at edge n is seen by    7.2        contention, fill,
-      the same key                    every query accepted at edge n + 8 or later. For a query             workload
-                                      accepted earlier the answer is free.
+      the same key                    every query accepted at edge n + 8 or later. For a query             workload,
+                                      accepted earlier the answer is free.                                 remove_pending
 F2    Query and local CTX_RETIRE of   Queries accepted 16 or more edges after the beat is       6.1        failover,
       the same key in failover        taken at ``cap_*`` see the removal. For earlier queries              retire_windows
                                       the answer is free. A retire dropped at the end of
                                       failover leaves the log with the clear (F9).
-F3    Query and relocation move of    The key is always found. Queries take the bank cycle      7.2, 7.3   fill
-      the same key                    first, and a key on the move is in the relocation
+F3    Query and relocation move of    The key is always found. Queries take the bank cycle      7.2, 7.3   fill,
+      the same key                    first, and a key on the move is in the relocation                    relocation_move
                                       register, the stash or a bank slot in every cycle.
 F4    Query and update wanting the    The query wins. ``flt_req_ready`` falls while three       7.3        contention
       same bank cycle                 updates are queued, and an update that has waited four

@@ -1358,7 +1358,8 @@ Run Tests (``+test=``)
 5   ``retrain``, ``epoch``, ``epoch_wrap``
 6   ``failover``, ``failover_collide``, ``failover_edges``
 7   ``failover_restart``, ``retire_windows``
-8   ``contention``, ``filter_collide``, ``retire_races``
+8   ``contention``, ``filter_collide``, ``retire_races``, ``remove_pending``,
+    ``relocation_move``
 9   ``fill``, ``secded``
 10  ``inject_rearm``
 11  ``reset_edge``, ``reset_access``

@@ -669,6 +669,7 @@ module tb_shavano_mir;
   `include "tb_confirm_reset.svh"
   `include "tb_epoch_wrap.svh"
   `include "tb_owner_tests.svh"
+  `include "tb_filter_directed.svh"
 
   // ==========================================================================
   // Run selection, watchdog and verdict
@@ -738,6 +739,8 @@ module tb_shavano_mir;
       "owner_refail_broken":
                           run_owner_refail(1);
       "revision":         run_revision();
+      "remove_pending":   run_remove_pending();
+      "relocation_move":  run_relocation_move();
       "epoch", "epoch_log", "epoch_edge", "epoch_queue", "epoch_stash",
       "epoch_failover", "epoch_retire", "epoch_stream":
                           run_epoch(name);
