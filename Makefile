@@ -158,7 +158,8 @@ timing-excerpt-bad:
 	rm -rf $(TIMING_BAD_DIR)/run
 	@echo "timing-excerpt-bad: the missing hold rows failed"
 
-PICTURE_DEF ?= $(ECO_DIR)/$(FLOW_DESIGN).def
+# The committed pictures are release 1.1's, built by make release-1.1
+PICTURE_DEF ?= $(RELEASE_1_1_DIR)/build/$(DESIGN)/eco/$(DESIGN).def
 
 picture-units: $(PICTURE_DEF)
 	scripts/picture_units $< runs/placement_units.png

@@ -48,3 +48,4 @@ r47,make metal-drc-seeds: sign-off DRC with seeds 1 to 3 on the r43 database,sig
 r46,signoff run --release of shavano_mir_metal_eco on the build of r45 (commit 7ead4a7),sign-off,113.4,0.0,10.8,0,0,,SIGNOFF PASS at the release bars: 31 passed; nothing pending (a first attempt stopped when the disk filled and was run again)
 r48,release 2.0 base at core_clk 909 ps in release 1.1's floorplan and flow settings; period read from design.json,global route,38.6,0.0,15.0,0,,51.8,no endpoint fails in the flow at global route (re-read 36.5 / 14.7 ps); 353 endpoints of release 1.2's sign-off had under 202 ps; synthesized area +10.9 um2 over release 1.2 and 123.0 um2 of room left below 52%; SLVT 3.4% and LVT 7.1% of cells; not signed off
 r49,make signoff from a clean checkout of c9a5dad with an empty build folder: releases 1.1 and 1.2 rebuilt from their commits,sign-off,113.4,0.0,10.8,0,0,,SIGNOFF PASS for shavano_mir (31) and shavano_mir_metal_eco (31) with lock record frozen and rebuilt compared; release 1.1 DEF bit-identical to r36 (in both release trees) and release 1.2 DEF to r43; each release's own checks pass in its tree (floorplan; macro vias; measure 8/8; scan 17 chains; xcheck); 69 min at 8 threads
+r50,testbench at core_clk 909 ps: DR-17 fix and two directed filter runs; bench_seeds 240 runs and sign-off bench coverage mutants on signoff/shavano_mir_1100.toml,bench,,,,,,,old bench fails reset_edge+reset_access at 0.909 ns seed 1 (239 of 240); bench of 262d04a passes 240 of 240 at 0.909 and 1.111 ns seeds 1 to 10; mutants 29 of 30 and 20 of 20; coverage 99.28% / 98.59%

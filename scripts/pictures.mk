@@ -3,7 +3,7 @@
 # ============================================================================
 
 PICTURE_PYTHON     ?= $(or $(PYTHON_EXE),python3)
-LAYOUT_PICTURE_DEF ?= $(ECO_DIR)/$(FLOW_DESIGN).def
+LAYOUT_PICTURE_DEF ?= build/release_1.1/build/$(FLOW_DESIGN)/eco/$(FLOW_DESIGN).def
 ECO_PICTURE_DEF    ?= $(LAYOUT_PICTURE_DEF)
 ECO_PICTURE_LIST   ?=
 ECO_PICTURE        ?= build/pictures/eco.png

@@ -7,7 +7,9 @@ go-back-N replay, keeps a SEC-DED-protected mirror of the peer's contexts,
 queue pointers, reservations and completion log, and when the peer fails
 replays the peer's unfinished contexts to the local controller while a
 completion filter suppresses duplicate completions. It is one flat ASAP7
-block, `shavano_mir`, at 900 MHz with 20 SRAM macros.
+block, `shavano_mir`, with 20 SRAM macros. Releases 1.0 to 1.2 run at
+900 MHz and are signed off; release 2.0, a 1,100 MHz grade of release 1.2
+in the same outline and pins, is in progress and not signed off.
 
 ![Placement of release 1.1 (run r36) by unit, with the SRAM macros and spare cells](runs/placement_units.png)
 
@@ -20,6 +22,53 @@ equally (run r36). The routed clock nets are drawn in
 
 ## Releases
 
+**Release 2.0** (in progress, not signed off) is release 1.2's function,
+owner field and REVISION 0x0102 included, with `core_clk` at 909 ps
+(1,100 MHz), in the outline, pins and pin order of releases 1.0 to 1.2 and
+with every other target unchanged (specification 19). Its sign-off
+configuration is `signoff/shavano_mir_1100.toml`, which includes the
+locked limits of the grade (`signoff/shavano_mir_1100.limits.toml`: the
+period at 0.909 ns and the SRAM powers of the drop analysis scaled by
+1,100/900) and holds a `[frozen]` table on release 1.0's frame (ports,
+pins, pin order, outline). The working sources (`rtl/`, `model/ref/`,
+`tb/`, `design.json`) are now this base: release 1.2's patches are folded
+in, and the constraints take the period from `design.json`
+(`constraints/core_period.tcl`).
+
+- The testbench failed `reset_edge+reset_access` at 909 ps on the correct
+  design (review finding DR-17): a ring access took an earlier read's
+  result. Every ring request now carries a tag, the other ring bookkeeping
+  is matched by tag, and the two collision sweeps span ring cycles at
+  either period. Run r50 (`runs/r50_bench.rst`): the old bench fails at
+  0.909 ns with seed 1; the new one passes all 12 runs at 0.909 and
+  1.111 ns with simulator seeds 1 to 10 (`scripts/bench_seeds`, 240 runs,
+  and `make sim-seeds` in the team's simulator). On the fixed bench, sign-off's draw left mutants 2 and 18 of
+  the filter alive, which release 1.2 had caught only by the random
+  stimulus; the directed runs `remove_pending` and `relocation_move`
+  catch both at either period and every seed, and the draw now catches 29
+  of 30 and 20 of 20 in control, with coverage at 99.28% of lines and
+  98.59% of branches (commit 262d04a). The bench is ready to be locked:
+  its 12 runs are the grade's run list (specification 19.7).
+- Run r48 is the first layout at 909 ps with release 1.1's floorplan,
+  macro places, spares, decap and flow settings, through clock tree and
+  global route, on commit 835acfe (`runs/r48_grade_layout.rst`, tables in
+  `runs/r48_timing.rst`, picture `runs/r48_placement.png`). The flow reads
+  +38.6 ps of setup at SS and +15.0 ps of hold at FF with no failing
+  endpoint, because repair closes the 202 ps by sizing and threshold swaps
+  (SLVT 3.4% of cells). Synthesis gives 7,646.2 um2, 10.9 um2 more than
+  release 1.2's, and the placement starts at 51.80%, leaving 123.0 um2
+  below 52% (DR-20). The record gives the endpoint classes, the ready
+  inputs at clock-gate enables (DR-18), the SRAM write pins by bank group
+  and driver (DR-19), the 50 worst paths with their causes and the fixes
+  proposed for the timing work. These are flow figures with global-route
+  parasitics; detailed routing and sign-off at 909 ps have not been run.
+- Releases 1.1 and 1.2 are rebuilt from their own commits (below), and CI
+  now checks the grade: lock, design, bench, coverage and mutants on its
+  configuration, and the flow through global placement with the
+  equivalence check and `signoff run --early` on the placed database.
+
+![Release 2.0's first placement at 909 ps by unit (run r48)](runs/r48_placement.png)
+
 **Release 1.2** is a metal-only change of release 1.1: the same cells in
 the same places, decap and fill included, with only the metal and via
 masks up to M7 changed (specification 18). It adds an owner field in bits
@@ -27,16 +76,29 @@ masks up to M7 changed (specification 18). It adds an owner field in bits
 capture tells an own context's update from a taken-over one at every edge
 (review findings DR-12 to DR-14, R5-4), and a REVISION register at ring
 address 0x08 that reads 0x0102 (R5-5). With the field at 0 the block
-behaves as release 1.1. The RTL and bench changes are the patches in
-`eco/`, which make applies to a copy of the sources, so `rtl/` and `tb/`
-stay those of release 1.1. The layout change is `eco/owner_field.changes`,
-a list of pin moves on 33 spare cells of six islands, applied to release
-1.1's routed database; only the 64 changed nets are routed
+behaves as release 1.1. Release 1.2 is commit bba3681, in which the RTL
+and bench changes are patches in `eco/` applied to a copy of release 1.1's
+sources, and the layout change is `eco/owner_field.changes`, a list of pin
+moves on 33 spare cells of six islands, applied to release 1.1's routed
+database; only the 64 changed nets are routed
 (`runs/r43_metal_eco.rst`, `runs/r43_spare_cells.rst`). Its sign-off
 configuration, `signoff/shavano_mir_metal_eco.toml`, holds a `[frozen]`
 table against release 1.1's routed DEF (ports, pins, pin order, outline,
 base layers, clock tree, and every shape on M8, M9, V7 and V8). The
 abstract and pin order equal release 1.1's.
+
+`make release-1.2` takes commit bba3681 into `build/release_1.2` and
+builds it there with its own make files (release 1.1's database, then the
+change), and `make release-1.1` does the same with commit 2c5d0f0 in
+`build/release_1.1`; each checks its routed DEFs against the committed
+checksums (`views/shavano_mir/def.sha256`,
+`views/shavano_mir_metal/def.sha256`). Both configurations read their
+sources and databases from those folders. Run r49 (`runs/r49_releases.rst`)
+is `make signoff` in a fresh clone of commit c9a5dad with an empty build
+folder, beside the locked limits: both releases rebuilt bit-identically to
+runs r36 and r43, `SIGNOFF PASS` for both configurations (31 checks each,
+lock, record, frozen and rebuilt views compared), and each release's own
+checks passing in its tree.
 
 Release 1.2 is **signed off**. Run r45 is `make signoff` in a fresh clone
 of commit 7ead4a7 with an empty build folder, beside the locked limits: it
@@ -57,8 +119,8 @@ release 1.2.
 
 ![Release 1.2: the spare cells used by function and the nets routed for the change, over the placement (run r43)](runs/metal_eco.png)
 
-**Release 1.1** is the current base of the block and replaces release 1.0
-at the chip top as a drop-in. Its outline, pins and pin order are those of
+**Release 1.1** (commit 2c5d0f0) replaces release 1.0 at the chip top as a
+drop-in. Its outline, pins and pin order are those of
 release 1.0: the sign-off configuration `signoff/shavano_mir.toml` holds a
 `[frozen]` table on the frame (outline, rows, SRAMs and pins) of release
 1.0's ECO database, committed in `views/release_1.0/`. Against release 1.0
@@ -134,6 +196,24 @@ sign-off of the database of run r43.
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | r44; r37; r24 |
 | Coverage | 90% of lines and of branches | 99.3% and 98.6% | 99.3% and 98.6% | 99.3% and 98.6% | r44; r37; r24 |
 
+Release 2.0's figures so far come from the flow, not from sign-off, and
+are set beside the same limits in the table below. Its limits are those
+above with `core_clk` at 909 ps (port registers within 45.5 ps of the
+mean) and the SRAM powers of the drop analysis at 3.06 and 1.47 mW.
+
+| Target (specification 19) | Limit | Release 2.0 so far | Run |
+|---|---|---|---|
+| Core clock setup at SS | met at 0.909 ns | +38.6 ps in the flow at global route (+36.5 ps re-read), 0 failing endpoints; sign-off not run | r48 |
+| Hold at FF | met | +15.0 ps in the flow at global route (+14.7 ps re-read); sign-off not run | r48 |
+| Starting utilization over the L | 52% | 51.80%; 123.0 um2 of cells left below 52% | r48 |
+| SLVT share | at most 35% of cells | 3.4% at global route (LVT 7.1%) | r48 |
+| Port register skew, core clock | within 45.5 ps of the mean | 20.8 ps at SS, 21.3 ps at FF (`make measure-targets` on the global-route DEF) | r48 |
+| Cells | about 50,000 | 50,324 synthesized, 7,646.2 um2, 13,243 registers | r48 |
+| Bench at 0.909 and 1.111 ns | every run passes | 12 runs x 2 periods x 10 seeds passed | r50 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (only the queue-pointer bank's write enable survives, as in every release) | r50 |
+| Coverage | 90% of lines and of branches | 99.28% and 98.59% | r50 |
+| Routing, DRC, drop, electrical, equivalence of a routed netlist | as above | not run: no routed database yet | |
+
 The block is one level, so no flat timing across a hierarchy is needed, and
 the IR-drop limit is not shared with another level.
 
@@ -147,6 +227,36 @@ because the core reset clears every context bitmap for two edges or more
 (review finding R4-3).
 
 ## Status
+
+Closed in release 2.0 so far: the base (release 1.2's function in the
+working sources, specification and interface describing it, specification
+19 for the grade); the testbench at 909 ps (DR-17, run r50), ready to be
+locked before the first change for timing; the grade's configuration with
+the locked limits; the constraints' period from one place; releases 1.1
+and 1.2 rebuilt from their commits and signed off again (run r49); the
+first layout at 909 ps through global route with its endpoint classes,
+causes and proposed fixes (run r48; DR-18 to DR-20 measured there).
+
+Open in release 2.0:
+
+- The timing work itself: the fixes proposed in
+  `runs/r48_grade_layout.rst` section 8, detailed routing, the routed
+  repair, the ECO stage and a full sign-off at 909 ps. Nothing of the
+  grade is signed off, and no hand-off views of it exist.
+- DR-18 and DR-19 are measured only in the flow at global route (run
+  r48); the ready inputs' budget at the gate's clock pin and the hold
+  delay of each SRAM group against setup still need the grade's sign-off.
+- The flow's setup at global route has come out below sign-off's before
+  (release 1.1: +87.5 ps against +120.3 ps), which is no promise for the
+  grade; two hold buffers at global route exceed the 320 ps slew limit, as
+  three did in release 1.1 before its sign-off passed.
+- The bench at 909 ps has been run on the RTL only: no gate-level
+  simulation of a netlist at 909 ps, and the F7 case of interface 5.2 (a
+  key stored twice while its remove is pending) has no directed run.
+- Every open item of releases 1.1 and 1.2 below holds for the base, but
+  the items about the metal-only change (scan of the two new port
+  registers, the spare-cell DRC sample), which belong to release 1.2's
+  database.
 
 Closed in release 1.2: the owner field of CPL_POSTED, CTX_RETIRE and
 CPL_CONFIRM (specification 18.1, interface 2.4 and 3.1), which removes the
@@ -235,19 +345,19 @@ listed in `tools/README.rst`, which also says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` (runs `make ci`) | bench, coverage and mutants of both releases, synthesis, placement, equivalence, early sign-off, floorplan, SRAM supply vias, scan and reset checks |
+| `.ci/run` (runs `make ci`) | on the grade: bench, coverage and mutants, synthesis, placement, equivalence, early sign-off, floorplan, SRAM supply vias, scan and reset checks |
 | `make bench` | sign-off lock, design and bench checks |
 | `make sim` | every bench run in the simulator |
 | `scripts/bench_seeds` | every bench run at core_clk's period and at 1.111 ns with Verilator seeds 1 to 10, built with sign-off's options; the table is in `build/bench_seeds/summary.txt` |
 | `make sim-seeds` | the same sweep in the simulator (`SEEDS`, `PERIODS`), judged by `scripts/bench_seeds` |
 | `make place`, `make route`, `make gds`, `make eco` | layout stages, each restarting from the last stage whose inputs changed |
-| `make handoff` | GDS, netlists, SPEF, SDC, abstract, Liberty and pin order of both releases in `build/handoff/shavano_mir/` (1.1) and `build/handoff/shavano_mir_metal/` (1.2) |
-| `make signoff` | rebuilds both databases and their views, runs the full sign-off of both releases and the project's own checks |
+| `make handoff` | GDS, netlists, SPEF, SDC, abstract, Liberty and pin order of the working checkout's database in `build/handoff/shavano_mir/` (the grade has none recorded yet) |
+| `make signoff` | rebuilds releases 1.1 and 1.2 from their commits with their views, runs the full sign-off of both and each release's own checks in its tree (the grade is not routed yet) |
 | `make release-1.0` | rebuilds release 1.0's two databases from its commit and compares them with the release |
-| `make metal-eco`, `make metal-synth` | release 1.2: the metal-only change on release 1.1's routed database, and the synthesis of the patched RTL for the equivalence check |
-| `make release-1.1-check` | release 1.1's routed DEF against its committed checksum (run r36) |
-| `make metal-checks`, `make bench-metal-ci` | the project's own checks and the sign-off bench, coverage and mutants on release 1.2 |
-| `make metal-records`, `make picture-metal-eco`, `make picture-layout` | records of release 1.2 (spare cells, masks, port registers) and its pictures, and the routed layout picture |
+| `make release-1.1`, `make release-1.2` | release 1.1 (2c5d0f0) and release 1.2 (bba3681) built from their commits in `build/release_1.1` and `build/release_1.2` with their own make files, routed DEFs checked against their checksums |
+| `make cts`, `make global-route`, `make endpoint-report`, `make grade-record`, `make grade-picture` | the grade's layout stages and its timing record (`runs/r48_timing.rst`) and placement picture |
+| `make metal-drc-seeds`, `make metal-drc-windows` | release 1.2's DRC with further seeds and the windows its changed wires cross, read from `build/release_1.2` |
+| `make metal-records`, `make picture-metal-eco`, `make picture-layout` | records of release 1.2 (spare cells, masks, port registers) and its pictures, read from `build/release_1.2`, and the routed layout picture |
 | `make drc-seeds`, `make drc-windows` | sign-off's DRC with further seeds, and the windows checked in all |
 | `make decap-cells` | capacitance and leakage of the kit's decap cells |
 | `make measure-targets`, `make scan-sim`, `make xcheck`, `make check-floorplan`, `make macro-vias`, `make check-views`, `make decap-cells`, `make drc-windows` | the project's own checks; each has a `-bad` twin on a planted fault, but for `macro-vias`, which was seen to fail on an earlier floorplan |
@@ -255,7 +365,6 @@ listed in `tools/README.rst`, which also says which tool runs each step.
 | `make model` | Murphi models of the link (about 8 minutes) |
 
 The RTL is in `rtl/`, the testbench in `tb/`, the reference and protocol
-models in `model/`, release 1.2's patches and change list in `eco/`,
-constraints in `constraints/`, layout scripts in
+models in `model/`, constraints in `constraints/`, layout scripts in
 `flow/`, the project's own checks in `scripts/` and `tests/`, committed
 hand-off views in `views/` and run records in `runs/`.
