@@ -227,7 +227,10 @@ clock_tree_synthesis -root_buf $::env(CTS_BUF_CELL) \
 
 # A trunk drives clock buffers over long wires. The last net to an SRAM is
 # long too, because the pin lies deep in a pin channel without rows. Both get
-# the double rule, and the leaves to the registers keep the default.
+# the double rule, and the leaves to the registers keep the default. The
+# search goes on behind each clock gate, whose own trunks to hundreds of
+# registers otherwise stay single width and came 10 to 13 ps later at global
+# route than the tree had balanced them.
 set trunks 0
 foreach clock_port {core_clk ring_clk} {
   set pending [list [[$block findBTerm $clock_port] getNet]]
@@ -243,6 +246,8 @@ foreach clock_port {core_clk ring_clk} {
       if {[string match BUF* [[$inst getMaster] getName]]} {
         lappend pending [[output_of $inst] getNet]
         set long 1
+      } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
       } elseif {[[$inst getMaster] isBlock]} {
         set long 1
       }
@@ -307,5 +312,6 @@ file mkdir $::env(STAGE_DIR)/reports
 report_clock_skew > $::env(STAGE_DIR)/reports/clock_skew.txt
 source $::env(FLOW_DIR)/report_timing.tcl
 source $::env(FLOW_DIR)/report_clocks.tcl
+source $::env(FLOW_DIR)/report_clock_groups.tcl
 
 save_stage $::env(STAGE_DIR)

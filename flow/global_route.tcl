@@ -39,5 +39,6 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_fin
 
 estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/report_timing.tcl
+source $::env(FLOW_DIR)/report_clock_groups.tcl
 
 save_stage $::env(STAGE_DIR)
