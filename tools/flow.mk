@@ -92,10 +92,10 @@ $(PLACE_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/place.tcl flow/scan_
                         flow/picture.tcl $(SDC_INPUTS) FORCE
 	$(stamp_inputs)
 
-$(CTS_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/cts.tcl flow/report_timing.tcl flow/report_clocks.tcl $(SDC_INPUTS) FORCE
+$(CTS_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/cts.tcl flow/report_timing.tcl flow/report_clocks.tcl flow/report_clock_groups.tcl $(SDC_INPUTS) FORCE
 	$(stamp_inputs)
 
-$(GRT_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/global_route.tcl flow/report_timing.tcl $(SDC_INPUTS) FORCE
+$(GRT_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/global_route.tcl flow/report_timing.tcl flow/report_clock_groups.tcl $(SDC_INPUTS) FORCE
 	$(stamp_inputs)
 
 $(ROUTE_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/route.tcl flow/bumps.tcl flow/routed_repair.tcl flow/report_timing.tcl \
