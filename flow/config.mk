@@ -75,6 +75,18 @@ export SETUP_SLACK_MARGIN    = 25
 # ps worse than the block alone.
 export HOLD_SLACK_MARGIN     = 15
 
+# Threshold plan (specification 19): the cones of these classes are deep
+# muxes and compares, mostly RVT, where sizing gains little. Their cells on
+# paths under VT_PLAN_SLACK ps at global route take SLVT ahead of repair.
+# Each entry is a class, its launch pins and its capture pins.
+export VT_PLAN_SLACK         = 60
+export VT_PLAN               = filter_occupancy {u_filter.bank_addr_q*/CLK u_filter.lookup_addr_q*/CLK \
+                                 u_filter.queue_key_q*/CLK u_filter.query_key_q*/CLK} u_filter.*/D \
+                               receiver_mark {u_receiver.flit*/CLK u_receiver.port_flit*/CLK} u_receiver.*/D \
+                               walker_beat u_walker.g_entry*.stored*/CLK u_walker.rpl_data*/D \
+                               replay_write {u_sender.stage*/CLK} u_sender.g_replay*.u_ram/*_in* \
+                               sender_sequence {u_sender.next_q*/CLK u_sender.base_q*/CLK} u_sender.*/D
+
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4

@@ -25,6 +25,11 @@ global_route -verbose -congestion_report_file $report_dir/congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+
+# The repair sizes all cells for slack and area together and takes met paths
+# back towards its margin, so the threshold plan comes after it.
+source $::env(FLOW_DIR)/vt_plan.tcl
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement
