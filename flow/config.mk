@@ -65,10 +65,10 @@ export CTS_BUF_CELL          = BUFx12_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE      = 24
 
 # Margins in ps, the time unit of the ASAP7 libraries
-# Repair keeps 25 ps of setup in hand, because the late change loads the
-# filter's neighbouring paths (30 ps on a trial) and sign-off's extraction
-# differs from the flow's by up to 15 ps.
-export SETUP_SLACK_MARGIN    = 25
+# Repair keeps 45 ps of setup in hand, 5% of the 909 ps period, for what
+# detailed routing and sign-off's extraction may take (up to 15 ps), and
+# because repair sizes met paths back down to its margin before routing.
+export SETUP_SLACK_MARGIN    = 45
 
 # Hold keeps 15 ps, because sign-off read an input port's hold 4.5 ps below
 # the flow (5.9 against 10.4 ps in run r35), and a flat top reads hold a few
