@@ -42,7 +42,7 @@ define check_log
 endef
 
 .PHONY: synth floorplan place cts global-route route finish gds eco layout-picture signoff-full \
-        macro-vias clock-tree-report endpoint-report \
+        macro-vias clock-tree-report endpoint-report leakage-report \
         equiv picture check-floorplan check-floorplan-bad
 
 synth: $(SYNTH_DIR)/$(FLOW_DESIGN).v
@@ -95,7 +95,7 @@ $(PLACE_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/place.tcl flow/scan_
 $(CTS_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/cts.tcl flow/report_timing.tcl flow/report_clocks.tcl flow/report_clock_groups.tcl $(SDC_INPUTS) FORCE
 	$(stamp_inputs)
 
-$(GRT_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/global_route.tcl flow/report_timing.tcl flow/report_clock_groups.tcl $(SDC_INPUTS) FORCE
+$(GRT_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/global_route.tcl flow/vt_plan.tcl flow/report_timing.tcl flow/report_clock_groups.tcl $(SDC_INPUTS) FORCE
 	$(stamp_inputs)
 
 $(ROUTE_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/route.tcl flow/bumps.tcl flow/routed_repair.tcl flow/report_timing.tcl \
@@ -175,6 +175,16 @@ clock-tree-report:
 	$(LAYOUT_ENV) STAGE_DIR=$(CLOCK_REPORT_STAGE) laypnr -exit flow/report_clock_tree.tcl \
 	  > $(CLOCK_REPORT_STAGE)/clock_tree.log 2>&1 || { tail -20 $(CLOCK_REPORT_STAGE)/clock_tree.log; exit 1; }
 	cat $(CLOCK_REPORT_STAGE)/reports/clock_tree.txt
+
+# Cells by threshold and leakage at SS, TT and FF of a stage (LEAKAGE_STAGE)
+LEAKAGE_STAGE ?= $(GRT_DIR)
+
+leakage-report:
+	$(LAYOUT_ENV) STAGE_DIR=$(LEAKAGE_STAGE) REPORT_DIR=$(LEAKAGE_STAGE)/reports \
+	  laypnr -exit flow/report_leakage.tcl > $(LEAKAGE_STAGE)/leakage.log 2>&1 \
+	  || { tail -20 $(LEAKAGE_STAGE)/leakage.log; exit 1; }
+	grep -q '^report_leakage: done' $(LEAKAGE_STAGE)/leakage.log
+	cat $(LEAKAGE_STAGE)/reports/leakage.txt
 
 # ============================================================================
 # Global routing
