@@ -4,10 +4,11 @@
 
 # An island goes on each point of a square grid of SPARE_PITCH over the
 # core, except where an SRAM, its halo, a pin channel or the notch covers
-# the point. Detailed placement then moves its cells to the nearest free
-# sites. Gates are kept from repair with dont_touch; the flops stay free,
-# because the tree builder stops on a dont_touch sink.
-set spare_mix {
+# the point, and one more goes inside each port group, beside its pins.
+# Detailed placement then moves the cells to the nearest free sites. Gates
+# are kept from repair with dont_touch; the flops stay free, because the
+# tree builder stops on a dont_touch sink.
+set grid_mix {
   INVx2_ASAP7_75t_R   2
   NAND2x1_ASAP7_75t_R 2
   NOR2x1_ASAP7_75t_R  2
@@ -15,8 +16,37 @@ set spare_mix {
   OAI21x1_ASAP7_75t_R 1
   AO22x1_ASAP7_75t_R  1
   XOR2x1_ASAP7_75t_R  1
+  BUFx2_ASAP7_75t_R   1
+  HB2xp67_ASAP7_75t_R 1
   SDFHx1_ASAP7_75t_R  2
 }
+
+# A late change at a port mostly needs hold delay on its register, as
+# release 1.2's did (17 of its 33 spares), so port islands hold buffers and
+# delay cells above all.
+set port_mix {
+  INVx2_ASAP7_75t_R   2
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R  1
+  AO22x1_ASAP7_75t_R  1
+  BUFx2_ASAP7_75t_R   4
+  HB2xp67_ASAP7_75t_R 2
+  HB4xp67_ASAP7_75t_R 2
+  SDFHx1_ASAP7_75t_R  2
+}
+# Each group with its pins and the way into the core from its edge
+set port_groups {
+  capture    {cap_*}            north
+  replay     {rpl_*}            north
+  filter     {flt_*}            north
+  transmit   {ltx_*}            south
+  receive    {lrx_*}            west
+  ring       {ring_* peer_fail} east
+}
+
+# Port islands stand this far inside the core from the mean of their pins.
+set port_inset 8.0
+
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
 set core_clock [[$block findBTerm core_clk] getNet]
 set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
@@ -58,57 +88,97 @@ set y0 [expr {[$core yMin] + (([$core yMax] - [$core yMin]) - ($rows - 1) * $pit
 set islands 0
 set spare_cells 0
 set spare_report [open $::env(STAGE_DIR)/reports/spares.txt w]
-puts $spare_report "island  x_um     y_um"
+puts $spare_report [format "%-9s  %-8s  %7s  %7s  %5s" island group x_um y_um cells]
+
+proc add_island {group mix x y} {
+  set prefix [format "spare_%02d" $::islands]
+  set cells 0
+
+  # Two tie cells: one for the gates, one for the flops
+  foreach kind {gates flops} {
+    set tie [odb::dbInst_create $::block $::tie_master ${prefix}_tie_$kind]
+    set tie_net($kind) [odb::dbNet_create $::block ${prefix}_tie_${kind}_net]
+    [$tie findITerm L] connect $tie_net($kind)
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    $tie setDoNotTouch 1
+    incr cells
+  }
+
+  foreach {master_name count} $mix {
+    set master [$::db findMaster $master_name]
+    set kind [string tolower [lindex [split $master_name _] 0]]
+    for {set index 0} {$index < $count} {incr index} {
+      set inst [odb::dbInst_create $::block $master ${prefix}_${kind}_$index]
+      set flop [string match SDF* $master_name]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          $iterm connect $::core_clock
+        } else {
+          $iterm connect $tie_net([expr {$flop ? "flops" : "gates"}])
+        }
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      if {!$flop} {
+        $inst setDoNotTouch 1
+      }
+      incr cells
+    }
+  }
+  foreach kind {gates flops} {
+    $tie_net($kind) setDoNotTouch 1
+  }
+  puts $::spare_report [format "%-9s  %-8s  %7.2f  %7.2f  %5d" $prefix $group \
+    [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] $cells]
+  incr ::islands
+  incr ::spare_cells $cells
+}
+
+# Grid islands
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set x [expr {$x0 + $column * $pitch}]
     set y [expr {$y0 + $row * $pitch}]
-    if {[covered $x $y]} {
-      continue
+    if {![covered $x $y]} {
+      add_island grid $grid_mix $x $y
     }
-    set prefix [format "spare_%02d" $islands]
+  }
+}
 
-    # Two tie cells: one for the gates, one for the flops
-    foreach group {gates flops} {
-      set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_$group]
-      set tie_net($group) [odb::dbNet_create $block ${prefix}_tie_${group}_net]
-      [$tie findITerm L] connect $tie_net($group)
-      $tie setLocation $x $y
-      $tie setPlacementStatus PLACED
-      $tie setDoNotTouch 1
-      incr spare_cells
-    }
-
-    foreach {master_name count} $spare_mix {
-      set master [$db findMaster $master_name]
-      set kind [string tolower [lindex [split $master_name _] 0]]
-      for {set index 0} {$index < $count} {incr index} {
-        set inst [odb::dbInst_create $block $master ${prefix}_${kind}_$index]
-        set flop [string match SDF* $master_name]
-        foreach iterm [$inst getITerms] {
-          if {![$iterm isInputSignal]} {
-            continue
-          }
-          if {[[$iterm getMTerm] getName] eq "CLK"} {
-            $iterm connect $core_clock
-          } else {
-            $iterm connect $tie_net([expr {$flop ? "flops" : "gates"}])
-          }
-        }
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        if {!$flop} {
-          $inst setDoNotTouch 1
-        }
-        incr spare_cells
+# Port islands, moved inward from the pins' mean by the inset
+set inset [expr {round($port_inset * $dbu)}]
+foreach {group patterns inward} $port_groups {
+  set xs {}
+  set ys {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        break
       }
     }
-    foreach group {gates flops} {
-      $tie_net($group) setDoNotTouch 1
-    }
-    puts $spare_report [format "%-6s  %7.2f  %7.2f" $prefix [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    incr islands
   }
+  if {![llength $xs]} {
+    error "spares: port group $group has no pins"
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  switch $inward {
+    north { incr y $inset }
+    south { incr y -$inset }
+    east  { incr x $inset }
+    west  { incr x -$inset }
+  }
+  if {[covered $x $y]} {
+    error "spares: the island of port group $group falls on a macro or keep-out"
+  }
+  add_island $group $port_mix $x $y
 }
 close $spare_report
 puts "spare cells: $islands islands, $spare_cells cells"
