@@ -85,6 +85,65 @@ foreach path [find_timing_paths -path_delay max -corner slow -from [get_ports {l
     [get_full_name [get_property $path startpoint]]
 }
 
+# The ready gates in detail: where each takes its clock against the mean
+# register arrival, and what lies between the port and the enable
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set sinks [dict get [::clock_arrival::sinks core_clk] slow]
+set mean [::clock_arrival::mean $sinks]
+set gate_report [open $report_dir/ready_gates.txt w]
+puts $gate_report [format "mean core_clk register arrival at SS %.1f ps" $mean]
+puts $gate_report [format "%-28s %-9s %7s %6s %8s %8s %6s %6s %8s" \
+  gate port slack cells gate_clk early sinks levels pin_um]
+foreach path [find_timing_paths -path_delay max -corner slow -from [get_ports {ltx_ready rpl_ready}] \
+                -to $enables -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set enable [get_property $path endpoint]
+  set gate_name [get_full_name [get_cells -of_objects $enable]]
+  set port [get_full_name [get_property $path startpoint]]
+  set cells {}
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {[llength $cell]} {
+      dict set cells [get_full_name $cell] 1
+    }
+  }
+  set gate_clock [get_property [get_pins $gate_name/CLK] arrival_max_rise]
+
+  # Registers behind the gate and the buffer levels between them
+  set gate [$block findInst $gate_name]
+  set pending [list [list [[$gate findITerm GCLK] getNet] 0]]
+  set count 0
+  set levels 0
+  while {[llength $pending]} {
+    lassign [lindex $pending end] net level
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend pending [list [$out getNet] [expr {$level + 1}]]
+          }
+        }
+      } else {
+        incr count
+        set levels [expr {max($levels, $level)}]
+      }
+    }
+  }
+  set pin_box [[$block findBTerm $port] getBBox]
+  set gate_box [$gate getBBox]
+  set distance [expr {(abs(([$pin_box xMin] + [$pin_box xMax]) / 2 - ([$gate_box xMin] + [$gate_box xMax]) / 2) \
+                     + abs(([$pin_box yMin] + [$pin_box yMax]) / 2 - ([$gate_box yMin] + [$gate_box yMax]) / 2)) / double($dbu)}]
+  puts $gate_report [format "%-28s %-9s %7.1f %6d %8.1f %8.1f %6d %6d %8.1f" \
+    [string map {.u_icg ""} $gate_name] $port [get_property $path slack] [expr {[dict size $cells] - 1}] \
+    $gate_clock [expr {$mean - $gate_clock}] $count $levels $distance]
+}
+close $gate_report
+
 # ============================================================================
 # Worst setup paths
 # ============================================================================

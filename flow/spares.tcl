@@ -34,21 +34,21 @@ set port_mix {
   HB4xp67_ASAP7_75t_R 2
   SDFHx1_ASAP7_75t_R  2
 }
-# Each group with its pins and the way into the core from its edge
+# Each group with its pins, the way into the core from its edge and the
+# clock of its spare flops
 set port_groups {
-  capture    {cap_*}            north
-  replay     {rpl_*}            north
-  filter     {flt_*}            north
-  transmit   {ltx_*}            south
-  receive    {lrx_*}            west
-  ring       {ring_* peer_fail} east
+  capture    {cap_*}            north core_clk
+  replay     {rpl_*}            north core_clk
+  filter     {flt_*}            north core_clk
+  transmit   {ltx_*}            south core_clk
+  receive    {lrx_*}            west  core_clk
+  ring       {ring_* peer_fail} east  ring_clk
 }
 
 # Port islands stand this far inside the core from the mean of their pins.
 set port_inset 8.0
 
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
-set core_clock [[$block findBTerm core_clk] getNet]
 set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
 set reach [expr {round($::env(MACRO_HALO) * $dbu)}]
 
@@ -90,7 +90,8 @@ set spare_cells 0
 set spare_report [open $::env(STAGE_DIR)/reports/spares.txt w]
 puts $spare_report [format "%-9s  %-8s  %7s  %7s  %5s" island group x_um y_um cells]
 
-proc add_island {group mix x y} {
+proc add_island {group mix x y clock} {
+  set clock_net [[$::block findBTerm $clock] getNet]
   set prefix [format "spare_%02d" $::islands]
   set cells 0
 
@@ -116,7 +117,7 @@ proc add_island {group mix x y} {
           continue
         }
         if {[[$iterm getMTerm] getName] eq "CLK"} {
-          $iterm connect $::core_clock
+          $iterm connect $clock_net
         } else {
           $iterm connect $tie_net([expr {$flop ? "flops" : "gates"}])
         }
@@ -144,14 +145,14 @@ for {set row 0} {$row < $rows} {incr row} {
     set x [expr {$x0 + $column * $pitch}]
     set y [expr {$y0 + $row * $pitch}]
     if {![covered $x $y]} {
-      add_island grid $grid_mix $x $y
+      add_island grid $grid_mix $x $y core_clk
     }
   }
 }
 
 # Port islands, moved inward from the pins' mean by the inset
 set inset [expr {round($port_inset * $dbu)}]
-foreach {group patterns inward} $port_groups {
+foreach {group patterns inward clock} $port_groups {
   set xs {}
   set ys {}
   foreach bterm [$block getBTerms] {
@@ -178,7 +179,7 @@ foreach {group patterns inward} $port_groups {
   if {[covered $x $y]} {
     error "spares: the island of port group $group falls on a macro or keep-out"
   }
-  add_island $group $port_mix $x $y
+  add_island $group $port_mix $x $y $clock
 }
 close $spare_report
 puts "spare cells: $islands islands, $spare_cells cells"
