@@ -52,6 +52,15 @@ export SCAN_EN_FANOUT        = 24
 export PLACE_DENSITY         = 0.62
 export DONT_USE_CELLS        = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 
+# Clock gates that a ready input reaches, each with its port and the way
+# into the core from the pin, are held beside that pin when listed here,
+# READY_GATE_INSET um inside. The five gates of ltx_ready and rpl_ready are
+# not listed (DR-18): beside the pins they took their clock 118 to 182 ps
+# before the mean register arrival, against 61 to 76 ps among their
+# registers, which cost their enables 23 to 25 ps at global route.
+export READY_GATES           =
+export READY_GATE_INSET      = 4
+
 # Spare cell islands on a square grid (specification 12.6)
 export SPARE_PITCH           = 24
 
@@ -69,6 +78,10 @@ export CTS_CLUSTER_SIZE      = 24
 # detailed routing and sign-off's extraction may take (up to 15 ps), and
 # because repair sizes met paths back down to its margin before routing.
 export SETUP_SLACK_MARGIN    = 45
+
+# On routed wires only sign-off's extraction is left to differ (up to 15 ps),
+# so the routed repair and the ECO keep 25 ps.
+export ROUTED_SETUP_SLACK_MARGIN = 25
 
 # Hold keeps 15 ps, because sign-off read an input port's hold 4.5 ps below
 # the flow (5.9 against 10.4 ps in run r35), and a flat top reads hold a few

@@ -13,6 +13,34 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # ============================================================================
+# Ready gates
+# ============================================================================
+
+# The clock gates whose enables a ready input reaches stand beside that
+# port's pin, so that the input meets its gate over a short wire. They are
+# held there through global placement and legalized with the rest.
+set ready_gates {}
+foreach {gate_name port inward} $::env(READY_GATES) {
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} {
+    error "ready gate $gate_name is not in the netlist"
+  }
+  set box [[$block findBTerm $port] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set inset [expr {round($::env(READY_GATE_INSET) * $dbu)}]
+  switch $inward {
+    north { incr y $inset }
+    south { incr y -$inset }
+    east  { incr x $inset }
+    west  { incr x -$inset }
+  }
+  $gate setLocation $x $y
+  $gate setPlacementStatus FIRM
+  lappend ready_gates $gate
+}
+
+# ============================================================================
 # First global placement
 # ============================================================================
 
@@ -44,10 +72,19 @@ repair_design
 # Spare cells and legalization
 # ============================================================================
 
+foreach gate $ready_gates {
+  $gate setPlacementStatus PLACED
+}
 file mkdir $::env(STAGE_DIR)/reports
 source $::env(FLOW_DIR)/spares.tcl
 detailed_placement
 check_placement
+
+# The tree builder moves clock gates towards their registers, so the ready
+# gates are held where they were legalized.
+foreach gate $ready_gates {
+  $gate setPlacementStatus FIRM
+}
 
 # ============================================================================
 # Reports

@@ -28,8 +28,8 @@ proc repair_routed {report_dir {design_margin 0} {edit {}}} {
     uplevel #0 $edit
   }
   repair_design -slew_margin $design_margin -cap_margin $design_margin
-  if {[reported_value report_worst_slack -max] < $::env(SETUP_SLACK_MARGIN)} {
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  if {[reported_value report_worst_slack -max] < $::env(ROUTED_SETUP_SLACK_MARGIN)} {
+    repair_timing -setup -setup_margin $::env(ROUTED_SETUP_SLACK_MARGIN)
   }
   if {[reported_value report_worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
