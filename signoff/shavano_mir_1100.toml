@@ -9,8 +9,8 @@ src = "."
 
 [files]
 synth = "build/shavano_mir/synth/shavano_mir.v"
-def   = "build/shavano_mir/final/shavano_mir.def"
-gds   = "build/shavano_mir/final/shavano_mir.gds"
+def   = "build/shavano_mir/eco/shavano_mir.def"
+gds   = "build/shavano_mir/eco/shavano_mir.gds"
 
 # The grade drops in where releases 1.0 to 1.2 sit at the chip top: its
 # ports, pin shapes, pin order and outline are those of the release 1.0 ECO
