@@ -42,7 +42,7 @@ define check_log
 endef
 
 .PHONY: synth floorplan place cts global-route route finish gds eco layout-picture signoff-full \
-        macro-vias clock-tree-report endpoint-report leakage-report \
+        macro-vias clock-tree-report endpoint-report leakage-report sram-hold-report \
         equiv picture check-floorplan check-floorplan-bad
 
 synth: $(SYNTH_DIR)/$(FLOW_DESIGN).v
@@ -185,6 +185,17 @@ leakage-report:
 	  || { tail -20 $(LEAKAGE_STAGE)/leakage.log; exit 1; }
 	grep -q '^report_leakage: done' $(LEAKAGE_STAGE)/leakage.log
 	cat $(LEAKAGE_STAGE)/reports/leakage.txt
+
+# Hold delay on the SRAM inputs of a routed stage by bank group, beside the
+# pins' setup at SS (SRAM_HOLD_STAGE)
+SRAM_HOLD_STAGE ?= $(ECO_DIR)
+
+sram-hold-report:
+	$(LAYOUT_ENV) STAGE_DIR=$(SRAM_HOLD_STAGE) REPORT_DIR=$(SRAM_HOLD_STAGE)/reports \
+	  laypnr -exit flow/report_sram_hold.tcl > $(SRAM_HOLD_STAGE)/sram_hold.log 2>&1 \
+	  || { tail -20 $(SRAM_HOLD_STAGE)/sram_hold.log; exit 1; }
+	grep -q '^report_sram_hold: done' $(SRAM_HOLD_STAGE)/sram_hold.log
+	cat $(SRAM_HOLD_STAGE)/reports/sram_hold.txt
 
 # ============================================================================
 # Global routing
