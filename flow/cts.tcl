@@ -158,6 +158,14 @@ foreach bterm [$block getBTerms] {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
       -buffer_name port_buf -net_name port_net
     puts "port buffer on [$bterm getName]"
+
+    # Repair that rebuilds a cone would otherwise take the buffer out and
+    # hang the cone's gates on the port again, as it did on ltx_ready.
+    set net [$bterm getNet]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 1
+    }
   }
 }
 
