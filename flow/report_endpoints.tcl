@@ -15,8 +15,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_wire_rc -clock -layer M5
 
 # The routes come back from the guides saved with the stage, which can put
-# a few ps on a net against the stage's own report.
-estimate_parasitics -global_routing
+# a few ps on a net against the stage's own report. A routed stage is
+# extracted instead (ENDPOINT_PARASITICS = extracted).
+if {$::env(ENDPOINT_PARASITICS) eq "extracted"} {
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -global_routing
+}
 
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
