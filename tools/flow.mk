@@ -42,7 +42,7 @@ define check_log
 endef
 
 .PHONY: synth floorplan place cts global-route route finish gds eco layout-picture signoff-full \
-        macro-vias clock-tree-report endpoint-report leakage-report sram-hold-report \
+        macro-vias clock-tree-report endpoint-report routed-endpoint-report leakage-report sram-hold-report \
         equiv picture check-floorplan check-floorplan-bad
 
 synth: $(SYNTH_DIR)/$(FLOW_DESIGN).v
@@ -214,13 +214,26 @@ ENDPOINT_DIR   := $(GRT_DIR)/reports/endpoints
 ENDPOINT_PATHS ?= 50
 
 $(ENDPOINT_DIR)/endpoints.tsv: $(GRT_DIR)/$(FLOW_DESIGN).def flow/report_endpoints.tcl flow/setup.tcl $(SDC_INPUTS)
-	$(LAYOUT_ENV) STAGE_DIR=$(GRT_DIR) REPORT_DIR=$(ENDPOINT_DIR) PATH_COUNT=$(ENDPOINT_PATHS) \
+	$(LAYOUT_ENV) STAGE_DIR=$(GRT_DIR) REPORT_DIR=$(ENDPOINT_DIR) PATH_COUNT=$(ENDPOINT_PATHS) ENDPOINT_PARASITICS=global_route \
 	  laypnr -exit flow/report_endpoints.tcl > $(GRT_DIR)/endpoints.log 2>&1 \
 	  || { rm -f $@; tail -20 $(GRT_DIR)/endpoints.log; exit 1; }
 	$(call check_log,$(GRT_DIR)/endpoints.log)
 	grep -q '^report_endpoints: done' $(GRT_DIR)/endpoints.log || { rm -f $@; exit 1; }
 
 endpoint-report: $(ENDPOINT_DIR)/endpoints.tsv
+
+# The same tables of the ECO stage on extracted parasitics, for the flow's
+# side of the correlation with sign-off
+ROUTED_ENDPOINT_DIR := $(ECO_DIR)/reports/endpoints
+
+$(ROUTED_ENDPOINT_DIR)/endpoints.tsv: $(ECO_DIR)/$(FLOW_DESIGN).def flow/report_endpoints.tcl flow/setup.tcl $(SDC_INPUTS)
+	$(LAYOUT_ENV) STAGE_DIR=$(ECO_DIR) REPORT_DIR=$(ROUTED_ENDPOINT_DIR) PATH_COUNT=$(ENDPOINT_PATHS) ENDPOINT_PARASITICS=extracted \
+	  laypnr -exit flow/report_endpoints.tcl > $(ECO_DIR)/endpoints.log 2>&1 \
+	  || { rm -f $@; tail -20 $(ECO_DIR)/endpoints.log; exit 1; }
+	$(call check_log,$(ECO_DIR)/endpoints.log)
+	grep -q '^report_endpoints: done' $(ECO_DIR)/endpoints.log || { rm -f $@; exit 1; }
+
+routed-endpoint-report: $(ROUTED_ENDPOINT_DIR)/endpoints.tsv
 
 # ============================================================================
 # Detailed routing, repair on routed wires and antenna check
