@@ -1367,8 +1367,48 @@ Run Tests (``+test=``)
     ``revision``
 === ================================================================================
 
-19.8 Status
------------
+19.8 Threshold plan
+-------------------
+
+Five endpoint classes take SLVT cells by plan, in addition to what repair
+chooses. Each is a deep cone of muxes and compares, mostly RVT, in which
+sizing gains little, so its cells on paths under 60 ps at global route move
+to SLVT after the global-route repair (``VT_PLAN`` in ``flow/config.mk``).
+The plan runs after that repair, because the repair sizes every cell for
+slack and area together and hands met paths back towards its margin, which
+undid swaps made ahead of it. The table gives the classes.
+
+=================== ======================================== ============================================
+Class               Launch                                   Capture
+=================== ======================================== ============================================
+Filter occupancy    ``bank_addr_q``, ``lookup_addr_q``,      filter registers
+                    ``queue_key_q``, ``query_key_q``
+Receiver compare    ``flit``, ``port_flit``                  receiver registers (mark index, CRC check)
+Walker beat         entry ``stored`` words                   ``rpl_data``
+Replay write        sender ``stage`` registers               replay bank inputs
+Sender sequence     ``next_q``, ``base_q``                   sender registers
+=================== ======================================== ============================================
+
+Every other cell keeps the threshold that synthesis and repair give it. The
+share of SLVT cells, counted as the project's measure counts it, stays at
+most 35% of the cells, and leakage at SS, TT and FF is reported before and
+after each change (``make leakage-report``).
+
+19.9 Clock tree
+---------------
+
+The trunks of the clock tree take double width and spacing on M5 to M7,
+from each clock port through every buffer and through each clock gate into
+its own tree. The leaves to the registers keep the default rule. Behind a
+gate the upper nets reach up to 525 registers (each walker entry), and they
+came 10 to 13 ps later at global route than the tree builder had balanced
+them while they were left at single width. Clock gates are otherwise
+placed by the placer and the tree builder among their registers. The
+register arrivals at SS are reported by unit and by gate at the tree and
+global-route stages (``reports/clock_groups.txt``).
+
+19.10 Status
+------------
 
 Release 2.0 is in progress and has not been signed off. Its first layout at
 909 ps is run r48, which runs through clock tree synthesis and global
