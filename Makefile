@@ -8,7 +8,7 @@ CONFIG   := signoff/$(DESIGN)_1100.toml
 THREADS  ?= 8
 RTL      := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all lint bench bench-ci early ci signoff clean filter-rate release-1.0 release-1.1 release-1.2 decap-cells decap-cells-bad \
+.PHONY: all lint bench bench-ci early ci signoff grade clean filter-rate release-1.0 release-1.1 release-1.2 decap-cells decap-cells-bad \
         drc-seeds drc-windows drc-windows-bad timing-excerpt timing-excerpt-bad picture-units picture-clock-tree handoff \
         picture-metal-eco metal-records metal-drc-seeds metal-drc-windows
 
@@ -49,10 +49,8 @@ filter-rate:
 # Hand-off views of this checkout's database
 # ----------------------------------------------------------------------------
 
-# The views of releases 1.1 and 1.2 are built in their own trees. The grade
-# has no recorded run yet, so its manifest names GRADE_RUN.
-GRADE_RUN ?= unrecorded
-
+# The views of releases 1.1 and 1.2 are built in their own trees. The
+# grade's manifest names its run, GRADE_RUN of scripts/grade_record.mk.
 handoff: eco
 	$(MAKE) --no-print-directory -j3 handoff-views HANDOFF_STAGE=$(ECO_DIR) HANDOFF_RUN=$(GRADE_RUN)
 
@@ -229,17 +227,26 @@ early: $(BUILD)/$(DESIGN)/place/$(DESIGN).def
 	signoff run $(CONFIG) --early $< --out $(BUILD)/signoff/early
 
 # Releases 1.1 and 1.2 are rebuilt with their views, one after the other,
-# and signed off in full. Each release's own checks then run in its tree
-# even when a sign-off fails, and any failure fails the target. The grade is
-# not signed off here, because it is not routed yet.
+# and so is release 2.0, the grade, in this checkout. Each is signed off in
+# full, and each release's own checks then run in its tree even when a
+# sign-off fails. Any failure fails the target.
+GRADE_CONFIG := signoff/$(DESIGN)_1100.toml
+GRADE_MAKE    = $(MAKE) --no-print-directory
+
+grade: handoff
+	cd $(BUILD) && sha256sum -c $(CURDIR)/views/$(DESIGN)_1100/def.sha256
+	@echo "grade: the routed DEF matches release 2.0"
+
 .NOTPARALLEL: signoff
 
-signoff: release-1.1 release-1.2
+signoff: release-1.1 release-1.2 grade
 	status=0; \
 	signoff run $(RELEASE_1_1_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	signoff run $(METAL_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)_metal_eco || status=1; \
+	signoff run $(GRADE_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)_1100 || status=1; \
 	$(RELEASE_1_1_MAKE) -k check-floorplan macro-vias measure-targets scan-sim xcheck || status=1; \
 	$(RELEASE_1_2_MAKE) -k metal-checks release-1.1-check || status=1; \
+	$(GRADE_MAKE) -k check-floorplan macro-vias measure-targets scan-sim xcheck || status=1; \
 	exit $$status
 
 ci:
