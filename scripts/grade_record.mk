@@ -15,7 +15,7 @@ GRADE_RECORD = python3 scripts/grade_record --run $(GRADE_RUN) \
   --floorplan $(FLOORPLAN_DIR)/floorplan.log --base-floorplan $(GRADE_RELEASE_1_1)/floorplan/floorplan.log \
   --signoff $(GRADE_SIGNOFF_1_2)
 
-.PHONY: grade-record grade-record-bad grade-picture
+.PHONY: grade-record grade-record-bad grade-correlation grade-correlation-bad grade-picture
 
 grade-record: $(ENDPOINT_DIR)/endpoints.tsv
 	$(GRADE_RECORD) --endpoints $(ENDPOINT_DIR) --output runs/$(GRADE_RUN)_timing.rst
@@ -30,6 +30,35 @@ grade-record-bad: $(ENDPOINT_DIR)/endpoints.tsv
 	cat $(GRADE_BAD_DIR)/result.txt
 	grep -q 'grade_record: FAIL: .*endpoints.tsv' $(GRADE_BAD_DIR)/result.txt
 	@echo "grade-record-bad: the cut table failed"
+
+# Flow against sign-off by endpoint class
+GRADE_SIGNOFF       ?= build/signoff/shavano_mir_1100
+GRADE_CORRELATION   ?= runs/$(GRADE_RUN)_correlation.rst
+CORRELATION_BAD_DIR := build/checks/grade_correlation_bad
+GRADE_CORRELATE      = python3 scripts/grade_correlation --run $(GRADE_RUN) --endpoints $(ROUTED_ENDPOINT_DIR)
+
+grade-correlation: $(ROUTED_ENDPOINT_DIR)/endpoints.tsv
+	$(GRADE_CORRELATE) --signoff $(GRADE_SIGNOFF) --output $(GRADE_CORRELATION)
+
+# The correlation must fail on a sign-off SS table that was cut short in the
+# middle of a line, and on one from which every output port row was dropped.
+grade-correlation-bad: $(ROUTED_ENDPOINT_DIR)/endpoints.tsv
+	rm -rf $(CORRELATION_BAD_DIR)
+	for case in cut dropped; do \
+	  mkdir -p $(CORRELATION_BAD_DIR)/$$case/timing/func/SS $(CORRELATION_BAD_DIR)/$$case/timing/func/FF; \
+	  ln -s $(abspath $(GRADE_SIGNOFF))/timing/func/FF/sta.tsv $(CORRELATION_BAD_DIR)/$$case/timing/func/FF/sta.tsv; \
+	done
+	head -c 8000000 $(GRADE_SIGNOFF)/timing/func/SS/sta.tsv > $(CORRELATION_BAD_DIR)/cut/timing/func/SS/sta.tsv
+	awk -F '\t' '!($$1 == "slack" && $$4 == "1")' $(GRADE_SIGNOFF)/timing/func/SS/sta.tsv \
+	  > $(CORRELATION_BAD_DIR)/dropped/timing/func/SS/sta.tsv
+	for case in cut dropped; do \
+	  ! $(GRADE_CORRELATE) --signoff $(CORRELATION_BAD_DIR)/$$case --output $(CORRELATION_BAD_DIR)/$$case.rst \
+	    2> $(CORRELATION_BAD_DIR)/$$case.txt || exit 1; \
+	  cat $(CORRELATION_BAD_DIR)/$$case.txt; \
+	done
+	grep -q 'grade_correlation: FAIL: .*SS/sta.tsv:[0-9]*: line cut short' $(CORRELATION_BAD_DIR)/cut.txt
+	grep -q "grade_correlation: FAIL: setup at SS: class 'Output port' is in the flow .* but not in sign-off" $(CORRELATION_BAD_DIR)/dropped.txt
+	@echo "grade-correlation-bad: the cut table and the dropped class failed"
 
 # Placement by unit of the global-route database
 grade-picture: $(GRT_DIR)/$(FLOW_DESIGN).def
