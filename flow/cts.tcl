@@ -164,7 +164,9 @@ foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     $net setDoNotTouch 1
     foreach iterm [$net getITerms] {
-      [$iterm getInst] setDoNotTouch 1
+      if {[string match port_buf* [[$iterm getInst] getName]]} {
+        [$iterm getInst] setDoNotTouch 1
+      }
     }
   }
 }
