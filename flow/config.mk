@@ -53,12 +53,14 @@ export PLACE_DENSITY         = 0.62
 export DONT_USE_CELLS        = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 
 # Clock gates that a ready input reaches, each with its port and the way
-# into the core from the pin, are held beside that pin when listed here,
-# READY_GATE_INSET um inside. The five gates of ltx_ready and rpl_ready are
-# not listed (DR-18): beside the pins they took their clock 118 to 182 ps
-# before the mean register arrival, against 61 to 76 ps among their
-# registers, which cost their enables 23 to 25 ps at global route.
-export READY_GATES           =
+# into the core from the pin, stand READY_GATE_INSET um inside that pin
+# (DR-18). Their trees then span from the pin to their registers, so their
+# clocks come 86 to 159 ps before the mean register arrival, against 68 to
+# 75 ps among the registers, which the enables' budget counts in.
+export READY_GATES           = u_sender.u_skid0_gate.u_icg ltx_ready south \
+                               u_sender.u_out_gate.u_icg   ltx_ready south \
+                               u_walker.u_skid_gate.u_icg  rpl_ready north \
+                               u_walker.u_out_gate.u_icg   rpl_ready north
 export READY_GATE_INSET      = 4
 
 # Spare cell islands on a square grid (specification 12.6)
