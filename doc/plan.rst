@@ -604,8 +604,10 @@ Nets                           Rule
 ``qp_written``,                 flops: the record was written since the last clear
 ``rsv_written``
 ``walk_start``, ``walk_done``  pulses; done follows the transfer of the END beat
-``fo_active``                  level: ``fo_state`` is not NORMAL
-``fo_active_next``             level: the value that ``fo_active`` takes at the next edge
+``fo_active_next``             level: the value that ``fo_active`` (``fo_state`` is not
+                               NORMAL) takes at the next edge. The receiver, capture, the
+                               sender and the walker each load their own ``fo_active``
+                               register from it, with the core reset.
 ``fo_hold_queries``            level: ``fo_state`` is DRAIN or WAIT_FILTER
 ``fo_end``                     pulse: failover ended by CTRL.FAILOVER_END
 ``flt_queue_empty``            level: the filter's update queue is empty

@@ -16,7 +16,6 @@ module mir_capture
   output logic         cap_ready,
   input  logic [255:0] cap_data,
 
-  input  logic         fo_active,
   input  logic         fo_active_next,
 
   output logic         upd_valid,
@@ -34,6 +33,23 @@ module mir_capture
 );
 
   localparam int DEPTH = 4;
+
+  // ==========================================================================
+  // Failover state
+  // ==========================================================================
+
+  // Capture keeps its own copy of the receiver's fo_active, loaded from the
+  // same next value under the same reset, so that the receiver's register
+  // does not drive a net across the block.
+  logic fo_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fo_active <= 1'b0;
+    end else begin
+      fo_active <= fo_active_next;
+    end
+  end
 
   // ==========================================================================
   // Port registers

@@ -59,7 +59,6 @@ module mir_receiver
   output logic [9:0]   flt_upd_tag,
   output logic [9:0]   epoch,
 
-  output logic         fo_active,
   output logic         fo_active_next,
   output logic         fo_hold_queries,
   output logic         fo_end,
@@ -167,6 +166,7 @@ module mir_receiver
   assign flit_kind = flit[85:82];
   assign flit_body = flit[81:0];
 
+  logic       fo_active;
   logic       listening;
   logic       end_now;
   logic       end_clear;

@@ -25,7 +25,7 @@ module mir_sender
   input  logic         lrx_ack_par,
 
   input  logic         link_up,
-  input  logic         fo_active,
+  input  logic         fo_active_next,
   input  logic         fo_end,
   input  logic         peer_sync_reset,
   input  logic         sync_reply_valid,
@@ -56,6 +56,21 @@ module mir_sender
   function automatic logic is_filter_kind(input logic [3:0] kind);
     return (kind == FLIT_CPL_POSTED) || (kind == FLIT_CTX_RETIRE);
   endfunction
+
+  // ==========================================================================
+  // Failover state
+  // ==========================================================================
+
+  // own copy of the receiver's fo_active, as in capture
+  logic fo_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fo_active <= 1'b0;
+    end else begin
+      fo_active <= fo_active_next;
+    end
+  end
 
   // ==========================================================================
   // Acknowledgement port registers

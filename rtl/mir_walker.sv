@@ -14,7 +14,7 @@ module mir_walker
 
   input  logic                   walk_start,
   output logic                   walk_done,
-  input  logic                   fo_active,
+  input  logic                   fo_active_next,
 
   input  logic [CTX_ENTRIES-1:0] ctx_pending,
   input  logic [CTX_ENTRIES-1:0] ctx_posted,
@@ -59,6 +59,21 @@ module mir_walker
 
   assign search_bits   = {ctx_pending, rsv_written, qp_written};
   assign search_posted = {ctx_posted, {(32 * CTX_FIRST){1'b0}}};
+
+  // ==========================================================================
+  // Failover state
+  // ==========================================================================
+
+  // own copy of the receiver's fo_active, as in capture
+  logic fo_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fo_active <= 1'b0;
+    end else begin
+      fo_active <= fo_active_next;
+    end
+  end
 
   // ==========================================================================
   // Walk control

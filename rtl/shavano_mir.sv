@@ -122,7 +122,6 @@ module shavano_mir
   logic         rx_synced;
 
   // failover
-  logic         fo_active;
   logic         fo_active_next;
   logic         fo_hold_queries;
   logic         fo_end;
@@ -191,7 +190,6 @@ module shavano_mir
     .cap_valid        (cap_valid),
     .cap_ready        (cap_ready),
     .cap_data         (cap_data),
-    .fo_active        (fo_active),
     .fo_active_next   (fo_active_next),
     .upd_valid        (upd_valid),
     .upd_ready        (upd_ready),
@@ -222,7 +220,7 @@ module shavano_mir
     .lrx_ack_seq      (lrx_ack_seq),
     .lrx_ack_par      (lrx_ack_par),
     .link_up          (link_up),
-    .fo_active        (fo_active),
+    .fo_active_next   (fo_active_next),
     .fo_end           (fo_end),
     .peer_sync_reset  (peer_sync_reset),
     .sync_reply_valid (sync_reply_valid),
@@ -287,7 +285,6 @@ module shavano_mir
     .flt_upd_cid       (flt_upd_cid),
     .flt_upd_tag       (flt_upd_tag),
     .epoch             (epoch),
-    .fo_active         (fo_active),
     .fo_active_next    (fo_active_next),
     .fo_hold_queries   (fo_hold_queries),
     .fo_end            (fo_end),
@@ -349,7 +346,7 @@ module shavano_mir
     .test_en          (scan_en),
     .walk_start       (walk_start),
     .walk_done        (walk_done),
-    .fo_active        (fo_active),
+    .fo_active_next   (fo_active_next),
     .ctx_pending      (ctx_pending),
     .ctx_posted       (ctx_posted),
     .qp_written       (qp_written),
