@@ -1279,7 +1279,7 @@ the table gives.
 Group                Endpoints                                    Driven by
 ==================== ============================================ ========================================
 Ready inputs         enables of the clock gates of the sender's   the pin through one gate, with
-                     output register and skid entries             pre-enables from registers
+                     output register and first skid entry         pre-enables from registers
                      (``ltx_ready``), and of the walker's output
                      and skid registers (``rpl_ready``)
 Replay bank inputs   data and enables of                          data from the CRC and header select,
@@ -1295,6 +1295,17 @@ registered without changing the cycles of their ports. Their budget is taken
 at the clock pin of each gate, with that pin's insertion delay and 5% OCV,
 instead of at a port register. The gates stand beside the pins, and the cone
 from each pin to its gates is built of SLVT cells.
+
+Each of the four enables is its load without a transfer, or the ready and its
+load with one. The two parts are kept nets in synthesis, so that the ready
+passes exactly one gate to each enable. They come from registers loaded from
+the next state (the sender's head terms and the walker's ``beat_due_q``), and
+in the sender also from the exchange's flush and ``link_up``, which the
+receiver's registers give through a few gates. The sender's second skid entry
+also loads while it stays empty, which nothing reads, so ``ltx_ready`` does not
+reach its gate, and the first entry selects its data by the second entry's
+valid bit alone. The registers that hold a handshake's state take the ready
+through a few gates, with the full period of an input.
 
 No register stage is put in front of an SRAM, because it would add a cycle to
 every bank access. The logic that drives each bank group stands beside its

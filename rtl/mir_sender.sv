@@ -492,6 +492,9 @@ module mir_sender
   // Pipe stage
   // ==========================================================================
 
+  logic         pipe_valid_next;
+  logic         pipe_data_next;
+  logic         pipe_paced_next;
   logic         pipe_resend_q;
   logic         pipe_bank_q;
   logic         pipe_filter_q;
@@ -503,16 +506,19 @@ module mir_sender
   logic [127:0] pipe_flit;
   logic         pipe_filter;
   logic         pipe_data;
-  logic         pipe_stale;
   logic         flush;
   logic         rewind_q;
+
+  assign pipe_valid_next = issue_ack || issue_sync || issue_new || issue_resend;
+  assign pipe_data_next  = issue_resend || issue_new;
+  assign pipe_paced_next = issue_resend || (issue_new && new_filter);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pipe_valid_q <= 1'b0;
       rewind_q     <= 1'b0;
     end else begin
-      pipe_valid_q <= issue_ack || issue_sync || issue_new || issue_resend;
+      pipe_valid_q <= pipe_valid_next;
       rewind_q     <= resend_rewind;
     end
   end
@@ -545,8 +551,7 @@ module mir_sender
   // Unpresented flits are dropped when an exchange starts or ends, and data
   // flits also in the cycle after resend rewinds. Data flits are sent again
   // from base, while a leftover SYNC would reopen the exchange at the peer.
-  assign flush       = exchange_start || sync_done;
-  assign pipe_stale  = (flush && !pipe_ack_q) || (rewind_q && pipe_data);
+  assign flush = exchange_start || sync_done;
 
   // ==========================================================================
   // Skid entries
@@ -565,31 +570,39 @@ module mir_sender
   logic              skid_tail_filter_q;
   logic              skid_tail_data_q;
   logic              skid_tail_ack_q;
+  logic [127:0]      fill_flit;
+  logic              fill_filter;
+  logic              fill_data;
+  logic              fill_ack;
 
   logic              head_from_skid;
-  logic              head_valid;
-  logic              head_stale;
   logic              head_filter;
-  logic              head_paced;
   logic              head_data;
   logic [127:0]      head_flit;
+  logic              head_ok_q;
+  logic              head_paced_q;
+  logic              head_dead_q;
+  logic              head_nack_q;
+  logic              pipe_ok_q;
+  logic              head_drop;
   logic              head_go;
-  logic              head_pop;
+  (* keep *) logic   head_pop;
+  (* keep *) logic   pop_idle;
 
   logic              ltx_valid_q;
   logic              out_filter_q;
   logic              out_data_q;
   logic              ltx_take;
   logic              filter_block;
-  logic              out_load;
+  (* keep *) logic   out_load_idle;
+  (* keep *) logic   out_load_take;
+  (* keep *) logic   out_load;
   logic [GAP_BITS-1:0] gap_q;
 
-  logic              skid_pop;
-  logic              pipe_push;
-  logic              kept0;
-  logic              kept1;
-  logic              load0;
-  logic              load0_shift;
+  logic              pipe_push_base;
+  (* keep *) logic   load0_idle;
+  (* keep *) logic   load0_take;
+  (* keep *) logic   load0;
   logic              load1;
 
   assign skid_full  = skid_valid_q[1];
@@ -600,47 +613,113 @@ module mir_sender
 
   // queue head
   assign head_from_skid = skid_valid_q[0];
-  assign head_valid     = skid_valid_q[0] || pipe_valid_q;
-  assign head_stale     = head_from_skid ? skid_stale[0]      : pipe_stale;
   assign head_filter    = head_from_skid ? skid_head_filter_q : pipe_filter;
   assign head_data      = head_from_skid ? skid_head_data_q   : pipe_data;
   assign head_flit      = head_from_skid ? skid_head_flit_q   : pipe_flit;
 
+  // The head's terms (head_*_q) are registers loaded from the state after
+  // the edge. Only flush and link_up, which come from the receiver's
+  // registers, are read live.
+  //
   // A resent flit's kind is known only from the bank read. While the gap is
   // open it is held as if it were posted or retire, so that read data reaches
   // no load enable. It waits one cycle in a skid entry, which then knows it.
-  assign head_paced     = head_from_skid ? skid_head_filter_q : (pipe_resend_q || pipe_filter_q);
-
-  // stale flits are dropped at the head even while sending is held
-  assign ltx_take     = ltx_valid && ltx_ready;
+  assign head_drop    = head_dead_q || (flush && head_nack_q);
   assign filter_block = (ltx_valid_q && out_filter_q) || (gap_q < GAP_READY);
-  assign head_go      = head_valid && !head_stale && send_enable && !(head_paced && filter_block);
-  assign out_load     = (!ltx_valid_q || ltx_take) && head_go;
-  assign head_pop     = head_valid && (head_stale || out_load);
+  assign head_go      = head_ok_q && link_up && !(flush && head_nack_q) && !(head_paced_q && filter_block);
 
-  // skid shift and fill
-  assign skid_pop    = head_from_skid && head_pop;
-  assign pipe_push   = pipe_valid_q && !pipe_stale && !(!head_from_skid && head_pop);
-  assign kept0       = skid_pop ? skid_valid_q[1] : skid_valid_q[0];
-  assign kept1       = !skid_pop && skid_valid_q[1];
-  assign load0_shift = skid_pop && skid_valid_q[1];
-  assign load0       = load0_shift || (pipe_push && !kept0);
-  assign load1       = pipe_push && kept0;
+  // Each load is its part without a take, or ltx_ready and its part with a
+  // take. The parts are kept nets, so that synthesis leaves ltx_ready one
+  // gate from each enable. Stale flits are dropped even while sending is held.
+  assign ltx_take      = ltx_valid && ltx_ready;
+  assign out_load_idle = head_go && !ltx_valid_q;
+  assign out_load_take = head_go && ltx_valid_q && out_enable;
+  assign out_load      = out_load_idle || (ltx_ready && out_load_take);
+  assign pop_idle      = head_drop || out_load_idle;
+  assign head_pop      = pop_idle || (ltx_ready && out_load_take);
+
+  // Entry 1 is valid only beside entry 0, so a load of entry 0 takes entry 1
+  // whenever that is valid. An entry may also load while it stays empty,
+  // which nothing reads, so entry 1 does not wait for ltx_ready, and entry 0
+  // waits for it only while it holds the head.
+  assign pipe_push_base = pipe_ok_q && !(flush && !pipe_ack_q);
+  assign load0_idle     = head_from_skid ? (skid_valid_q[1] || pipe_push_base) && pop_idle : pipe_push_base;
+  assign load0_take     = head_from_skid && (skid_valid_q[1] || pipe_push_base) && out_load_take;
+  assign load0          = load0_idle || (ltx_ready && load0_take);
+  assign load1          = head_from_skid && pipe_push_base;
+
+  assign fill_flit   = skid_valid_q[1] ? skid_tail_flit_q   : pipe_flit;
+  assign fill_filter = skid_valid_q[1] ? skid_tail_filter_q : pipe_filter;
+  assign fill_data   = skid_valid_q[1] ? skid_tail_data_q   : pipe_data;
+  assign fill_ack    = skid_valid_q[1] ? skid_tail_ack_q    : pipe_ack_q;
+
+  // State after the edge for a head that stays (0) and for one that leaves
+  // (1). The registers take one of the two by head_pop, so that ltx_ready
+  // reaches them through that select alone.
+  (* keep *) logic [1:0][1:0] valid_after;
+  (* keep *) logic [1:0]      stale_after;
+  (* keep *) logic [1:0][3:0] terms_after;
+
+  always_comb begin
+    for (int leaves = 0; leaves < 2; leaves++) begin
+      logic pop;
+      logic skid_pop;
+      logic pipe_push;
+      logic kept0;
+      logic fill0;
+      logic next_valid;
+      logic next_stale;
+      logic next_paced;
+      logic next_ack;
+
+      pop       = 1'(leaves);
+      skid_pop  = head_from_skid && pop;
+      pipe_push = pipe_push_base && !(!head_from_skid && pop);
+      kept0     = skid_pop ? skid_valid_q[1] : skid_valid_q[0];
+      fill0     = head_from_skid ? (skid_valid_q[1] || pipe_push_base) && pop : pipe_push_base;
+
+      valid_after[leaves][0] = kept0 || pipe_push;
+      valid_after[leaves][1] = (!skid_pop && skid_valid_q[1]) || (pipe_push && kept0);
+      stale_after[leaves]    = fill0 ? skid_valid_q[1] && skid_stale[1] : skid_stale[0];
+
+      // head after the edge, from entry 0 or from the pipe
+      if (valid_after[leaves][0]) begin
+        next_valid = 1'b1;
+        next_stale = stale_after[leaves] || (resend_rewind && (fill0 ? fill_data : skid_head_data_q));
+        next_paced = fill0 ? fill_filter : skid_head_filter_q;
+        next_ack   = fill0 ? fill_ack : skid_head_ack_q;
+      end else begin
+        next_valid = pipe_valid_next;
+        next_stale = resend_rewind && pipe_data_next;
+        next_paced = pipe_paced_next;
+        next_ack   = issue_ack;
+      end
+
+      terms_after[leaves] = {next_valid && !next_stale && !fo_active_next, next_valid && next_paced,
+                             next_valid && next_stale, next_valid && !next_ack};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_valid_q <= '0;
       skid_stale_q <= '0;
+      head_ok_q    <= 1'b0;
+      head_paced_q <= 1'b0;
+      head_dead_q  <= 1'b0;
+      head_nack_q  <= 1'b0;
+      pipe_ok_q    <= 1'b0;
     end else begin
-      skid_valid_q[0] <= kept0 || pipe_push;
-      skid_valid_q[1] <= kept1 || (pipe_push && kept0);
-      skid_stale_q[0] <= load0_shift ? skid_stale[1] : (load0 ? 1'b0 : skid_stale[0]);
-      skid_stale_q[1] <= load1 ? 1'b0 : skid_stale[1];
+      skid_valid_q <= valid_after[head_pop];
+      skid_stale_q <= {!load1 && skid_stale[1], stale_after[head_pop]};
+      {head_ok_q, head_paced_q, head_dead_q, head_nack_q} <= terms_after[head_pop];
+      pipe_ok_q    <= pipe_valid_next && !(resend_rewind && pipe_data_next);
     end
   end
 
   logic [1:0] skid_clk;
 
+  // ltx_ready reaches entry 0's enable through one gate and entry 1's not at all
   mir_clock_gate u_skid0_gate (
     .clk         (clk),
     .enable      (load0),
@@ -656,17 +735,10 @@ module mir_sender
   );
 
   always_ff @(posedge skid_clk[0]) begin
-    if (load0_shift) begin
-      skid_head_flit_q   <= skid_tail_flit_q;
-      skid_head_filter_q <= skid_tail_filter_q;
-      skid_head_data_q   <= skid_tail_data_q;
-      skid_head_ack_q    <= skid_tail_ack_q;
-    end else begin
-      skid_head_flit_q   <= pipe_flit;
-      skid_head_filter_q <= pipe_filter;
-      skid_head_data_q   <= pipe_data;
-      skid_head_ack_q    <= pipe_ack_q;
-    end
+    skid_head_flit_q   <= fill_flit;
+    skid_head_filter_q <= fill_filter;
+    skid_head_data_q   <= fill_data;
+    skid_head_ack_q    <= fill_ack;
   end
 
   always_ff @(posedge skid_clk[1]) begin
@@ -696,7 +768,7 @@ module mir_sender
     end
   end
 
-  // ltx_ready reaches this enable directly, so that a flit can leave every cycle
+  // ltx_ready reaches this enable through one gate, so that a flit can leave every cycle
   mir_clock_gate u_out_gate (
     .clk         (clk),
     .enable      (out_load),
@@ -749,7 +821,10 @@ module mir_sender
     resend_left_q <= outstanding_q);
 
   a_skid_room : assert property (@(posedge clk) disable iff (!rst_n)
-    !(pipe_push && kept1));
+    !(pipe_push_base && skid_valid_q[1] && !head_pop));
+
+  a_skid_order : assert property (@(posedge clk) disable iff (!rst_n)
+    !skid_valid_q[1] || skid_valid_q[0]);
 
   for (genvar k = 1; k < FILTER_UPDATE_GAP; k++) begin : g_filter_gap
     a_filter_gap : assert property (@(posedge clk) disable iff (!rst_n)

@@ -99,6 +99,12 @@ module mir_walker
   logic                        fifo_write;
   logic                        start;
 
+  logic                  [1:0] state_next;
+  logic                        search_done_next;
+  logic                  [1:0] held_next;
+  logic                  [1:0] count_next;
+  logic                        second_beat_next;
+
   assign searching  = (state == WALK) & fo_active & !search_done;
   assign fifo_write = tag2_valid & (state == WALK);
 
@@ -107,31 +113,36 @@ module mir_walker
   assign start = (state == IDLE) & start_request & !rd_valid & !tag1_valid & !tag2_valid;
 
   // Walk state
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (start) begin
+          state_next = WALK;
+        end
+      end
+      WALK: begin
+        if (!fo_active) begin
+          state_next = STOP;
+        end else if (push_end) begin
+          state_next = IDLE;
+        end
+      end
+      default: begin
+        if (!second_beat) begin
+          state_next = IDLE;
+        end
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state         <= IDLE;
       start_request <= 1'b0;
     end else begin
+      state         <= state_next;
       start_request <= (start_request | walk_start) & !start;
-      case (state)
-        IDLE: begin
-          if (start) begin
-            state <= WALK;
-          end
-        end
-        WALK: begin
-          if (!fo_active) begin
-            state <= STOP;
-          end else if (push_end) begin
-            state <= IDLE;
-          end
-        end
-        default: begin
-          if (!second_beat) begin
-            state <= IDLE;
-          end
-        end
-      endcase
     end
   end
 
@@ -252,23 +263,29 @@ module mir_walker
   assign issue = searching & phase_find & select_valid & found & (held < 2'(DEPTH));
 
   // Pointer and phase
+  assign search_done_next = !start & (search_done | (searching & phase_find & !select_valid));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      search_done <= 1'b0;
+    end else begin
+      search_done <= search_done_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase_find    <= 1'b0;
-      search_done   <= 1'b0;
       pointer_group <= '0;
       pointer_bit   <= '0;
     end else if (start) begin
       phase_find    <= 1'b0;
-      search_done   <= 1'b0;
       pointer_group <= '0;
       pointer_bit   <= '0;
     end else if (searching) begin
       phase_find <= !phase_find;
-      if (phase_find) begin
-        if (!select_valid) begin
-          search_done <= 1'b1;
-        end else if (found && more && issue) begin
+      if (phase_find && select_valid) begin
+        if (found && more && issue) begin
           pointer_group <= select_group;
           pointer_bit   <= found_bit + 5'd1;
         end else if (!found || issue) begin
@@ -369,16 +386,16 @@ module mir_walker
   // A credit is taken at the read and returned when the last beat leaves the
   // buffer. Three credits cover the read latency at one context every two
   // cycles.
+  assign held_next  = (state == STOP && !second_beat) ? '0 : held + 2'(issue) - 2'(pop);
+  assign count_next = (state == STOP && !second_beat) ? '0 : count + 2'(fifo_write) - 2'(pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held  <= '0;
       count <= '0;
-    end else if (state == STOP && !second_beat) begin
-      held  <= '0;
-      count <= '0;
     end else begin
-      held  <= held + 2'(issue) - 2'(pop);
-      count <= count + 2'(fifo_write) - 2'(pop);
+      held  <= held_next;
+      count <= count_next;
     end
   end
 
@@ -404,7 +421,8 @@ module mir_walker
   // ==========================================================================
 
   logic         head_ready;
-  logic         beat_ready;
+  logic         beat_due_next;
+  logic         beat_due_q;
   logic         head_single;
   logic         any_corrected;
   logic         any_uncorrectable;
@@ -421,9 +439,17 @@ module mir_walker
   // record starts only while walking.
   assign head_ready = (state == WALK) & fo_active & (count != 2'd0);
   assign push_end   = (state == WALK) & fo_active & search_done & (held == 2'd0) & !second_beat & !skid_valid;
-  assign beat_ready = second_beat | head_ready | push_end;
-  assign push       = beat_ready & !skid_valid;
+  assign push       = beat_due_q & !skid_valid;
   assign pop        = push & (second_beat | (head_ready & head_single));
+
+  assign second_beat_next = push ? !second_beat & head_ready & !head_single : second_beat;
+
+  // A second beat, a record at the head or the END beat is due in the next
+  // cycle. No read issues while search_done_next is high, so the END term
+  // takes held less pop and not held_next, which waits for the bit search.
+  assign beat_due_next = second_beat_next |
+                         ((state_next == WALK) & fo_active_next &
+                          ((count_next != 2'd0) | (search_done_next & (held == 2'(pop)))));
 
   // Beat formats
   always_comb begin
@@ -460,12 +486,12 @@ module mir_walker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       second_beat      <= 1'b0;
+      beat_due_q       <= 1'b0;
       ev_sec_corrected <= 1'b0;
       ev_ded_error     <= 1'b0;
     end else begin
-      if (push) begin
-        second_beat <= !second_beat & head_ready & !head_single;
-      end
+      second_beat      <= second_beat_next;
+      beat_due_q       <= beat_due_next;
       ev_sec_corrected <= push & !second_beat & head_ready & (head_kind == KIND_CONTEXT) & any_corrected;
       ev_ded_error     <= push & !second_beat & head_ready & (head_kind == KIND_CONTEXT) & any_uncorrectable;
     end
@@ -476,27 +502,34 @@ module mir_walker
   // ==========================================================================
 
   // A skid register lets the port move a beat every cycle while rpl_ready
-  // drives only the enables of these registers.
+  // drives only the enables of these registers. Their terms are kept nets,
+  // so that synthesis leaves rpl_ready one gate from each enable.
   logic         out_valid;
   logic         out_last;
   logic         out_free;
+  (* keep *) logic out_load_idle;
+  (* keep *) logic out_load_take;
+  (* keep *) logic skid_idle;
   logic         out_clk;
   logic [255:0] skid_data;
   logic         skid_last;
   logic         skid_clk;
 
-  assign out_free = !out_valid | (rpl_ready & out_enable);
+  assign out_free      = !out_valid | (rpl_ready & out_enable);
+  assign out_load_idle = !out_valid & (skid_valid | beat_due_q);
+  assign out_load_take = out_enable & (skid_valid | beat_due_q);
+  assign skid_idle     = !(push & out_valid);
 
   mir_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_free & (skid_valid | push)),
+    .enable      (out_load_idle | (rpl_ready & out_load_take)),
     .test_enable (test_en),
     .gated_clk   (out_clk)
   );
 
   mir_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (push & !out_free),
+    .enable      (!((rpl_ready & out_enable) | skid_idle)),
     .test_enable (test_en),
     .gated_clk   (skid_clk)
   );
