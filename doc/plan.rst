@@ -1323,10 +1323,12 @@ global-route parasitics.
 
 Where a register feeds a decision across a whole unit, its fan-out is cut in
 the RTL. ``fo_active`` is copied into each unit that reads it, and the
-walker's pointer group is decoded into registered selects. Each copy and
-each select is loaded from the same next state as the register that it
-serves, so it changes at the same edge and no port changes its cycle
-behaviour.
+walker holds its search pointer's group as a mask of the 30 groups at or past
+it (``pointer_ahead``) instead of a group number, so that the group select
+starts at registers and needs no compare. The pointer's own group is the
+lowest group of the mask. Each copy and the mask are loaded from the same next
+state as the register that they serve, so they change at the same edge and no
+port changes its cycle behaviour.
 
 19.5 Area
 ---------

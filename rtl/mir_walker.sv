@@ -83,7 +83,7 @@ module mir_walker
   logic                        start_request;
   logic                        search_done;
   logic                        phase_find;
-  logic       [GROUP_BITS-1:0] pointer_group;
+  logic           [GROUPS-1:0] pointer_ahead;
   logic                  [4:0] pointer_bit;
   logic                  [1:0] held;
   logic                  [1:0] count;
@@ -153,6 +153,7 @@ module mir_walker
   logic [GROUPS-1:0] summary;
   logic [GROUPS-1:0] ahead;
   logic [GROUPS-1:0] first_group;
+  logic [GROUPS-1:0] pointer_own;
   logic              pointer_in_group;
 
   // Group summary
@@ -162,16 +163,19 @@ module mir_walker
     end
   end
 
+  // The pointer's group is held as the mask of groups at or past it, so
+  // that the select starts at flops. Its own group is the mask's lowest.
+  assign pointer_own      = pointer_ahead & ~{pointer_ahead[GROUPS-2:0], 1'b0};
+  assign pointer_in_group = |(summary & pointer_own);
+
   // First group at or past the pointer
   always_comb begin
     logic seen;
-    seen             = 1'b0;
-    pointer_in_group = 1'b0;
+    seen = 1'b0;
     for (int group = 0; group < GROUPS; group++) begin
-      ahead[group]       = summary[group] & (GROUP_BITS'(group) >= pointer_group);
+      ahead[group]       = summary[group] & pointer_ahead[group];
       first_group[group] = ahead[group] & !seen;
       seen               = seen | ahead[group];
-      pointer_in_group   = pointer_in_group | (summary[group] & (GROUP_BITS'(group) == pointer_group));
     end
   end
 
@@ -263,6 +267,14 @@ module mir_walker
   assign issue = searching & phase_find & select_valid & found & (held < 2'(DEPTH));
 
   // Pointer and phase
+  logic [GROUPS-1:0] select_from;
+
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      select_from[group] = GROUP_BITS'(group) >= select_group;
+    end
+  end
+
   assign search_done_next = !start & (search_done | (searching & phase_find & !select_valid));
 
   always_ff @(posedge clk) begin
@@ -276,20 +288,20 @@ module mir_walker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase_find    <= 1'b0;
-      pointer_group <= '0;
+      pointer_ahead <= '1;
       pointer_bit   <= '0;
     end else if (start) begin
       phase_find    <= 1'b0;
-      pointer_group <= '0;
+      pointer_ahead <= '1;
       pointer_bit   <= '0;
     end else if (searching) begin
       phase_find <= !phase_find;
       if (phase_find && select_valid) begin
         if (found && more && issue) begin
-          pointer_group <= select_group;
+          pointer_ahead <= select_from;
           pointer_bit   <= found_bit + 5'd1;
         end else if (!found || issue) begin
-          pointer_group <= select_group + GROUP_BITS'(1);
+          pointer_ahead <= {select_from[GROUPS-2:0], 1'b0};
           pointer_bit   <= '0;
         end
       end
