@@ -604,8 +604,10 @@ Nets                           Rule
 ``qp_written``,                 flops: the record was written since the last clear
 ``rsv_written``
 ``walk_start``, ``walk_done``  pulses; done follows the transfer of the END beat
-``fo_active``                  level: ``fo_state`` is not NORMAL
-``fo_active_next``             level: the value that ``fo_active`` takes at the next edge
+``fo_active_next``             level: the value that ``fo_active`` (``fo_state`` is not
+                               NORMAL) takes at the next edge. The receiver, capture, the
+                               sender and the walker each load their own ``fo_active``
+                               register from it, with the core reset.
 ``fo_hold_queries``            level: ``fo_state`` is DRAIN or WAIT_FILTER
 ``fo_end``                     pulse: failover ended by CTRL.FAILOVER_END
 ``flt_queue_empty``            level: the filter's update queue is empty
@@ -1277,7 +1279,7 @@ the table gives.
 Group                Endpoints                                    Driven by
 ==================== ============================================ ========================================
 Ready inputs         enables of the clock gates of the sender's   the pin through one gate, with
-                     output register and skid entries             pre-enables from registers
+                     output register and first skid entry         pre-enables from registers
                      (``ltx_ready``), and of the walker's output
                      and skid registers (``rpl_ready``)
 Replay bank inputs   data and enables of                          data from the CRC and header select,
@@ -1293,6 +1295,17 @@ registered without changing the cycles of their ports. Their budget is taken
 at the clock pin of each gate, with that pin's insertion delay and 5% OCV,
 instead of at a port register. The gates stand beside the pins, and the cone
 from each pin to its gates is built of SLVT cells.
+
+Each of the four enables is its load without a transfer, or the ready and its
+load with one. The two parts are kept nets in synthesis, so that the ready
+passes exactly one gate to each enable. They come from registers loaded from
+the next state (the sender's head terms and the walker's ``beat_due_q``), and
+in the sender also from the exchange's flush and ``link_up``, which the
+receiver's registers give through a few gates. The sender's second skid entry
+also loads while it stays empty, which nothing reads, so ``ltx_ready`` does not
+reach its gate, and the first entry selects its data by the second entry's
+valid bit alone. The registers that hold a handshake's state take the ready
+through a few gates, with the full period of an input.
 
 No register stage is put in front of an SRAM, because it would add a cycle to
 every bank access. The logic that drives each bank group stands beside its
@@ -1310,10 +1323,12 @@ global-route parasitics.
 
 Where a register feeds a decision across a whole unit, its fan-out is cut in
 the RTL. ``fo_active`` is copied into each unit that reads it, and the
-walker's pointer group is decoded into registered selects. Each copy and
-each select is loaded from the same next state as the register that it
-serves, so it changes at the same edge and no port changes its cycle
-behaviour.
+walker holds its search pointer's group as a mask of the 30 groups at or past
+it (``pointer_ahead``) instead of a group number, so that the group select
+starts at registers and needs no compare. The pointer's own group is the
+lowest group of the mask. Each copy and the mask are loaded from the same next
+state as the register that they serve, so they change at the same edge and no
+port changes its cycle behaviour.
 
 19.5 Area
 ---------
