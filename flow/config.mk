@@ -55,7 +55,7 @@ export DONT_USE_CELLS        = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ
 # Clock gates that a ready input reaches, each with its port and the way
 # into the core from the pin, stand READY_GATE_INSET um inside that pin
 # (DR-18). Their trees then span from the pin to their registers, so their
-# clocks come 86 to 159 ps before the mean register arrival, against 68 to
+# clocks come 85 to 173 ps before the mean register arrival, against 68 to
 # 75 ps among the registers, which the enables' budget counts in.
 export READY_GATES           = u_sender.u_skid0_gate.u_icg ltx_ready south \
                                u_sender.u_out_gate.u_icg   ltx_ready south \
