@@ -2,7 +2,7 @@
 # grade_record.mk : timing record of a grade's first layout
 # ============================================================================
 
-GRADE_RUN         ?= r48
+GRADE_RUN         ?= r52
 GRADE_RELEASE_1_1 ?= build/release_1.1/build/shavano_mir
 GRADE_RELEASE_1_2 ?= build/release_1.2/build/shavano_mir_metal
 GRADE_SIGNOFF_1_2 ?= build/signoff/shavano_mir_metal_eco

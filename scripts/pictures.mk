@@ -4,6 +4,7 @@
 
 PICTURE_PYTHON     ?= $(or $(PYTHON_EXE),python3)
 LAYOUT_PICTURE_DEF ?= build/release_1.1/build/$(FLOW_DESIGN)/eco/$(FLOW_DESIGN).def
+LAYOUT_PICTURE     ?= runs/shavano_mir.png
 ECO_PICTURE_DEF    ?= $(LAYOUT_PICTURE_DEF)
 ECO_PICTURE_LIST   ?=
 ECO_PICTURE        ?= build/pictures/eco.png
@@ -13,7 +14,7 @@ PICTURE_BAD_DIR    := build/checks/pictures_bad
 .PHONY: picture-layout picture-layout-bad picture-eco picture-eco-bad
 
 picture-layout: $(LAYOUT_PICTURE_DEF)
-	$(PICTURE_PYTHON) scripts/picture_layout $< runs/shavano_mir.png
+	$(PICTURE_PYTHON) scripts/picture_layout $< $(LAYOUT_PICTURE)
 
 # The list holds one instance or net a line (kind,name[,class]), and a name
 # may be a pattern such as spare_24_*.
