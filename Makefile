@@ -233,9 +233,16 @@ early: $(BUILD)/$(DESIGN)/place/$(DESIGN).def
 GRADE_CONFIG := signoff/$(DESIGN)_1100.toml
 GRADE_MAKE    = $(MAKE) --no-print-directory
 
+# The grade keeps release 1.1's pins, so its pin list and the pin part of
+# its abstract must equal release 1.1's.
 grade: handoff
 	cd $(BUILD) && sha256sum -c $(CURDIR)/views/$(DESIGN)_1100/def.sha256
-	@echo "grade: the routed DEF matches release 2.0"
+	cmp views/$(DESIGN)_1100/$(DESIGN)_pins.csv views/$(DESIGN)/$(DESIGN)_pins.csv
+	mkdir -p $(BUILD)/checks/grade_pins
+	sed -n '/^MACRO/,/^ *OBS/p' views/$(DESIGN)_1100/$(DESIGN).lef > $(BUILD)/checks/grade_pins/grade.lef
+	sed -n '/^MACRO/,/^ *OBS/p' views/$(DESIGN)/$(DESIGN).lef > $(BUILD)/checks/grade_pins/release_1.1.lef
+	cmp $(BUILD)/checks/grade_pins/grade.lef $(BUILD)/checks/grade_pins/release_1.1.lef
+	@echo "grade: the routed DEF matches release 2.0, and its pins are release 1.1's"
 
 .NOTPARALLEL: signoff
 

@@ -20,3 +20,16 @@ gds   = "build/shavano_mir/eco/shavano_mir.gds"
 start  = "views/release_1.0/shavano_mir_eco_frame.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the 1,100 MHz grade replaces releases 1.0 to 1.2 at the chip top without a change to its floorplan"
+
+# Committed hand-off views of this database, written by make handoff
+[[rebuilt]]
+committed = "views/shavano_mir_1100/*.lef"
+built     = "build/handoff/shavano_mir/*.lef"
+
+[[rebuilt]]
+committed = "views/shavano_mir_1100/*.csv"
+built     = "build/handoff/shavano_mir/*.csv"
+
+[[rebuilt]]
+committed = "views/shavano_mir_1100/*.lib"
+built     = "build/handoff/shavano_mir/*.lib"
