@@ -10,10 +10,10 @@ ASAP7 block with an L-shaped outline. Releases 1.1 and 1.2 are clocked by
 ``core_clk`` at 900 MHz (1.111 ns) and by the register ring's ``ring_clk``
 at 200 MHz (5.0 ns), which are asynchronous to each other, and the block
 has two modes, ``func`` and ``shift``. The 1,100 MHz grade (release 2.0)
-runs ``core_clk`` at 909 ps in the same outline, pins and pin order. It is
-in progress and has no views yet (section 1.3). The block's ports and their
-behaviour are specified in ``doc/interface.rst``, and the design behind
-them in ``doc/plan.rst`` (the specification).
+runs ``core_clk`` at 909 ps in the same outline, pins and pin order
+(section 1.3). The block's ports and their behaviour are specified in
+``doc/interface.rst``, and the design behind them in ``doc/plan.rst`` (the
+specification).
 
 Release 1.1 delivers one routed database, the repair stage of run r36, and
 its full sign-off is run r37. The database is built from commit 2c5d0f0 in
@@ -26,11 +26,13 @@ lists what the top must redo for release 1.1 and what it can keep. Release
 capture beats and a REVISION register, and it is built from commit bba3681.
 Section 14 gives what it changes for the top and for the queue manager's
 firmware. Sections 2 to 13 hold for both releases unless section 14 says
-otherwise.
+otherwise. Section 15 gives what release 2.0 changes against them.
 
 Every figure below names the run it comes from: r36 for the database and
 its views, r37 for its sign-off. Figures of release 1.0 name its runs r23
-(the ECO database and its views) and r24 (its sign-off).
+(the ECO database and its views) and r24 (its sign-off), and those of
+release 2.0 its runs r51 (the layout) and r52 (the views and the
+sign-off).
 
 1.1 Views
 ---------
@@ -42,6 +44,8 @@ the release's tree, writes the views below to
 models are also committed in ``views/shavano_mir/`` (``views/README.rst``),
 and the sign-off checks that they match the views built from the layout.
 The other views are built from the database and are not committed.
+Release 2.0 has the same set of views, written by ``make handoff`` in the
+working checkout (section 12) and committed in ``views/shavano_mir_1100/``.
 
 ====================================== ========================================================== =========
 File                                   Contents                                                   Committed
@@ -104,14 +108,42 @@ took 69 minutes at 8 threads, and the committed views are unchanged.
 1.3 Release 2.0
 ---------------
 
-The working sources are the base of release 2.0, the 1,100 MHz grade
-(specification 19). It has the function of release 1.2, the owner field and
-REVISION 0x0102 included, so a read of REVISION does not tell it from
-release 1.2. Its outline, pins and pin order are those of sections 2 and 3.
-The grade is in progress and has not been signed off. Its first layout, run
-r48, ran through global routing only, and no hand-off views of it exist.
-The timing, clock and power figures of these notes are those of releases
-1.1 and 1.2 at 1.111 ns, and none of them has been measured on the grade.
+Release 2.0 is the 1,100 MHz grade (specification 19). It has the function
+of release 1.2, the owner field and REVISION 0x0102 included, so a read of
+REVISION does not tell it from release 1.2. It was synthesized, placed and
+routed again at 909 ps in release 1.1's floorplan, with the outline, pins
+and pin order of sections 2 and 3. Its database is the ECO stage of run
+r51, built from the working sources in ``build/shavano_mir/eco`` (section
+12). The views of run r52 are written from it, and the abstract, the pin
+order and the three timing models are committed in
+``views/shavano_mir_1100/`` with the checksum of the routed DEF. Section 15
+gives what the release changes for the top.
+
+Run r52 is the full sign-off of that database
+(``signoff/shavano_mir_1100.toml``). The table gives its checks.
+
+=============== ==================================================================
+Result          Checks
+=============== ==================================================================
+Passed (29)     lock, design, bench (16 of 16 runs), coverage, mutants,
+                gatesim (24 of 24), size, equiv, rtl, structure, crossings,
+                frozen, placement, macros, grid, routing, power, ir, drc, lvs,
+                corners, parasitics, slack, clocks, electrical, sdc,
+                constrained, exceptions, goals
+Failed          record
+Not applicable  antenna, rebuilt, levels, faults
+=============== ==================================================================
+
+The worst slack is +68.8 ps for setup (functional mode, SS) and +4.7 ps
+for hold (functional mode, FF, at ``lrx_flit[105]``). The mutants caught
+29 of 30 and 20 of 20, and the bench covered 99.30% of the lines and
+98.64% of the branches. The record check failed because
+``runs/signoff.csv`` holds no figures of this configuration yet, so the
+run ended with SIGNOFF FAIL and is not a release run. The rebuilt check did
+not apply because the configuration listed no views when the run was made.
+The checks that ``make signoff`` runs on the working checkout after its
+sign-off (``check-floorplan``, ``macro-vias``, ``measure-targets``,
+``scan-sim`` and ``xcheck``) are not part of run r52.
 
 2 Outline and keep-outs
 =======================
@@ -203,7 +235,7 @@ Static drop was computed with the workload's activity and these bumps as
 the only feeds. Sign-off run r37 gave 1.29% of the supply (9.0 mV),
 within the block's limit of 3% and the same as release 1.0 (run r24). The
 block is one level, so this is its whole share, and the top's own grid and
-bumps come on top of it.
+bumps come on top of it. Section 15.1 gives the drop of release 2.0.
 
 5 Clocks
 ========
@@ -237,15 +269,16 @@ ring_clk   r23   FF     161    110.2      36        109.2     116.9     7.7     
 ========== ===== ====== ====== ========== ========= ========= ========= ========= ==========
 
 The specification allows port registers 5% of the period or 30 ps from the
-mean, whichever is more (55.6 ps for ``core_clk`` at 1.111 ns). The timing
-models count their clock tree delay from an ideal edge at the clock pin. In
-run r36 that makes the ``core_clk`` mean 7.9 ps shorter at SS (243.5 ps)
-and 3.7 ps shorter at FF (160.6 ps), and the ``ring_clk`` mean 20.6 ps
-shorter at SS (137.0 ps) and 8.6 ps shorter at FF (96.1 ps). The
-``ring_clk`` pin now presents 3.88 fF to its driver, against 1.30 fF in
-release 1.0. Sign-off of run r37 put the ``core_clk`` arrival at 254.5 ps
-(SS) and 167.3 ps (FF), and the ``ring_clk`` arrival at 160.3 ps and 107.5
-ps (release 1.0, run r24: 266.7 ps and 174.2 ps, 166.4 ps and 113.3 ps).
+mean, whichever is more (55.6 ps for ``core_clk`` at 1.111 ns and 45.5 ps
+at 909 ps). The timing models count their clock tree delay from an ideal
+edge at the clock pin. In run r36 that makes the ``core_clk`` mean 7.9 ps
+shorter at SS (243.5 ps) and 3.7 ps shorter at FF (160.6 ps), and the
+``ring_clk`` mean 20.6 ps shorter at SS (137.0 ps) and 8.6 ps shorter at FF
+(96.1 ps). The ``ring_clk`` pin now presents 3.88 fF to its driver, against
+1.30 fF in release 1.0. Sign-off of run r37 put the ``core_clk`` arrival at
+254.5 ps (SS) and 167.3 ps (FF), and the ``ring_clk`` arrival at 160.3 ps
+and 107.5 ps (release 1.0, run r24: 266.7 ps and 174.2 ps, 166.4 ps and
+113.3 ps). Section 15.1 gives the arrivals of release 2.0.
 
 6 Port budgets
 ==============
@@ -293,6 +326,17 @@ The ``core_clk`` mean at SS of run r36 is 251.45 ps in the constraints and
 
 The constraints keep the BUFx2 driver and the 10 fF load of every port,
 and their times are in ps, the unit of the ASAP7 libraries.
+
+Note that ``scripts/handoff_sdc`` adds the mean arrival to the output
+budgets as well. An output's budget counts back from the capturing edge,
+which the constraints take at the mean arrival, so there the arrival must
+be subtracted. The
+maximum output delays of the delivered constraints are therefore too tight
+by twice the SS mean (502.9 ps in run r36, 529.4 ps in run r52), and the
+minimum ones too loose by twice the FF mean. A top that times the block
+with these constraints must take its output budgets from the table above,
+counted from the mean arrival, until the script is corrected. The input
+delays are right.
 
 Capture bits 5:4 (``cap_data[4]``, ``cap_data[5]``) belong to no field
 of any update kind and reach no cell. They have a pin and a budget but
@@ -493,7 +537,8 @@ and stays the block's own sign-off.
   from an ideal edge at the clock pin, without the BUFx2 driver of the
   constraints. The ``core_clk`` mean of the models at SS is 243.5 ps in
   run r36 against the 254.5 ps arrival of sign-off run r37, and the
-  ``ring_clk`` mean 137.0 ps against 160.3 ps (section 5).
+  ``ring_clk`` mean 137.0 ps against 160.3 ps (section 5). Section 15.1
+  gives those of release 2.0.
 - Timing exceptions with through or to points. The models drop them, so
   the reset wires and the ``ring_clk`` to ``core_clk`` crossings are timed
   tighter in the models than at sign-off.
@@ -506,7 +551,7 @@ and stays the block's own sign-off.
   parasitic files keep the coupling capacitance between the block's own
   wires, but none to the top's wires over the block.
 - Power. The models carry no leakage or internal power, and the block's
-  drop share is given in section 4 only.
+  drop share is given in sections 4 and 15.1 only.
 - Decap. The kit has no Liberty view of its decap cells, so their
   capacitance and leakage are in section 13.4 and in no view but the
   physical netlist and the GDS.
@@ -538,48 +583,54 @@ and ``make release-1.2`` checks both of its DEFs, against that file and
 ``views/shavano_mir_metal/def.sha256``. Each release's ``make handoff``
 checks its views with ``scripts/check_views`` as it writes them.
 
-``make signoff`` runs both targets, then the full sign-off of both
-configurations, ``signoff/shavano_mir.toml`` and
-``signoff/shavano_mir_metal_eco.toml``, which read their sources and
-databases from ``build/release_1.1`` and ``build/release_1.2``. Last, it
-runs the checks of each release with that release's make files in its tree
-(``check-floorplan``, ``macro-vias``, ``measure-targets``, ``scan-sim`` and
-``xcheck`` for release 1.1, and ``metal-checks`` and ``release-1.1-check``
-for release 1.2). The last two, ``metal-eco``, the patches in ``eco/`` and
-the change's scripts are no longer in the working sources and are taken
-from commit bba3681 with the rest of release 1.2. The rebuilt check of each
-configuration compares the committed views with those built in the
-release's tree, so the committed views of releases 1.1 and 1.2 are never
-copied from the working checkout.
+``make signoff`` runs both targets and ``make grade``, then the full
+sign-off of the three configurations. ``signoff/shavano_mir.toml`` and
+``signoff/shavano_mir_metal_eco.toml`` read their sources and databases
+from ``build/release_1.1`` and ``build/release_1.2``, and
+``signoff/shavano_mir_1100.toml`` reads those of the working checkout.
+Last, it runs the checks of each release with that release's make files in
+its tree (``check-floorplan``, ``macro-vias``, ``measure-targets``,
+``scan-sim`` and ``xcheck`` for release 1.1, ``metal-checks`` and
+``release-1.1-check`` for release 1.2, and the same five as release 1.1 for
+release 2.0 in the working checkout). The last two, ``metal-eco``, the
+patches in ``eco/`` and the change's scripts are no longer in the working
+sources and are taken from commit bba3681 with the rest of release 1.2. The
+rebuilt check of each configuration compares the committed views with those
+built in the release's tree, so the committed views of releases 1.1 and 1.2
+are never copied from the working checkout.
 
 In the working checkout, ``make handoff`` brings this checkout's database
-up to date through the repair stage (``make eco``) and writes the grade's
+up to date through the repair stage (``make eco``) and writes release 2.0's
 views to ``build/handoff/shavano_mir/``. Their manifest names the run given
-by ``GRADE_RUN``, ``unrecorded`` by default, because no set of the grade's
-views has been recorded yet. None is committed. Note that
-``build/handoff/shavano_mir/`` of the working checkout therefore holds the
-grade's views and not release 1.1's. ``make handoff-views
-HANDOFF_STAGE=<stage folder> HANDOFF_RUN=<run>`` builds the views of any
-routed stage, under the name of the stage's design folder. ``make
-check-views`` checks a built set, and ``make check-views-bad`` shows the
-check failing on a copy with planted faults. The tools that run each step
-are listed in ``tools/README.rst``.
+by ``GRADE_RUN`` in ``scripts/grade_record.mk``, which is r52, the run of
+the committed views. ``make grade`` runs ``make handoff``, then checks the
+routed DEF against ``views/shavano_mir_1100/def.sha256`` and checks that
+the pin order file and the pin part of the abstract are identical to
+release 1.1's committed ones. The rebuilt check of
+``signoff/shavano_mir_1100.toml`` compares the committed views of release
+2.0 with the built ones. Note that ``build/handoff/shavano_mir/`` of the
+working checkout holds release 2.0's views and not release 1.1's. ``make
+handoff-views HANDOFF_STAGE=<stage folder> HANDOFF_RUN=<run>`` builds the
+views of any routed stage, under the name of the stage's design folder.
+``make check-views`` checks a built set, and ``make check-views-bad`` shows
+the check failing on a copy with planted faults. The tools that run each
+step are listed in ``tools/README.rst``.
 
-``scripts/integration_figures`` prints every measured figure of this
+``scripts/integration_figures`` prints the measured figures of this
 document with the run that it came from, and ends with status 1 when an
 input is missing. It takes the views' folder, the sign-off folder
 (``--signoff``), the views of release 1.0 (``--previous``,
 ``views/release_1.0`` by default) and the run names (``--run``,
 ``--signoff-run`` and ``--previous-run``, by default the manifest's run,
-r37 and r23). The views' folder must be given, because the default
-(``build/handoff/shavano_mir/``) holds the grade's views in the working
-checkout. The decap figures need ``make decap-cells`` first. The figures of
-this document were printed with ``python3 scripts/integration_figures
-<views> --signoff <sign-off folder> --run r36 --signoff-run r37``. The
-manifest of the views that they were read from names run r36 and the
-SHA-256 of its database, which is
-``4888c4d19ec0936df4714d3d780603ba222bcbc7b6943cb5685377ad4fb546a5``.
-The views that run r49 rebuilt in both release trees name the same run and
+r37 and r23). For releases 1.1 and 1.2 the views' folder must be given,
+because the default (``build/handoff/shavano_mir/``) holds release 2.0's
+views in the working checkout. The decap figures need ``make decap-cells``
+first. The figures of release 1.1 were printed with ``python3
+scripts/integration_figures <views> --signoff <sign-off folder> --run r36
+--signoff-run r37``. The manifest of the views that they were read from
+names run r36 and the SHA-256 of its database, which is
+``4888c4d19ec0936df4714d3d780603ba222bcbc7b6943cb5685377ad4fb546a5``. The
+views that run r49 rebuilt in both release trees name the same run and
 SHA-256. Run on release 1.1's views and sign-off folder of run r49
 (``--signoff-run r49``), the script prints the same figures as those given
 here.
@@ -594,6 +645,23 @@ of section 1.2 from the report of run r37, the figures of sign-off run r24
 from that run's report, and the scan chain lengths from the scan shift of
 section 8. The decap counts were also checked against the routed DEF of
 run r36.
+
+The figures of release 2.0 in section 15 were printed with ``python3
+scripts/integration_figures build/handoff/shavano_mir --signoff
+build/signoff/shavano_mir_1100 --signoff-run r52 --previous
+views/shavano_mir --previous-run r36``, with ``--decap-cells`` naming the
+output of ``make decap-cells``. The built folder is given rather than
+``views/shavano_mir_1100/`` because the script also reads the layout
+sessions' files in its ``work/`` folder, and its models are identical to
+the committed ones. Its manifest names run r52 and the database SHA-256
+``737b78ca56e987fd5b6b0967e6b48b00d520c40b8c4f2f1864515bce499fa486``. The
+script does not print the hold times, the earliest outputs, the minimum
+period and the pin capacitances of section 15.1, which were read from the
+committed models in the same way, at zero input slew and a 10 fF load. The
+arrivals at TT, the power split and the drop of each rail come from the
+sign-off report of run r52 and its ``power/instances.tsv``, and the leakage
+of the standard cells from ``make leakage-report
+LEAKAGE_STAGE=build/shavano_mir/eco`` in run r51.
 
 13 Changes from release 1.0
 ===========================
@@ -763,3 +831,189 @@ compared ports, pins, pin order, outline, the base layers and the clock tree
 of the database with release 1.1's routed DEF, and every shape on M8, M9,
 V7 and V8. The clock tree, and so the block's clock insertion, is
 unchanged. 625 spare cells stay for a later change (``runs/r43_spare_cells.rst``).
+
+15 Changes in release 2.0
+=========================
+
+Release 2.0 runs ``core_clk`` at 909 ps (1,100 MHz) with the function of
+release 1.2 (specification 19). It is not a metal-only change. The block
+was synthesized, placed and routed again in release 1.1's floorplan (run
+r51), so its GDS, netlists, parasitics, constraints and timing models are
+all new. ``ring_clk`` stays at 5.0 ns, and both clocks run at 10 ns in
+the shift mode. The database and its sign-off are described in section
+1.3.
+
+15.1 What the top must redo
+---------------------------
+
+The top takes the new GDS, netlists and parasitics and times the block at
+909 ps with the models of ``views/shavano_mir_1100/``. The ``core_rst_n``
+wire is bounded to 909 ps (section 7).
+
+The clock reaches the block's registers at other times than in release
+1.1. The table gives the mean arrival in ps. The views' figure is the mean
+over every flop, the spare flops included, on extracted parasitics as in
+section 5. Sign-off and the views take the BUFx2 driver of the
+constraints on the clock port, and the models count from an ideal edge at
+the pin. Only sign-off gives a TT mean.
+
+========== ====== ============ ========== =========== ========== ===========
+Clock      Corner Sign-off r52 Views r52  Models r52  Views r36  Models r36
+========== ====== ============ ========== =========== ========== ===========
+core_clk   SS     264.4        264.7      256.8       251.4      243.5
+core_clk   TT     204.3
+core_clk   FF     171.5        171.1      167.4       164.3      160.6
+ring_clk   SS     151.5        151.2      143.5       157.6      137.0
+ring_clk   TT     119.3
+ring_clk   FF     101.6        100.1      96.5        104.7      96.1
+========== ====== ============ ========== =========== ========== ===========
+
+The ``core_clk`` mean of the views is 13.3 ps later than in release 1.1 at
+SS and 6.8 ps later at FF, and the ``ring_clk`` mean 6.4 ps and 4.6 ps
+earlier. The 858 ``core_clk`` port registers of run r52 lie from 248.6 to
+283.3 ps at SS (34.8 ps of skew, at most 18.6 ps off the mean) and from
+159.0 to 188.2 ps at FF (29.2 ps, 17.1 ps), within the 45.5 ps of section
+5. The 37 ``ring_clk`` port registers lie within 2.3 ps of each other. The
+clock tree delay to the rising edge in the models is 236.1 to 284.6 ps at
+SS, 181.9 to 222.9 ps at TT and 152.7 to 190.4 ps at FF for ``core_clk``,
+and 140.1 to 147.5 ps, 109.2 to 116.5 ps and 92.7 to 101.0 ps for
+``ring_clk``. A top that balances its clock tree against the block's
+insertion must take these delays into its own tree.
+
+The port budgets of section 6 stay the same in picoseconds and still
+count from the mean arrival at the block's registers, so the block's own
+share of every ``core_clk`` port path is 202 ps shorter. The delivered
+constraints of run r52 (``build/handoff/shavano_mir/shavano_mir_func.sdc``)
+add 264.7 ps (SS) and 171.1 ps (FF) for ``core_clk`` and 151.2 ps and
+100.1 ps for ``ring_clk``, so that ``cap_data`` must arrive within
+664.7 ps of the ``core_clk`` edge at the pin at SS (651.5 ps in release
+1.1). Their output delays carry the error noted in section 6.
+
+Every model has 906 pins and 1,808 timing arcs in each corner. These are
+the 1,804 arcs of release 1.1 and the setup and hold arcs of
+``cap_data[5:4]``, as in release 1.2 (section 14.1). The table compares
+the models of run r52 with those of release 1.1 (run r36), read as in
+section 9.1 at zero input slew and a 10 fF load. It gives the largest
+setup and hold time of each group of inputs and the largest late
+clock-to-output time of each group of outputs, in ps.
+
+=============== ================ ======== ======== ======== ========
+Group           Figure           SS r36   SS r52   FF r36   FF r52
+=============== ================ ======== ======== ======== ========
+capture         setup            -47.2    -55.1    -65.5    -66.4
+replay          setup            105.4    37.8     33.4     9.6
+filter          setup            -67.2    -87.3    -73.8    -82.1
+link transmit   setup            152.1    16.2     54.7     -25.0
+link receive    setup            -1.2     -50.5    -39.6    -55.0
+failure         setup            -7.1     -94.1    -13.4    -69.3
+ring            setup            277.2    145.4    89.9     52.4
+scan            setup            318.7    177.9    107.6    109.7
+core reset      setup            -111.7   -91.7    -92.3    -84.3
+ring reset      setup            164.6    179.9    56.5     64.0
+capture         hold             170.2    193.7    133.4    136.6
+replay          hold             158.4    139.1    115.5    103.5
+filter          hold             183.8    201.8    135.7    145.0
+link transmit   hold             160.7    153.8    121.1    119.5
+link receive    hold             195.5    218.3    141.4    153.5
+failure         hold             111.1    183.2    74.2     114.6
+ring            hold             31.7     28.1     37.0     37.3
+scan            hold             167.8    189.0    133.5    143.9
+capture         clock-to-output  555.7    506.0    327.7    310.0
+replay          clock-to-output  672.9    568.1    356.2    320.5
+filter          clock-to-output  655.3    528.4    369.1    316.4
+link transmit   clock-to-output  625.7    491.4    355.9    287.4
+ring            clock-to-output  519.1    477.5    293.4    244.2
+scan            clock-to-output  812.5    801.1    470.1    440.9
+=============== ================ ======== ======== ======== ========
+
+Every late clock-to-output time falls, and so does every setup time of the
+data inputs except the scan inputs at FF (+2.1 ps). The setup times of the
+resets rise by up to 20.0 ps. The hold times rise in five of the eight
+groups, most of all at ``peer_fail`` (+72.1 ps at SS, +40.4 ps at FF). The
+largest at FF, 153.5 ps at ``lrx_flit[122]``, stays 17.6 ps below the 171.1
+ps at which the minimum budget of the constraints starts. The earliest
+output change of a ``core_clk`` group moves from 371.5 to 347.8 ps at SS
+and from 218.7 to 216.2 ps at FF (``ltx_flit``). The models give
+``core_clk`` a minimum period of 854.8 ps at SS, 639.0 ps at TT and 548.8
+ps at FF (1,015.2, 706.5 and 549.8 ps in release 1.1). Section 9 compares
+the models with the block's own sign-off timing for release 1.1 only.
+
+The table gives the pin capacitance of each group at SS in the models, in
+fF, as a range where the group has more than one pin. The other corners
+differ from SS by less than 1 fF.
+
+=============== ========= ================ ================
+Group           Direction Run r36          Run r52
+=============== ========= ================ ================
+capture         input     0.04 to 5.66     0.63 to 8.25
+capture         output    3.07             11.29
+replay          input     7.66             0.63
+replay          output    0.16 to 21.07    0.18 to 23.99
+filter          input     0.61 to 3.60     0.64 to 8.17
+filter          output    0.28 to 7.49     5.42 to 6.25
+link transmit   input     0.63             0.62
+link transmit   output    0.68 to 25.10    1.03 to 24.63
+link receive    input     0.56 to 11.80    0.57 to 12.15
+failure         input     15.55            8.11
+ring            input     2.16 to 14.17    5.71 to 14.67
+ring            output    6.51 to 33.04    21.34 to 36.40
+scan            input     1.13 to 15.96    1.26 to 12.87
+scan            output    0.37 to 7.18     0.95 to 16.86
+``core_clk``    input     1.37             1.34
+``core_rst_n``  input     3.03             0.69
+``ring_clk``    input     3.88             1.31
+``ring_rst_n``  input     0.71             2.24
+=============== ========= ================ ================
+
+The smallest capture input of release 1.1 is the stub of ``cap_data[5:4]``,
+which releases 1.2 and 2.0 connect (section 14.1). The models index their
+clock-to-output tables by the total load on the pin, its own capacitance
+included, so the top's load comes on top of up to 36.40 fF
+(``ring_out_data[10]``). The 10 fF readings above serve only to compare the
+releases.
+
+The top's power budget must take the figures of run r52. The table gives
+them at TT on the sign-off workload, with both clocks at their functional
+periods, beside those of release 1.1 (run r37), in mW.
+
+==================== ================ ================
+Figure               Release 1.1 r37  Release 2.0 r52
+==================== ================ ================
+Total                103.53           126.18
+SRAM macros          93.52            113.82
+Clock network        3.18             4.02
+Leakage              2.65             2.67
+==================== ================ ================
+
+The SRAMs are counted with the powers of the grade's limits file, those of
+release 1.1 scaled by 1,100 / 900 (specification 19.6), and sign-off notes
+that their power, and so the totals and the drop, are estimates. The SRAMs
+leak 2.58 mW of the 2.67 mW. The standard cells alone leak 0.5352 mW at SS,
+0.0700 mW at TT and 0.0431 mW at FF, as ``make leakage-report`` reads them
+on the ECO stage of run r51 without the workload's activity. Under the
+workload sign-off reads 0.087 mW for them at TT.
+
+Static drop at sign-off is 1.57% of the supply (11.0 mV) on ``VSS``, at
+the replay bank ``u_sender.g_replay[1].u_bank.u_ram``, and 1.04% (7.3 mV)
+on ``VDD``, within the limit of 3% (run r52). Release 1.1 had 1.29%
+(9.0 mV, run r37).
+
+The physical netlist of run r52 holds 4,001 taps, 44,552 decap cells and
+the fill. The decap gives 140.00 pF between ``VDD`` and ``VSS`` at TT and
+121.54 pF at SS, takes 8,854.3 um2 and leaks 0.426 uW at TT (``make
+decap-cells``), which meets the target of section 13.4. The 860 spare
+cells stand in 53 islands, 47 on the grid of section 13.3 and six beside
+the pin groups (``runs/r51_grade_closure.rst``, section 7).
+
+15.2 What the top can keep
+--------------------------
+
+The floorplan of the top, the block's place and orientation, the bumps,
+the supply pins and the routing over the block are those of release 1.1.
+The abstract and the pin order file of run r52 are byte-identical to
+release 1.1's, obstructions included, and the frozen check of run r52
+found no change of the ports, pins, pin order or outline against the
+frame of release 1.0 (section 2). The port budgets in picoseconds and the
+reset rules stay. Firmware sees release 1.2 (section 14.1), so REVISION
+reads 0x00000102 and the owner field applies. The scan chain lengths of
+section 8 have not been measured on this database.
