@@ -327,16 +327,16 @@ The ``core_clk`` mean at SS of run r36 is 251.45 ps in the constraints and
 The constraints keep the BUFx2 driver and the 10 fF load of every port,
 and their times are in ps, the unit of the ASAP7 libraries.
 
-Note that ``scripts/handoff_sdc`` adds the mean arrival to the output
-budgets as well. An output's budget counts back from the capturing edge,
-which the constraints take at the mean arrival, so there the arrival must
-be subtracted. The
-maximum output delays of the delivered constraints are therefore too tight
-by twice the SS mean (502.9 ps in run r36, 529.4 ps in run r52), and the
-minimum ones too loose by twice the FF mean. A top that times the block
-with these constraints must take its output budgets from the table above,
-counted from the mean arrival, until the script is corrected. The input
-delays are right.
+The delivered constraints of releases 1.1 and 1.2, written by the script of
+their own commits, add the mean arrival to the output budgets as well. An
+output's budget counts back from the capturing edge, which the constraints
+take at the mean arrival, so there the arrival must be subtracted. Their
+maximum output delays are therefore too tight by twice the SS mean (502.9
+ps in run r36), and the minimum ones too loose by twice the FF mean. A top
+that times releases 1.1 or 1.2 with these constraints must take its output
+budgets from the table above, counted from the mean arrival. The input
+delays are right. Release 2.0's constraints subtract the arrival from the
+output budgets (section 15).
 
 Capture bits 5:4 (``cap_data[4]``, ``cap_data[5]``) belong to no field
 of any update kind and reach no cell. They have a pin and a budget but
@@ -887,7 +887,14 @@ constraints of run r52 (``build/handoff/shavano_mir/shavano_mir_func.sdc``)
 add 264.7 ps (SS) and 171.1 ps (FF) for ``core_clk`` and 151.2 ps and
 100.1 ps for ``ring_clk``, so that ``cap_data`` must arrive within
 664.7 ps of the ``core_clk`` edge at the pin at SS (651.5 ps in release
-1.1). Their output delays carry the error noted in section 6.
+1.1), and subtract the same arrivals from the output budgets. On the ECO
+database of run r51 with the delivered parasitics, ``rpl_data[199]`` reads
++109.6 ps of setup with them and +117.7 ps with the block's own
+constraints (+109.6 against -419.8 ps with the constraints that the
+script wrote before the correction). The delivered input budgets read
+up to 39 ps more setup than the block's own (``cap_data[0]``, +266.3
+against +227.3 ps), and 32 ps less hold (+20.2 against +52.4 ps); the
+cause of that difference was not traced.
 
 Every model has 906 pins and 1,808 timing arcs in each corner. These are
 the 1,804 arcs of release 1.1 and the setup and hold arcs of
