@@ -16,6 +16,23 @@ shavano_mir,setup_slack_ns,0.120262
 shavano_mir,synth_cells,50418
 shavano_mir,timed_endpoints,58888
 shavano_mir,wire_length_um,853763
+shavano_mir_1100,bench_filter_latency_cycles,4
+shavano_mir_1100,bench_replay_context_cycles,2
+shavano_mir_1100,bench_rx_delta_cycles,6
+shavano_mir_1100,bench_tx_delta_cycles,6
+shavano_mir_1100,cell_area_um2,9913.39
+shavano_mir_1100,core_area_um2,80271.6
+shavano_mir_1100,die_area_um2,81575.7
+shavano_mir_1100,excepted_endpoints,328
+shavano_mir_1100,exceptions,16
+shavano_mir_1100,hold_slack_ns,0.004685
+shavano_mir_1100,max_delays_ns,5.909
+shavano_mir_1100,period_ns,0.909
+shavano_mir_1100,power_mw,126.181
+shavano_mir_1100,setup_slack_ns,0.068847
+shavano_mir_1100,synth_cells,50881
+shavano_mir_1100,timed_endpoints,59032
+shavano_mir_1100,wire_length_um,873848
 shavano_mir_eco,bench_filter_latency_cycles,4
 shavano_mir_eco,bench_replay_context_cycles,2
 shavano_mir_eco,bench_rx_delta_cycles,6
