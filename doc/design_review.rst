@@ -167,16 +167,19 @@ R5-5    moderate  Releases 1.0 and 1.1 both read ID 0x4D495201, so REVISION at 0
 DR-17   moderate  The testbench failed ``reset_edge+reset_access`` Every ring request carries a tag and each access Run r50: fails on the old bench at 0.909
                   at 0.909 ns on a correct design: a ring access   waits for its own result; the other ring         ns (seed 1); all 12 runs pass at 0.909 and
                   took the result of an earlier read that          bookkeeping and the two collision sweeps are     1.111 ns with seeds 1 to 10
-                  completed after it pushed its own.               matched by tag or span ring cycles               (``scripts/bench_seeds``)
-                                                                   (specification 19.7).
-DR-18   moderate  ``ltx_ready`` and ``rpl_ready`` end at           Their own endpoint group, budgeted at the gate's Run r48 (43.2 ps at global route, the
-                  clock-gate enables and can't be registered       clock pin; one gate from registered pre-enables, gate's clock 132 ps ahead of the
-                  without changing the ports' cycles.              the gates beside the pins, SLVT on the cone      registers); no sign-off of the grade yet
-                                                                   (19.3).
-DR-19   moderate  Most SRAM inputs come through logic, not from    No register stage in front of an SRAM; the logic Run r48 by bank group and driver (replay
-                  registers, and lose 202 ps at 909 ps.            beside its banks, SLVT where needed, hold delay  pair 60.1 ps, other groups 161.4 ps or
-                                                                   counted against setup at SS (19.3).              more); no sign-off of the grade yet
-DR-20   moderate  The outline holds about 128 um2 of cells more    The first synthesis at 909 ps is measured before Run r48: 7,646.2 um2 synthesized (+10.9
-                  than release 1.2 at 52% starting utilization.    any RTL method; threshold swaps first; no        um2), 51.80% starting utilization, 123.0
-                                                                   per-channel register copies (19.5).              um2 left
+                  completed after it pushed its own.               matched by tag or span ring cycles               (``scripts/bench_seeds``); the locked
+                                                                   (specification 19.7).                            bench passes in r52 at 909 ps
+DR-18   moderate  ``ltx_ready`` and ``rpl_ready`` end at           Their own endpoint group, budgeted at the gate's Runs r51 and r52: one gate from each
+                  clock-gate enables and can't be registered       clock pin; one gate from registered pre-enables, of the 4 enables; gates 4.5 to 4.8 um
+                  without changing the ports' cycles.              the gates beside the pins, SLVT on the cone      from their pins, clocked 85 and 173 ps
+                                                                   (19.3).                                          before the mean; +124.4 ps at global
+                                                                                                                    route, so no SLVT was needed (19.3);
+                                                                                                                    sign-off passes at 909 ps
+DR-19   moderate  Most SRAM inputs come through logic, not from    No register stage in front of an SRAM; the logic Runs r51 and r52 by bank group and
+                  registers, and lose 202 ps at 909 ps.            beside its banks, SLVT where needed, hold delay  driver (replay pair +66.2 ps at global
+                                                                   counted against setup at SS (19.3).              route) and ``make sram-hold-report``;
+                                                                                                                    sign-off passes at 909 ps
+DR-20   moderate  The outline holds about 128 um2 of cells more    The first synthesis at 909 ps is measured before Runs r48 and r51: 7,673.7 um2
+                  than release 1.2 at 52% starting utilization.    any RTL method; threshold swaps first; no        synthesized, 51.85% starting
+                                                                   per-channel register copies (19.5).              utilization, 93.0 um2 left
 ======= ========= ================================================ ================================================ ==========================================

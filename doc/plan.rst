@@ -1293,8 +1293,10 @@ reaches the enables of its own output registers in the cycle in which it is
 high (section 11). ``ltx_ready`` and ``rpl_ready`` therefore can't be
 registered without changing the cycles of their ports. Their budget is taken
 at the clock pin of each gate, with that pin's insertion delay and 5% OCV,
-instead of at a port register. The gates stand beside the pins, and the cone
-from each pin to its gates is built of SLVT cells.
+instead of at a port register. The gates stand 4 to 5 um inside their pins
+(``READY_GATES`` in ``flow/config.mk``). The cone from each pin to its gates
+is one buffer and one gate, which keeps over 120 ps, so it takes no SLVT
+cells by plan (section 19.8).
 
 Each of the four enables is its load without a transfer, or the ready and its
 load with one. The two parts are kept nets in synthesis, so that the ready
@@ -1311,12 +1313,15 @@ No register stage is put in front of an SRAM, because it would add a cycle to
 every bank access. The logic that drives each bank group stands beside its
 banks, with SLVT cells where needed. The SRAM inputs need hold delay at FF,
 and the delay of each group's hold cells is counted against that group's setup
-at SS. In run r48 at global route, the five enables that the ready inputs
-reach keep 43.2 ps at worst (``u_sender.u_skid0_gate`` from ``ltx_ready``),
-with the gate's clock 132 ps ahead of the mean register arrival that the
-input budget counts from. The replay pair's write pins keep 60.1 ps and
-every other bank group 161.4 ps or more. These are flow figures with
-global-route parasitics.
+at SS (``make sram-hold-report``). In run r51 at global route, the four
+enables that the ready inputs reach keep 124.4 ps at worst
+(``u_walker.u_out_gate`` from ``rpl_ready``; 43.2 ps in run r48 through up to
+nine cells). A gate beside its pin takes its clock 85 ps (sender) and 173 ps
+(walker) before the mean register arrival, because its own tree runs from the
+pin to its registers, and the enables' budget counts that in. The replay
+pair's write pins keep 66.2 ps (60.1 ps in run r48) and every other bank
+group 153.4 ps or more. These are flow figures with global-route parasitics;
+run r52 gives sign-off's.
 
 19.4 Fan-out
 ------------

@@ -24,7 +24,7 @@ Setup at SS, global route       +38.6 ps     +59.9 ps
 Setup, re-read session          +36.5 ps     +57.1 ps
 Hold at FF, global route        +15.0 ps     +15.0 ps
 Ready gates, worst enable       +43.2 ps     +124.4 ps
-Replay pair write pins          +60.1 ps     +118.6 ps
+Replay pair write pins          +60.1 ps     +66.2 ps
 Setup at SS, routed             not run      +54.3 ps
 Setup and hold, ECO stage       not run      +54.3 / +15.0 ps
 Router violations               not run      0
@@ -193,9 +193,11 @@ replay       276   82.8       23.9      2      4      93.1
 reservation  264   355.6      29.6      117    199    153.0
 ============ ===== ========== ========= ====== ====== ==========
 
-Every group keeps more setup than its longest hold delay except the replay
-pair, whose two held pins are not its worst for setup. No register stage
-stands in front of any SRAM.
+Each pin's setup slack at SS already carries its own hold delay, so every
+group meets setup with its hold delay counted. In the replay pair the longest
+hold delay (93.1 ps, on 2 of 276 pins) exceeds the group's worst setup slack
+(82.8 ps), so the two lie on different pins. No register stage stands in
+front of any SRAM.
 
 7 Spare cells
 =============
