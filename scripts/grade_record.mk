@@ -2,13 +2,16 @@
 # grade_record.mk : timing record of a grade's first layout
 # ============================================================================
 
+# The layout run of the record and picture, and the sign-off run of the
+# views and the correlation
+GRADE_LAYOUT_RUN  ?= r51
 GRADE_RUN         ?= r52
 GRADE_RELEASE_1_1 ?= build/release_1.1/build/shavano_mir
 GRADE_RELEASE_1_2 ?= build/release_1.2/build/shavano_mir_metal
 GRADE_SIGNOFF_1_2 ?= build/signoff/shavano_mir_metal_eco
 GRADE_BAD_DIR     := build/checks/grade_record_bad
 
-GRADE_RECORD = python3 scripts/grade_record --run $(GRADE_RUN) \
+GRADE_RECORD = python3 scripts/grade_record --run $(GRADE_LAYOUT_RUN) \
   --stage $(GRT_DIR) --base-stage $(GRADE_RELEASE_1_1)/global_route \
   --synth $(SYNTH_DIR)/synth_report.txt --base-synth $(GRADE_RELEASE_1_2)/synth/synth_report.txt \
   --old-synth $(GRADE_RELEASE_1_1)/synth/synth_report.txt \
@@ -18,7 +21,7 @@ GRADE_RECORD = python3 scripts/grade_record --run $(GRADE_RUN) \
 .PHONY: grade-record grade-record-bad grade-correlation grade-correlation-bad grade-picture
 
 grade-record: $(ENDPOINT_DIR)/endpoints.tsv
-	$(GRADE_RECORD) --endpoints $(ENDPOINT_DIR) --output runs/$(GRADE_RUN)_timing.rst
+	$(GRADE_RECORD) --endpoints $(ENDPOINT_DIR) --output runs/$(GRADE_LAYOUT_RUN)_timing.rst
 
 # The record must fail on an endpoint table that was cut short in the
 # middle of a line.
@@ -62,4 +65,4 @@ grade-correlation-bad: $(ROUTED_ENDPOINT_DIR)/endpoints.tsv
 
 # Placement by unit of the global-route database
 grade-picture: $(GRT_DIR)/$(FLOW_DESIGN).def
-	$(PICTURE_PYTHON) scripts/picture_units $< runs/$(GRADE_RUN)_placement.png
+	$(PICTURE_PYTHON) scripts/picture_units $< runs/$(GRADE_LAYOUT_RUN)_placement.png
