@@ -1422,18 +1422,19 @@ from each clock port through every buffer and through each clock gate into
 its own tree. The leaves to the registers keep the default rule. Behind a
 gate the upper nets reach up to 525 registers (each walker entry), and they
 came 10 to 13 ps later at global route than the tree builder had balanced
-them while they were left at single width. Clock gates are otherwise
-placed by the placer and the tree builder among their registers. The
+them while they were left at single width. Clock gates other than the ready
+gates of section 19.3 are placed by the placer and the tree builder among
+their registers. The
 register arrivals at SS are reported by unit and by gate at the tree and
 global-route stages (``reports/clock_groups.txt``).
 
 19.10 Status
 ------------
 
-Release 2.0 is in progress and has not been signed off. Its first layout at
-909 ps is run r48, which runs through clock tree synthesis and global
-routing. With release 1.1's flow settings, repair closes the 202 ps by
-sizing and threshold swaps alone: the flow reads +38.6 ps of setup at SS and
-+15.0 ps of hold at FF at global route, with no failing endpoint, and 3.4% of
-the cells are SLVT (``runs/r48_grade_layout.rst``). Detailed routing and
-sign-off at 909 ps have not been run.
+Release 2.0 is signed off at 909 ps. Run r51 lays it out with the fixes of
+sections 19.3 to 19.9 (``runs/r51_grade_closure.rst``): +59.9 ps of setup at
+SS at global route and +54.3 ps after routing and the ECO stage in the
+flow, hold +15.0 ps, 51.85% starting utilization. Run r52 signs the database
+off with SIGNOFF PASS (setup +68.8 ps at SS, hold +4.7 ps at FF,
+``runs/r52_signoff.rst``), and run r53 rebuilds releases 1.1, 1.2 and 2.0
+from a clean checkout and signs all three off (``runs/r53_releases.rst``).

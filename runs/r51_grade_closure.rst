@@ -36,7 +36,7 @@ SLVT cells, global route        3.4%         3.8%
 
 ``runs/r51_timing.rst`` holds the endpoint classes, the ready gates, the SRAM
 write pins by bank group, the 50 worst endpoints with their causes and the
-area tables (``make grade-record GRADE_RUN=r51``). ``runs/r51_placement.png``
+area tables (``make grade-record``, with ``GRADE_SIGNOFF_1_2`` set to a sign-off of release 1.2). ``runs/r51_placement.png``
 shows the placement by unit (``make grade-picture``).
 
 2 Gain by fix

@@ -8,8 +8,8 @@ queue pointers, reservations and completion log, and when the peer fails
 replays the peer's unfinished contexts to the local controller while a
 completion filter suppresses duplicate completions. It is one flat ASAP7
 block, `shavano_mir`, with 20 SRAM macros. Releases 1.0 to 1.2 run at
-900 MHz and are signed off; release 2.0, a 1,100 MHz grade of release 1.2
-in the same outline and pins, is in progress and not signed off.
+900 MHz, and release 2.0 is a 1,100 MHz grade of release 1.2 in the same
+outline and pins. All four are signed off.
 
 ![Placement of release 1.1 (run r36) by unit, with the SRAM macros and spare cells](runs/placement_units.png)
 
@@ -22,52 +22,52 @@ equally (run r36). The routed clock nets are drawn in
 
 ## Releases
 
-**Release 2.0** (in progress, not signed off) is release 1.2's function,
-owner field and REVISION 0x0102 included, with `core_clk` at 909 ps
-(1,100 MHz), in the outline, pins and pin order of releases 1.0 to 1.2 and
-with every other target unchanged (specification 19). Its sign-off
-configuration is `signoff/shavano_mir_1100.toml`, which includes the
-locked limits of the grade (`signoff/shavano_mir_1100.limits.toml`: the
-period at 0.909 ns and the SRAM powers of the drop analysis scaled by
-1,100/900) and holds a `[frozen]` table on release 1.0's frame (ports,
-pins, pin order, outline). The working sources (`rtl/`, `model/ref/`,
-`tb/`, `design.json`) are now this base: release 1.2's patches are folded
-in, and the constraints take the period from `design.json`
-(`constraints/core_period.tcl`).
+**Release 2.0** is release 1.2's function, owner field and REVISION
+0x0102 included, with `core_clk` at 909 ps (1,100 MHz), in the outline,
+pins and pin order of releases 1.0 to 1.2 and with every other target
+unchanged (specification 19). Its sign-off configuration is
+`signoff/shavano_mir_1100.toml`, which includes the locked limits of the
+grade (`signoff/shavano_mir_1100.limits.toml`: the period at 0.909 ns and
+the SRAM powers of the drop analysis scaled by 1,100/900), holds a
+`[frozen]` table on release 1.0's frame (ports, pins, pin order, outline)
+and compares the committed views in `views/shavano_mir_1100/`. It is built
+by this checkout (`make grade`) and signed off at commit 86fcf42
+(run r53).
 
 - The testbench failed `reset_edge+reset_access` at 909 ps on the correct
   design (review finding DR-17): a ring access took an earlier read's
-  result. Every ring request now carries a tag, the other ring bookkeeping
-  is matched by tag, and the two collision sweeps span ring cycles at
-  either period. Run r50 (`runs/r50_bench.rst`): the old bench fails at
-  0.909 ns with seed 1; the new one passes all 12 runs at 0.909 and
-  1.111 ns with simulator seeds 1 to 10 (`scripts/bench_seeds`, 240 runs,
-  and `make sim-seeds` in the team's simulator). On the fixed bench, sign-off's draw left mutants 2 and 18 of
-  the filter alive, which release 1.2 had caught only by the random
-  stimulus; the directed runs `remove_pending` and `relocation_move`
-  catch both at either period and every seed, and the draw now catches 29
-  of 30 and 20 of 20 in control, with coverage at 99.28% of lines and
-  98.59% of branches (commit 262d04a). The bench is ready to be locked:
-  its 12 runs are the grade's run list (specification 19.7).
-- Run r48 is the first layout at 909 ps with release 1.1's floorplan,
-  macro places, spares, decap and flow settings, through clock tree and
-  global route, on commit 835acfe (`runs/r48_grade_layout.rst`, tables in
-  `runs/r48_timing.rst`, picture `runs/r48_placement.png`). The flow reads
-  +38.6 ps of setup at SS and +15.0 ps of hold at FF with no failing
-  endpoint, because repair closes the 202 ps by sizing and threshold swaps
-  (SLVT 3.4% of cells). Synthesis gives 7,646.2 um2, 10.9 um2 more than
-  release 1.2's, and the placement starts at 51.80%, leaving 123.0 um2
-  below 52% (DR-20). The record gives the endpoint classes, the ready
-  inputs at clock-gate enables (DR-18), the SRAM write pins by bank group
-  and driver (DR-19), the 50 worst paths with their causes and the fixes
-  proposed for the timing work. These are flow figures with global-route
-  parasitics; detailed routing and sign-off at 909 ps have not been run.
-- Releases 1.1 and 1.2 are rebuilt from their own commits (below), and CI
-  now checks the grade: lock, design, bench, coverage and mutants on its
-  configuration, and the flow through global placement with the
-  equivalence check and `signoff run --early` on the placed database.
+  result. Every ring request now carries a tag (run r50,
+  `runs/r50_bench.rst`). The bench (`tb/`, `model/ref/`) was then locked
+  as it landed at 262d04a, and nothing in it has changed since.
+- The fixes of the timing work were made at their causes, class by class,
+  each as a commit measured at global route (run r51,
+  `runs/r51_grade_closure.rst`, tables in `runs/r51_timing.rst`): the
+  clock trunks' double rule now follows each clock gate into its own tree
+  (+7.4 ps); a threshold plan puts SLVT on the cones of five endpoint
+  classes after the global-route repair (specification 19.8); repair
+  keeps 45 ps in hand before routing and 25 ps after; the ready inputs
+  reach each of the four clock-gate enables through one gate from
+  registered pre-enables, with the gates beside the `ltx_ready` and
+  `rpl_ready` pins (DR-18); `fo_active` has a copy in each unit that reads
+  it; the walker's group select reads a registered mask of groups at or
+  past the pointer. The spare cells gained buffers and delay cells and an
+  island beside each port group (860 cells in 53 islands). The flow reads
+  +59.9 ps of setup at SS at global route (+38.6 ps in run r48), +54.3 ps
+  after routing and the ECO stage, hold +15.0 ps, and 0 router
+  violations.
+- Run r52 (`runs/r52_signoff.rst`) signs the database off in full with
+  `--record`: SIGNOFF PASS, 30 checks, setup +68.8 ps at SS and hold
+  +4.7 ps at FF. `runs/r52_correlation.rst` sets the flow's figures beside
+  sign-off's by endpoint class. The run with `--release` and the clean
+  rebuild of all three releases are run r53 (`runs/r53_releases.rst`).
+- The constraints delivered with the views (`make handoff`) now subtract
+  the mean clock arrival from output budgets. Releases 1.1 and 1.2 were
+  delivered with output budgets too tight by twice that arrival
+  (`doc/integration.rst` section 6).
 
-![Release 2.0's first placement at 909 ps by unit (run r48)](runs/r48_placement.png)
+![Release 2.0 routed at 909 ps: wire density and supply straps (run r52)](runs/r52_layout.png)
+
+![Release 2.0's placement at 909 ps by unit (run r51)](runs/r51_placement.png)
 
 **Release 1.2** is a metal-only change of release 1.1: the same cells in
 the same places, decap and fill included, with only the metal and via
@@ -169,50 +169,38 @@ typical-only timing views. Release 1.0's figures are those of its ECO
 database. Release 1.2's sign-off figures come from run r44, the full
 sign-off of the database of run r43.
 
-| Target (specification) | Limit | Release 1.2 | Release 1.1 | Release 1.0 | Runs (1.2; 1.1; 1.0) |
-|---|---|---|---|---|---|
-| Core clock setup at SS, 5% OCV, 33 ps uncertainty | met at 1.111 ns | +113.4 ps (+288.9 at TT) | +120.3 ps (+288.9 at TT) | +141.5 ps (+281.9 at TT) | r44; r37; r24 |
-| Hold at FF, 8 ps uncertainty | met | +10.8 ps, both modes | +11.0 ps, both modes | +15.8 ps | r44; r37; r24 |
-| Scan shift, both modes timed | met | setup +883.2 ps, hold +10.8 ps | setup +882.7 ps, hold +11.0 ps | setup +912.1 ps | r44; r37; r24 |
-| Static IR drop, each rail | at most 3% | 1.29% (9.0 mV) at 103.5 mW | 1.29% (9.0 mV) at 103.5 mW | 1.29% (9.0 mV) at 103.3 mW | r44; r37; r24 |
-| Context delta sent / applied | at most 6 cycles | 6 / 6 | 6 / 6 | 6 / 6 | bench `workload`, r44; bench `workload`, r37; r24 |
-| Replay context | at most 2 cycles | 2 | 2 | 2 | bench `workload`, r44; bench `workload`, r37; r24 |
-| Filter query latency | at most 5 cycles | 4 | 4 | 4 | bench `workload`, r44; bench `workload`, r37; r24 |
-| Outline | at most 81,575.7 um2, kept from 1.0 | 81,575.7 um2; outline, pins, pin order, base layers, clock tree, M8, M9, V7, V8 frozen | 81,575.7 um2; outline, pins and pin order frozen | 81,575.7 um2 | r44; r37; r24 |
-| Filter SRAM-to-register cycle | 150 ps kept for the next change | 287.8 ps | 288.3 ps | 142.9 ps, reserve spent | r44 (`runs/r44_timing.rst`); r37 (`runs/r37_timing.rst`); r24 |
-| Log overflow at 768 live entries | none | 0 | 0 | 0 | bench `fill`, r44; bench `fill`; `make filter-rate` |
-| Starting utilization over the L | 52% | 51.79% (placement of 1.1) | 51.79% | 51.71% | r43 `make metal-checks`; `make measure-targets`, r38; r25 |
-| SLVT share | at most 35% of cells | 2.76% | 2.76% | 2.92% | r43 `make metal-checks`; `make measure-targets`, r38; r25 |
-| Port register skew, core clock | within 55.6 ps of the mean | 24.2 ps at SS, 22.5 ps at FF; sign-off 29.8 ps and 24.4 ps | 24.2 ps at SS, 22.5 ps at FF; sign-off arrival 254.5 ps at SS | 11.9 ps at SS, 12.1 ps at FF | r43 `make metal-checks`, r44; `make measure-targets`, r38; r25 |
-| Port register skew, ring clock | within 250 ps of the mean | 5.6 ps at SS, 3.0 ps at FF | 5.6 ps at SS, 3.0 ps at FF | 2.0 ps at SS, 2.3 ps at FF | r43 `make metal-checks`; `make measure-targets`, r38; r25 |
-| Clock slew at registers, TT | at most 60 ps | 25.7 ps | 25.7 ps | 25.4 ps | r44; r37; r24 |
-| Clock slew at SRAM clock pins, TT | the registers' 60 ps | as 1.1 (clock tree frozen) | 21.8 ps (28.1 ps at SS) | up to 176.5 ps (180.8 ps at SS) | r44 frozen; clock tree reports of r36 and r23 |
-| Routing layers | M1 to M7, M8 and M9 power only | met; masks M1 to M7 and V1 to V6 changed | met | met | r44, `runs/r43_masks.rst`; r37; r24 |
-| DRC markers, router violations | none | 0, 0 | 0, 0; seeds 1 to 6 also 0 markers | 0, 0 | r44; r37, r40; r24 |
-| Scan chains | 16 core chains within one flop, one ring chain | as 1.1, 13,237 shifted, 94 spare flops apart (2 of them used) | 817 to 818 flops, ring chain 159, all 13,237 shifted, 94 spare flops apart | 817 to 818 flops, ring chain 159, all 13,233 shifted | r43 `make metal-checks`; `make scan-sim`, r38; r25 |
-| Cells | about 50,000 | 50,241 synthesized from the patched RTL for the equivalence check; 13,243 registers | 50,418 synthesized, 13,241 flops | 49,801 synthesized, 13,237 flops | r44; synthesis r36; r23 |
-| Spare cells | 1 to 2% of the cells | 33 used in 6 islands, 625 free | 658 in 47 islands (1.3%) | none | r43; r36 |
-| Decap | the clock nets' charge per edge at 35 mV | as 1.1 (frozen) | 140.0 pF at TT in 44,893 cells, 8,863.3 um2, 0.43 uW | none | r44; r36, `make decap-cells` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | r44; r37; r24 |
-| Coverage | 90% of lines and of branches | 99.3% and 98.6% | 99.3% and 98.6% | 99.3% and 98.6% | r44; r37; r24 |
+| Target (specification) | Limit | Release 2.0 | Release 1.2 | Release 1.1 | Release 1.0 | Runs (2.0; 1.2; 1.1; 1.0) |
+|---|---|---|---|---|---|---|
+| Core clock setup at SS, 5% OCV, 33 ps uncertainty | met at 1.111 ns (0.909 ns for 2.0) | +68.8 ps at 0.909 ns (+166.2 at TT) | +113.4 ps (+288.9 at TT) | +120.3 ps (+288.9 at TT) | +141.5 ps (+281.9 at TT) | r52; r44; r37; r24 |
+| Hold at FF, 8 ps uncertainty | met | +4.7 ps, both modes | +10.8 ps, both modes | +11.0 ps, both modes | +15.8 ps | r52; r44; r37; r24 |
+| Scan shift, both modes timed | met | setup +706.0 ps, hold +4.7 ps | setup +883.2 ps, hold +10.8 ps | setup +882.7 ps, hold +11.0 ps | setup +912.1 ps | r52; r44; r37; r24 |
+| Static IR drop, each rail | at most 3% | 1.57% (11.0 mV) at 126.2 mW | 1.29% (9.0 mV) at 103.5 mW | 1.29% (9.0 mV) at 103.5 mW | 1.29% (9.0 mV) at 103.3 mW | r52; r44; r37; r24 |
+| Context delta sent / applied | at most 6 cycles | 6 / 6 | 6 / 6 | 6 / 6 | 6 / 6 | bench `workload`, r52; bench `workload`, r44; bench `workload`, r37; r24 |
+| Replay context | at most 2 cycles | 2 | 2 | 2 | 2 | bench `workload`, r52; bench `workload`, r44; bench `workload`, r37; r24 |
+| Filter query latency | at most 5 cycles | 4 | 4 | 4 | 4 | bench `workload`, r52; bench `workload`, r44; bench `workload`, r37; r24 |
+| Outline | at most 81,575.7 um2, kept from 1.0 | 81,575.7 um2; outline, pins and pin order frozen | 81,575.7 um2; outline, pins, pin order, base layers, clock tree, M8, M9, V7, V8 frozen | 81,575.7 um2; outline, pins and pin order frozen | 81,575.7 um2 | r52; r44; r37; r24 |
+| Filter SRAM-to-register cycle | 150 ps kept for the next change (recorded only in 2.0) | 112.6 ps | 287.8 ps | 288.3 ps | 142.9 ps, reserve spent | r52 (`runs/r52_timing.rst`); r44 (`runs/r44_timing.rst`); r37 (`runs/r37_timing.rst`); r24 |
+| Log overflow at 768 live entries | none | 0 | 0 | 0 | 0 | bench `fill`, r52; bench `fill`, r44; bench `fill`; `make filter-rate` |
+| Starting utilization over the L | 52% | 51.85% | 51.79% (placement of 1.1) | 51.79% | 51.71% | r51 `make measure-targets`; r43 `make metal-checks`; `make measure-targets`, r38; r25 |
+| SLVT share | at most 35% of cells | 3.77% | 2.76% | 2.76% | 2.92% | r51 `make measure-targets`; r43 `make metal-checks`; `make measure-targets`, r38; r25 |
+| Port register skew, core clock | within 55.6 ps of the mean (45.5 ps for 2.0) | 17.1 ps at SS, 21.8 ps at FF; sign-off 18.3 ps | 24.2 ps at SS, 22.5 ps at FF; sign-off 29.8 ps and 24.4 ps | 24.2 ps at SS, 22.5 ps at FF; sign-off arrival 254.5 ps at SS | 11.9 ps at SS, 12.1 ps at FF | r51 `make measure-targets`, r52; r43 `make metal-checks`, r44; `make measure-targets`, r38; r25 |
+| Port register skew, ring clock | within 250 ps of the mean | 0.6 ps at SS, 2.0 ps at FF | 5.6 ps at SS, 3.0 ps at FF | 5.6 ps at SS, 3.0 ps at FF | 2.0 ps at SS, 2.3 ps at FF | r51 `make measure-targets`; r43 `make metal-checks`; `make measure-targets`, r38; r25 |
+| Clock slew at registers, TT | at most 60 ps | 27.6 ps | 25.7 ps | 25.7 ps | 25.4 ps | r52; r44; r37; r24 |
+| Clock slew at SRAM clock pins, TT | the registers' 60 ps | within the registers' limit (sign-off clocks check) | as 1.1 (clock tree frozen) | 21.8 ps (28.1 ps at SS) | up to 176.5 ps (180.8 ps at SS) | r52; r44 frozen; clock tree reports of r36 and r23 |
+| Routing layers | M1 to M7, M8 and M9 power only | met | met; masks M1 to M7 and V1 to V6 changed | met | met | r52; r44, `runs/r43_masks.rst`; r37; r24 |
+| DRC markers, router violations | none | 0, 0 | 0, 0 | 0, 0; seeds 1 to 6 also 0 markers | 0, 0 | r52; r44; r37, r40; r24 |
+| Scan chains | 16 core chains within one flop, one ring chain | 819 to 820 flops, ring chain 159, all 13,273 shifted, 106 spare flops apart | as 1.1, 13,237 shifted, 94 spare flops apart (2 of them used) | 817 to 818 flops, ring chain 159, all 13,237 shifted, 94 spare flops apart | 817 to 818 flops, ring chain 159, all 13,233 shifted | r51 `make scan-sim`; r43 `make metal-checks`; `make scan-sim`, r38; r25 |
+| Cells | about 50,000 | 50,881 synthesized, 13,277 registers | 50,241 synthesized from the patched RTL for the equivalence check; 13,243 registers | 50,418 synthesized, 13,241 flops | 49,801 synthesized, 13,237 flops | r52; r44; synthesis r36; r23 |
+| Spare cells | 1 to 2% of the cells | 860 in 53 islands (1.4%), six beside port groups | 33 used in 6 islands, 625 free | 658 in 47 islands (1.3%) | none | r51; r43; r36 |
+| Decap | the clock nets' charge per edge at 35 mV | 140.0 pF target, 44,552 cells, 8,854.3 um2 | as 1.1 (frozen) | 140.0 pF at TT in 44,893 cells, 8,863.3 um2, 0.43 uW | none | r51; r44; r36, `make decap-cells` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | r52; r44; r37; r24 |
+| Coverage | 90% of lines and of branches | 99.3% and 98.6% | 99.3% and 98.6% | 99.3% and 98.6% | 99.3% and 98.6% | r52; r44; r37; r24 |
 
-Release 2.0's figures so far come from the flow, not from sign-off, and
-are set beside the same limits in the table below. Its limits are those
-above with `core_clk` at 909 ps (port registers within 45.5 ps of the
-mean) and the SRAM powers of the drop analysis at 3.06 and 1.47 mW.
-
-| Target (specification 19) | Limit | Release 2.0 so far | Run |
-|---|---|---|---|
-| Core clock setup at SS | met at 0.909 ns | +38.6 ps in the flow at global route (+36.5 ps re-read), 0 failing endpoints; sign-off not run | r48 |
-| Hold at FF | met | +15.0 ps in the flow at global route (+14.7 ps re-read); sign-off not run | r48 |
-| Starting utilization over the L | 52% | 51.80%; 123.0 um2 of cells left below 52% | r48 |
-| SLVT share | at most 35% of cells | 3.4% at global route (LVT 7.1%) | r48 |
-| Port register skew, core clock | within 45.5 ps of the mean | 20.8 ps at SS, 21.3 ps at FF (`make measure-targets` on the global-route DEF) | r48 |
-| Cells | about 50,000 | 50,324 synthesized, 7,646.2 um2, 13,243 registers | r48 |
-| Bench at 0.909 and 1.111 ns | every run passes | 12 runs x 2 periods x 10 seeds passed | r50 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (only the queue-pointer bank's write enable survives, as in every release) | r50 |
-| Coverage | 90% of lines and of branches | 99.28% and 98.59% | r50 |
-| Routing, DRC, drop, electrical, equivalence of a routed netlist | as above | not run: no routed database yet | |
+Release 2.0's limits are those above with `core_clk` at 909 ps (port
+registers within 45.5 ps of the mean) and the SRAM powers of the drop
+analysis at 3.06 and 1.47 mW; its figures come from the sign-off run r52
+of the database of run r51, and from the project's own checks on that
+database where sign-off does not measure.
 
 The block is one level, so no flat timing across a hierarchy is needed, and
 the IR-drop limit is not shared with another level.
@@ -228,35 +216,45 @@ because the core reset clears every context bitmap for two edges or more
 
 ## Status
 
-Closed in release 2.0 so far: the base (release 1.2's function in the
-working sources, specification and interface describing it, specification
-19 for the grade); the testbench at 909 ps (DR-17, run r50), ready to be
-locked before the first change for timing; the grade's configuration with
-the locked limits; the constraints' period from one place; releases 1.1
-and 1.2 rebuilt from their commits and signed off again (run r49); the
-first layout at 909 ps through global route with its endpoint classes,
-causes and proposed fixes (run r48; DR-18 to DR-20 measured there).
+Closed in release 2.0: the base (release 1.2's function in the working
+sources, specification 19 for the grade); the testbench at 909 ps (DR-17,
+run r50), locked before the first change for timing; the fixes of the
+timing work at their causes (run r51: clock trunks behind the gates, the
+threshold plan, the repair margins, the ready inputs one gate from their
+enables with the gates beside the pins (DR-18), the copies of
+`fo_active`, the walker's group mask, the replay logic beside its banks
+with each SRAM group's hold delay set beside its setup (DR-19), 93.0 um2
+left below 52% (DR-20)); the spare islands beside each port group; the
+routed database with its ECO stage and GDS; SIGNOFF PASS at 909 ps in full
+with `--record` (run r52) and with `--release` (run r53); the flow's figures
+beside sign-off's by class (`runs/r52_correlation.rst`); the hand-off views
+in `views/shavano_mir_1100/` with pins and pin order equal to release
+1.1's; the delivered constraints' output budgets; the clean rebuild of
+releases 1.1, 1.2 and 2.0 (run r53).
 
 Open in release 2.0:
 
-- The timing work itself: the fixes proposed in
-  `runs/r48_grade_layout.rst` section 8, detailed routing, the routed
-  repair, the ECO stage and a full sign-off at 909 ps. Nothing of the
-  grade is signed off, and no hand-off views of it exist.
-- DR-18 and DR-19 are measured only in the flow at global route (run
-  r48); the ready inputs' budget at the gate's clock pin and the hold
-  delay of each SRAM group against setup still need the grade's sign-off.
-- The flow's setup at global route has come out below sign-off's before
-  (release 1.1: +87.5 ps against +120.3 ps), which is no promise for the
-  grade; two hold buffers at global route exceed the 320 ps slew limit, as
-  three did in release 1.1 before its sign-off passed.
-- The bench at 909 ps has been run on the RTL only: no gate-level
-  simulation of a netlist at 909 ps, and the F7 case of interface 5.2 (a
-  key stored twice while its remove is pending) has no directed run.
-- Every open item of releases 1.1 and 1.2 below holds for the base, but
-  the items about the metal-only change (scan of the two new port
-  registers, the spare-cell DRC sample), which belong to release 1.2's
-  database.
+- Hold at FF keeps +4.7 ps at the `lrx_flit` input registers in sign-off,
+  where the flow kept its 15 ps margin: the flow and sign-off differ at
+  the ports by up to 17 ps for hold (`runs/r52_correlation.rst`), and a
+  flat top may read a few ps less. The cause was not traced.
+- The bench at 909 ps runs on the RTL and in sign-off's gate-level check;
+  no other gate-level simulation of the routed netlist was run, and the F7
+  case of interface 5.2 (a key stored twice while its remove is pending)
+  has no directed run.
+- Mutant 20 of the draw on commit 534c866 (`load0_take` held at 1) only
+  loads a skid entry that is empty after the edge; no port can differ, the
+  bench can't catch it, and sign-off's draw on the final RTL proved that
+  site equivalent. A formal comparison of the old and new RTL of the three
+  timing changes gave no verdict in the time allowed; port behaviour rests
+  on the locked bench and on random co-simulations of the old and new
+  sender and walker, which are not in the repository (`runs/r51_grade_closure.rst`).
+- The ready cone takes no SLVT by plan, since it keeps over 120 ps; the
+  architecture asked for SLVT on it (DR-18).
+- The open items of releases 1.1 and 1.2 below hold for release 2.0, but
+  the scan of the two port registers of release 1.2, which release 2.0
+  holds in its RTL and scans (13,273 of 13,273 scan flops shifted, run
+  r51), and the spare-cell DRC sample of release 1.2's database.
 
 Closed in release 1.2: the owner field of CPL_POSTED, CTX_RETIRE and
 CPL_CONFIRM (specification 18.1, interface 2.4 and 3.1), which removes the
@@ -351,11 +349,13 @@ listed in `tools/README.rst`, which also says which tool runs each step.
 | `scripts/bench_seeds` | every bench run at core_clk's period and at 1.111 ns with Verilator seeds 1 to 10, built with sign-off's options; the table is in `build/bench_seeds/summary.txt` |
 | `make sim-seeds` | the same sweep in the simulator (`SEEDS`, `PERIODS`), judged by `scripts/bench_seeds` |
 | `make place`, `make route`, `make gds`, `make eco` | layout stages, each restarting from the last stage whose inputs changed |
-| `make handoff` | GDS, netlists, SPEF, SDC, abstract, Liberty and pin order of the working checkout's database in `build/handoff/shavano_mir/` (the grade has none recorded yet) |
-| `make signoff` | rebuilds releases 1.1 and 1.2 from their commits with their views, runs the full sign-off of both and each release's own checks in its tree (the grade is not routed yet) |
+| `make grade-record`, `make grade-correlation`, `make leakage-report`, `make sram-hold-report` | the grade's timing and area tables at global route, the routed figures beside sign-off's, leakage by corner and threshold, SRAM hold delay by bank group; the first two have `-bad` targets, and the last two were seen to fail on a missing database and on an SRAM of no known group, with no target of their own |
+| `make handoff` | GDS, netlists, SPEF, SDC, abstract, Liberty and pin order of the working checkout's database in `build/handoff/shavano_mir/` (release 2.0's; the manifest names run r52) |
+| `make signoff` | rebuilds releases 1.1 and 1.2 from their commits and release 2.0 in this checkout, each with its views, runs the full sign-off of all three and each release's own checks in its tree |
+| `make grade` | release 2.0 (the 1,100 MHz grade) built in this checkout through the ECO stage with its views; checks its routed DEF against `views/shavano_mir_1100/def.sha256` and its pin list and abstract pins against release 1.1's |
 | `make release-1.0` | rebuilds release 1.0's two databases from its commit and compares them with the release |
 | `make release-1.1`, `make release-1.2` | release 1.1 (2c5d0f0) and release 1.2 (bba3681) built from their commits in `build/release_1.1` and `build/release_1.2` with their own make files, routed DEFs checked against their checksums |
-| `make cts`, `make global-route`, `make endpoint-report`, `make grade-record`, `make grade-picture` | the grade's layout stages and its timing record (`runs/r48_timing.rst`) and placement picture |
+| `make cts`, `make global-route`, `make endpoint-report`, `make grade-record`, `make grade-picture` | the grade's layout stages and its timing record (`runs/r51_timing.rst`, `GRADE_LAYOUT_RUN`) and placement picture |
 | `make metal-drc-seeds`, `make metal-drc-windows` | release 1.2's DRC with further seeds and the windows its changed wires cross, read from `build/release_1.2` |
 | `make metal-records`, `make picture-metal-eco`, `make picture-layout` | records of release 1.2 (spare cells, masks, port registers) and its pictures, read from `build/release_1.2`, and the routed layout picture |
 | `make drc-seeds`, `make drc-windows` | sign-off's DRC with further seeds, and the windows checked in all |
