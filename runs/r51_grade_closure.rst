@@ -100,6 +100,31 @@ Three other attempts changed nothing: pricing the leaf wires by M2 and M3
 leaves no room once the builder keeps 34 ps back for routing. A repair of
 the tree on global routes left ``core_clk`` as it was.
 
+The table gives the register arrivals of run r51 at global route by unit,
+gated and ungated, in ps against the mean of 278.7 ps at SS over all
+register sinks (``global_route/reports/clock_groups.txt``).
+
+================ ======== ====== ======== ======== ========
+Unit             Kind     Sinks  Mean     Least    Most    
+================ ======== ====== ======== ======== ========
+top              ungated  104    -1.8     -13.1    +11.5
+``u_capture``    gated    1270   +2.5     -2.9     +7.9
+``u_capture``    ungated  18     -4.0     -5.7     -2.7
+``u_core_rst``   ungated  2      -11.1    -12.0    -10.2
+``u_filter``     gated    859    -2.7     -9.1     +8.7
+``u_filter``     ungated  1349   -6.1     -16.7    +4.1
+``u_mirror``     gated    4096   +1.4     -13.6    +19.9
+``u_mirror``     ungated  37     +1.4     -12.7    +16.0
+``u_receiver``   gated    1028   +0.4     -5.5     +6.0
+``u_receiver``   ungated  324    -4.1     -13.1    +7.8
+``u_regs``       gated    635    -4.0     -8.7     -0.9
+``u_regs``       ungated  74     +0.7     -12.0    +7.3
+``u_sender``     gated    1012   +5.9     +1.5     +13.2
+``u_sender``     ungated  141    +1.9     -12.8    +11.7
+``u_walker``     gated    2087   +0.1     -18.3    +9.6
+``u_walker``     ungated  204    -6.0     -13.0    +11.8
+================ ======== ====== ======== ======== ========
+
 About half of the launch-to-capture difference on the worst paths is no
 skew. The report's skew column takes the launch clock late and the capture
 clock early, 5% each way on about 280 ps of insertion, which makes some 27
