@@ -18,7 +18,8 @@ GRADE_RECORD = python3 scripts/grade_record --run $(GRADE_LAYOUT_RUN) \
   --floorplan $(FLOORPLAN_DIR)/floorplan.log --base-floorplan $(GRADE_RELEASE_1_1)/floorplan/floorplan.log \
   --signoff $(GRADE_SIGNOFF_1_2)
 
-.PHONY: grade-record grade-record-bad grade-correlation grade-correlation-bad grade-picture
+.PHONY: grade-record grade-record-bad grade-correlation grade-correlation-bad grade-picture \
+        signoff-worst signoff-worst-bad
 
 grade-record: $(ENDPOINT_DIR)/endpoints.tsv
 	$(GRADE_RECORD) --endpoints $(ENDPOINT_DIR) --output runs/$(GRADE_LAYOUT_RUN)_timing.rst
@@ -66,3 +67,24 @@ grade-correlation-bad: $(ROUTED_ENDPOINT_DIR)/endpoints.tsv
 # Placement by unit of the global-route database
 grade-picture: $(GRT_DIR)/$(FLOW_DESIGN).def
 	$(PICTURE_PYTHON) scripts/picture_units $< runs/$(GRADE_LAYOUT_RUN)_placement.png
+
+# Worst setup endpoints of the sign-off run
+SIGNOFF_WORST  = python3 scripts/signoff_worst --run $(GRADE_RUN)
+WORST_TABLE    = $(GRADE_SIGNOFF)/timing/func/SS/sta.tsv
+WORST_BAD_DIR := build/checks/signoff_worst_bad
+
+signoff-worst: $(WORST_TABLE)
+	$(SIGNOFF_WORST) $(GRADE_SIGNOFF) runs/$(GRADE_RUN)_worst.rst
+
+# The record must fail on a copy of the run whose SS table was cut short in
+# the middle of a line. The copy links every other file of the run.
+signoff-worst-bad: $(WORST_TABLE)
+	rm -rf $(WORST_BAD_DIR) && mkdir -p $(WORST_BAD_DIR)
+	cp -rs $(abspath $(GRADE_SIGNOFF)) $(WORST_BAD_DIR)/run
+	rm $(WORST_BAD_DIR)/run/timing/func/SS/sta.tsv
+	head -c 8000000 $< > $(WORST_BAD_DIR)/run/timing/func/SS/sta.tsv
+	test -n "$$(tail -c 1 $(WORST_BAD_DIR)/run/timing/func/SS/sta.tsv)"
+	! $(SIGNOFF_WORST) $(WORST_BAD_DIR)/run $(WORST_BAD_DIR)/bad.rst 2> $(WORST_BAD_DIR)/result.txt
+	cat $(WORST_BAD_DIR)/result.txt
+	grep -q 'signoff_worst: FAIL: .*SS/sta.tsv' $(WORST_BAD_DIR)/result.txt
+	@echo "signoff-worst-bad: the cut table failed"
