@@ -53,6 +53,19 @@ since the grade keeps no reserve on it (specification 19.5).
 ``runs/r52_layout.png`` shows the routed layout
 (``make picture-layout``).
 
+``runs/r52_worst.rst`` lists the 50 worst setup endpoints of sign-off with
+their causes (``make signoff-worst``, ``scripts/signoff_worst``, which
+re-times them from the run's own netlist and parasitics). 49 of them run
+from the walker's entry 0 ``stored`` words through the SEC-DED decode and
+the beat assembly into ``rpl_data`` (+68.8 to +80.9 ps, 14 to 15 cells),
+and one from ``u_receiver.link_up`` to ``u_sender.resend_q``. Every one
+lists skew as a cause, about 60 ps in the walker's group. Some 27 ps of it
+is the 5% derate each way on the insertion, and most of the rest is the
+capture side: the registers behind ``u_walker.u_out_gate`` come 15.8 ps
+before the mean at global route, because that gate stands at ``rpl_ready``
+(DR-18) and its tree starts there, while the entry groups come 0.1 ps after
+it on average (``runs/r51_grade_closure.rst``, section 3).
+
 2 Flow against sign-off
 =======================
 
