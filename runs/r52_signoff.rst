@@ -63,8 +63,8 @@ lists skew as a cause, about 60 ps in the walker's group. Some 27 ps of it
 is the 5% derate each way on the insertion, and most of the rest is the
 capture side: the registers behind ``u_walker.u_out_gate`` come 15.8 ps
 before the mean at global route, because that gate stands at ``rpl_ready``
-(DR-18) and its tree starts there, while the entry groups come 0.1 ps after
-it on average (``runs/r51_grade_closure.rst``, section 3).
+(DR-18) and its tree starts there, while the entry groups come 3.0 to 5.3
+ps after it (``global_route/reports/clock_groups.txt`` of run r51).
 
 2 Flow against sign-off
 =======================
