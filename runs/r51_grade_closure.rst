@@ -128,10 +128,12 @@ top              ungated  104    -1.8     -13.1    +11.5
 About half of the launch-to-capture difference on the worst paths is no
 skew. The report's skew column takes the launch clock late and the capture
 clock early, 5% each way on about 280 ps of insertion, which makes some 27
-ps before the common path is credited. In run r51 the walker's gated groups
-arrive 0.1 ps after the mean on average, the output registers behind
+ps before the common path is credited. In run r51 the walker's entry groups
+arrive 3.0 to 5.3 ps after the mean, and the output registers behind
 ``u_walker.u_out_gate`` 15.8 ps before it, since that gate now stands at
-``rpl_ready`` and its tree starts there.
+``rpl_ready`` and its tree starts there. That costs the beat assembly's
+paths about 20 ps against a gate among its registers, which the design
+accepts for DR-18 (sign-off still keeps +68.8 ps, run r52).
 
 4 Threshold plan and leakage
 ============================
