@@ -131,9 +131,10 @@ clock early, 5% each way on about 280 ps of insertion, which makes some 27
 ps before the common path is credited. In run r51 the walker's entry groups
 arrive 3.0 to 5.3 ps after the mean, and the output registers behind
 ``u_walker.u_out_gate`` 15.8 ps before it, since that gate now stands at
-``rpl_ready`` and its tree starts there. That costs the beat assembly's
-paths about 20 ps against a gate among its registers, which the design
-accepts for DR-18 (sign-off still keeps +68.8 ps, run r52).
+``rpl_ready`` and its tree starts there; with the gate among its
+registers they came 7.2 ps after the mean. Repair made up most of the
+difference: the block kept +58.3 ps at global route with the gate beside
+the pin and +60.1 ps with it among its registers (section 2).
 
 4 Threshold plan and leakage
 ============================
