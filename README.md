@@ -58,8 +58,11 @@ by this checkout (`make grade`) and signed off at commit 86fcf42
 - Run r52 (`runs/r52_signoff.rst`) signs the database off in full with
   `--record`: SIGNOFF PASS, 30 checks, setup +68.8 ps at SS and hold
   +4.7 ps at FF. `runs/r52_correlation.rst` sets the flow's figures beside
-  sign-off's by endpoint class. The run with `--release` and the clean
-  rebuild of all three releases are run r53 (`runs/r53_releases.rst`).
+  sign-off's by endpoint class, and `runs/r52_worst.rst` gives the 50
+  worst endpoints at sign-off with their causes. Run r53
+  (`runs/r53_releases.rst`): `signoff run --release` gives SIGNOFF PASS
+  with 31 checks, and `make signoff` from a clean clone rebuilds releases
+  1.1, 1.2 and 2.0 and signs all three off.
 - The constraints delivered with the views (`make handoff`) now subtract
   the mean clock arrival from output budgets. Releases 1.1 and 1.2 were
   delivered with output budgets too tight by twice that arrival
@@ -98,7 +101,11 @@ is `make signoff` in a fresh clone of commit c9a5dad with an empty build
 folder, beside the locked limits: both releases rebuilt bit-identically to
 runs r36 and r43, `SIGNOFF PASS` for both configurations (31 checks each,
 lock, record, frozen and rebuilt views compared), and each release's own
-checks passing in its tree.
+checks passing in its tree. Run r53 (`runs/r53_releases.rst`) is the same
+with release 2.0 added (`make grade` builds it in the checkout itself and
+checks `views/shavano_mir_1100/def.sha256`): all three databases rebuilt
+bit-identically to runs r36, r43 and r51, `SIGNOFF PASS` for all three
+configurations (31 checks each), and each release's own checks passing.
 
 Release 1.2 is **signed off**. Run r45 is `make signoff` in a fresh clone
 of commit 7ead4a7 with an empty build folder, beside the locked limits: it
