@@ -2,9 +2,15 @@
 # sim.mk : testbench runs in the Poppy simulator
 # ============================================================================
 
-CORE_PERIOD_NS := $(shell python3 -c "import json; print(next(c['period_ns'] for c in json.load(open('design.json'))['clocks'] if c['port'] == 'core_clk'))")
+# DESIGN_FILE picks the block: design.json, or a description under designs/
+# whose defines size the design and the bench.
+DESIGN_FILE ?= design.json
+SIM_LEVEL   := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_FILE)'))['top'])")
+SIM_BENCH   := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_FILE)'))['bench']['top'])")
 
-SIM_DIR     ?= build/tb/sim
+CORE_PERIOD_NS := $(shell python3 -c "import json; print(next(c['period_ns'] for c in json.load(open('$(DESIGN_FILE)'))['clocks'] if c['port'] == 'core_clk'))")
+
+SIM_DIR     ?= build/tb/$(if $(filter design.json,$(DESIGN_FILE)),sim,$(SIM_LEVEL))
 SIM_THREADS ?= 4
 SEED        ?= 1
 TEST        ?= workload
@@ -12,16 +18,19 @@ PERIOD_NS   ?= $(CORE_PERIOD_NS)
 SIM_FILES   := $(SIM_DIR)/files.f
 
 # ---------------------------------------------------------------- file list
-# RTL and bench files come from design.json, then the macro models and the
-# clock-gate cell model, which the sign-off build supplies by itself.
-$(SIM_FILES): design.json
+# Defines, RTL and bench files come from the design description, then the
+# macro models and the clock-gate cell model, which the sign-off build
+# supplies by itself.
+$(SIM_FILES): $(DESIGN_FILE) FORCE
 	mkdir -p $(SIM_DIR)
-	python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files']))" > $@
-	ls tb/sram/*.sv >> $@
-	ls tb/cells/*.sv >> $@
-	python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['bench']['files']))" >> $@
+	python3 -c "import json; d = json.load(open('$(DESIGN_FILE)')); \
+	  print('\n'.join(['+define+' + x for x in (d.get('defines') or []) + (d['bench'].get('defines') or [])] + d['files']))" > $@.new
+	ls tb/sram/*.sv >> $@.new
+	ls tb/cells/*.sv >> $@.new
+	python3 -c "import json; d = json.load(open('$(DESIGN_FILE)')); print('\n'.join(d['bench']['files']))" >> $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-POPPY_SIM = poppy sim -f $(SIM_FILES) -incdir tb --top tb_shavano_mir --timescale 1ns/1ps \
+POPPY_SIM = poppy sim -f $(SIM_FILES) -incdir tb --top $(SIM_BENCH) --timescale 1ns/1ps \
             --threads $(SIM_THREADS) --cache $(SIM_DIR)/cache
 
 # ---------------------------------------------------------------- one run
@@ -33,7 +42,7 @@ sim-one: $(SIM_FILES)
 	test "$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/$(TEST).log | tail -n 1)" = "BENCH PASS"
 
 # ---------------------------------------------------------------- every run
-SIM_RUNS := $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(p.split('=')[1].split()[0] for p in d['bench']['plusargs']))" 2>/dev/null)
+SIM_RUNS := $(shell python3 -c "import json; d = json.load(open('$(DESIGN_FILE)')); print(' '.join(p.split('=')[1].split()[0] for p in d['bench']['plusargs']))" 2>/dev/null)
 
 .PHONY: sim
 sim: $(SIM_FILES)
@@ -63,21 +72,21 @@ sim_space := $(sim_empty) $(sim_empty)
 sim_list   = $(subst $(sim_space),$(sim_comma),$(strip $(1)))
 sim_field  = $(word $(1),$(subst /, ,$(2)))
 
-SEED_LOGS = $(foreach period,$(PERIODS),$(foreach folder,$(shell printf '%.3f' $(period)),$(foreach seed,$(SEEDS),\
+SEED_LOGS = $(foreach period,$(sort $(PERIODS)),$(foreach folder,$(shell printf '%.3f' $(period)),$(foreach seed,$(SEEDS),\
               $(foreach run,$(SIM_RUNS),$(SEEDS_DIR)/logs/$(folder)/seed$(seed)/test=$(run).log))))
 
 .PHONY: sim-seeds sim-seed-runs
 sim-seeds: $(SIM_FILES)
 	rm -rf $(SEEDS_DIR)/logs
 	$(MAKE) --no-print-directory -k -j $(SIM_JOBS) sim-seed-runs
-	python3 scripts/bench_seeds --rejudge --out $(SEEDS_DIR) \
-	  --periods $(call sim_list,$(PERIODS)) --seeds $(call sim_list,$(SEEDS))
+	python3 scripts/bench_seeds --rejudge --design $(DESIGN_FILE) --out $(SEEDS_DIR) \
+	  --periods $(call sim_list,$(sort $(PERIODS))) --seeds $(call sim_list,$(SEEDS))
 
 sim-seed-runs: $(SEED_LOGS)
 
 $(SEEDS_DIR)/logs/%.log: $(SIM_FILES)
 	@mkdir -p $(@D)
-	@poppy sim -f $(SIM_FILES) -incdir tb --top tb_shavano_mir --timescale 1ns/1ps --threads 1 --build-threads 1 \
+	@poppy sim -f $(SIM_FILES) -incdir tb --top $(SIM_BENCH) --timescale 1ns/1ps --threads 1 --build-threads 1 \
 	  --seed $(patsubst seed%,%,$(call sim_field,2,$*)) +$(notdir $*) \
 	  +seed=$(patsubst seed%,%,$(call sim_field,2,$*)) +period_ns=$(call sim_field,1,$*) \
 	  > $@ 2> $@.err; echo "# exit $$?" >> $@
