@@ -8,7 +8,7 @@ CONFIG   := signoff/$(DESIGN)_1100.toml
 THREADS  ?= 8
 RTL      := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all lint bench bench-ci early ci signoff grade clean filter-rate release-1.0 release-1.1 release-1.2 decap-cells decap-cells-bad \
+.PHONY: all lint bench bench-ci early ci signoff clean filter-rate release-1.0 release-1.1 release-1.2 release-2.0 decap-cells decap-cells-bad \
         drc-seeds drc-windows drc-windows-bad timing-excerpt timing-excerpt-bad picture-units picture-clock-tree handoff \
         picture-metal-eco metal-records metal-drc-seeds metal-drc-windows
 
@@ -106,8 +106,8 @@ METAL_CONFIG       := signoff/$(DESIGN)_metal_eco.toml
 # cleared because this checkout exports its own, which a release's config.mk
 # would take. The sub-makes are called through variables, so that make -n
 # prints the sign-off runs of the signoff target rather than starting them.
-RELEASE_1_1_MAKE = env -u DIE_HEIGHT $(MAKE) --no-print-directory -C $(RELEASE_1_1_DIR)/src FLOW_THREADS=8
-RELEASE_1_2_MAKE = env -u DIE_HEIGHT $(MAKE) --no-print-directory -C $(RELEASE_1_2_DIR)/src FLOW_THREADS=8
+RELEASE_1_1_MAKE = env -u DIE_HEIGHT -u DESIGN_FILE -u LEVEL $(MAKE) --no-print-directory -C $(RELEASE_1_1_DIR)/src FLOW_THREADS=8
+RELEASE_1_2_MAKE = env -u DIE_HEIGHT -u DESIGN_FILE -u LEVEL $(MAKE) --no-print-directory -C $(RELEASE_1_2_DIR)/src FLOW_THREADS=8
 
 release-1.1:
 	python3 scripts/release_source $(RELEASE_1_1) $(RELEASE_1_1_DIR)/src design.json
@@ -136,6 +136,25 @@ release-1.2:
 	cd $(RELEASE_1_2_DIR)/build && sha256sum -c $(CURDIR)/views/$(DESIGN)/def.sha256 $(CURDIR)/views/$(DESIGN)_metal/def.sha256
 	sha256sum $(RELEASE_1_2_BUILT) > $(RELEASE_1_2_DIR)/built.sha
 	@echo "release-1.2: both routed DEFs match the releases"
+
+# ----------------------------------------------------------------------------
+# Release 2.0: database and views rebuilt from the release commit
+# ----------------------------------------------------------------------------
+
+# Release 2.0, the 1,100 MHz grade, is built in its tree by its own make
+# files, whose grade target checks the routed DEF against the release's
+# checksum and its pins against release 1.1's. The checksum is checked here
+# once more against this checkout's copy of the views.
+RELEASE_2_0        := 86fcf42
+RELEASE_2_0_DIR    := $(BUILD)/release_2.0
+RELEASE_2_0_CONFIG := signoff/$(DESIGN)_1100.toml
+RELEASE_2_0_MAKE    = env -u DIE_HEIGHT -u DESIGN_FILE -u LEVEL $(MAKE) --no-print-directory -C $(RELEASE_2_0_DIR)/src FLOW_THREADS=8
+
+release-2.0:
+	python3 scripts/release_source $(RELEASE_2_0) $(RELEASE_2_0_DIR)/src design.json
+	$(RELEASE_2_0_MAKE) grade
+	cd $(RELEASE_2_0_DIR)/build && sha256sum -c $(CURDIR)/views/$(DESIGN)_1100/def.sha256
+	@echo "release-2.0: the routed DEF matches the release"
 
 # ----------------------------------------------------------------------------
 # Run records: timing excerpts of a sign-off run and layout pictures

@@ -1,16 +1,22 @@
 include = ["signoff/shavano_mir_1100.limits.toml", "signoff/shavano_mir_common.toml"]
 
-# Release 2.0, the 1,100 MHz grade: release 1.2's function with core_clk at
-# 909 ps (design.json), built by the flow of this checkout.
-design = "design.json"
+# Release 2.0 (commit 86fcf42), the 1,100 MHz grade: release 1.2's function
+# with core_clk at 909 ps. Its sources are taken from that commit into
+# build/release_2.0/src and built there by its own make files (make
+# release-2.0); build/release_2.0/design.json is its design description with
+# every source path moved into that folder. With -D release=. -D src=. the
+# same checks judge the 768-context block of this checkout, whose bench and
+# design CI runs.
+design = "$release/design.json"
 
 [vars]
-src = "."
+release = "build/release_2.0"
+src     = "build/release_2.0/src"
 
 [files]
-synth = "build/shavano_mir/synth/shavano_mir.v"
-def   = "build/shavano_mir/eco/shavano_mir.def"
-gds   = "build/shavano_mir/eco/shavano_mir.gds"
+synth = "$release/build/shavano_mir/synth/shavano_mir.v"
+def   = "$release/build/shavano_mir/eco/shavano_mir.def"
+gds   = "$release/build/shavano_mir/eco/shavano_mir.gds"
 
 # The grade drops in where releases 1.0 to 1.2 sit at the chip top: its
 # ports, pin shapes, pin order and outline are those of the release 1.0 ECO
@@ -24,12 +30,12 @@ reason = "the 1,100 MHz grade replaces releases 1.0 to 1.2 at the chip top witho
 # Committed hand-off views of this database, written by make handoff
 [[rebuilt]]
 committed = "views/shavano_mir_1100/*.lef"
-built     = "build/handoff/shavano_mir/*.lef"
+built     = "$release/build/handoff/shavano_mir/*.lef"
 
 [[rebuilt]]
 committed = "views/shavano_mir_1100/*.csv"
-built     = "build/handoff/shavano_mir/*.csv"
+built     = "$release/build/handoff/shavano_mir/*.csv"
 
 [[rebuilt]]
 committed = "views/shavano_mir_1100/*.lib"
-built     = "build/handoff/shavano_mir/*.lib"
+built     = "$release/build/handoff/shavano_mir/*.lib"
