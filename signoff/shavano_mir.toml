@@ -1,4 +1,4 @@
-include = ["signoff/shavano_mir.limits.toml", "signoff/shavano_mir_common.toml"]
+include = ["signoff/shavano_mir.limits.toml", "signoff/shavano_mir_common.toml", "signoff/shavano_mir_power.toml"]
 name    = "shavano_mir"
 
 # Release 1.1 (commit 2c5d0f0). Its sources are taken from that commit into

@@ -1,4 +1,4 @@
-include = ["signoff/shavano_mir_1100.limits.toml", "signoff/shavano_mir_common.toml"]
+include = ["signoff/shavano_mir_1100.limits.toml", "signoff/shavano_mir_common.toml", "signoff/shavano_mir_power.toml"]
 
 # Release 2.0 (commit 86fcf42), the 1,100 MHz grade: release 1.2's function
 # with core_clk at 909 ps. Its sources are taken from that commit into

@@ -1,4 +1,4 @@
-include = ["signoff/shavano_mir.limits.toml", "signoff/shavano_mir_common.toml"]
+include = ["signoff/shavano_mir.limits.toml", "signoff/shavano_mir_common.toml", "signoff/shavano_mir_power.toml"]
 name    = "shavano_mir_metal_eco"
 
 # Release 1.2 (commit bba3681): the owner-field change made in the metal
