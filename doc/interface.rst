@@ -481,8 +481,10 @@ Address   Name          Bits   Field           Access  Reset       Description
 0x06      ERR_INJECT    31     arm             RW      0           The next context row written is flipped as it is
                                                                    stored, and arm then clears.
 0x07      SCRATCH       31:0   value           RW      0           any value
-0x08      REVISION      15:0   revision        RO      0x0102      Release of the function, major number in 15:8 and
+0x08      REVISION      15:0   revision        RO      0x0103      Release of the function, major number in 15:8 and
                                                                    minor in 7:0.
+0x09      CAPACITY      15:0   contexts        RO      CTX_ENTRIES Mirrored contexts of the block: 768, or 1,024 in
+                                                                   ``shavano_mir_1k``.
 0x10+i    COUNT[i]      31:0   count           RO      0           event counter i (section 4.3), wraps
 ========  ============  =====  ==============  ======  ==========  ====================================================
 
@@ -491,10 +493,19 @@ read-only register, answers status 3 and has no effect.
 
 REVISION names the rule set of the block, so that firmware can tell whether
 the owner field is read. It reads 0x0102 in release 1.2 and in release 2.0,
-which has release 1.2's function at a faster clock. Releases 1.0 and 1.1
-have no REVISION and answer a read of 0x08 with status 3 and data 0. ID
-reads 0x4D495201 in every release, so that firmware that compares the whole
-word accepts each of them.
+which has release 1.2's function at a faster clock, and 0x0103 in every
+block built from the sources of release 3.0, which add CAPACITY and the
+receiver's range check (section 4.3, counter 8). Releases 1.0 and 1.1 have
+no REVISION and answer a read of 0x08 with status 3 and data 0. ID reads
+0x4D495201 in every release, so that firmware that compares the whole word
+accepts each of them.
+
+CAPACITY gives the number of contexts that the block mirrors. Both dies of
+a drive must mirror the same number, and firmware compares the two CAPACITY
+values before it enables mirroring, because a peer record whose index the
+local block can't hold is dropped (section 4.3). Releases 1.0 to 2.0 have no
+CAPACITY and answer a read of 0x09 with status 3 and data 0. Each of them
+mirrors 768 contexts.
 
 4.3 Event counters
 ------------------
@@ -513,7 +524,8 @@ Address   Counter   Event
 0x15      5         NAK received with good parity, also outside the range and during an exchange
 0x16      6         retransmit time-out
 0x17      7         acknowledgement parity error
-0x18      8         protocol error (a slice out of order)
+0x18      8         protocol error (a slice out of order, or a peer record whose index is at or above
+                    CTX_ENTRIES)
 0x19      9         update error (a capture update discarded for its kind or index)
 0x1A      10        context record with a corrected word
 0x1B      11        context record with an uncorrectable word
@@ -743,7 +755,8 @@ R3    ERR_INJECT write and a context  A context row completed in the cycle after
                                       cycle is flipped with the old setting and then clears
                                       arm, so the written arm is lost.
 R4    Ring write to ID, STATUS,       Status 3, and the hardware value is kept.                 moved      ring, revision
-      EPOCH, REVISION or a counter
+      EPOCH, REVISION, CAPACITY or
+      a counter
 R5    Ring read of a counter, STATUS  The read returns the value at one core edge during the    RTL        regs_collide, within
       or EPOCH while hardware         access, with both halves of a counter from the same                  the access. Both
       updates it                      edge. The order against the update is free.                          halves of one edge:

@@ -167,6 +167,16 @@ dropped with the partial update and counted as a protocol error; E still
 advances and the flit counts as accepted. Flits of other kinds between two
 slices leave the partial update alone.
 
+A peer record whose context index is at or above ``CTX_ENTRIES`` is dropped
+and counted once as a protocol error. The index is that of a CTX slice 0,
+CPL_POSTED, CTX_RETIRE or CPL_CONFIRM. A context update with such an index
+is dropped whole and counted when slice 0 is taken, and its later slices
+follow the slice-order rule as for any update in progress. The record
+changes no mirror, bitmap, completion log or failover state; E advances and
+the flit is acknowledged and counts as accepted. Only a peer of another size
+sends such a record (section 20), so the 1,024-context block, whose index is
+10 bits, never drops one.
+
 4.3 SYNC exchange
 -----------------
 
@@ -1028,8 +1038,8 @@ routes again only what changed. Sign-off reads that stage's database. A
 functional change after a release is made on that release's database with
 the spare cells of section 12.4 and its own sign-off configuration. Each
 release is rebuilt in the build folder from its own commit (release 1.0 from
-982ce61, 1.1 from 2c5d0f0 and 1.2 from bba3681), so the working sources
-carry only the newest function.
+982ce61, 1.1 from 2c5d0f0, 1.2 from bba3681 and 2.0 from 86fcf42), so the
+working sources carry only the newest function.
 
 17 Late change: epoch check
 ===========================
