@@ -85,10 +85,15 @@ export SETUP_SLACK_MARGIN    = 45
 # so the routed repair and the ECO keep 25 ps.
 export ROUTED_SETUP_SLACK_MARGIN = 25
 
-# Hold keeps 15 ps, because sign-off read an input port's hold 4.5 ps below
-# the flow (5.9 against 10.4 ps in run r35), and a flat top reads hold a few
-# ps worse than the block alone.
+# Hold keeps 15 ps, because a flat top reads hold a few ps worse than the
+# block alone. Sign-off also read an input port's hold 4.5 ps below the flow
+# in run r35, a gap that came from the port reference (run r54).
 export HOLD_SLACK_MARGIN     = 15
+
+# Each clock's port budgets count from one register, which must stay within
+# this many ps of the mean register arrival at both corners from the moment
+# the constraints are read to the stage's reports.
+export PORT_REFERENCE_LIMIT  = 1
 
 # Threshold plan (specification 19): the cones of these classes are deep
 # muxes and compares, mostly RVT, where sizing gains little. Their cells on

@@ -271,17 +271,12 @@ foreach clock_port {core_clk ring_clk} {
 puts "clock trunks with the double rule: $trunks"
 set_propagated_clock [all_clocks]
 
-# Port budgets count from the mean clock arrival at the registers, which is
-# known only once the tree stands, so the constraints are read again.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-
 # ============================================================================
 # Timing repair
 # ============================================================================
 
 estimate_parasitics -placement
+read_port_budgets
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 

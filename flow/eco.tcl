@@ -2,8 +2,6 @@
 # eco.tcl : incremental timing repair of the routed database
 # ============================================================================
 
-set ::clock_tree_built 1
-
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/routed_repair.tcl
 load_stage $::env(PREVIOUS_STAGE)
@@ -35,6 +33,7 @@ if {[dict get $spef_files slow] ne "" && [dict get $spef_files fast] ne ""} {
 } else {
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 }
+read_port_budgets
 set summary [list [slack_summary start]]
 
 # ============================================================================

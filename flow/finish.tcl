@@ -2,8 +2,6 @@
 # finish.tcl : fill, final database, extracted timing and IR drop
 # ============================================================================
 
-set ::clock_tree_built 1
-
 source $::env(FLOW_DIR)/setup.tcl
 load_stage $::env(PREVIOUS_STAGE)
 set_propagated_clock [all_clocks]
@@ -41,6 +39,7 @@ save_stage $::env(STAGE_DIR)
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(STAGE_DIR)/$::env(DESIGN_NAME).spef
 read_spef $::env(STAGE_DIR)/$::env(DESIGN_NAME).spef
+read_port_budgets
 source $::env(FLOW_DIR)/report_timing.tcl
 source $::env(FLOW_DIR)/report_clocks.tcl
 report_checks -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 1 > $report_dir/hold_paths.txt

@@ -2,10 +2,6 @@
 # global_route.tcl : global routes, repair on routed wires
 # ============================================================================
 
-# The tree stands, so the constraints count port budgets from its mean
-# arrival as soon as they are read.
-set ::clock_tree_built 1
-
 source $::env(FLOW_DIR)/setup.tcl
 load_stage $::env(PREVIOUS_STAGE)
 set_propagated_clock [all_clocks]
@@ -23,6 +19,7 @@ file mkdir $report_dir
 
 global_route -verbose -congestion_report_file $report_dir/congestion.rpt
 estimate_parasitics -global_routing
+read_port_budgets
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 

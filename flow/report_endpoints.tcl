@@ -2,10 +2,6 @@
 # report_endpoints.tcl : worst path of every endpoint after global routing
 # ============================================================================
 
-# The tree stands, so the constraints count port budgets from its mean
-# arrival as soon as they are read.
-set ::clock_tree_built 1
-
 source $::env(FLOW_DIR)/setup.tcl
 load_stage $::env(STAGE_DIR)/$::env(DESIGN_NAME).odb
 set_propagated_clock [all_clocks]
@@ -22,9 +18,11 @@ if {$::env(ENDPOINT_PARASITICS) eq "extracted"} {
 } else {
   estimate_parasitics -global_routing
 }
+read_port_budgets
 
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
+check_port_reference $report_dir/port_reference.txt
 set table [open $report_dir/endpoints.tsv w]
 
 proc row {args} {

@@ -7,11 +7,11 @@
 # SS. Each bank group's table row sets that delay beside the pins' setup
 # slack at SS and hold slack at FF, on extracted parasitics.
 
-set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
 load_stage $::env(STAGE_DIR)/$::env(DESIGN_NAME).odb
 set_propagated_clock [all_clocks]
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_port_budgets
 
 set block [ord::get_db_block]
 

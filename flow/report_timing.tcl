@@ -4,6 +4,7 @@
 
 set report_dir $::env(STAGE_DIR)/reports
 file mkdir $report_dir
+check_port_reference $report_dir/port_reference.txt
 
 report_worst_slack -max -digits 1 > $report_dir/wns.txt
 report_tns -digits 1 >> $report_dir/wns.txt

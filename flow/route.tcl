@@ -2,8 +2,6 @@
 # route.tcl : detailed routing, antenna check, routed repair
 # ============================================================================
 
-set ::clock_tree_built 1
-
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/routed_repair.tcl
 load_stage $::env(PREVIOUS_STAGE)
@@ -72,6 +70,7 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
 # Global-route estimates and extraction differ by a few ps of hold at the
 # SRAM inputs and scan ports, so timing is repaired once more on the wires.
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_port_budgets
 lassign [repair_routed $report_dir] added resized
 puts "repair on routed wires: $added cells added, $resized resized"
 

@@ -55,6 +55,86 @@ proc load_stage {path} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# The constraints take each port budget from the register nearest the mean
+# clock arrival, measured as they are read, so a stage after the tree loads
+# with its ports on the clock edge and reads them again here once its own
+# parasitics are in place. Read with no wire parasitics, they took an SRAM
+# clock pin 18 ps past the mean at FF (run r54). OpenSTA cannot replace an
+# input delay that has a reference pin, so this runs once a session.
+proc read_port_budgets {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+# Writes each clock's port reference beside the mean register arrival at
+# every corner. After the tree, a port delay without a reference, or one on a
+# macro or more than PORT_REFERENCE_LIMIT ps from the mean, stops the stage.
+# Both clocks rise at time 0, so an arrival needs no edge taken off.
+proc check_port_reference {report_file} {
+  set handle [open $report_file w]
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    puts $handle "before the tree: port budgets count from the clock edge"
+    close $handle
+    return
+  }
+
+  set written [file rootname $report_file].sdc
+  write_sdc $written
+  set sdc [open $written]
+  set references {}
+  set faults {}
+  foreach line [split [read $sdc] \n] {
+    if {![regexp {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\]} $line -> kind clock]} {
+      continue
+    }
+    if {[regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin]} {
+      dict set references $clock $pin 1
+    } else {
+      lappend faults "a $kind delay on $clock without a reference pin"
+    }
+  }
+  close $sdc
+
+  set limit $::env(PORT_REFERENCE_LIMIT)
+  puts $handle [format "%-9s %-7s %9s %9s %7s  %s" clock corner reference mean offset pin]
+  dict for {clock pins} $references {
+    foreach pin [dict keys $pins] {
+      set master [get_property [get_cells -of_objects [get_pins $pin]] ref_name]
+      if {[[[ord::get_db] findMaster $master] isBlock]} {
+        lappend faults "$clock counts its ports from $pin on macro $master"
+      }
+      foreach scene [sta::scenes] {
+        set corner [$scene name]
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
+        set head "($clock ^) r "
+        set at [string first $head $text]
+        if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+          error "check_port_reference: no rising arrival of $clock at $pin at $corner"
+        }
+        set reference [expr {($early + $late) / 2}]
+        set mean [mean_clock_arrival $clock $corner]
+        set offset [expr {$reference - $mean}]
+        puts $handle [format "%-9s %-7s %9.2f %9.2f %7.2f  %s" $clock $corner $reference $mean $offset $pin]
+        if {abs($offset) > $limit} {
+          lappend faults [format "%s counts its ports from %s, %.1f ps from the mean at %s" $clock $pin $offset $corner]
+        }
+      }
+    }
+  }
+  foreach fault $faults {
+    puts $handle "FAULT $fault"
+  }
+  close $handle
+  if {[llength $faults]} {
+    error "port reference: [join $faults {; }]"
+  }
+}
+
 proc save_stage {dir {allowed {}}} {
   check_stage $dir $allowed
   write_db  $dir/$::env(DESIGN_NAME).odb
