@@ -42,7 +42,8 @@ define check_log
 endef
 
 .PHONY: synth floorplan place cts global-route route finish gds eco layout-picture signoff-full \
-        macro-vias clock-tree-report endpoint-report routed-endpoint-report leakage-report sram-hold-report \
+        macro-vias clock-tree-report endpoint-report routed-endpoint-report port-hold-report port-hold-report-bad \
+        leakage-report sram-hold-report \
         equiv picture check-floorplan check-floorplan-bad
 
 synth: $(SYNTH_DIR)/$(FLOW_DESIGN).v
@@ -234,6 +235,43 @@ $(ROUTED_ENDPOINT_DIR)/endpoints.tsv: $(ECO_DIR)/$(FLOW_DESIGN).def flow/report_
 	grep -q '^report_endpoints: done' $(ECO_DIR)/endpoints.log || { rm -f $@; exit 1; }
 
 routed-endpoint-report: $(ROUTED_ENDPOINT_DIR)/endpoints.tsv
+
+# Port timing of a routed database, read only, once with the constraints read
+# before the parasitics as the stages did up to release 2.0 and once as they
+# read them now, beside a sign-off run of the same database
+PORT_HOLD_STAGE   ?= build/release_2.0/build/shavano_mir/eco
+PORT_HOLD_SIGNOFF ?= build/signoff/shavano_mir_1100
+PORT_HOLD_DIR     ?= $(FLOW_BUILD)/port_hold
+PORT_HOLD_PATHS   ?= lrx_flit[105] ltx_ack_seq[7]
+PORT_HOLD_TABLE    = python3 scripts/port_hold --stage $(PORT_HOLD_STAGE) --signoff $(PORT_HOLD_SIGNOFF)
+
+port-hold-report:
+	for reading in old new; do \
+	  mkdir -p $(PORT_HOLD_DIR)/$$reading; \
+	  $(LAYOUT_ENV) STAGE_DIR=$(PORT_HOLD_STAGE) REPORT_DIR=$(PORT_HOLD_DIR)/$$reading PORT_READING=$$reading \
+	    PORT_PATHS='$(PORT_HOLD_PATHS)' laypnr -exit flow/report_port_hold.tcl > $(PORT_HOLD_DIR)/$$reading.log 2>&1 \
+	    || { tail -20 $(PORT_HOLD_DIR)/$$reading.log; exit 1; }; \
+	  grep -q "^report_port_hold: $$reading done" $(PORT_HOLD_DIR)/$$reading.log || exit 1; \
+	done
+	$(call check_log,$(PORT_HOLD_DIR)/old.log)
+	$(call check_log,$(PORT_HOLD_DIR)/new.log)
+	$(PORT_HOLD_TABLE) --old $(PORT_HOLD_DIR)/old --new $(PORT_HOLD_DIR)/new --output $(PORT_HOLD_DIR)/port_hold.rst
+
+# The table must fail on a new reading whose endpoint table was cut short in
+# the middle of a line, and on one that took the old reading's reference.
+port-hold-report-bad:
+	rm -rf $(PORT_HOLD_DIR)/bad && mkdir -p $(PORT_HOLD_DIR)/bad/cut $(PORT_HOLD_DIR)/bad/early
+	cp $(PORT_HOLD_DIR)/new/* $(PORT_HOLD_DIR)/bad/cut/
+	head -c 300000 $(PORT_HOLD_DIR)/new/ports.tsv > $(PORT_HOLD_DIR)/bad/cut/ports.tsv
+	cp $(PORT_HOLD_DIR)/old/* $(PORT_HOLD_DIR)/bad/early/
+	for case in cut early; do \
+	  ! $(PORT_HOLD_TABLE) --old $(PORT_HOLD_DIR)/old --new $(PORT_HOLD_DIR)/bad/$$case \
+	    --output $(PORT_HOLD_DIR)/bad/$$case.rst 2> $(PORT_HOLD_DIR)/bad/$$case.txt || exit 1; \
+	  cat $(PORT_HOLD_DIR)/bad/$$case.txt; \
+	done
+	grep -q 'port_hold: FAIL: .*ports.tsv:[0-9]*: line cut short' $(PORT_HOLD_DIR)/bad/cut.txt
+	grep -q 'port_hold: FAIL: the new reading fails the port reference check' $(PORT_HOLD_DIR)/bad/early.txt
+	@echo "port-hold-report-bad: the cut table and the early reference failed"
 
 # ============================================================================
 # Detailed routing, repair on routed wires and antenna check
