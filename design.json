@@ -23,7 +23,9 @@
     "rtl/mir_regs.sv",
     "rtl/shavano_mir.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "core_clk",

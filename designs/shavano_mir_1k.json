@@ -23,7 +23,9 @@
     "rtl/mir_regs.sv",
     "rtl/shavano_mir.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "defines": [
     "MIR_TOP=shavano_mir_1k",
     "MIR_CTX_ENTRIES=1024",

@@ -5,7 +5,7 @@
 module mir_capture
   import mir_pkg::*;
 #(
-  parameter int CTX_ENTRIES = 768
+  parameter int CTX_ENTRIES = CTX_ENTRIES_DEFAULT
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -2,7 +2,13 @@
 // mir_pkg.sv : shared constants of the mirror engine
 // ============================================================================
 
+`include "mir_defines.svh"
+
 package mir_pkg;
+
+  // ---------------------------------------------------------------- build size
+  localparam int CTX_ENTRIES_DEFAULT = `MIR_CTX_ENTRIES;
+  localparam int LOG_SETS            = `MIR_LOG_SETS;
 
   // ---------------------------------------------------------------- sizes
   localparam int BEAT_BITS      = 256;
@@ -19,7 +25,6 @@ package mir_pkg;
   localparam int RSV_BITS       = 256;
   localparam int EPOCH_BITS     = 10;
   localparam int LOG_WAYS       = 4;
-  localparam int LOG_SETS       = 256;
   localparam int STASH_ENTRIES  = 8;
   localparam int RING_BITS      = 16;
   localparam logic [3:0] RING_NODE = 4'd1;

@@ -2,10 +2,14 @@
 // shavano_mir.sv : failover state mirror engine, top level
 // ============================================================================
 
-module shavano_mir
+`include "mir_defines.svh"
+
+// The top takes the build's name instead of a wrapper level, so that every
+// instance path is the same at both sizes for the layout scripts.
+module `MIR_TOP
   import mir_pkg::*;
 #(
-  parameter int CTX_ENTRIES = 768
+  parameter int CTX_ENTRIES = `MIR_CTX_ENTRIES
 ) (
   // clocks and resets
   input  logic         core_clk,
