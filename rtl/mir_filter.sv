@@ -38,6 +38,11 @@ module mir_filter
   localparam int MAX_MOVES   = 8;
   localparam int URGENT_AGE  = 2;
 
+  // A slot is addressed by its way's hash. Each bank holds 256 slots, so a
+  // way of 512 slots has two banks, picked by the ninth bit.
+  localparam int SLOT_BITS   = $clog2(LOG_SETS);
+  localparam int WAY_BANKS   = LOG_SETS / 256;
+
   // relocation steps
   localparam logic [2:0] STEP_READ   = 3'd0;
   localparam logic [2:0] STEP_WAIT   = 3'd1;
@@ -50,26 +55,32 @@ module mir_filter
   // Hashes
   // ==========================================================================
 
-  // Each mask selects the key bits XORed into one hash bit, bit 7 first.
-  // Key bits 22:16 are the qid and 15:0 the cid.
-  function automatic logic [7:0] way_hash(input int way, input logic [KEY_BITS-1:0] key);
-    logic [7:0][KEY_BITS-1:0] mask;
+  // Each mask selects the key bits XORed into one hash bit, bit 8 first.
+  // Key bits 22:16 are the qid and 15:0 the cid. Bit 8 is used only with
+  // 512 slots a way, and with the other key bits fixed each hash maps
+  // cid[8:0] one to one, as bits 7:0 do cid[7:0].
+  function automatic logic [SLOT_BITS-1:0] way_hash(input int way, input logic [KEY_BITS-1:0] key);
+    logic [8:0][KEY_BITS-1:0] mask;
     case (way)
-      0:       mask = {23'h0214C5, 23'h340C03, 23'h068B01, 23'h07C082,
+      0:       mask = {23'h084931,
+                       23'h0214C5, 23'h340C03, 23'h068B01, 23'h07C082,
                        23'h006A58, 23'h0950B0, 23'h11A422, 23'h681028};
-      1:       mask = {23'h40062E, 23'h368880, 23'h4E0501, 23'h61C003,
+      1:       mask = {23'h0023CC,
+                       23'h40062E, 23'h368880, 23'h4E0501, 23'h61C003,
                        23'h106846, 23'h0C1204, 23'h0AE110, 23'h002D19};
-      2:       mask = {23'h2C0C09, 23'h07048A, 23'h007AA0, 23'h540242,
+      2:       mask = {23'h6A0112,
+                       23'h2C0C09, 23'h07048A, 23'h007AA0, 23'h540242,
                        23'h232520, 23'h484040, 23'h096044, 23'h1082B2};
-      default: mask = {23'h0A50A8, 23'h222650, 23'h611048, 23'h002B91,
+      default: mask = {23'h0045CC,
+                       23'h0A50A8, 23'h222650, 23'h611048, 23'h002B91,
                        23'h02A88A, 23'h5C0841, 23'h301216, 23'h19C005};
     endcase
-    for (int b = 0; b < 8; b++) begin
+    for (int b = 0; b < SLOT_BITS; b++) begin
       way_hash[b] = ^(key & mask[b]);
     end
   endfunction
 
-  function automatic logic [LOG_WAYS-1:0][7:0] key_hashes(input logic [KEY_BITS-1:0] key);
+  function automatic logic [LOG_WAYS-1:0][SLOT_BITS-1:0] key_hashes(input logic [KEY_BITS-1:0] key);
     for (int k = 0; k < LOG_WAYS; k++) begin
       key_hashes[k] = way_hash(k, key);
     end
@@ -171,9 +182,10 @@ module mir_filter
   // Log clear
   // ==========================================================================
 
-  // The pulse is registered before it fans out to some 1,100 flops, so the
-  // log empties at the second edge after it. An update that arrives with the
-  // pulse is then in the input register and lands in the emptied queue.
+  // The pulse is registered before it fans out to every valid flop of the
+  // log, so the log empties at the second edge after it. An update that
+  // arrives with the pulse is then in the input register and lands in the
+  // emptied queue.
   logic log_clear_q;
 
   always_ff @(posedge clk) begin
@@ -209,7 +221,7 @@ module mir_filter
   logic                                      held_valid_q;
   logic [KEY_BITS-1:0]                       held_key_q;
   logic [EPOCH_BITS-1:0]                     held_tag_q;
-  logic [LOG_WAYS-1:0][7:0]                  held_hash_q;
+  logic [LOG_WAYS-1:0][SLOT_BITS-1:0]        held_hash_q;
   logic [3:0]                                held_moves_q;
   logic [1:0]                                victim_q;
   logic [2:0]                                step_q;
@@ -217,7 +229,7 @@ module mir_filter
   logic [LOG_WAYS-1:0][2:0]                  other_free_q;
   logic [LOG_WAYS-1:0][KEY_BITS-1:0]         occupant_key_q;
   logic [LOG_WAYS-1:0][EPOCH_BITS-1:0]       occupant_tag_q;
-  logic [LOG_WAYS-1:0][2:0][7:0]             occupant_hash_q;
+  logic [LOG_WAYS-1:0][2:0][SLOT_BITS-1:0]   occupant_hash_q;
 
   // slot occupancy
   logic [LOG_WAYS-1:0][LOG_SETS-1:0]         occupied_q;
@@ -225,13 +237,13 @@ module mir_filter
   // bank ports, the previous bank cycle and the kind of each bank cycle
   logic [LOG_WAYS-1:0]                       bank_ce_q;
   logic [LOG_WAYS-1:0]                       bank_we_q;
-  logic [LOG_WAYS-1:0][7:0]                  bank_addr_q;
+  logic [LOG_WAYS-1:0][SLOT_BITS-1:0]        bank_addr_q;
   logic [LOG_WAYS-1:0][ENTRY_BITS-1:0]       bank_wdata_q;
   logic [LOG_WAYS-1:0][33:0]                 bank_rdata;
   logic [LOG_WAYS-1:0]                       hold_we_q;
-  logic [LOG_WAYS-1:0][7:0]                  hold_addr_q;
+  logic [LOG_WAYS-1:0][SLOT_BITS-1:0]        hold_addr_q;
   logic [LOG_WAYS-1:0]                       clear_way_q;
-  logic [LOG_WAYS-1:0][7:0]                  clear_addr_q;
+  logic [LOG_WAYS-1:0][SLOT_BITS-1:0]        clear_addr_q;
   logic                                      slot_query_q;
   logic                                      slot_remove_q;
   logic                                      slot_read_q;
@@ -246,21 +258,21 @@ module mir_filter
   // The occupancy of a slot written in bank cycle c is set at the end of
   // cycle c + 1, so lookups also compare against the writes of both cycles.
   // A remove read in cycle c clears its slot at the end of cycle c + 2.
-  function automatic logic pending_write(input int way, input logic [7:0] index,
+  function automatic logic pending_write(input int way, input logic [SLOT_BITS-1:0] index,
                                          input logic [LOG_WAYS-1:0] write,
-                                         input logic [LOG_WAYS-1:0][7:0] address);
+                                         input logic [LOG_WAYS-1:0][SLOT_BITS-1:0] address);
     return write[way] && address[way] == index;
   endfunction
 
-  logic                     head_valid;
-  logic                     head_insert;
-  logic [LOG_WAYS-1:0][7:0] head_hash;
-  logic [LOG_WAYS-1:0]      probe_free_q;
-  logic [LOG_WAYS-1:0]      probe_free_now;
-  logic                     probe_valid_q;
-  logic [LOG_WAYS-1:0]      probe_first;
-  logic                     probe_any;
-  logic [LOG_WAYS-1:0]      seen_q;
+  logic                               head_valid;
+  logic                               head_insert;
+  logic [LOG_WAYS-1:0][SLOT_BITS-1:0] head_hash;
+  logic [LOG_WAYS-1:0]                probe_free_q;
+  logic [LOG_WAYS-1:0]                probe_free_now;
+  logic                               probe_valid_q;
+  logic [LOG_WAYS-1:0]                probe_first;
+  logic                               probe_any;
+  logic [LOG_WAYS-1:0]                seen_q;
 
   assign head_valid  = queue_valid_q[0];
   assign head_insert = head_valid && !queue_remove_q[0];
@@ -389,30 +401,30 @@ module mir_filter
   // Relocation
   // ==========================================================================
 
-  logic                     remove_waiting;
-  logic                     relocation_read_ok;
-  logic                     relocation_write_ok;
-  logic                     relocation_write;
-  logic                     held_load;
-  logic                     held_read;
-  logic                     held_probe;
-  logic                     held_place;
-  logic                     held_shift;
-  logic                     held_displace;
-  logic                     held_return;
-  logic [LOG_WAYS-1:0]      slot_overlap;
-  logic                     session_end;
-  logic                     occupant_capture;
-  logic [LOG_WAYS-1:0]      capture_free;
-  logic [LOG_WAYS-1:0]      held_free_now;
-  logic [LOG_WAYS-1:0][2:0] other_free_now;
-  logic [11:0]              other_free_flat;
-  logic [11:0]              shift_pick;
-  logic [LOG_WAYS-1:0]      held_first;
-  logic [LOG_WAYS-1:0][2:0][7:0] capture_hash;
-  logic [LOG_WAYS-1:0][7:0] lookup_addr_next;
-  logic [LOG_WAYS-1:0][7:0] lookup_addr_q;
-  logic [LOG_WAYS-1:0]      lookup_free;
+  logic                                    remove_waiting;
+  logic                                    relocation_read_ok;
+  logic                                    relocation_write_ok;
+  logic                                    relocation_write;
+  logic                                    held_load;
+  logic                                    held_read;
+  logic                                    held_probe;
+  logic                                    held_place;
+  logic                                    held_shift;
+  logic                                    held_displace;
+  logic                                    held_return;
+  logic [LOG_WAYS-1:0]                     slot_overlap;
+  logic                                    session_end;
+  logic                                    occupant_capture;
+  logic [LOG_WAYS-1:0]                     capture_free;
+  logic [LOG_WAYS-1:0]                     held_free_now;
+  logic [LOG_WAYS-1:0][2:0]                other_free_now;
+  logic [11:0]                             other_free_flat;
+  logic [11:0]                             shift_pick;
+  logic [LOG_WAYS-1:0]                     held_first;
+  logic [LOG_WAYS-1:0][2:0][SLOT_BITS-1:0] capture_hash;
+  logic [LOG_WAYS-1:0][SLOT_BITS-1:0]      lookup_addr_next;
+  logic [LOG_WAYS-1:0][SLOT_BITS-1:0]      lookup_addr_q;
+  logic [LOG_WAYS-1:0]                     lookup_free;
 
   // Only the read and the write of a move take a bank cycle. A read waits
   // one cycle after a table remove, whose slot is cleared too late for the
@@ -540,15 +552,15 @@ module mir_filter
   // Bank cycle
   // ==========================================================================
 
-  logic [LOG_WAYS-1:0][7:0]            query_hash;
+  logic [LOG_WAYS-1:0][SLOT_BITS-1:0]  query_hash;
   logic [LOG_WAYS-1:0]                 shift_out;
   logic [LOG_WAYS-1:0]                 shift_in;
-  logic [LOG_WAYS-1:0][7:0]            shift_addr;
+  logic [LOG_WAYS-1:0][SLOT_BITS-1:0]  shift_addr;
   logic [LOG_WAYS-1:0][ENTRY_BITS-1:0] shift_entry;
   logic [LOG_WAYS-1:0]                 victim_way;
   logic [LOG_WAYS-1:0]                 bank_ce_next;
   logic [LOG_WAYS-1:0]                 bank_we_next;
-  logic [LOG_WAYS-1:0][7:0]            bank_addr_next;
+  logic [LOG_WAYS-1:0][SLOT_BITS-1:0]  bank_addr_next;
   logic [LOG_WAYS-1:0][ENTRY_BITS-1:0] bank_wdata_next;
   logic                                bank_write_clk;
 
@@ -664,16 +676,46 @@ module mir_filter
     bank_wdata_q <= bank_wdata_next;
   end
 
-  // the spare bit 33 of every entry is written 0 and never read
+  // bank of a slot within its way
+  function automatic int slot_bank(input logic [SLOT_BITS-1:0] slot);
+    return int'(slot) / 256;
+  endfunction
+
+  // Only the bank that holds the slot is enabled, so the read data is taken
+  // from that bank by the address of the cycle before. The lower bank keeps
+  // the instance name of a way of 256 slots. The spare bit 33 of every
+  // entry is written 0 and never read.
   for (genvar k = 0; k < LOG_WAYS; k++) begin : g_way
+    logic [WAY_BANKS-1:0]       bank_pick;
+    logic [WAY_BANKS-1:0][33:0] bank_read;
+
+    always_comb begin
+      for (int h = 0; h < WAY_BANKS; h++) begin
+        bank_pick[h] = slot_bank(bank_addr_q[k]) == h;
+      end
+    end
+
     mir_sram_256x34 u_bank (
       .clk   (clk),
-      .ce    (bank_ce_q[k]),
-      .we    (bank_we_q[k]),
-      .addr  (bank_addr_q[k]),
+      .ce    (bank_ce_q[k] && bank_pick[0]),
+      .we    (bank_we_q[k] && bank_pick[0]),
+      .addr  (bank_addr_q[k][7:0]),
       .wdata ({1'b0, bank_wdata_q[k]}),
-      .rdata (bank_rdata[k])
+      .rdata (bank_read[0])
     );
+
+    for (genvar h = 1; h < WAY_BANKS; h++) begin : g_half
+      mir_sram_256x34 u_bank (
+        .clk   (clk),
+        .ce    (bank_ce_q[k] && bank_pick[h]),
+        .we    (bank_we_q[k] && bank_pick[h]),
+        .addr  (bank_addr_q[k][7:0]),
+        .wdata ({1'b0, bank_wdata_q[k]}),
+        .rdata (bank_read[h])
+      );
+    end
+
+    assign bank_rdata[k] = bank_read[slot_bank(hold_addr_q[k])];
   end
 
   // ==========================================================================
@@ -798,8 +840,8 @@ module mir_filter
     end else begin
       for (int k = 0; k < LOG_WAYS; k++) begin
         for (int a = 0; a < LOG_SETS; a++) begin
-          occupied_q[k][a] <= (hold_we_q[k] && hold_addr_q[k] == 8'(a)) ||
-                              (occupied_q[k][a] && !(clear_way_q[k] && clear_addr_q[k] == 8'(a)));
+          occupied_q[k][a] <= (hold_we_q[k] && hold_addr_q[k] == SLOT_BITS'(a)) ||
+                              (occupied_q[k][a] && !(clear_way_q[k] && clear_addr_q[k] == SLOT_BITS'(a)));
         end
       end
     end
@@ -1015,10 +1057,10 @@ module mir_filter
   // Relocation register
   // ==========================================================================
 
-  logic                     held_write;
-  logic [LOG_WAYS-1:0][7:0] displaced_hash;
-  logic                     held_clk;
-  logic                     occupant_clk;
+  logic                               held_write;
+  logic [LOG_WAYS-1:0][SLOT_BITS-1:0] displaced_hash;
+  logic                               held_clk;
+  logic                               occupant_clk;
 
   assign held_write = held_load || (held_displace && !held_return);
 
