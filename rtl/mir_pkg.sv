@@ -95,13 +95,16 @@ package mir_pkg;
   localparam logic [7:0] REG_ERR_INJECT   = 8'h06;
   localparam logic [7:0] REG_SCRATCH      = 8'h07;
   localparam logic [7:0] REG_REVISION     = 8'h08;
+  localparam logic [7:0] REG_CAPACITY     = 8'h09;
   localparam logic [7:0] REG_COUNT_BASE   = 8'h10;
 
   localparam logic [31:0] ID_VALUE = 32'h4D49_5201;
 
-  // Release 1.2 answers REVISION with its major and minor number. Releases
-  // 1.0 and 1.1 have no register at that address and answer status 3.
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0102;
+  // REVISION gives the major and minor number of the function. Release 1.2
+  // and its 1,100 MHz grade read 0x0102, and releases 1.0 and 1.1 answer
+  // status 3. Blocks built from these sources, at either size, add CAPACITY
+  // and the receiver's index check and read 0x0103.
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0103;
 
   // Owner field of CPL_POSTED, CTX_RETIRE and CPL_CONFIRM beats, bits 5:4
   localparam logic [1:0] OWNER_UNNAMED    = 2'd0;

@@ -4,7 +4,9 @@
 
 module mir_regs
   import mir_pkg::*;
-(
+#(
+  parameter int CTX_ENTRIES = CTX_ENTRIES_DEFAULT
+) (
   input  logic              ring_clk,
   input  logic              ring_rst_n,
   input  logic              ring_out_enable,
@@ -64,7 +66,9 @@ module mir_regs
     .reply_data      (reply_data)
   );
 
-  mir_regs_core u_core (
+  mir_regs_core #(
+    .CTX_ENTRIES (CTX_ENTRIES)
+  ) u_core (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
     .test_en          (test_en),

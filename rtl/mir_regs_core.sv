@@ -4,7 +4,9 @@
 
 module mir_regs_core
   import mir_pkg::*;
-(
+#(
+  parameter int CTX_ENTRIES = CTX_ENTRIES_DEFAULT
+) (
   input  logic              core_clk,
   input  logic              core_rst_n,
   input  logic              test_en,
@@ -95,7 +97,8 @@ module mir_regs_core
   logic writable;
 
   assign count_address = address[7:4] == REG_COUNT_BASE[7:4];
-  assign mapped        = address[7:3] == 5'd0 || count_address || address == REG_REVISION;
+  assign mapped        = address[7:3] == 5'd0 || count_address || address == REG_REVISION ||
+                         address == REG_CAPACITY;
   assign writable      = address == REG_CTRL || address == REG_RETX_TIMEOUT ||
                          address == REG_DRAIN_TIME || address == REG_ERR_INJECT ||
                          address == REG_SCRATCH;
@@ -243,6 +246,7 @@ module mir_regs_core
                                         7'd0, cfg_err_pos_a};
         REG_SCRATCH:      read_value = scratch;
         REG_REVISION:     read_value = REVISION_VALUE;
+        REG_CAPACITY:     read_value = 32'(CTX_ENTRIES);
         default:          read_value = 32'd0;
       endcase
     end

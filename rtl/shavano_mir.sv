@@ -393,7 +393,9 @@ module `MIR_TOP
     .ev_relocation      (events[EV_RELOCATION])
   );
 
-  mir_regs u_regs (
+  mir_regs #(
+    .CTX_ENTRIES (CTX_ENTRIES)
+  ) u_regs (
     .ring_clk         (ring_clk),
     .ring_rst_n       (ring_rst_sync_n),
     .ring_out_enable  (ring_out_enable),
