@@ -4,7 +4,9 @@
 
 module mir_receiver
   import mir_pkg::*;
-(
+#(
+  parameter int CTX_ENTRIES = CTX_ENTRIES_DEFAULT
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         out_enable,
@@ -319,6 +321,8 @@ module mir_receiver
   logic                   slice_error;
   logic                   ctx_done;
   logic                   rsv_done;
+  logic                   index_beyond;
+  logic                   held_beyond;
   logic [SLOTS-1:0]       slot_write;
   logic [SLOTS-1:0][81:0] slot;
 
@@ -333,8 +337,15 @@ module mir_receiver
 
   assign slice_good  = apply & (is_ctx_slice | is_rsv_slice) & slice_in_order;
   assign slice_error = apply & (is_ctx_slice | is_rsv_slice) & ~slice_in_order;
-  assign ctx_done    = slice_good & (flit_kind == FLIT_CTX5);
   assign rsv_done    = slice_good & (flit_kind == FLIT_RSV3);
+
+  // Only a peer of another size sends a context index at or above
+  // CTX_ENTRIES. Such an update is assembled as any other, so that its later
+  // slices keep the slice order, and is dropped as it completes. Slot 0
+  // holds its index until then.
+  assign index_beyond = 32'(flit_body[9:0]) >= CTX_ENTRIES;
+  assign held_beyond  = 32'(slot[0][9:0]) >= CTX_ENTRIES;
+  assign ctx_done     = slice_good & (flit_kind == FLIT_CTX5) & ~held_beyond;
 
   always_ff @(posedge clk) begin
     if (!rst_n || adopt || end_now || slice_error) begin
@@ -489,6 +500,8 @@ module mir_receiver
   // Completion marks and filter updates
   // ==========================================================================
 
+  logic                  mark_kind;
+  logic                  range_error;
   logic                  apply_post;
   logic                  apply_confirm;
   logic                  apply_retire;
@@ -497,9 +510,16 @@ module mir_receiver
   logic [QUIET_BITS-1:0] quiet;
   logic                  quiet_full;
 
-  assign apply_post    = apply & (flit_kind == FLIT_CPL_POSTED);
-  assign apply_confirm = apply & (flit_kind == FLIT_CPL_CONFIRM);
-  assign apply_retire  = apply & (flit_kind == FLIT_CTX_RETIRE);
+  assign mark_kind = (flit_kind == FLIT_CPL_POSTED) | (flit_kind == FLIT_CTX_RETIRE) |
+                     (flit_kind == FLIT_CPL_CONFIRM);
+
+  // A mark or a first context slice beyond CTX_ENTRIES counts once as a
+  // protocol error and changes nothing else.
+  assign range_error = index_beyond & ((apply & mark_kind) | (slice_good & (flit_kind == FLIT_CTX0)));
+
+  assign apply_post    = apply & (flit_kind == FLIT_CPL_POSTED) & ~index_beyond;
+  assign apply_confirm = apply & (flit_kind == FLIT_CPL_CONFIRM) & ~index_beyond;
+  assign apply_retire  = apply & (flit_kind == FLIT_CTX_RETIRE) & ~index_beyond;
 
   // Local retires are taken in NORMAL only to drain a leftover, and dropped.
   assign local_retire = loc_retire_valid & loc_retire_ready & fo_active;
@@ -709,7 +729,7 @@ module mir_receiver
       ev_crc_error      <= crc_error;
       ev_seq_drop       <= drop_gap;
       ev_nak_sent       <= send_nak;
-      ev_protocol_error <= slice_error;
+      ev_protocol_error <= slice_error | range_error;
     end
   end
 

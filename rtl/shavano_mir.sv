@@ -242,7 +242,9 @@ module `MIR_TOP
     .ev_sync_done     (events[EV_SYNC_DONE])
   );
 
-  mir_receiver u_receiver (
+  mir_receiver #(
+    .CTX_ENTRIES (CTX_ENTRIES)
+  ) u_receiver (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
     .out_enable        (core_out_enable),
