@@ -676,11 +676,6 @@ module mir_filter
     bank_wdata_q <= bank_wdata_next;
   end
 
-  // bank of a slot within its way
-  function automatic int slot_bank(input logic [SLOT_BITS-1:0] slot);
-    return int'(slot) / 256;
-  endfunction
-
   // Only the bank that holds the slot is enabled, so the read data is taken
   // from that bank by the address of the cycle before. The lower bank keeps
   // the instance name of a way of 256 slots. The spare bit 33 of every
@@ -691,7 +686,7 @@ module mir_filter
 
     always_comb begin
       for (int h = 0; h < WAY_BANKS; h++) begin
-        bank_pick[h] = slot_bank(bank_addr_q[k]) == h;
+        bank_pick[h] = (bank_addr_q[k] >> 8) == SLOT_BITS'(h);
       end
     end
 
@@ -715,7 +710,7 @@ module mir_filter
       );
     end
 
-    assign bank_rdata[k] = bank_read[slot_bank(hold_addr_q[k])];
+    assign bank_rdata[k] = bank_read[WAY_BANKS == 1 ? 0 : hold_addr_q[k][SLOT_BITS-1]];
   end
 
   // ==========================================================================
