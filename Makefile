@@ -102,12 +102,13 @@ RELEASE_1_2        := bba3681
 RELEASE_1_2_DIR    := $(BUILD)/release_1.2
 METAL_CONFIG       := signoff/$(DESIGN)_metal_eco.toml
 
-# The router repeats its result at eight threads only. DIE_HEIGHT is
-# cleared because this checkout exports its own, which a release's config.mk
-# would take. The sub-makes are called through variables, so that make -n
-# prints the sign-off runs of the signoff target rather than starting them.
-RELEASE_1_1_MAKE = env -u DIE_HEIGHT -u DESIGN_FILE -u LEVEL $(MAKE) --no-print-directory -C $(RELEASE_1_1_DIR)/src FLOW_THREADS=8
-RELEASE_1_2_MAKE = env -u DIE_HEIGHT -u DESIGN_FILE -u LEVEL $(MAKE) --no-print-directory -C $(RELEASE_1_2_DIR)/src FLOW_THREADS=8
+# The router repeats its result at eight threads only. DIE_HEIGHT and
+# MIR_DESIGN_FILE are cleared because this checkout exports its own, which a
+# release's make files would take. The sub-makes are called through
+# variables, so that make -n prints the sign-off runs of the signoff target
+# rather than starting them.
+RELEASE_1_1_MAKE = env -u DIE_HEIGHT -u DESIGN_FILE -u LEVEL -u MIR_DESIGN_FILE $(MAKE) --no-print-directory -C $(RELEASE_1_1_DIR)/src FLOW_THREADS=8
+RELEASE_1_2_MAKE = env -u DIE_HEIGHT -u DESIGN_FILE -u LEVEL -u MIR_DESIGN_FILE $(MAKE) --no-print-directory -C $(RELEASE_1_2_DIR)/src FLOW_THREADS=8
 
 release-1.1:
 	python3 scripts/release_source $(RELEASE_1_1) $(RELEASE_1_1_DIR)/src design.json
@@ -148,7 +149,7 @@ release-1.2:
 RELEASE_2_0        := 86fcf42
 RELEASE_2_0_DIR    := $(BUILD)/release_2.0
 RELEASE_2_0_CONFIG := signoff/$(DESIGN)_1100.toml
-RELEASE_2_0_MAKE    = env -u DIE_HEIGHT -u DESIGN_FILE -u LEVEL $(MAKE) --no-print-directory -C $(RELEASE_2_0_DIR)/src FLOW_THREADS=8
+RELEASE_2_0_MAKE    = env -u DIE_HEIGHT -u DESIGN_FILE -u LEVEL -u MIR_DESIGN_FILE $(MAKE) --no-print-directory -C $(RELEASE_2_0_DIR)/src FLOW_THREADS=8
 
 release-2.0:
 	python3 scripts/release_source $(RELEASE_2_0) $(RELEASE_2_0_DIR)/src design.json
@@ -242,8 +243,13 @@ bench:
 bench-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
-early: $(BUILD)/$(DESIGN)/place/$(DESIGN).def
-	signoff run $(CONFIG) --early $< --out $(BUILD)/signoff/early
+# Another level is judged by its own configuration, into a folder of its
+# own (early1k for shavano_mir_1k).
+EARLY_CONFIG = $(if $(filter $(DESIGN),$(LEVEL)),$(CONFIG),signoff/$(LEVEL).toml)
+EARLY_DIR    = $(BUILD)/signoff/early$(patsubst $(DESIGN)_%,%,$(filter-out $(DESIGN),$(LEVEL)))
+
+early: $(FLOW_BUILD)/place/$(FLOW_DESIGN).def
+	signoff run $(EARLY_CONFIG) --early $< --out $(EARLY_DIR)
 
 # Releases 1.1 and 1.2 are rebuilt with their views, one after the other,
 # and so is release 2.0, the grade, in this checkout. Each is signed off in

@@ -76,8 +76,10 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # Macro positions
 # ============================================================================
 
-set halo    $::env(MACRO_HALO)
-set channel $::env(MACRO_CHANNEL)
+set halo       $::env(MACRO_HALO)
+set channel    $::env(MACRO_CHANNEL)
+set edge_gap   $::env(MACRO_EDGE_GAP)
+set pin_margin [expr {$halo + 2}]
 lassign [master_size fakeram_256x128] bank_width bank_height
 lassign [master_size fakeram7_64x256] rsv_width rsv_height
 lassign [master_size fakeram7_128x64] qp_width qp_height
@@ -88,20 +90,6 @@ lassign [master_size fakeram7_256x34] log_width log_height
 set pair_width   [expr {2 * $bank_width + $channel}]
 set log_pair     [expr {2 * $log_width + $channel}]
 set filter_width [expr {2 * $log_pair + $::env(FILTER_PAIR_GAP)}]
-set edge_gap     $::env(MACRO_EDGE_GAP)
-
-# Group 0 and the reservation bank run along the north edge of the north-west
-# quadrant. Groups 2 and 1 run along the south edge from the west corner, with
-# the filter and then the replay pair further east.
-set north_row  [expr {2 * $pair_width + $rsv_width}]
-set south_row  [expr {4 * $pair_width}]
-set south_need [expr {$south_row + $edge_gap + $filter_width + $edge_gap + $pair_width}]
-if {$north_row + $edge_gap > $notch_x - $core_left} {
-  error [format "north row of %.2f um and its gap do not fit a quadrant of %.2f um" $north_row [expr {$notch_x - $core_left}]]
-}
-if {$south_need > $core_right - $core_left} {
-  error [format "south row of %.2f um does not fit a core of %.2f um" $south_need [expr {$core_right - $core_left}]]
-}
 
 proc pair_slot {index pair_width bank_width channel} {
   set pair [expr {$index / 2}]
@@ -110,15 +98,41 @@ proc pair_slot {index pair_width bank_width channel} {
   return [list $x [expr {$side ? "R0" : "MY"}]]
 }
 
-set south_end    [expr {$core_left + $south_row}]
-set replay_west  [expr {$core_right - $pair_width}]
-set filter_mid   [expr {($south_end + $replay_west) / 2}]
-set filter_start [expr {$filter_mid - $filter_width / 2}]
+# The same slot upside down, for a bank whose clock pin must face down
+proc turned {orient} {
+  return [dict get {R0 MX MY R180 MX R0 R180 MY} $orient]
+}
+
+# Macros of one master whose names match the pattern, each as a list of the
+# instance and the pattern's captures, in the order of the captures
+proc find_macros {master_name pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    set match [regexp -inline $pattern [string map {\\ ""} [$inst getName]]]
+    if {[llength $match]} {
+      lappend found [concat [list $inst] [lrange $match 1 end]]
+    }
+  }
+  if {![llength $found]} {
+    error "no $master_name macro matches $pattern"
+  }
+  for {set index [llength [lindex $found 0]]} {$index > 1} {incr index -1} {
+    set found [lsort -dictionary -index [expr {$index - 1}] $found]
+  }
+  return $found
+}
+
+# ============================================================================
+# Track alignment
+# ============================================================================
 
 # The SRAM pins are M4 stubs on the west edge, and the router reaches them
 # only where their centre lines lie on M4 tracks. Each origin is therefore
-# moved to the nearest such place, up for the south rows and down for the
-# north, so that the bank stays inside the core.
+# moved to the nearest such place in the direction that the plan gives, so
+# that the bank stays inside the core.
 set m4_tracks [lmap track [[$block findTrackGrid [$tech findLayer M4]] getGridY] {expr {$track / double($::dbu)}}]
 proc on_m4_track {inst y up orient} {
   set pin_y {}
@@ -173,51 +187,60 @@ proc on_m5_track {inst x orient} {
   return [expr {round(($::m5_first + $steps * $::m5_pitch - $pin_x) * $::dbu) / double($::dbu)}]
 }
 
+# ============================================================================
+# Macro plan of the level
+# ============================================================================
+
+# Macros are moved onto their tracks towards the core's inside, up below
+# the notch line and down above it, unless the plan says otherwise.
+set macro_plan [dict create]
+proc plan_macro {inst x y orient {up ""}} {
+  if {$up eq ""} {
+    set up [expr {$y < $::notch_y}]
+  }
+  dict set ::macro_plan [$inst getName] [list $inst $x $y $orient $up]
+}
+
+source $::env(FLOW_DIR)/macros_$::env(MACRO_PLAN).tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
 set macro_places {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set name [string map {\\ ""} [$inst getName]]
-  if {[regexp {u_mirror\.g_group\[(\d+)\]\.g_word\[(\d+)\]} $name -> group word]} {
-    if {$group == 0} {
-      # The clock pin sits at the top of a bank. Group 0 is flipped upside
-      # down, so that the pin faces the rows below the north row rather than
-      # the core edge.
-      lassign [pair_slot $word $pair_width $bank_width $channel] x orient
-      set orient [dict get {R0 MX MY R180} $orient]
-      set y [expr {$core_top - $bank_height}]
-    } else {
-      lassign [pair_slot [expr {4 * (2 - $group) + $word}] $pair_width $bank_width $channel] x orient
-      set y $core_bottom
-    }
-    set x [expr {$core_left + $x}]
-  } elseif {[regexp {u_mirror\.u_rsv_bank} $name]} {
-    set x [expr {$core_left + 2 * $pair_width}]
-    set y [expr {$core_top - $rsv_height}]
-    set orient MY
-  } elseif {[regexp {u_mirror\.u_qp_bank} $name]} {
-    set x [expr {$core_left + 2 * $pair_width}]
-    set y [expr {$core_top - $rsv_height - $qp_height}]
-    set orient MY
-  } elseif {[regexp {u_filter\.g_way\[(\d+)\]} $name -> way]} {
-    lassign [pair_slot $way $log_pair $log_width $channel] x orient
-    set x [expr {$filter_start + $x + ($way / 2) * $::env(FILTER_PAIR_GAP)}]
-    set y [expr {$core_bottom + $edge_gap}]
-  } elseif {[regexp {u_sender\.g_replay\[(\d+)\]} $name -> bank]} {
-    lassign [pair_slot $bank $pair_width $bank_width $channel] x orient
-    set x [expr {$replay_west + $x}]
-    set y $core_bottom
-  } else {
-    error "no place for macro $name"
+  if {![dict exists $macro_plan [$inst getName]]} {
+    error "no place for macro [string map {\\ ""} [$inst getName]]"
   }
-  set y [on_m4_track $inst $y [expr {$y < $notch_y}] $orient]
+  lassign [dict get $macro_plan [$inst getName]] inst x y orient up
+  set y [on_m4_track $inst $y $up $orient]
   set x [on_m5_track $inst $x $orient]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
-  lappend macro_places $name
+  lappend macro_places [string map {\\ ""} [$inst getName]]
 }
 puts "placed [llength $macro_places] macros"
+
+# Each master must come as often as the level's plan counts it.
+set counts [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict incr counts [[$inst getMaster] getName]
+  }
+}
+foreach {master_name count} $::env(MACRO_COUNTS) {
+  set found [expr {[dict exists $counts $master_name] ? [dict get $counts $master_name] : 0}]
+  if {$found != $count} {
+    error "$found macros of $master_name, $count expected"
+  }
+  dict unset counts $master_name
+}
+if {[dict size $counts]} {
+  error "macros of no counted master: [dict keys $counts]"
+}
 
 # Every macro must lie in the core, in R0, MY, MX or R180, and clear of the
 # others.
@@ -462,27 +485,14 @@ proc spread_pins {names layer_name edge fixed start end} {
 
 set horizontal_layer $::env(IO_PLACER_H)
 set vertical_layer   $::env(IO_PLACER_V)
-set pin_margin       [expr {$halo + 2}]
 
-# West edge, in the artery between the north and south bank rows
-spread_pins [ports_matching {ring_* peer_fail scan_*}] $horizontal_layer west 0 \
-  [expr {$core_bottom + $bank_height + $pin_margin}] [expr {$core_top - $bank_height - $pin_margin}]
-
-# South edge east of the banks: replay, then filter and core clock under the
-# filter banks, then capture
-spread_pins [ports_matching {rpl_*}] $vertical_layer south 0 \
-  [expr {$south_end + $pin_margin}] [expr {$filter_mid - 16}]
-spread_pins [ports_matching {flt_* core_clk core_rst_n}] $vertical_layer south 0 \
-  [expr {$filter_mid - 14}] [expr {$filter_mid + 14}]
-spread_pins [ports_matching {cap_*}] $vertical_layer south 0 \
-  [expr {$filter_mid + 16}] [expr {$replay_west - $pin_margin}]
-
-# Notch edges: transmit on the north-facing edge near the inner corner,
-# receive on the east-facing edge
-spread_pins [ports_matching {ltx_*}] $vertical_layer north $notch_y \
-  [expr {$notch_x + $pin_margin}] [expr {$notch_x + 80}]
-spread_pins [ports_matching {lrx_*}] $horizontal_layer east $notch_x \
-  [expr {$notch_y + $pin_margin}] [expr {$core_top - $pin_margin}]
+# Each group takes the stretch of its edge that the macro plan gives.
+spread_pins [ports_matching {ring_* peer_fail scan_*}] $horizontal_layer west 0 {*}[dict get $pin_spans ring]
+spread_pins [ports_matching {rpl_*}] $vertical_layer south 0 {*}[dict get $pin_spans replay]
+spread_pins [ports_matching {flt_* core_clk core_rst_n}] $vertical_layer south 0 {*}[dict get $pin_spans filter]
+spread_pins [ports_matching {cap_*}] $vertical_layer south 0 {*}[dict get $pin_spans capture]
+spread_pins [ports_matching {ltx_*}] $vertical_layer north $notch_y {*}[dict get $pin_spans transmit]
+spread_pins [ports_matching {lrx_*}] $horizontal_layer east $notch_x {*}[dict get $pin_spans receive]
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

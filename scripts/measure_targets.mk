@@ -3,10 +3,10 @@
 # ============================================================================
 
 MEASURE_DEF     ?= $(firstword $(wildcard $(foreach stage,eco final route global_route cts,\
-                     build/shavano_mir/$(stage)/shavano_mir.def)))
-MEASURE_START   ?= build/shavano_mir/floorplan/shavano_mir.def
-MEASURE_DIR     ?= build/checks/measure
-MEASURE_BAD_DIR := build/checks/measure_bad
+                     $(FLOW_BUILD)/$(stage)/$(FLOW_DESIGN).def)))
+MEASURE_START   ?= $(FLOW_BUILD)/floorplan/$(FLOW_DESIGN).def
+MEASURE_DIR     ?= $(FLOW_CHECKS)/measure
+MEASURE_BAD_DIR := $(FLOW_CHECKS)/measure_bad
 MEASURE_THREADS ?= 4
 MEASURE_TIMEOUT ?= 1800
 
@@ -30,14 +30,14 @@ endef
 .PHONY: measure-targets measure-targets-bad
 
 measure-targets:
-	@test -n "$(MEASURE_DEF)" || { echo "FAIL measure_targets: no layout after the clock tree under build/shavano_mir"; exit 1; }
+	@test -n "$(MEASURE_DEF)" || { echo "FAIL measure_targets: no layout after the clock tree under $(FLOW_BUILD)"; exit 1; }
 	$(call measure_run,$(MEASURE_DEF),$(MEASURE_DIR),$(MEASURE_START))
 	grep -q '^exit 0$$' $(MEASURE_DIR)/result.txt
 
 # The check must fail, not crash, on a copy of the layout that misses every
 # target.
 measure-targets-bad:
-	@test -n "$(MEASURE_DEF)" || { echo "FAIL measure_targets: no layout after the clock tree under build/shavano_mir"; exit 1; }
+	@test -n "$(MEASURE_DEF)" || { echo "FAIL measure_targets: no layout after the clock tree under $(FLOW_BUILD)"; exit 1; }
 	mkdir -p $(MEASURE_BAD_DIR)
 	python3 tests/cases/bad_measure_def.py $(MEASURE_DEF) $(MEASURE_BAD_DIR)/bad.def
 	$(call measure_run,$(MEASURE_BAD_DIR)/bad.def,$(MEASURE_BAD_DIR),$(MEASURE_BAD_DIR)/bad.def)

@@ -5,9 +5,11 @@
 #
 # bad_floorplan.py PLACED_DEF BAD_DEF
 #
-# The copy turns one context bank to R180, moves one standard cell into the
-# notch and cuts one scan link, so that check_floorplan must fail on the
-# macros/orientation, notch/cells and scan/links items.
+# The copy turns one south-row context bank to R180, which puts its clock
+# pin against the core edge, moves another bank 3 nm off its tracks, moves
+# one standard cell into the notch and cuts one scan link, so that
+# check_floorplan must fail on the macros/clock_pins, macros/tracks,
+# notch/cells and scan/links items.
 
 import re
 import sys
@@ -20,7 +22,7 @@ def main():
 
     die = next(line for line in lines if line.startswith("DIEAREA"))
     width, height = [int(value) for value in re.findall(r"-?\d+", die)[2:4]]
-    faults = {"orientation": False, "notch": False, "scan": False}
+    faults = {"orientation": False, "tracks": False, "notch": False, "scan": False}
 
     in_components = False
     in_nets = False
@@ -36,6 +38,9 @@ def main():
         elif in_components and not faults["orientation"] and "fakeram_256x128" in line and " FN " in line:
             lines[index] = line.replace(" FN ", " S ")
             faults["orientation"] = True
+        elif in_components and not faults["tracks"] and "fakeram_256x128" in line and " N " in line:
+            lines[index] = re.sub(r"\( (-?\d+) (-?\d+) \)", lambda found: f"( {found.group(1)} {int(found.group(2)) + 3} )", line)
+            faults["tracks"] = True
         elif in_components and not faults["notch"] and "SOURCE TIMING" in line and "PLACED" in line:
             lines[index] = re.sub(r"PLACED \( -?\d+ -?\d+ \)",
                                   f"PLACED ( {3 * width // 4} {3 * height // 4} )", line)

@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+// The netlist's top, which scan_sim defines
+`ifndef SCAN_TOP
+`define SCAN_TOP shavano_mir
+`endif
+
 module tb_scan_shift;
 
   localparam int  CHAINS    = 17;
@@ -57,7 +62,7 @@ module tb_scan_shift;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
-  shavano_mir u_dut (.*);
+  `SCAN_TOP u_dut (.*);
 
   // ==========================================================================
   // Shift clocks

@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+// The top's name comes from the level's defines.
+`ifndef MIR_TOP
+`define MIR_TOP shavano_mir
+`endif
+
 module tb_xcheck;
   import mir_pkg::*;
 
@@ -79,7 +84,7 @@ module tb_xcheck;
   logic [16:0]   scan_in = '0;
   logic [16:0]   scan_out;
 
-  shavano_mir u_dut (.*);
+  `MIR_TOP u_dut (.*);
 
   // ==========================================================================
   // Scenario controls
