@@ -2,7 +2,7 @@
 # checks.mk : scan shift and reset checks in the Poppy simulator
 # ============================================================================
 
-CHECK_DIR     ?= build/checks
+CHECK_DIR     ?= $(FLOW_CHECKS)
 CHECK_THREADS ?= 4
 
 .PHONY: scan-sim scan-sim-bad xcheck xcheck-bad
@@ -12,7 +12,7 @@ CHECK_THREADS ?= 4
 # ============================================================================
 
 SCAN_NETLIST ?= $(firstword $(wildcard $(foreach stage,eco final route global_route cts place,\
-                  build/shavano_mir/$(stage)/shavano_mir.v)))
+                  $(FLOW_BUILD)/$(stage)/$(FLOW_DESIGN).v)))
 SCAN_DIR     := $(CHECK_DIR)/scan
 SCAN_BAD_DIR := $(CHECK_DIR)/scan_bad
 
@@ -21,7 +21,7 @@ scan_sim_command = poppy sim -f $(1)/files.f --top tb_scan_shift -nospecify --ti
                    --threads $(CHECK_THREADS) --cache $(1)/cache --seed 1
 
 define need_scan_netlist
-	@test -n "$(SCAN_NETLIST)" || { echo "FAIL scan_sim: no layout netlist under build/shavano_mir"; exit 1; }
+	@test -n "$(SCAN_NETLIST)" || { echo "FAIL scan_sim: no layout netlist under $(FLOW_BUILD)"; exit 1; }
 endef
 
 scan-sim:
@@ -55,12 +55,14 @@ XCHECK_RANDOM_SEED ?= 4
 xcheck_command = poppy sim -f $(1) --top tb_xcheck --timescale 1ns/1ps \
                  --threads $(CHECK_THREADS) --cache $(2)/cache
 
-# The design may be the patched copy of an ECO (XCHECK_DESIGN).
-XCHECK_DESIGN ?= design.json
+# The design may be the patched copy of an ECO (XCHECK_DESIGN). Its
+# include folders and defines come ahead of its files.
+XCHECK_DESIGN ?= $(FLOW_DESIGN_FILE)
 
 $(XCHECK_FILES): $(XCHECK_DESIGN) tests/xcheck/tb_xcheck.sv
 	mkdir -p $(XCHECK_DIR)
-	python3 -c "import json; print('\n'.join(json.load(open('$(XCHECK_DESIGN)'))['files']))" > $@
+	python3 -c "import json; d = json.load(open('$(XCHECK_DESIGN)')); \
+	  print('\n'.join(['+incdir+' + x for x in d.get('inc') or []] + ['+define+' + x for x in d.get('defines') or []] + d['files']))" > $@
 	ls tb/sram/*.sv >> $@
 	ls tb/cells/*.sv >> $@
 	echo tests/xcheck/tb_xcheck.sv >> $@
@@ -75,7 +77,7 @@ xcheck: $(XCHECK_FILES)
 	done; \
 	python3 tests/xcheck/run_xcheck $(XCHECK_DIR)/random$(XCHECK_RANDOM_SEED).log -- \
 	  $(call xcheck_command,$(XCHECK_FILES),$(XCHECK_DIR)) --seed $(XCHECK_RANDOM_SEED) \
-	  --two-state=random:$(XCHECK_RANDOM_SEED) --two-state-module shavano_mir || failed=1; \
+	  --two-state=random:$(XCHECK_RANDOM_SEED) --two-state-module $(FLOW_DESIGN) || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "FAIL xcheck"; exit 1; fi; \
 	echo "PASS xcheck: $(words $(XCHECK_SEEDS)) four-state runs and one random start"
 

@@ -2,12 +2,39 @@
 # flow.mk : synthesis, layout and equivalence with the team tools
 # ============================================================================
 
-include flow/config.mk
+# LEVEL picks the block: shavano_mir from design.json, or another top from
+# its description under designs/, which names the level's settings file.
+LEVEL ?= shavano_mir
 
-FLOW_DESIGN  := shavano_mir
-FLOW_BUILD   := build/$(FLOW_DESIGN)
-FLOW_THREADS ?= 8
-FLOW_RTL     := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+FLOW_DESIGN      := $(LEVEL)
+FLOW_DESIGN_FILE := $(if $(filter shavano_mir,$(LEVEL)),design.json,designs/$(LEVEL).json)
+FLOW_BUILD       := build/$(FLOW_DESIGN)
+FLOW_CHECKS      := build/checks$(if $(filter shavano_mir,$(LEVEL)),,/$(LEVEL))
+FLOW_THREADS     ?= 8
+
+flow_field = $(shell python3 -c "import json; d = json.load(open('$(FLOW_DESIGN_FILE)')); print($(1))")
+
+ifeq ($(wildcard $(FLOW_DESIGN_FILE)),)
+$(error no design description $(FLOW_DESIGN_FILE) for LEVEL=$(LEVEL))
+endif
+ifneq ($(call flow_field,d['top']),$(FLOW_DESIGN))
+$(error $(FLOW_DESIGN_FILE) describes $(call flow_field,d['top']), not $(FLOW_DESIGN))
+endif
+
+FLOW_CONFIG  := $(call flow_field,d['flow']['config'])
+FLOW_RTL     := $(call flow_field,' '.join(d['files']))
+FLOW_DEFINES := $(call flow_field,' '.join(d.get('defines') or []))
+FLOW_INC     := $(call flow_field,' '.join(d.get('inc') or []))
+FLOW_HEADERS := $(wildcard $(addsuffix /*.svh,$(FLOW_INC)))
+
+include $(FLOW_CONFIG)
+
+# The settings files that the level's configuration includes
+FLOW_SETTINGS := $(FLOW_CONFIG) $(shell sed -n 's/^include *//p' $(FLOW_CONFIG))
+
+# The constraints read the core period from this file in every tool.
+export MIR_DESIGN_FILE := $(FLOW_DESIGN_FILE)
+
 FLOW_LIBS     = $(foreach vt,LVT RVT SLVT,\
                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
                   $(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
@@ -24,7 +51,7 @@ EQUIV_DIR     := $(FLOW_BUILD)/equiv
 ROUTE_DIR     := $(FLOW_BUILD)/route
 FINAL_DIR     := $(FLOW_BUILD)/final
 ECO_DIR       := $(FLOW_BUILD)/eco
-SIGNOFF_DIR   := build/signoff/full
+SIGNOFF_DIR   := build/signoff/$(if $(filter shavano_mir,$(LEVEL)),full,full_$(LEVEL))
 
 # Parasitics from a sign-off run may be given to the ECO for each corner, such
 # as ECO_SPEF_SLOW=build/signoff/full/parasitics/SS.spef. Without them the
@@ -70,47 +97,55 @@ define stamp_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# The constraints read the core period from design.json, whose bench keys do
-# not touch the layout, so the stamps hold a copy of its clocks alone.
+# The constraints read the core period from the design description, whose
+# bench keys do not touch the layout, so the stamps hold a copy of its clocks
+# alone. Synthesis also takes its top, files, folders and defines.
 FLOW_CLOCKS := $(FLOW_BUILD)/clocks.json
+FLOW_SOURCE := $(FLOW_BUILD)/source.json
 SDC_INPUTS  := $(SDC_FILE) constraints/core_period.tcl $(FLOW_CLOCKS)
 
-$(FLOW_CLOCKS): design.json
+$(FLOW_CLOCKS): $(FLOW_DESIGN_FILE) FORCE
 	@mkdir -p $(@D)
-	@python3 -c "import json;print(json.dumps(json.load(open('design.json'))['clocks'], indent=1))" > $@.new
+	@python3 -c "import json;print(json.dumps(json.load(open('$(FLOW_DESIGN_FILE)'))['clocks'], indent=1))" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The RTL list comes from design.json too, so the stamp holds the RTL files
-# themselves.
-$(SYNTH_DIR)/inputs.sha: $(FLOW_RTL) $(SDC_INPUTS) tools/synth.tcl FORCE
+$(FLOW_SOURCE): $(FLOW_DESIGN_FILE) FORCE
+	@mkdir -p $(@D)
+	@python3 -c "import json; d = json.load(open('$(FLOW_DESIGN_FILE)')); \
+	  print(json.dumps({key: d.get(key) for key in ('top', 'files', 'inc', 'defines')}, indent=1))" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The stamp holds the RTL files and headers themselves.
+$(SYNTH_DIR)/inputs.sha: $(FLOW_RTL) $(FLOW_HEADERS) $(FLOW_SOURCE) $(SDC_INPUTS) tools/synth.tcl FORCE
 	$(stamp_inputs)
 
-$(FLOORPLAN_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(SDC_INPUTS) FORCE
+$(FLOORPLAN_DIR)/inputs.sha: $(FLOW_SETTINGS) flow/setup.tcl flow/floorplan.tcl flow/macros_$(MACRO_PLAN).tcl flow/scan_swap.tcl \
+                            flow/pdn.tcl $(SDC_INPUTS) FORCE
 	$(stamp_inputs)
 
-$(PLACE_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report_timing.tcl \
+$(PLACE_DIR)/inputs.sha: $(FLOW_SETTINGS) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report_timing.tcl \
                         flow/picture.tcl $(SDC_INPUTS) FORCE
 	$(stamp_inputs)
 
-$(CTS_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/cts.tcl flow/report_timing.tcl flow/report_clocks.tcl flow/report_clock_groups.tcl $(SDC_INPUTS) FORCE
+$(CTS_DIR)/inputs.sha: $(FLOW_SETTINGS) flow/setup.tcl flow/cts.tcl flow/report_timing.tcl flow/report_clocks.tcl flow/report_clock_groups.tcl $(SDC_INPUTS) FORCE
 	$(stamp_inputs)
 
-$(GRT_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/global_route.tcl flow/vt_plan.tcl flow/report_timing.tcl flow/report_clock_groups.tcl $(SDC_INPUTS) FORCE
+$(GRT_DIR)/inputs.sha: $(FLOW_SETTINGS) flow/setup.tcl flow/global_route.tcl flow/vt_plan.tcl flow/report_timing.tcl flow/report_clock_groups.tcl $(SDC_INPUTS) FORCE
 	$(stamp_inputs)
 
-$(ROUTE_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/route.tcl flow/bumps.tcl flow/routed_repair.tcl flow/report_timing.tcl \
+$(ROUTE_DIR)/inputs.sha: $(FLOW_SETTINGS) flow/setup.tcl flow/route.tcl flow/bumps.tcl flow/routed_repair.tcl flow/report_timing.tcl \
                         flow/report_clocks.tcl $(SDC_INPUTS) FORCE
 	$(stamp_inputs)
 
-$(FINAL_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/finish.tcl flow/bumps.tcl flow/report_timing.tcl \
+$(FINAL_DIR)/inputs.sha: $(FLOW_SETTINGS) flow/setup.tcl flow/finish.tcl flow/bumps.tcl flow/report_timing.tcl \
                         flow/report_clocks.tcl $(SDC_INPUTS) FORCE
 	$(stamp_inputs)
 
-$(ECO_DIR)/inputs.sha: flow/config.mk flow/setup.tcl flow/eco.tcl flow/routed_repair.tcl flow/report_timing.tcl \
+$(ECO_DIR)/inputs.sha: $(FLOW_SETTINGS) flow/setup.tcl flow/eco.tcl flow/routed_repair.tcl flow/report_timing.tcl \
                       $(SDC_INPUTS) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) FORCE
 	$(stamp_inputs)
 
-$(EQUIV_DIR)/inputs.sha: $(FLOW_RTL) tools/flow.mk tools/remove_ports.py FORCE
+$(EQUIV_DIR)/inputs.sha: $(FLOW_RTL) $(FLOW_HEADERS) $(FLOW_SOURCE) tools/flow.mk tools/remove_ports.py FORCE
 	$(stamp_inputs)
 
 FORCE:
@@ -119,14 +154,17 @@ FORCE:
 # Synthesis
 # ============================================================================
 
+# The file list holds the include folders and defines ahead of the files.
 $(SYNTH_DIR)/$(FLOW_DESIGN).v: $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages
-	printf '%s\n' $(FLOW_RTL) > $(SYNTH_DIR)/rtl.f
-	gatesyn tools/synth.tcl $(SYNTH_DIR)/rtl.f $(SDC_FILE) $(SYNTH_DIR) $(FLOW_THREADS) \
+	printf '%s\n' $(addprefix +incdir+,$(FLOW_INC)) $(addprefix +define+,$(FLOW_DEFINES)) $(FLOW_RTL) > $(SYNTH_DIR)/rtl.f
+	gatesyn tools/synth.tcl $(FLOW_DESIGN) $(SYNTH_DIR)/rtl.f $(SDC_FILE) $(SYNTH_DIR) $(FLOW_THREADS) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@if grep 'SDC-002' $(SYNTH_DIR)/synth.log; then \
 	  rm -f $@; echo "$(SYNTH_DIR)/synth.log: a constraint did not run"; exit 1; fi
 	cat $(SYNTH_DIR)/synth_report.txt
+	python3 scripts/synth_units $@ > $(SYNTH_DIR)/units.txt || { cat $(SYNTH_DIR)/units.txt; rm -f $@; exit 1; }
+	cat $(SYNTH_DIR)/units.txt
 
 # ============================================================================
 # Floorplan, scan swap and power grid
@@ -319,6 +357,7 @@ $(EQUIV_DIR)/equiv.pass: $(PLACE_DIR)/$(FLOW_DESIGN).def $(EQUIV_DIR)/inputs.sha
 	mkdir -p $(EQUIV_REAL)/in
 	gatesyn ref --top $(FLOW_DESIGN) $(foreach lib,$(FLOW_LIBS) $(FLOW_MACRO_LIBS),--lib $(lib)) \
 	  --remove-port scan_out --findings $(EQUIV_REAL)/in/findings.txt \
+	  $(addprefix -I ,$(FLOW_INC)) $(addprefix -D ,$(FLOW_DEFINES)) \
 	  -o $(EQUIV_REAL)/in/ref.v $(FLOW_RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	python3 tools/remove_ports.py $(PLACE_DIR)/$(FLOW_DESIGN).v $(EQUIV_REAL)/in/net.v scan_out
@@ -350,13 +389,16 @@ $(EQUIV_DIR)/equiv.pass: $(PLACE_DIR)/$(FLOW_DESIGN).def $(EQUIV_DIR)/inputs.sha
 # ============================================================================
 
 check-floorplan: $(PLACE_DIR)/$(FLOW_DESIGN).def
-	openroad -no_init -no_splash -exit -python scripts/check_floorplan \
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan --config $(FLOW_CONFIG) \
 	  $(FLOORPLAN_DIR)/$(FLOW_DESIGN).def $(PLACE_DIR)/$(FLOW_DESIGN).def
 
 # The check must fail, not crash, on a copy of the layout with known faults.
 check-floorplan-bad: $(PLACE_DIR)/$(FLOW_DESIGN).def
 	python3 tests/cases/bad_floorplan.py $< $(PLACE_DIR)/bad.def
-	openroad -no_init -no_splash -exit -python scripts/check_floorplan \
-	  $(FLOORPLAN_DIR)/$(FLOW_DESIGN).def $(PLACE_DIR)/bad.def; \
-	  status=$$?; rm -f $(PLACE_DIR)/bad.def; \
-	  if [ $$status -ne 1 ]; then echo "check_floorplan ended with $$status on a bad layout"; exit 1; fi
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan --config $(FLOW_CONFIG) \
+	  $(FLOORPLAN_DIR)/$(FLOW_DESIGN).def $(PLACE_DIR)/bad.def \
+	  > $(PLACE_DIR)/bad_floorplan.txt; status=$$?; rm -f $(PLACE_DIR)/bad.def; cat $(PLACE_DIR)/bad_floorplan.txt; \
+	  if [ $$status -ne 1 ]; then echo "check_floorplan ended with $$status on a bad layout"; exit 1; fi; \
+	  for item in macros/clock_pins macros/tracks notch/cells scan/links; do \
+	    grep -q "^FAIL  $$item " $(PLACE_DIR)/bad_floorplan.txt || { echo "check_floorplan missed the planted fault in $$item"; exit 1; }; \
+	  done

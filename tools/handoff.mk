@@ -5,11 +5,11 @@
 # The stage folder holds the routed database, such as build/shavano_mir/eco
 # or a copy of it. Its views go to
 # build/handoff/<design folder>/, and HANDOFF_RUN names the run that built it.
-HANDOFF_STAGE   ?= build/shavano_mir/eco
+HANDOFF_STAGE   ?= $(FLOW_BUILD)/eco
 HANDOFF_RUN     ?= r36
 HANDOFF_THREADS ?= 1
 
-HANDOFF_DESIGN    := shavano_mir
+HANDOFF_DESIGN    := $(FLOW_DESIGN)
 HANDOFF_STAGE_DIR := $(patsubst %/,%,$(HANDOFF_STAGE))
 HANDOFF_NAME      ?= $(notdir $(patsubst %/,%,$(dir $(HANDOFF_STAGE_DIR))))
 HANDOFF_DIR       := build/handoff/$(HANDOFF_NAME)
@@ -33,7 +33,7 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/$(HANDOFF_DESIGN).gds \
 HANDOFF_ENV = FLOW_DIR=flow DESIGN_NAME=$(HANDOFF_DESIGN) THREADS=$(HANDOFF_THREADS) \
               HANDOFF_DB=$(HANDOFF_DB) VIEW_DIR=$(HANDOFF_DIR) WORK_DIR=$(HANDOFF_WORK)
 
-HANDOFF_SESSION_TCL = flow/handoff_common.tcl flow/config.mk
+HANDOFF_SESSION_TCL = flow/handoff_common.tcl $(FLOW_SETTINGS)
 
 .PHONY: handoff-views check-views check-views-bad integration-figures
 

@@ -1,10 +1,10 @@
 # ============================================================================
-# synth.tcl : flat synthesis of shavano_mir
+# synth.tcl : flat synthesis of a Shavano-MIR level
 # ============================================================================
 #
-# gatesyn tools/synth.tcl FILE_LIST SDC OUT_DIR THREADS
+# gatesyn tools/synth.tcl TOP FILE_LIST SDC OUT_DIR THREADS
 
-lassign $argv file_list sdc_file out_dir threads
+lassign $argv top file_list sdc_file out_dir threads
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
@@ -40,11 +40,19 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* FAx1*
 # Design
 # ============================================================================
 
+# The list gives include folders (+incdir+) and defines (+define+) of the
+# level's description, then the files.
 set rtl_files {}
+set rtl_options {}
 set list_handle [open $file_list]
 foreach line [split [read $list_handle] \n] {
-  if {[string trim $line] ne ""} {
-    lappend rtl_files [string trim $line]
+  set line [string trim $line]
+  if {[regexp {^\+incdir\+(.+)$} $line -> folder]} {
+    lappend rtl_options -include $folder
+  } elseif {[regexp {^\+define\+(.+)$} $line -> define]} {
+    lappend rtl_options -define $define
+  } elseif {$line ne ""} {
+    lappend rtl_files $line
   }
 }
 close $list_handle
@@ -57,11 +65,11 @@ set_design_rules -same_polarity
 
 set_reset_inputs {core_rst_n ring_rst_n}
 
-read_rtl -top shavano_mir {*}$rtl_files
-link_design shavano_mir
+read_rtl -top $top {*}$rtl_options {*}$rtl_files
+link_design $top
 
-# The constraints take the core period from design.json in the project's
-# root, which gatesyn reads only from a folder named here.
+# The constraints take the core period from the level's design description
+# in the project's root, which gatesyn reads only from a folder named here.
 read_sdc -read_dir /opt/signoff -read_dir [pwd] $sdc_file
 
 # ============================================================================
@@ -70,7 +78,7 @@ read_sdc -read_dir /opt/signoff -read_dir [pwd] $sdc_file
 
 synthesize -stages $out_dir/stages
 
-write_netlist $out_dir/shavano_mir.v
+write_netlist $out_dir/$top.v
 
 # ============================================================================
 # Reports
