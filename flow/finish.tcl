@@ -49,8 +49,9 @@ report_design_area > $report_dir/area.txt
 # The filter's read cycle, from the log banks to the compare registers, keeps
 # 150 ps of setup slack in reserve for a late change.
 set filter_banks [get_cells -quiet -filter "ref_name == fakeram7_256x34" u_filter.*]
-if {[llength $filter_banks] != 4} {
-  error "filter compare report: [llength $filter_banks] log banks found, 4 expected"
+set log_banks [dict get $::env(MACRO_COUNTS) fakeram7_256x34]
+if {[llength $filter_banks] != $log_banks} {
+  error "filter compare report: [llength $filter_banks] log banks found, $log_banks expected"
 }
 report_checks -path_delay max -from $filter_banks -group_path_count 5 -digits 1 > $report_dir/filter_compare.txt
 set compare_slack [get_property [lindex [find_timing_paths -path_delay max -from $filter_banks] 0] slack]

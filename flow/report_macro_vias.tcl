@@ -8,7 +8,7 @@
 
 set stage_dir $::env(STAGE_DIR)
 if {[ord::get_db_block] eq "NULL"} {
-  read_db $stage_dir/shavano_mir.odb
+  read_db $stage_dir/$::env(DESIGN_NAME).odb
 }
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
