@@ -69,7 +69,7 @@ define check_log
 endef
 
 .PHONY: synth floorplan place cts global-route route finish gds eco layout-picture signoff-full \
-        macro-vias clock-tree-report endpoint-report routed-endpoint-report leakage-report sram-hold-report \
+        macro-vias clock-load-report clock-tree-report endpoint-report routed-endpoint-report leakage-report sram-hold-report \
         equiv picture check-floorplan check-floorplan-bad
 
 synth: $(SYNTH_DIR)/$(FLOW_DESIGN).v
@@ -213,6 +213,14 @@ clock-tree-report:
 	$(LAYOUT_ENV) STAGE_DIR=$(CLOCK_REPORT_STAGE) laypnr -exit flow/report_clock_tree.tcl \
 	  > $(CLOCK_REPORT_STAGE)/clock_tree.log 2>&1 || { tail -20 $(CLOCK_REPORT_STAGE)/clock_tree.log; exit 1; }
 	cat $(CLOCK_REPORT_STAGE)/reports/clock_tree.txt
+
+# Clock sinks and the capacitance of the clock nets at placement, by which
+# the decap target of one level scales to another
+clock-load-report: $(PLACE_DIR)/$(FLOW_DESIGN).def
+	$(LAYOUT_ENV) STAGE_DIR=$(PLACE_DIR) laypnr -exit flow/report_clock_load.tcl \
+	  > $(PLACE_DIR)/clock_load.log 2>&1 || { tail -20 $(PLACE_DIR)/clock_load.log; exit 1; }
+	grep -q '^report_clock_load: done' $(PLACE_DIR)/clock_load.log
+	cat $(PLACE_DIR)/reports/clock_load.txt
 
 # Cells by threshold and leakage at SS, TT and FF of a stage (LEAKAGE_STAGE)
 LEAKAGE_STAGE ?= $(GRT_DIR)
