@@ -65,6 +65,14 @@ set_case_analysis 0 [get_ports scan_en]
 # ============================================================================
 
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+
+# The timing-driven pass drops the buffers that it inserts at their loads,
+# some of them on SRAM pins deep inside a pin channel, and legalization then
+# takes each to the nearest free site, which can lie across a bank (a
+# buffer for the north row's address ended at the south edge, 552 ps of wire
+# away). A second pass, which inserts nothing, places those buffers among
+# their nets first.
+global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 repair_design
 
