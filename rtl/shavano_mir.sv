@@ -242,7 +242,9 @@ module `MIR_TOP
     .ev_sync_done     (events[EV_SYNC_DONE])
   );
 
-  mir_receiver u_receiver (
+  mir_receiver #(
+    .CTX_ENTRIES (CTX_ENTRIES)
+  ) u_receiver (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
     .out_enable        (core_out_enable),
@@ -393,7 +395,9 @@ module `MIR_TOP
     .ev_relocation      (events[EV_RELOCATION])
   );
 
-  mir_regs u_regs (
+  mir_regs #(
+    .CTX_ENTRIES (CTX_ENTRIES)
+  ) u_regs (
     .ring_clk         (ring_clk),
     .ring_rst_n       (ring_rst_sync_n),
     .ring_out_enable  (ring_out_enable),
