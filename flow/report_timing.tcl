@@ -1,5 +1,5 @@
 # ============================================================================
-# report_timing.tcl : slack summary and worst paths by unit
+# report_timing.tcl : slack summary and worst paths by unit and class
 # ============================================================================
 
 set report_dir $::env(STAGE_DIR)/reports
@@ -48,5 +48,94 @@ foreach unit [concat $units ports] {
 }
 close $summary
 
+# ============================================================================
+# Slack by class
+# ============================================================================
+
+# Each endpoint's worst setup path at SS falls in one class: a register of a
+# unit, an SRAM input by bank group, a clock-gate enable, an output port, or
+# a crossing or bounded path; paths from an SRAM or an input port count by
+# their start instead. Each class's worst path goes to class_paths.txt.
+proc sram_group {name} {
+  foreach {pattern group} {
+    {^u_mirror\.g_group\[}  context
+    {^u_mirror\.u_(qp|rsv)_} pointer_reservation
+    {^u_sender\.g_replay\[}  replay
+    {^u_filter\.g_way\[}     log
+  } {
+    if {[regexp $pattern $name]} {
+      return $group
+    }
+  }
+  return other
+}
+
+proc endpoint_class {path} {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  set start_clock [get_property $path startpoint_clock]
+  set end_clock [get_property $path endpoint_clock]
+  if {[$path is_path_delay] || $start_clock eq "" || $end_clock eq ""
+      || [get_name $start_clock] ne [get_name $end_clock]} {
+    return crossing
+  }
+  if {[$path is_output_delay]} {
+    return output_port
+  }
+  if {[$start is_top_level_port]} {
+    return input_port
+  }
+  set start_cell [get_cells -of_objects $start]
+  set end_cell [get_cells -of_objects $end]
+  if {[string match fakeram* [get_property $start_cell ref_name]]} {
+    return sram_read
+  }
+  set end_name [get_full_name $end_cell]
+  if {[string match fakeram* [get_property $end_cell ref_name]]} {
+    return sram_write_[sram_group $end_name]
+  }
+  if {[string match ICG* [get_property $end_cell ref_name]]} {
+    return clock_gate
+  }
+  set unit [lindex [split $end_name .] 0]
+  return register_[expr {[string match u_* $unit] ? $unit : "top"}]
+}
+
+set classes [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+                -unique_paths_to_endpoint] {
+  set class [endpoint_class $path]
+  set slack [get_property $path slack]
+  if {![dict exists $classes $class]} {
+    dict set classes $class [list 0 0.0 $slack $path]
+  }
+  lassign [dict get $classes $class] count total worst worst_path
+  incr count
+  if {$slack < 0} {
+    set total [expr {$total + $slack}]
+  }
+  if {$slack < $worst} {
+    set worst $slack
+    set worst_path $path
+  }
+  dict set classes $class [list $count $total $worst $worst_path]
+}
+
+set class_report [open $report_dir/slack_by_class.txt w]
+puts $class_report [format "%-32s %8s %10s %10s  %s" class endpoints wns_ps tns_ps worst_endpoint]
+file delete $report_dir/class_paths.txt
+foreach class [lsort [dict keys $classes]] {
+  lassign [dict get $classes $class] count total worst worst_path
+  set end [get_full_name [get_property $worst_path endpoint]]
+  puts $class_report [format "%-32s %8d %10.1f %10.1f  %s" $class $count $worst $total $end]
+  set handle [open $report_dir/class_paths.txt a]
+  puts $handle "Class $class"
+  close $handle
+  report_checks -path_delay max -from [get_property $worst_path startpoint] -to [get_property $worst_path endpoint] \
+    -fields {fanout cap slew} -digits 1 >> $report_dir/class_paths.txt
+}
+close $class_report
+
 puts [exec cat $report_dir/wns.txt]
 puts [exec cat $report_dir/slack_by_unit.txt]
+puts [exec cat $report_dir/slack_by_class.txt]
