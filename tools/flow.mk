@@ -91,11 +91,12 @@ picture: $(PLACE_DIR)/$(FLOW_DESIGN).png
 # ============================================================================
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one
-# of them changes, because a fresh checkout gives every file a new date.
+# of them changes, because a fresh checkout gives every file a new date. The
+# new copy takes the shell's process number, so that two make calls on one
+# level do not write the same file.
 define stamp_inputs
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 # The constraints read the core period from the design description, whose
@@ -107,14 +108,14 @@ SDC_INPUTS  := $(SDC_FILE) constraints/core_period.tcl $(FLOW_CLOCKS)
 
 $(FLOW_CLOCKS): $(FLOW_DESIGN_FILE) FORCE
 	@mkdir -p $(@D)
-	@python3 -c "import json;print(json.dumps(json.load(open('$(FLOW_DESIGN_FILE)'))['clocks'], indent=1))" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@python3 -c "import json;print(json.dumps(json.load(open('$(FLOW_DESIGN_FILE)'))['clocks'], indent=1))" > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(FLOW_SOURCE): $(FLOW_DESIGN_FILE) FORCE
 	@mkdir -p $(@D)
 	@python3 -c "import json; d = json.load(open('$(FLOW_DESIGN_FILE)')); \
-	  print(json.dumps({key: d.get(key) for key in ('top', 'files', 'inc', 'defines')}, indent=1))" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	  print(json.dumps({key: d.get(key) for key in ('top', 'files', 'inc', 'defines')}, indent=1))" > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # The stamp holds the RTL files and headers themselves.
 $(SYNTH_DIR)/inputs.sha: $(FLOW_RTL) $(FLOW_HEADERS) $(FLOW_SOURCE) $(SDC_INPUTS) tools/synth.tcl FORCE
@@ -193,7 +194,7 @@ $(PLACE_DIR)/$(FLOW_DESIGN).def: $(FLOORPLAN_DIR)/$(FLOW_DESIGN).def $(PLACE_DIR
 	  laypnr -exit flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
 	  || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
 	$(call check_log,$(PLACE_DIR)/place.log)
-	cat $(PLACE_DIR)/reports/wns.txt $(PLACE_DIR)/reports/slack_by_unit.txt
+	cat $(PLACE_DIR)/reports/wns.txt $(PLACE_DIR)/reports/slack_by_unit.txt $(PLACE_DIR)/reports/slack_by_class.txt
 
 # ============================================================================
 # Clock tree
