@@ -39,6 +39,17 @@ step scan       make scan-sim
 step xcheck     make xcheck
 step decap      make decap-cells
 
+# The 1,024-context derivative to placement, with its own checks
+derivative=LEVEL=shavano_mir_1k
+step synthesis_1k   make synth $derivative
+step placement_1k   make place $derivative
+step equivalence_1k make equiv $derivative
+step early_1k       make early $derivative
+step floorplan_1k   make check-floorplan $derivative
+step vias_1k        make macro-vias $derivative
+step scan_1k        make scan-sim $derivative
+step xcheck_1k      make xcheck $derivative
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
