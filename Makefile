@@ -5,6 +5,10 @@
 DESIGN   := shavano_mir
 BUILD    := build
 CONFIG   := signoff/$(DESIGN)_1100.toml
+
+# The configuration reads release 2.0's tree in the build folder; these
+# make it judge the 768-context block of this checkout instead.
+CHECKOUT := -D release=. -D src=.
 THREADS  ?= 8
 RTL      := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -237,15 +241,15 @@ drc-windows-bad:
 # ----------------------------------------------------------------------------
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(CONFIG) $(CHECKOUT) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # From RTL freeze on, CI also holds the benches to their coverage bars.
 bench-ci:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
+	signoff run $(CONFIG) $(CHECKOUT) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
 # Another level is judged by its own configuration, into a folder of its
 # own (early1k for shavano_mir_1k).
-EARLY_CONFIG = $(if $(filter $(DESIGN),$(LEVEL)),$(CONFIG),signoff/$(LEVEL).toml)
+EARLY_CONFIG = $(if $(filter $(DESIGN),$(LEVEL)),$(CONFIG) $(CHECKOUT),signoff/$(LEVEL).toml)
 EARLY_DIR    = $(BUILD)/signoff/early$(patsubst $(DESIGN)_%,%,$(filter-out $(DESIGN),$(LEVEL)))
 
 early: $(FLOW_BUILD)/place/$(FLOW_DESIGN).def

@@ -10,8 +10,10 @@ export DESIGN_NAME           = shavano_mir_1k
 # Floorplan
 # ============================================================================
 
-# Derived from CORE_UTILIZATION until the RTL is frozen
-export DIE_HEIGHT           ?=
+# Derived from CORE_UTILIZATION until the RTL is frozen. It is set here
+# rather than defaulted, because a make call from the 768 block's flow passes
+# that block's height down in the environment.
+export DIE_HEIGHT            =
 
 export MACRO_PLAN            = shavano_mir_1k
 export MACRO_COUNTS          = fakeram_256x128 18 fakeram7_128x64 1 fakeram7_64x256 1 fakeram7_256x34 8
