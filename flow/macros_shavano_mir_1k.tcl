@@ -66,6 +66,13 @@ foreach found [find_macros fakeram7_128x64 {u_mirror\.u_qp_bank}] {
 # Completion log
 # ============================================================================
 
+# A turned upper bank has its rd_out[0] pin 0.048 um under its top edge.
+# The notch obstruction counts as wide metal on M4, which needs 0.072 um to
+# that pin, so the bank stands at least that far below the notch edge.
+# Flush at the edge, the pin was 0.06 um away and left four spacing
+# violations that the router cannot move.
+set notch_spacing 0.072
+
 # The lower bank of a way holds slots 0 to 255 and keeps the way's own
 # name. Both banks are turned, so that the lower clock pin faces the rows
 # under the stack and the upper one sits mid-stack rather than against the
@@ -75,7 +82,7 @@ foreach found [find_macros fakeram7_256x34 {u_filter\.g_way\[(\d+)\](?:\.g_half\
   lassign [pair_slot $way $log_pair $log_width $channel] x orient
   set orient [turned $orient]
   set x [expr {$filter_start + $x + ($way / 2) * $::env(FILTER_PAIR_GAP)}]
-  set upper_y [on_m4_track $inst [expr {$notch_y - $log_height}] 0 $orient]
+  set upper_y [on_m4_track $inst [expr {$notch_y - $log_height - $notch_spacing}] 0 $orient]
   if {$half eq "" || $half == 0} {
     plan_macro $inst $x [on_m4_track $inst [expr {$upper_y - $log_height - 0.1}] 0 $orient] $orient 0
   } else {
