@@ -12,7 +12,7 @@ CHECKOUT := -D release=. -D src=.
 THREADS  ?= 8
 RTL      := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all lint bench bench-ci early ci signoff clean filter-rate release-1.0 release-1.1 release-1.2 release-2.0 decap-cells decap-cells-bad \
+.PHONY: all lint bench bench-ci early ci signoff clean filter-rate power-sources release-1.0 release-1.1 release-1.2 release-2.0 decap-cells decap-cells-bad \
         drc-seeds drc-windows drc-windows-bad timing-excerpt timing-excerpt-bad picture-units picture-clock-tree handoff \
         picture-metal-eco metal-records metal-drc-seeds metal-drc-windows
 
@@ -57,6 +57,17 @@ filter-rate:
 # grade's manifest names its run, GRADE_RUN of scripts/grade_record.mk.
 handoff: eco
 	$(MAKE) --no-print-directory -j3 handoff-views HANDOFF_STAGE=$(ECO_DIR) HANDOFF_RUN=$(GRADE_RUN)
+
+# ----------------------------------------------------------------------------
+# Supply bumps of a level for its sign-off configuration
+# ----------------------------------------------------------------------------
+
+POWER_SOURCES := signoff/$(FLOW_DESIGN)_power.toml
+
+power-sources: $(FINAL_DIR)/$(FLOW_DESIGN).def
+	python3 scripts/power_sources $(FINAL_DIR)/reports/power_sources.toml $(FLOW_DESIGN) \
+	  "make power-sources LEVEL=$(LEVEL)" > $(BUILD)/power_sources.toml
+	mv $(BUILD)/power_sources.toml $(POWER_SOURCES)
 
 # ----------------------------------------------------------------------------
 # Decap cells: capacitance and leakage from the kit's netlists

@@ -1,4 +1,4 @@
-include = ["signoff/shavano_mir_1k.limits.toml", "signoff/shavano_mir_common.toml"]
+include = ["signoff/shavano_mir_1k.limits.toml", "signoff/shavano_mir_common.toml", "signoff/shavano_mir_1k_power.toml"]
 name    = "shavano_mir_1k"
 
 # The derivative with 1,024 mirrored contexts, built by the flow of this
