@@ -13,7 +13,7 @@ THREADS  ?= 8
 RTL      := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: all lint bench bench-ci early ci signoff clean filter-rate power-sources release-1.0 release-1.1 release-1.2 release-2.0 decap-cells decap-cells-bad \
-        drc-seeds drc-windows drc-windows-bad timing-excerpt timing-excerpt-bad picture-units picture-clock-tree handoff \
+        drc-seeds drc-windows drc-windows-bad timing-excerpt timing-excerpt-bad sram-clock-slew picture-units picture-clock-tree handoff \
         picture-metal-eco metal-records metal-drc-seeds metal-drc-windows
 
 all: lint sim
@@ -182,6 +182,18 @@ TIMING_BAD_DIR := $(BUILD)/checks/timing_excerpt_bad
 
 timing-excerpt:
 	scripts/timing_excerpt $(TIMING_SIGNOFF) runs/$(TIMING_RUN)_timing.rst $(TIMING_FLAGS)
+
+# Slew and arrival at every SRAM clock pin of a sign-off run, at TT and SS
+SRAM_SLEW_DIR := $(FLOW_CHECKS)/sram_clock_slew
+
+sram-clock-slew:
+	mkdir -p $(SRAM_SLEW_DIR)
+	for corner in TT SS; do \
+	  RUN=$(TIMING_SIGNOFF) CORNER=$$corner OUT=$(SRAM_SLEW_DIR)/$$corner.tsv \
+	    openroad -no_init -no_splash -exit scripts/sram_clock_slew.tcl > $(SRAM_SLEW_DIR)/$$corner.log 2>&1 \
+	    || { tail -5 $(SRAM_SLEW_DIR)/$$corner.log; exit 1; }; \
+	  cat $(SRAM_SLEW_DIR)/$$corner.tsv; \
+	done
 
 # The excerpt must fail on a copy of the run without its FF hold rows.
 timing-excerpt-bad:
