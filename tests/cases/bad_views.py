@@ -3,7 +3,7 @@
 # bad_views.py : hand-off views with five known faults
 # ============================================================================
 #
-# bad_views.py HANDOFF_DIR BAD_DIR
+# bad_views.py HANDOFF_DIR BAD_DIR [DESIGN]
 #
 # The copy puts an M3 obstruction into the notch, drops the largest M6
 # obstruction, removes the LEF pin of peer_fail, makes the FF model a copy
@@ -78,7 +78,10 @@ def strip_arcs(text, pin):
 
 
 def main():
-    source, target = sys.argv[1:]
+    global DESIGN
+    source, target = sys.argv[1:3]
+    if len(sys.argv) > 3:
+        DESIGN = sys.argv[3]
     if os.path.isdir(target):
         shutil.rmtree(target)
     os.makedirs(os.path.join(target, "work"))
