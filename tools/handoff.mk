@@ -35,11 +35,15 @@ HANDOFF_ENV = FLOW_DIR=flow DESIGN_NAME=$(HANDOFF_DESIGN) THREADS=$(HANDOFF_THRE
 
 HANDOFF_SESSION_TCL = flow/handoff_common.tcl $(FLOW_SETTINGS)
 
+# Every level takes its mode constraints from the stem of its SDC_FILE, such
+# as constraints/shavano_mir_func.sdc and _shift.sdc for the 1k too.
+HANDOFF_SDC_STEM := $(patsubst %_func.sdc,%,$(SDC_FILE))
+
 .PHONY: handoff-views check-views check-views-bad integration-figures
 
 # The three corner sessions may run side by side: make -j3 handoff-views.
 handoff-views: $(HANDOFF_VIEWS)
-	python3 scripts/check_views $(HANDOFF_DIR)
+	python3 scripts/check_views $(HANDOFF_DIR) $(HANDOFF_DESIGN)
 
 # ============================================================================
 # Database, GDS and netlists
@@ -76,7 +80,7 @@ $(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_pins.csv &
 
 # The model's constraints lack the driving cells, which the model would
 # otherwise count into every arc.
-$(HANDOFF_WORK)/func_model.sdc: constraints/$(HANDOFF_DESIGN)_func.sdc
+$(HANDOFF_WORK)/func_model.sdc: $(HANDOFF_SDC_STEM)_func.sdc
 	mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 	! grep -q 'set_driving_cell' $@
@@ -98,10 +102,10 @@ $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.lib $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.spef: 
 # ============================================================================
 
 $(HANDOFF_WORK)/%_written.sdc $(HANDOFF_WORK)/%_mean_arrival.tsv $(HANDOFF_WORK)/%_flops.tsv: \
-    $(HANDOFF_DB) $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_SS.spef constraints/$(HANDOFF_DESIGN)_%.sdc \
+    $(HANDOFF_DB) $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_SS.spef $(HANDOFF_SDC_STEM)_%.sdc \
     flow/handoff_sdc.tcl $(HANDOFF_SESSION_TCL)
 	$(HANDOFF_ENV) PLATFORM_DIR=$(PLATFORM_DIR) MODE=$* SPEF=$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_SS.spef \
-	  MODE_SDC=constraints/$(HANDOFF_DESIGN)_$*.sdc \
+	  MODE_SDC=$(HANDOFF_SDC_STEM)_$*.sdc \
 	  laypnr -exit flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
 	$(call check_log,$(HANDOFF_WORK)/sdc_$*.log)
@@ -129,12 +133,12 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_DB)
 # ============================================================================
 
 check-views:
-	python3 scripts/check_views $(HANDOFF_DIR)
+	python3 scripts/check_views $(HANDOFF_DIR) $(HANDOFF_DESIGN)
 
 # The check must fail on a copy of the views with known faults.
 check-views-bad:
-	python3 tests/cases/bad_views.py $(HANDOFF_DIR) $(HANDOFF_BAD_DIR)
-	python3 scripts/check_views $(HANDOFF_BAD_DIR) > $(HANDOFF_BAD_DIR)/result.txt; \
+	python3 tests/cases/bad_views.py $(HANDOFF_DIR) $(HANDOFF_BAD_DIR) $(HANDOFF_DESIGN)
+	python3 scripts/check_views $(HANDOFF_BAD_DIR) $(HANDOFF_DESIGN) > $(HANDOFF_BAD_DIR)/result.txt; \
 	  status=$$?; cat $(HANDOFF_BAD_DIR)/result.txt; \
 	  if [ $$status -ne 1 ]; then echo "check_views ended with $$status on bad views"; exit 1; fi; \
 	  for fault in 'M3 covers the notch' 'M6 leaves' 'no LEF pin: peer_fail' \
