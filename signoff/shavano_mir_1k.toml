@@ -13,3 +13,17 @@ src = "."
 synth = "build/shavano_mir_1k/synth/shavano_mir_1k.v"
 def   = "build/shavano_mir_1k/eco/shavano_mir_1k.def"
 gds   = "build/shavano_mir_1k/eco/shavano_mir_1k.gds"
+
+# Committed hand-off views of this database (run r57), written by
+# make handoff LEVEL=shavano_mir_1k
+[[rebuilt]]
+committed = "views/shavano_mir_1k/*.lef"
+built     = "build/handoff/shavano_mir_1k/*.lef"
+
+[[rebuilt]]
+committed = "views/shavano_mir_1k/*.csv"
+built     = "build/handoff/shavano_mir_1k/*.csv"
+
+[[rebuilt]]
+committed = "views/shavano_mir_1k/*.lib"
+built     = "build/handoff/shavano_mir_1k/*.lib"
