@@ -53,3 +53,5 @@ r51,release 2.0 fixes at their causes: clock trunks behind the gates; threshold 
 r52,full sign-off of the r51 database at 909 ps with --record,sign-off,68.8,0.0,4.7,0,0,,SIGNOFF PASS: 30 passed; frozen 4/4 against release 1.0's frame; rebuilt 5/5; mutants 29/30 and 20/20; coverage 99.30% and 98.64%; drop 1.57% at 126.2 mW; flow vs sign-off by class in runs/r52_correlation.rst
 r53,make signoff from a clean clone: releases 1.1 and 1.2 rebuilt from their commits and release 2.0 at 86fcf42; and signoff run --release of release 2.0,sign-off,68.8,0.0,4.7,0,0,51.85,SIGNOFF PASS for shavano_mir (31) shavano_mir_metal_eco (31) and shavano_mir_1100 (31) with lock record frozen and rebuilt compared; DEFs equal to r36 r43 and r51; each release's own checks pass; --release: SIGNOFF PASS 31 passed; CI 10/10 in 596 s
 r54,port budgets read once each stage after the tree has its parasitics (read_port_budgets) with a check of the reference (check_port_reference); release 2.0 re-timed and rebuilt from its netlist,eco,49.3,0.0,14.8,0,0,51.85,release 2.0 port hold at FF by make port-hold-report: link inputs 3.5 ps (old 21.3; sign-off 4.7) and link outputs 41.2 ps (old 23.4; sign-off 55.3); rebuilt database at sign-off timing only: setup +63.5 ps; hold +14.0 ps; worst port hold +17.8 ps; 4536 hold buffers (release 2.0 4028); its DEF fails the grade checksum
+r56,first placement of shavano_mir_1k by the flow by level (called k1 before); picture runs/r56_placement_1k.png (renamed from runs/k1_placement.png),place,26.1,0.0,-6.5,,,51.80,59609 synthesized cells; outline 455.76 x 227.88 um; every class met at SS with ideal clocks (worst register_u_filter +26.1 ps)
+r57,routed pass of shavano_mir_1k: port reference limit 2 ps for the 1k (ring_clk tree in two groups); upper log banks 0.072 um under the notch edge; picture runs/r57_layout_1k.png,eco,66.7,0.0,15.1,0,0,54.90,sign-off --only: setup +85.3 ps at SS and hold +12.1 ps at FF; timing clocks electrical routing lvs and rebuilt pass; drc passes on 212 of 1058 windows; power and ir not run (bench does not build on shavano_mir_1k); first run left 4 router violations at the notch edge
