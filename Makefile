@@ -53,8 +53,8 @@ filter-rate:
 # Hand-off views of this checkout's database
 # ----------------------------------------------------------------------------
 
-# The views of releases 1.1 and 1.2 are built in their own trees. The
-# grade's manifest names its run, GRADE_RUN of scripts/grade_record.mk.
+# The views of releases 1.1 to 2.0 are built in their own trees. The
+# manifest names its run, GRADE_RUN of scripts/grade_record.mk.
 handoff: eco
 	$(MAKE) --no-print-directory -j3 handoff-views HANDOFF_STAGE=$(ECO_DIR) HANDOFF_RUN=$(GRADE_RUN)
 
@@ -255,34 +255,31 @@ EARLY_DIR    = $(BUILD)/signoff/early$(patsubst $(DESIGN)_%,%,$(filter-out $(DES
 early: $(FLOW_BUILD)/place/$(FLOW_DESIGN).def
 	signoff run $(EARLY_CONFIG) --early $< --out $(EARLY_DIR)
 
-# Releases 1.1 and 1.2 are rebuilt with their views, one after the other,
-# and so is release 2.0, the grade, in this checkout. Each is signed off in
-# full, and each release's own checks then run in its tree even when a
-# sign-off fails. Any failure fails the target.
-GRADE_CONFIG := signoff/$(DESIGN)_1100.toml
-GRADE_MAKE    = $(MAKE) --no-print-directory
+# Releases 1.1, 1.2 and 2.0 are rebuilt with their views from their commits,
+# one after the other, and the derivative with 1,024 contexts is built in
+# this checkout. Each is signed off in full, and each one's own checks then
+# run in its tree even when a sign-off fails. Any failure fails the target.
+DERIVATIVE        := $(DESIGN)_1k
+DERIVATIVE_CONFIG := signoff/$(DERIVATIVE).toml
+DERIVATIVE_MAKE    = $(MAKE) --no-print-directory LEVEL=$(DERIVATIVE)
 
-# The grade keeps release 1.1's pins, so its pin list and the pin part of
-# its abstract must equal release 1.1's.
-grade: handoff
-	cd $(BUILD) && sha256sum -c $(CURDIR)/views/$(DESIGN)_1100/def.sha256
-	cmp views/$(DESIGN)_1100/$(DESIGN)_pins.csv views/$(DESIGN)/$(DESIGN)_pins.csv
-	mkdir -p $(BUILD)/checks/grade_pins
-	sed -n '/^MACRO/,/^ *OBS/p' views/$(DESIGN)_1100/$(DESIGN).lef > $(BUILD)/checks/grade_pins/grade.lef
-	sed -n '/^MACRO/,/^ *OBS/p' views/$(DESIGN)/$(DESIGN).lef > $(BUILD)/checks/grade_pins/release_1.1.lef
-	cmp $(BUILD)/checks/grade_pins/grade.lef $(BUILD)/checks/grade_pins/release_1.1.lef
-	@echo "grade: the routed DEF matches release 2.0, and its pins are release 1.1's"
+.PHONY: derivative
+
+derivative:
+	$(DERIVATIVE_MAKE) eco
 
 .NOTPARALLEL: signoff
 
-signoff: release-1.1 release-1.2 grade
+signoff: release-1.1 release-1.2 release-2.0 derivative
 	status=0; \
 	signoff run $(RELEASE_1_1_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	signoff run $(METAL_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)_metal_eco || status=1; \
-	signoff run $(GRADE_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)_1100 || status=1; \
+	signoff run $(RELEASE_2_0_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)_1100 || status=1; \
+	signoff run $(DERIVATIVE_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DERIVATIVE) || status=1; \
 	$(RELEASE_1_1_MAKE) -k check-floorplan macro-vias measure-targets scan-sim xcheck || status=1; \
 	$(RELEASE_1_2_MAKE) -k metal-checks release-1.1-check || status=1; \
-	$(GRADE_MAKE) -k check-floorplan macro-vias measure-targets scan-sim xcheck || status=1; \
+	$(RELEASE_2_0_MAKE) -k check-floorplan macro-vias measure-targets scan-sim xcheck || status=1; \
+	$(DERIVATIVE_MAKE) -k check-floorplan macro-vias measure-targets scan-sim xcheck || status=1; \
 	exit $$status
 
 ci:
