@@ -72,7 +72,7 @@
   // answers duplicate. Release 1.1 applies the ones taken from edge n on.
   task automatic edge_own();
     update_t retires [$];
-    int      indexes [4] = '{300, 40, 555, 767};
+    int      indexes [4] = '{300, 40, 555, LAST_CONTEXT};
     int      offsets [$];
     int      first_beat;
     longint  start;
@@ -127,7 +127,7 @@
   // not duplicate. None reaches the peer.
   task automatic edge_taken();
     update_t retires [$];
-    int      indexes [3] = '{300, 555, 767};
+    int      indexes [3] = '{300, 555, LAST_CONTEXT};
     int      offsets [$];
     int      first_beat, early, late;
     longint  start;
@@ -232,9 +232,9 @@
   // ---------------------------------------------------------------- failover
   // In the drain the queue manager presents an own retire and an own
   // CPL_CONFIRM of valid peer context indexes, CPL_POSTED beats of the
-  // unposted contexts 700 (own) and 0 (owner 2), a CPL_CONFIRM of context
-  // 767 with owner 3, and taken-over retires of contexts 555 (owner 3) and
-  // 300 (owner 2). Only the two taken-over retires are applied, once the
+  // unposted contexts 700 (own) and 0 (owner 2), a CPL_CONFIRM of the last
+  // context with owner 3, and taken-over retires of contexts 555 (owner 3)
+  // and 300 (owner 2). Only the two taken-over retires are applied, once the
   // walk starts.
   task automatic owner_failover();
     update_t     beats [$];
@@ -253,7 +253,7 @@
     beats.push_back(owned_update(KIND_CPL_CONFIRM, window_key[40], 40, OWNER_OWN));
     beats.push_back(owned_update(KIND_CPL_POSTED, fresh[0], 700, OWNER_OWN));
     beats.push_back(owned_update(KIND_CPL_POSTED, fresh[1], 0, OWNER_TAKEN));
-    beats.push_back(owned_update(KIND_CPL_CONFIRM, window_key[767], 767, 2'd3));
+    beats.push_back(owned_update(KIND_CPL_CONFIRM, window_key[LAST_CONTEXT], LAST_CONTEXT, 2'd3));
     beats.push_back(owned_update(KIND_CTX_RETIRE, window_key[555], 555, 2'd3));
     beats.push_back(owned_update(KIND_CTX_RETIRE, window_key[300], 300, OWNER_TAKEN));
 

@@ -85,7 +85,7 @@
     else window_rsv[index] = update.data[255:0];
   endtask
 
-  int window_set [$]   = '{40, 41, 300, 301, 555, 700, 767};
+  int window_set [$]   = '{40, 41, 300, 301, 555, 700, LAST_CONTEXT};
   int window_local [$] = '{40, 300, 700};
 
   // Ten pending contexts of group 0 hold the search while rpl_ready is low,

@@ -4,6 +4,10 @@
 
 `timescale 1ns/1ps
 
+`ifndef MIR_TOP
+`define MIR_TOP shavano_mir
+`endif
+
 module tb_shavano_mir;
   import mir_ref_pkg::*;
   import tb_pkg::*;
@@ -73,7 +77,7 @@ module tb_shavano_mir;
   logic [16:0]  scan_in = '0;
   logic [16:0]  scan_out;
 
-  shavano_mir dut (
+  `MIR_TOP dut (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .ring_clk       (ring_clk),
@@ -369,6 +373,8 @@ module tb_shavano_mir;
   endtask
 
   // ---------------------------------------------------------------- random updates
+  localparam int LAST_CONTEXT = CTX_ENTRIES - 1;
+
   int          next_cid = 1;
   int          peer_stage [CTX_ENTRIES];
   logic [22:0] peer_key [CTX_ENTRIES];
@@ -750,6 +756,7 @@ module tb_shavano_mir;
 
   initial begin
     #1;
+    $display("bench: %0d contexts, %0d log ways of %0d slots", CTX_ENTRIES, LOG_WAYS, LOG_SETS);
     foreach (tests[i]) run_test(tests[i]);
     cycles(20);
     $display("run %s: %0d cycles, %0d local updates, %0d peer flits, %0d acknowledgements, %0d SYNC_ACKs",

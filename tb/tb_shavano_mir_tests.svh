@@ -568,7 +568,7 @@
   endtask
 
   // ==========================================================================
-  // Completion log filled to 768 live entries
+  // Completion log filled to one live entry per context
   // ==========================================================================
 
   task automatic run_fill();
@@ -594,7 +594,7 @@
     ring_read(8'h1C, value);
     ring_read(8'h1E, value);
 
-    // paced retire and posted flits keep the log at 767 to 768 entries
+    // paced retire and posted flits keep the log full or one entry short
     for (int k = 0; k < 60; k++) begin
       index = $urandom_range(CTX_ENTRIES - 1);
       update = make_update(KIND_CTX_RETIRE, index);

@@ -2,13 +2,29 @@
 // mir_ref_pkg.sv : update, flit and record formats for the model
 // ============================================================================
 
+// Block size and log geometry from the build's defines. The 768 block's
+// description has none, so the defaults are its own.
+`ifndef MIR_CTX_ENTRIES
+`define MIR_CTX_ENTRIES 768
+`endif
+`ifndef MIR_LOG_SETS
+`define MIR_LOG_SETS 256
+`endif
+
 package mir_ref_pkg;
+
+  // ==========================================================================
+  // Size
+  // ==========================================================================
+
+  localparam int CTX_ENTRIES  = `MIR_CTX_ENTRIES;
+  localparam int LOG_WAYS     = 4;
+  localparam int LOG_SETS     = `MIR_LOG_SETS;
+  localparam int LOG_SET_BITS = $clog2(LOG_SETS);
 
   // ==========================================================================
   // Updates
   // ==========================================================================
-
-  localparam int CTX_ENTRIES = 768;
 
   localparam logic [3:0] KIND_CTX_WRITE   = 4'd1;
   localparam logic [3:0] KIND_RSV_WRITE   = 4'd2;
