@@ -262,12 +262,7 @@
     make_keys(new_side, 7'd113, 16'h4100, 4);
 
     // table full, then four keys that find no slot
-    for (int group = 0; group < 4; group++) begin
-      for (int low = 0; low < 256; low++) begin
-        table_keys.push_back(slot_key(group, low));
-        send_completion(KIND_CPL_POSTED, slot_key(group, low), (256 * group + low) % CTX_ENTRIES);
-      end
-    end
+    post_slot_keys(table_keys);
     wait_sent(40000);
     wait_quiet();
     post_keys(old_side, 700);

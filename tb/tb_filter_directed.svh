@@ -117,15 +117,16 @@
   // Relocation move into way 1
   // ==========================================================================
 
-  // hash masks, bit 0 first
-  logic [22:0] hash_masks [4][8] = '{
-    '{23'h681028, 23'h11A422, 23'h0950B0, 23'h006A58, 23'h07C082, 23'h068B01, 23'h340C03, 23'h0214C5},
-    '{23'h002D19, 23'h0AE110, 23'h0C1204, 23'h106846, 23'h61C003, 23'h4E0501, 23'h368880, 23'h40062E},
-    '{23'h1082B2, 23'h096044, 23'h484040, 23'h232520, 23'h540242, 23'h007AA0, 23'h07048A, 23'h2C0C09},
-    '{23'h19C005, 23'h301216, 23'h5C0841, 23'h02A88A, 23'h002B91, 23'h611048, 23'h222650, 23'h0A50A8}};
+  // hash masks, bit 0 first; bit 8 only addresses ways of 512 slots
+  logic [22:0] hash_masks [4][9] = '{
+    '{23'h681028, 23'h11A422, 23'h0950B0, 23'h006A58, 23'h07C082, 23'h068B01, 23'h340C03, 23'h0214C5, 23'h084931},
+    '{23'h002D19, 23'h0AE110, 23'h0C1204, 23'h106846, 23'h61C003, 23'h4E0501, 23'h368880, 23'h40062E, 23'h0023CC},
+    '{23'h1082B2, 23'h096044, 23'h484040, 23'h232520, 23'h540242, 23'h007AA0, 23'h07048A, 23'h2C0C09, 23'h6A0112},
+    '{23'h19C005, 23'h301216, 23'h5C0841, 23'h02A88A, 23'h002B91, 23'h611048, 23'h222650, 23'h0A50A8, 23'h0045CC}};
 
-  function automatic logic [7:0] slot_of(int way, logic [22:0] key);
-    for (int b = 0; b < 8; b++) slot_of[b] = ^(key & hash_masks[way][b]);
+  function automatic int slot_of(int way, logic [22:0] key);
+    slot_of = 0;
+    for (int b = 0; b < LOG_SET_BITS; b++) slot_of |= int'(^(key & hash_masks[way][b])) << b;
   endfunction
 
   // With every slot taken, one way 1 key is retired and a key whose four
@@ -134,25 +135,19 @@
   // at an address with bit 1 set. That occupant moves there in one move and
   // the insert takes its way 2 slot.
   task automatic run_relocation_move();
-    logic [22:0] owner [4][256];
+    logic [22:0] owner [LOG_WAYS][LOG_SETS];
     logic [22:0] table_keys [$];
     logic [22:0] nearby [$];
     logic [22:0] key, way0_key, mover;
-    logic [7:0]  target;
     logic [31:0] moves_before, moves_after;
     logic [1:0]  status;
-    int          candidate;
+    int          candidate, target;
     start_run();
     u_qm.query_permille = 1000;
 
     // group g fills way g
-    for (int group = 0; group < 4; group++) begin
-      for (int low = 0; low < 256; low++) begin
-        key = slot_key(group, low);
-        owner[group][slot_of(group, key)] = key;
-        send_completion(KIND_CPL_POSTED, key, (256 * group + low) % CTX_ENTRIES);
-      end
-    end
+    post_slot_keys(table_keys);
+    foreach (table_keys[i]) owner[i / LOG_SETS][slot_of(i / LOG_SETS, table_keys[i])] = table_keys[i];
     wait_sent(40000);
     wait_quiet();
 
@@ -190,7 +185,7 @@
       nearby.delete();
       nearby.push_back(key);
       nearby.push_back(mover);
-      nearby.push_back(owner[1][target ^ 8'h02]);
+      nearby.push_back(owner[1][target ^ 2]);
       nearby.push_back(way0_key);
       expect_answers(nearby, 1, "relocation into way 1");
       expect_answers('{owner[1][target]}, 0, "retired to free the way 1 slot");
@@ -199,7 +194,8 @@
     end
 
     // every key still in its slot
-    for (int way = 0; way < 4; way++) foreach (owner[way][i]) table_keys.push_back(owner[way][i]);
+    table_keys.delete();
+    for (int way = 0; way < LOG_WAYS; way++) foreach (owner[way][i]) table_keys.push_back(owner[way][i]);
     expect_answers(table_keys, 1, "full log after the relocation moves");
     read_counters();
   endtask

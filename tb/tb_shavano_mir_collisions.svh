@@ -703,12 +703,7 @@
     logic [31:0] overflows, value;
     logic [1:0]  status;
     int          cancels;
-    for (int group = 0; group < 4; group++) begin
-      for (int low = 0; low < 256; low++) begin
-        table_keys.push_back(slot_key(group, low));
-        send_completion(KIND_CPL_POSTED, slot_key(group, low), (256 * group + low) % CTX_ENTRIES);
-      end
-    end
+    post_slot_keys(table_keys);
     for (int i = 0; i < 8; i++) begin
       extra_keys.push_back({7'd100, 16'(16'h9000 + i)});
       send_completion(KIND_CPL_POSTED, extra_keys[i], 700 + i);
@@ -778,7 +773,7 @@
   // F9: queries on every cycle while FAILOVER_END empties the full log
   task automatic filter_clear_end();
     logic [22:0] keys [$];
-    for (int group = 0; group < 4; group++) keys.push_back(slot_key(group, 17));
+    for (int group = 0; group < LOG_WAYS; group++) keys.push_back(slot_key(group, 17));
     failover_walk();
     for (int i = 0; i < 600; i++) u_qm.query_queue.push_back(keys[i % 4]);
     cycles(20);
@@ -1366,12 +1361,7 @@
     logic [31:0] dropped_before, dropped_after;
     logic [1:0]  status;
     int          after_last;
-    for (int group = 0; group < 4; group++) begin
-      for (int low = 0; low < 256; low++) begin
-        table_keys.push_back(slot_key(group, low));
-        send_completion(KIND_CPL_POSTED, slot_key(group, low), (256 * group + low) % CTX_ENTRIES);
-      end
-    end
+    post_slot_keys(table_keys);
     for (int i = 0; i < 8; i++) begin
       extra_keys.push_back({7'd100, 16'(16'h9000 + i)});
       send_completion(KIND_CPL_POSTED, extra_keys[i], 700 + i);

@@ -770,12 +770,23 @@
   endtask
 
   // ---------------------------------------------------------------- log filled to every slot
-  // Keys with one qid and one cid[15:8] take 256 distinct slots in every way,
-  // so the k-th such group of 256 fills way k when inserted in turn. Eight
-  // more keys then fill the stash, and relocation keeps displacing them.
+  // With n address bits a way, keys with one qid and one cid[15:n] take every
+  // slot of every way, so group g of them fills way g when inserted in turn.
+  // Eight more keys then fill the stash, and relocation keeps displacing
+  // them.
   function automatic logic [22:0] slot_key(int group, int low);
-    return {7'(group + 1), 8'(8'h40 + group), 8'(low)};
+    return {7'(group + 1), 16'(((8'h40 + group) << LOG_SET_BITS) | low)};
   endfunction
+
+  task automatic post_slot_keys(output logic [22:0] table_keys [$]);
+    table_keys.delete();
+    for (int group = 0; group < LOG_WAYS; group++) begin
+      for (int low = 0; low < LOG_SETS; low++) begin
+        table_keys.push_back(slot_key(group, low));
+        send_completion(KIND_CPL_POSTED, slot_key(group, low), (LOG_SETS * group + low) % CTX_ENTRIES);
+      end
+    end
+  endtask
 
   task automatic directed_log_full();
     logic [22:0] table_keys [$];
@@ -786,12 +797,7 @@
     int          index;
 
     // every slot taken, stash empty
-    for (int group = 0; group < 4; group++) begin
-      for (int low = 0; low < 256; low++) begin
-        table_keys.push_back(slot_key(group, low));
-        send_completion(KIND_CPL_POSTED, slot_key(group, low), (256 * group + low) % CTX_ENTRIES);
-      end
-    end
+    post_slot_keys(table_keys);
     wait_sent();
     wait_quiet();
     expect_answers(table_keys, 1, "full log");
@@ -820,7 +826,7 @@
     wait_sent();
     cycles(40);
     for (int i = 0; i < 24; i++) begin
-      index = 256 * (i % 4) + 10 * i + 3;
+      index = LOG_SETS * (i % LOG_WAYS) + 10 * i + 3;
       send_completion(KIND_CTX_RETIRE, table_keys[index], index % CTX_ENTRIES);
       wait_sent();
       cycles(10);
