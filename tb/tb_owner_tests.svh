@@ -463,11 +463,12 @@
   endtask
 
   // ==========================================================================
-  // REVISION
+  // REVISION and CAPACITY
   // ==========================================================================
 
-  // REVISION reads 0x0102 with status good, and a write answers status 3 and
-  // changes nothing. While the core is in reset it answers status 1.
+  // REVISION reads 0x0103 and CAPACITY the number of contexts, with status
+  // good. A write to either answers status 3 and changes nothing. While the
+  // core is in reset both answer status 1.
   task automatic expect_register(logic [7:0] address, logic [31:0] want, string name);
     logic [1:0]  status;
     logic [31:0] value;
@@ -477,21 +478,30 @@
     end
   endtask
 
+  task automatic read_only_writes(logic [7:0] address, string name);
+    logic [1:0]  status;
+    logic [31:0] value;
+    ring_access(1, address, 32'hFFFF_FFFF, 1, status, value);
+    if (status != 2'd3) fail($sformatf("%s write answered status %0d, expected 3", name, status));
+    ring_access(1, address, 32'h0000_0000, 1, status, value);
+    if (status != 2'd3) fail($sformatf("%s write answered status %0d, expected 3", name, status));
+  endtask
+
   task automatic run_revision();
     logic [1:0]  status;
     logic [31:0] value;
     start_run();
-    expect_register(8'h08, 32'h0000_0102, "REVISION");
+    expect_register(8'h08, 32'h0000_0103, "REVISION");
+    expect_register(8'h09, 32'(CTX_ENTRIES), "CAPACITY");
     expect_register(8'h00, 32'h4D49_5201, "ID");
 
-    ring_access(1, 8'h08, 32'hFFFF_FFFF, 1, status, value);
-    if (status != 2'd3) fail($sformatf("REVISION write answered status %0d, expected 3", status));
-    ring_access(1, 8'h08, 32'h0000_0000, 1, status, value);
-    if (status != 2'd3) fail($sformatf("REVISION write answered status %0d, expected 3", status));
-    expect_register(8'h08, 32'h0000_0102, "REVISION after writes");
-    expect_register(8'h00, 32'h4D49_5201, "ID after REVISION writes");
-    ring_access(0, 8'h09, '0, 1, status, value);
-    if (status != 2'd3) fail($sformatf("read of 09 answered status %0d, expected 3", status));
+    read_only_writes(8'h08, "REVISION");
+    read_only_writes(8'h09, "CAPACITY");
+    expect_register(8'h08, 32'h0000_0103, "REVISION after writes");
+    expect_register(8'h09, 32'(CTX_ENTRIES), "CAPACITY after writes");
+    expect_register(8'h00, 32'h4D49_5201, "ID after REVISION and CAPACITY writes");
+    ring_access(0, 8'h0A, '0, 1, status, value);
+    if (status != 2'd3) fail($sformatf("read of 0A answered status %0d, expected 3", status));
 
     // core in reset
     between_edges(0.45);
@@ -499,10 +509,14 @@
     cycles(10);
     ring_access(0, 8'h08, '0, 1, status, value);
     if (status != 2'd1 || value != '0) fail($sformatf("REVISION read in core reset answered status %0d with %08h", status, value));
+    cycles(6);
+    ring_access(0, 8'h09, '0, 1, status, value);
+    if (status != 2'd1 || value != '0) fail($sformatf("CAPACITY read in core reset answered status %0d with %08h", status, value));
     cycles(10);
     between_edges(0.7);
     core_rst_n = 1'b1;
     wait_until_synced();
     repeat (8) @(posedge ring_clk);
-    expect_register(8'h08, 32'h0000_0102, "REVISION after core reset");
+    expect_register(8'h08, 32'h0000_0103, "REVISION after core reset");
+    expect_register(8'h09, 32'(CTX_ENTRIES), "CAPACITY after core reset");
   endtask

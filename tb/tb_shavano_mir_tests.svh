@@ -199,6 +199,8 @@
     ring_read(8'h04, value);
     ring_read(8'h06, value);
     ring_read(8'h07, value);
+    ring_read(8'h08, value);
+    ring_read(8'h09, value);
     ring_read(8'h05, epoch_value);
     expect_status(6'b000_111);
 
@@ -218,7 +220,7 @@
     ring_write(8'h02, 32'h1);
     ring_write(8'h05, 32'h1);
     ring_write(8'h13, 32'h1);
-    ring_read(8'h09, value);
+    ring_read(8'h0A, value);
     ring_read(8'h0F, value);
     ring_read(8'h20, value);
     ring_read(8'hFF, value);

@@ -82,7 +82,8 @@ module mir_ref
   // Registers and counters
   // ==========================================================================
 
-  localparam logic [31:0] REVISION = 32'h0000_0102;
+  localparam logic [31:0] REVISION = 32'h0000_0103;
+  localparam logic [31:0] CAPACITY = 32'(CTX_ENTRIES);
 
   logic [15:0] cfg_retx_timeout = 16'd1024;
   logic [15:0] cfg_drain_time   = 16'd256;
@@ -799,7 +800,7 @@ module mir_ref
   // ==========================================================================
 
   function automatic bit register_known(logic [7:0] address);
-    return address <= 8'h08 || (address >= 8'h10 && address <= 8'h1F);
+    return address <= 8'h09 || (address >= 8'h10 && address <= 8'h1F);
   endfunction
 
   function automatic bit register_writable(logic [7:0] address);
@@ -878,6 +879,7 @@ module mir_ref
         scratch_either = 0;
       end
       8'h08: want_data = REVISION;
+      8'h09: want_data = CAPACITY;
       default: begin
         known_data = count_exact[address - 8'h10];
         want_data  = count[address - 8'h10];
