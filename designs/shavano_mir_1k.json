@@ -72,7 +72,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=link_errors+link_collide",
+      "+test=link_errors+link_collide+peer_range",
       "+test=core_reset+confirm_reset",
       "+test=ring+regs_collide",
       "+test=retrain+epoch+epoch_wrap",

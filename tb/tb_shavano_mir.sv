@@ -676,6 +676,7 @@ module tb_shavano_mir;
   `include "tb_epoch_wrap.svh"
   `include "tb_owner_tests.svh"
   `include "tb_filter_directed.svh"
+  `include "tb_peer_range.svh"
 
   // ==========================================================================
   // Run selection, watchdog and verdict
@@ -747,6 +748,7 @@ module tb_shavano_mir;
       "revision":         run_revision();
       "remove_pending":   run_remove_pending();
       "relocation_move":  run_relocation_move();
+      "peer_range":       run_peer_range();
       "epoch", "epoch_log", "epoch_edge", "epoch_queue", "epoch_stash",
       "epoch_failover", "epoch_retire", "epoch_stream":
                           run_epoch(name);

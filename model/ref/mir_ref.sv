@@ -428,6 +428,7 @@ module mir_ref
   bit           rx_in_gap = 0;
   int           rx_gap_drops = 0;
   bit           rx_partial = 0;
+  bit           rx_partial_outside = 0;
   logic [3:0]   rx_partial_kind = '0;
   logic [491:0] rx_partial_bits = '0;
   bit           prev_link_up = 0;
@@ -528,14 +529,19 @@ module mir_ref
   endfunction
 
   function automatic void drop_partial();
-    rx_partial      = 0;
-    rx_partial_kind = '0;
-    rx_partial_bits = '0;
+    rx_partial         = 0;
+    rx_partial_outside = 0;
+    rx_partial_kind    = '0;
+    rx_partial_bits    = '0;
   endfunction
 
+  // A peer record whose context index is at or above CTX_ENTRIES is dropped
+  // and counted once as a protocol error. A context update is judged by its
+  // slice 0, and its later slices are then taken in order as for any update
+  // in progress, with nothing applied at the end.
   function automatic void apply_flit(logic [3:0] kind, logic [81:0] body);
     update_t update;
-    bit      is_ctx, is_rsv, first, follows;
+    bit      is_ctx, is_rsv, first, follows, outside;
     int      slice;
     update = '0;
     is_ctx = kind >= 4'd1 && kind <= 4'd6;
@@ -552,12 +558,17 @@ module mir_ref
       rx_partial                     = 1;
       rx_partial_kind                = kind;
       rx_partial_bits[82*slice +: 82] = body;
+      if (is_ctx && first && body[9:0] >= CTX_ENTRIES) begin
+        count[8]++;
+        rx_partial_outside = 1;
+      end
       if (is_ctx && slice == 5) begin
         update.kind  = KIND_CTX_WRITE;
         update.index = rx_partial_bits[9:0];
         update.data  = rx_partial_bits[489:10];
+        outside      = rx_partial_outside;
         drop_partial();
-        if (update.index < CTX_ENTRIES) apply_update(update);
+        if (!outside) apply_update(update);
       end else if (is_rsv && slice == 3) begin
         update.kind        = KIND_RSV_WRITE;
         update.index       = {4'd0, rx_partial_bits[5:0]};
@@ -582,7 +593,10 @@ module mir_ref
       update.index = body[9:0];
       update.qid   = body[16:10];
       update.cid   = body[32:17];
-      if (update.index >= CTX_ENTRIES) return;
+      if (update.index >= CTX_ENTRIES) begin
+        count[8]++;
+        return;
+      end
     end
     apply_update(update);
   endfunction
