@@ -8,20 +8,25 @@ import functools
 import random
 
 WAYS = 4
-SETS = 256
 STASH_ENTRIES = 8
 MAX_MOVES = 8
 QUEUE_DEPTH = 4
 URGENT_AGE = 2
-LIVE_ENTRIES = 768
+
+# live entries (one per context) and slots a way
+BLOCKS = {
+    768: dict(live=768, sets=256),
+    1024: dict(live=1024, sets=512),
+}
 
 # Each mask selects the key bits XORed into one bit of h_k, bit 0 first.
-# The key is {qid[6:0], cid[15:0]}, so bits 22:16 are qid[6:0].
+# The key is {qid[6:0], cid[15:0]}, so bits 22:16 are qid[6:0]. Bit 8 only
+# addresses ways of 512 slots.
 HASH_MASKS = (
-    (0x681028, 0x11A422, 0x0950B0, 0x006A58, 0x07C082, 0x068B01, 0x340C03, 0x0214C5),
-    (0x002D19, 0x0AE110, 0x0C1204, 0x106846, 0x61C003, 0x4E0501, 0x368880, 0x40062E),
-    (0x1082B2, 0x096044, 0x484040, 0x232520, 0x540242, 0x007AA0, 0x07048A, 0x2C0C09),
-    (0x19C005, 0x301216, 0x5C0841, 0x02A88A, 0x002B91, 0x611048, 0x222650, 0x0A50A8),
+    (0x681028, 0x11A422, 0x0950B0, 0x006A58, 0x07C082, 0x068B01, 0x340C03, 0x0214C5, 0x084931),
+    (0x002D19, 0x0AE110, 0x0C1204, 0x106846, 0x61C003, 0x4E0501, 0x368880, 0x40062E, 0x0023CC),
+    (0x1082B2, 0x096044, 0x484040, 0x232520, 0x540242, 0x007AA0, 0x07048A, 0x2C0C09, 0x6A0112),
+    (0x19C005, 0x301216, 0x5C0841, 0x02A88A, 0x002B91, 0x611048, 0x222650, 0x0A50A8, 0x0045CC),
 )
 
 # relocation steps
@@ -32,7 +37,7 @@ READ, WAIT, PROBE0, PROBE1, PROBE2, DECIDE, PLACE = range(7)
 # Hashes
 # ============================================================================
 
-def build_tables(masks):
+def build_tables(masks, bits):
     # byte tables, one per key byte, XORed together per key
     tables = []
     for way_masks in masks:
@@ -42,7 +47,7 @@ def build_tables(masks):
             for byte in range(256):
                 chunk = byte << shift
                 value = 0
-                for bit, mask in enumerate(way_masks):
+                for bit, mask in enumerate(way_masks[:bits]):
                     value |= (bin(chunk & mask).count("1") & 1) << bit
                 table.append(value)
             way_tables.append(table)
@@ -50,13 +55,15 @@ def build_tables(masks):
     return tables
 
 
-HASH_TABLES = build_tables(HASH_MASKS)
+def hash_function(sets):
+    hash_tables = build_tables(HASH_MASKS, sets.bit_length() - 1)
 
+    @functools.lru_cache(maxsize=1 << 16)
+    def slots(key):
+        low, mid, high = key & 0xFF, (key >> 8) & 0xFF, key >> 16
+        return tuple(tables[0][low] ^ tables[1][mid] ^ tables[2][high] for tables in hash_tables)
 
-@functools.lru_cache(maxsize=1 << 16)
-def slots(key):
-    low, mid, high = key & 0xFF, (key >> 8) & 0xFF, key >> 16
-    return tuple(tables[0][low] ^ tables[1][mid] ^ tables[2][high] for tables in HASH_TABLES)
+    return slots
 
 
 def other_ways(way):
@@ -87,11 +94,12 @@ DESIGNS = {
 
 class Filter:
 
-    def __init__(self, design, query_share, rng):
+    def __init__(self, design, query_share, rng, sets, slots):
         self.design = design
         self.query_share = query_share
         self.rng = rng
-        self.table = [[None] * SETS for _ in range(WAYS)]
+        self.slots = slots
+        self.table = [[None] * sets for _ in range(WAYS)]
         self.stash = []
         self.queue = []
         self.head_probed = False
@@ -124,7 +132,7 @@ class Filter:
 
     # ------------------------------------------------------------ head
     def head_insert(self, key):
-        candidates = slots(key)
+        candidates = self.slots(key)
         for way in range(WAYS):
             if self.empty(way, candidates[way]):
                 self.table[way][candidates[way]] = key
@@ -142,7 +150,7 @@ class Filter:
         if key in self.stash:
             self.stash.remove(key)
             return False
-        candidates = slots(key)
+        candidates = self.slots(key)
         for way in range(WAYS):
             if self.table[way][candidates[way]] == key:
                 self.table[way][candidates[way]] = None
@@ -157,7 +165,7 @@ class Filter:
     # ------------------------------------------------------------ relocation
     def load(self):
         self.held = self.stash.pop(0)
-        self.held_hash = slots(self.held)
+        self.held_hash = self.slots(self.held)
         self.moves = 0
         self.step = READ
 
@@ -170,7 +178,7 @@ class Filter:
         for way in range(WAYS):
             owner = probed(way, step)
             occupant = self.occupants[owner]
-            index = slots(occupant)[way]
+            index = self.slots(occupant)[way]
             self.other_free[(owner, way)] = self.empty(way, index)
 
     def place(self):
@@ -184,7 +192,7 @@ class Filter:
     def shift_or_displace(self):
         for owner in range(WAYS):
             occupant = self.occupants[owner]
-            targets = slots(occupant)
+            targets = self.slots(occupant)
             for way in other_ways(owner):
                 if self.other_free[(owner, way)] and self.empty(way, targets[way]):
                     self.table[way][targets[way]] = occupant
@@ -202,7 +210,7 @@ class Filter:
             self.held = None
         else:
             self.held = displaced
-            self.held_hash = slots(displaced)
+            self.held_hash = self.slots(displaced)
 
     # ------------------------------------------------------------ one cycle
     def tick(self, update):
@@ -312,8 +320,8 @@ def counted_key(rng, state):
     return rng.randrange(128) << 16 | state["cid"]
 
 
-def run(rng, design, gap, query_share, churn, new_key):
-    log = Filter(DESIGNS[design], query_share, rng)
+def run(rng, design, block, gap, query_share, churn, new_key):
+    log = Filter(DESIGNS[design], query_share, rng, block["sets"], block["slots"])
     live = []
     present = set()
     state = {"cid": rng.getrandbits(16)}
@@ -339,7 +347,7 @@ def run(rng, design, gap, query_share, churn, new_key):
         present.discard(key)
         paced((True, key))
 
-    for _ in range(LIVE_ENTRIES):
+    for _ in range(block["live"]):
         post()
     fill = log.overflows
 
@@ -366,32 +374,37 @@ def main():
     parser.add_argument("--design", choices=sorted(DESIGNS), default="flop-probe")
     parser.add_argument("--gaps", type=int, nargs="+", default=[4, 8, 16])
     parser.add_argument("--queries", type=float, nargs="+", default=[0.3, 0.6])
+    parser.add_argument("--blocks", type=int, nargs="+", choices=sorted(BLOCKS), default=sorted(BLOCKS),
+                        help="contexts of each block to model")
     args = parser.parse_args()
 
     workloads = (("random keys", random_key), ("counted cids", counted_key))
-    print(f"design {args.design}, seed {args.seed}, {args.runs} runs of {LIVE_ENTRIES} posts "
+    print(f"design {args.design}, seed {args.seed}, {args.runs} runs of one post per context "
           f"and {args.churn} retire and post pairs")
-    print()
-    print(f"{'gap':>4} {'queries':>8}  {'workload':<13} {'fill drops':>10} {'fill runs':>9} "
-          f"{'churn drops':>11} {'churn runs':>10} {'churn rate':>10} {'moves':>7} {'peak':>5}")
-    for gap in args.gaps:
-        for query_share in args.queries:
-            for name, new_key in workloads:
-                rng = random.Random(args.seed)
-                fill_drops = churn_drops = fill_runs = churn_runs = moves = peak = 0
-                for _ in range(args.runs):
-                    fill, churn, relocations, run_peak = run(rng, args.design, gap, query_share,
-                                                      args.churn, new_key)
-                    fill_drops += fill
-                    churn_drops += churn
-                    fill_runs += fill > 0
-                    churn_runs += churn > 0
-                    moves += relocations
-                    peak = max(peak, run_peak)
-                inserts = args.runs * args.churn
-                print(f"{gap:>4} {query_share:>8.0%}  {name:<13} {fill_drops:>10} {fill_runs:>9} "
-                      f"{churn_drops:>11} {churn_runs:>10} {churn_drops / inserts:>10.2e} {moves:>7} {peak:>5}")
-
+    for size in args.blocks:
+        block = dict(BLOCKS[size], slots=hash_function(BLOCKS[size]["sets"]))
+        print()
+        print(f"block {size}: {block['live']} live entries, {WAYS} ways of {block['sets']} slots, "
+              f"{block['sets'].bit_length() - 1}-bit hashes")
+        print(f"{'gap':>4} {'queries':>8}  {'workload':<13} {'fill drops':>10} {'fill runs':>9} "
+              f"{'churn drops':>11} {'churn runs':>10} {'churn rate':>10} {'moves':>7} {'peak':>5}")
+        for gap in args.gaps:
+            for query_share in args.queries:
+                for name, new_key in workloads:
+                    rng = random.Random(args.seed)
+                    fill_drops = churn_drops = fill_runs = churn_runs = moves = peak = 0
+                    for _ in range(args.runs):
+                        fill, churn, relocations, run_peak = run(rng, args.design, block, gap, query_share,
+                                                                 args.churn, new_key)
+                        fill_drops += fill
+                        churn_drops += churn
+                        fill_runs += fill > 0
+                        churn_runs += churn > 0
+                        moves += relocations
+                        peak = max(peak, run_peak)
+                    inserts = args.runs * args.churn
+                    print(f"{gap:>4} {query_share:>8.0%}  {name:<13} {fill_drops:>10} {fill_runs:>9} "
+                          f"{churn_drops:>11} {churn_runs:>10} {churn_drops / inserts:>10.2e} {moves:>7} {peak:>5}")
 
 if __name__ == "__main__":
     main()
