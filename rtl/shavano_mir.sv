@@ -2,10 +2,14 @@
 // shavano_mir.sv : failover state mirror engine, top level
 // ============================================================================
 
-module shavano_mir
+`include "mir_defines.svh"
+
+// The top takes the build's name instead of a wrapper level, so that every
+// instance path is the same at both sizes for the layout scripts.
+module `MIR_TOP
   import mir_pkg::*;
 #(
-  parameter int CTX_ENTRIES = 768
+  parameter int CTX_ENTRIES = `MIR_CTX_ENTRIES
 ) (
   // clocks and resets
   input  logic         core_clk,
@@ -238,7 +242,9 @@ module shavano_mir
     .ev_sync_done     (events[EV_SYNC_DONE])
   );
 
-  mir_receiver u_receiver (
+  mir_receiver #(
+    .CTX_ENTRIES (CTX_ENTRIES)
+  ) u_receiver (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
     .out_enable        (core_out_enable),
@@ -389,7 +395,9 @@ module shavano_mir
     .ev_relocation      (events[EV_RELOCATION])
   );
 
-  mir_regs u_regs (
+  mir_regs #(
+    .CTX_ENTRIES (CTX_ENTRIES)
+  ) u_regs (
     .ring_clk         (ring_clk),
     .ring_rst_n       (ring_rst_sync_n),
     .ring_out_enable  (ring_out_enable),
