@@ -12,7 +12,7 @@ CHECKOUT := -D release=. -D src=.
 THREADS  ?= 8
 RTL      := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all lint bench bench-ci early ci signoff clean filter-rate release-1.0 release-1.1 release-1.2 release-2.0 decap-cells decap-cells-bad \
+.PHONY: all lint bench bench-ci bench-ci-1k early ci signoff clean filter-rate release-1.0 release-1.1 release-1.2 release-2.0 decap-cells decap-cells-bad \
         drc-seeds drc-windows drc-windows-bad timing-excerpt timing-excerpt-bad picture-units picture-clock-tree handoff \
         picture-metal-eco metal-records metal-drc-seeds metal-drc-windows
 
@@ -243,9 +243,13 @@ drc-windows-bad:
 bench:
 	signoff run $(CONFIG) $(CHECKOUT) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-# From RTL freeze on, CI also holds the benches to their coverage bars.
+# From RTL freeze on, CI also holds the benches to their coverage bars, at
+# both sizes.
 bench-ci:
 	signoff run $(CONFIG) $(CHECKOUT) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
+
+bench-ci-1k:
+	signoff run signoff/$(DESIGN)_1k.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci1k
 
 # Another level is judged by its own configuration, into a folder of its
 # own (early1k for shavano_mir_1k).

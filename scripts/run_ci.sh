@@ -41,6 +41,7 @@ step decap      make decap-cells
 
 # The 1,024-context derivative to placement, with its own checks
 derivative=LEVEL=shavano_mir_1k
+step bench_1k       make bench-ci-1k
 step synthesis_1k   make synth $derivative
 step placement_1k   make place $derivative
 step equivalence_1k make equiv $derivative
