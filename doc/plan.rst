@@ -13,7 +13,8 @@ block is ``shavano_mir``, one flat ASAP7 block clocked by ``core_clk`` at
 1,100 MHz (909 ps) and by the register ring's ``ring_clk`` at 200 MHz.
 Releases 1.0 to 1.2 run ``core_clk`` at 900 MHz (1.111 ns). Release 2.0 is
 the 1,100 MHz grade of release 1.2's function, in the same outline and pins
-(section 19).
+(section 19). The derivative ``shavano_mir_1k`` mirrors 1,024 contexts at
+900 MHz in an outline of its own, built from the same sources (section 20).
 
 Local updates arrive from the queue manager on a 256-bit capture bus. The
 sender packs each update into 128-bit flits with a sequence number and a
@@ -39,11 +40,13 @@ Instance        Module           Function                                       
 ``u_sender``    ``mir_sender``   flit packer, sequence, CRC-32, replay buffer, go-back-N  2 fakeram_256x128
 ``u_receiver``  ``mir_receiver`` CRC and sequence check, ack and NAK, SYNC, drain, update
                                  assembly, SEC-DED encode, epoch, failover
-``u_mirror``    ``mir_mirror``   context banks, pointer and reservation mirrors, bitmaps  12 fakeram_256x128,
+``u_mirror``    ``mir_mirror``   context banks, pointer and reservation mirrors, bitmaps  12 fakeram_256x128 (16
+                                                                                          in the derivative),
                                                                                           fakeram7_128x64,
                                                                                           fakeram7_64x256
 ``u_walker``    ``mir_walker``   pending search, SEC-DED check and correct, replay out
-``u_filter``    ``mir_filter``   completion log, four hashes, insert, remove, query       4 fakeram7_256x34
+``u_filter``    ``mir_filter``   completion log, four hashes, insert, remove, query       4 fakeram7_256x34 (8 in
+                                                                                          the derivative)
 ``u_regs``      ``mir_regs``     ring node, crossing to core, registers and counters
 =============== ================ ======================================================== ====================
 
@@ -60,7 +63,9 @@ context group g, word w ``u_mirror.g_group[g].g_word[w].u_bank``
 queue pointers        ``u_mirror.u_qp_bank``
 reservations          ``u_mirror.u_rsv_bank``
 replay buffer b       ``u_sender.g_replay[b].u_bank``
-completion log way k  ``u_filter.g_way[k].u_bank``
+completion log way k  ``u_filter.g_way[k].u_bank``, and in the
+                      derivative ``u_filter.g_way[k].g_half[1].u_bank``
+                      for the slots whose ninth hash bit is 1
 ===================== ================================================
 
 2 Ports
@@ -1000,7 +1005,8 @@ wrapper, whose test enable is ``scan_en``.
 ``4 x CTX_ENTRIES / 256`` context banks). At 768 the first full synthesis gave
 48,690 cells and 13,212 flops with all 20 macros; at 1,024 the mirror and the
 walker grow by about 3,100 cells and four banks. The setting stays at 768,
-which holds the plan's 20 macros and comes nearest its 50,000 cells.
+which holds the plan's 20 macros and comes nearest its 50,000 cells. The
+derivative of section 20 sets it to 1,024.
 
 Each timing class has the period less the 33 ps setup uncertainty, and an
 input also loses its external delay (section 9). The table gives the budgets
@@ -1382,7 +1388,7 @@ simulation of the tests named.
 Run Tests (``+test=``)
 === ================================================================================
 1   ``workload``
-2   ``link_errors``, ``link_collide``
+2   ``link_errors``, ``link_collide``, ``peer_range`` (from release 3.0's sources)
 3   ``core_reset``, ``confirm_reset``
 4   ``ring``, ``regs_collide``
 5   ``retrain``, ``epoch``, ``epoch_wrap``
