@@ -27,6 +27,7 @@
     "rtl"
   ],
   "defines": [
+    "MIR_LEVEL_1K",
     "MIR_TOP=shavano_mir_1k",
     "MIR_CTX_ENTRIES=1024",
     "MIR_LOG_SETS=512"
@@ -87,6 +88,7 @@
       "+test=directed+owner_field+owner_edge+owner_after_end+owner_refail+revision"
     ],
     "defines": [
+      "MIR_LEVEL_1K",
       "MIR_TOP=shavano_mir_1k",
       "MIR_CTX_ENTRIES=1024",
       "MIR_LOG_SETS=512"

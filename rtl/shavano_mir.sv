@@ -4,9 +4,15 @@
 
 `include "mir_defines.svh"
 
-// The top takes the build's name instead of a wrapper level, so that every
-// instance path is the same at both sizes for the layout scripts.
-module `MIR_TOP
+// The top takes the level's name instead of a wrapper level, so that every
+// instance path is the same at both sizes for the layout scripts. The name
+// is written out for each level, because the mutant check finds the top's
+// file by its literal declaration.
+`ifdef MIR_LEVEL_1K
+module shavano_mir_1k
+`else
+module shavano_mir
+`endif
   import mir_pkg::*;
 #(
   parameter int CTX_ENTRIES = `MIR_CTX_ENTRIES
