@@ -23,7 +23,11 @@ release 1.1's spare cells and routed database; its findings are DR-12 to
 DR-16 and R5-4 to R5-5, and R5-1 to R5-3 come from the review of release
 1.1's records. The 1,100 MHz grade (specification 19) was reviewed against
 the budgets and the timing records of release 1.2, and the testbench was run
-at the grade's period before it is locked; its findings are DR-17 to DR-20. The last
+at the grade's period before it is locked; its findings are DR-17 to DR-20.
+The derivative with 1,024 contexts (specification 20) was reviewed against
+the requirements, the specification and the records of releases 1.2 and
+2.0, for what breaks when the block grows to 1,024 contexts and 28 macros;
+its findings are DR-21 to DR-23. The last
 column names the testbench run (``+test=NAME``), model or flow run that
 covers it.
 
@@ -182,4 +186,16 @@ DR-19   moderate  Most SRAM inputs come through logic, not from    No register s
 DR-20   moderate  The outline holds about 128 um2 of cells more    The first synthesis at 909 ps is measured before Runs r48 and r51: 7,673.7 um2
                   than release 1.2 at 52% starting utilization.    any RTL method; threshold swaps first; no        synthesized, 51.85% starting
                                                                    per-channel register copies (19.5).              utilization, 93.0 um2 left
+DR-21   serious   The directed log runs fill a way with the 256    Each nine-bit hash maps ``cid[8:0]`` one to one  Run r58: ``relocation_move`` and
+                  keys of one qid and one ``cid[15:8]``; at 512    (20.4); the directed key sets are built from the ``directed`` pass at 768 (0.909 and 1.111
+                  slots a way they fill half of it, the relocation way count and depth, the 2^n keys of one qid and ns) and 1,024 (1.111 ns), seeds 1 to 10;
+                  move is forced in about 1 case of 16 and the     one ``cid[15:n]``, as the bench's own reviewed   mutants drawn at 1,024; ``make
+                  stash never fills.                               change (20.5).                                   filter-rate`` at 1,024: no drop at 30% or
+                                                                                                                    60% queries
+DR-22   moderate  Group 1's SRAM clock pins face the north core    All eight north-row banks are turned (MX and      Run r57: SRAM clock slew by bank group
+                  edge: the plan turned only group 0, and release  R180) so that every clock pin faces the rows      in the clock-tree report at TT and SS,
+                  1.0 saw 47 to 181 ps of slew on such pins.       below (20.8).                                    and sign-off's clocks check
+DR-23   minor     The log's cells were underestimated at 1,500;    The estimate is restated, and the first          Run r56: 59,609 cells and 10,152.9 um2
+                  its valid flops, set and clear logic and wider   synthesis of the 4 x 512 log sets the plan's     with scan twins (u_filter +5,862
+                  occupancy reads add about 5,000.                 figure before RTL freeze (20.6).                 cells), against about 59,000 and 10,000
 ======= ========= ================================================ ================================================ ==========================================

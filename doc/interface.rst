@@ -483,8 +483,8 @@ Address   Name          Bits   Field           Access  Reset       Description
 0x07      SCRATCH       31:0   value           RW      0           any value
 0x08      REVISION      15:0   revision        RO      0x0103      Release of the function, major number in 15:8 and
                                                                    minor in 7:0.
-0x09      CAPACITY      15:0   contexts        RO      CTX_ENTRIES Mirrored contexts of the block: 768, or 1,024 in
-                                                                   ``shavano_mir_1k``.
+0x09      CAPACITY      15:0   contexts        RO      the size    ``CTX_ENTRIES``, the contexts that the block
+                                                                   mirrors: 768, or 1,024 in ``shavano_mir_1k``.
 0x10+i    COUNT[i]      31:0   count           RO      0           event counter i (section 4.3), wraps
 ========  ============  =====  ==============  ======  ==========  ====================================================
 
