@@ -192,10 +192,10 @@ DR-21   serious   The directed log runs fill a way with the 256    Each nine-bit
                   move is forced in about 1 case of 16 and the     one ``cid[15:n]``, as the bench's own reviewed   mutants drawn at 1,024; ``make
                   stash never fills.                               change (20.5).                                   filter-rate`` at 1,024: no drop at 30% or
                                                                                                                     60% queries
-DR-22   moderate  Group 1's SRAM clock pins face the north core    All eight north-row banks are turned (MX and      Run r57: SRAM clock slew by bank group
-                  edge: the plan turned only group 0, and release  R180) so that every clock pin faces the rows      in the clock-tree report at TT and SS,
-                  1.0 saw 47 to 181 ps of slew on such pins.       below (20.8).                                    and sign-off's clocks check
+DR-22   moderate  Group 1's SRAM clock pins face the north core    All eight north-row banks are turned (MX and     Run r57: SRAM clock slew by bank group in
+                  edge: the plan turned only group 0, and release  R180) so that every clock pin faces the rows     the clock-tree report at TT and SS, and
+                  1.0 saw 47 to 181 ps of slew on such pins.       below (20.8).                                    sign-off's clocks check
 DR-23   minor     The log's cells were underestimated at 1,500;    The estimate is restated, and the first          Run r56: 59,609 cells and 10,152.9 um2
-                  its valid flops, set and clear logic and wider   synthesis of the 4 x 512 log sets the plan's     with scan twins (u_filter +5,862
-                  occupancy reads add about 5,000.                 figure before RTL freeze (20.6).                 cells), against about 59,000 and 10,000
+                  its valid flops, set and clear logic and wider   synthesis of the 4 x 512 log sets the plan's     with scan twins (u_filter +5,862 cells),
+                  occupancy reads add about 5,000.                 figure before RTL freeze (20.6).                 against about 59,000 and 10,000
 ======= ========= ================================================ ================================================ ==========================================
