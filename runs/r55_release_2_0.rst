@@ -16,7 +16,7 @@ pin list and abstract pins against release 1.1's. The checksum is then
 checked once more against this checkout's ``views/shavano_mir_1100``.
 ``signoff/shavano_mir_1100.toml`` reads that tree.
 
-In a clean clone of this checkout (commit 805e844) with an empty build
+In a clean clone of this checkout (commit d0db9d6) with an empty build
 folder, ``make release-2.0`` built the release from synthesis to its views in
 about ten minutes at eight threads, and the routed DEF matched:
 
