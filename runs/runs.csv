@@ -54,3 +54,4 @@ r52,full sign-off of the r51 database at 909 ps with --record,sign-off,68.8,0.0,
 r53,make signoff from a clean clone: releases 1.1 and 1.2 rebuilt from their commits and release 2.0 at 86fcf42; and signoff run --release of release 2.0,sign-off,68.8,0.0,4.7,0,0,51.85,SIGNOFF PASS for shavano_mir (31) shavano_mir_metal_eco (31) and shavano_mir_1100 (31) with lock record frozen and rebuilt compared; DEFs equal to r36 r43 and r51; each release's own checks pass; --release: SIGNOFF PASS 31 passed; CI 10/10 in 596 s
 r54,port budgets read once each stage after the tree has its parasitics (read_port_budgets) with a check of the reference (check_port_reference); release 2.0 re-timed and rebuilt from its netlist,eco,49.3,0.0,14.8,0,0,51.85,release 2.0 port hold at FF by make port-hold-report: link inputs 3.5 ps (old 21.3; sign-off 4.7) and link outputs 41.2 ps (old 23.4; sign-off 55.3); rebuilt database at sign-off timing only: setup +63.5 ps; hold +14.0 ps; worst port hold +17.8 ps; 4536 hold buffers (release 2.0 4028); its DEF fails the grade checksum
 r55,release 2.0 rebuilt from its commit 86fcf42 (make release-2.0) in a clean clone; full sign-off of that tree,sign-off,68.8,0.0,4.7,0,0,51.85,routed DEF equal to r51 by the release checksum; SIGNOFF PASS 31 passed (frozen 4/4; rebuilt 5/5; record 19/19)
+r58,bench and model of both sizes; top declared by literal name for each level,function,,,,,,,768: 240/240 bench runs (0.909 and 1.111 ns; seeds 1-10); mutants 28/30 and 20/20; coverage 99.31% and 98.64%; 1024: 120/120 bench runs; mutants 28/30 and 20/20 (first draw 0/30 with the top named by a define); coverage 99.31% and 98.64%
