@@ -350,19 +350,19 @@ listed in `tools/README.rst`, which also says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` (runs `make ci`) | on the grade: bench, coverage and mutants, synthesis, placement, equivalence, early sign-off, floorplan, SRAM supply vias, scan and reset checks |
-| `make bench` | sign-off lock, design and bench checks |
-| `make sim` | every bench run in the simulator |
-| `scripts/bench_seeds` | every bench run at core_clk's period and at 1.111 ns with Verilator seeds 1 to 10, built with sign-off's options; the table is in `build/bench_seeds/summary.txt` |
+| `.ci/run` (runs `make ci`) | on the 768 block of this checkout and on the derivative `shavano_mir_1k`: bench, coverage and mutants, synthesis, placement, equivalence, early sign-off, floorplan, SRAM supply vias, scan and reset checks |
+| `make bench`, `make bench-ci`, `make bench-ci-1k` | sign-off lock, design and bench checks of the 768 block (with coverage and mutants for `bench-ci`), and the same with coverage and mutants for the derivative |
+| `make sim`, `make sim DESIGN_FILE=designs/shavano_mir_1k.json` | every bench run in the simulator, for the 768 block or the derivative |
+| `scripts/bench_seeds [--design designs/shavano_mir_1k.json]` | every bench run at core_clk's period and at 1.111 ns with Verilator seeds 1 to 10, built with sign-off's options; the table is in `build/bench_seeds/summary.txt` |
 | `make sim-seeds` | the same sweep in the simulator (`SEEDS`, `PERIODS`), judged by `scripts/bench_seeds` |
-| `make place`, `make route`, `make gds`, `make eco` | layout stages, each restarting from the last stage whose inputs changed |
-| `make grade-record`, `make grade-correlation`, `make leakage-report`, `make sram-hold-report` | the grade's timing and area tables at global route, the routed figures beside sign-off's, leakage by corner and threshold, SRAM hold delay by bank group; the first two have `-bad` targets, and the last two were seen to fail on a missing database and on an SRAM of no known group, with no target of their own |
-| `make handoff` | GDS, netlists, SPEF, SDC, abstract, Liberty and pin order of the working checkout's database in `build/handoff/shavano_mir/` (release 2.0's; the manifest names run r52) |
-| `make signoff` | rebuilds releases 1.1 and 1.2 from their commits and release 2.0 in this checkout, each with its views, runs the full sign-off of all three and each release's own checks in its tree |
-| `make grade` | release 2.0 (the 1,100 MHz grade) built in this checkout through the ECO stage with its views; checks its routed DEF against `views/shavano_mir_1100/def.sha256` and its pin list and abstract pins against release 1.1's |
+| `make place`, `make route`, `make gds`, `make eco` (`LEVEL=shavano_mir_1k` for the derivative) | layout stages, each restarting from the last stage whose inputs changed, in `build/<level>/` |
+| `make grade-record`, `make grade-correlation`, `make leakage-report`, `make sram-hold-report`, `make port-hold-report` | timing and area tables at global route, the routed figures beside sign-off's, leakage by corner and threshold, SRAM hold delay by bank group, and port hold of release 2.0's database re-timed in the old and new reading beside sign-off's (run r54); `grade-record`, `grade-correlation` and `port-hold-report` have `-bad` targets, and the leakage and SRAM hold reports were seen to fail on a missing database and on an SRAM of no known group, with no target of their own |
+| `make handoff` | GDS, netlists, SPEF, SDC, abstract, Liberty and pin order of the working checkout's database in `build/handoff/<level>/` |
+| `make signoff` | rebuilds releases 1.1, 1.2 and 2.0 from their commits with their views and the derivative in this checkout (`make derivative`), runs the full sign-off of all four and each one's own checks in its tree |
+| `make release-2.0` | release 2.0 (86fcf42, the 1,100 MHz grade) built from its commit in `build/release_2.0` through the ECO stage with its views by its own `make grade`, which checks its routed DEF against its checksum and its pin list and abstract pins against release 1.1's |
 | `make release-1.0` | rebuilds release 1.0's two databases from its commit and compares them with the release |
 | `make release-1.1`, `make release-1.2` | release 1.1 (2c5d0f0) and release 1.2 (bba3681) built from their commits in `build/release_1.1` and `build/release_1.2` with their own make files, routed DEFs checked against their checksums |
-| `make cts`, `make global-route`, `make endpoint-report`, `make grade-record`, `make grade-picture` | the grade's layout stages and its timing record (`runs/r51_timing.rst`, `GRADE_LAYOUT_RUN`) and placement picture |
+| `make cts`, `make global-route`, `make endpoint-report`, `make grade-record`, `make grade-picture` | layout stages and the timing record by class (`runs/r51_timing.rst` was release 2.0's, `GRADE_LAYOUT_RUN`) and placement picture |
 | `make metal-drc-seeds`, `make metal-drc-windows` | release 1.2's DRC with further seeds and the windows its changed wires cross, read from `build/release_1.2` |
 | `make metal-records`, `make picture-metal-eco`, `make picture-layout` | records of release 1.2 (spare cells, masks, port registers) and its pictures, read from `build/release_1.2`, and the routed layout picture |
 | `make drc-seeds`, `make drc-windows` | sign-off's DRC with further seeds, and the windows checked in all |
