@@ -4,6 +4,10 @@
 
 `timescale 1ns/1ps
 
+`ifndef MIR_TOP
+`define MIR_TOP shavano_mir
+`endif
+
 module tb_shavano_mir;
   import mir_ref_pkg::*;
   import tb_pkg::*;
@@ -73,7 +77,7 @@ module tb_shavano_mir;
   logic [16:0]  scan_in = '0;
   logic [16:0]  scan_out;
 
-  shavano_mir dut (
+  `MIR_TOP dut (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .ring_clk       (ring_clk),
@@ -369,6 +373,8 @@ module tb_shavano_mir;
   endtask
 
   // ---------------------------------------------------------------- random updates
+  localparam int LAST_CONTEXT = CTX_ENTRIES - 1;
+
   int          next_cid = 1;
   int          peer_stage [CTX_ENTRIES];
   logic [22:0] peer_key [CTX_ENTRIES];
@@ -670,6 +676,7 @@ module tb_shavano_mir;
   `include "tb_epoch_wrap.svh"
   `include "tb_owner_tests.svh"
   `include "tb_filter_directed.svh"
+  `include "tb_peer_range.svh"
 
   // ==========================================================================
   // Run selection, watchdog and verdict
@@ -741,6 +748,7 @@ module tb_shavano_mir;
       "revision":         run_revision();
       "remove_pending":   run_remove_pending();
       "relocation_move":  run_relocation_move();
+      "peer_range":       run_peer_range();
       "epoch", "epoch_log", "epoch_edge", "epoch_queue", "epoch_stash",
       "epoch_failover", "epoch_retire", "epoch_stream":
                           run_epoch(name);
@@ -750,6 +758,7 @@ module tb_shavano_mir;
 
   initial begin
     #1;
+    $display("bench: %0d contexts, %0d log ways of %0d slots", CTX_ENTRIES, LOG_WAYS, LOG_SETS);
     foreach (tests[i]) run_test(tests[i]);
     cycles(20);
     $display("run %s: %0d cycles, %0d local updates, %0d peer flits, %0d acknowledgements, %0d SYNC_ACKs",
