@@ -12,8 +12,8 @@ CHECKOUT := -D release=. -D src=.
 THREADS  ?= 8
 RTL      := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all lint bench bench-ci bench-ci-1k early ci signoff clean filter-rate release-1.0 release-1.1 release-1.2 release-2.0 decap-cells decap-cells-bad \
-        drc-seeds drc-windows drc-windows-bad timing-excerpt timing-excerpt-bad picture-units picture-clock-tree handoff \
+.PHONY: all lint bench bench-ci bench-ci-1k early ci signoff clean filter-rate power-sources release-1.0 release-1.1 release-1.2 release-2.0 decap-cells decap-cells-bad \
+        drc-seeds drc-windows drc-windows-bad timing-excerpt timing-excerpt-bad sram-clock-slew picture-units picture-clock-tree handoff \
         picture-metal-eco metal-records metal-drc-seeds metal-drc-windows
 
 all: lint sim
@@ -57,6 +57,17 @@ filter-rate:
 # manifest names its run, GRADE_RUN of scripts/grade_record.mk.
 handoff: eco
 	$(MAKE) --no-print-directory -j3 handoff-views HANDOFF_STAGE=$(ECO_DIR) HANDOFF_RUN=$(GRADE_RUN)
+
+# ----------------------------------------------------------------------------
+# Supply bumps of a level for its sign-off configuration
+# ----------------------------------------------------------------------------
+
+POWER_SOURCES := signoff/$(FLOW_DESIGN)_power.toml
+
+power-sources: $(FINAL_DIR)/$(FLOW_DESIGN).def
+	python3 scripts/power_sources $(FINAL_DIR)/reports/power_sources.toml $(FLOW_DESIGN) \
+	  "make power-sources LEVEL=$(LEVEL)" > $(BUILD)/power_sources.toml
+	mv $(BUILD)/power_sources.toml $(POWER_SOURCES)
 
 # ----------------------------------------------------------------------------
 # Decap cells: capacitance and leakage from the kit's netlists
@@ -171,6 +182,18 @@ TIMING_BAD_DIR := $(BUILD)/checks/timing_excerpt_bad
 
 timing-excerpt:
 	scripts/timing_excerpt $(TIMING_SIGNOFF) runs/$(TIMING_RUN)_timing.rst $(TIMING_FLAGS)
+
+# Slew and arrival at every SRAM clock pin of a sign-off run, at TT and SS
+SRAM_SLEW_DIR := $(FLOW_CHECKS)/sram_clock_slew
+
+sram-clock-slew:
+	mkdir -p $(SRAM_SLEW_DIR)
+	for corner in TT SS; do \
+	  RUN=$(TIMING_SIGNOFF) CORNER=$$corner OUT=$(SRAM_SLEW_DIR)/$$corner.tsv \
+	    openroad -no_init -no_splash -exit scripts/sram_clock_slew.tcl > $(SRAM_SLEW_DIR)/$$corner.log 2>&1 \
+	    || { tail -5 $(SRAM_SLEW_DIR)/$$corner.log; exit 1; }; \
+	  cat $(SRAM_SLEW_DIR)/$$corner.tsv; \
+	done
 
 # The excerpt must fail on a copy of the run without its FF hold rows.
 timing-excerpt-bad:
