@@ -10,10 +10,11 @@ export DESIGN_NAME           = shavano_mir_1k
 # Floorplan
 # ============================================================================
 
-# Derived from CORE_UTILIZATION until the RTL is frozen. It is set here
-# rather than defaulted, because a make call from the 768 block's flow passes
-# that block's height down in the environment.
-export DIE_HEIGHT            =
+# The outline height in um, frozen with the RTL (commit 676e499) at the
+# height that 52% starting utilization gave (227.45 um rounded up to four
+# rows). It is set here rather than defaulted, because a make call from the
+# 768 block's flow passes that block's height down in the environment.
+export DIE_HEIGHT            = 227.88
 
 export MACRO_PLAN            = shavano_mir_1k
 export MACRO_COUNTS          = fakeram_256x128 18 fakeram7_128x64 1 fakeram7_64x256 1 fakeram7_256x34 8
