@@ -985,6 +985,21 @@ workload's. Of the 3.41 mW between them, the activity behind the gates
 accounts for 3.27 mW and the parasitics for the rest. A budget for traffic
 that opens every gate at once would take the extracted bound of 6.32 mW.
 
+Port budgets count from the clock arrival at one register, the one
+nearest the mean register arrival, which the constraints measure as they
+are read. Sign-off reads them once for each mode and corner with its own
+parasitics loaded. From the clock tree on, the layout stages read them once
+their own parasitics are in place and take one register for both corners,
+which must lie within ``PORT_REFERENCE_LIMIT`` of the mean at each (1 ps,
+2 ps in the derivative of section 20). An input's hold then counts from that
+register's early arrival on both sides. Before this, the stages from global
+routing on read the constraints ahead of the parasitics and took an SRAM
+clock pin 18 ps late, so the flow read input hold up to 16.6 ps above
+sign-off (run r54, ``runs/r54_port_hold.rst``). The router's timer counts
+an output's hold from the register's late arrival less the reconvergence
+credit, where sign-off counts from its early arrival, so the flow reads
+output hold 12 to 20 ps below sign-off, on the safe side.
+
 15 Scan and clock gating
 ========================
 
