@@ -54,9 +54,12 @@ filter-rate:
 # ----------------------------------------------------------------------------
 
 # The views of releases 1.1 to 2.0 are built in their own trees. The
-# manifest names its run, GRADE_RUN of scripts/grade_record.mk.
+# manifest names the run of the database: r57 for the derivative's first
+# full pass, GRADE_RUN of scripts/grade_record.mk for the 768 block.
+VIEW_RUN = $(if $(filter $(DESIGN)_1k,$(LEVEL)),r57,$(GRADE_RUN))
+
 handoff: eco
-	$(MAKE) --no-print-directory -j3 handoff-views HANDOFF_STAGE=$(ECO_DIR) HANDOFF_RUN=$(GRADE_RUN)
+	$(MAKE) --no-print-directory -j3 handoff-views HANDOFF_STAGE=$(ECO_DIR) HANDOFF_RUN=$(VIEW_RUN)
 
 # ----------------------------------------------------------------------------
 # Supply bumps of a level for its sign-off configuration
@@ -292,8 +295,10 @@ DERIVATIVE_MAKE    = $(MAKE) --no-print-directory LEVEL=$(DERIVATIVE)
 
 .PHONY: derivative
 
+# The derivative's routed DEF must match the checksum of its committed views.
 derivative:
-	$(DERIVATIVE_MAKE) eco
+	$(DERIVATIVE_MAKE) handoff
+	cd $(BUILD) && sha256sum -c $(CURDIR)/views/$(DERIVATIVE)/def.sha256
 
 .NOTPARALLEL: signoff
 
