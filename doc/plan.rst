@@ -1469,3 +1469,323 @@ flow, hold +15.0 ps, 51.85% starting utilization. Run r52 signs the database
 off with SIGNOFF PASS (setup +68.8 ps at SS, hold +4.7 ps at FF,
 ``runs/r52_signoff.rst``), and run r53 rebuilds releases 1.1, 1.2 and 2.0
 from a clean checkout and signs all three off (``runs/r53_releases.rst``).
+
+20 Derivative with 1,024 contexts (release 3.0)
+===============================================
+
+``shavano_mir_1k`` mirrors 1,024 contexts, the top of the range that the
+requirements accept, for controllers that keep up to 1,024 commands for
+each peer. It has the function of release 1.2 with the additions of section
+20.3, runs ``core_clk`` at 1.111 ns (900 MHz) and meets the targets of the
+requirements as written. It is its own level, with its own outline,
+floorplan and hand-off views, for a chip top that places it beside the same
+link adapter. Its clocks, modes, ports, widths and prefixes are those of
+section 2, and throughput does not change with the size.
+
+Both blocks are built from one set of sources. The design description of
+each size gives three defines, which the RTL, the reference model and the
+testbench read.
+
+=================== ==================== ============================== ===========================
+Define              768 block            1,024 block                    Use
+=================== ==================== ============================== ===========================
+``MIR_TOP``         ``shavano_mir``      ``shavano_mir_1k``             name of the top module
+``MIR_CTX_ENTRIES`` 768                  1,024                          ``CTX_ENTRIES``
+``MIR_LOG_SETS``    256                  512                            slots in each log way
+=================== ==================== ============================== ===========================
+
+The 768 block is described by ``design.json`` and the derivative by
+``designs/shavano_mir_1k.json``; ``signoff/shavano_mir_1k.toml`` configures
+its sign-off. Unit instance names are the same at both sizes.
+
+20.1 Targets
+------------
+
+The table gives the derivative's targets. They are those of the
+requirements, as for releases 1.0 to 1.2.
+
+=============================== ===========================================================
+Target                          Value
+=============================== ===========================================================
+``core_clk``                    1.111 ns (900 MHz), the budgets of section 16 for releases
+                                1.0 to 1.2
+Setup                           SS, 0.63 V, 100 C, 5% OCV, 33 ps uncertainty
+Hold                            FF, 8 ps uncertainty
+``ring_clk`` and scan shift     as section 9 gives
+External delays                 as section 9 gives
+Starting utilization            52% over the L (section 20.6)
+SLVT cells                      at most 35% of the cells
+Routing layers                  M1 to M7 for signals, M8 and M9 for the grid only
+Static drop                     3% of the supply on each rail, 2.5 mW for each
+                                ``fakeram_256x128`` and 1.2 mW for each other macro
+Cycle counts                    filter answer in at most 5 cycles, context deltas in 6,
+                                replay context in 2
+Placed slack bar                56 ps (5% of the period) before routing
+=============================== ===========================================================
+
+20.2 Memories
+-------------
+
+The derivative has 28 macros. The context banks grow to four groups of four,
+one bank for each 128-bit word of a context row as section 5 gives, and the
+completion log to eight banks, two for each way. The replay pair and the
+queue-pointer and reservation banks are those of the 768 block.
+
+================ ================ ===== ================ ============
+Use              Macro            Count Size (um)        Area (um2)
+================ ================ ===== ================ ============
+Context banks    fakeram_256x128  16    16.72 x 84.0     22,472.0
+Replay buffer    fakeram_256x128  2     16.72 x 84.0     2,809.0
+Queue pointers   fakeram7_128x64  1     16.72 x 21.6     361.2
+Reservations     fakeram7_64x256  1     33.25 x 46.8     1,556.1
+Completion log   fakeram7_256x34  8     8.93 x 42.0      3,000.5
+All macros                        28                     30,198.8
+================ ================ ===== ================ ============
+
+20.3 Function
+-------------
+
+The context index stays 10 bits. Capture drops an update whose index is at
+or above ``CTX_ENTRIES`` and counts an update error, as at 768. The receiver
+drops a peer record whose index is at or above ``CTX_ENTRIES`` and counts a
+protocol error (section 4.2); only a peer of another size sends one, and at
+1,024 none can be sent. The walk covers ``CTX_ENTRIES / 32`` groups of 32
+contexts, 32 at 1,024.
+
+CAPACITY, a read-only register at ring address 0x09, reads ``CTX_ENTRIES``
+(``doc/interface.rst`` section 4.2), so that firmware can check that both
+dies of a drive mirror the same number of contexts before it enables
+mirroring. REVISION reads 0x0103 in every block built from these sources,
+the 768 block included, which reads CAPACITY 768. Apart from these two
+reads, the 768 block built from these sources keeps release 2.0's cycle
+behaviour at every port.
+
+20.4 Completion log
+-------------------
+
+The log has four ways of 512 slots. It holds the 1,024 live keys of a full
+mirror at 50% load, where the 768 block holds 768 at 75%; four ways of 256
+would run full. Way k reads slot ``h_k[8:0]`` in bank ``h_k[8]`` of its pair
+at address ``h_k[7:0]``, so a query still reads one bank in each way and
+answers at edge n + 4. The valid flops grow to 2,048, and the occupancy
+reads, decoders and relocation probes of section 7.2 grow with them.
+
+Bits 7:0 of each hash are those of section 7.1, so the 768 block hashes as
+before. The table gives the ninth bit of each hash, in the form of section
+7.1.
+
+==== ========
+Hash bit 8
+==== ========
+h0   0x084931
+h1   0x0023CC
+h2   0x6A0112
+h3   0x0045CC
+==== ========
+
+With the other key bits fixed, each nine-bit hash maps ``cid[8:0]`` one to
+one, as its bits 7:0 map ``cid[7:0]``. The 512 keys of one qid and one
+``cid[15:9]`` therefore take 512 distinct slots in every way, which is the
+key set that the directed log runs use to fill a way (design review,
+DR-21). Adding a bit to each hash keeps the properties of section 7.1: every
+pair of hashes is one to one over the 16 cid bits of one queue, and no two
+keys share three candidate slots.
+
+The drop-rate simulation of section 7.4 (``make filter-rate``, seed 1, a gap
+of 4, 10 fills and 20,000 churn inserts for each line) gives the two blocks
+side by side. The 1,024 block drops nothing at 30% or at 60% queries, with
+at most 4 keys in the stash, because its log runs at 50% load; the 768 block
+drops 1.7% to 1.9% of churn inserts at 60%, as section 7.4 gives.
+
+===== ======= ============== ========== ============ ====== ==========
+Block Queries Keys           Fill drops Churn drops  Moves  Peak stash
+===== ======= ============== ========== ============ ====== ==========
+768   30%     random         0          0            7,110  6
+768   30%     counted cids   0          0            7,038  7
+768   60%     random         2          380 (1.9%)   5,789  8
+768   60%     counted cids   0          340 (1.7%)   5,853  8
+1,024 30%     random         0          0            914    3
+1,024 30%     counted cids   0          0            873    2
+1,024 60%     random         0          0            903    3
+1,024 60%     counted cids   0          0            894    4
+===== ======= ============== ========== ============ ====== ==========
+
+20.5 Testbench
+--------------
+
+The reference model and the testbench read ``MIR_CTX_ENTRIES`` and
+``MIR_LOG_SETS`` with the 768 block's values as defaults and instantiate
+``MIR_TOP``, so one bench checks both blocks with the twelve runs of section
+19.7. Run 2 gains ``peer_range``, which sends peer records past the size and
+checks the drop and count of section 4.2; at 1,024 the same records lie in
+range and must be applied. ``fill`` fills every context of the size. The
+table gives the change against the bench of release 2.0 (86fcf42) by kind.
+At 768 every key set, index and expected value is that of release 2.0, except
+REVISION and the address of the bad-address reads.
+
+====================== ==================================================================
+Kind                   Change
+====================== ==================================================================
+Parameters             ``CTX_ENTRIES`` and ``LOG_SETS`` from the defines, the design as
+                       ``MIR_TOP``; the last context of the window and owner runs is
+                       ``CTX_ENTRIES - 1`` rather than 767; each run prints its size
+Register checks        REVISION reads 0x0103. CAPACITY is read in the ring and revision
+                       runs, written twice for status 3, and read in core reset (status
+                       1, data 0) and after it. The bad-address reads move from 0x09 to
+                       0x0A
+Out-of-range record    ``peer_range`` (run 2): two context updates, one split by a QP
+                       flit, two CPL_POSTED, a CPL_CONFIRM and a CTX_RETIRE past the
+                       size, each counted once, after aliases 256, 512 and 768 lower
+                       were written and posted, so that a wrapped index shows in the
+                       walk or the log; an update cut after slice 2; queries, in-range
+                       traffic and a walk after them
+Directed log key sets  The 2^n keys of one qid and one ``cid[15:n]`` fill way g in turn,
+                       with n = log2(``LOG_SETS``), for the full-log, epoch stash,
+                       filter-full, queued-remove and relocation cases; the bench's
+                       copy of the hashes has nine bits (design review, DR-21). At 256
+                       slots the keys are those of release 2.0, and runs 5, 8 and 12
+                       keep their cycle counts at seed 1
+====================== ==================================================================
+
+20.6 Size
+---------
+
+The first synthesis of the derivative (run r56, at 1.111 ns) gave 59,609
+cells, 15,375 flops and 9,032.3 um2, or 10,152.9 um2 with each flop at its
+scan twin's area. The plan had estimated about 59,000 cells and 10,000 um2
+(design review, DR-23), 1.0% fewer cells and 1.5% less area. The table
+gives each unit beside the 768 block synthesized from the same sources at
+the same period. A cell counts in the unit of its nearest named registers
+(``scripts/synth_units``).
+
+========== ========== ========== ========= ========== ========== ==================
+Unit       768 cells  1k cells   Change    768 um2    1k um2     1k um2, scan twins
+========== ========== ========== ========= ========== ========== ==================
+u_capture  2,469      2,514      +45       520.3      524.8      618.7
+u_sender   4,597      4,549      -48       699.5      692.4      776.3
+u_receiver 5,800      5,830      +30       946.9      946.1      1,044.7
+u_mirror   11,769     14,688     +2,919    1,852.0    2,341.7    2,716.7
+u_walker   9,517      9,608      +91       1,343.5    1,352.5    1,520.8
+u_filter   12,009     17,871     +5,862    1,747.6    2,594.7    2,832.3
+u_regs     3,750      3,579      -171      513.0      506.1      569.4
+top        891        970        +79       66.1       74.1       74.1
+Total      50,802     59,609     +8,807    7,688.9    9,032.3    10,152.9
+========== ========== ========== ========= ========== ========== ==================
+
+The mirror and the walker add 3,010 cells, against the 3,100 of section 16,
+and the log adds 5,862, against the review's estimate of about 5,000: its
+1,024 further valid flops, their set and clear logic and the wider occupancy
+reads. The plan's figure is therefore 59,600 cells and 10,150 um2 with scan
+twins.
+
+20.7 Outline
+------------
+
+The outline follows the method and shape of section 12.1 (``W = 2H``, the
+north-east quarter notched for the link adapter, the core 1.08 um inside the
+die, ``H`` rounded up to four rows). The macros take 30,198.4 um2, so at 52%
+
+    L = (10,152.9 + 30,198.4) / 0.52 = 77,598.7 um2,   H = sqrt(L / 1.5) = 227.45 um,
+
+which rounds up to ``H`` = 227.88 um and ``W`` = 455.76 um. The box is
+103,858.6 um2 and the L 77,893.9 um2, so the starting utilization is 51.80%.
+
+20.8 Floorplan
+--------------
+
+The floorplan follows plan 15 of the architecture and was settled at the
+first placement (run r56). Every bank pin lies on the west edge on M4, so
+banks stand in facing pairs with a 12 um pin channel as section 12.2 gives.
+The table gives the regions.
+
+================================ ==============================================================
+Region                           Contents
+================================ ==============================================================
+North edge, north-west quadrant  context groups 0 and 1, four facing pairs (x = 1.21 to 182.80
+                                 um, y = 142.78 to 226.78 um), all eight banks turned (MX and
+                                 R180) so that their clock pins face the rows below (DR-22)
+Receive strip                    45.1 um east of the north row, up to the notch
+Between the bank rows            the artery, y = 85.10 to 142.78 um (57.7 um high), which
+                                 carries write data to 16 banks and read data back to the walker
+South edge, from the west corner context groups 2 and 3, four facing pairs (x = 1.21 to 182.80
+                                 um), flush with the south and west edges
+South edge, beside group 3       the reservation bank with the queue-pointer bank on it, both
+                                 facing east to the receiver's writes and the walker's reads
+                                 (x = 182.97 to 216.22 um, up to y = 69.65 um)
+South edge, under the filter     the log's four ways as two facing pairs of two-bank stacks
+                                 (x = 309.62 to 389.23 um, y = 29.78 to 113.93 um), all turned,
+                                 the upper banks flush under the notch edge
+South-east corner                the replay pair, flush with the south and east edges
+                                 (x = 409.35 to 454.67 um)
+================================ ==============================================================
+
+The log stacks are 84 um high, which leaves 29 um between them and the south
+edge or the notch edge. Macros stand flush with an edge or at least 20 um
+from it (section 12.2), so the stacks stand flush under the notch edge,
+28.7 um clear of the south edge, and 20.1 um west of the replay pair, so
+that the transmit pins keep their place at the inner corner.
+
+Pins keep the sides and the order along each edge of releases 1.0 to 2.0
+(section 12.3), spread over the longer edges. The table gives each group's
+place.
+
+============================================ ======= ==========================================
+Group                                        Pins    Place
+============================================ ======= ==========================================
+Ring, ``peer_fail`` and scan, west edge      72      y = 89.4 to 138.4 um
+``rpl_*``, south edge                        259     x = 220.2 to 307.4 um
+``flt_*``, ``core_clk``, ``core_rst_n``,     29      x = 310.0 to 338.9 um
+south edge
+``cap_*``, south edge                        258     x = 341.5 to 405.1 um
+``ltx_*``, north-facing notch edge           143     x = 232.1 to 305.3 um
+``lrx_*``, east-facing notch edge            143     y = 118.3 to 222.4 um
+============================================ ======= ==========================================
+
+The supply bumps follow section 13 over the new outline: 28 VDD pads and 24
+VSS pads, each feeding the straps of its rail under it at five points. A pad
+whose straps of its own net run under it is kept where it overhangs the
+notch edge, as in the 768 block. Spare islands, decap, scan chains and the
+clock trees follow sections 12.4, 13.1, 14 and 15, with the figures of
+section 20.9.
+
+20.9 Layout
+-----------
+
+Everything else follows sections 12 to 16 as they stand, with the 1k's own
+settings in ``flow/shavano_mir_1k.mk`` beside the shared ones in
+``flow/common.mk``. The table gives the figures of the first full pass
+(run r57, ``runs/r57_route_1k.rst``).
+
+=================================== ==============================================
+Item                                Run r57
+=================================== ==============================================
+Placed slack at SS (ideal clocks)   +23.4 ps, every class met, 56 ps bar unused
+Spare cells                         940 in 58 islands (1.2% of the routed
+                                    cells), buffers and delay cells in each,
+                                    one island beside each of six port groups
+Scan                                16 core chains of 950 or 951 flops and the
+                                    ring chain of 159
+Decap                               170 pF target (the 768 block's 137.4 pF
+                                    scaled by the clock nets' capacitance at
+                                    placement, 12.87 against 10.70 pF), 49,297
+                                    cells, 10,628.0 um2
+Clock tree                          1,017 buffers, 300 trunk nets on the
+                                    double rule behind the gates, SRAM clocks
+                                    on the register tree
+SRAM clock slew                     19.0 to 26.2 ps at TT, 25.7 to 32.7 ps at
+                                    SS; north row 19.8 to 20.9 ps at TT
+Cells, utilization after routing    79,080 cells, 54.90% of the L
+SLVT share                          2.32% of the cell area
+Router violations                   0
+=================================== ==============================================
+
+The port reference of section 14 must lie within 2 ps of the mean arrival
+in the derivative rather than 1 ps, because its ``ring_clk`` tree arrives
+in two groups (128 registers 2 to 5 ps before the mean, the 32 behind the
+``access_data`` gate 11 to 13 ps after it) and no register lies within
+1 ps at both corners. The ring ports have budgets of 2.25 ns.
+
+The RTL was frozen at commit 676e499, and the outline of section 20.7
+(455.76 x 227.88 um, die area 103,858.6 um2, 51.80% starting utilization) is
+fixed with it. A later RTL change needs a reason from a report, a review or a
+failing test.
