@@ -16,6 +16,9 @@ ECO stage to GDS with ``make eco LEVEL=shavano_mir_1k``. The ECO database is
 ``views/shavano_mir_1k/def.sha256``. Two layout runs were made. The first
 stopped once at global route and then routed with 4 router violations. The
 second carries both fixes of section 2 and is the database of this record.
+After main was merged (the top declared by literal name, MIR_LEVEL_1K), the
+flow was run again from synthesis and gave the same ECO DEF, hash for hash,
+so every figure here holds for the merged tree.
 
 The figures of the sign-off checks are given in Table 1. Each ran with
 ``--only`` and an output folder of its own.
@@ -33,7 +36,7 @@ Routing, LVS                      pass, 0 router violations, 0 opens and shorts 
 DRC                               pass on 212 of 1,058 windows                      ``k_route``
 Antenna                           not applicable (no antenna rules in the kit)      ``k_route``
 Rebuilt views                     5 of 5                                            ``k_rebuilt``
-Power, IR drop                    not run (section 5)                               ``k_power``
+Power, IR drop                    stopped on the limits (section 5)                 ``k_power``
 Signal wire                       1,167,150 um, 902,030 vias                        ``k_route``
 ================================  ================================================  ==================
 
@@ -161,11 +164,15 @@ Replay                                 2      21.0 to 21.1  27.7 to 27.9
 5 Open
 ======
 
-- Power and IR drop were not judged. ``--only power,ir`` (folder
-  ``k_power``) stopped because the bench does not build on the 1k netlist:
-  ``tb/tb_shavano_mir.sv:76:15: Can't resolve module reference:
-  'shavano_mir'`` (``activity/build.log``). The bench instantiates
-  ``shavano_mir`` by name and does not yet follow ``MIR_TOP``.
+- Power and IR drop were not judged. The first ``--only power,ir`` run
+  stopped because the bench of that commit did not build on the 1k netlist
+  (``tb/tb_shavano_mir.sv:76:15: Can't resolve module reference:
+  'shavano_mir'``). With main merged, the bench follows ``MIR_TOP``, and the
+  run in ``k_power`` now stops on the configuration instead:
+  ``power.macro_mw: fakeram7_256x32 must be a macro of the layout, with a
+  power above zero``. ``signoff/shavano_mir_1k.limits.toml`` lists
+  ``macro_mw`` for fakeram7_256x32, fakeram7_256x256 and fakeram_256x64,
+  which the 1k does not hold. That file is locked, so it was left as it is.
 - DRC ran on 212 of the die's 1,058 windows, as the deck draws them. The
   other windows were not checked.
 - Equivalence was proven on the placed netlist. The routed netlist was not
