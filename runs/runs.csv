@@ -58,3 +58,4 @@ r56,first placement of shavano_mir_1k by the flow by level (called k1 before); p
 r57,routed pass of shavano_mir_1k: port reference limit 2 ps for the 1k (ring_clk tree in two groups); upper log banks 0.072 um under the notch edge; picture runs/r57_layout_1k.png,eco,66.7,0.0,15.1,0,0,54.90,sign-off --only: setup +85.3 ps at SS and hold +12.1 ps at FF; timing clocks electrical routing lvs and rebuilt pass; drc passes on 212 of 1058 windows; power and ir stop on the locked limits (macro_mw names fakeram7_256x32 fakeram7_256x256 and fakeram_256x64 which the layout lacks); first run left 4 router violations at the notch edge
 r58,bench and model of both sizes; top declared by literal name for each level,function,,,,,,,768: 240/240 bench runs (0.909 and 1.111 ns; seeds 1-10); mutants 28/30 and 20/20; coverage 99.31% and 98.64%; 1024: 120/120 bench runs; mutants 28/30 and 20/20 (first draw 0/30 with the top named by a define); coverage 99.31% and 98.64%
 r59,full sign-off of shavano_mir_1k with --record on the r57 database rebuilt after RTL freeze,sign-off,85.3,0.0,12.1,0,0,54.90,SIGNOFF FAIL: 27 passed; power and ir stop on locked macro powers of three macros the design lacks (pending); stand-in drop 1.27% VSS and 0.82% VDD at 141.7 mW; mutants 28/30 and 20/20; coverage 99.31% and 98.64%; DRC 0; rebuilt 5/5
+r60,CI (.ci/run) on both levels from a clean clone of 9d0de97 with an empty build folder and HOME,ci,,,,,,,19 of 19 steps passed in 1310 s (768 bench with coverage and mutants 370 s; 1k 409 s; layout steps of both levels to placement with their checks)

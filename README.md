@@ -281,7 +281,8 @@ synthesis by unit (run r56); the floorplan of plan 15 with all eight
 north-row banks turned (DR-22), pins by side in the order of releases 1.0
 to 2.0, bumps over the new outline; the layout with spares, decap, trunks,
 scan and the ECO stage (run r57); hand-off views in `views/shavano_mir_1k/`;
-a full sign-off run with its misses pending (run r59); CI on both levels;
+a full sign-off run with its misses pending (run r59); CI on both levels
+(run r60: 19 of 19 steps in 21.8 minutes from a clean clone);
 the port reference of the flow (run r54); release 2.0 rebuilt from its
 commit (run r55).
 
