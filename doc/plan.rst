@@ -1789,3 +1789,15 @@ The RTL was frozen at commit 676e499, and the outline of section 20.7
 (455.76 x 227.88 um, die area 103,858.6 um2, 51.80% starting utilization) is
 fixed with it. A later RTL change needs a reason from a report, a review or a
 failing test.
+
+20.10 Status
+------------
+
+The derivative has made its first full pass. Run r57 routes it with 0 router
+violations (``runs/r57_route_1k.rst``), and its full sign-off, run r59
+(``runs/r59_signoff_1k.rst``), passes 27 checks with setup +85.3 ps at SS and
+hold +12.1 ps at FF. Power and IR drop are pending, because the locked
+limits give powers for three macro types that the derivative does not use,
+which sign-off refuses; a stand-in run with the powers of section 20.1 gives
+1.27% drop at 141.7 mW. The bench passes at both sizes (run r58) and is ready
+to be locked. Closure and release follow as their own work.
