@@ -14,9 +14,6 @@ macro_mw.fakeram_256x128 = 2.5
 macro_mw.fakeram7_128x64 = 1.2
 macro_mw.fakeram7_64x256 = 1.2
 macro_mw.fakeram7_256x34 = 1.2
-macro_mw.fakeram7_256x32 = 1.2
-macro_mw.fakeram7_256x256 = 1.2
-macro_mw.fakeram_256x64 = 1.2
 
 # Clocks in functional mode
 [[timing.clock]]
@@ -114,3 +111,8 @@ max = 2.0
 [[goal]]
 figure = "bench_filter_latency_cycles"
 max = 5
+
+# Outline fixed at RTL freeze: 455.76 x 227.88 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 103858.6
