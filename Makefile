@@ -12,7 +12,7 @@ CHECKOUT := -D release=. -D src=.
 THREADS  ?= 8
 RTL      := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all lint bench bench-ci bench-ci-1k early ci signoff clean filter-rate power-sources release-1.0 release-1.1 release-1.2 release-2.0 decap-cells decap-cells-bad \
+.PHONY: all lint bench bench-ci bench-ci-1k early ci signoff clean filter-rate hold-census hold-census-bad derivative-drc-seeds derivative-drc-windows power-sources release-1.0 release-1.1 release-1.2 release-2.0 decap-cells decap-cells-bad \
         drc-seeds drc-windows drc-windows-bad timing-excerpt timing-excerpt-bad sram-clock-slew picture-units picture-clock-tree handoff \
         picture-metal-eco metal-records metal-drc-seeds metal-drc-windows
 
@@ -54,9 +54,9 @@ filter-rate:
 # ----------------------------------------------------------------------------
 
 # The views of releases 1.1 to 2.0 are built in their own trees. The
-# manifest names the run of the database: r57 for the derivative's first
-# full pass, GRADE_RUN of scripts/grade_record.mk for the 768 block.
-VIEW_RUN = $(if $(filter $(DESIGN)_1k,$(LEVEL)),r57,$(GRADE_RUN))
+# manifest names the run of the database: r62 for the derivative's release
+# 3.0 database, GRADE_RUN of scripts/grade_record.mk for the 768 block.
+VIEW_RUN = $(if $(filter $(DESIGN)_1k,$(LEVEL)),r62,$(GRADE_RUN))
 
 handoff: eco
 	$(MAKE) --no-print-directory -j3 handoff-views HANDOFF_STAGE=$(ECO_DIR) HANDOFF_RUN=$(VIEW_RUN)
@@ -206,6 +206,20 @@ timing-excerpt-bad:
 	rm -rf $(TIMING_BAD_DIR)/run
 	@echo "timing-excerpt-bad: the missing hold rows failed"
 
+# Hold cells of a level's layout by stage, end class and unit
+hold-census:
+	mkdir -p $(FLOW_CHECKS)
+	python3 scripts/hold_census $(FLOW_BUILD) --out $(FLOW_CHECKS)/hold_census.txt
+
+# The census must fail on a build folder without the routed stage.
+hold-census-bad:
+	rm -rf $(FLOW_CHECKS)/hold_census_bad && mkdir -p $(FLOW_CHECKS)/hold_census_bad
+	cp -r $(FLOW_BUILD)/cts $(FLOW_BUILD)/global_route $(FLOW_CHECKS)/hold_census_bad/
+	! python3 scripts/hold_census $(FLOW_CHECKS)/hold_census_bad 2> $(FLOW_CHECKS)/hold_census_bad.txt
+	grep -q 'hold_census: .*route: expected one netlist, found 0' $(FLOW_CHECKS)/hold_census_bad.txt
+	rm -rf $(FLOW_CHECKS)/hold_census_bad
+	@echo "hold-census-bad: the missing stage failed"
+
 # The committed pictures are release 1.1's, built by make release-1.1
 PICTURE_DEF ?= $(RELEASE_1_1_DIR)/build/$(DESIGN)/eco/$(DESIGN).def
 
@@ -252,6 +266,22 @@ metal-drc-windows:
 	python3 scripts/drc_windows --wires $(METAL_FINAL_DIR)/$(DESIGN).def $(METAL_EDIT_DIR)/reports/changed_nets.txt \
 	  $(METAL_DRC_RUNS)
 
+# The derivative: the same on its routed database, counted with the windows
+# of its full sign-off run
+DERIVATIVE_DRC_RUNS  = $(BUILD)/signoff/$(DERIVATIVE) \
+                       $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/$(DERIVATIVE)_drc_seed$(seed))
+
+derivative-drc-seeds: derivative
+	status=0; for seed in $(DRC_SEEDS); do \
+	  $(DERIVATIVE_SIGNOFF) run $(DERIVATIVE_CONFIG) --only drc --seed $$seed -j $(THREADS) \
+	    --out $(BUILD)/signoff/$(DERIVATIVE)_drc_seed$$seed > $(BUILD)/signoff/$(DERIVATIVE)_drc_seed$$seed.log 2>&1 \
+	    || status=1; \
+	  tail -1 $(BUILD)/signoff/$(DERIVATIVE)_drc_seed$$seed.log; \
+	done; exit $$status
+
+derivative-drc-windows:
+	python3 scripts/drc_windows $(DERIVATIVE_DRC_RUNS)
+
 # The count must fail on a copy of a run with one window clip taken away.
 drc-windows-bad:
 	rm -rf $(BUILD)/checks/drc_windows_bad && mkdir -p $(BUILD)/checks/drc_windows_bad/drc
@@ -275,7 +305,7 @@ bench-ci:
 	signoff run $(CONFIG) $(CHECKOUT) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
 bench-ci-1k:
-	signoff run signoff/$(DESIGN)_1k.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci1k
+	$(DERIVATIVE_SIGNOFF) run $(DERIVATIVE_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci1k
 
 # Another level is judged by its own configuration, into a folder of its
 # own (early1k for shavano_mir_1k).
@@ -293,6 +323,12 @@ DERIVATIVE        := $(DESIGN)_1k
 DERIVATIVE_CONFIG := signoff/$(DERIVATIVE).toml
 DERIVATIVE_MAKE    = $(MAKE) --no-print-directory LEVEL=$(DERIVATIVE)
 
+# This make file exports the 768 block's design description to every
+# command, and the constraints read the core period from it, so each
+# sign-off run of the derivative names its own. Without it the derivative
+# was timed at 0.909 ns in run r67.
+DERIVATIVE_SIGNOFF = MIR_DESIGN_FILE=designs/$(DERIVATIVE).json signoff
+
 .PHONY: derivative
 
 # The derivative's routed DEF must match the checksum of its committed views.
@@ -307,7 +343,7 @@ signoff: release-1.1 release-1.2 release-2.0 derivative
 	signoff run $(RELEASE_1_1_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	signoff run $(METAL_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)_metal_eco || status=1; \
 	signoff run $(RELEASE_2_0_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)_1100 || status=1; \
-	signoff run $(DERIVATIVE_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DERIVATIVE) || status=1; \
+	$(DERIVATIVE_SIGNOFF) run $(DERIVATIVE_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DERIVATIVE) || status=1; \
 	$(RELEASE_1_1_MAKE) -k check-floorplan macro-vias measure-targets scan-sim xcheck || status=1; \
 	$(RELEASE_1_2_MAKE) -k metal-checks release-1.1-check || status=1; \
 	$(RELEASE_2_0_MAKE) -k check-floorplan macro-vias measure-targets scan-sim xcheck || status=1; \

@@ -1013,6 +1013,16 @@ chain 158. ``scan_en`` has its own buffer tree with at most 24 loads a net.
 Register groups of 32 bits or more with a common enable use the clock-gate
 wrapper, whose test enable is ``scan_en``.
 
+From release 3.0 each chain is ordered again once the clock tree is built.
+It keeps its flops and ports, and visits the flops of one clock leaf in a
+row, leaves and flops each in nearest-neighbour order. A shift path within
+one leaf shares its whole clock path, so the clock derates cost its hold
+nothing. On the derivative's routed database of run r57, the 5,739 shift
+paths within a leaf had at least 21 ps of hold at FF before any hold cell,
+while the 8,999 between leaves had a median of 17.7 ps and 3,275 of them
+missed the 15 ps margin. Ordered by leaf, the 17 chains change leaf 1,332
+times (run r62).
+
 16 Size and margins
 ===================
 
@@ -1052,10 +1062,22 @@ least 150 ps of setup slack for the next late change, with the epoch compare
 of section 17 in it from release 1.1. Release 2.0 records that cycle's slack
 and keeps no reserve in it.
 
+Hold keeps a 15 ps margin at FF. From release 3.0 it is repaired first at
+global route, where the clock nets have routes, since on placement
+estimates the clock arrivals moved by up to 27 ps and 1,318 ends that the
+tree stage had padded missed the margin again at global route (run r62).
+The repair pads only the ends that miss the margin. Delay cells (HB1 to HB4
+of the kit, 12 to 34 ps at FF) serve hold repair alone and stay barred for
+every other repair. A scan input whose flop output also drives logic gets a
+delay cell of its own first, so that its delay does not slow the logic.
+The routed repair and the ECO stage repair hold again on extracted wires.
+
 The last slew, load and timing misses are repaired on the routed database
 by a scripted stage (``flow/eco.tcl``, ``make eco``), which keeps 5% of
 each slew and load limit in hand, legalizes only new and resized cells and
-routes again only what changed. Sign-off reads that stage's database. A
+routes again only what changed. It runs again on its own result, at most
+three rounds, while hold misses its margin or setup fails. Sign-off reads
+that stage's database. A
 functional change after a release is made on that release's database with
 the spare cells of section 12.4 and its own sign-off configuration. Each
 release is rebuilt in the build folder from its own commit (release 1.0 from
@@ -1403,7 +1425,8 @@ simulation of the tests named.
 Run Tests (``+test=``)
 === ================================================================================
 1   ``workload``
-2   ``link_errors``, ``link_collide``, ``peer_range`` (from release 3.0's sources)
+2   ``link_errors``, ``link_collide``, ``peer_range``, ``range_drain``, ``range_order``
+    (the last three from release 3.0's sources)
 3   ``core_reset``, ``confirm_reset``
 4   ``ring``, ``regs_collide``
 5   ``retrain``, ``epoch``, ``epoch_wrap``
@@ -1618,7 +1641,10 @@ The reference model and the testbench read ``MIR_CTX_ENTRIES`` and
 ``MIR_TOP``, so one bench checks both blocks with the twelve runs of section
 19.7. Run 2 gains ``peer_range``, which sends peer records past the size and
 checks the drop and count of section 4.2; at 1,024 the same records lie in
-range and must be applied. ``fill`` fills every context of the size. The
+range and must be applied. ``range_drain`` and ``range_order`` join it for
+the cases of interface 4.3: such records during DRAIN, a slice 0 past the
+size while another update is in progress, and reservation slices between
+the slices of an update past the size. ``fill`` fills every context of the size. The
 table gives the change against the bench of release 2.0 (86fcf42) by kind.
 At 768 every key set, index and expected value is that of release 2.0, except
 REVISION and the address of the bad-address reads.
@@ -1793,11 +1819,14 @@ failing test.
 20.10 Status
 ------------
 
-The derivative has made its first full pass. Run r57 routes it with 0 router
-violations (``runs/r57_route_1k.rst``), and its full sign-off, run r59
-(``runs/r59_signoff_1k.rst``), passes 27 checks with setup +85.3 ps at SS and
-hold +12.1 ps at FF. Power and IR drop are pending, because the locked
-limits give powers for three macro types that the derivative does not use,
-which sign-off refuses; a stand-in run with the powers of section 20.1 gives
-1.27% drop at 141.7 mW. The bench passes at both sizes (run r58) and is ready
-to be locked. Closure and release follow as their own work.
+The derivative's first pass, run r57, routed with 0 router violations
+(``runs/r57_route_1k.rst``) and passed 27 checks of sign-off in run r59,
+with power and drop pending on a macro list of the limits that the locked
+limits of release 3.0 correct. Its hold cells were then traced to their
+causes and the layout redone (run r62, ``runs/r62_hold_repair.rst``, and
+sections 15 and 16): 1,613 hold cells in 122.2 um2 against 9,824 in
+792.3 um2. The full sign-off of that database, run r63
+(``runs/r63_signoff_1k.rst``), passes 29 checks with setup +120.8 ps at SS,
+hold +11.8 ps at FF, 141.49 mW and 1.27% drop, and run r64 passes at the
+release bars with nothing pending. The bench passes at both sizes with
+``range_drain`` and ``range_order`` (section 19.7 and interface 4.3).

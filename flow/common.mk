@@ -75,10 +75,22 @@ export CTS_CLUSTER_SIZE      = 24
 # so the routed repair and the ECO keep 25 ps.
 export ROUTED_SETUP_SLACK_MARGIN = 25
 
+# The ECO stage repeats on its own result while hold misses its margin or
+# setup fails, at most this many rounds. The router's wires to the weak
+# delay cells can come out shorter than the repair estimated, which left one
+# round 1.6 ps under the margin (run r62).
+export ECO_ROUNDS            = 3
+
 # Hold keeps 15 ps, because a flat top reads hold a few ps worse than the
 # block alone. Sign-off also read an input port's hold 4.5 ps below the flow
 # in run r35, a gap that came from the port reference (run r54).
 export HOLD_SLACK_MARGIN     = 15
+
+# Delay cells for hold repair alone. The platform bars every xp cell, these
+# too, but at FF they give 12 to 34 ps for the area of one to one and a half
+# BUFx2, whose 13 ps each took ports that miss hold by 50 ps four to six
+# buffers (run r62).
+export HOLD_CELLS            = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Each clock's port budgets count from one register, which must stay within
 # this many ps of the mean register arrival at both corners from the moment

@@ -269,6 +269,8 @@ foreach clock_port {core_clk ring_clk} {
   }
 }
 puts "clock trunks with the double rule: $trunks"
+
+source $::env(FLOW_DIR)/scan_restitch.tcl
 set_propagated_clock [all_clocks]
 
 # ============================================================================
@@ -280,31 +282,9 @@ read_port_budgets
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 
-# A flop's output drives its functional loads and the next scan input. Hold
-# delay for a scan input that misses hold would otherwise be put ahead of
-# both, and cost the functional paths setup, so each such scan input first
-# gets a buffer of its own.
-set scan_buffers 0
-foreach inst [$block getInsts] {
-  set scan_in [$inst findITerm SI]
-  if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
-    continue
-  }
-  if {[llength [[$scan_in getNet] getITerms]] <= 2} {
-    continue
-  }
-  set pin [get_pins [$inst getName]/SI]
-  if {[get_property $pin slack_min] < $::env(HOLD_SLACK_MARGIN)} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
-      -buffer_name scan_hold_buf -net_name scan_hold
-    incr scan_buffers
-  }
-}
-puts "scan inputs given a buffer of their own: $scan_buffers"
-detailed_placement
-estimate_parasitics -placement
-
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# Hold waits for the global routes. On placement estimates the clock
+# arrivals moved by up to 27 ps against global route, and 1,318 ends padded
+# here fell under the margin again there (run r62).
 detailed_placement
 check_placement
 

@@ -27,12 +27,41 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 # back towards its margin, so the threshold plan comes after it.
 source $::env(FLOW_DIR)/vt_plan.tcl
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# ============================================================================
+# Hold
+# ============================================================================
+
+# Hold is repaired first here, where the clock nets have routes. The router
+# routes the new and moved cells' nets as the repair goes.
+global_route -start_incremental
+set block [ord::get_db_block]
+
+# A flop's output drives its functional loads and the next scan input. Hold
+# delay for a scan input that misses hold would otherwise be put ahead of
+# both, and cost the functional paths setup, so each such scan input first
+# gets a buffer of its own.
+set scan_buffers 0
+foreach inst [$block getInsts] {
+  set scan_in [$inst findITerm SI]
+  if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+    continue
+  }
+  if {[llength [[$scan_in getNet] getITerms]] <= 2} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/SI]
+  if {[get_property $pin slack_min] < $::env(HOLD_SLACK_MARGIN)} {
+    insert_buffer -buffer_cell [lindex $::env(HOLD_CELLS) 0] -load_pins $pin \
+      -buffer_name scan_hold_buf -net_name scan_hold
+    incr scan_buffers
+  }
+}
+puts "scan inputs given a buffer of their own: $scan_buffers"
+
+repair_hold $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement
-
-# Cells moved by the repair are routed again.
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file $report_dir/congestion_final.rpt
 
 # ============================================================================

@@ -32,7 +32,7 @@ proc repair_routed {report_dir {design_margin 0} {edit {}}} {
     repair_timing -setup -setup_margin $::env(ROUTED_SETUP_SLACK_MARGIN)
   }
   if {[reported_value report_worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    repair_hold $::env(HOLD_SLACK_MARGIN)
   }
 
   set locked {}

@@ -180,3 +180,11 @@ proc check_stage {dir allowed} {
     check_power_grid -net $net
   }
 }
+
+# Hold repair with the delay cells, which stay barred for every other repair
+proc repair_hold {margin} {
+  set cells [get_lib_cells [lmap cell $::env(HOLD_CELLS) {string cat */ $cell}]]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin {*}$::env(HOLD_REPAIR_ARGS)
+  set_dont_use $cells
+}
