@@ -28,6 +28,7 @@ FLOW_INC     := $(call flow_field,' '.join(d.get('inc') or []))
 FLOW_HEADERS := $(wildcard $(addsuffix /*.svh,$(FLOW_INC)))
 
 include $(FLOW_CONFIG)
+include tools/layout_options.mk
 
 # The settings files that the level's configuration includes
 FLOW_SETTINGS := $(FLOW_CONFIG) $(shell sed -n 's/^include *//p' $(FLOW_CONFIG))
@@ -59,7 +60,7 @@ SIGNOFF_DIR   := build/signoff/$(if $(filter shavano_mir,$(LEVEL)),full,full_$(L
 ECO_SPEF_SLOW ?=
 ECO_SPEF_FAST ?=
 
-LAYOUT_ENV = FLOW_DIR=flow THREADS=$(FLOW_THREADS)
+LAYOUT_ENV = FLOW_DIR=flow THREADS=$(FLOW_THREADS) HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)"
 
 # A constraint that names nothing is only a warning to the timer, so the
 # stage fails on it here.
@@ -129,13 +130,13 @@ $(PLACE_DIR)/inputs.sha: $(FLOW_SETTINGS) flow/setup.tcl flow/place.tcl flow/sca
                         flow/picture.tcl $(SDC_INPUTS) FORCE
 	$(stamp_inputs)
 
-$(CTS_DIR)/inputs.sha: $(FLOW_SETTINGS) flow/setup.tcl flow/cts.tcl flow/report_timing.tcl flow/report_clocks.tcl flow/report_clock_groups.tcl $(SDC_INPUTS) FORCE
+$(CTS_DIR)/inputs.sha: $(FLOW_SETTINGS) flow/setup.tcl flow/cts.tcl flow/scan_restitch.tcl flow/report_timing.tcl flow/report_clocks.tcl flow/report_clock_groups.tcl $(LAYOUT_OPTIONS) $(SDC_INPUTS) FORCE
 	$(stamp_inputs)
 
-$(GRT_DIR)/inputs.sha: $(FLOW_SETTINGS) flow/setup.tcl flow/global_route.tcl flow/vt_plan.tcl flow/report_timing.tcl flow/report_clock_groups.tcl $(SDC_INPUTS) FORCE
+$(GRT_DIR)/inputs.sha: $(FLOW_SETTINGS) flow/setup.tcl flow/global_route.tcl flow/vt_plan.tcl flow/report_timing.tcl flow/report_clock_groups.tcl $(LAYOUT_OPTIONS) $(SDC_INPUTS) FORCE
 	$(stamp_inputs)
 
-$(ROUTE_DIR)/inputs.sha: $(FLOW_SETTINGS) flow/setup.tcl flow/route.tcl flow/bumps.tcl flow/routed_repair.tcl flow/report_timing.tcl \
+$(ROUTE_DIR)/inputs.sha: $(FLOW_SETTINGS) flow/setup.tcl flow/route.tcl flow/bumps.tcl flow/routed_repair.tcl $(LAYOUT_OPTIONS) flow/report_timing.tcl \
                         flow/report_clocks.tcl $(SDC_INPUTS) FORCE
 	$(stamp_inputs)
 
@@ -143,7 +144,7 @@ $(FINAL_DIR)/inputs.sha: $(FLOW_SETTINGS) flow/setup.tcl flow/finish.tcl flow/bu
                         flow/report_clocks.tcl $(SDC_INPUTS) FORCE
 	$(stamp_inputs)
 
-$(ECO_DIR)/inputs.sha: $(FLOW_SETTINGS) flow/setup.tcl flow/eco.tcl flow/routed_repair.tcl flow/report_timing.tcl \
+$(ECO_DIR)/inputs.sha: $(FLOW_SETTINGS) flow/setup.tcl flow/eco.tcl flow/routed_repair.tcl $(LAYOUT_OPTIONS) flow/report_timing.tcl \
                       $(SDC_INPUTS) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) FORCE
 	$(stamp_inputs)
 
@@ -354,7 +355,16 @@ $(ECO_DIR)/$(FLOW_DESIGN).def: $(FINAL_DIR)/$(FLOW_DESIGN).def $(ECO_DIR)/inputs
 	  laypnr -exit flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	$(call check_log,$(ECO_DIR)/eco.log)
-	cat $(ECO_DIR)/reports/eco_summary.txt $(ECO_DIR)/reports/wns.txt
+	cp $(ECO_DIR)/reports/eco_summary.txt $(ECO_DIR)/reports/eco_summary_round1.txt
+	for round in $$(seq 2 $(ECO_ROUNDS)); do \
+	  awk -v margin=$(HOLD_SLACK_MARGIN) '/^end/ { exit !($$3 < 0 || $$7 < margin) }' \
+	    $(ECO_DIR)/reports/eco_summary.txt || break; \
+	  $(LAYOUT_ENV) PREVIOUS_STAGE=$(ECO_DIR)/$(FLOW_DESIGN).odb STAGE_DIR=$(ECO_DIR) SPEF_SLOW= SPEF_FAST= \
+	    laypnr -exit flow/eco.tcl > $(ECO_DIR)/eco_round$$round.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/eco_round$$round.log; exit 1; }; \
+	  cp $(ECO_DIR)/reports/eco_summary.txt $(ECO_DIR)/reports/eco_summary_round$$round.txt; \
+	done
+	cat $(ECO_DIR)/reports/eco_summary_round*.txt $(ECO_DIR)/reports/wns.txt
 
 # ============================================================================
 # GDS merge and layout picture

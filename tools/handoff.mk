@@ -152,5 +152,8 @@ check-views-bad:
 # Figures of the integration notes
 # ============================================================================
 
+# Another level needs its run names and, to write the notes, --update.
+FIGURES_FLAGS ?=
+
 integration-figures:
-	python3 scripts/integration_figures $(HANDOFF_DIR)
+	python3 scripts/integration_figures $(HANDOFF_DIR) --design $(HANDOFF_DESIGN) $(FIGURES_FLAGS)
