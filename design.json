@@ -69,7 +69,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=link_errors+link_collide+peer_range",
+      "+test=link_errors+link_collide+peer_range+range_drain+range_order",
       "+test=core_reset+confirm_reset",
       "+test=ring+regs_collide",
       "+test=retrain+epoch+epoch_wrap",

@@ -27,7 +27,9 @@ at the grade's period before it is locked; its findings are DR-17 to DR-20.
 The derivative with 1,024 contexts (specification 20) was reviewed against
 the requirements, the specification and the records of releases 1.2 and
 2.0, for what breaks when the block grows to 1,024 contexts and 28 macros;
-its findings are DR-21 to DR-23. The last
+its findings are DR-21 to DR-23. DR-24 to DR-26 are cases of the receiver's
+range check that the derivative's bench did not reach in run r58, with the
+outcome that the interface specification gives each of them. The last
 column names the testbench run (``+test=NAME``), model or flow run that
 covers it.
 
@@ -198,4 +200,45 @@ DR-22   moderate  Group 1's SRAM clock pins face the north core    All eight nor
 DR-23   minor     The log's cells were underestimated at 1,500;    The estimate is restated, and the first          Run r56: 59,609 cells and 10,152.9 um2
                   its valid flops, set and clear logic and wider   synthesis of the 4 x 512 log sets the plan's     with scan twins (u_filter +5,862 cells),
                   occupancy reads add about 5,000.                 figure before RTL freeze (20.6).                 against about 59,000 and 10,000
+DR-24   minor     ``peer_range`` sent no record past the size in   Interface 4.3 states that such a record is       ``range_drain`` (run 2): COUNT[8],
+                  DRAIN, so a receiver that applied, wrapped or    handled as in NORMAL and that the drain goes on. COUNT[1] and ``fo_state`` read in DRAIN,
+                  left uncounted such a record there, or ended the ``range_drain`` sends a context update,          then the walk and the log, at 768 and
+                  drain on it, passed the bench.                   CPL_POSTED, CPL_CONFIRM and CTX_RETIRE past the  1,024
+                                                                   size in DRAIN, after the contexts 256, 512 and
+                                                                   768 lower were written.
+DR-25   minor     No run sent a slice 0 past the size while        Interface 4.3 counts the slice once. It starts   ``range_order`` (run 2): COUNT[8] steps of
+                  another update was in progress. Both receive     no update, so each later slice of its update is  6, 4 and 8 and COUNT[1] at both sizes, and
+                  rules of specification 4.2 apply to it, and its  counted. ``range_order`` sends it behind slice 2 neither update walked
+                  count was not stated.                            of a context update in range, with its own
+                                                                   slices or the rest of that update behind it, and
+                                                                   inside a reservation.
+DR-26   minor     No run placed reservation slices between the     Interface 4.3 lets the reservation meet the      ``range_order`` (run 2): COUNT[8] steps of
+                  slices of a context update past the size.        dropped update as it would meet one in range.    9 and 10 at 768 (8 and 9 at 1,024),
+                                                                   ``range_order`` sends a whole reservation        neither update walked, the whole updates
+                                                                   between slices 1 and 2 of such an update, and    walked
+                                                                   the slices of the two updates in turn, then
+                                                                   whole updates.
 ======= ========= ================================================ ================================================ ==========================================
+
+3 Bench changes since a5a24eb
+=============================
+
+The cases of DR-24 to DR-26 are additions to the testbench of a5a24eb, whose
+runs and checks are all kept at both sizes. The table gives the difference
+of ``tb/`` and ``model/ref/`` against that commit by kind
+(``git diff a5a24eb -- tb model/ref``). It adds 242 lines and removes none.
+The two new tests join run 2 through the plusargs of ``design.json`` and
+``designs/shavano_mir_1k.json``, whose other runs are unchanged.
+
+==================== ===== ================================================================================
+Kind                 Lines Change
+==================== ===== ================================================================================
+Run selection        2     ``range_drain`` and ``range_order`` in the test list of ``tb/tb_shavano_mir.sv``
+Drain case           105   ``range_drain`` in ``tb/tb_peer_range.svh`` (DR-24)
+Slice-order cases    95    ``range_order`` in ``tb/tb_peer_range.svh``, five broken patterns and one whole
+                           (DR-25, DR-26)
+Helpers              40    waiting until the peer's flits are acknowledged, sending a list of slices with
+                           its expected COUNT[8] and COUNT[1] steps, and finding a RESERVATION record in
+                           the walk
+Reference model      0     none, because its range and slice-order rules already give these outcomes
+==================== ===== ================================================================================

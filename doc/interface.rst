@@ -535,6 +535,29 @@ Address   Counter   Event
 0x1F      15        completed SYNC exchange
 ========  ========  ================================================================================
 
+Counter 8 counts the two receive rules of specification 4.2, the slice order
+and the range check. A slice 0 whose index is at or above ``CTX_ENTRIES``
+and that arrives while another update is in progress breaks both rules and
+is counted once. The table gives the outcome of a peer record past the size
+where it meets the drain or another update. In every case E advances, and
+the flit is acknowledged and counted in counter 1.
+
+==================================  ==========================================================  ==========================
+Case                                Outcome                                                     Counter 8
+==================================  ==========================================================  ==========================
+Record taken in DRAIN (context      As in NORMAL. The record is dropped and the drain goes on,  1 for each record
+update, CPL_POSTED, CTX_RETIRE or   so in-order flits behind it are still applied.
+CPL_CONFIRM)
+Slice 0 while another update        The slice-order rule acts. The slice is dropped with the    1 for the slice, and 1 for
+(context or reservation) is in      partial update and starts no update, so each later slice    each later slice of either
+progress                            of its update is a middle slice with no update in           update
+                                    progress.
+Reservation slices between the      The reservation meets the dropped update as it would meet   1 for the context update's
+slices of a context update past     one in range. Its slice 0 ends the dropped update and       slice 0, and 1 for each
+the size                            starts none, and every later slice of either update is a    slice from the
+                                    middle slice with no update in progress.                    reservation's slice 0 on
+==================================  ==========================================================  ==========================
+
 5 Collisions
 ============
 

@@ -749,6 +749,8 @@ module tb_shavano_mir;
       "remove_pending":   run_remove_pending();
       "relocation_move":  run_relocation_move();
       "peer_range":       run_peer_range();
+      "range_drain":      run_range_drain();
+      "range_order":      run_range_order();
       "epoch", "epoch_log", "epoch_edge", "epoch_queue", "epoch_stash",
       "epoch_failover", "epoch_retire", "epoch_stream":
                           run_epoch(name);
