@@ -37,18 +37,19 @@ shavano_mir_1k,bench_filter_latency_cycles,4
 shavano_mir_1k,bench_replay_context_cycles,2
 shavano_mir_1k,bench_rx_delta_cycles,6
 shavano_mir_1k,bench_tx_delta_cycles,6
-shavano_mir_1k,cell_area_um2,11961.2
+shavano_mir_1k,cell_area_um2,11259.5
 shavano_mir_1k,core_area_um2,102387
 shavano_mir_1k,die_area_um2,103859
 shavano_mir_1k,excepted_endpoints,328
 shavano_mir_1k,exceptions,16
-shavano_mir_1k,hold_slack_ns,0.012061
+shavano_mir_1k,hold_slack_ns,0.011753
 shavano_mir_1k,max_delays_ns,6.111
 shavano_mir_1k,period_ns,1.111
-shavano_mir_1k,setup_slack_ns,0.085269
+shavano_mir_1k,power_mw,141.489
+shavano_mir_1k,setup_slack_ns,0.120808
 shavano_mir_1k,synth_cells,59609
 shavano_mir_1k,timed_endpoints,68896
-shavano_mir_1k,wire_length_um,1.16715e+06
+shavano_mir_1k,wire_length_um,1.16339e+06
 shavano_mir_eco,bench_filter_latency_cycles,4
 shavano_mir_eco,bench_replay_context_cycles,2
 shavano_mir_eco,bench_rx_delta_cycles,6

@@ -14,7 +14,7 @@ synth = "build/shavano_mir_1k/synth/shavano_mir_1k.v"
 def   = "build/shavano_mir_1k/eco/shavano_mir_1k.def"
 gds   = "build/shavano_mir_1k/eco/shavano_mir_1k.gds"
 
-# Committed hand-off views of this database (run r57), written by
+# Committed hand-off views of this database (run r62), written by
 # make handoff LEVEL=shavano_mir_1k
 [[rebuilt]]
 committed = "views/shavano_mir_1k/*.lef"
