@@ -26,13 +26,15 @@ lists what the top must redo for release 1.1 and what it can keep. Release
 capture beats and a REVISION register, and it is built from commit bba3681.
 Section 14 gives what it changes for the top and for the queue manager's
 firmware. Sections 2 to 13 hold for both releases unless section 14 says
-otherwise. Section 15 gives what release 2.0 changes against them.
+otherwise. Section 15 gives what release 2.0 changes against them, and
+section 16 gives the derivative ``shavano_mir_1k`` with 1,024 contexts
+(release 3.0) against release 2.0.
 
 Every figure below names the run it comes from: r36 for the database and
 its views, r37 for its sign-off. Figures of release 1.0 name its runs r23
 (the ECO database and its views) and r24 (its sign-off), and those of
 release 2.0 its runs r51 (the layout) and r52 (the views and the
-sign-off).
+sign-off). The tables of section 16 name the derivative's runs.
 
 1.1 Views
 ---------
@@ -538,7 +540,7 @@ and stays the block's own sign-off.
   constraints. The ``core_clk`` mean of the models at SS is 243.5 ps in
   run r36 against the 254.5 ps arrival of sign-off run r37, and the
   ``ring_clk`` mean 137.0 ps against 160.3 ps (section 5). Section 15.1
-  gives those of release 2.0.
+  gives those of release 2.0, and section 16.3 those of the derivative.
 - Timing exceptions with through or to points. The models drop them, so
   the reset wires and the ``ring_clk`` to ``core_clk`` crossings are timed
   tighter in the models than at sign-off.
@@ -551,7 +553,7 @@ and stays the block's own sign-off.
   parasitic files keep the coupling capacitance between the block's own
   wires, but none to the top's wires over the block.
 - Power. The models carry no leakage or internal power, and the block's
-  drop share is given in sections 4 and 15.1 only.
+  drop share is given in sections 4, 15.1 and 16.2 only.
 - Decap. The kit has no Liberty view of its decap cells, so their
   capacitance and leakage are in section 13.4 and in no view but the
   physical netlist and the GDS.
@@ -662,6 +664,46 @@ arrivals at TT, the power split and the drop of each rail come from the
 sign-off report of run r52 and its ``power/instances.tsv``, and the leakage
 of the standard cells from ``make leakage-report
 LEAKAGE_STAGE=build/shavano_mir/eco`` in run r51.
+
+The tables of the derivative in section 16 are written into this document
+by one command in the checkout's root, once ``make handoff
+LEVEL=shavano_mir_1k`` has written the derivative's views and its sign-off
+run has ended (run r63 for the tables above):
+
+::
+
+    python3 scripts/integration_figures --design shavano_mir_1k --signoff-run r63 \
+        --update doc/integration.rst
+
+``--design`` names the level, and ``shavano_mir`` by default gives the
+figures above. The script reads the derivative's views from
+``build/handoff/shavano_mir_1k/``, with the run of their manifest, and its
+sign-off from ``build/signoff/shavano_mir_1k``, whose run ``--signoff-run``
+names. Power and drop come from the folder and run that ``--power`` and
+``--power-run`` name, whose power and ir checks must have passed on the
+sign-off's routed DEF, or from the sign-off folder when ``--power`` is left
+out. Release 2.0 is read from the tree that ``make release-2.0`` builds
+(its views of run r52 in ``build/release_2.0/build/handoff/shavano_mir/``
+and its sources in ``build/release_2.0/src``) and from its sign-off in
+``build/signoff/shavano_mir_1100`` (run r52), and ``--base-signoff`` and
+``--base-signoff-run`` name another sign-off of it. Each table stands after
+a comment line ``.. figures: shavano_mir_1k <table>`` and a blank line, and
+the command replaces it in place. Without ``--update`` the script prints
+the tables, and ``make integration-figures LEVEL=shavano_mir_1k
+FIGURES_FLAGS="..."`` runs it with the same options. It ends with status 1
+and leaves the document unchanged when an input, a marker or a passed power
+check is missing, or when the power run read another routed DEF than the
+sign-off.
+
+When the derivative's layout is redone, its views, its sign-off and its
+power run are made again, ``views/shavano_mir_1k/`` and its ``def.sha256``
+are renewed, and the command is run with the new run names. The figures of
+the outline, the pins, the bumps, the clock periods, the budgets and the
+registers follow from the frozen floorplan, the limits and the sources, and
+only the run names in those tables may change. The tables of the runs, the
+power, the drop, the insertion, the port registers, the minimum period, the
+closure, the delivered constraints, the models and the pin capacitance
+follow the layout. The prose of section 16 gives none of their figures.
 
 13 Changes from release 1.0
 ===========================
@@ -1024,3 +1066,457 @@ frame of release 1.0 (section 2). The port budgets in picoseconds and the
 reset rules stay. Firmware sees release 1.2 (section 14.1), so REVISION
 reads 0x00000102 and the owner field applies. The scan chain lengths of
 section 8 have not been measured on this database.
+
+16 Derivative with 1,024 contexts
+=================================
+
+``shavano_mir_1k`` mirrors 1,024 contexts, where ``shavano_mir`` mirrors
+768 (specification 20). Both blocks are built from the sources of release
+3.0, which keep the function of release 1.2 and add the CAPACITY register
+and the receiver's range check. The derivative is a level of its own, with
+its own outline, floorplan, bumps and views, and is placed at the chip top
+beside the same link adapter. Its ports, clocks, modes and resets are those
+of the 768 block, and sections 2 to 11 hold for it except where this
+section differs. It is compared here with release 2.0 (section 15), whose
+views are committed in ``views/shavano_mir_1100/``.
+
+The tables of this section are written by ``scripts/integration_figures``
+from the views and sign-off folders named in section 12. Every table names
+the run of each figure in a column or a heading. The table gives the runs,
+their folders and their results.
+
+.. figures: shavano_mir_1k sources
+
+======================= === =========================================== =========================================== ===========================================
+Source                  Run Folder                                      Result                                      Database
+======================= === =========================================== =========================================== ===========================================
+shavano_mir_1k views    r62 build/handoff/shavano_mir_1k                five views equal to views/shavano_mir_1k/   odb 1571bc7ad664
+shavano_mir_1k sign-off r63 build/signoff/shavano_mir_1k                PASS                                        DEF as in views/shavano_mir_1k/def.sha256
+shavano_mir views       r52 build/release_2.0/build/handoff/shavano_mir five views equal to views/shavano_mir_1100/ odb 737b78ca56e9
+shavano_mir sign-off    r52 build/signoff/shavano_mir_1100              PASS                                        DEF as in views/shavano_mir_1100/def.sha256
+======================= === =========================================== =========================================== ===========================================
+
+The views are those of the ECO stage in ``build/shavano_mir_1k/eco``,
+written by ``make handoff LEVEL=shavano_mir_1k``. The abstract, the pin
+order file and the three timing models are committed in
+``views/shavano_mir_1k/`` (``views/README.rst``). The database is that of
+run r62, whose hold repair replaced the first pass of run r57, and run r63
+is its full sign-off.
+
+16.1 Outline and pins
+---------------------
+
+The derivative keeps the shape of section 2 at a larger size: an L with
+the north-east quarter notched for the link adapter and a width of twice
+the height (specification 20.7). The outline was frozen with the RTL and
+does not change in closure. The table compares the abstracts and the pin
+order files of the two blocks.
+
+.. figures: shavano_mir_1k outline
+
+=========================================== ==================================== ====================================
+Item                                        shavano_mir r52                      shavano_mir_1k r62
+=========================================== ==================================== ====================================
+Cell                                        ``shavano_mir``                      ``shavano_mir_1k``
+Die (um)                                    403.92 x 201.96                      455.76 x 227.88
+Notch (um)                                  (201.96, 100.98) to (403.92, 201.96) (227.88, 113.94) to (455.76, 227.88)
+Area of the L (um2)                         61,181.8                             77,893.9
+Signal pins                                 904                                  904
+Pin or obstruction shapes over the notch    0                                    0
+Pins on the south edge                      546                                  546
+Pins on the north-facing notch edge         143                                  143
+Pins on the east-facing notch edge          143                                  143
+Pins on the west edge                       72                                   72
+Pin names, layers and order along each edge                                      as in shavano_mir
+=========================================== ==================================== ====================================
+
+Every pin keeps its group, edge, layer and place in the order along its
+edge, so the two pin order files list the same pins edge by edge at other
+positions. The pins are spread over the longer edges, and their shapes are
+those of section 3. The table gives the place of each group, counted along
+its edge from the south or west end.
+
+.. figures: shavano_mir_1k pins
+
+==================== ==== ================== ===== ======= ==================================== =======================================
+Group                Pins Edge               Layer Order   Along the edge, shavano_mir r52 (um) Along the edge, shavano_mir_1k r62 (um)
+==================== ==== ================== ===== ======= ==================================== =======================================
+replay               259  south              M5    1-259   x 186.972-253.980                    x 220.236-307.356
+core clock and reset 2    south              M5    260-261 x 256.620-257.580                    x 310.044-311.100
+filter               27   south              M5    262-288 x 258.540-283.596                    x 312.108-338.892
+capture              258  south              M5    289-546 x 286.236-353.292                    x 341.484-405.132
+link transmit        143  north-facing notch M5    1-143   x 206.172-281.724                    x 232.092-305.292
+link receive         143  east-facing notch  M4    1-143   y 105.324-196.524                    y 118.284-222.444
+failure              1    west               M4    1       y 89.244-89.244                      y 89.436-89.436
+ring clock and reset 2    west               M4    2, 37   y 89.580-101.148                     y 90.108-114.300
+ring                 34   west               M4    3-36    y 89.916-100.812                     y 90.780-113.580
+scan                 35   west               M4    38-72   y 101.484-112.716                    y 114.972-138.444
+==================== ==== ================== ===== ======= ==================================== =======================================
+
+16.2 Supply and power
+---------------------
+
+The bumps follow the grid of section 4 over the derivative's outline. A pad
+that overhangs the notch edge is kept where straps of its own rail run
+under it, and it feeds only those, so some pads have fewer feed points
+(specification 20.8). The table gives the pads of the bump lists of the
+two sign-off configurations (``signoff/shavano_mir_power.toml`` and
+``signoff/shavano_mir_1k_power.toml``) and the M9 supply pins of the
+abstracts.
+
+.. figures: shavano_mir_1k bumps
+
+==== ================== ==== ====================== =========== ========= ===================== ==================
+Rail Block              Pads Pads with fewer points Feed points M9 straps Strap centres, x (um) Strap tops, y (um)
+==== ================== ==== ====================== =========== ========= ===================== ==================
+VDD  shavano_mir r52    24   0                      360         24        19 to 379             201.48 or 99.98
+VDD  shavano_mir_1k r62 28   2                      410         27        19 to 429             226.81 or 112.94
+VSS  shavano_mir r52    18   5                      235         23        44 to 399             200.89 or 99.98
+VSS  shavano_mir_1k r62 24   0                      360         27        44 to 454             226.81 or 112.94
+==== ================== ==== ====================== =========== ========= ===================== ==================
+
+The top's bump map and its grid over the block must follow the
+derivative's list, because the pads cover the larger die on the same grid.
+
+The table gives the power at TT on the sign-off workload, with both clocks
+at their functional periods, split as sign-off reports it. The SRAMs are
+counted with the powers of each block's limits, which the table also
+gives. Release 2.0 takes those of release 1.1 scaled by 1,100 / 900
+(section 15.1), so the totals differ by period and SRAM power as well as by
+size. Sign-off notes that the SRAM power, and with it the totals and the
+drop, are estimates.
+
+.. figures: shavano_mir_1k power
+
+=========================================== =============== ==================
+Figure                                      shavano_mir r52 shavano_mir_1k r63
+=========================================== =============== ==================
+``core_clk`` period (ns)                    0.909           1.111
+Total (mW)                                  126.18          141.49
+SRAM macros (mW)                            113.82          128.78
+Clock network (mW)                          4.02            4.33
+Registers (mW)                              5.10            5.44
+Other logic (mW)                            3.24            2.94
+Leakage, in the above (mW)                  2.67            3.70
+Each ``fakeram7_128x64`` in the limits (mW) 1.47            1.2
+Each ``fakeram7_256x34`` in the limits (mW) 1.47            1.2
+Each ``fakeram7_64x256`` in the limits (mW) 1.47            1.2
+Each ``fakeram_256x128`` in the limits (mW) 3.06            2.5
+=========================================== =============== ==================
+
+Static drop was computed as in section 4, with the workload's activity and
+each block's bumps as the only feeds. The table gives the drop on each
+rail.
+
+.. figures: shavano_mir_1k drop
+
+==== ================== ======== ========= ========= =====================================
+Rail Block              Drop (%) Drop (mV) Limit (%) Largest at
+==== ================== ======== ========= ========= =====================================
+VDD  shavano_mir r52    1.04     7.27      3         ``u_mirror.u_qp_bank.u_ram``
+VDD  shavano_mir_1k r63 0.82     5.77      3         ``u_mirror.u_qp_bank.u_ram``
+VSS  shavano_mir r52    1.57     11.00     3         ``u_sender.g_replay[1].u_bank.u_ram``
+VSS  shavano_mir_1k r63 1.27     8.91      3         ``u_sender.g_replay[1].u_bank.u_ram``
+==== ================== ======== ========= ========= =====================================
+
+16.3 Clocks
+-----------
+
+The table gives the clock periods of the two blocks' limits. Only
+``core_clk`` in the functional mode differs.
+
+.. figures: shavano_mir_1k periods
+
+============ ===== ================ ===================
+Clock        Mode  shavano_mir (ns) shavano_mir_1k (ns)
+============ ===== ================ ===================
+``core_clk`` func  0.909            1.111
+``ring_clk`` func  5                5
+``core_clk`` shift 10               10
+``ring_clk`` shift 10               10
+============ ===== ================ ===================
+
+The clock trees are built as in section 5. The table gives the clock
+insertion at each corner in ps, in three forms. Sign-off gives the mean
+arrival at the registers with the BUFx2 driver of the constraints on the
+clock port. The views give the same mean, measured as in section 5 at SS
+and FF only. The timing models give the range of clock tree delays,
+counted from an ideal edge at the pin.
+
+.. figures: shavano_mir_1k insertion
+
+============ ====== ============ ============ ========= ========= ============== ==============
+Clock        Corner Sign-off r52 Sign-off r63 Views r52 Views r62 Models r52     Models r62
+============ ====== ============ ============ ========= ========= ============== ==============
+``core_clk`` SS     264.4        286.1        264.7     285.9     236.1 to 284.6 259.6 to 304.6
+``core_clk`` TT     204.3        221.6                            181.9 to 222.9 201.3 to 239.6
+``core_clk`` FF     171.5        186.5        171.1     185.8     152.7 to 190.4 168.0 to 204.4
+``ring_clk`` SS     151.5        167.2        151.2     165.7     140.1 to 147.5 154.1 to 161.9
+``ring_clk`` TT     119.3        134.2                            109.2 to 116.5 123.3 to 129.8
+``ring_clk`` FF     101.6        116.1        100.1     114.0     92.7 to 101.0  106.4 to 113.2
+============ ====== ============ ============ ========= ========= ============== ==============
+
+A top that balances its clock tree against the block's insertion must take
+the derivative's own delays into its tree. The table gives the arrival at
+the port registers, read from the views as in section 5, with the limit of
+section 5 for each block's period.
+
+.. figures: shavano_mir_1k port-registers
+
+============ ====== === ====== ========= ========= ======== ======== ========= ============= ==========
+Clock        Corner Run Flops  Mean (ps) Port regs Min (ps) Max (ps) Skew (ps) Off mean (ps) Limit (ps)
+============ ====== === ====== ========= ========= ======== ======== ========= ============= ==========
+``core_clk`` SS     r62 15,328 285.9     856       274.9    303.4    28.5      17.5          55.6
+``core_clk`` SS     r52 13,220 264.7     858       248.6    283.3    34.8      18.6          45.5
+``core_clk`` FF     r62 15,328 185.8     856       174.5    198.5    24.1      12.8          55.6
+``core_clk`` FF     r52 13,220 171.1     858       159.0    188.2    29.2      17.1          45.5
+``ring_clk`` SS     r62 163    165.7     37        164.1    166.1    2.1       1.6           250.0
+``ring_clk`` SS     r52 163    151.2     37        150.5    151.4    1.0       0.7           250.0
+``ring_clk`` FF     r62 163    114.0     37        111.4    115.4    3.9       2.5           250.0
+``ring_clk`` FF     r52 163    100.1     37        98.4     100.7    2.3       1.7           250.0
+============ ====== === ====== ========= ========= ======== ======== ========= ============= ==========
+
+The timing models give a minimum period for each clock. The table gives it
+beside each block's period.
+
+.. figures: shavano_mir_1k minimum-period
+
+============ ====== ======================= =============== ========================== ===============
+Clock        Corner Period shavano_mir (ps) Models r52 (ps) Period shavano_mir_1k (ps) Models r62 (ps)
+============ ====== ======================= =============== ========================== ===============
+``core_clk`` SS     909.0                   854.8           1,111.0                    1,005.3
+``core_clk`` TT     909.0                   639.0           1,111.0                    700.7
+``core_clk`` FF     909.0                   548.8           1,111.0                    588.8
+``ring_clk`` SS     5,000.0                 797.6           5,000.0                    912.1
+``ring_clk`` TT     5,000.0                 539.9           5,000.0                    614.7
+``ring_clk`` FF     5,000.0                 403.1           5,000.0                    450.5
+============ ====== ======================= =============== ========================== ===============
+
+The table gives the slacks and skews of each block's sign-off at its own
+period.
+
+.. figures: shavano_mir_1k closure
+
+=========================== =============== ==================
+Figure                      shavano_mir r52 shavano_mir_1k r63
+=========================== =============== ==================
+``core_clk`` period (ns)    0.909           1.111
+Setup slack, func, SS (ps)  +68.8           +120.8
+Hold slack, func, FF (ps)   +4.7            +11.8
+Setup slack, shift, SS (ps) +706.0          +760.1
+Clock skew (ps)             38.2            34.2
+Port register skew (ps)     18.3            17.3
+Clock slew (ps)             27.6            28.7
+=========================== =============== ==================
+
+16.4 Port budgets
+-----------------
+
+The derivative has the port budgets of the 768 block in both modes, and
+they count from the mean clock arrival at the block's registers, as
+section 6 gives. The table gives them from the derivative's limits and
+sign-off configuration, with a column that compares each with release
+2.0's.
+
+.. figures: shavano_mir_1k budgets
+
+============== ===== ========== =========== ==============
+Ports          Mode  Input (ns) Output (ns) In shavano_mir
+============== ===== ========== =========== ==============
+``cap_*``      func  0 to 0.4   0 to 0.4    same
+``rpl_*``      func  0 to 0.4   0 to 0.4    same
+``flt_*``      func  0 to 0.4   0 to 0.4    same
+``ltx_*``      func  0 to 0.45  0 to 0.45   same
+``lrx_*``      func  0 to 0.45              same
+``peer_fail``  func  0 to 0.55              same
+``ring_in_*``  func  0 to 2.25              same
+``ring_out_*`` func             0 to 2.25   same
+``scan_*``     func  0 to 0.1   0 to 0.1    same
+every port     shift 0 to 2     0 to 2      same
+============== ===== ========== =========== ==============
+
+The delivered constraints (``shavano_mir_1k_func.sdc`` and
+``shavano_mir_1k_shift.sdc`` in ``build/handoff/shavano_mir_1k/``) count
+each budget from the clock edge at the block's clock pin, by the rule of
+section 6 that release 2.0 follows. The mean arrival of the views is added
+to an input budget and subtracted from an output budget, at SS for the
+maximum and at FF for the minimum. The table gives the delivered delays of
+the functional mode for each group, in ps. The last column tells whether
+every port of the group follows the rule.
+
+.. figures: shavano_mir_1k delivered
+
+============== ============ === ============== ============== =============== =============== ==============
+Ports          Clock        Run Input min (ps) Input max (ps) Output min (ps) Output max (ps) Section 6 rule
+============== ============ === ============== ============== =============== =============== ==============
+``cap_*``      ``core_clk`` r62 185.8          685.9          -185.8          114.1           met
+``cap_*``      ``core_clk`` r52 171.1          664.7          -171.1          135.3           met
+``rpl_*``      ``core_clk`` r62 185.8          685.9          -185.8          114.1           met
+``rpl_*``      ``core_clk`` r52 171.1          664.7          -171.1          135.3           met
+``flt_*``      ``core_clk`` r62 185.8          685.9          -185.8          114.1           met
+``flt_*``      ``core_clk`` r52 171.1          664.7          -171.1          135.3           met
+``ltx_*``      ``core_clk`` r62 185.8          735.9          -185.8          164.1           met
+``ltx_*``      ``core_clk`` r52 171.1          714.7          -171.1          185.3           met
+``lrx_*``      ``core_clk`` r62 185.8          735.9                                          met
+``lrx_*``      ``core_clk`` r52 171.1          714.7                                          met
+``peer_fail``  ``core_clk`` r62 185.8          835.9                                          met
+``peer_fail``  ``core_clk`` r52 171.1          814.7                                          met
+``ring_in_*``  ``ring_clk`` r62 114.0          2,415.7                                        met
+``ring_in_*``  ``ring_clk`` r52 100.1          2,401.2                                        met
+``ring_out_*`` ``ring_clk`` r62                               -114.0          2,084.3         met
+``ring_out_*`` ``ring_clk`` r52                               -100.1          2,098.8         met
+``scan_*``     ``core_clk`` r62 185.8          385.9          -185.8          -185.9          met
+``scan_*``     ``core_clk`` r52 171.1          364.7          -171.1          -164.7          met
+``scan_*``     ``ring_clk`` r62 114.0          265.7          -114.0          -65.7           met
+``scan_*``     ``ring_clk`` r52 100.1          251.2          -100.1          -51.2           met
+============== ============ === ============== ============== =============== =============== ==============
+
+16.5 Resets
+-----------
+
+The resets behave as section 7 gives, at both sizes. Each reset wire is
+bounded to one period of its own clock without clock insertion and has no
+hold check, so the bound on ``core_rst_n`` is the derivative's
+``core_clk`` period of section 16.3. The timing models give each reset a
+setup arc to its clock and no hold arc (section 16.7).
+
+16.6 CAPACITY and REVISION
+--------------------------
+
+Every block built from the sources of release 3.0 has a new REVISION and
+the read-only CAPACITY register, which reads ``CTX_ENTRIES``, the number of
+contexts that the block mirrors (``doc/interface.rst``, section 4.2).
+Release 2.0 has no CAPACITY and answers a read of its address with status
+3 and data 0. The table gives both registers as the RTL package and each
+block's design description set them, for release 2.0, for the 768 block
+built from these sources and for the derivative.
+
+.. figures: shavano_mir_1k registers
+
+======== ======= =========== =========== ==============
+Register Address release 2.0 shavano_mir shavano_mir_1k
+======== ======= =========== =========== ==============
+REVISION 0x08    0x0102      0x0103      0x0103
+CAPACITY 0x09    no register 768         1,024
+======== ======= =========== =========== ==============
+
+The ring software must read CAPACITY on both dies of a drive before it
+enables mirroring and must not enable it when the two differ, because a
+peer record past the local size is dropped and counted as a protocol error
+(counter 8). A status 3 answer at CAPACITY's address comes from release 2.0
+or an earlier release, each of which mirrors 768 contexts. Context indices
+run from 0 to CAPACITY - 1, so software that serves both sizes must take
+the size of its context tables from CAPACITY. The owner field keeps the
+rules of section 14.1.
+
+16.7 Timing models
+------------------
+
+The models of both blocks have the same pins and arcs. The table compares
+them, read as in section 15.1 at zero input slew and a 10 fF load. It gives
+the largest setup and hold time of each group of inputs and the largest
+late clock-to-output time of each group of outputs, in ps.
+
+.. figures: shavano_mir_1k models
+
+============= =============== ====== ====== ====== ======
+Group         Figure          SS r52 SS r62 FF r52 FF r62
+============= =============== ====== ====== ====== ======
+capture       setup           -55.1  -45.0  -66.4  -70.8
+replay        setup           37.8   143.1  9.6    76.9
+filter        setup           -87.3  -71.4  -82.1  -83.7
+link transmit setup           16.2   127.3  -25.0  61.7
+link receive  setup           -50.5  -19.8  -55.0  -38.9
+failure       setup           -94.1  -16.8  -69.3  -29.6
+ring          setup           145.4  140.2  52.4   42.1
+scan          setup           177.9  257.1  109.7  112.4
+core reset    setup           -91.7  -82.9  -84.3  -81.8
+ring reset    setup           179.9  165.9  64.0   57.7
+capture       hold            193.7  189.3  136.6  142.7
+replay        hold            139.1  217.1  103.5  153.5
+filter        hold            201.8  191.0  145.0  143.5
+link transmit hold            153.8  136.0  119.5  111.2
+link receive  hold            218.3  233.6  153.5  159.2
+failure       hold            183.2  116.9  114.6  88.4
+ring          hold            28.1   80.4   37.3   64.0
+scan          hold            189.0  233.3  143.9  156.8
+capture       clock-to-output 506.0  645.6  310.0  382.0
+replay        clock-to-output 568.1  669.3  320.5  403.4
+filter        clock-to-output 528.4  671.2  316.4  393.4
+link transmit clock-to-output 491.4  655.7  287.4  361.3
+ring          clock-to-output 477.5  579.8  244.2  306.7
+scan          clock-to-output 801.1  776.7  440.9  450.1
+every port    pins            906    906    906    906
+every port    timing arcs     1,808  1,808  1,808  1,808
+============= =============== ====== ====== ====== ======
+
+The table gives the pin capacitance of each group at SS in the models, in
+fF, as a range where the group has more than one pin. The top's load comes
+on top of it, as section 15.1 gives.
+
+.. figures: shavano_mir_1k capacitance
+
+============== ========= =============== ==================
+Group          Direction shavano_mir r52 shavano_mir_1k r62
+============== ========= =============== ==================
+capture        input     0.63 to 8.25    0.62 to 2.91
+capture        output    11.29           8.35
+replay         input     0.63            4.50
+replay         output    0.18 to 23.99   0.15 to 27.83
+filter         input     0.64 to 8.17    0.62 to 3.62
+filter         output    5.42 to 6.25    0.13 to 12.07
+link transmit  input     0.62            0.63
+link transmit  output    1.03 to 24.63   0.13 to 32.82
+link receive   input     0.57 to 12.15   0.56 to 21.03
+failure        input     8.11            9.40
+ring           input     5.71 to 14.67   5.65 to 18.35
+ring           output    21.34 to 36.40  5.73 to 28.48
+scan           input     1.26 to 12.87   3.37 to 12.51
+scan           output    0.95 to 16.86   0.13 to 2.99
+``core_clk``   input     1.34            1.38
+``core_rst_n`` input     0.69            0.73
+``ring_clk``   input     1.31            1.31
+``ring_rst_n`` input     2.24            0.71
+============== ========= =============== ==================
+
+16.8 Swapping the blocks
+------------------------
+
+Either block can take the other's place at the chip top, with the changes
+below in both directions. The table lists them.
+
+================== ==========================================================================
+Item               Change at the top
+================== ==========================================================================
+Cell and instance  The master changes between ``shavano_mir`` and ``shavano_mir_1k`` in the
+                   netlist, the floorplan and the lists of abstracts, GDS and timing models.
+                   The top may keep its instance name. A top that renames the instance must
+                   also change every path through it in its constraints and scripts. Unit
+                   instance names inside the block are the same at both sizes
+                   (specification 20).
+Outline            The derivative needs a larger place, and its notch moves with its size
+                   (section 16.1). The top's floorplan, the link adapter's place in the notch
+                   and the blockages around the block must be redone.
+Pins               The pins keep their groups, edges, layers and order, so the top keeps its
+                   bus order, but every route to a pin must be redone to the new positions.
+Bumps and supply   The bump map, the top's grid to the block's M9 straps, its power budget
+                   and its share of the drop follow the block that is placed (section 16.2).
+Views              ``views/shavano_mir_1k/`` and ``build/handoff/shavano_mir_1k/`` (GDS,
+                   netlists, parasitics, constraints and manifest) replace
+                   ``views/shavano_mir_1100/`` and release 2.0's hand-off folder, or the
+                   reverse. Every file name carries the cell name.
+Constraints        The delivered constraints of the block that is placed replace the other's
+                   (section 16.4). A top that writes its own must count the budgets of section
+                   6 from that block's mean arrivals (section 16.3).
+Timing closure     Each block is signed off at its own ``core_clk`` period only (section
+                   16.3). A top that places the derivative must run ``core_clk`` at its
+                   period or slower and time the ports with its models (section 16.7), and a
+                   top that goes back to release 2.0 must close at the shorter period again.
+                   The block's cycle counts are the same at both sizes, so the update and
+                   link rates follow the clock.
+Ring software      The software must take the size from CAPACITY and tell the releases apart
+                   by REVISION (section 16.6).
+Scan               The derivative has the 17 chains and the scan ports of section 8, and its
+                   ``core_clk`` chains are longer (specification 20.9), so the test program
+                   changes.
+================== ==========================================================================
