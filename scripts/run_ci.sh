@@ -7,9 +7,8 @@ cd "$(dirname "$0")/.."
 
 log_dir=build/ci
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failures=()
+results=$log_dir/results.txt
+: > "$results"
 
 step() {
   local name=$1
@@ -17,40 +16,55 @@ step() {
   local start=$SECONDS
   echo "ci: step $name: $*"
   if "$@" >"$log_dir/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo "$name passed $((SECONDS - start))" >> "$results"
     echo "ci: step $name passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "$name FAILED $((SECONDS - start))" >> "$results"
     echo "ci: step $name FAILED in $((SECONDS - start)) s; last lines of its log:"
     tail -n 40 "$log_dir/$name.log"
   fi
 }
 
-# Steps in order; later steps read what earlier ones built
-step bench      make bench-ci
-step synthesis  make synth
-step placement  make place
-step equivalence make equiv
-step early      make early
-step floorplan  make check-floorplan
-step vias       make macro-vias
-step scan       make scan-sim
-step xcheck     make xcheck
-step decap      make decap-cells
+# Each level runs in a lane of its own, beside the other, and its steps run
+# in order, because later steps read what earlier ones built. The two levels
+# share no build folder.
+lane_768() {
+  step bench       make bench-ci
+  step synthesis   make synth
+  step placement   make place
+  step equivalence make equiv
+  step early       make early
+  step floorplan   make check-floorplan
+  step vias        make macro-vias
+  step scan        make scan-sim
+  step xcheck      make xcheck
+  step decap       make decap-cells
+}
 
-# The 1,024-context derivative to placement, with its own checks
-derivative=LEVEL=shavano_mir_1k
-step bench_1k       make bench-ci-1k
-step synthesis_1k   make synth $derivative
-step placement_1k   make place $derivative
-step equivalence_1k make equiv $derivative
-step early_1k       make early $derivative
-step floorplan_1k   make check-floorplan $derivative
-step vias_1k        make macro-vias $derivative
-step scan_1k        make scan-sim $derivative
-step xcheck_1k      make xcheck $derivative
+lane_1k() {
+  local level=LEVEL=shavano_mir_1k
+  step bench_1k       make bench-ci-1k
+  step synthesis_1k   make synth $level
+  step placement_1k   make place $level
+  step equivalence_1k make equiv $level
+  step early_1k       make early $level
+  step floorplan_1k   make check-floorplan $level
+  step vias_1k        make macro-vias $level
+  step scan_1k        make scan-sim $level
+  step xcheck_1k      make xcheck $level
+}
 
-echo "ci: failed steps: ${failures[*]:-none}"
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+start=$SECONDS
+lane_768 > "$log_dir/lane_768.txt" 2>&1 &
+lane_768_pid=$!
+lane_1k > "$log_dir/lane_1k.txt" 2>&1 &
+lane_1k_pid=$!
+wait $lane_768_pid $lane_1k_pid
+cat "$log_dir/lane_768.txt" "$log_dir/lane_1k.txt"
+
+expected=19
+passed=$(grep -c ' passed ' "$results")
+failed=$(grep -c ' FAILED ' "$results")
+echo "ci: failed steps: $(awk '$2 == "FAILED" {print $1}' "$results" | tr '\n' ' ')"
+echo "ci: $passed passed, $failed failed, $((SECONDS - start)) s"
+[ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]
