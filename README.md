@@ -9,10 +9,11 @@ replays the peer's unfinished contexts to the local controller while a
 completion filter suppresses duplicate completions. It is one flat ASAP7
 block, `shavano_mir`, with 20 SRAM macros. Releases 1.0 to 1.2 run at
 900 MHz, and release 2.0 is a 1,100 MHz grade of release 1.2 in the same
-outline and pins. All four are signed off. The derivative `shavano_mir_1k`
-(release 3.0, in work) mirrors 1,024 contexts with 28 macros at 900 MHz in
-an outline of its own, built from the same sources; its RTL is frozen and
-its first full pass is made.
+outline and pins. All four are signed off. Release 3.0 is the derivative
+`shavano_mir_1k`, which mirrors 1,024 contexts with 28 macros at 900 MHz in
+an outline of its own, built from the same sources. It passes sign-off in
+full and at the release bars (runs r63 and r64); its one-piece `make
+signoff` from a fresh clone is still open (run r67).
 
 ![Placement of release 1.1 (run r36) by unit, with the SRAM macros and spare cells](runs/placement_units.png)
 
@@ -25,42 +26,53 @@ equally (run r36). The routed clock nets are drawn in
 
 ## Releases
 
-**Derivative `shavano_mir_1k` (release 3.0, first pass).** The derivative
-mirrors 1,024 contexts (`CTX_ENTRIES` at the top of the requirements'
-range) with release 1.2's function, CAPACITY at ring address 0x09 and
-REVISION 0x0103, at 900 MHz and every target of the requirements, in an
-outline of its own (specification 20). It has 28 macros: 16 context banks,
-the replay pair, the pointer and reservation banks and a completion log of
-eight banks, four ways of 512 slots chosen by a ninth hash bit. One set of
-sources builds both sizes: the defines of `designs/shavano_mir_1k.json` size
-the RTL, the reference model and the testbench, and the flow builds either
-level (`LEVEL=shavano_mir_1k`). Its sign-off configuration is
+**Release 3.0: derivative `shavano_mir_1k`.** The derivative mirrors
+1,024 contexts (`CTX_ENTRIES` at the top of the requirements' range) with
+release 1.2's function, CAPACITY at ring address 0x09 and REVISION 0x0103,
+at 900 MHz and every target of the requirements, in an outline of its own
+(specification 20). It has 28 macros: 16 context banks, the replay pair,
+the pointer and reservation banks and a completion log of eight banks, four
+ways of 512 slots chosen by a ninth hash bit. One set of sources builds
+both sizes: the defines of `designs/shavano_mir_1k.json` size the RTL, the
+reference model and the testbench, and the flow builds either level
+(`LEVEL=shavano_mir_1k`). Its sign-off configuration is
 `signoff/shavano_mir_1k.toml`, which includes the locked
-`signoff/shavano_mir_1k.limits.toml`.
+`signoff/shavano_mir_1k.limits.toml` (the four macro types' powers and the
+outline fixed at RTL freeze as a goal).
 
 - The RTL is frozen at commit 676e499 with the outline 455.76 x 227.88 um
   (die area 103,858.6 um2, 51.80% starting utilization; specification
   20.7). The first synthesis gave 59,609 cells and 10,152.9 um2 with scan
   twins (run r56, DR-23).
 - The bench passes the same twelve runs at 768 (0.909 and 1.111 ns) and
-  1,024 (1.111 ns), seeds 1 to 10; mutants 28 of 30 and 20 of 20 and
-  coverage 99.3% and 98.6% at each size (run r58, `runs/r58_function.rst`).
-  The directed log runs build their keys from the way count and depth
-  (DR-21), and `make filter-rate` shows no drop at 1,024 at 30% or 60%
-  queries.
-- The first full pass (run r57, `runs/r57_route_1k.rst`) routes with 0
-  router violations, and its full sign-off (run r59,
-  `runs/r59_signoff_1k.rst`) passes 27 checks with setup +85.3 ps at SS
-  and hold +12.1 ps at FF. Power and ir are pending: the locked limits give
-  powers for three macro types that the derivative does not have, which
-  sign-off refuses, and a stand-in run with the requirement's powers gives
-  1.27% drop at 141.7 mW.
-- The flow now reads port budgets once each stage's parasitics stand, so it
-  times input ports as sign-off does (run r54, `runs/r54_port_hold.rst`).
-- Release 2.0 is rebuilt from its commit with its DEF equal to the release
-  and signs off again (run r55).
+  1,024 (1.111 ns), seeds 1 to 10 (run r58, and again with `range_drain`
+  and `range_order` added to run 2 for the cases of interface 4.3,
+  DR-24 to DR-26). The bench's change against a5a24eb is additions only
+  (`doc/design_review.rst` section 3). `make filter-rate` shows no drop at
+  1,024 at 30% or 60% queries.
+- The database of run r62 (`runs/r62_hold_repair.rst`) replaces the first
+  pass of run r57: its hold cells were traced to three causes and cut from
+  9,824 to 1,613 (792.3 to 122.2 um2), with the flow's hold at FF at
+  +15.2 ps and setup at SS at +105.7 ps.
+- Run r63 (`runs/r63_signoff_1k.rst`), the full sign-off of that database
+  with `--record`, gives SIGNOFF PASS with 29 checks passed: setup
+  +120.8 ps at SS, hold +11.8 ps at FF, 141.49 mW, drop 1.27%, mutants 27
+  of 30 and 20 of 20. Run r64 (`signoff run --release`) passes at the
+  release bars with nothing pending.
+- Run r67 was `make signoff` in a fresh clone of an earlier commit of
+  this work that did not land (82cd7db), with an empty build folder:
+  releases 1.1, 1.2 and 2.0 were rebuilt from their commits and the
+  derivative in the clone, every routed DEF equal to its checksum, and
+  1.1, 1.2 and 2.0 gave SIGNOFF PASS. The derivative's sign-off failed
+  there, because the make file exported the 768 block's design description
+  and the constraints timed it at 0.909 ns. The make file now gives the
+  derivative's sign-off runs their own description (`DERIVATIVE_SIGNOFF`),
+  and with that fix the derivative's sign-off and the project checks of all
+  four releases passed in the same clone (`runs/r67_release_3_0.rst`).
+  `make signoff` in one piece from a fresh clone with the fix has not yet
+  run, so release 3.0 is not yet named.
 
-![shavano_mir_1k routed (run r57): wire density and supply straps](runs/r57_layout_1k.png)
+![shavano_mir_1k routed (run r62): wire density and supply straps](runs/r62_layout_1k.png)
 
 ![shavano_mir_1k's first placement by unit (run r56)](runs/r56_placement_1k.png)
 
@@ -218,38 +230,39 @@ typical-only timing views. Release 1.0's figures are those of its ECO
 database. Release 1.2's sign-off figures come from run r44, the full
 sign-off of the database of run r43.
 
-| Target (specification) | Limit | Derivative 1k (release 3.0, first pass) | Release 2.0 | Release 1.2 | Release 1.1 | Release 1.0 | Runs (2.0; 1.2; 1.1; 1.0) |
+| Target (specification) | Limit | Release 3.0, `shavano_mir_1k` | Release 2.0 | Release 1.2 | Release 1.1 | Release 1.0 | Runs (2.0; 1.2; 1.1; 1.0) |
 |---|---|---|---|---|---|---|---|
-| Core clock setup at SS, 5% OCV, 33 ps uncertainty | met at 1.111 ns (0.909 ns for 2.0) | +85.3 ps at 1.111 ns (r59) | +68.8 ps at 0.909 ns (+166.2 at TT) | +113.4 ps (+288.9 at TT) | +120.3 ps (+288.9 at TT) | +141.5 ps (+281.9 at TT) | r52; r44; r37; r24 |
-| Hold at FF, 8 ps uncertainty | met | +12.1 ps, both modes (r59) | +4.7 ps, both modes | +10.8 ps, both modes | +11.0 ps, both modes | +15.8 ps | r52; r44; r37; r24 |
-| Scan shift, both modes timed | met | setup +724.1 ps, hold +12.1 ps (r59) | setup +706.0 ps, hold +4.7 ps | setup +883.2 ps, hold +10.8 ps | setup +882.7 ps, hold +11.0 ps | setup +912.1 ps | r52; r44; r37; r24 |
-| Static IR drop, each rail | at most 3% | not judged: pending on the locked macro list; stand-in 1.27% (8.9 mV) at 141.7 mW (r59) | 1.57% (11.0 mV) at 126.2 mW | 1.29% (9.0 mV) at 103.5 mW | 1.29% (9.0 mV) at 103.5 mW | 1.29% (9.0 mV) at 103.3 mW | r52; r44; r37; r24 |
-| Context delta sent / applied | at most 6 cycles | 6 / 6 (r59) | 6 / 6 | 6 / 6 | 6 / 6 | 6 / 6 | bench `workload`, r52; bench `workload`, r44; bench `workload`, r37; r24 |
-| Replay context | at most 2 cycles | 2 (r59) | 2 | 2 | 2 | 2 | bench `workload`, r52; bench `workload`, r44; bench `workload`, r37; r24 |
-| Filter query latency | at most 5 cycles | 4 (r59) | 4 | 4 | 4 | 4 | bench `workload`, r52; bench `workload`, r44; bench `workload`, r37; r24 |
-| Outline | at most 81,575.7 um2, kept from 1.0 | 103,858.6 um2 (455.76 x 227.88 um), its own, frozen with the RTL (r56) | 81,575.7 um2; outline, pins and pin order frozen | 81,575.7 um2; outline, pins, pin order, base layers, clock tree, M8, M9, V7, V8 frozen | 81,575.7 um2; outline, pins and pin order frozen | 81,575.7 um2 | r52; r44; r37; r24 |
-| Filter SRAM-to-register cycle | 150 ps kept for the next change (recorded only in 2.0) | 195.3 ps, recorded (r57) | 112.6 ps | 287.8 ps | 288.3 ps | 142.9 ps, reserve spent | r52 (`runs/r52_timing.rst`); r44 (`runs/r44_timing.rst`); r37 (`runs/r37_timing.rst`); r24 |
+| Core clock setup at SS, 5% OCV, 33 ps uncertainty | met at 1.111 ns (0.909 ns for 2.0) | +120.8 ps at 1.111 ns (r63) | +68.8 ps at 0.909 ns (+166.2 at TT) | +113.4 ps (+288.9 at TT) | +120.3 ps (+288.9 at TT) | +141.5 ps (+281.9 at TT) | r52; r44; r37; r24 |
+| Hold at FF, 8 ps uncertainty | met | +11.8 ps, both modes (r63); flow +15.2 ps (r62) | +4.7 ps, both modes | +10.8 ps, both modes | +11.0 ps, both modes | +15.8 ps | r52; r44; r37; r24 |
+| Scan shift, both modes timed | met | setup +760.1 ps, hold +11.8 ps (r63) | setup +706.0 ps, hold +4.7 ps | setup +883.2 ps, hold +10.8 ps | setup +882.7 ps, hold +11.0 ps | setup +912.1 ps | r52; r44; r37; r24 |
+| Static IR drop, each rail | at most 3% | 1.27% (8.9 mV) VSS, 0.82% VDD at 141.5 mW (r63) | 1.57% (11.0 mV) at 126.2 mW | 1.29% (9.0 mV) at 103.5 mW | 1.29% (9.0 mV) at 103.5 mW | 1.29% (9.0 mV) at 103.3 mW | r52; r44; r37; r24 |
+| Context delta sent / applied | at most 6 cycles | 6 / 6 (r63) | 6 / 6 | 6 / 6 | 6 / 6 | 6 / 6 | bench `workload`, r52; bench `workload`, r44; bench `workload`, r37; r24 |
+| Replay context | at most 2 cycles | 2 (r63) | 2 | 2 | 2 | 2 | bench `workload`, r52; bench `workload`, r44; bench `workload`, r37; r24 |
+| Filter query latency | at most 5 cycles | 4 (r63) | 4 | 4 | 4 | 4 | bench `workload`, r52; bench `workload`, r44; bench `workload`, r37; r24 |
+| Outline | at most 81,575.7 um2, kept from 1.0 | 103,858.6 um2 (455.76 x 227.88 um), its own, frozen with the RTL, goal met (r63) | 81,575.7 um2; outline, pins and pin order frozen | 81,575.7 um2; outline, pins, pin order, base layers, clock tree, M8, M9, V7, V8 frozen | 81,575.7 um2; outline, pins and pin order frozen | 81,575.7 um2 | r52; r44; r37; r24 |
+| Filter SRAM-to-register cycle | 150 ps kept for the next change (recorded only in 2.0) | 217.0 ps, recorded (r63, `runs/r63_timing.rst`) | 112.6 ps | 287.8 ps | 288.3 ps | 142.9 ps, reserve spent | r52 (`runs/r52_timing.rst`); r44 (`runs/r44_timing.rst`); r37 (`runs/r37_timing.rst`); r24 |
 | Log overflow at 768 live entries | none | 0 at 1,024 live entries (bench `fill`, r58; `make filter-rate`) | 0 | 0 | 0 | 0 | bench `fill`, r52; bench `fill`, r44; bench `fill`; `make filter-rate` |
 | Starting utilization over the L | 52% | 51.80% (r56) | 51.85% | 51.79% (placement of 1.1) | 51.79% | 51.71% | r51 `make measure-targets`; r43 `make metal-checks`; `make measure-targets`, r38; r25 |
-| SLVT share | at most 35% of cells | 2.32% (r57 `make measure-targets`) | 3.77% | 2.76% | 2.76% | 2.92% | r51 `make measure-targets`; r43 `make metal-checks`; `make measure-targets`, r38; r25 |
-| Port register skew, core clock | within 55.6 ps of the mean (45.5 ps for 2.0) | 16.5 ps at SS in sign-off, 19.3 ps in the flow (r59, r57) | 17.1 ps at SS, 21.8 ps at FF; sign-off 18.3 ps | 24.2 ps at SS, 22.5 ps at FF; sign-off 29.8 ps and 24.4 ps | 24.2 ps at SS, 22.5 ps at FF; sign-off arrival 254.5 ps at SS | 11.9 ps at SS, 12.1 ps at FF | r51 `make measure-targets`, r52; r43 `make metal-checks`, r44; `make measure-targets`, r38; r25 |
-| Port register skew, ring clock | within 250 ps of the mean | 1.7 ps at SS (r59) | 0.6 ps at SS, 2.0 ps at FF | 5.6 ps at SS, 3.0 ps at FF | 5.6 ps at SS, 3.0 ps at FF | 2.0 ps at SS, 2.3 ps at FF | r51 `make measure-targets`; r43 `make metal-checks`; `make measure-targets`, r38; r25 |
-| Clock slew at registers, TT | at most 60 ps | 28.6 ps (r59) | 27.6 ps | 25.7 ps | 25.7 ps | 25.4 ps | r52; r44; r37; r24 |
-| Clock slew at SRAM clock pins, TT | the registers' 60 ps | 19.0 to 26.2 ps, north row 19.8 to 20.9 ps (r57 `make sram-clock-slew`) | within the registers' limit (sign-off clocks check) | as 1.1 (clock tree frozen) | 21.8 ps (28.1 ps at SS) | up to 176.5 ps (180.8 ps at SS) | r52; r44 frozen; clock tree reports of r36 and r23 |
-| Routing layers | M1 to M7, M8 and M9 power only | met (r59) | met | met; masks M1 to M7 and V1 to V6 changed | met | met | r52; r44, `runs/r43_masks.rst`; r37; r24 |
-| DRC markers, router violations | none | 0, 0 (r59) | 0, 0 | 0, 0 | 0, 0; seeds 1 to 6 also 0 markers | 0, 0 | r52; r44; r37, r40; r24 |
-| Scan chains | 16 core chains within one flop, one ring chain | 950 to 951 flops, ring chain 159, 15,371 scan flops (r57 `make scan-sim`) | 819 to 820 flops, ring chain 159, all 13,273 shifted, 106 spare flops apart | as 1.1, 13,237 shifted, 94 spare flops apart (2 of them used) | 817 to 818 flops, ring chain 159, all 13,237 shifted, 94 spare flops apart | 817 to 818 flops, ring chain 159, all 13,233 shifted | r51 `make scan-sim`; r43 `make metal-checks`; `make scan-sim`, r38; r25 |
-| Cells | about 50,000 | 59,609 synthesized, 15,375 registers (r56) | 50,881 synthesized, 13,277 registers | 50,241 synthesized from the patched RTL for the equivalence check; 13,243 registers | 50,418 synthesized, 13,241 flops | 49,801 synthesized, 13,237 flops | r52; r44; synthesis r36; r23 |
-| Spare cells | 1 to 2% of the cells | 940 in 58 islands (1.2%), six beside port groups (r57) | 860 in 53 islands (1.4%), six beside port groups | 33 used in 6 islands, 625 free | 658 in 47 islands (1.3%) | none | r51; r43; r36 |
-| Decap | the clock nets' charge per edge at 35 mV | 170 pF target, 49,297 cells, 10,628.0 um2 (r57) | 140.0 pF target, 44,552 cells, 8,854.3 um2 | as 1.1 (frozen) | 140.0 pF at TT in 44,893 cells, 8,863.3 um2, 0.43 uW | none | r51; r44; r36, `make decap-cells` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (r59) | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | r52; r44; r37; r24 |
-| Coverage | 90% of lines and of branches | 99.3% and 98.6% (r59) | 99.3% and 98.6% | 99.3% and 98.6% | 99.3% and 98.6% | 99.3% and 98.6% | r52; r44; r37; r24 |
+| SLVT share | at most 35% of cells | 3.36% (r62 `make measure-targets`) | 3.77% | 2.76% | 2.76% | 2.92% | r51 `make measure-targets`; r43 `make metal-checks`; `make measure-targets`, r38; r25 |
+| Port register skew, core clock | within 55.6 ps of the mean (45.5 ps for 2.0) | 17.3 ps at SS in sign-off, 19.3 ps at SS and FF in the flow (r63, r62) | 17.1 ps at SS, 21.8 ps at FF; sign-off 18.3 ps | 24.2 ps at SS, 22.5 ps at FF; sign-off 29.8 ps and 24.4 ps | 24.2 ps at SS, 22.5 ps at FF; sign-off arrival 254.5 ps at SS | 11.9 ps at SS, 12.1 ps at FF | r51 `make measure-targets`, r52; r43 `make metal-checks`, r44; `make measure-targets`, r38; r25 |
+| Port register skew, ring clock | within 250 ps of the mean | 1.3 ps at SS in sign-off, 4.1 ps at SS and 6.4 ps at FF in the flow (r63, r62) | 0.6 ps at SS, 2.0 ps at FF | 5.6 ps at SS, 3.0 ps at FF | 5.6 ps at SS, 3.0 ps at FF | 2.0 ps at SS, 2.3 ps at FF | r51 `make measure-targets`; r43 `make metal-checks`; `make measure-targets`, r38; r25 |
+| Clock slew at registers, TT | at most 60 ps | 28.7 ps (r63) | 27.6 ps | 25.7 ps | 25.7 ps | 25.4 ps | r52; r44; r37; r24 |
+| Clock slew at SRAM clock pins, TT | the registers' 60 ps | 19.0 to 44.6 ps, by bank group in `runs/r63_signoff_1k.rst` (r63 `make sram-clock-slew`) | within the registers' limit (sign-off clocks check) | as 1.1 (clock tree frozen) | 21.8 ps (28.1 ps at SS) | up to 176.5 ps (180.8 ps at SS) | r52; r44 frozen; clock tree reports of r36 and r23 |
+| Routing layers | M1 to M7, M8 and M9 power only | met (r63) | met | met; masks M1 to M7 and V1 to V6 changed | met | met | r52; r44, `runs/r43_masks.rst`; r37; r24 |
+| DRC markers, router violations | none | 0, 0 (r63); seeds 1 to 6 also 0 markers, at least 460 of 1,058 windows checked in all (r66) | 0, 0 | 0, 0 | 0, 0; seeds 1 to 6 also 0 markers | 0, 0 | r52; r44; r37, r40; r24 |
+| Scan chains | 16 core chains within one flop, one ring chain | 950 to 951 flops, ring chain 159, all 15,371 shifted in the leaf order of r62, 116 spare flops apart (r63 `make scan-sim`) | 819 to 820 flops, ring chain 159, all 13,273 shifted, 106 spare flops apart | as 1.1, 13,237 shifted, 94 spare flops apart (2 of them used) | 817 to 818 flops, ring chain 159, all 13,237 shifted, 94 spare flops apart | 817 to 818 flops, ring chain 159, all 13,233 shifted | r51 `make scan-sim`; r43 `make metal-checks`; `make scan-sim`, r38; r25 |
+| Cells | about 50,000 | 59,609 synthesized, 15,375 registers (r56, r63); 70,618 placed with 1,613 hold cells (r62) | 50,881 synthesized, 13,277 registers | 50,241 synthesized from the patched RTL for the equivalence check; 13,243 registers | 50,418 synthesized, 13,241 flops | 49,801 synthesized, 13,237 flops | r52; r44; synthesis r36; r23 |
+| Spare cells | 1 to 2% of the cells | 940 in 58 islands (1.3% of 70,618), six beside port groups (r62) | 860 in 53 islands (1.4%), six beside port groups | 33 used in 6 islands, 625 free | 658 in 47 islands (1.3%) | none | r51; r43; r36 |
+| Decap | the clock nets' charge per edge at 35 mV | 170 pF target, 49,249 cells, 10,626.3 um2 (r62) | 140.0 pF target, 44,552 cells, 8,854.3 um2 | as 1.1 (frozen) | 140.0 pF at TT in 44,893 cells, 8,863.3 um2, 0.43 uW | none | r51; r44; r36, `make decap-cells` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (r63; survivors in the Status section) | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | r52; r44; r37; r24 |
+| Coverage | 90% of lines and of branches | 99.3% and 98.6% (r63) | 99.3% and 98.6% | 99.3% and 98.6% | 99.3% and 98.6% | 99.3% and 98.6% | r52; r44; r37; r24 |
 
-The derivative's limits are those above with its own outline, which the
-RTL freeze fixes, 1,024 live log entries, about 59,000 cells, and the
-requirements' SRAM powers (2.5 mW for each 256x128 and 1.2 mW for each
-other macro); its figures come from the sign-off run r59 of the database of
-run r57, and from the flow's reports and own checks of run r57.
+Release 3.0's limits are those above with its own outline, which the RTL
+freeze fixes and the locked limits hold as a goal, 1,024 live log entries,
+about 59,000 cells, and the requirements' SRAM powers (2.5 mW for each
+256x128 and 1.2 mW for each other macro); its figures come from the
+sign-off run r63 of the database of run r62, and from the flow's reports
+and the project's own checks on that database (`runs/r63_signoff_1k.rst`).
 
 Release 2.0's limits are those above with `core_clk` at 909 ps (port
 registers within 45.5 ps of the mean) and the SRAM powers of the drop
@@ -259,6 +272,12 @@ database where sign-off does not measure.
 
 The block is one level, so no flat timing across a hierarchy is needed, and
 the IR-drop limit is not shared with another level.
+
+Release 2.0's mutant figure is given as both of its runs found it: 29 of
+30 in run r52, and 28 of 30 in a `make signoff` from a clean clone of
+3c43a39, where the lost reset of `u_mirror.bus_confirm` also survived.
+Sign-off's proof of that mutant's equivalence gives no verdict in some
+runs, and release 3.0's run r63 counts it as a survivor too (27 of 30).
 
 Release 1.0's mutant figures are those of its runs r22 to r28, in each of
 which sign-off proved the lost reset of `u_mirror.bus_confirm` equivalent.
@@ -271,46 +290,57 @@ because the core reset clears every context bitmap for two edges or more
 
 ## Status
 
-Closed in the derivative's first pass: the specification (section 20,
-interface 4.2 and 4.3) with CAPACITY, REVISION 0x0103 and the receiver's
-range check; review findings DR-21 to DR-23 with their runs; the RTL of
-both sizes from one set of sources, frozen at 676e499 with its outline;
-the bench and model at both sizes with the DR-21 key sets and the
-`peer_range` run, mutants and coverage at both sizes (run r58); the first
-synthesis by unit (run r56); the floorplan of plan 15 with all eight
-north-row banks turned (DR-22), pins by side in the order of releases 1.0
-to 2.0, bumps over the new outline; the layout with spares, decap, trunks,
-scan and the ECO stage (run r57); hand-off views in `views/shavano_mir_1k/`;
-a full sign-off run with its misses pending (run r59); CI on both levels
-(run r60: 19 of 19 steps in 21.8 minutes from a clean clone);
-the port reference of the flow (run r54); release 2.0 rebuilt from its
-commit (run r55).
+Closed in release 3.0: the specification (section 20, interface 4.2 and
+4.3) with CAPACITY, REVISION 0x0103 and the receiver's range check; review
+findings DR-21 to DR-26 with their runs; the RTL of both sizes from one set
+of sources, frozen at 676e499 with its outline; the bench and model at both
+sizes with the DR-21 key sets, `peer_range`, and `range_drain` and
+`range_order` for the three cases that `peer_range` did not reach (the
+bench's change against a5a24eb is additions only, and it passes at both
+sizes); the floorplan of plan 15 with all eight north-row banks turned
+(DR-22); the hold repair at its causes (run r62: 1,613 hold cells against
+9,824, the routed repair padding only the ends that miss its margin); the
+database, views and full sign-off with power and drop judged by sign-off
+(runs r62 to r64); the project's own checks on the final database (scan
+shift through all 17 chains, the four-state reset runs, the measured
+targets, SRAM clock slew by bank group, the floorplan and scan check);
+the integration notes of the derivative (`doc/integration.rst` section 16);
+CI on both levels under 20 minutes (run r65: 19 of 19 steps in 847 s from
+a clean clone); the port reference of the flow (run r54).
 
-Open in the derivative:
+Open in release 3.0:
 
-- Power and ir are not judged by sign-off (`signoff/pending`): the locked
-  limits name macro powers for `fakeram7_256x32`, `fakeram7_256x256` and
-  `fakeram_256x64`, which the derivative does not use, and sign-off
-  refuses a power for a macro that the layout lacks. The limit's values
-  agree with the requirements, but its macro list does not fit the design.
-  A scratch configuration without the three entries gives 1.27% drop at
-  141.7 mW (run r59), which is not a sign-off.
-- Mutants stand at 28 of 30 at both sizes against 29 of 30 in release 2.0:
-  the two survivors are the queue-pointer bank's write enable and the
-  sender's `load0_take`, both argued unobservable at the ports in earlier
-  releases (`runs/r58_function.rst`).
-- `peer_range` does not send an out-of-range record in DRAIN, an
-  out-of-range slice 0 while another update is in progress, or reservation
-  slices between the slices of an out-of-range update.
+- `make signoff` of all four configurations in one piece from a fresh
+  clone with the make file's fix (run r67 and section 3 of its record
+  stand in).
+- Mutants: sign-off catches 27 of 30 at 1,024 (run r63). The survivors are
+  the queue-pointer bank's write enable stuck at 1 (17), the sender's
+  `load0_take` term (20) and the lost reset of `u_mirror.bus_confirm` (23),
+  whose equivalence sign-off proved in run r59 but not in run r63. No run
+  catches 17 or 20, and no proof of equivalence at the ports has landed
+  for any of the three, so all three stay open. The arguments of earlier
+  releases stand: a pointer record is read only in a walk, which ends
+  only with FAILOVER_END or a core reset, both of which clear its written
+  bit (17), and the core reset clears every context bitmap for two edges
+  or more (23, review finding R4-3).
 - The flow reads output-port hold 12 to 20 ps below sign-off, a difference
-  of the two timers that is not compensated (specification 14).
-- The routed repair pads about 2,400 hold ends where 92 missed its margin;
-  about 7,400 hold buffers and 2,428 scan input buffers were added in all.
-- DRC is the deck's sample of windows in one run; the routed netlist was
-  compared only by sign-off's equivalence with the synthesized netlist.
-- `make signoff` over all four configurations was not run in one piece
-  in this work: release 2.0's sign-off ran as run r55, the derivative's as
-  run r59, and releases 1.1 and 1.2 last as run r53.
+  of the two timers that is not compensated (specification 14). Sign-off
+  reads hold 4 to 5 ps below the flow at the SRAM write-data pins, where
+  its worst hold ends lie (+11.8 ps against the flow's +15.2 ps).
+- DRC is the deck's sample of windows in each run; with seeds 1 to 6 at
+  least 460 of the derivative's 1,058 windows were checked (43.5%, run
+  r66, `runs/r66_drc_seeds_1k.rst`), and 598 were not. The
+  routed netlist was compared only by sign-off's equivalence with the
+  synthesized netlist.
+- The drain case of `range_drain` does not put a record past the size at
+  the `peer_fail` edge or at the drain time-out, nor check whether such a
+  record restarts the DRAIN_TIME count.
+- The filter bank `g_way[0].g_half[1]` has 44.6 ps of clock slew at TT
+  (limit 60 ps), against at most 25.3 ps for the other filter banks
+  (run r63).
+- The 768 block's layout in this checkout is not rebuilt with release
+  3.0's flow (chains by clock leaf, hold at global route, delay cells):
+  releases 1.1 to 2.0 are built from their own commits.
 
 Closed in release 2.0: the base (release 1.2's function in the working
 sources, specification 19 for the grade); the testbench at 909 ps (DR-17,
@@ -439,7 +469,7 @@ listed in `tools/README.rst`, which also says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` (runs `make ci`) | on the 768 block of this checkout and on the derivative `shavano_mir_1k`: bench, coverage and mutants, synthesis, placement, equivalence, early sign-off, floorplan, SRAM supply vias, scan and reset checks |
+| `.ci/run` (runs `make ci`) | on the 768 block of this checkout and on the derivative `shavano_mir_1k`, one lane each side by side: bench, coverage and mutants, synthesis, placement, equivalence, early sign-off, floorplan, SRAM supply vias, scan and reset checks |
 | `make bench`, `make bench-ci`, `make bench-ci-1k` | sign-off lock, design and bench checks of the 768 block (with coverage and mutants for `bench-ci`), and the same with coverage and mutants for the derivative |
 | `make sim`, `make sim DESIGN_FILE=designs/shavano_mir_1k.json` | every bench run in the simulator, for the 768 block or the derivative |
 | `scripts/bench_seeds [--design designs/shavano_mir_1k.json]` | every bench run at core_clk's period and at 1.111 ns with Verilator seeds 1 to 10, built with sign-off's options; the table is in `build/bench_seeds/summary.txt` |
@@ -455,6 +485,8 @@ listed in `tools/README.rst`, which also says which tool runs each step.
 | `make metal-drc-seeds`, `make metal-drc-windows` | release 1.2's DRC with further seeds and the windows its changed wires cross, read from `build/release_1.2` |
 | `make metal-records`, `make picture-metal-eco`, `make picture-layout` | records of release 1.2 (spare cells, masks, port registers) and its pictures, read from `build/release_1.2`, and the routed layout picture |
 | `make drc-seeds`, `make drc-windows` | sign-off's DRC with further seeds, and the windows checked in all |
+| `make derivative-drc-seeds`, `make derivative-drc-windows` | the same for the derivative's database, counted with its full sign-off run |
+| `make hold-census LEVEL=shavano_mir_1k` | hold cells of a level's layout by stage, end class and unit (`hold-census-bad` on a build without its routed stage) |
 | `make decap-cells` | capacitance and leakage of the kit's decap cells |
 | `make measure-targets`, `make scan-sim`, `make xcheck`, `make check-floorplan`, `make macro-vias`, `make check-views`, `make decap-cells`, `make drc-windows` | the project's own checks; each has a `-bad` twin on a planted fault, but for `macro-vias`, which was seen to fail on an earlier floorplan |
 | `make timing-excerpt`, `make picture-units`, `make picture-clock-tree`, `make clock-tree-report` | run records: timing by endpoint class, placement by unit, the clock nets and the clock tree figures |
