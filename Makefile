@@ -26,6 +26,7 @@ include tools/sim.mk
 include tools/flow.mk
 include tools/handoff.mk
 include tools/checks.mk
+include tools/mutants.mk
 include scripts/measure_targets.mk
 include scripts/pictures.mk
 include scripts/grade_record.mk
