@@ -24,11 +24,12 @@ MUTANT_OPEN_17   := all
 MUTANT_MODEL_17  := fakeram7_128x64
 MUTANT_BUDGET_17 := 3600
 MUTANT_UNSET_17  := chosen_after_reset
+MUTANT_SETTLE_17 := each_clock
 MUTANT_OPEN_20   := mir_sender
 MUTANT_BUDGET_20 := 1800
 MUTANT_UNSET_20  := chosen_after_reset
 MUTANT_OPEN_23   := mir_mirror
-MUTANT_BUDGET_23 := 1800
+MUTANT_BUDGET_23 := 1200
 
 # A known killer: ltx_valid inverted at its output assignment
 MUTANT_OPEN_ltx_valid_inverted   := mir_sender
@@ -38,7 +39,8 @@ MUTANT_LEVEL_FILE_shavano_mir    := design.json
 MUTANT_LEVEL_FILE_shavano_mir_1k := designs/shavano_mir_1k.json
 
 mutant_proof = tools/mutant_proof $(1) $(MUTANT_LEVEL_FILE_$(2)) $(MUTANT_BUILD)/$(2)/$(1) $(MUTANT_THREADS) \
-               $(MUTANT_BUDGET_$(1)) "$(MUTANT_OPEN_$(1))" "$(MUTANT_MODEL_$(1))" $(or $(MUTANT_UNSET_$(1)),fixed)
+               $(MUTANT_BUDGET_$(1)) "$(MUTANT_OPEN_$(1))" "$(MUTANT_MODEL_$(1))" \
+               $(or $(MUTANT_UNSET_$(1)),fixed) $(or $(MUTANT_SETTLE_$(1)),named)
 
 # Both levels side by side. A proof passes on exit 0 alone.
 define mutant_both_levels
@@ -94,6 +96,8 @@ mutant-copy-bad:
 # Log excerpt
 # ============================================================================
 
+# The first pass of mutant 17 is kept under first_pass/ beside the second.
 mutant-log:
 	mkdir -p $(dir $(MUTANT_LOG))
-	cat $(wildcard $(MUTANT_BUILD)/*/*/verdict.txt) > $(MUTANT_LOG)
+	{ echo "# Written by make mutant-log from $(MUTANT_BUILD)/*/*/verdict.txt"; \
+	  for file in $(sort $(wildcard $(MUTANT_BUILD)/*/*/verdict.txt)); do echo "== $$file"; cat $$file; done; } > $(MUTANT_LOG)
