@@ -25,6 +25,7 @@ MUTANT_MODEL_17  := fakeram7_128x64
 MUTANT_BUDGET_17 := 3600
 MUTANT_UNSET_17  := chosen_after_reset
 MUTANT_SETTLE_17 := each_clock
+MUTANT_RESET_17  := 8
 MUTANT_OPEN_20   := mir_sender
 MUTANT_BUDGET_20 := 1800
 MUTANT_UNSET_20  := chosen_after_reset
@@ -40,7 +41,7 @@ MUTANT_LEVEL_FILE_shavano_mir_1k := designs/shavano_mir_1k.json
 
 mutant_proof = tools/mutant_proof $(1) $(MUTANT_LEVEL_FILE_$(2)) $(MUTANT_BUILD)/$(2)/$(1) $(MUTANT_THREADS) \
                $(MUTANT_BUDGET_$(1)) "$(MUTANT_OPEN_$(1))" "$(MUTANT_MODEL_$(1))" \
-               $(or $(MUTANT_UNSET_$(1)),fixed) $(or $(MUTANT_SETTLE_$(1)),named)
+               $(or $(MUTANT_UNSET_$(1)),fixed) $(or $(MUTANT_SETTLE_$(1)),named) $(or $(MUTANT_RESET_$(1)),4)
 
 # Both levels side by side. A proof passes on exit 0 alone.
 define mutant_both_levels
@@ -96,7 +97,7 @@ mutant-copy-bad:
 # Log excerpt
 # ============================================================================
 
-# The first pass of mutant 17 is kept under first_pass/ beside the second.
+# The earlier passes of mutant 17 are kept under earlier/.
 mutant-log:
 	mkdir -p $(dir $(MUTANT_LOG))
 	{ echo "# Written by make mutant-log from $(MUTANT_BUILD)/*/*/verdict.txt"; \
