@@ -65,4 +65,6 @@ r64,signoff run --release of shavano_mir_1k on the r62 database (at 82cd7db, a c
 r65,CI (.ci/run) on both levels in two lanes from a clean clone of 3dbb7a8 (a commit that did not land) with an empty build folder and HOME,ci,,,,,,,19 of 19 steps passed in 847 s (14.1 minutes; lanes: 768 bench 502 s; 1k bench 556 s) beside two DRC runs
 r66,make derivative-drc-seeds: sign-off DRC of the r62 database with seeds 1 to 6 beside the full run r63 (make derivative-drc-windows),sign-off,,,,,0,,all seven runs pass with no marker; at least 460 of 1058 windows checked (43.5%); 598 windows unchecked; 57 clips too empty to place
 r67,make signoff in a fresh clone of 82cd7db (a commit that did not land) with an empty build folder; derivative's sign-off and all project checks again in that clone at 109e221 after the make file's fix,sign-off,120.8,0.0,11.8,0,0,,releases 1.1 1.2 2.0 SIGNOFF PASS 30 each and all six DEFs equal to their checksums; derivative FAIL at 82cd7db (timed at 0.909 ns: slack power ir); at 109e221 SIGNOFF PASS 29 passed and every project check passes; one-piece make signoff at 109e221 not run
+r68,make signoff in one piece in a fresh clone of e2e616d with an empty build folder beside the locked limits (release 3.0),sign-off,120.8,0.0,11.8,0,0,,exit 0 in 2 h 52 min; six routed DEFs equal to their checksums; SIGNOFF PASS shavano_mir 31 / shavano_mir_metal_eco 31 / shavano_mir_1100 31 / shavano_mir_1k 30 (lock rebuilt record passed; mutants 29/29/29/27 of 30); every project check of the four releases passed
 r69,equivalence proofs of surviving mutants 17 20 and 23 at 768 and 1024 contexts (make mutant-proof-17 mutant-proof-20 mutant-proof-23) and a known killer that must differ (make mutant-proof-bad),rtl,,,,,,,no verdict (exit 2) in every proof and no difference found: 20 at 1392 and 1400 s; 23 at 885 and 886 s; 17 at 3590 s (4 ticks) then 1190 s (4 rounds) then 889 and 898 s (8 rounds); killer differs (exit 1) in 5 s; all three survivors stay open
+r70,CI (.ci/run) on both levels in two lanes from a clean clone of e2e616d with an empty build folder and an empty HOME (env -i),ci,,,,,,,19 of 19 steps passed in 911 s (15.2 minutes; 768 bench 539 s; 1k bench 609 s) beside the builds of run r68

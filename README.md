@@ -12,8 +12,9 @@ block, `shavano_mir`, with 20 SRAM macros. Releases 1.0 to 1.2 run at
 outline and pins. All four are signed off. Release 3.0 is the derivative
 `shavano_mir_1k`, which mirrors 1,024 contexts with 28 macros at 900 MHz in
 an outline of its own, built from the same sources. It passes sign-off in
-full and at the release bars (runs r63 and r64); its one-piece `make
-signoff` from a fresh clone is still open (run r67).
+full and at the release bars (runs r63 and r64). Release 3.0 is commit
+e2e616d, at which `make signoff` from a fresh clone rebuilt all four
+configurations to their checksums and gave SIGNOFF PASS for each (run r68).
 
 ![Placement of release 1.1 (run r36) by unit, with the SRAM macros and spare cells](runs/placement_units.png)
 
@@ -69,8 +70,12 @@ outline fixed at RTL freeze as a goal).
   derivative's sign-off runs their own description (`DERIVATIVE_SIGNOFF`),
   and with that fix the derivative's sign-off and the project checks of all
   four releases passed in the same clone (`runs/r67_release_3_0.rst`).
-  `make signoff` in one piece from a fresh clone with the fix has not yet
-  run, so release 3.0 is not yet named.
+- Run r68 (`runs/r68_release_3_0.rst`) is `make signoff` in one piece in a
+  fresh clone of e2e616d with an empty build folder, beside the locked
+  limits, in 2 h 52 min: all six routed DEFs equal to their checksums,
+  SIGNOFF PASS for releases 1.1, 1.2 and 2.0 (31 checks each) and for the
+  derivative (30 checks, with the figures of run r63), and every project
+  check of the four releases passing. **Release 3.0 is commit e2e616d.**
 
 ![shavano_mir_1k routed (run r62): wire density and supply straps](runs/r62_layout_1k.png)
 
@@ -254,7 +259,7 @@ sign-off of the database of run r43.
 | Cells | about 50,000 | 59,609 synthesized, 15,375 registers (r56, r63); 70,618 placed with 1,613 hold cells (r62) | 50,881 synthesized, 13,277 registers | 50,241 synthesized from the patched RTL for the equivalence check; 13,243 registers | 50,418 synthesized, 13,241 flops | 49,801 synthesized, 13,237 flops | r52; r44; synthesis r36; r23 |
 | Spare cells | 1 to 2% of the cells | 940 in 58 islands (1.3% of 70,618), six beside port groups (r62) | 860 in 53 islands (1.4%), six beside port groups | 33 used in 6 islands, 625 free | 658 in 47 islands (1.3%) | none | r51; r43; r36 |
 | Decap | the clock nets' charge per edge at 35 mV | 170 pF target, 49,249 cells, 10,626.3 um2 (r62) | 140.0 pF target, 44,552 cells, 8,854.3 um2 | as 1.1 (frozen) | 140.0 pF at TT in 44,893 cells, 8,863.3 um2, 0.43 uW | none | r51; r44; r36, `make decap-cells` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (r63; survivors in the Status section) | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | r52; r44; r37; r24 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (r63, r68; survivors and the proofs of r69 in the Status section) | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | r52; r44; r37; r24 |
 | Coverage | 90% of lines and of branches | 99.3% and 98.6% (r63) | 99.3% and 98.6% | 99.3% and 98.6% | 99.3% and 98.6% | 99.3% and 98.6% | r52; r44; r37; r24 |
 
 Release 3.0's limits are those above with its own outline, which the RTL
@@ -306,19 +311,22 @@ shift through all 17 chains, the four-state reset runs, the measured
 targets, SRAM clock slew by bank group, the floorplan and scan check);
 the integration notes of the derivative (`doc/integration.rst` section 16);
 CI on both levels under 20 minutes (run r65: 19 of 19 steps in 847 s from
-a clean clone); the port reference of the flow (run r54).
+a clean clone; run r70 at e2e616d: 19 of 19 in 911 s with an empty HOME);
+the port reference of the flow (run r54); `make signoff` of all four
+configurations in one piece from a fresh clone of e2e616d (run r68).
 
 Open in release 3.0:
 
-- `make signoff` of all four configurations in one piece from a fresh
-  clone with the make file's fix (run r67 and section 3 of its record
-  stand in).
 - Mutants: sign-off catches 27 of 30 at 1,024 (run r63). The survivors are
   the queue-pointer bank's write enable stuck at 1 (17), the sender's
   `load0_take` term (20) and the lost reset of `u_mirror.bus_confirm` (23),
-  whose equivalence sign-off proved in run r59 but not in run r63. No run
-  catches 17 or 20, and no proof of equivalence at the ports has landed
-  for any of the three, so all three stay open. The arguments of earlier
+  whose equivalence sign-off proved in run r59 but not in runs r63 and
+  r68. No run catches any of them. Run r69 (`runs/r69_mutant_proofs.rst`)
+  tried to prove each equal to the design at every port with the
+  equivalence checker at both sizes (`make mutant-proof-17` and the
+  others, `tools/mutants.mk`): every proof ended without a verdict and
+  with no difference found, while a known killer differed in 5 s. All
+  three therefore stay open. The arguments of earlier
   releases stand: a pointer record is read only in a walk, which ends
   only with FAILOVER_END or a core reset, both of which clear its written
   bit (17), and the core reset clears every context bitmap for two edges
