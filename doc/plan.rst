@@ -1830,3 +1830,6 @@ sections 15 and 16): 1,613 hold cells in 122.2 um2 against 9,824 in
 hold +11.8 ps at FF, 141.49 mW and 1.27% drop, and run r64 passes at the
 release bars with nothing pending. The bench passes at both sizes with
 ``range_drain`` and ``range_order`` (section 19.7 and interface 4.3).
+Release 3.0 is commit e2e616d: ``make signoff`` in a fresh clone of it
+rebuilt the derivative and releases 1.1, 1.2 and 2.0 to their checksums and
+gave SIGNOFF PASS for all four (run r68, ``runs/r68_release_3_0.rst``).

@@ -59,6 +59,7 @@ r57,routed pass of shavano_mir_1k: port reference limit 2 ps for the 1k (ring_cl
 r58,bench and model of both sizes; top declared by literal name for each level,function,,,,,,,768: 240/240 bench runs (0.909 and 1.111 ns; seeds 1-10); mutants 28/30 and 20/20; coverage 99.31% and 98.64%; 1024: 120/120 bench runs; mutants 28/30 and 20/20 (first draw 0/30 with the top named by a define); coverage 99.31% and 98.64%
 r59,full sign-off of shavano_mir_1k with --record on the r57 database rebuilt after RTL freeze,sign-off,85.3,0.0,12.1,0,0,54.90,SIGNOFF FAIL: 27 passed; power and ir stop on locked macro powers of three macros the design lacks (pending); stand-in drop 1.27% VSS and 0.82% VDD at 141.7 mW; mutants 28/30 and 20/20; coverage 99.31% and 98.64%; DRC 0; rebuilt 5/5
 r60,CI (.ci/run) on both levels from a clean clone of 9d0de97 with an empty build folder and HOME,ci,,,,,,,19 of 19 steps passed in 1310 s (768 bench with coverage and mutants 370 s; 1k 409 s; layout steps of both levels to placement with their checks)
+r61,not recorded: equivalence proofs of surviving mutants made in an earlier history that did not land; repeated as run r69,rtl,,,,,,,no record
 r62,hold repair of shavano_mir_1k at its causes: pad only ends under the margin; hold first at global route; chains reordered by clock leaf after the tree; delay cells for hold; ECO rounds; picture none,eco,105.7,0.0,15.2,0,0,,hold cells 1613 (1314 hold and 299 scan-input) in 122.2 um2 against 9824 in 792.3 um2 (r57); 70646 instances; sign-off --only slack of the steps: +97.2/+12.3 +121.5/+10.9 +120.8/+10.7 ps
 r63,full sign-off of shavano_mir_1k on the r62 database with --record (limits with the four macro powers and the outline goal),sign-off,120.8,0.0,11.8,0,0,,SIGNOFF PASS 29 passed; drop 1.27% VSS and 0.82% VDD at 141.49 mW; mutants 27 of 30 caught (1 equivalent; 2 set aside; 3 survived) and 20 of 20; coverage 99.31% and 98.64%; DRC 0 on the deck's sample
 r64,signoff run --release of shavano_mir_1k on the r62 database (at 82cd7db, a commit that did not land, with the bench of range_drain and range_order),sign-off,120.8,0.0,11.8,0,0,,SIGNOFF PASS 30 passed at the release bars with nothing pending; record 19 of 19 against runs/signoff.csv; mutants 27 of 30 and 20 of 20
