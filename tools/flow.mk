@@ -459,3 +459,29 @@ check-floorplan-bad: $(PLACE_DIR)/$(FLOW_DESIGN).def
 	  for item in macros/clock_pins macros/tracks notch/cells scan/links; do \
 	    grep -q "^FAIL  $$item " $(PLACE_DIR)/bad_floorplan.txt || { echo "check_floorplan missed the planted fault in $$item"; exit 1; }; \
 	  done
+
+# ============================================================================
+# Hold correlation
+# ============================================================================
+
+# Hold at FF of the routed database, once on the flow's own extraction and
+# once on sign-off's parasitics, with the same timer and constraints.
+HOLD_CORRELATION_SPEF ?= build/signoff/$(FLOW_DESIGN)/parasitics
+HOLD_CORRELATION_PINS ?=
+HOLD_CORRELATION_DIR  := $(FLOW_CHECKS)/hold_correlation
+
+.PHONY: hold-correlation
+
+hold-correlation:
+	mkdir -p $(HOLD_CORRELATION_DIR)
+	test -f $(HOLD_CORRELATION_SPEF)/FF.spef || { echo "no sign-off parasitics in $(HOLD_CORRELATION_SPEF)"; exit 1; }
+	for source in flow signoff; do \
+	  spef=$$(test $$source = signoff && echo $(HOLD_CORRELATION_SPEF)); \
+	  $(LAYOUT_ENV) PREVIOUS_STAGE=$(ECO_DIR)/$(FLOW_DESIGN).odb SIGNOFF_PARASITICS=$$spef \
+	    CORRELATION_PINS='$(HOLD_CORRELATION_PINS)' \
+	    laypnr -exit flow/hold_correlation.tcl > $(HOLD_CORRELATION_DIR)/$$source.log 2>&1 \
+	    || { tail -20 $(HOLD_CORRELATION_DIR)/$$source.log; exit 1; }; \
+	  grep -q '^worst slack min' $(HOLD_CORRELATION_DIR)/$$source.log \
+	    || { echo "no worst hold slack in $$source.log"; exit 1; }; \
+	done
+	grep -H '^worst slack min' $(HOLD_CORRELATION_DIR)/flow.log $(HOLD_CORRELATION_DIR)/signoff.log
