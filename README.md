@@ -333,8 +333,12 @@ Open in release 3.0:
   or more (23, review finding R4-3).
 - The flow reads output-port hold 12 to 20 ps below sign-off, a difference
   of the two timers that is not compensated (specification 14). Sign-off
-  reads hold 4 to 5 ps below the flow at the SRAM write-data pins, where
-  its worst hold ends lie (+11.8 ps against the flow's +15.2 ps).
+  reads hold 4 to 5 ps below the flow at the SRAM pins, where its worst
+  hold ends lie (+11.8 ps against the flow's +15.2 ps). Run r73
+  (`runs/r73_hold_correlation.rst`, `make hold-correlation`) traced the
+  difference to the extraction: the router's timer on sign-off's
+  parasitics reads +11.72 ps, sign-off's figure. The ECO stage can repair on
+  sign-off's parasitics, but release 3.0 was not rebuilt that way.
 - DRC is the deck's sample of windows in each run; with seeds 1 to 6 at
   least 460 of the derivative's 1,058 windows were checked (43.5%, run
   r66, `runs/r66_drc_seeds_1k.rst`), and 598 were not. The
