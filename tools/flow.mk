@@ -468,9 +468,10 @@ check-floorplan-bad: $(PLACE_DIR)/$(FLOW_DESIGN).def
 # once on sign-off's parasitics, with the same timer and constraints.
 HOLD_CORRELATION_SPEF ?= build/signoff/$(FLOW_DESIGN)/parasitics
 HOLD_CORRELATION_PINS ?=
-HOLD_CORRELATION_DIR  := $(FLOW_CHECKS)/hold_correlation
+HOLD_CORRELATION_DIR  ?= $(FLOW_CHECKS)/hold_correlation
+HOLD_CORRELATION_BAD  := $(FLOW_CHECKS)/hold_correlation_bad
 
-.PHONY: hold-correlation
+.PHONY: hold-correlation hold-correlation-bad
 
 hold-correlation:
 	mkdir -p $(HOLD_CORRELATION_DIR)
@@ -485,3 +486,13 @@ hold-correlation:
 	    || { echo "no worst hold slack in $$source.log"; exit 1; }; \
 	done
 	grep -H '^worst slack min' $(HOLD_CORRELATION_DIR)/flow.log $(HOLD_CORRELATION_DIR)/signoff.log
+
+# The comparison must fail on sign-off parasitics cut off part way.
+hold-correlation-bad:
+	rm -rf $(HOLD_CORRELATION_BAD) && mkdir -p $(HOLD_CORRELATION_BAD)/spef
+	head -c 200000 $(HOLD_CORRELATION_SPEF)/FF.spef > $(HOLD_CORRELATION_BAD)/spef/FF.spef
+	cp $(HOLD_CORRELATION_SPEF)/SS.spef $(HOLD_CORRELATION_BAD)/spef/
+	! $(MAKE) --no-print-directory hold-correlation HOLD_CORRELATION_SPEF=$(HOLD_CORRELATION_BAD)/spef \
+	    HOLD_CORRELATION_DIR=$(HOLD_CORRELATION_BAD) > $(HOLD_CORRELATION_BAD)/result.txt 2>&1
+	grep -q 'STA-1670' $(HOLD_CORRELATION_BAD)/signoff.log
+	@echo "hold-correlation-bad: the cut-off parasitics failed"
