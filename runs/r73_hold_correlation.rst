@@ -28,8 +28,8 @@ sign-off's own timer     +11.75 ps               +11.8 ps                +12.1 p
 ``make hold-correlation LEVEL=shavano_mir_1k`` writes both sessions'
 reports (``flow/hold_correlation.tcl``), with the pins of the table given
 in ``HOLD_CORRELATION_PINS``. It failed as it must when no sign-off
-parasitics were given (``no sign-off parasitics in build/nowhere``) and on
-a cut-off FF.spef (the parser's syntax error ended the session).
+parasitics were given (``no sign-off parasitics in build/nowhere``), and
+``make hold-correlation-bad`` saw it fail on an FF.spef cut off part way.
 
 2 Cause
 =======
