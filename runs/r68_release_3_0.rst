@@ -80,9 +80,12 @@ the equivalence proofs of run r69 ran beside the whole call with up to four
 cores. Neither shares a file with the clone, and the layouts repeat at a
 fixed thread count, which the six checksums confirm.
 
-4 What was not run
-==================
+4 Release bars
+==============
 
-The release-bar run (``signoff run --release``) was not repeated on this
-build. Run r64 ran it on the derivative's database, whose routed DEF is the
-one rebuilt here.
+Run r72 is ``signoff run --release`` of the derivative's configuration on
+this build, in the same clone, after the call ended (01:25 to 02:05 UTC):
+SIGNOFF PASS, 30 passed, not applicable frozen, antenna, levels and
+faults, nothing pending, with the figures of section 1 and mutants 27 of
+30. The release-bar runs of releases 1.1, 1.2 and 2.0 (runs r39, r46 and
+r53) were not repeated on this build, whose DEFs equal theirs.

@@ -69,4 +69,5 @@ r67,make signoff in a fresh clone of 82cd7db (a commit that did not land) with a
 r68,make signoff in one piece in a fresh clone of e2e616d with an empty build folder beside the locked limits (release 3.0),sign-off,120.8,0.0,11.8,0,0,,exit 0 in 2 h 52 min; six routed DEFs equal to their checksums; SIGNOFF PASS shavano_mir 31 / shavano_mir_metal_eco 31 / shavano_mir_1100 31 / shavano_mir_1k 30 (lock rebuilt record passed; mutants 29/29/29/27 of 30); every project check of the four releases passed
 r69,equivalence proofs of surviving mutants 17 20 and 23 at 768 and 1024 contexts (make mutant-proof-17 mutant-proof-20 mutant-proof-23) and a known killer that must differ (make mutant-proof-bad),rtl,,,,,,,no verdict (exit 2) in every proof and no difference found: 20 at 1392 and 1400 s; 23 at 885 and 886 s; 17 at 3590 s (4 ticks) then 1190 s (4 rounds) then 889 and 898 s (8 rounds); killer differs (exit 1) in 5 s; all three survivors stay open
 r70,CI (.ci/run) on both levels in two lanes from a clean clone of e2e616d with an empty build folder and an empty HOME (env -i),ci,,,,,,,19 of 19 steps passed in 911 s (15.2 minutes; 768 bench 539 s; 1k bench 609 s) beside the builds of run r68
+r72,signoff run --release of shavano_mir_1k on the build of run r68 (release 3.0 at e2e616d),sign-off,120.8,0.0,11.8,0,0,,SIGNOFF PASS 30 passed at the release bars; nothing pending; mutants 27 of 30 (17 20 23) and 20 of 20; 141.49 mW; drop 1.27%
 r73,make hold-correlation LEVEL=shavano_mir_1k on the routed database of run r68: the router's timer on its own extraction and on sign-off's parasitics,sign-off,,,11.7,,,,worst hold at FF +15.15 ps on the flow's extraction and +11.72 ps on sign-off's SPEF (sign-off +11.75); filter bank we_in +16.04 against +11.72 and mirror wd_in[126] +16.03 against +12.04; the difference is extraction (data nets into SRAM pins faster and capture clock branch slower on sign-off's parasitics); failed as required without parasitics and on a cut-off FF.spef

@@ -75,7 +75,9 @@ outline fixed at RTL freeze as a goal).
   limits, in 2 h 52 min: all six routed DEFs equal to their checksums,
   SIGNOFF PASS for releases 1.1, 1.2 and 2.0 (31 checks each) and for the
   derivative (30 checks, with the figures of run r63), and every project
-  check of the four releases passing. **Release 3.0 is commit e2e616d.**
+  check of the four releases passing. Run r72, `signoff run --release` of
+  the derivative on that build, passes at the release bars with nothing
+  pending. **Release 3.0 is commit e2e616d.**
 
 ![shavano_mir_1k routed (run r62): wire density and supply straps](runs/r62_layout_1k.png)
 
