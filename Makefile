@@ -27,6 +27,7 @@ include tools/flow.mk
 include tools/handoff.mk
 include tools/checks.mk
 include tools/mutants.mk
+include formal/mutants/mutants_pdr.mk
 include scripts/measure_targets.mk
 include scripts/pictures.mk
 include scripts/grade_record.mk
