@@ -22,6 +22,8 @@ module fakeram_256x128 (
 );
 endmodule
 
+// The pointer bank is taken from its model where a miter needs its contents.
+`ifndef MITER_MODEL_fakeram7_128x64
 (* blackbox *)
 module fakeram7_128x64 (
   input  logic        clk,
@@ -32,6 +34,7 @@ module fakeram7_128x64 (
   output logic [63:0] rd_out
 );
 endmodule
+`endif
 
 (* blackbox *)
 module fakeram7_64x256 (

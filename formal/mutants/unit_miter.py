@@ -106,14 +106,24 @@ def srams_to_ports(module, clock):
 # One side
 # ----------------------------------------------------------------------------
 
-def build_side(side, files, include, unit, defines, cells, out):
+def build_side(side, files, include, unit, defines, cells, out, assume):
     design = ys.Design()
     options = " ".join(f"-D {define}" for define in defines)
     ys.run_pass(f"read_slang -I {include} {options} --top {unit} {' '.join(files)} {cells}", design)
     ys.run_pass(f"hierarchy -top {unit}", design)
     ys.run_pass("proc", design)
     ys.run_pass("flatten", design)
-    ys.run_pass("chformal -remove", design)
+    # The RTL's assertions, its interface rules among them, can bound the
+    # inputs. They are kept in the golden copy alone, so they never excuse
+    # the mutant's own behaviour.
+    if side == "gold" and assume:
+        ys.run_pass("chformal -assert2assume", design)
+    else:
+        ys.run_pass("chformal -remove", design)
+    ys.run_pass("opt_clean -purge", design)
+
+    # A modelled SRAM becomes flops here, so that it starts from zeros too
+    ys.run_pass("memory_map", design)
     ys.run_pass("opt_clean -purge", design)
 
     module = design.top_module()
@@ -137,11 +147,12 @@ folder = os.environ["MITER_DIR"]
 unit = os.environ["MITER_UNIT"]
 defines = os.environ.get("MITER_DEFINES", "").split()
 cells = os.environ["MITER_CELLS"]
+assume = os.environ.get("MITER_ASSUME") == "1"
 
 for side in ("gold", "gate"):
     files = os.environ[f"MITER_{side.upper()}_FILES"].split()
     include = os.environ[f"MITER_{side.upper()}_INCLUDE"]
-    build_side(side, files, include, unit, defines, cells, f"{folder}/{side}.il")
+    build_side(side, files, include, unit, defines, cells, f"{folder}/{side}.il", assume)
 
 design = ys.Design()
 ys.run_pass(f"read_rtlil {folder}/gold.il", design)
@@ -150,4 +161,5 @@ ys.run_pass("miter -equiv -flatten -make_assert gold gate miter", design)
 ys.run_pass("hierarchy -top miter", design)
 ys.run_pass("check -assert", design)
 ys.run_pass("stat", design)
+ys.run_pass("select -count t:$assume", design)
 ys.run_pass(f"write_rtlil {folder}/miter.il", design)
