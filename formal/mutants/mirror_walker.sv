@@ -128,4 +128,8 @@ module mir_mirror_walker
   m_one_walk : assume property (@(posedge clk) disable iff (!rst_n)
     !(walk_start && walk_seen));
 
+  // Scan enable opens every clock gate, and the written bits then take
+  // bus_index without a write, so functional cycles keep it low.
+  m_functional : assume property (@(posedge clk) !test_en);
+
 endmodule
