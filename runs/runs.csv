@@ -66,3 +66,4 @@ r65,CI (.ci/run) on both levels in two lanes from a clean clone of 3dbb7a8 (a co
 r66,make derivative-drc-seeds: sign-off DRC of the r62 database with seeds 1 to 6 beside the full run r63 (make derivative-drc-windows),sign-off,,,,,0,,all seven runs pass with no marker; at least 460 of 1058 windows checked (43.5%); 598 windows unchecked; 57 clips too empty to place
 r67,make signoff in a fresh clone of 82cd7db (a commit that did not land) with an empty build folder; derivative's sign-off and all project checks again in that clone at 109e221 after the make file's fix,sign-off,120.8,0.0,11.8,0,0,,releases 1.1 1.2 2.0 SIGNOFF PASS 30 each and all six DEFs equal to their checksums; derivative FAIL at 82cd7db (timed at 0.909 ns: slack power ir); at 109e221 SIGNOFF PASS 29 passed and every project check passes; one-piece make signoff at 109e221 not run
 r69,equivalence proofs of surviving mutants 17 20 and 23 at 768 and 1024 contexts (make mutant-proof-17 mutant-proof-20 mutant-proof-23) and a known killer that must differ (make mutant-proof-bad),rtl,,,,,,,no verdict (exit 2) in every proof and no difference found: 20 at 1392 and 1400 s; 23 at 885 and 886 s; 17 at 3590 s (4 ticks) then 1190 s (4 rounds) then 889 and 898 s (8 rounds); killer differs (exit 1) in 5 s; all three survivors stay open
+r71,model-checked miters of surviving mutants 20 and 23 at 768 and 1024 contexts with ABC PDR from a start of zeros (make mutant-pdr-20 mutant-pdr-23) and two known killers that must fail (make mutant-pdr-bad); mutant 17 on mirror and walker,rtl,,,,,,,20 and 23 PASS at both levels: 20 in 614 and 871 s; 23 in 174 and 313 s; both killers FAIL (ltx_valid in 5 s; lost reset of bus_ctx_write in 278 s at 1024); 17 open: no difference in 12 cycles by BMC and PDR FAILs at 794 and 1215 s whose traces need inputs the receiver never gives
