@@ -134,7 +134,8 @@ R4-2    serious   A taken-over context's CTX_RETIRE still held     A retire take
 R4-3    minor     The lost reset of ``u_mirror.bus_confirm`` (the  No design change. The core reset clears every    ``confirm_reset`` (kills the lost resets of
                   write command register) survived a full sign-off context bitmap for two edges or more, so the     ``bus_ctx_write``, ``bus_qp_write`` and
                   run of release 1.0, 28 of 30 killed.             stale confirm acts only on a bit already clear;  ``bus_rsv_write``; ``bus_confirm`` stays
-                                                                   the other write commands now have a run.         equivalent at the ports)
+                                                                   the other write commands now have a run.         equivalent at the ports, proved
+                                                                                                                    by PDR at both sizes in run r71)
 DR-12   serious   Taken-over completions after FAILOVER_END went   The owner field is read on CPL_POSTED and        ``owner_after_end`` (fails on release
                   to the restarted peer and marked the local       CPL_CONFIRM too; a taken-over update of any kind 1.1), ``owner_field``
                   controller's own context of that index posted    is never sent (specification 18.1).

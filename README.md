@@ -261,7 +261,7 @@ sign-off of the database of run r43.
 | Cells | about 50,000 | 59,609 synthesized, 15,375 registers (r56, r63); 70,618 placed with 1,613 hold cells (r62) | 50,881 synthesized, 13,277 registers | 50,241 synthesized from the patched RTL for the equivalence check; 13,243 registers | 50,418 synthesized, 13,241 flops | 49,801 synthesized, 13,237 flops | r52; r44; synthesis r36; r23 |
 | Spare cells | 1 to 2% of the cells | 940 in 58 islands (1.3% of 70,618), six beside port groups (r62) | 860 in 53 islands (1.4%), six beside port groups | 33 used in 6 islands, 625 free | 658 in 47 islands (1.3%) | none | r51; r43; r36 |
 | Decap | the clock nets' charge per edge at 35 mV | 170 pF target, 49,249 cells, 10,626.3 um2 (r62) | 140.0 pF target, 44,552 cells, 8,854.3 um2 | as 1.1 (frozen) | 140.0 pF at TT in 44,893 cells, 8,863.3 um2, 0.43 uW | none | r51; r44; r36, `make decap-cells` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (r63, r68; survivors and the proofs of r69 in the Status section) | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | r52; r44; r37; r24 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (r63, r68); 20 and 23 proved equal (r71), 17 open (Status section) | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | r52; r44; r37; r24 |
 | Coverage | 90% of lines and of branches | 99.3% and 98.6% (r63) | 99.3% and 98.6% | 99.3% and 98.6% | 99.3% and 98.6% | 99.3% and 98.6% | r52; r44; r37; r24 |
 
 Release 3.0's limits are those above with its own outline, which the RTL
@@ -315,24 +315,32 @@ the integration notes of the derivative (`doc/integration.rst` section 16);
 CI on both levels under 20 minutes (run r65: 19 of 19 steps in 847 s from
 a clean clone; run r70 at e2e616d: 19 of 19 in 911 s with an empty HOME);
 the port reference of the flow (run r54); `make signoff` of all four
-configurations in one piece from a fresh clone of e2e616d (run r68).
+configurations in one piece from a fresh clone of e2e616d (run r68); the
+survivors 20 and 23 proved equal at the ports of their units at both sizes
+(run r71); the 4 ps hold gap at the SRAM pins traced to the extraction
+(run r73).
 
 Open in release 3.0:
 
-- Mutants: sign-off catches 27 of 30 at 1,024 (run r63). The survivors are
-  the queue-pointer bank's write enable stuck at 1 (17), the sender's
-  `load0_take` term (20) and the lost reset of `u_mirror.bus_confirm` (23),
-  whose equivalence sign-off proved in run r59 but not in runs r63 and
-  r68. No run catches any of them. Run r69 (`runs/r69_mutant_proofs.rst`)
-  tried to prove each equal to the design at every port with the
-  equivalence checker at both sizes (`make mutant-proof-17` and the
-  others, `tools/mutants.mk`): every proof ended without a verdict and
-  with no difference found, while a known killer differed in 5 s. All
-  three therefore stay open. The arguments of earlier
-  releases stand: a pointer record is read only in a walk, which ends
-  only with FAILOVER_END or a core reset, both of which clear its written
-  bit (17), and the core reset clears every context bitmap for two edges
-  or more (23, review finding R4-3).
+- Mutant 17 of the draw at 1,024, the queue-pointer bank's write enable
+  stuck at 1, is neither caught nor proved equal. Sign-off catches 27 of
+  30 (runs r63, r68, r72). Its other survivors are settled by proof:
+  the sender's `load0_take` term (20) and the lost reset of
+  `u_mirror.bus_confirm` (23) are equal to the RTL at every port of their
+  unit at both sizes, by PDR on unit miters from a start of zeros with
+  every input free (run r71, `runs/r71_mutant_pdr.rst`, `make
+  mutant-pdr-20 mutant-pdr-23`), while two known killers fail the same
+  set-up (`make mutant-pdr-bad`). The equivalence checker had given no
+  verdict on all three (run r69). For 17, a bound of 12 cycles found no
+  difference, and PDR on the mirror and walker together found differences
+  only with a second walk and no clear between the walks, which the
+  receiver does not produce and the miter's assumptions do not yet
+  exclude. The argument of earlier releases (a pointer record is read once
+  in a walk, which ends only with FAILOVER_END or a core reset, both of
+  which clear its written bit) is therefore not proved. Run r71 also
+  shows that with mutant 17 a core reset that meets a walk's pointer read
+  corrupts that record, and only the written bit keeps it from a later
+  read.
 - The flow reads output-port hold 12 to 20 ps below sign-off, a difference
   of the two timers that is not compensated (specification 14). Sign-off
   reads hold 4 to 5 ps below the flow at the SRAM pins, where its worst
