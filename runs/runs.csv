@@ -72,3 +72,4 @@ r70,CI (.ci/run) on both levels in two lanes from a clean clone of e2e616d with 
 r71,model-checked miters of surviving mutants 20 and 23 at 768 and 1024 contexts with ABC PDR from a start of zeros (make mutant-pdr-20 mutant-pdr-23) and two known killers that must fail (make mutant-pdr-bad); mutant 17 on mirror and walker,rtl,,,,,,,20 and 23 PASS at both levels: 20 in 614 and 871 s; 23 in 174 and 313 s; both killers FAIL (ltx_valid in 5 s; lost reset of bus_ctx_write in 278 s at 1024); 17 open: no difference in 12 cycles by BMC and PDR FAILs at 794 and 1215 s whose traces need inputs the receiver never gives
 r72,signoff run --release of shavano_mir_1k on the build of run r68 (release 3.0 at e2e616d),sign-off,120.8,0.0,11.8,0,0,,SIGNOFF PASS 30 passed at the release bars; nothing pending; mutants 27 of 30 (17 20 23) and 20 of 20; 141.49 mW; drop 1.27%
 r73,make hold-correlation LEVEL=shavano_mir_1k on the routed database of run r68: the router's timer on its own extraction and on sign-off's parasitics,sign-off,,,11.7,,,,worst hold at FF +15.15 ps on the flow's extraction and +11.72 ps on sign-off's SPEF (sign-off +11.75); filter bank we_in +16.04 against +11.72 and mirror wd_in[126] +16.03 against +12.04; the difference is extraction (data nets into SRAM pins faster and capture clock branch slower on sign-off's parasitics); failed as required without parasitics and on a cut-off FF.spef
+r74,CI (.ci/run) on both levels in two lanes from a clean clone of f885153 with an empty build folder and an empty HOME (env -i),ci,,,,,,,19 of 19 steps passed in 847 s (14.1 minutes; 768 bench 484 s; 1k bench 551 s)

@@ -313,7 +313,8 @@ shift through all 17 chains, the four-state reset runs, the measured
 targets, SRAM clock slew by bank group, the floorplan and scan check);
 the integration notes of the derivative (`doc/integration.rst` section 16);
 CI on both levels under 20 minutes (run r65: 19 of 19 steps in 847 s from
-a clean clone; run r70 at e2e616d: 19 of 19 in 911 s with an empty HOME);
+a clean clone; run r70 at e2e616d: 19 of 19 in 911 s with an empty HOME;
+run r74 at f885153 with the mutant miters: 19 of 19 in 847 s);
 the port reference of the flow (run r54); `make signoff` of all four
 configurations in one piece from a fresh clone of e2e616d (run r68); the
 survivors 20 and 23 proved equal at the ports of their units at both sizes
