@@ -415,6 +415,7 @@ module mir_filter
   logic [LOG_WAYS-1:0]                     slot_overlap;
   logic                                    session_end;
   logic                                    occupant_capture;
+  logic                                    capture_stale;
   logic [LOG_WAYS-1:0]                     capture_free;
   logic [LOG_WAYS-1:0]                     held_free_now;
   logic [LOG_WAYS-1:0][2:0]                other_free_now;
@@ -455,7 +456,18 @@ module mir_filter
   end
 
   assign session_end      = head_act && ((head_table_remove && |slot_overlap) || head_clear_held);
-  assign occupant_capture = data_read_q && step_q == STEP_WAIT && !session_end;
+
+  // An insert written into a candidate slot in the capture cycle makes the
+  // slot full, but its word was read before the write. The candidates are
+  // read again, so that a move never takes a stale word as the occupant.
+  always_comb begin
+    capture_stale = 1'b0;
+    for (int k = 0; k < LOG_WAYS; k++) begin
+      capture_stale |= pending_write(k, held_hash_q[k], bank_we_q, bank_addr_q);
+    end
+  end
+
+  assign occupant_capture = data_read_q && step_q == STEP_WAIT && !session_end && !capture_stale;
 
   // Free slots found by a read or probe stay free until a write lands there.
   always_comb begin
@@ -519,6 +531,8 @@ module mir_filter
     if (!rst_n) begin
       step_q <= STEP_READ;
     end else if (held_load || session_end || held_place || held_shift || held_displace) begin
+      step_q <= STEP_READ;
+    end else if (data_read_q && step_q == STEP_WAIT && capture_stale) begin
       step_q <= STEP_READ;
     end else if (step_q == STEP_PLACE && !(|held_free_now)) begin
       // an insert took the free slot first, so read again

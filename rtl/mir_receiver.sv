@@ -624,7 +624,10 @@ module mir_receiver
   assign end_now = end_pending & ~loc_retire_ready & ((fo_state == FO_DRAIN) | quiet_full);
 
   assign drain_stop = ~link_up | (idle_left == '0) | drain_sync;
-  assign go_walk    = flt_queue_empty & quiet_full & ~end_pending & ~cfg_failover_end;
+  // The walk waits for the taken-over retires that capture held in DRAIN,
+  // so that they reach the log and the context flags before queries resume
+  // and before the search.
+  assign go_walk    = flt_queue_empty & quiet_full & ~end_pending & ~cfg_failover_end & ~local_retire;
 
   always_comb begin
     state_next = fo_state;
@@ -668,11 +671,11 @@ module mir_receiver
 
   assign fo_active_next = state_next != FO_NORMAL;
 
-  // Local retires wait for the walk, because the link updates of DRAIN can't
-  // be held back to space them. One taken at the edge after next keeps
-  // FILTER_UPDATE_GAP from the last pulse.
+  // Local retires wait until the receiver has stopped, because the link
+  // updates of DRAIN can't be held back to space them. One taken at the edge
+  // after next keeps FILTER_UPDATE_GAP from the last pulse.
   assign retire_ready_next = (state_next == FO_NORMAL)
-                           | (((state_next == FO_WALK) | (state_next == FO_DONE))
+                           | (((state_next == FO_WAIT_FILTER) | (state_next == FO_WALK) | (state_next == FO_DONE))
                               & ~end_pending & ~cfg_failover_end & ~pulse_next
                               & (quiet >= QUIET_BITS'(FILTER_UPDATE_GAP - 2)));
 

@@ -441,6 +441,8 @@ module mir_walker
   logic [15:0]  context_header;
   logic [255:0] beat;
   logic         skid_valid;
+  logic         skid_first;
+  logic         skid_drop;
 
   assign any_corrected     = |word_corrected;
   assign any_uncorrectable = |word_uncorrectable;
@@ -448,13 +450,18 @@ module mir_walker
   assign head_single       = head_kind == KIND_POINTERS;
 
   // A started record always finishes, even after fo_active falls. A new
-  // record starts only while walking.
+  // record starts only while walking. A first beat or END beat still in the
+  // skid register when fo_active falls was never presented, so it is
+  // dropped, and with it the rest of its record.
   assign head_ready = (state == WALK) & fo_active & (count != 2'd0);
   assign push_end   = (state == WALK) & fo_active & search_done & (held == 2'd0) & !second_beat & !skid_valid;
   assign push       = beat_due_q & !skid_valid;
   assign pop        = push & (second_beat | (head_ready & head_single));
 
-  assign second_beat_next = push ? !second_beat & head_ready & !head_single : second_beat;
+  assign skid_drop = skid_valid & skid_first & !fo_active;
+
+  assign second_beat_next = skid_drop ? 1'b0 :
+                            push      ? !second_beat & head_ready & !head_single : second_beat;
 
   // A second beat, a record at the head or the END beat is due in the next
   // cycle. No read issues while search_done_next is high, so the END term
@@ -566,15 +573,19 @@ module mir_walker
       out_last   <= 1'b0;
       skid_valid <= 1'b0;
       skid_last  <= 1'b0;
+      skid_first <= 1'b0;
       walk_done  <= 1'b0;
     end else begin
       if (out_free) begin
-        out_valid  <= skid_valid | push;
+        out_valid  <= (skid_valid & !skid_drop) | push;
         out_last   <= skid_valid ? skid_last : push_end;
         skid_valid <= 1'b0;
       end else if (push) begin
         skid_valid <= 1'b1;
         skid_last  <= push_end;
+        skid_first <= !second_beat;
+      end else if (skid_drop) begin
+        skid_valid <= 1'b0;
       end
       walk_done <= out_valid & out_last & rpl_ready & out_enable;
     end
