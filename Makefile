@@ -12,7 +12,7 @@ CHECKOUT := -D release=. -D src=.
 THREADS  ?= 8
 RTL      := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all lint bench bench-ci bench-ci-1k early ci signoff clean filter-rate hold-census hold-census-bad derivative-drc-seeds derivative-drc-windows power-sources release-1.0 release-1.1 release-1.2 release-2.0 decap-cells decap-cells-bad \
+.PHONY: all lint bench bench-ci bench-ci-1k early ci signoff clean filter-rate filter-churn hold-census hold-census-bad derivative-drc-seeds derivative-drc-windows power-sources release-1.0 release-1.1 release-1.2 release-2.0 decap-cells decap-cells-bad \
         drc-seeds drc-windows drc-windows-bad timing-excerpt timing-excerpt-bad sram-clock-slew picture-units picture-clock-tree handoff \
         picture-metal-eco metal-records metal-drc-seeds metal-drc-windows
 
@@ -50,6 +50,15 @@ lint:
 
 filter-rate:
 	python3 model/filter/filter_rate.py
+
+# Sustained churn of specification 7.4, one long run a seed. Fails on any
+# drop, and does so at 768 live entries (a listed miss), so CI leaves it out.
+CHURN_SEEDS ?= 500
+CHURN_JOBS  ?= 8
+
+filter-churn:
+	python3 model/filter/filter_rate.py --sustained --seed 1 --runs $(CHURN_SEEDS) --churn 40000 \
+	  --gaps 4 --queries 0.3 --blocks 768 1024 --jobs $(CHURN_JOBS)
 
 # ----------------------------------------------------------------------------
 # Hand-off views of this checkout's database

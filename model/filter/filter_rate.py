@@ -5,7 +5,9 @@
 
 import argparse
 import functools
+import multiprocessing
 import random
+import sys
 
 WAYS = 4
 STASH_ENTRIES = 8
@@ -365,6 +367,38 @@ def run(rng, design, block, gap, query_share, churn, new_key):
 # Main
 # ============================================================================
 
+def sustained_run(job):
+    size, seed, gap, query_share, churn = job
+    block = dict(BLOCKS[size], slots=hash_function(BLOCKS[size]["sets"]))
+    rng = random.Random(seed)
+    return (size, seed) + run(rng, "flop-probe", block, gap, query_share, churn, random_key)
+
+
+def sustained(args):
+    # One long churn run per seed. Every drop fails, because the sustained
+    # load of the specification must show no overflow.
+    jobs = [(size, seed, args.gaps[0], args.queries[0], args.churn)
+            for size in args.blocks for seed in range(args.seed, args.seed + args.runs)]
+    print(f"sustained churn: {args.churn} retire and post pairs, gap {args.gaps[0]}, "
+          f"{args.queries[0]:.0%} queries, random keys, seeds {args.seed} to {args.seed + args.runs - 1}")
+    print(f"{'block':>5} {'seed':>5} {'fill drops':>10} {'churn drops':>11} {'moves':>7} {'peak':>5}")
+    with multiprocessing.Pool(args.jobs) as pool:
+        results = pool.map(sustained_run, jobs)
+    failed = 0
+    for size in args.blocks:
+        rows = [row for row in results if row[0] == size]
+        for _, seed, fill, churn, moves, peak in rows:
+            print(f"{size:>5} {seed:>5} {fill:>10} {churn:>11} {moves:>7} {peak:>5}")
+        drops = sum(row[2] + row[3] for row in rows)
+        inserts = len(rows) * args.churn
+        peak = max(row[5] for row in rows)
+        verdict = "PASS" if drops == 0 else "FAIL"
+        failed += drops != 0
+        print(f"{verdict} block {size}: {drops} drops in {len(rows)} runs of {args.churn} churn inserts "
+              f"(rate {drops / inserts:.2e}), stash peak {peak} of {STASH_ENTRIES}")
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Completion log overflow at the paced update rate.")
     parser.add_argument("--seed", type=int, default=1)
@@ -376,7 +410,12 @@ def main():
     parser.add_argument("--queries", type=float, nargs="+", default=[0.3, 0.6])
     parser.add_argument("--blocks", type=int, nargs="+", choices=sorted(BLOCKS), default=sorted(BLOCKS),
                         help="contexts of each block to model")
+    parser.add_argument("--sustained", action="store_true",
+                        help="one run a seed at the first gap and query share, failing on any drop")
+    parser.add_argument("--jobs", type=int, default=4, help="parallel runs of --sustained")
     args = parser.parse_args()
+    if args.sustained:
+        return sustained(args)
 
     workloads = (("random keys", random_key), ("counted cids", counted_key))
     print(f"design {args.design}, seed {args.seed}, {args.runs} runs of one post per context "
@@ -407,4 +446,4 @@ def main():
                           f"{churn_drops:>11} {churn_runs:>10} {churn_drops / inserts:>10.2e} {moves:>7} {peak:>5}")
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
