@@ -146,7 +146,9 @@ Filter      One query can be accepted at each edge at which ``flt_req_ready`` is
             section 2.5 gives. Answers come in the order of acceptance.
 Transmit    ``ltx_flit`` is held while ``ltx_valid`` is high and ``ltx_ready`` low. A flit can leave at
             every edge while ``ltx_ready`` is high. Data flits follow specification 4.1, and SYNC and
-            SYNC_ACK flits specification 4.3.
+            SYNC_ACK flits specification 4.3. While ``lrx_link_up`` is low no new flit is presented,
+            SYNC and SYNC_ACK included. The SYNC schedule runs on, so the first SYNC after the link
+            rises can follow the one before by less than 32 cycles.
 Acks out    ``ltx_ack_valid`` is high for one cycle per acknowledgement, at most one per cycle, and
             ``ltx_ack_nak``, ``ltx_ack_seq`` and ``ltx_ack_par`` are valid with it. Each leaves at the
             time section 2.5 gives.
@@ -294,7 +296,8 @@ flit on ``lrx_*`` at edge n           its acknowledgement or NAK on ``ltx_ack_*`
 query accepted at edge n              ``flt_rsp_valid`` and ``flt_rsp_dup``                       n + 4
 ``peer_fail`` first high at edge n    last query accepted before ``flt_req_ready`` falls          n + 2
 last word of a request at edge m      response header on ``ring_out_*``, quiet ring, core         m + 6
-                                      running
+                                      running, ``ring_clk`` at 5.0 ns. At other clock ratios
+                                      the response time is free.
 passing ring word at edge m           the same word on ``ring_out_*``                             m + 2 to m + 5
 ====================================  ==========================================================  ==============
 
@@ -436,11 +439,10 @@ A frame for another node, and every response frame, passes through
 unchanged two cycles later, through the input and output port registers. A
 request to node 1 is taken off the ring. The node sends its response, with
 node address 1, the same register address, and the read data or the written
-data, in the first idle gap. On a quiet ring it is launched five ring
-cycles after the request's last word and seen at the time section 2.5
-gives. Passing frames are never dropped, reordered or interleaved with a
-response. They may be delayed behind it by up to three cycles and may follow
-it with no idle cycle.
+data, in the first idle gap. On a quiet ring it is seen at the time
+section 2.5 gives. Passing frames are never dropped, reordered or
+interleaved with a response. They may be delayed behind it by up to three
+cycles and may follow it with no idle cycle.
 
 A request that arrives while an access is in flight is answered with status
 busy and data 0 after the response in progress. A further request while that
@@ -470,8 +472,10 @@ Address   Name          Bits   Field           Access  Reset       Description
 0x02      STATUS        2      link up         RO      0           ``lrx_link_up`` after its port register
 0x02      STATUS        5:3    fo_state        RO      0           0 NORMAL, 1 DRAIN, 2 WAIT_FILTER, 3 WALK, 4 DONE
 0x03      RETX_TIMEOUT  15:0   cycles          RW      1,024       Retransmit time-out in ``core_clk`` cycles, 0 stands
-                                                                   for 65,536.
-0x04      DRAIN_TIME    15:0   cycles          RW      256         Idle cycles on ``lrx_valid`` that end the drain.
+                                                                   for 65,536. 1 is not allowed.
+0x04      DRAIN_TIME    15:0   cycles          RW      256         Idle cycles on ``lrx_valid``, counted from the start
+                                                                   of DRAIN, that end the drain. 0 ends the drain at
+                                                                   once.
 0x05      EPOCH         9:0    epoch           RO      0           Retrain count in NORMAL, wraps.
 0x06      ERR_INJECT    8:0    bit A           RW      0           First bit to flip, ``128 w + b`` for bit b of word w
                                                                    of the encoded bank row.
@@ -621,8 +625,8 @@ is taken on ``lrx_*``.
 No.   Requests                        Outcome                                                   Source     Bench run
 ====  ==============================  ========================================================  =========  ====================
 F1    Query and insert or remove of   An update carried by a flit taken at edge n is seen by    7.2        contention, fill,
-      the same key                    every query accepted at edge n + 8 or later. For a query             workload,
-                                      accepted earlier the answer is free.                                 remove_pending
+      the same key                    every query accepted at edge n + 10 or later. For a                  workload,
+                                      query accepted earlier the answer is free.                           remove_pending
 F2    Query and local CTX_RETIRE of   Queries accepted 16 or more edges after the beat is       6.1        failover,
       the same key in failover        taken at ``cap_*`` see the removal. For earlier queries              retire_windows
                                       the answer is free. A retire dropped at the end of
@@ -679,20 +683,25 @@ L3    Retransmit time-out while a     The time-out sets ``resend`` to ``base``, 
                                       ``base - 1`` and a time-out in one cycle both rewind to
                                       ``base`` and both are counted.
 L4    Acknowledgement that moves      ``resend`` moves with ``base`` and the resend goes on     4.1        link_errors
-      ``base`` past ``resend``        from there.
-      during a resend
+      ``base`` past ``resend``        from there. Flits already in the output register or its
+      during a resend                 two skid entries leave even when an acknowledgement
+                                      moves ``base`` past them, and the peer takes them as
+                                      duplicates.
 L5    SYNC_ACK, SYNC and data flit    A pending SYNC_ACK goes ahead of a SYNC or a data flit.   RTL        link_collide. Flits
       due in one cycle                                                                                     already in the two
                                                                                                            skid entries leave
                                                                                                            ahead of it
 L6    Two SYNCs taken before the      The newer request replaces the older one, so only the     4.3, 11    link_collide
-      first SYNC_ACK leaves           newer SYNC is answered. A request while the link is down
-                                      or in failover is discarded.
-
-
+      first SYNC_ACK is sent          newer SYNC is answered. An answer is sent once it enters
+                                      the output path (the output register and its two skid
+                                      entries), so a SYNC taken after that gets an answer of
+                                      its own. A request while the link is down or in failover
+                                      is discarded.
 L7    Exchange start (link rise,      The running exchange keeps its id. Only the end of        4.3        failover_restart
-      SYNC with reset flag) while an  failover starts a new exchange with a new id.
-      exchange runs
+      SYNC with reset flag) while an  failover starts a new exchange with a new id. Whether a
+      exchange runs                   link rise sampled within three edges after the SYNC_ACK
+                                      that completes an exchange starts a new exchange is
+                                      free.
 ====  ==============================  ========================================================  =========  ====================
 
 5.4 Failover
@@ -768,9 +777,10 @@ R1    CLEAR_COUNTERS and a counted    The clear wins and the event is not counte
       event in one cycle                                                                                   the access: the
                                                                                                            clear's own cycle is
                                                                                                            not seen at the ports
-R2    ERR_INJECT write and the        The write wins and arm keeps the written value. The       moved,     inject_rearm (failed
-      hardware clearing of arm in     written arm starts a new injection, so the next context   RTL        before f956af0)
-      one cycle                       row completed after the write is flipped as the written
+R2    ERR_INJECT write and the        The write wins and arm keeps the written value, except    moved,     inject_rearm (failed
+      hardware clearing of arm in     where R3 gives the written arm as lost. The written arm   RTL        before f956af0)
+      one cycle                       starts a new injection, so the next context row
+                                      completed after the write is flipped as the written
                                       setting gives, and arm then clears.
 R3    ERR_INJECT write and a context  A context row completed in the cycle after ERR_INJECT     RTL        regs_collide,
       row completing                  takes the written value, or later, uses the new setting.             inject_rearm

@@ -107,9 +107,10 @@ Replay records are given in ``doc/interface.rst``, section 3.3.
 
 The sender numbers data flits modulo 1024 from 0 after reset. It keeps
 ``next`` (the number of the next new flit), ``base`` (the oldest
-unacknowledged flit) and ``resend`` (the next flit to send again). It writes
-each new flit at ``seq[8:0]`` of the 512-entry replay buffer as it sends it,
-and may send new flits while ``next - base < 512`` (mod 1024).
+unacknowledged flit) and ``resend`` (the next flit to send again). It numbers
+each new flit and writes it at ``seq[8:0]`` of the 512-entry replay buffer as
+the flit enters the output path (the output register and its two skid
+entries), and may send new flits while ``next - base < 512`` (mod 1024).
 
 An acknowledgement with good parity and ``seq`` = ``a`` in the range ``base -
 1`` to ``next - 1`` sets ``base`` to ``a + 1``; one outside that range is
@@ -117,11 +118,16 @@ ignored. A NAK does the same and also sets ``resend`` to ``a + 1``: the sender
 stops new flits and sends again, one flit per cycle from the buffer, every
 flit from ``resend`` to ``next - 1`` in order, then goes on with new flits.
 An acknowledgement that moves ``base`` past ``resend`` moves ``resend`` with
-it.
+it. Flits already in the output register or its two skid entries leave even
+when an acknowledgement moves ``base`` past them, and the peer takes them as
+duplicates.
 
 The retransmit timer counts cycles while ``base != next``. It restarts when
 ``base`` moves, and when it reaches ``RETX_TIMEOUT`` (default 1,024 cycles) it
-sets ``resend`` to ``base`` and counts a time-out.
+sets ``resend`` to ``base`` and counts a time-out. A flit can enter the output
+path well before it is presented, when a stall, a link fall or an exchange
+holds it there, so a time-out can follow its first presentation by less than
+``RETX_TIMEOUT``.
 
 The replay buffer is two 256-entry banks interleaved by ``seq[0]`` and
 addressed by ``seq[8:1]``, so a burst of consecutive flits alternates between
@@ -194,11 +200,16 @@ together would restart each other's exchange forever. While a sender
 exchanges it ignores acknowledgements, because one sent before the peer's
 reset can arrive after the peer's SYNC and move ``base`` past the number that
 the peer adopts. While it exchanges, no data flit enters its output register; a flit already
-held there is sent, because a valid word is never withdrawn. It
+held there is sent, because a valid word is never withdrawn. A data flit can
+still be presented up to three edges after the edge that samples the start of
+an exchange (``lrx_link_up`` high, or the SYNC with the reset flag taken), and
+up to four when the previous exchange completed in the edges just before. It
 sends a SYNC flit (``seq`` = ``base``, a new exchange id, and the reset flag
 if its engine was reset or left failover since its last completed exchange)
 at the start of the exchange and then every 32 cycles until a SYNC_ACK with
-the same id arrives. The id is 0 after reset and increments with each
+the same id arrives. The 32 cycles run while ``ltx_ready`` is low, so a SYNC
+that falls due during a stall waits in the output path and can leave right
+behind the one before. The id is 0 after reset and increments with each
 exchange. A SYNC_ACK whose ``seq`` = S lies from ``base`` to ``next`` sets
 ``base`` to S; one outside that range leaves ``base`` alone. Either way the
 exchange completes: the sender clears its reset flag, sets ``resend`` to
@@ -219,9 +230,11 @@ and flits sent again after the exchange are acknowledged as duplicates. A SYNC
 with the reset flag set also marks the local mirror invalid (every valid
 bitmap cleared) and starts a SYNC exchange of the local sender. Every SYNC is
 answered by a SYNC_ACK with E and the SYNC's id, and a SYNC that arrives before
-the answer to an earlier one has been sent replaces that answer. After its own reset and
-after failover ends, until it adopts a SYNC, a receiver drops every data flit
-without an acknowledgement or a count.
+the answer to an earlier one has been sent replaces that answer. An answer is
+sent once it enters the output path, so a SYNC taken after that gets an
+answer of its own. After its own reset and after failover ends, until it
+adopts a SYNC, a receiver drops every data flit without an acknowledgement or
+a count.
 
 A retrain (``lrx_link_up`` falls and rises) in NORMAL also increments the
 10-bit epoch, which is 0 after core reset; the first rise after reset is no
@@ -274,12 +287,13 @@ Code  State         Behaviour
 The first rising edge of ``peer_fail`` in NORMAL enters DRAIN; a level
 already high when reset releases is no edge. Flits that the
 peer sent before it failed are still on the link, so the receiver keeps
-applying in-order flits until ``lrx_link_up`` is low, ``DRAIN_TIME`` cycles
-(default 256) pass with ``lrx_valid`` low, or a SYNC or SYNC_ACK flit with a
-good CRC arrives; flits behind that SYNC are dropped, and flits taken while
-the link was still up are applied. WAIT_FILTER moves to WALK once the filter's
-update queue is empty and three cycles have passed with no mirror or filter
-update.
+applying in-order flits until ``lrx_link_up`` is low, ``DRAIN_TIME`` idle
+cycles on ``lrx_valid`` (default 256), counted from the start of DRAIN, have
+passed, or a SYNC or SYNC_ACK flit with a good CRC arrives; flits behind that
+SYNC are dropped, and flits taken while the link was still up are applied. A
+``DRAIN_TIME`` of 0 ends the drain at once. WAIT_FILTER moves to WALK once the
+filter's update queue is empty and three cycles have passed with no mirror or
+filter update.
 In failover a SYNC never adopts, clears the mirror or changes the epoch, and
 the sender answers nothing, so a restarting peer can't erase the mirror that
 the walker reads. ``flt_req_ready`` is low from DRAIN until the walk starts.
@@ -428,7 +442,9 @@ h3   0x19C005 0x301216 0x5C0841 0x02A88A 0x002B91 0x611048 0x222650 0x0A50A8
 
 - Insert: the key is written to the first free way of its four candidate
   slots, without a read. When all four are full, it goes to the stash. When
-  the stash is full too, it is dropped and counted as an overflow.
+  the stash is full too, it is dropped and counted as an overflow. An insert
+  whose bank cycle comes four cycles after a table remove's still finds the
+  slot that the remove frees full.
 - Relocation: the filter takes the oldest stash entry into the relocation
   register and reads its four candidate slots in a bank cycle that no query or
   update uses. If one is free, the key is written there. Otherwise the other
@@ -457,7 +473,7 @@ h3   0x19C005 0x301216 0x5C0841 0x02A88A 0x002B91 0x611048 0x222650 0x0A50A8
   relocation path or the update queue, after every update that the filter
   received up to the edge at which the query was accepted. At the ports, an
   update carried by a flit taken at edge n is seen by every query accepted at
-  edge n + 8 or later; for a query accepted earlier the outcome is free.
+  edge n + 10 or later; for a query accepted earlier the outcome is free.
   A key answers only with the current epoch's tag (section 17).
 
 7.3 Timing
