@@ -209,7 +209,7 @@ that samples ``peer_fail`` high (edge n) on, with its owner field at 0, 2 or
 =========  ============================  ====================  ==========================  ==============================
 Group      DRAIN                         WAIT_FILTER           WALK and DONE               After FAILOVER_END
 =========  ============================  ====================  ==========================  ==============================
-Capture    Every beat is taken. Updates  as DRAIN              A taken-over CTX_RETIRE is  A taken-over CTX_RETIRE is
+Capture    Every beat is taken. Updates  as WALK and DONE      A taken-over CTX_RETIRE is  A taken-over CTX_RETIRE is
            other than a taken-over                             applied to the local        dropped. Other updates go to
            CTX_RETIRE are discarded                            mirror and log, at most     the peer again once the SYNC
            (section 5.4). A taken-over                         one every 4 cycles. Other   exchange completes.
@@ -217,11 +217,14 @@ Capture    Every beat is taken. Updates  as DRAIN              A taken-over CTX_
            the FIFO is held, and
            ``cap_ready`` falls once the
            FIFO is full behind it.
-Replay     ``rpl_valid`` low             ``rpl_valid`` low     Records stream in WALK,     A record in progress is
-                                                               ending with the END beat.   completed and an END beat
-                                                               Nothing more in DONE.       already presented is still
-                                                                                           sent. Then ``rpl_valid`` stays
-                                                                                           low.
+Replay     ``rpl_valid`` low             ``rpl_valid`` low     Records stream in WALK,     A record whose first beat was
+                                                               ending with the END beat.   presented (on ``rpl_data``
+                                                               Nothing more in DONE.       with ``rpl_valid`` high) is
+                                                                                           completed, and a presented END
+                                                                                           beat is still sent. A record
+                                                                                           or END beat not yet presented
+                                                                                           is dropped, and ``rpl_valid``
+                                                                                           then stays low.
 Filter     ``flt_req_ready`` falls one   ``flt_req_ready``     Queries are accepted and    Queries are answered from the
            cycle after DRAIN starts      low                   answered.                   emptied log.
            (section 2.5). Accepted
@@ -251,8 +254,8 @@ at every edge and in every state:
   It goes to the peer outside failover and is dropped in failover, as an
   update of another kind.
 - A CTX_RETIRE of a taken-over context is never sent. Taken in failover, it
-  is applied in WALK and DONE as the table gives, and held at the head in
-  DRAIN and WAIT_FILTER. One taken before edge n and still held then is
+  is applied in WAIT_FILTER, WALK and DONE as the table gives, and held at
+  the head in DRAIN. One taken before edge n and still held then is
   discarded in failover. At the head outside failover, as after
   FAILOVER_END, it is dropped without a count.
 - A CPL_POSTED or CPL_CONFIRM of a taken-over context is never sent or
@@ -589,15 +592,17 @@ M1    Capture update and receiver     They never meet. Capture updates go only t
       write on the same context       and reach the peer's mirror. The local mirror holds the              link_errors
       index or the same mirror bank   peer's state and is written only by the receiver, one
                                       update per cycle in sequence order.
-M2    Local CTX_RETIRE in failover    They never meet. Local retires are applied only in WALK   6.1        failover
-      and a receiver update of the    and DONE, after the receiver has stopped, and change
-      same context                    only the context's flags and the log, never a bank.
+M2    Local CTX_RETIRE in failover    They never meet. Local retires are applied only in        6.1        failover
+      and a receiver update of the    WAIT_FILTER, WALK and DONE, after the receiver has
+      same context                    stopped, and change only the context's flags and the
+                                      log, never a bank.
 M3    Walker read and the bank write  The write comes first. The walk starts only after the     6.1, 11    failover,
-      of a late flit drained in       receiver has stopped, the filter's update queue is empty             failover_restart
-      DRAIN                           and three cycles have passed with no mirror or filter
-                                      update, so every flit applied in DRAIN is in its bank
-                                      before the first read. Flits taken after the drain ends
-                                      are dropped.
+      of a late flit drained in       receiver has stopped, the filter's update queue is                   failover_restart
+      DRAIN                           empty, three cycles have passed with no mirror or filter
+                                      update and no local retire is taken in that cycle, so
+                                      every flit applied in DRAIN is in its bank before the
+                                      first read. Flits taken after the drain ends are
+                                      dropped.
 M4    Two updates of one context in   They are applied in sequence order and the later one      moved      failover
       a row, such as CTX_WRITE after  wins for each flag. CTX_WRITE after CPL_POSTED clears
       CPL_POSTED                      posted, and the key stays in the log until CTX_RETIRE,
@@ -726,12 +731,12 @@ O3    ``peer_fail`` rising during a   Failover starts as usual. The exchange sta
                                       new exchange with a new id and the reset flag.
 O4    CTX_RETIRE at ``cap_*`` around  With the owner field at 0, a CTX_RETIRE taken at edge n   6.1        failover_edges,
       the ``peer_fail`` edge          or later is applied to the local mirror and log as a                 retire_windows,
-                                      local retire once the walk starts. One taken at edge                 owner_edge
-                                      n - 1 or earlier is never applied. It reaches the sender
-                                      if the sender takes it at edge n + 1 or earlier and is
-                                      dropped otherwise, so whether the peer sees it is free.
-                                      With the owner named, section 2.4 gives the outcome at
-                                      every edge.
+                                      local retire once the receiver has stopped. One taken at             owner_edge
+                                      edge n - 1 or earlier is never applied. It reaches the
+                                      sender if the sender takes it at edge n + 1 or earlier
+                                      and is dropped otherwise, so whether the peer sees it is
+                                      free. With the owner named, section 2.4 gives the
+                                      outcome at every edge.
 O5    Capture beats while             A taken-over CTX_RETIRE (section 2.4) never reaches the   6.1        failover_edges,
       FAILOVER_END crosses            sender. It is applied if the receiver takes it before                retire_windows,
                                       failover ends and is dropped otherwise, and the clear at             owner_after_end
@@ -743,15 +748,20 @@ O5    Capture beats while             A taken-over CTX_RETIRE (section 2.4) neve
                                       after the SYNC exchange, unless it names a taken-over
                                       context. A beat that reaches the head of the FIFO before
                                       the end is discarded, or applied if it is a taken-over
-                                      CTX_RETIRE in WALK or DONE. The order is free.
+                                      CTX_RETIRE in WAIT_FILTER, WALK or DONE. The order is
+                                      free.
 O6    FAILOVER_END and a local        Failover ends after the retire, one to four cycles after  6.1        failover_edges
       retire in progress              the write reaches the core.
 O7    FAILOVER_END in DRAIN or        No walk starts and ``rpl_valid`` stays low.               6.1        failover_restart
       WAIT_FILTER, as the walk would
       start
-O8    FAILOVER_END during the walk    The walk stops. A record in progress is completed and an  6.1        failover_restart
-                                      END beat already presented is still sent. The mirror and
-                                      the log are cleared.
+O8    FAILOVER_END during the walk    The walk stops, and only what was presented is sent. A    6.1        failover_restart
+                                      record whose first beat was presented is completed and a
+                                      presented END beat is still sent. A record or END beat
+                                      not yet presented (such as one waiting behind a
+                                      presented beat in the walker's output stage) is dropped,
+                                      and ``rpl_valid`` then stays low. The mirror and the log
+                                      are cleared.
 O9    FAILOVER_END reaching the core  It has no effect and is answered with status good. A      RTL        failover_collide
       in NORMAL, also just before     failover that starts after it runs normally.
       the ``peer_fail`` edge acts

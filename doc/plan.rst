@@ -278,8 +278,8 @@ Code  State         Behaviour
 1     DRAIN         the receiver applies good in-order flits; the sender sends
                     nothing; capture discards every update but a taken-over
                     CTX_RETIRE
-2     WAIT_FILTER   the receiver has stopped; waits for the filter's update
-                    queue to empty
+2     WAIT_FILTER   the receiver has stopped and applies taken-over retires;
+                    waits for the filter's update queue to empty
 3     WALK          the walker streams records
 4     DONE          the walk is complete; ``rpl_last`` was sent
 ===== ============= ==========================================================
@@ -292,15 +292,16 @@ cycles on ``lrx_valid`` (default 256), counted from the start of DRAIN, have
 passed, or a SYNC or SYNC_ACK flit with a good CRC arrives; flits behind that
 SYNC are dropped, and flits taken while the link was still up are applied. A
 ``DRAIN_TIME`` of 0 ends the drain at once. WAIT_FILTER moves to WALK once the
-filter's update queue is empty and three cycles have passed with no mirror or
-filter update.
+filter's update queue is empty, three cycles have passed with no mirror or
+filter update, and no local retire is taken in that cycle.
 In failover a SYNC never adopts, clears the mirror or changes the epoch, and
 the sender answers nothing, so a restarting peer can't erase the mirror that
 the walker reads. ``flt_req_ready`` is low from DRAIN until the walk starts.
 Failover ends only by a write of CTRL.FAILOVER_END or a core reset. On
 FAILOVER_END, in any failover state, failover ends one to four cycles later
-(after a local retire in progress), the walk stops (an unfinished record is
-completed first, and an END already in the output register is still sent),
+(after a local retire in progress), the walk stops and the replay port sends
+only what was presented (a record whose first beat was on ``rpl_data`` with
+``rpl_valid`` high is completed, and a presented END beat is still sent),
 the local mirror is marked invalid, the sender drops its
 unacknowledged flits and starts a SYNC exchange with the reset flag, and the
 receiver adopts the next SYNC.
@@ -308,13 +309,16 @@ receiver adopts the next SYNC.
 While in failover, capture takes every beat unless a held CTX_RETIRE has
 filled its four-beat queue, which drops ``cap_ready``. It discards all updates
 except a taken-over CTX_RETIRE (a marked one, below), which the receiver
-applies to the local mirror and log once the walk has started (WALK or DONE),
-four cycles or more from any other filter update. In DRAIN and WAIT_FILTER
-capture holds it. Queries taken 16 or more edges after the beat is taken at
-``cap_*`` see the removal: the context's flags are cleared and ``{qid, cid}``
-is removed from the log. The queue manager sends that retire for a taken-over
-command before it reuses its ``cid``, so a stale log entry can't suppress a
-new command's completion.
+applies to the local mirror and log once it has stopped (WAIT_FILTER, WALK
+or DONE), at most one every four cycles and four cycles or more from any
+other filter update. In DRAIN capture holds it. A retire held in DRAIN, or
+at the head of the queue in WAIT_FILTER, therefore reaches the log and the
+context's flags before ``flt_req_ready`` rises and before the walk's search
+starts, so its context is not replayed. Queries taken 16 or more edges after
+the beat is taken at ``cap_*`` see the removal: the context's flags are
+cleared and ``{qid, cid}`` is removed from the log. The queue manager sends
+that retire for a taken-over command before it reuses its ``cid``, so a
+stale log entry can't suppress a new command's completion.
 
 Capture tells an update of a taken-over context from one of the local
 controller's own contexts by a mark, one flop per queue entry, which it sets
@@ -329,8 +333,8 @@ Beat                        Mark                Handling at the head of the queu
 CTX_RETIRE, owner 0         set when taken in   as the list below gives
                             failover
 any of the three, owner 1   clear               sent outside failover, discarded in failover
-CTX_RETIRE, owner 2 or 3    set                 applied in WALK and DONE, held in DRAIN and
-                                                WAIT_FILTER, dropped outside failover
+CTX_RETIRE, owner 2 or 3    set                 applied in WAIT_FILTER, WALK and DONE, held
+                                                in DRAIN, dropped outside failover
 CPL_POSTED or CPL_CONFIRM,  set                 dropped in every state
 owner 2 or 3
 other beats                 clear               sent outside failover, discarded in failover
@@ -458,7 +462,10 @@ h3   0x19C005 0x301216 0x5C0841 0x02A88A 0x002B91 0x611048 0x222650 0x0A50A8
   waits for the cycle after a table remove; a write, a load from the stash and
   a return to the stash wait while a remove heads the update queue. A table
   remove whose candidate slots meet the slots that were read, or a remove of
-  the held key, abandons the attempt.
+  the held key, abandons the attempt. When an insert writes one of the
+  candidate slots in the cycle that the relocation read is captured, the
+  candidates are read again, so that a move never takes a word read before
+  that write as the slot's occupant.
 - Clear: marking the mirror invalid (a SYNC with the reset flag outside
   failover, and the end of failover) also empties the log, the stash, the
   relocation register and the update queue, because the keys belong to the
