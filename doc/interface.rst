@@ -146,7 +146,9 @@ Filter      One query can be accepted at each edge at which ``flt_req_ready`` is
             section 2.5 gives. Answers come in the order of acceptance.
 Transmit    ``ltx_flit`` is held while ``ltx_valid`` is high and ``ltx_ready`` low. A flit can leave at
             every edge while ``ltx_ready`` is high. Data flits follow specification 4.1, and SYNC and
-            SYNC_ACK flits specification 4.3.
+            SYNC_ACK flits specification 4.3. While ``lrx_link_up`` is low no new flit is presented,
+            SYNC and SYNC_ACK included. The SYNC schedule runs on, so the first SYNC after the link
+            rises can follow the one before by less than 32 cycles.
 Acks out    ``ltx_ack_valid`` is high for one cycle per acknowledgement, at most one per cycle, and
             ``ltx_ack_nak``, ``ltx_ack_seq`` and ``ltx_ack_par`` are valid with it. Each leaves at the
             time section 2.5 gives.
@@ -207,7 +209,7 @@ that samples ``peer_fail`` high (edge n) on, with its owner field at 0, 2 or
 =========  ============================  ====================  ==========================  ==============================
 Group      DRAIN                         WAIT_FILTER           WALK and DONE               After FAILOVER_END
 =========  ============================  ====================  ==========================  ==============================
-Capture    Every beat is taken. Updates  as DRAIN              A taken-over CTX_RETIRE is  A taken-over CTX_RETIRE is
+Capture    Every beat is taken. Updates  as WALK and DONE      A taken-over CTX_RETIRE is  A taken-over CTX_RETIRE is
            other than a taken-over                             applied to the local        dropped. Other updates go to
            CTX_RETIRE are discarded                            mirror and log, at most     the peer again once the SYNC
            (section 5.4). A taken-over                         one every 4 cycles. Other   exchange completes.
@@ -215,11 +217,14 @@ Capture    Every beat is taken. Updates  as DRAIN              A taken-over CTX_
            the FIFO is held, and
            ``cap_ready`` falls once the
            FIFO is full behind it.
-Replay     ``rpl_valid`` low             ``rpl_valid`` low     Records stream in WALK,     A record in progress is
-                                                               ending with the END beat.   completed and an END beat
-                                                               Nothing more in DONE.       already presented is still
-                                                                                           sent. Then ``rpl_valid`` stays
-                                                                                           low.
+Replay     ``rpl_valid`` low             ``rpl_valid`` low     Records stream in WALK,     A record whose first beat was
+                                                               ending with the END beat.   presented (on ``rpl_data``
+                                                               Nothing more in DONE.       with ``rpl_valid`` high) is
+                                                                                           completed, and a presented END
+                                                                                           beat is still sent. A record
+                                                                                           or END beat not yet presented
+                                                                                           is dropped, and ``rpl_valid``
+                                                                                           then stays low.
 Filter     ``flt_req_ready`` falls one   ``flt_req_ready``     Queries are accepted and    Queries are answered from the
            cycle after DRAIN starts      low                   answered.                   emptied log.
            (section 2.5). Accepted
@@ -249,8 +254,8 @@ at every edge and in every state:
   It goes to the peer outside failover and is dropped in failover, as an
   update of another kind.
 - A CTX_RETIRE of a taken-over context is never sent. Taken in failover, it
-  is applied in WALK and DONE as the table gives, and held at the head in
-  DRAIN and WAIT_FILTER. One taken before edge n and still held then is
+  is applied in WAIT_FILTER, WALK and DONE as the table gives, and held at
+  the head in DRAIN. One taken before edge n and still held then is
   discarded in failover. At the head outside failover, as after
   FAILOVER_END, it is dropped without a count.
 - A CPL_POSTED or CPL_CONFIRM of a taken-over context is never sent or
@@ -294,7 +299,8 @@ flit on ``lrx_*`` at edge n           its acknowledgement or NAK on ``ltx_ack_*`
 query accepted at edge n              ``flt_rsp_valid`` and ``flt_rsp_dup``                       n + 4
 ``peer_fail`` first high at edge n    last query accepted before ``flt_req_ready`` falls          n + 2
 last word of a request at edge m      response header on ``ring_out_*``, quiet ring, core         m + 6
-                                      running
+                                      running, ``ring_clk`` at 5.0 ns. At other clock ratios
+                                      the response time is free.
 passing ring word at edge m           the same word on ``ring_out_*``                             m + 2 to m + 5
 ====================================  ==========================================================  ==============
 
@@ -436,11 +442,10 @@ A frame for another node, and every response frame, passes through
 unchanged two cycles later, through the input and output port registers. A
 request to node 1 is taken off the ring. The node sends its response, with
 node address 1, the same register address, and the read data or the written
-data, in the first idle gap. On a quiet ring it is launched five ring
-cycles after the request's last word and seen at the time section 2.5
-gives. Passing frames are never dropped, reordered or interleaved with a
-response. They may be delayed behind it by up to three cycles and may follow
-it with no idle cycle.
+data, in the first idle gap. On a quiet ring it is seen at the time
+section 2.5 gives. Passing frames are never dropped, reordered or
+interleaved with a response. They may be delayed behind it by up to three
+cycles and may follow it with no idle cycle.
 
 A request that arrives while an access is in flight is answered with status
 busy and data 0 after the response in progress. A further request while that
@@ -470,8 +475,10 @@ Address   Name          Bits   Field           Access  Reset       Description
 0x02      STATUS        2      link up         RO      0           ``lrx_link_up`` after its port register
 0x02      STATUS        5:3    fo_state        RO      0           0 NORMAL, 1 DRAIN, 2 WAIT_FILTER, 3 WALK, 4 DONE
 0x03      RETX_TIMEOUT  15:0   cycles          RW      1,024       Retransmit time-out in ``core_clk`` cycles, 0 stands
-                                                                   for 65,536.
-0x04      DRAIN_TIME    15:0   cycles          RW      256         Idle cycles on ``lrx_valid`` that end the drain.
+                                                                   for 65,536. 1 is not allowed.
+0x04      DRAIN_TIME    15:0   cycles          RW      256         Idle cycles on ``lrx_valid``, counted from the start
+                                                                   of DRAIN, that end the drain. 0 ends the drain at
+                                                                   once.
 0x05      EPOCH         9:0    epoch           RO      0           Retrain count in NORMAL, wraps.
 0x06      ERR_INJECT    8:0    bit A           RW      0           First bit to flip, ``128 w + b`` for bit b of word w
                                                                    of the encoded bank row.
@@ -585,15 +592,17 @@ M1    Capture update and receiver     They never meet. Capture updates go only t
       write on the same context       and reach the peer's mirror. The local mirror holds the              link_errors
       index or the same mirror bank   peer's state and is written only by the receiver, one
                                       update per cycle in sequence order.
-M2    Local CTX_RETIRE in failover    They never meet. Local retires are applied only in WALK   6.1        failover
-      and a receiver update of the    and DONE, after the receiver has stopped, and change
-      same context                    only the context's flags and the log, never a bank.
+M2    Local CTX_RETIRE in failover    They never meet. Local retires are applied only in        6.1        failover
+      and a receiver update of the    WAIT_FILTER, WALK and DONE, after the receiver has
+      same context                    stopped, and change only the context's flags and the
+                                      log, never a bank.
 M3    Walker read and the bank write  The write comes first. The walk starts only after the     6.1, 11    failover,
-      of a late flit drained in       receiver has stopped, the filter's update queue is empty             failover_restart
-      DRAIN                           and three cycles have passed with no mirror or filter
-                                      update, so every flit applied in DRAIN is in its bank
-                                      before the first read. Flits taken after the drain ends
-                                      are dropped.
+      of a late flit drained in       receiver has stopped, the filter's update queue is                   failover_restart
+      DRAIN                           empty, three cycles have passed with no mirror or filter
+                                      update and no local retire is taken in that cycle, so
+                                      every flit applied in DRAIN is in its bank before the
+                                      first read. Flits taken after the drain ends are
+                                      dropped.
 M4    Two updates of one context in   They are applied in sequence order and the later one      moved      failover
       a row, such as CTX_WRITE after  wins for each flag. CTX_WRITE after CPL_POSTED clears
       CPL_POSTED                      posted, and the key stays in the log until CTX_RETIRE,
@@ -621,8 +630,8 @@ is taken on ``lrx_*``.
 No.   Requests                        Outcome                                                   Source     Bench run
 ====  ==============================  ========================================================  =========  ====================
 F1    Query and insert or remove of   An update carried by a flit taken at edge n is seen by    7.2        contention, fill,
-      the same key                    every query accepted at edge n + 8 or later. For a query             workload,
-                                      accepted earlier the answer is free.                                 remove_pending
+      the same key                    every query accepted at edge n + 10 or later. For a                  workload,
+                                      query accepted earlier the answer is free.                           remove_pending
 F2    Query and local CTX_RETIRE of   Queries accepted 16 or more edges after the beat is       6.1        failover,
       the same key in failover        taken at ``cap_*`` see the removal. For earlier queries              retire_windows
                                       the answer is free. A retire dropped at the end of
@@ -679,20 +688,25 @@ L3    Retransmit time-out while a     The time-out sets ``resend`` to ``base``, 
                                       ``base - 1`` and a time-out in one cycle both rewind to
                                       ``base`` and both are counted.
 L4    Acknowledgement that moves      ``resend`` moves with ``base`` and the resend goes on     4.1        link_errors
-      ``base`` past ``resend``        from there.
-      during a resend
+      ``base`` past ``resend``        from there. Flits already in the output register or its
+      during a resend                 two skid entries leave even when an acknowledgement
+                                      moves ``base`` past them, and the peer takes them as
+                                      duplicates.
 L5    SYNC_ACK, SYNC and data flit    A pending SYNC_ACK goes ahead of a SYNC or a data flit.   RTL        link_collide. Flits
       due in one cycle                                                                                     already in the two
                                                                                                            skid entries leave
                                                                                                            ahead of it
 L6    Two SYNCs taken before the      The newer request replaces the older one, so only the     4.3, 11    link_collide
-      first SYNC_ACK leaves           newer SYNC is answered. A request while the link is down
-                                      or in failover is discarded.
-
-
+      first SYNC_ACK is sent          newer SYNC is answered. An answer is sent once it enters
+                                      the output path (the output register and its two skid
+                                      entries), so a SYNC taken after that gets an answer of
+                                      its own. A request while the link is down or in failover
+                                      is discarded.
 L7    Exchange start (link rise,      The running exchange keeps its id. Only the end of        4.3        failover_restart
-      SYNC with reset flag) while an  failover starts a new exchange with a new id.
-      exchange runs
+      SYNC with reset flag) while an  failover starts a new exchange with a new id. Whether a
+      exchange runs                   link rise sampled within three edges after the SYNC_ACK
+                                      that completes an exchange starts a new exchange is
+                                      free.
 ====  ==============================  ========================================================  =========  ====================
 
 5.4 Failover
@@ -717,12 +731,12 @@ O3    ``peer_fail`` rising during a   Failover starts as usual. The exchange sta
                                       new exchange with a new id and the reset flag.
 O4    CTX_RETIRE at ``cap_*`` around  With the owner field at 0, a CTX_RETIRE taken at edge n   6.1        failover_edges,
       the ``peer_fail`` edge          or later is applied to the local mirror and log as a                 retire_windows,
-                                      local retire once the walk starts. One taken at edge                 owner_edge
-                                      n - 1 or earlier is never applied. It reaches the sender
-                                      if the sender takes it at edge n + 1 or earlier and is
-                                      dropped otherwise, so whether the peer sees it is free.
-                                      With the owner named, section 2.4 gives the outcome at
-                                      every edge.
+                                      local retire once the receiver has stopped. One taken at             owner_edge
+                                      edge n - 1 or earlier is never applied. It reaches the
+                                      sender if the sender takes it at edge n + 1 or earlier
+                                      and is dropped otherwise, so whether the peer sees it is
+                                      free. With the owner named, section 2.4 gives the
+                                      outcome at every edge.
 O5    Capture beats while             A taken-over CTX_RETIRE (section 2.4) never reaches the   6.1        failover_edges,
       FAILOVER_END crosses            sender. It is applied if the receiver takes it before                retire_windows,
                                       failover ends and is dropped otherwise, and the clear at             owner_after_end
@@ -734,15 +748,20 @@ O5    Capture beats while             A taken-over CTX_RETIRE (section 2.4) neve
                                       after the SYNC exchange, unless it names a taken-over
                                       context. A beat that reaches the head of the FIFO before
                                       the end is discarded, or applied if it is a taken-over
-                                      CTX_RETIRE in WALK or DONE. The order is free.
+                                      CTX_RETIRE in WAIT_FILTER, WALK or DONE. The order is
+                                      free.
 O6    FAILOVER_END and a local        Failover ends after the retire, one to four cycles after  6.1        failover_edges
       retire in progress              the write reaches the core.
 O7    FAILOVER_END in DRAIN or        No walk starts and ``rpl_valid`` stays low.               6.1        failover_restart
       WAIT_FILTER, as the walk would
       start
-O8    FAILOVER_END during the walk    The walk stops. A record in progress is completed and an  6.1        failover_restart
-                                      END beat already presented is still sent. The mirror and
-                                      the log are cleared.
+O8    FAILOVER_END during the walk    The walk stops, and only what was presented is sent. A    6.1        failover_restart
+                                      record whose first beat was presented is completed and a
+                                      presented END beat is still sent. A record or END beat
+                                      not yet presented (such as one waiting behind a
+                                      presented beat in the walker's output stage) is dropped,
+                                      and ``rpl_valid`` then stays low. The mirror and the log
+                                      are cleared.
 O9    FAILOVER_END reaching the core  It has no effect and is answered with status good. A      RTL        failover_collide
       in NORMAL, also just before     failover that starts after it runs normally.
       the ``peer_fail`` edge acts
@@ -768,9 +787,10 @@ R1    CLEAR_COUNTERS and a counted    The clear wins and the event is not counte
       event in one cycle                                                                                   the access: the
                                                                                                            clear's own cycle is
                                                                                                            not seen at the ports
-R2    ERR_INJECT write and the        The write wins and arm keeps the written value. The       moved,     inject_rearm (failed
-      hardware clearing of arm in     written arm starts a new injection, so the next context   RTL        before f956af0)
-      one cycle                       row completed after the write is flipped as the written
+R2    ERR_INJECT write and the        The write wins and arm keeps the written value, except    moved,     inject_rearm (failed
+      hardware clearing of arm in     where R3 gives the written arm as lost. The written arm   RTL        before f956af0)
+      one cycle                       starts a new injection, so the next context row
+                                      completed after the write is flipped as the written
                                       setting gives, and arm then clears.
 R3    ERR_INJECT write and a context  A context row completed in the cycle after ERR_INJECT     RTL        regs_collide,
       row completing                  takes the written value, or later, uses the new setting.             inject_rearm

@@ -107,9 +107,10 @@ Replay records are given in ``doc/interface.rst``, section 3.3.
 
 The sender numbers data flits modulo 1024 from 0 after reset. It keeps
 ``next`` (the number of the next new flit), ``base`` (the oldest
-unacknowledged flit) and ``resend`` (the next flit to send again). It writes
-each new flit at ``seq[8:0]`` of the 512-entry replay buffer as it sends it,
-and may send new flits while ``next - base < 512`` (mod 1024).
+unacknowledged flit) and ``resend`` (the next flit to send again). It numbers
+each new flit and writes it at ``seq[8:0]`` of the 512-entry replay buffer as
+the flit enters the output path (the output register and its two skid
+entries), and may send new flits while ``next - base < 512`` (mod 1024).
 
 An acknowledgement with good parity and ``seq`` = ``a`` in the range ``base -
 1`` to ``next - 1`` sets ``base`` to ``a + 1``; one outside that range is
@@ -117,11 +118,16 @@ ignored. A NAK does the same and also sets ``resend`` to ``a + 1``: the sender
 stops new flits and sends again, one flit per cycle from the buffer, every
 flit from ``resend`` to ``next - 1`` in order, then goes on with new flits.
 An acknowledgement that moves ``base`` past ``resend`` moves ``resend`` with
-it.
+it. Flits already in the output register or its two skid entries leave even
+when an acknowledgement moves ``base`` past them, and the peer takes them as
+duplicates.
 
 The retransmit timer counts cycles while ``base != next``. It restarts when
 ``base`` moves, and when it reaches ``RETX_TIMEOUT`` (default 1,024 cycles) it
-sets ``resend`` to ``base`` and counts a time-out.
+sets ``resend`` to ``base`` and counts a time-out. A flit can enter the output
+path well before it is presented, when a stall, a link fall or an exchange
+holds it there, so a time-out can follow its first presentation by less than
+``RETX_TIMEOUT``.
 
 The replay buffer is two 256-entry banks interleaved by ``seq[0]`` and
 addressed by ``seq[8:1]``, so a burst of consecutive flits alternates between
@@ -194,11 +200,16 @@ together would restart each other's exchange forever. While a sender
 exchanges it ignores acknowledgements, because one sent before the peer's
 reset can arrive after the peer's SYNC and move ``base`` past the number that
 the peer adopts. While it exchanges, no data flit enters its output register; a flit already
-held there is sent, because a valid word is never withdrawn. It
+held there is sent, because a valid word is never withdrawn. A data flit can
+still be presented up to three edges after the edge that samples the start of
+an exchange (``lrx_link_up`` high, or the SYNC with the reset flag taken), and
+up to four when the previous exchange completed in the edges just before. It
 sends a SYNC flit (``seq`` = ``base``, a new exchange id, and the reset flag
 if its engine was reset or left failover since its last completed exchange)
 at the start of the exchange and then every 32 cycles until a SYNC_ACK with
-the same id arrives. The id is 0 after reset and increments with each
+the same id arrives. The 32 cycles run while ``ltx_ready`` is low, so a SYNC
+that falls due during a stall waits in the output path and can leave right
+behind the one before. The id is 0 after reset and increments with each
 exchange. A SYNC_ACK whose ``seq`` = S lies from ``base`` to ``next`` sets
 ``base`` to S; one outside that range leaves ``base`` alone. Either way the
 exchange completes: the sender clears its reset flag, sets ``resend`` to
@@ -219,9 +230,11 @@ and flits sent again after the exchange are acknowledged as duplicates. A SYNC
 with the reset flag set also marks the local mirror invalid (every valid
 bitmap cleared) and starts a SYNC exchange of the local sender. Every SYNC is
 answered by a SYNC_ACK with E and the SYNC's id, and a SYNC that arrives before
-the answer to an earlier one has been sent replaces that answer. After its own reset and
-after failover ends, until it adopts a SYNC, a receiver drops every data flit
-without an acknowledgement or a count.
+the answer to an earlier one has been sent replaces that answer. An answer is
+sent once it enters the output path, so a SYNC taken after that gets an
+answer of its own. After its own reset and after failover ends, until it
+adopts a SYNC, a receiver drops every data flit without an acknowledgement or
+a count.
 
 A retrain (``lrx_link_up`` falls and rises) in NORMAL also increments the
 10-bit epoch, which is 0 after core reset; the first rise after reset is no
@@ -265,8 +278,8 @@ Code  State         Behaviour
 1     DRAIN         the receiver applies good in-order flits; the sender sends
                     nothing; capture discards every update but a taken-over
                     CTX_RETIRE
-2     WAIT_FILTER   the receiver has stopped; waits for the filter's update
-                    queue to empty
+2     WAIT_FILTER   the receiver has stopped and applies taken-over retires;
+                    waits for the filter's update queue to empty
 3     WALK          the walker streams records
 4     DONE          the walk is complete; ``rpl_last`` was sent
 ===== ============= ==========================================================
@@ -274,19 +287,21 @@ Code  State         Behaviour
 The first rising edge of ``peer_fail`` in NORMAL enters DRAIN; a level
 already high when reset releases is no edge. Flits that the
 peer sent before it failed are still on the link, so the receiver keeps
-applying in-order flits until ``lrx_link_up`` is low, ``DRAIN_TIME`` cycles
-(default 256) pass with ``lrx_valid`` low, or a SYNC or SYNC_ACK flit with a
-good CRC arrives; flits behind that SYNC are dropped, and flits taken while
-the link was still up are applied. WAIT_FILTER moves to WALK once the filter's
-update queue is empty and three cycles have passed with no mirror or filter
-update.
+applying in-order flits until ``lrx_link_up`` is low, ``DRAIN_TIME`` idle
+cycles on ``lrx_valid`` (default 256), counted from the start of DRAIN, have
+passed, or a SYNC or SYNC_ACK flit with a good CRC arrives; flits behind that
+SYNC are dropped, and flits taken while the link was still up are applied. A
+``DRAIN_TIME`` of 0 ends the drain at once. WAIT_FILTER moves to WALK once the
+filter's update queue is empty, three cycles have passed with no mirror or
+filter update, and no local retire is taken in that cycle.
 In failover a SYNC never adopts, clears the mirror or changes the epoch, and
 the sender answers nothing, so a restarting peer can't erase the mirror that
 the walker reads. ``flt_req_ready`` is low from DRAIN until the walk starts.
 Failover ends only by a write of CTRL.FAILOVER_END or a core reset. On
 FAILOVER_END, in any failover state, failover ends one to four cycles later
-(after a local retire in progress), the walk stops (an unfinished record is
-completed first, and an END already in the output register is still sent),
+(after a local retire in progress), the walk stops and the replay port sends
+only what was presented (a record whose first beat was on ``rpl_data`` with
+``rpl_valid`` high is completed, and a presented END beat is still sent),
 the local mirror is marked invalid, the sender drops its
 unacknowledged flits and starts a SYNC exchange with the reset flag, and the
 receiver adopts the next SYNC.
@@ -294,13 +309,16 @@ receiver adopts the next SYNC.
 While in failover, capture takes every beat unless a held CTX_RETIRE has
 filled its four-beat queue, which drops ``cap_ready``. It discards all updates
 except a taken-over CTX_RETIRE (a marked one, below), which the receiver
-applies to the local mirror and log once the walk has started (WALK or DONE),
-four cycles or more from any other filter update. In DRAIN and WAIT_FILTER
-capture holds it. Queries taken 16 or more edges after the beat is taken at
-``cap_*`` see the removal: the context's flags are cleared and ``{qid, cid}``
-is removed from the log. The queue manager sends that retire for a taken-over
-command before it reuses its ``cid``, so a stale log entry can't suppress a
-new command's completion.
+applies to the local mirror and log once it has stopped (WAIT_FILTER, WALK
+or DONE), at most one every four cycles and four cycles or more from any
+other filter update. In DRAIN capture holds it. A retire held in DRAIN, or
+at the head of the queue in WAIT_FILTER, therefore reaches the log and the
+context's flags before ``flt_req_ready`` rises and before the walk's search
+starts, so its context is not replayed. Queries taken 16 or more edges after
+the beat is taken at ``cap_*`` see the removal: the context's flags are
+cleared and ``{qid, cid}`` is removed from the log. The queue manager sends
+that retire for a taken-over command before it reuses its ``cid``, so a
+stale log entry can't suppress a new command's completion.
 
 Capture tells an update of a taken-over context from one of the local
 controller's own contexts by a mark, one flop per queue entry, which it sets
@@ -315,8 +333,8 @@ Beat                        Mark                Handling at the head of the queu
 CTX_RETIRE, owner 0         set when taken in   as the list below gives
                             failover
 any of the three, owner 1   clear               sent outside failover, discarded in failover
-CTX_RETIRE, owner 2 or 3    set                 applied in WALK and DONE, held in DRAIN and
-                                                WAIT_FILTER, dropped outside failover
+CTX_RETIRE, owner 2 or 3    set                 applied in WAIT_FILTER, WALK and DONE, held
+                                                in DRAIN, dropped outside failover
 CPL_POSTED or CPL_CONFIRM,  set                 dropped in every state
 owner 2 or 3
 other beats                 clear               sent outside failover, discarded in failover
@@ -428,7 +446,9 @@ h3   0x19C005 0x301216 0x5C0841 0x02A88A 0x002B91 0x611048 0x222650 0x0A50A8
 
 - Insert: the key is written to the first free way of its four candidate
   slots, without a read. When all four are full, it goes to the stash. When
-  the stash is full too, it is dropped and counted as an overflow.
+  the stash is full too, it is dropped and counted as an overflow. An insert
+  whose bank cycle comes four cycles after a table remove's still finds the
+  slot that the remove frees full.
 - Relocation: the filter takes the oldest stash entry into the relocation
   register and reads its four candidate slots in a bank cycle that no query or
   update uses. If one is free, the key is written there. Otherwise the other
@@ -442,7 +462,10 @@ h3   0x19C005 0x301216 0x5C0841 0x02A88A 0x002B91 0x611048 0x222650 0x0A50A8
   waits for the cycle after a table remove; a write, a load from the stash and
   a return to the stash wait while a remove heads the update queue. A table
   remove whose candidate slots meet the slots that were read, or a remove of
-  the held key, abandons the attempt.
+  the held key, abandons the attempt. When an insert writes one of the
+  candidate slots in the cycle that the relocation read is captured, the
+  candidates are read again, so that a move never takes a word read before
+  that write as the slot's occupant.
 - Clear: marking the mirror invalid (a SYNC with the reset flag outside
   failover, and the end of failover) also empties the log, the stash, the
   relocation register and the update queue, because the keys belong to the
@@ -457,7 +480,7 @@ h3   0x19C005 0x301216 0x5C0841 0x02A88A 0x002B91 0x611048 0x222650 0x0A50A8
   relocation path or the update queue, after every update that the filter
   received up to the edge at which the query was accepted. At the ports, an
   update carried by a flit taken at edge n is seen by every query accepted at
-  edge n + 8 or later; for a query accepted earlier the outcome is free.
+  edge n + 10 or later; for a query accepted earlier the outcome is free.
   A key answers only with the current epoch's tag (section 17).
 
 7.3 Timing
