@@ -149,9 +149,23 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set gates 0
+  set buffers {}
   foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|HB|INV|CKINV|SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^(BUF|HB|INV|CKINV|SDFH|DFF)} $master]} {
       incr gates
+    } elseif {![regexp {^(SDFH|DFF)} $master]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+
+  # A buffer that placement's repair left on a functional input is kept as
+  # the port's buffer, because later repair took one out and hung an AND2
+  # on lrx_link_up (run r75). The scan inputs are stitched again below.
+  if {!$gates && [llength $buffers] && [$bterm getIoType] eq "INPUT" && ![string match scan_* [$bterm getName]]} {
+    $net setDoNotTouch 1
+    foreach inst $buffers {
+      $inst setDoNotTouch 1
     }
   }
   if {$gates} {
