@@ -11,6 +11,11 @@ import sys
 
 WAYS = 4
 STASH_ENTRIES = 8
+
+# Alternatives that the design does not take, for comparison runs: another
+# stash size, and flt_req_ready held low while the stash (without the
+# relocation register) holds this many entries or more (0 for never).
+QUERY_HOLD = 0
 MAX_MOVES = 8
 QUEUE_DEPTH = 4
 URGENT_AGE = 2
@@ -305,6 +310,8 @@ class Filter:
         if accepted or not self.query_request:
             self.query_request = self.rng.random() < self.query_share
         self.ready = len(self.queue) < 3 and not urgent
+        if QUERY_HOLD and len(self.stash) >= QUERY_HOLD:
+            self.ready = False
         self.cycle += 1
 
 
@@ -368,7 +375,8 @@ def run(rng, design, block, gap, query_share, churn, new_key):
 # ============================================================================
 
 def sustained_run(job):
-    size, seed, gap, query_share, churn = job
+    global STASH_ENTRIES, QUERY_HOLD
+    size, seed, gap, query_share, churn, STASH_ENTRIES, QUERY_HOLD = job
     block = dict(BLOCKS[size], slots=hash_function(BLOCKS[size]["sets"]))
     rng = random.Random(seed)
     return (size, seed) + run(rng, "flop-probe", block, gap, query_share, churn, random_key)
@@ -377,10 +385,11 @@ def sustained_run(job):
 def sustained(args):
     # One long churn run per seed. Every drop fails, because the sustained
     # load of the specification must show no overflow.
-    jobs = [(size, seed, args.gaps[0], args.queries[0], args.churn)
+    jobs = [(size, seed, args.gaps[0], args.queries[0], args.churn, args.stash, args.query_hold)
             for size in args.blocks for seed in range(args.seed, args.seed + args.runs)]
     print(f"sustained churn: {args.churn} retire and post pairs, gap {args.gaps[0]}, "
-          f"{args.queries[0]:.0%} queries, random keys, seeds {args.seed} to {args.seed + args.runs - 1}")
+          f"{args.queries[0]:.0%} queries, random keys, seeds {args.seed} to {args.seed + args.runs - 1}, "
+          f"stash {args.stash}" + (f", queries held at {args.query_hold} stash entries" if args.query_hold else ""))
     print(f"{'block':>5} {'seed':>5} {'fill drops':>10} {'churn drops':>11} {'moves':>7} {'peak':>5}")
     with multiprocessing.Pool(args.jobs) as pool:
         results = pool.map(sustained_run, jobs)
@@ -395,7 +404,7 @@ def sustained(args):
         verdict = "PASS" if drops == 0 else "FAIL"
         failed += drops != 0
         print(f"{verdict} block {size}: {drops} drops in {len(rows)} runs of {args.churn} churn inserts "
-              f"(rate {drops / inserts:.2e}), stash peak {peak} of {STASH_ENTRIES}")
+              f"(rate {drops / inserts:.2e}), stash peak {peak} of {args.stash}")
     return 1 if failed else 0
 
 
@@ -413,6 +422,10 @@ def main():
     parser.add_argument("--sustained", action="store_true",
                         help="one run a seed at the first gap and query share, failing on any drop")
     parser.add_argument("--jobs", type=int, default=4, help="parallel runs of --sustained")
+    parser.add_argument("--stash", type=int, default=STASH_ENTRIES,
+                        help="stash entries with the relocation register, for --sustained")
+    parser.add_argument("--query-hold", type=int, default=0,
+                        help="hold flt_req_ready low at this many stash entries, for --sustained")
     args = parser.parse_args()
     if args.sustained:
         return sustained(args)
