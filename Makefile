@@ -52,7 +52,8 @@ filter-rate:
 	python3 model/filter/filter_rate.py
 
 # Sustained churn of specification 7.4, one long run a seed. Fails on any
-# drop, and does so at 768 live entries (a listed miss), so CI leaves it out.
+# drop, and does so at 768 live entries (a listed miss in signoff/pending),
+# so CI leaves it out and make signoff fails on it.
 CHURN_SEEDS ?= 500
 CHURN_JOBS  ?= 8
 
@@ -64,10 +65,9 @@ filter-churn:
 # Hand-off views of this checkout's database
 # ----------------------------------------------------------------------------
 
-# The views of releases 1.1 to 2.0 are built in their own trees. The
-# manifest names the run of the database: r62 for the derivative's release
-# 3.0 database, GRADE_RUN of scripts/grade_record.mk for the 768 block.
-VIEW_RUN = $(if $(filter $(DESIGN)_1k,$(LEVEL)),r62,$(GRADE_RUN))
+# The manifest names the layout run of the database: r76 for the
+# derivative, r75 for the 768 block.
+VIEW_RUN = $(if $(filter $(DESIGN)_1k,$(LEVEL)),r76,r75)
 
 handoff: eco
 	$(MAKE) --no-print-directory -j3 handoff-views HANDOFF_STAGE=$(ECO_DIR) HANDOFF_RUN=$(VIEW_RUN)
@@ -326,10 +326,11 @@ EARLY_DIR    = $(BUILD)/signoff/early$(patsubst $(DESIGN)_%,%,$(filter-out $(DES
 early: $(FLOW_BUILD)/place/$(FLOW_DESIGN).def
 	signoff run $(EARLY_CONFIG) --early $< --out $(EARLY_DIR)
 
-# Releases 1.1, 1.2 and 2.0 are rebuilt with their views from their commits,
-# one after the other, and the derivative with 1,024 contexts is built in
-# this checkout. Each is signed off in full, and each one's own checks then
-# run in its tree even when a sign-off fails. Any failure fails the target.
+# Both levels are built in this checkout, the 768 block (the 1,100 MHz
+# grade) and the derivative with 1,024 contexts. Each is signed off in full,
+# and each one's own checks then run even when a sign-off fails. Any failure
+# fails the target. The targets of releases 1.0 to 3.0 above stay for their
+# records and run at commit e2e616d, whose make signoff rebuilt them.
 DERIVATIVE        := $(DESIGN)_1k
 DERIVATIVE_CONFIG := signoff/$(DERIVATIVE).toml
 DERIVATIVE_MAKE    = $(MAKE) --no-print-directory LEVEL=$(DERIVATIVE)
@@ -340,25 +341,28 @@ DERIVATIVE_MAKE    = $(MAKE) --no-print-directory LEVEL=$(DERIVATIVE)
 # was timed at 0.909 ns in run r67.
 DERIVATIVE_SIGNOFF = MIR_DESIGN_FILE=designs/$(DERIVATIVE).json signoff
 
-.PHONY: derivative
+GRADE_CONFIG := signoff/$(DESIGN)_1100.toml
 
-# The derivative's routed DEF must match the checksum of its committed views.
+.PHONY: grade derivative
+
+# Each level's routed DEF must match the checksum of its committed views.
+grade:
+	$(MAKE) --no-print-directory handoff
+	cd $(BUILD) && sha256sum -c $(CURDIR)/views/$(DESIGN)_1100/def.sha256
+
 derivative:
 	$(DERIVATIVE_MAKE) handoff
 	cd $(BUILD) && sha256sum -c $(CURDIR)/views/$(DERIVATIVE)/def.sha256
 
 .NOTPARALLEL: signoff
 
-signoff: release-1.1 release-1.2 release-2.0 derivative
+signoff: grade derivative
 	status=0; \
-	signoff run $(RELEASE_1_1_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
-	signoff run $(METAL_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)_metal_eco || status=1; \
-	signoff run $(RELEASE_2_0_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)_1100 || status=1; \
+	signoff run $(GRADE_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)_1100 || status=1; \
 	$(DERIVATIVE_SIGNOFF) run $(DERIVATIVE_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DERIVATIVE) || status=1; \
-	$(RELEASE_1_1_MAKE) -k check-floorplan macro-vias measure-targets scan-sim xcheck || status=1; \
-	$(RELEASE_1_2_MAKE) -k metal-checks release-1.1-check || status=1; \
-	$(RELEASE_2_0_MAKE) -k check-floorplan macro-vias measure-targets scan-sim xcheck || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan macro-vias measure-targets scan-sim xcheck || status=1; \
 	$(DERIVATIVE_MAKE) -k check-floorplan macro-vias measure-targets scan-sim xcheck || status=1; \
+	$(MAKE) --no-print-directory filter-churn || status=1; \
 	exit $$status
 
 ci:
