@@ -507,16 +507,31 @@ it is posted twice without a retire.
 
 The drop-rate simulation (``make filter-rate``, seed 1) models the bank
 cycles, with updates every ``FILTER_UPDATE_GAP`` cycles, queries on 30% or 60%
-of cycles and relocation as section 7.2 gives it. At 768 live entries, a gap
-of 4 and 30% queries it drops none of 20 fills and 40,000 churn inserts, and
-the stash holds at most 7 entries. It stays at zero up to 40% queries and
-drops about 2% of churn inserts at 60%; at a gap of 8 it drops none at 60%.
-Relocation has no bank cycle of its own, so a completion engine that queries
-on more than 40% of cycles while the log is near 768 entries can overflow the
-stash. Queries come for taken-over queues, which exist only after a
-failover, when the receiver has stopped and the log takes no inserts; heavy
-queries and heavy inserts therefore meet only if queues are taken over
-while the peer runs again. The sustained workload must show no overflow.
+of cycles and relocation as section 7.2 gives it. Its sustained load is a fill
+to the live count and then 40,000 churn inserts of random keys, each a
+CTX_RETIRE of a live key followed by a CPL_POSTED of a new one, at a gap of 4
+with queries on 30% of cycles. ``make filter-churn`` runs that load once for
+each of seeds 1 to 500 and fails on any drop. The target is no overflow.
+
+At 768 live entries the log misses that target. The model drops 15 of the
+20,000,000 churn inserts (7.5e-7) in 12 of the 500 runs, each time with the
+stash and the relocation register full (run r77), and the testbench's
+``churn`` run RTL_CHURN_FIGURE. A dropped insert lets that
+completion reach the host a second time after a failover. At 1,024 live
+entries the model drops none, and the stash holds at most 4 entries.
+
+The drops come from bursts of inserts whose four slots are all full, which
+fill the stash faster than relocation empties it, because relocation has no
+bank cycle of its own. At 60% queries the model drops about 2% of churn
+inserts. In the model a 12-entry stash drops none in the same 500 runs, but
+its 131 um2 exceeds the 93.6 um2 that the 768 block's frozen outline leaves
+under 52% starting utilization, and 10 entries (about 65 um2) still drop once.
+Holding ``flt_req_ready`` low while the stash holds five or more entries also
+drops none, but it holds queries for as long as relocation finds no slot,
+which with a full log never ends. Queries come for taken-over queues, which
+exist only after a failover, when the receiver has stopped and the log takes
+no inserts, so heavy queries and heavy inserts meet only if queues are taken
+over while the peer runs again.
 
 8 Register ring
 ===============
