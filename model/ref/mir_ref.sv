@@ -78,6 +78,14 @@ module mir_ref
   int      drain_idle = 0;
   bit      peer_fail_seen = 0;
 
+  // After FAILOVER_END only two beats may still leave: the one waiting on
+  // the port when the end was answered, and the second beat of a record
+  // whose first beat had left. A beat first presented later was never
+  // presented in failover, so it must not appear.
+  bit           end_beat_held = 0;
+  logic [256:0] end_beat_word;
+  bit           record_open = 0;
+
   // ==========================================================================
   // Registers and counters
   // ==========================================================================
@@ -803,6 +811,7 @@ module mir_ref
     foreach (ctx_optional[i]) ctx_optional[i] = 0;
     walk_built    = 1;
     walk_position = 0;
+    record_open   = 0;
   endfunction
 
   function automatic string record_text(logic [255:0] beat);
@@ -919,6 +928,8 @@ module mir_ref
     if (fo == FO_NORMAL) return;
     fo             = FO_NORMAL;
     fo_end_cycle   = cycle;
+    end_beat_held  = held_rpl;
+    end_beat_word  = held_rpl_word;
     fo_end_pending = 0;
     rx_must_adopt  = 1;
     rx_synced      = 0;
@@ -973,6 +984,9 @@ module mir_ref
     generation++;
     held_rpl        = 0;
     held_ltx        = 0;
+    fo_end_cycle    = -1000;
+    end_beat_held   = 0;
+    record_open     = 0;
   endfunction
 
   always @(negedge core_rst_n) core_reset();
@@ -1070,6 +1084,8 @@ module mir_ref
       drain_idle     = 0;
       walk_built     = 0;
       walk_finished  = 0;
+      record_open    = 0;
+      end_beat_held  = 0;
       generation++;
     end
     peer_fail_seen = peer_fail === 1'b1;
@@ -1240,8 +1256,10 @@ module mir_ref
     end
     held_rpl = 0;
     if (rpl_valid !== 1'b1) return;
-    if (fo == FO_NORMAL && cycle - fo_end_cycle > 8) begin
-      fail("rpl_valid high outside failover");
+    if (fo == FO_NORMAL && !(end_beat_held && {rpl_last, rpl_data} === end_beat_word) && !record_open) begin
+      if (fo_end_cycle < 0) fail("rpl_valid high outside failover");
+      else fail($sformatf("replay beat {last %b, %s} presented after failover ended, with no record in progress and no beat waiting at the end",
+                          rpl_last, record_text(rpl_data)));
       return;
     end
     if (fo == FO_DRAIN) begin
@@ -1279,6 +1297,8 @@ module mir_ref
     if (walk_is_context[walk_position]) begin
       context_starts.push_back(cycle);
     end
+    if (fo == FO_NORMAL) end_beat_held = 0;
+    record_open = (rpl_data[3:0] == REC_CONTEXT || rpl_data[3:0] == REC_RESERVATION) && !record_open && !rpl_last;
     if (walk_last[walk_position]) begin
       walk_finished = 1;
       if (fo == FO_STOPPED) fo = FO_DONE;
