@@ -81,7 +81,7 @@
       "+test=retrain+epoch+epoch_wrap",
       "+test=failover+failover_collide+failover_edges",
       "+test=failover_restart+retire_windows",
-      "+test=contention+filter_collide+retire_races+remove_pending+relocation_move",
+      "+test=contention+filter_collide+retire_races+remove_pending+relocation_move+relocation_stale",
       "+test=fill+secded",
       "+test=inject_rearm",
       "+test=reset_edge+reset_access",

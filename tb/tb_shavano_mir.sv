@@ -677,6 +677,7 @@ module tb_shavano_mir;
   `include "tb_owner_tests.svh"
   `include "tb_filter_directed.svh"
   `include "tb_peer_range.svh"
+  `include "tb_relocation_stale.svh"
 
   // ==========================================================================
   // Run selection, watchdog and verdict
@@ -748,6 +749,7 @@ module tb_shavano_mir;
       "revision":         run_revision();
       "remove_pending":   run_remove_pending();
       "relocation_move":  run_relocation_move();
+      "relocation_stale": run_relocation_stale();
       "peer_range":       run_peer_range();
       "range_drain":      run_range_drain();
       "range_order":      run_range_order();
