@@ -79,8 +79,8 @@
       "+test=core_reset+confirm_reset",
       "+test=ring+regs_collide",
       "+test=retrain+epoch+epoch_wrap",
-      "+test=failover+failover_collide+failover_edges",
-      "+test=failover_restart+retire_windows",
+      "+test=failover+failover_collide+failover_edges+drain_retires",
+      "+test=failover_restart+retire_windows+replay_end_skid",
       "+test=contention+filter_collide+retire_races+remove_pending+relocation_move+relocation_stale",
       "+test=fill+secded",
       "+test=inject_rearm",

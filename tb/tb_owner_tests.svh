@@ -30,7 +30,7 @@
   endtask
 
   // The walk runs with rpl_ready low until 40 cycles after its first beat,
-  // so that retires applied at its start beat the search to later groups.
+  // so that retires applied up to its start beat the search to later groups.
   task automatic held_walk(int first_beat, string what);
     int waited = 0;
     while (rpl_valid !== 1'b1 && waited < 2000) begin
@@ -123,7 +123,7 @@
   // retires with owner 2 of valid peer contexts are taken behind them from
   // edge n - 1 on. One taken before edge n is still held when failover
   // starts and is never applied. One taken at edge n or later is applied
-  // once the walk starts, so its context is left out and its key answers
+  // before the walk starts, so its context is left out and its key answers
   // not duplicate. None reaches the peer.
   task automatic edge_taken();
     update_t retires [$];
@@ -234,8 +234,8 @@
   // CPL_CONFIRM of valid peer context indexes, CPL_POSTED beats of the
   // unposted contexts 700 (own) and 0 (owner 2), a CPL_CONFIRM of the last
   // context with owner 3, and taken-over retires of contexts 555 (owner 3)
-  // and 300 (owner 2). Only the two taken-over retires are applied, once the
-  // walk starts.
+  // and 300 (owner 2). Only the two taken-over retires are applied, before
+  // the walk starts.
   task automatic owner_failover();
     update_t     beats [$];
     logic [22:0] fresh [$];

@@ -89,8 +89,8 @@
   int window_local [$] = '{40, 300, 700};
 
   // Ten pending contexts of group 0 hold the search while rpl_ready is low,
-  // so a retire applied at the start of the walk beats the search to the
-  // later groups.
+  // so a retire applied as late as the start of the walk still beats the
+  // search to the later groups.
   task automatic window_peer_contexts();
     window_forget();
     for (int index = 0; index < 10; index++) window_write(index);

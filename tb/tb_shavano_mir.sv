@@ -678,6 +678,7 @@ module tb_shavano_mir;
   `include "tb_filter_directed.svh"
   `include "tb_peer_range.svh"
   `include "tb_relocation_stale.svh"
+  `include "tb_failover_holds.svh"
 
   // ==========================================================================
   // Run selection, watchdog and verdict
@@ -750,6 +751,8 @@ module tb_shavano_mir;
       "remove_pending":   run_remove_pending();
       "relocation_move":  run_relocation_move();
       "relocation_stale": run_relocation_stale();
+      "drain_retires":    run_drain_retires();
+      "replay_end_skid":  run_replay_end_skid();
       "peer_range":       run_peer_range();
       "range_drain":      run_range_drain();
       "range_order":      run_range_order();
