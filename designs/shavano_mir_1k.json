@@ -82,7 +82,7 @@
       "+test=failover+failover_collide+failover_edges+drain_retires",
       "+test=failover_restart+retire_windows+replay_end_skid",
       "+test=contention+filter_collide+retire_races+remove_pending+relocation_move+relocation_stale",
-      "+test=fill+secded",
+      "+test=fill+secded+churn",
       "+test=inject_rearm",
       "+test=reset_edge+reset_access",
       "+test=directed+owner_field+owner_edge+owner_after_end+owner_refail+revision"

@@ -679,6 +679,7 @@ module tb_shavano_mir;
   `include "tb_peer_range.svh"
   `include "tb_relocation_stale.svh"
   `include "tb_failover_holds.svh"
+  `include "tb_churn.svh"
 
   // ==========================================================================
   // Run selection, watchdog and verdict
@@ -703,7 +704,10 @@ module tb_shavano_mir;
   initial begin
     real budget = 0.0;
     #1;
-    foreach (tests[i]) budget += tests[i] == "directed" || tests[i] == "epoch_wrap" ? 120000.0 : 60000.0;
+    foreach (tests[i]) begin
+      if (tests[i] == "churn") budget += 20000.0 + 10.0 * churn_inserts;
+      else budget += tests[i] == "directed" || tests[i] == "epoch_wrap" ? 120000.0 : 60000.0;
+    end
     #(core_period * budget);
     $display("BENCH FAIL watchdog expired in run %s at cycle %0d", test, cycle);
     $finish;
@@ -753,6 +757,7 @@ module tb_shavano_mir;
       "relocation_stale": run_relocation_stale();
       "drain_retires":    run_drain_retires();
       "replay_end_skid":  run_replay_end_skid();
+      "churn":            run_churn();
       "peer_range":       run_peer_range();
       "range_drain":      run_range_drain();
       "range_order":      run_range_order();
