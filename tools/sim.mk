@@ -17,6 +17,13 @@ TEST        ?= workload
 PERIOD_NS   ?= $(CORE_PERIOD_NS)
 SIM_FILES   := $(SIM_DIR)/files.f
 
+# Probes under tb/probes/ that look inside the design, bound in by these
+# runs only, never by the sign-off bench (make sim-one SIM_PROBES=...)
+SIM_PROBES  ?=
+
+# More plusargs for sim-one, such as +churn=40000
+SIM_ARGS    ?=
+
 # ---------------------------------------------------------------- file list
 # Defines, RTL and bench files come from the design description, then the
 # macro models and the clock-gate cell model, which the sign-off build
@@ -28,6 +35,7 @@ $(SIM_FILES): $(DESIGN_FILE) FORCE
 	ls tb/sram/*.sv >> $@.new
 	ls tb/cells/*.sv >> $@.new
 	python3 -c "import json; d = json.load(open('$(DESIGN_FILE)')); print('\n'.join(d['bench']['files']))" >> $@.new
+	$(foreach probe,$(SIM_PROBES),echo $(probe) >> $@.new;)
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 POPPY_SIM = poppy sim -f $(SIM_FILES) -incdir tb --top $(SIM_BENCH) --timescale 1ns/1ps \
@@ -37,7 +45,7 @@ POPPY_SIM = poppy sim -f $(SIM_FILES) -incdir tb --top $(SIM_BENCH) --timescale 
 # A run passes only when its last line is BENCH PASS.
 .PHONY: sim-one
 sim-one: $(SIM_FILES)
-	$(POPPY_SIM) --seed $(SEED) +test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS) > $(SIM_DIR)/$(TEST).log 2>&1; \
+	$(POPPY_SIM) --seed $(SEED) +test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS) $(SIM_ARGS) > $(SIM_DIR)/$(TEST).log 2>&1; \
 	grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/$(TEST).log | tail -n 1; \
 	test "$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/$(TEST).log | tail -n 1)" = "BENCH PASS"
 
@@ -90,3 +98,37 @@ $(SEEDS_DIR)/logs/%.log: $(SIM_FILES)
 	  --seed $(patsubst seed%,%,$(call sim_field,2,$*)) +$(notdir $*) \
 	  +seed=$(patsubst seed%,%,$(call sim_field,2,$*)) +period_ns=$(call sim_field,1,$*) \
 	  > $@ 2> $@.err; echo "# exit $$?" >> $@
+
+# ---------------------------------------------------------------- churn seeds
+# The churn run at its full load (CHURN inserts) for each seed, outside CI.
+# One run keeps about two CPUs busy on one thread, so three run at a time.
+# Each seed is judged by its last BENCH line and reports COUNT[12] from the
+# run's summary. Any seed that fails, or whose log is missing, fails the
+# target. SEEDS from the command line overrides the default of 1 to 24.
+CHURN       ?= 40000
+CHURN_JOBS  ?= 3
+CHURN_DIR   ?= $(SIM_DIR)/churn
+CHURN_SEEDS  = $(if $(filter command line environment,$(origin SEEDS)),$(SEEDS),$(shell seq 1 24))
+CHURN_LOGS   = $(foreach seed,$(CHURN_SEEDS),$(CHURN_DIR)/seed$(seed).log)
+
+.PHONY: churn-seeds churn-seed-runs
+churn-seeds: $(SIM_FILES)
+	rm -rf $(CHURN_DIR)
+	$(MAKE) --no-print-directory -k -j $(CHURN_JOBS) churn-seed-runs || true
+	@failed=0; \
+	for seed in $(CHURN_SEEDS); do \
+	  log=$(CHURN_DIR)/seed$$seed.log; \
+	  last="$$(grep -E '^BENCH (PASS|FAIL)' $$log 2>/dev/null | tail -n 1)"; \
+	  overflows="$$(sed -n 's/^run churn: .*COUNT\[12\] \([0-9]*\).*/\1/p' $$log 2>/dev/null | tail -n 1)"; \
+	  if [ "$$last" = "BENCH PASS" ] && [ "$$overflows" = 0 ]; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	  echo "seed $$seed: $$verdict, COUNT[12] $${overflows:-not read}, $${last:-no verdict}"; \
+	done; \
+	echo "churn-seeds: $(words $(CHURN_SEEDS)) seeds of $(CHURN) churn inserts at $(SIM_LEVEL), logs in $(CHURN_DIR)"; \
+	test $$failed -eq 0
+
+churn-seed-runs: $(CHURN_LOGS)
+
+$(CHURN_DIR)/seed%.log: $(SIM_FILES)
+	@mkdir -p $(@D)
+	@poppy sim -f $(SIM_FILES) -incdir tb --top $(SIM_BENCH) --timescale 1ns/1ps --threads 1 --build-threads 1 \
+	  --seed $* +test=churn +churn=$(CHURN) +seed=$* +period_ns=$(PERIOD_NS) > $@ 2>&1; echo "# exit $$?" >> $@
