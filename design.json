@@ -73,10 +73,10 @@
       "+test=core_reset+confirm_reset",
       "+test=ring+regs_collide",
       "+test=retrain+epoch+epoch_wrap",
-      "+test=failover+failover_collide+failover_edges",
-      "+test=failover_restart+retire_windows",
-      "+test=contention+filter_collide+retire_races+remove_pending+relocation_move",
-      "+test=fill+secded",
+      "+test=failover+failover_collide+failover_edges+drain_retires",
+      "+test=failover_restart+retire_windows+replay_end_skid",
+      "+test=contention+filter_collide+retire_races+remove_pending+relocation_move+relocation_stale",
+      "+test=fill+secded+churn",
       "+test=inject_rearm",
       "+test=reset_edge+reset_access",
       "+test=directed+owner_field+owner_edge+owner_after_end+owner_refail+revision"
