@@ -576,7 +576,9 @@ of the specification now held in this document, or RTL where the specification
 is silent and the rule was read from the design. The last column names the
 testbench run (``+test=NAME``) that checks the outcome. Every run named passed
 at seed 1 in the sign-off of release 1.2 (run r44), and all of them belong to
-the locked testbench of release 2.0 (specification 19.7). Edges are rising
+the locked testbench of release 2.0 (specification 19.7), except
+``drain_retires``, ``replay_end_skid`` and ``relocation_stale``, which
+release 3.1 adds. Edges are rising
 edges of ``core_clk`` at the ports, as in section 2.5.
 
 5.1 Mirror and walk
@@ -592,8 +594,8 @@ M1    Capture update and receiver     They never meet. Capture updates go only t
       write on the same context       and reach the peer's mirror. The local mirror holds the              link_errors
       index or the same mirror bank   peer's state and is written only by the receiver, one
                                       update per cycle in sequence order.
-M2    Local CTX_RETIRE in failover    They never meet. Local retires are applied only in        6.1        failover
-      and a receiver update of the    WAIT_FILTER, WALK and DONE, after the receiver has
+M2    Local CTX_RETIRE in failover    They never meet. Local retires are applied only in        6.1        failover,
+      and a receiver update of the    WAIT_FILTER, WALK and DONE, after the receiver has                   drain_retires
       same context                    stopped, and change only the context's flags and the
                                       log, never a bank.
 M3    Walker read and the bank write  The write comes first. The walk starts only after the     6.1, 11    failover,
@@ -633,12 +635,12 @@ F1    Query and insert or remove of   An update carried by a flit taken at edge 
       the same key                    every query accepted at edge n + 10 or later. For a                  workload,
                                       query accepted earlier the answer is free.                           remove_pending
 F2    Query and local CTX_RETIRE of   Queries accepted 16 or more edges after the beat is       6.1        failover,
-      the same key in failover        taken at ``cap_*`` see the removal. For earlier queries              retire_windows
-                                      the answer is free. A retire dropped at the end of
+      the same key in failover        taken at ``cap_*`` see the removal. For earlier queries              retire_windows,
+                                      the answer is free. A retire dropped at the end of                   drain_retires
                                       failover leaves the log with the clear (F9).
 F3    Query and relocation move of    The key is always found. Queries take the bank cycle      7.2, 7.3   fill,
-      the same key                    first, and a key on the move is in the relocation                    relocation_move
-                                      register, the stash or a bank slot in every cycle.
+      the same key                    first, and a key on the move is in the relocation                    relocation_move,
+                                      register, the stash or a bank slot in every cycle.                   relocation_stale
 F4    Query and update wanting the    The query wins. ``flt_req_ready`` falls while three       7.3        contention
       same bank cycle                 updates are queued, and an update that has waited four
                                       cycles takes the next bank cycle with ``flt_req_ready``
@@ -755,8 +757,8 @@ O6    FAILOVER_END and a local        Failover ends after the retire, one to fou
 O7    FAILOVER_END in DRAIN or        No walk starts and ``rpl_valid`` stays low.               6.1        failover_restart
       WAIT_FILTER, as the walk would
       start
-O8    FAILOVER_END during the walk    The walk stops, and only what was presented is sent. A    6.1        failover_restart
-                                      record whose first beat was presented is completed and a
+O8    FAILOVER_END during the walk    The walk stops, and only what was presented is sent. A    6.1        failover_restart,
+                                      record whose first beat was presented is completed and a             replay_end_skid
                                       presented END beat is still sent. A record or END beat
                                       not yet presented (such as one waiting behind a
                                       presented beat in the walker's output stage) is dropped,

@@ -516,9 +516,10 @@ each of seeds 1 to 500 and fails on any drop. The target is no overflow.
 At 768 live entries the log misses that target. The model drops 15 of the
 20,000,000 churn inserts (7.5e-7) in 12 of the 500 runs, each time with the
 stash and the relocation register full (run r77), and the testbench's
-``churn`` run RTL_CHURN_FIGURE. A dropped insert lets that
-completion reach the host a second time after a failover. At 1,024 live
-entries the model drops none, and the stash holds at most 4 entries.
+``churn`` run on the RTL drops 7 inserts in 6 of 224 seeds (run r78). A
+dropped insert lets that completion reach the host a second time after a
+failover. At 1,024 live entries neither drops, and the model's stash holds
+at most 4 entries.
 
 The drops come from bursts of inserts whose four slots are all full, which
 fill the stash faster than relocation empties it, because relocation has no
@@ -1468,16 +1469,21 @@ Run Tests (``+test=``)
 3   ``core_reset``, ``confirm_reset``
 4   ``ring``, ``regs_collide``
 5   ``retrain``, ``epoch``, ``epoch_wrap``
-6   ``failover``, ``failover_collide``, ``failover_edges``
-7   ``failover_restart``, ``retire_windows``
+6   ``failover``, ``failover_collide``, ``failover_edges``, ``drain_retires``
+7   ``failover_restart``, ``retire_windows``, ``replay_end_skid``
 8   ``contention``, ``filter_collide``, ``retire_races``, ``remove_pending``,
-    ``relocation_move``
-9   ``fill``, ``secded``
+    ``relocation_move``, ``relocation_stale``
+9   ``fill``, ``secded``, ``churn``
 10  ``inject_rearm``
 11  ``reset_edge``, ``reset_access``
 12  ``directed``, ``owner_field``, ``owner_edge``, ``owner_after_end``, ``owner_refail``,
     ``revision``
 === ================================================================================
+
+``drain_retires``, ``replay_end_skid``, ``relocation_stale`` and ``churn``
+come from release 3.1's sources, with the RTL repair of design review
+findings DR-27 to DR-29. ``churn`` runs 2,000 churn inserts at the load of
+section 7.4 (``+churn=N``), and ``make churn-seeds`` runs 40,000 a seed.
 
 19.8 Threshold plan
 -------------------

@@ -25,7 +25,24 @@ The drops fall in 12 runs (seeds 17, 92, 99, 160, 231, 234, 341, 348, 391,
 434, 483 and 487), each with the stash and the relocation register full.
 The model's moves agree with the RTL's relocation counter (about 13,600
 moves for 40,000 churn inserts). Run r78 is the bench's ``churn`` run on the
-RTL of release 3.1: BENCH_CHURN_RESULT.
+RTL of release 3.1, 40,000 churn inserts a seed (``make churn-seeds``
+``CHURN=40000``). Seeds 1 to 24 pass at both levels with COUNT[12] at 0.
+Further seeds 25 to 224 at 768 fail on six, each on a counted overflow and
+no other error, and seeds 25 to 124 at 1,024 pass:
+
+==== ======== ==========
+Seed Level    COUNT[12]
+==== ======== ==========
+31   768      2
+59   768      1
+112  768      1
+116  768      1
+117  768      1
+193  768      1
+==== ======== ==========
+
+The RTL drops 7 of 8,960,000 churn inserts (7.8e-7) in 224 runs, as the
+model's rate gives.
 
 2 Cause
 =======
