@@ -73,3 +73,7 @@ r71,model-checked miters of surviving mutants 20 and 23 at 768 and 1024 contexts
 r72,signoff run --release of shavano_mir_1k on the build of run r68 (release 3.0 at e2e616d),sign-off,120.8,0.0,11.8,0,0,,SIGNOFF PASS 30 passed at the release bars; nothing pending; mutants 27 of 30 (17 20 23) and 20 of 20; 141.49 mW; drop 1.27%
 r73,make hold-correlation LEVEL=shavano_mir_1k on the routed database of run r68: the router's timer on its own extraction and on sign-off's parasitics,sign-off,,,11.7,,,,worst hold at FF +15.15 ps on the flow's extraction and +11.72 ps on sign-off's SPEF (sign-off +11.75); filter bank we_in +16.04 against +11.72 and mirror wd_in[126] +16.03 against +12.04; the difference is extraction (data nets into SRAM pins faster and capture clock branch slower on sign-off's parasitics); failed as required without parasitics and on a cut-off FF.spef
 r74,CI (.ci/run) on both levels in two lanes from a clean clone of f885153 with an empty build folder and an empty HOME (env -i),ci,,,,,,,19 of 19 steps passed in 847 s (14.1 minutes; 768 bench 484 s; 1k bench 551 s)
+r75,768 block laid out again from synthesis with the RTL repair and release 3.0's flow at 909 ps (make eco); port reference limit 2 ps; tree stage keeps a placement buffer on a functional input,eco,50.9,0.0,15.0,0,0,51.85,third pass; first stopped at the port reference (ring_clk 1.1 ps at SS); second left lrx_link_up without a port buffer (sign-off electrical failed); 1746 hold and 342 scan-input buffers 149.3 um2
+r76,shavano_mir_1k laid out again from synthesis with the RTL repair (make eco LEVEL=shavano_mir_1k); second pass with the tree stage's port-buffer change,eco,88.5,0.0,15.1,0,0,51.81,1154 hold and 301 scan-input buffers 104.5 um2; abstract and pins unchanged
+r77,drop-rate model sustained churn at 768 and 1024 live entries (make filter-churn) seeds 1 to 500 of 40000 churn inserts gap 4 30% queries; alternatives --stash 10/12/16 and --query-hold 5,model,,,,,,,768 FAIL 15 drops in 12 of 500 runs (7.5e-7); 1024 PASS peak 4; stash 12 and 16 and query hold 5 drop none; stash 10 drops 1
+r78,bench churn run on the RTL of release 3.1 (make churn-seeds CHURN=40000) seeds 1 to 24 at both levels and further seeds at 768 (25 to 224) and 1024 (25 to 124),bench,,,,,,,seeds 1 to 24 pass at both levels; 768 fails on 6 of 200 further seeds (7 inserts dropped and counted); 1024 passes 100 of 100

@@ -20,36 +20,36 @@ shavano_mir_1100,bench_filter_latency_cycles,4
 shavano_mir_1100,bench_replay_context_cycles,2
 shavano_mir_1100,bench_rx_delta_cycles,6
 shavano_mir_1100,bench_tx_delta_cycles,6
-shavano_mir_1100,cell_area_um2,9913.39
+shavano_mir_1100,cell_area_um2,9595.13
 shavano_mir_1100,core_area_um2,80271.6
 shavano_mir_1100,die_area_um2,81575.7
 shavano_mir_1100,excepted_endpoints,328
 shavano_mir_1100,exceptions,16
-shavano_mir_1100,hold_slack_ns,0.004685
+shavano_mir_1100,hold_slack_ns,0.011529
 shavano_mir_1100,max_delays_ns,5.909
 shavano_mir_1100,period_ns,0.909
-shavano_mir_1100,power_mw,126.181
-shavano_mir_1100,setup_slack_ns,0.068847
-shavano_mir_1100,synth_cells,50881
-shavano_mir_1100,timed_endpoints,59032
-shavano_mir_1100,wire_length_um,873848
+shavano_mir_1100,power_mw,125.955
+shavano_mir_1100,setup_slack_ns,0.070784
+shavano_mir_1100,synth_cells,50393
+shavano_mir_1100,timed_endpoints,59036
+shavano_mir_1100,wire_length_um,848442
 shavano_mir_1k,bench_filter_latency_cycles,4
 shavano_mir_1k,bench_replay_context_cycles,2
 shavano_mir_1k,bench_rx_delta_cycles,6
 shavano_mir_1k,bench_tx_delta_cycles,6
-shavano_mir_1k,cell_area_um2,11259.5
+shavano_mir_1k,cell_area_um2,11247.1
 shavano_mir_1k,core_area_um2,102387
 shavano_mir_1k,die_area_um2,103859
 shavano_mir_1k,excepted_endpoints,328
 shavano_mir_1k,exceptions,16
-shavano_mir_1k,hold_slack_ns,0.011753
+shavano_mir_1k,hold_slack_ns,0.012847
 shavano_mir_1k,max_delays_ns,6.111
 shavano_mir_1k,period_ns,1.111
-shavano_mir_1k,power_mw,141.489
-shavano_mir_1k,setup_slack_ns,0.120808
-shavano_mir_1k,synth_cells,59609
-shavano_mir_1k,timed_endpoints,68896
-shavano_mir_1k,wire_length_um,1.16339e+06
+shavano_mir_1k,power_mw,141.573
+shavano_mir_1k,setup_slack_ns,0.105674
+shavano_mir_1k,synth_cells,59707
+shavano_mir_1k,timed_endpoints,68900
+shavano_mir_1k,wire_length_um,1.13464e+06
 shavano_mir_eco,bench_filter_latency_cycles,4
 shavano_mir_eco,bench_replay_context_cycles,2
 shavano_mir_eco,bench_rx_delta_cycles,6
