@@ -224,29 +224,29 @@ DR-26   minor     No run placed reservation slices between the     Interface 4.3
                                                                    between slices 1 and 2 of such an update, and    walked
                                                                    the slices of the two updates in turn, then
                                                                    whole updates.
-DR-27   serious   An insert written into a relocation candidate    A write into any candidate slot in the capture   ``relocation_stale`` at 768 and 1,024;
-                  slot in the cycle that the relocation read is    cycle sends relocation back to its read          runs r79 and r80 (sign-off bench, mutants,
-                  captured makes the slot full, while the occupant (specification 7.2). Other paths were checked:   coverage)
-                  registers take the word read before it. The move an insert writes only slots seen free, and a
-                  writes that stale key elsewhere and the held key remove that meets the candidates or takes the
-                  over the insert: a posted key answers not        held key ends the attempt.
-                  duplicate with COUNT[12] at 0, and a retired key
+DR-27   serious   An insert written into a relocation candidate    A write into any candidate slot in the capture   ``relocation_stale`` at 768 and 1,024
+                  slot in the cycle that the relocation read is    cycle sends relocation back to its read          (fails on release 3.0's RTL); run r80
+                  captured makes the slot full, while the occupant (specification 7.2). An insert writes only slots (sign-off bench, coverage and mutants)
+                  registers take the word read before it. The move seen free, and a remove that meets the
+                  writes that stale key elsewhere and the held key candidates or takes the held key ends the
+                  over the insert: a posted key answers not        attempt, so no other path takes a stale
+                  duplicate with COUNT[12] at 0, and a retired key occupant.
                   answers duplicate again.
-DR-28   serious   Taken-over CTX_RETIRE beats held in DRAIN were   The receiver takes held retires in WAIT_FILTER,  ``drain_retires`` at 768 and 1,024; runs
-                  applied only from WALK on, one every four cycles and the walk starts only in a cycle in which no  r79 and r80
-                  after ``flt_req_ready`` rose and after the       local retire is taken, after the filter's update
+DR-28   serious   Taken-over CTX_RETIRE beats held in DRAIN were   The receiver takes held retires in WAIT_FILTER,  ``drain_retires`` at 768 and 1,024 (fails
+                  applied only from WALK on, one every four cycles and the walk starts only in a cycle in which no  on release 3.0's RTL); run r80
+                  after ``flt_req_ready`` rose and after the       local retire is taken, once the filter's update
                   walk's search took their group: queries 16 edges queue has emptied (specification 6.1, interface
                   after the beats answered duplicate, and the      2.4 and 5.1 M2).
                   retired contexts were replayed.
-DR-29   moderate  A first beat or END beat in the walker's skid    A first or END beat still in the skid register   ``replay_end_skid`` (reservation records
+DR-29   moderate  A first beat or END beat in the walker's skid    A first or END beat still in the skid register   ``replay_end_skid`` (reservation records,
                   register counted as presented: after             when failover ends is dropped with the rest of   and the last context record with END) at
-                  FAILOVER_END the walker finished a record whose  its record; a second beat behind a presented     768 and 1,024; runs r79 and r80
-                  first beat had not been on the port, or sent an  first beat is still sent (interface 2.4 and 5.4
+                  FAILOVER_END the walker finished a record whose  its record. A second beat behind a presented     768 and 1,024 (fails on release 3.0's
+                  first beat had not been on the port, or sent an  first beat is still sent (interface 2.4 and 5.4  RTL); run r80
                   END beat that had not been.                      O8).
-DR-30   moderate  The log's target of no overflow at 768 live      None within the frozen outline: a 12-entry stash ``make filter-churn`` (run r77), the
+DR-30   moderate  The log's target of no overflow at 768 live      None within the frozen outline. A 12-entry stash ``make filter-churn`` (run r77), the
                   entries rested on a fill and one seed. Under     needs 131 um2 against 93.6 um2 left under 52%    bench's ``churn`` run over 24 seeds (run
                   specification 7.4's sustained churn (gap 4, 30%  starting utilization, and holding queries while  r78); both fail at 768 and pass at 1,024
-                  queries, 40,000 churn inserts) the model drops   the stash backs up starves them when the log is
+                  queries, 40,000 churn inserts) the model drops   the stash backs up stops them when the log is
                   15 inserts in 500 runs, each with the stash      full (specification 7.4). The target stays a
                   full.                                            listed miss.
 ======= ========= ================================================ ================================================ ==========================================

@@ -28,7 +28,8 @@ Section 14 gives what it changes for the top and for the queue manager's
 firmware. Sections 2 to 13 hold for both releases unless section 14 says
 otherwise. Section 15 gives what release 2.0 changes against them, and
 section 16 gives the derivative ``shavano_mir_1k`` with 1,024 contexts
-(release 3.0) against release 2.0.
+(release 3.0) against release 2.0. Section 17 gives release 3.1, which
+builds both blocks again with an RTL repair.
 
 Every figure below names the run it comes from: r36 for the database and
 its views, r37 for its sign-off. Figures of release 1.0 name its runs r23
@@ -1520,3 +1521,61 @@ Scan               The derivative has the 17 chains and the scan ports of sectio
                    ``core_clk`` chains are longer (specification 20.9), so the test program
                    changes.
 ================== ==========================================================================
+
+17 Changes in release 3.1
+=========================
+
+Release 3.1 builds both blocks from sources that mend three defects of
+release 3.0's RTL at both sizes (design review, DR-27 to DR-29). Each block
+was synthesized, placed and routed again in its own outline (runs r75 and
+r76), so its GDS, netlists, parasitics, constraints and timing models are
+new. The outlines, pins, pin order and abstracts are those of release 2.0
+(``shavano_mir``, 909 ps) and release 3.0 (``shavano_mir_1k``, 1.111 ns),
+and the committed views in ``views/shavano_mir_1100/`` and
+``views/shavano_mir_1k/`` are release 3.1's. The tables of sections 15
+and 16 were written from the databases of releases 2.0 and 3.0 and are not
+written again for release 3.1.
+
+17.1 What the top must redo
+---------------------------
+
+The top takes the new GDS, netlists, parasitics and delivered constraints
+of the block that it places and times it with the new models. It keeps its
+floorplan, pin routes, bumps and blockages. The table gives the block's
+sign-off figures of release 3.1 (run r79 with ``--record`` for the slacks
+and power, and the full runs of ``make signoff``, run r80, for the rest).
+
+================================= ====================== ======================
+Figure                            ``shavano_mir``        ``shavano_mir_1k``
+================================= ====================== ======================
+``core_clk`` period               909 ps                 1.111 ns
+Setup slack at SS                 +70.8 ps               +105.7 ps
+Hold slack at FF                  +11.5 ps               +12.8 ps
+Port register skew, core, SS      15.2 ps                18.2 ps
+Port register skew, ring, SS      2.0 ps                 4.7 ps
+Clock slew at registers, TT       23.3 ps                22.0 ps
+Power on the sign-off workload    125.95 mW              141.57 mW
+Static drop, worst rail           1.57% (11.0 mV)        1.28% (8.9 mV)
+================================= ====================== ======================
+
+17.2 What the queue manager sees
+--------------------------------
+
+The block's ports, registers and REVISION values are unchanged, so
+firmware can't tell release 3.1 from releases 2.0 and 3.0 by a register.
+Three outcomes at the ports change, as ``doc/interface.rst`` gives them:
+
+- Taken-over CTX_RETIRE beats that capture holds in DRAIN are applied in
+  WAIT_FILTER, one every four cycles, and the walk starts after them, so
+  none of those contexts is replayed. With four held retires the bench's
+  ``drain_retires`` run sees ``flt_req_ready`` rise at edge n + 281 and the
+  first replay beat at n + 288, against n + 261 and n + 268 on release
+  3.0's RTL (interface 2.4, 5.1 M2).
+- After FAILOVER_END the replay port sends only what was presented: a
+  record whose first beat was on ``rpl_data`` with ``rpl_valid`` high is
+  completed, and nothing else follows (interface 5.4 O8).
+- The completion log no longer loses an insert or revives a removed key
+  when an insert meets a relocation read (specification 7.2).
+
+The log's overflow under sustained churn at 768 live entries is unchanged
+from release 3.0 and is a listed miss (specification 7.4).

@@ -91,6 +91,6 @@ capture's 257 register inputs.
 ==================
 
 The flow's slacks are its own timer's on its own extraction; sign-off's
-figures are those of runs r79 and r80. DRC beyond the router's own check
+figures are those of run r80. DRC beyond the router's own check
 is sign-off's sample of windows, and no further DRC seed was run on these
 databases.
