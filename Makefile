@@ -54,12 +54,12 @@ filter-rate:
 # Sustained churn of specification 7.4, one long run a seed. Fails on any
 # drop, and does so at 768 live entries (a listed miss in signoff/pending),
 # so CI leaves it out and make signoff fails on it.
-CHURN_SEEDS ?= 500
-CHURN_JOBS  ?= 8
+FILTER_CHURN_RUNS ?= 500
+FILTER_CHURN_JOBS ?= 8
 
 filter-churn:
-	python3 model/filter/filter_rate.py --sustained --seed 1 --runs $(CHURN_SEEDS) --churn 40000 \
-	  --gaps 4 --queries 0.3 --blocks 768 1024 --jobs $(CHURN_JOBS)
+	python3 model/filter/filter_rate.py --sustained --seed 1 --runs $(FILTER_CHURN_RUNS) --churn 40000 \
+	  --gaps 4 --queries 0.3 --blocks 768 1024 --jobs $(FILTER_CHURN_JOBS)
 
 # ----------------------------------------------------------------------------
 # Hand-off views of this checkout's database
