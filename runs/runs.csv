@@ -77,3 +77,6 @@ r75,768 block laid out again from synthesis with the RTL repair and release 3.0'
 r76,shavano_mir_1k laid out again from synthesis with the RTL repair (make eco LEVEL=shavano_mir_1k); second pass with the tree stage's port-buffer change,eco,88.5,0.0,15.1,0,0,51.81,1154 hold and 301 scan-input buffers 104.5 um2; abstract and pins unchanged
 r77,drop-rate model sustained churn at 768 and 1024 live entries (make filter-churn) seeds 1 to 500 of 40000 churn inserts gap 4 30% queries; alternatives --stash 10/12/16 and --query-hold 5,model,,,,,,,768 FAIL 15 drops in 12 of 500 runs (7.5e-7); 1024 PASS peak 4; stash 12 and 16 and query hold 5 drop none; stash 10 drops 1
 r78,bench churn run on the RTL of release 3.1 (make churn-seeds CHURN=40000) seeds 1 to 24 at both levels and further seeds at 768 (25 to 224) and 1024 (25 to 124),bench,,,,,,,seeds 1 to 24 pass at both levels; 768 fails on 6 of 200 further seeds (7 inserts dropped and counted); 1024 passes 100 of 100
+r79,signoff run --record --only size placement routing power slack sdc constrained exceptions on the databases of runs r75 and r76 (figures of both levels renewed in runs/signoff.csv),sign-off,70.8,0.0,11.5,0,0,,768 at 909 ps +70.8 / +11.5 ps 125.95 mW 50393 cells; 1k at 1.111 ns +105.7 / +12.8 ps 141.57 mW 59707 cells; all eight groups passed at both levels
+r80,make signoff in a fresh clone of 2680735 with an empty build folder beside the locked limits (release 3.1: both levels of this checkout),sign-off,70.8,0.0,11.5,0,0,51.85,1 h 10 min; both DEFs equal to their checksums; SIGNOFF PASS shavano_mir_1100 31 and shavano_mir_1k 30 (record 19/19; mutants 28 of 30 and 20 of 20 each; coverage 99.45% / 99.04%); all project checks of both levels passed; make filter-churn did not start (CHURN_SEEDS clash) so exit 2
+r81,make filter-churn in the clone of run r80 at 9c71afc (its variables renamed),model,,,,,,,768 FAIL 15 drops in 500 runs (the listed miss); 1024 PASS

@@ -9,12 +9,17 @@ replays the peer's unfinished contexts to the local controller while a
 completion filter suppresses duplicate completions. It is one flat ASAP7
 block, `shavano_mir`, with 20 SRAM macros. Releases 1.0 to 1.2 run at
 900 MHz, and release 2.0 is a 1,100 MHz grade of release 1.2 in the same
-outline and pins. All four are signed off. Release 3.0 is the derivative
-`shavano_mir_1k`, which mirrors 1,024 contexts with 28 macros at 900 MHz in
-an outline of its own, built from the same sources. It passes sign-off in
-full and at the release bars (runs r63 and r64). Release 3.0 is commit
-e2e616d, at which `make signoff` from a fresh clone rebuilt all four
-configurations to their checksums and gave SIGNOFF PASS for each (run r68).
+outline and pins. Release 3.0 is the derivative `shavano_mir_1k`, which
+mirrors 1,024 contexts with 28 macros at 900 MHz in an outline of its own,
+built from the same sources. Releases 1.0 to 3.0 are signed off at their
+commits. Release 3.1 mends three defects of the RTL at
+both sizes (review findings DR-27 to DR-29) and lays out both levels of
+these sources again: the 768 block at 1,100 MHz in release 2.0's outline,
+pins and pin order, and `shavano_mir_1k`. `make signoff` from a fresh clone
+rebuilt both levels to their checksums and gave SIGNOFF PASS for each, with
+every project check passing but one: the log's overflow under sustained
+churn at 768 live entries is a listed miss (run r80, DR-30), so the 768
+block is not signed off against that target.
 
 ![Placement of release 1.1 (run r36) by unit, with the SRAM macros and spare cells](runs/placement_units.png)
 
@@ -26,6 +31,61 @@ equally (run r36). The routed clock nets are drawn in
 `runs/clock_tree.png` and the routed layout in `runs/shavano_mir.png`.
 
 ## Releases
+
+**Release 3.1: the RTL repair at both levels.** Three defects of release
+3.0's RTL broke rules of the specification at both sizes, and each is
+mended at its cause, with a directed bench run that fails on release 3.0's
+RTL and passes on the mended one (`doc/design_review.rst`, DR-27 to DR-29):
+
+- The filter's relocation took a bank word read before an insert wrote the
+  same candidate slot, so it could lose a posted key without a count or
+  bring back a retired one. It now reads its candidates again after such a
+  write (specification 7.2, bench run `relocation_stale`).
+- Taken-over retires that capture held in DRAIN were applied only after
+  queries resumed and the walk's search had begun. They are now applied in
+  WAIT_FILTER, and the walk waits for them (specification 6.1, interface
+  2.4 and 5.1 M2, bench run `drain_retires`).
+- After FAILOVER_END the walker sent a record or END beat that had not been
+  presented. Only what was presented is now sent (interface 2.4 and 5.4 O8,
+  bench run `replay_end_skid`).
+
+Both levels were laid out again from synthesis with the flow of release
+3.0 (runs r75 and r76, `runs/r75_layouts.rst`), in the outlines, pins and
+pin orders of releases 2.0 and 3.0, whose abstracts are unchanged. The 768
+block is the 1,100 MHz grade and is built in this checkout (`make grade`);
+its sign-off configuration `signoff/shavano_mir_1100.toml` now judges this
+checkout. Run r80 (`runs/r80_release_3_1.rst`) is `make signoff` in a
+fresh clone with an empty build folder, beside the locked limits: both
+routed DEFs equal to their committed checksums, SIGNOFF PASS for
+`shavano_mir_1100` (31 checks) and `shavano_mir_1k` (30 checks) with lock,
+rebuilt and record passing, and every project check of both levels
+passing. Its last step, `make filter-churn`, failed to start in that run
+and failed on the 768 block's listed miss when run again (run r81).
+Release 3.1 is the commit that carries this README. Run r80 ran at
+2680735, and the commits after it change the make variables of
+`filter-churn`, documents and records only.
+
+The log's target of no overflow at 768 live entries is missed under the
+sustained churn of specification 7.4, which earlier releases did not run:
+the drop-rate model drops 15 of 20,000,000 churn inserts in 500 seeds
+(`make filter-churn`, run r77), and the bench's `churn` run on the RTL
+drops 7 in 6 of 224 seeds of 40,000 inserts, none in seeds 1 to 24 (run
+r78, `runs/r77_filter_churn.rst`). A larger stash that removes the drops
+does not fit the frozen outline at 52% starting utilization (DR-30). The
+miss stands in `signoff/pending`. At 1,024 live entries neither drops.
+
+The make targets of releases 1.0 to 3.0 (`make release-1.0` to `make
+release-2.0`, the metal-only change's records and pictures, and the
+configurations `signoff/shavano_mir.toml` and
+`signoff/shavano_mir_metal_eco.toml`) stay in the tree but are no longer
+part of `make signoff` or CI, and run at commit e2e616d, whose `make
+signoff` rebuilt and signed off all four configurations (run r68). Release
+2.0's views there are in `views/shavano_mir_1100/`, which now holds
+release 3.1's.
+
+![shavano_mir routed at 909 ps, release 3.1 (run r75): wire density and supply straps](runs/r75_layout.png)
+
+![shavano_mir_1k routed, release 3.1 (run r76): wire density and supply straps](runs/r76_layout_1k.png)
 
 **Release 3.0: derivative `shavano_mir_1k`.** The derivative mirrors
 1,024 contexts (`CTX_ENTRIES` at the top of the requirements' range) with
@@ -99,7 +159,7 @@ r53 and r55).
   design (review finding DR-17): a ring access took an earlier read's
   result. Every ring request now carries a tag (run r50,
   `runs/r50_bench.rst`). The bench (`tb/`, `model/ref/`) was then locked
-  as it landed at 262d04a, and nothing in it has changed since.
+  as it landed at 262d04a, and nothing in it changed for release 2.0.
 - The fixes of the timing work were made at their causes, class by class,
   each as a commit measured at global route (run r51,
   `runs/r51_grade_closure.rst`, tables in `runs/r51_timing.rst`): the
@@ -237,6 +297,37 @@ typical-only timing views. Release 1.0's figures are those of its ECO
 database. Release 1.2's sign-off figures come from run r44, the full
 sign-off of the database of run r43.
 
+Release 3.1's figures come from run r80, `make signoff` in a fresh clone,
+unless the row names another run. The figures of earlier releases follow
+in a second table.
+
+| Target (specification) | Limit | Release 3.1, `shavano_mir` at 909 ps | Release 3.1, `shavano_mir_1k` at 1.111 ns |
+|---|---|---|---|
+| Core clock setup at SS, 5% OCV, 33 ps uncertainty | met | +70.8 ps | +105.7 ps |
+| Hold at FF, 8 ps uncertainty | met | +11.5 ps, both modes (flow +15.0 ps, r75) | +12.8 ps, both modes (flow +15.1 ps, r76) |
+| Scan shift, both modes timed | met | setup +678.8 ps, hold +11.5 ps | setup +892.6 ps, hold +12.8 ps |
+| Static IR drop, each rail | at most 3% | 1.57% (11.0 mV) at 125.95 mW | 1.28% (8.9 mV) at 141.57 mW |
+| Context delta sent / applied | at most 6 cycles | 6 / 6 (bench `workload`) | 6 / 6 |
+| Replay context | at most 2 cycles | 2 | 2 |
+| Filter query latency | at most 5 cycles | 4 | 4 |
+| Outline | kept | 81,575.7 um2; outline, pins and pin order frozen on release 1.0's | 103,858.6 um2, release 3.0's |
+| Log overflow at 768 live entries | none | **missed**: model 15 of 20,000,000 churn inserts in 500 seeds (7.5e-7, r77), bench 7 in 6 of 224 seeds of 40,000 (r78); listed in `signoff/pending` | none at 1,024 live entries (500 model seeds, 124 bench seeds; r77, r78) |
+| Starting utilization over the L | 52% | 51.85% (r75) | 51.81% (r76) |
+| SLVT share | at most 35% of cells | 4.00% | 3.35% |
+| Port register skew, core clock | within 45.5 ps (909 ps) or 55.6 ps of the mean | 15.2 ps at SS in sign-off; flow 33.4 ps at SS, 43.9 ps at FF | 18.2 ps at SS in sign-off; flow 16.6 ps at SS, 14.4 ps at FF |
+| Port register skew, ring clock | within 250 ps of the mean | 2.0 ps at SS | 4.7 ps at SS |
+| Clock slew at registers, TT | at most 60 ps | 23.3 ps | 22.0 ps |
+| Routing layers | M1 to M7, M8 and M9 power only | met | met |
+| DRC markers, router violations | none | 0, 0 | 0, 0 |
+| Scan chains | 16 core chains within one flop, one ring chain | 819 to 820 flops, ring chain 159, all 13,274 shifted, 106 spare flops apart | 950 to 951 flops, ring chain 159, all 15,372 shifted, 116 spare flops apart |
+| Cells | about 50,000 (59,000 for the derivative) | 50,393 synthesized, 13,278 registers; 59,828 after the ECO stage with 1,746 hold and 342 scan-input buffers (r75) | 59,707 synthesized, 15,376 registers; 70,539 with 1,154 and 301 (r76) |
+| Spare cells | 1 to 2% of the cells | 860 in 53 islands (1.4%) | 940 in 58 islands (1.3%) |
+| Decap | the clock nets' charge per edge at 35 mV | 140 pF target, 44,040 cells, 8,840.6 um2 | 170 pF target, 50,134 cells, 10,649.8 um2 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; survivors 17 (pointer bank write enable at 1) and 21 (`load0_take`, proved equal in r71) | 28 of 30, 20 of 20; survivors 17 and 20 (`load0_take`, proved equal in r71) |
+| Coverage | 90% of lines and of branches | 99.45% and 99.04% | 99.45% and 99.04% |
+
+Earlier releases:
+
 | Target (specification) | Limit | Release 3.0, `shavano_mir_1k` | Release 2.0 | Release 1.2 | Release 1.1 | Release 1.0 | Runs (2.0; 1.2; 1.1; 1.0) |
 |---|---|---|---|---|---|---|---|
 | Core clock setup at SS, 5% OCV, 33 ps uncertainty | met at 1.111 ns (0.909 ns for 2.0) | +120.8 ps at 1.111 ns (r63) | +68.8 ps at 0.909 ns (+166.2 at TT) | +113.4 ps (+288.9 at TT) | +120.3 ps (+288.9 at TT) | +141.5 ps (+281.9 at TT) | r52; r44; r37; r24 |
@@ -296,6 +387,52 @@ because the core reset clears every context bitmap for two edges or more
 (review finding R4-3).
 
 ## Status
+
+Closed in release 3.1: the three RTL defects of DR-27 to DR-29 at both
+sizes, each mended at its cause with a directed run that fails on release
+3.0's RTL (`relocation_stale`, `drain_retires`, `replay_end_skid`), and
+the reference model's rule for replay after FAILOVER_END; the documents'
+rules that were unstated or wrong (the filter's visibility at n + 10, an
+insert four cycles after a remove, ERR_INJECT's R2 against R3, the SYNC
+schedule during stalls and link falls, DRAIN_TIME counting, the ring
+response at other clock ratios, RETX_TIMEOUT of 1, the first edges of an
+exchange, flits in the output path, and the replay buffer's numbering); a
+check of the log's target under sustained churn over many seeds, in the
+model (`make filter-churn`) and in the bench (`churn`, `make
+churn-seeds`); both levels laid out again (runs r75 and r76), the 768
+block for the first time with release 3.0's flow, which closes release
+3.0's open item on it; both levels' views; the tree stage's port buffers
+kept from repair; SIGNOFF PASS of both levels from a fresh clone with
+their project checks (run r80).
+
+Open in release 3.1:
+
+- The log's target of no overflow at 768 live entries is missed under
+  the sustained churn of specification 7.4 (DR-30, `signoff/pending`):
+  7.5e-7 of churn inserts in the model (run r77), and 7 inserts in 6 of
+  224 bench seeds (run r78). A dropped insert lets that completion reach
+  the host a second time after a failover. A 12-entry stash would remove
+  the drops in the model but needs 131 um2 against the 93.6 um2 that the
+  frozen outline leaves below 52% starting utilization. The bench's
+  `churn` run in CI (2,000 inserts) can meet such a drop about once in a
+  thousand runs.
+- The reference model accepts a replay beat first presented between the
+  core acting on FAILOVER_END and the ring response to that write, and it
+  checks the filter's answers from edge n + 8 where the interface gives n
+  + 10, which no run has contradicted. `relocation_stale` reaches the
+  cycle it tests through a sweep of offsets, which a change of the
+  filter's or receiver's latency by more than about three cycles would
+  need widened; a simulator-only probe
+  (`make sim-one SIM_PROBES=tb/probes/relocation_capture.sv`) counts the
+  meetings, and the sign-off bench can't.
+- REVISION reads as in releases 2.0 and 3.0, so firmware can't tell
+  release 3.1 by a register (`doc/integration.rst` section 17.2).
+- The tables of `doc/integration.rst` sections 15 and 16 belong to the
+  databases of releases 2.0 and 3.0 and were not written again.
+- `signoff run --release` was not run on release 3.1, and no further DRC
+  seed was run on its databases (sign-off's sample of windows only).
+- The open items of release 3.0 below hold for release 3.1, but the 768
+  block's layout with the new flow.
 
 Closed in release 3.0: the specification (section 20, interface 4.2 and
 4.3) with CAPACITY, REVISION 0x0103 and the receiver's range check; review
@@ -500,13 +637,13 @@ listed in `tools/README.rst`, which also says which tool runs each step.
 | `make place`, `make route`, `make gds`, `make eco` (`LEVEL=shavano_mir_1k` for the derivative) | layout stages, each restarting from the last stage whose inputs changed, in `build/<level>/` |
 | `make grade-record`, `make grade-correlation`, `make leakage-report`, `make sram-hold-report`, `make port-hold-report` | timing and area tables at global route, the routed figures beside sign-off's, leakage by corner and threshold, SRAM hold delay by bank group, and port hold of release 2.0's database re-timed in the old and new reading beside sign-off's (run r54); `grade-record`, `grade-correlation` and `port-hold-report` have `-bad` targets, and the leakage and SRAM hold reports were seen to fail on a missing database and on an SRAM of no known group, with no target of their own |
 | `make handoff` | GDS, netlists, SPEF, SDC, abstract, Liberty and pin order of the working checkout's database in `build/handoff/<level>/` |
-| `make signoff` | rebuilds releases 1.1, 1.2 and 2.0 from their commits with their views and the derivative in this checkout (`make derivative`), runs the full sign-off of all four and each one's own checks in its tree |
-| `make release-2.0` | release 2.0 (86fcf42, the 1,100 MHz grade) built from its commit in `build/release_2.0` through the ECO stage with its views by its own `make grade`, which checks its routed DEF against its checksum and its pin list and abstract pins against release 1.1's |
-| `make release-1.0` | rebuilds release 1.0's two databases from its commit and compares them with the release |
-| `make release-1.1`, `make release-1.2` | release 1.1 (2c5d0f0) and release 1.2 (bba3681) built from their commits in `build/release_1.1` and `build/release_1.2` with their own make files, routed DEFs checked against their checksums |
+| `make signoff` | builds both levels of this checkout with their views (`make grade`, `make derivative`, each checking its routed DEF against the committed checksum), runs the full sign-off of both and each one's own checks, then `make filter-churn` |
+| `make filter-churn`, `make filter-rate` | the drop-rate model's sustained churn over seeds 1 to 500 at both sizes, failing on any drop (the 768 block's listed miss), and its shorter table of gaps and query shares |
+| `make churn-seeds` | the bench's `churn` run on the RTL over many seeds (`SEEDS`, `CHURN`) |
+| `make release-2.0`, `make release-1.0`, `make release-1.1`, `make release-1.2` | releases 1.0 to 2.0 rebuilt from their commits (982ce61, 2c5d0f0, bba3681, 86fcf42) in `build/release_<N>` with their own make files and checked against their checksums; they run at commit e2e616d, since `views/shavano_mir_1100/` now holds release 3.1's views |
 | `make cts`, `make global-route`, `make endpoint-report`, `make grade-record`, `make grade-picture` | layout stages and the timing record by class (`runs/r51_timing.rst` was release 2.0's, `GRADE_LAYOUT_RUN`) and placement picture |
-| `make metal-drc-seeds`, `make metal-drc-windows` | release 1.2's DRC with further seeds and the windows its changed wires cross, read from `build/release_1.2` |
-| `make metal-records`, `make picture-metal-eco`, `make picture-layout` | records of release 1.2 (spare cells, masks, port registers) and its pictures, read from `build/release_1.2`, and the routed layout picture |
+| `make metal-drc-seeds`, `make metal-drc-windows` | release 1.2's DRC with further seeds and the windows its changed wires cross, read from `build/release_1.2` (at commit e2e616d) |
+| `make metal-records`, `make picture-metal-eco`, `make picture-layout` | records of release 1.2 (spare cells, masks, port registers) and its pictures, read from `build/release_1.2` (at commit e2e616d), and the routed layout picture (`LAYOUT_PICTURE_DEF`, `LAYOUT_PICTURE`) |
 | `make drc-seeds`, `make drc-windows` | sign-off's DRC with further seeds, and the windows checked in all |
 | `make derivative-drc-seeds`, `make derivative-drc-windows` | the same for the derivative's database, counted with its full sign-off run |
 | `make hold-census LEVEL=shavano_mir_1k` | hold cells of a level's layout by stage, end class and unit (`hold-census-bad` on a build without its routed stage) |
