@@ -317,6 +317,7 @@ in a second table.
 | Port register skew, core clock | within 45.5 ps (909 ps) or 55.6 ps of the mean | 15.2 ps at SS in sign-off; flow 33.4 ps at SS, 43.9 ps at FF | 18.2 ps at SS in sign-off; flow 16.6 ps at SS, 14.4 ps at FF |
 | Port register skew, ring clock | within 250 ps of the mean | 2.0 ps at SS | 4.7 ps at SS |
 | Clock slew at registers, TT | at most 60 ps | 23.3 ps | 22.0 ps |
+| Clock slew at SRAM clock pins, TT | the registers' 60 ps | 19.7 to 23.4 ps over the 20 macros (r82) | 19.1 to 24.3 ps over the 28 macros, `g_way[0].g_half[1]` 23.0 ps (r82) |
 | Routing layers | M1 to M7, M8 and M9 power only | met | met |
 | DRC markers, router violations | none | 0, 0 | 0, 0 |
 | Scan chains | 16 core chains within one flop, one ring chain | 819 to 820 flops, ring chain 159, all 13,274 shifted, 106 spare flops apart | 950 to 951 flops, ring chain 159, all 15,372 shifted, 116 spare flops apart |
@@ -432,7 +433,9 @@ Open in release 3.1:
 - `signoff run --release` was not run on release 3.1, and no further DRC
   seed was run on its databases (sign-off's sample of windows only).
 - The open items of release 3.0 below hold for release 3.1, but the 768
-  block's layout with the new flow.
+  block's layout with the new flow and the clock slew of the filter bank
+  `g_way[0].g_half[1]`, which is 23.0 ps at TT in release 3.1 (run r82,
+  `make sram-clock-slew` on run r80's sign-off).
 
 Closed in release 3.0: the specification (section 20, interface 4.2 and
 4.3) with CAPACITY, REVISION 0x0103 and the receiver's range check; review
