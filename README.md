@@ -426,6 +426,13 @@ Open in release 3.1:
   need widened; a simulator-only probe
   (`make sim-one SIM_PROBES=tb/probes/relocation_capture.sv`) counts the
   meetings, and the sign-off bench can't.
+- Sign-off catches 28 of 30 mutants in both draws (run r80). Mutant 17,
+  the queue-pointer bank's write enable held at 1, survives in both and
+  stays release 3.0's open item. The other survivor, the `load0_take` term
+  of `mir_sender.sv:647` (21 at 768, 20 at 1,024), is the site that run
+  r71 proved equal to the RTL at both sizes. No run ends failover between
+  a record's first beat and the push of its second, so the walker's STOP
+  state with a second beat still due is not covered.
 - REVISION reads as in releases 2.0 and 3.0, so firmware can't tell
   release 3.1 by a register (`doc/integration.rst` section 17.2).
 - The tables of `doc/integration.rst` sections 15 and 16 belong to the
