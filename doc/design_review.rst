@@ -273,3 +273,27 @@ Helpers              40    waiting until the peer's flits are acknowledged, send
                            the walk
 Reference model      0     none, because its range and slice-order rules already give these outcomes
 ==================== ===== ================================================================================
+
+Release 3.1 changes the bench against 5ccdfec (release 3.0's records) by
+the kinds in the table (``git diff 5ccdfec -- tb model/ref``). It adds 549
+lines and removes 9. Every earlier run and check is kept at both sizes. The
+new runs join runs 6 to 9 of specification 19.7 through the plusargs of
+both design descriptions.
+
+==================== ===== ================================================================================
+Kind                 Lines Change
+==================== ===== ================================================================================
+Run selection        11    the three directed runs and ``churn`` in the test list of
+                           ``tb/tb_shavano_mir.sv``, and the watchdog's budget of ``churn`` by its length
+                           (1 line removed)
+Relocation case      149   ``relocation_stale`` in ``tb/tb_relocation_stale.svh`` (DR-27)
+Failover cases       241   ``drain_retires`` and ``replay_end_skid`` in ``tb/tb_failover_holds.svh``
+                           (DR-28, DR-29)
+Sustained churn      73    ``churn`` in ``tb/tb_churn.svh`` (DR-30)
+Probe                47    ``tb/probes/relocation_capture.sv``, bound only by ``make sim-one
+                           SIM_PROBES=...``, which counts the cycles that ``relocation_stale`` aims at
+Reference model      22    after FAILOVER_END only the beat on the port and the second beat of a started
+                           record may leave (2 lines removed)
+Comments             6     retires applied before the walk starts, in ``tb/tb_owner_tests.svh`` and
+                           ``tb/tb_retire_windows.svh`` (6 lines removed)
+==================== ===== ================================================================================
