@@ -81,3 +81,4 @@ r79,signoff run --record --only size placement routing power slack sdc constrain
 r80,make signoff in a fresh clone of 2680735 with an empty build folder beside the locked limits (release 3.1: both levels of this checkout),sign-off,70.8,0.0,11.5,0,0,51.85,1 h 10 min; both DEFs equal to their checksums; SIGNOFF PASS shavano_mir_1100 31 and shavano_mir_1k 30 (record 19/19; mutants 28 of 30 and 20 of 20 each; coverage 99.45% / 99.04%); all project checks of both levels passed; make filter-churn did not start (CHURN_SEEDS clash) so exit 2
 r81,make filter-churn in the clone of run r80 at 9c71afc (its variables renamed),model,,,,,,,768 FAIL 15 drops in 500 runs (the listed miss); 1024 PASS
 r82,make sram-clock-slew on the sign-off runs of run r80 at both levels (TIMING_SIGNOFF),sign-off,,,,,,,768: 19.7 to 23.4 ps at TT over 20 macros; 1k: 19.1 to 24.3 ps over 28 macros with g_way[0].g_half[1] at 23.0 ps (44.6 ps in release 3.0)
+r83,CI (.ci/run) on both levels in two lanes from a clean clone of 9c71afc with an empty build folder and an empty HOME (env -i),ci,,,,,,,19 of 19 steps passed in 730 s (768 bench with coverage and mutants 433 s; 1k 479 s)
