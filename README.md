@@ -404,7 +404,9 @@ churn-seeds`); both levels laid out again (runs r75 and r76), the 768
 block for the first time with release 3.0's flow, which closes release
 3.0's open item on it; both levels' views; the tree stage's port buffers
 kept from repair; SIGNOFF PASS of both levels from a fresh clone with
-their project checks (run r80).
+their project checks (run r80); CI on both levels with the new runs (run
+r83 at 9c71afc: 19 of 19 steps in 730 s from a clean clone with an empty
+HOME).
 
 Open in release 3.1:
 
