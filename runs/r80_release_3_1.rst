@@ -95,11 +95,17 @@ databases before run r79 (the timing, electrical and clock groups, and the
 layout and logic groups) passed as well, but for the electrical check's
 ``port_buffers`` on the second pass of the 768 block (``runs/r75_layouts.rst``).
 
-4 Not run
-=========
+4 Release bars and what was not run
+====================================
 
-``signoff run --release`` was not run on either level. The pending row
-``filter_churn`` (the 768 block's log overflow) stays open, so the 768 block
-is not signed off against that target. No further DRC seed was run on
+Runs r84 and r85 are ``signoff run --release`` of the derivative and the
+768 block on run r80's build, after the runs above::
+
+  SIGNOFF PASS shavano_mir_1k: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS shavano_mir_1100: 31 passed; not applicable: antenna, levels, faults
+
+The pending row ``filter_churn`` (the 768 block's log overflow) is the
+project's own, which sign-off does not judge, so it stays open and the 768
+block is not signed off against that target. No further DRC seed was run on
 either database, and the clone ran beside other work: CI and the SRAM
 clock-slew report started after the sign-offs had ended.

@@ -82,3 +82,5 @@ r80,make signoff in a fresh clone of 2680735 with an empty build folder beside t
 r81,make filter-churn in the clone of run r80 at 9c71afc (its variables renamed),model,,,,,,,768 FAIL 15 drops in 500 runs (the listed miss); 1024 PASS
 r82,make sram-clock-slew on the sign-off runs of run r80 at both levels (TIMING_SIGNOFF),sign-off,,,,,,,768: 19.7 to 23.4 ps at TT over 20 macros; 1k: 19.1 to 24.3 ps over 28 macros with g_way[0].g_half[1] at 23.0 ps (44.6 ps in release 3.0)
 r83,CI (.ci/run) on both levels in two lanes from a clean clone of 9c71afc with an empty build folder and an empty HOME (env -i),ci,,,,,,,19 of 19 steps passed in 730 s (768 bench with coverage and mutants 433 s; 1k 479 s)
+r84,signoff run --release of shavano_mir_1k on the build of run r80 (clone at 9c71afc),sign-off,105.7,0.0,12.8,0,0,,SIGNOFF PASS 30 passed at the release bars; mutants 28 of 30 and 20 of 20; record 19/19
+r85,signoff run --release of shavano_mir_1100 (768 block at 909 ps) on the build of run r80,sign-off,70.8,0.0,11.5,0,0,,SIGNOFF PASS 31 passed at the release bars; the project's pending row filter_churn stays open

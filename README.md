@@ -61,7 +61,9 @@ routed DEFs equal to their committed checksums, SIGNOFF PASS for
 rebuilt and record passing, and every project check of both levels
 passing. Its last step, `make filter-churn`, failed to start in that run
 and failed on the 768 block's listed miss when run again (run r81).
-Release 3.1 is the commit that carries this README. Run r80 ran at
+Runs r84 and r85, `signoff run --release` of both levels on that build,
+pass at the release bars. Release 3.1 is the commit that carries this
+README. Run r80 ran at
 2680735, and the commits after it change the make variables of
 `filter-churn`, documents and records only.
 
@@ -406,7 +408,10 @@ block for the first time with release 3.0's flow, which closes release
 kept from repair; SIGNOFF PASS of both levels from a fresh clone with
 their project checks (run r80); CI on both levels with the new runs (run
 r83 at 9c71afc: 19 of 19 steps in 730 s from a clean clone with an empty
-HOME).
+HOME); `signoff run --release` of both levels on run r80's build, SIGNOFF
+PASS with 31 checks for the 768 block (run r85) and 30 for the derivative
+(run r84), with the 768 block's overflow left open as the project's own
+pending row, which sign-off does not judge.
 
 Open in release 3.1:
 
@@ -439,8 +444,8 @@ Open in release 3.1:
   release 3.1 by a register (`doc/integration.rst` section 17.2).
 - The tables of `doc/integration.rst` sections 15 and 16 belong to the
   databases of releases 2.0 and 3.0 and were not written again.
-- `signoff run --release` was not run on release 3.1, and no further DRC
-  seed was run on its databases (sign-off's sample of windows only).
+- No further DRC seed was run on release 3.1's databases (sign-off's
+  sample of windows only).
 - The open items of release 3.0 below hold for release 3.1, but the 768
   block's layout with the new flow and the clock slew of the filter bank
   `g_way[0].g_half[1]`, which is 23.0 ps at TT in release 3.1 (run r82,
